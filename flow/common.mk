@@ -32,7 +32,7 @@ export YOSYS_FLAGS = -v 3 -m slang
 export SYNTH_HIERARCHICAL = 1
 # Only the modules named in the canonicalize hook keep their hierarchy.
 export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
-export SYNTH_CANONICALIZE_TCL = $(SCRIPTS)/synth_keep.tcl
+export SYNTH_CANONICALIZE_TCL = $(SCRIPTS)/synth_hierarchy.tcl
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export VERILOG_FILES = $(PROJECT_DIR)/rtl/rtu_pkg.sv \
@@ -49,6 +49,7 @@ export CORE_AREA = $(call core_area,$(LEVEL_WIDTH),$(LEVEL_HEIGHT))
 export TAPCELL_TCL = $(SCRIPTS)/tapcell.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
+export TAP_ROW_MIN_WIDTH = 14
 export POST_FLOORPLAN_TCL = $(SCRIPTS)/scan_replace.tcl
 export LAYER_PARASITICS_FILE = $(SCRIPTS)/layer_rc.tcl
 export MIN_ROUTING_LAYER = M2
@@ -57,7 +58,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 # placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/global_place_post.tcl
 export SCAN_CHAIN_CLOCKS = clk
 export SCAN_CHAIN_NO_END = *stage1*
 export TNS_END_PERCENT = 100

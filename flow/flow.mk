@@ -36,9 +36,10 @@ FLOW_SETTINGS = $(FLOW_ROOT)/flow/common.mk $(FLOW_ROOT)/flow/$*/config.mk
 FLOW_HOOK = $(foreach name,$(1),$(FLOW_ROOT)/flow/scripts/$(name).tcl)
 FLOW_FLOORPLAN_HOOKS = $(call FLOW_HOOK,layer_rc scan_replace pins pins_slice pins_cache pins_top \
   macros_slice macros_cache macros_top tapcell pdn_partition pdn_top)
-FLOW_GLOBAL_HOOKS = $(call FLOW_HOOK,layer_rc scan_stitch)
+FLOW_GLOBAL_HOOKS = $(call FLOW_HOOK,layer_rc port_registers global_place_post scan_stitch)
 FLOW_PLACE_HOOKS = $(call FLOW_HOOK,layer_rc supplies report_place save_image)
 FLOW_SDC = $(FLOW_ROOT)/constraints/$*.func.sdc
+FLOW_MARGIN = $(wildcard $(FLOW_ROOT)/flow/$*/margin.sdc)
 FLOW_STAMPS = $(FLOW_BUILD)/$*/stamps
 FLOW_RESULTS = $(FLOW_BUILD)/$*/results
 
@@ -47,14 +48,15 @@ FORCE:
 
 .PRECIOUS: $(addprefix $(FLOW_BUILD)/%/stamps/,netlist synth floorplan global place abstract)
 
-# synthesis: netlist, then the database with the constraints
+# synthesis: netlist, then the database with the constraints and any
+# flow-only margin of the level
 $(FLOW_BUILD)/%/stamps/netlist: FORCE
-	$(call flow_stage,$@,$(FLOW_RTL) $(FLOW_SETTINGS) $(call FLOW_HOOK,synth_keep),\
+	$(call flow_stage,$@,$(FLOW_RTL) $(FLOW_SETTINGS) $(call FLOW_HOOK,synth_hierarchy),\
 	  $(call flow_orfs,$*) do-yosys-canonicalize do-yosys)
 
 $(FLOW_BUILD)/%/stamps/synth: $(FLOW_BUILD)/%/stamps/netlist FORCE
-	$(call flow_stage,$@,$(filter-out FORCE,$^) $(FLOW_SDC) $(FLOW_SETTINGS),\
-	  cp $(FLOW_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc && $(call flow_orfs,$*) do-1_synth)
+	$(call flow_stage,$@,$(filter-out FORCE,$^) $(FLOW_SDC) $(FLOW_MARGIN) $(FLOW_SETTINGS),\
+	  cat $(FLOW_SDC) $(FLOW_MARGIN) > $(FLOW_RESULTS)/1_2_yosys.sdc && $(call flow_orfs,$*) do-1_synth)
 
 # floorplan: outline, pins, macros, taps, power grid and scan flops
 $(FLOW_BUILD)/%/stamps/floorplan: $(FLOW_BUILD)/%/stamps/synth FORCE
@@ -82,6 +84,8 @@ $(FLOW_BUILD)/%/stamps/abstract: $(FLOW_BUILD)/%/stamps/place FORCE
 	$(call flow_stage,$@,$(filter-out FORCE,$^) $(call FLOW_HOOK,layer_rc abstract),\
 	  $(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_slow CORNER=WC && \
+	  $(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_typical CORNER=TC && \
 	  $(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_fast CORNER=BC)
 

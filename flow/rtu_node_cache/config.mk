@@ -20,3 +20,6 @@ export PLACE_DENSITY = 0.58
 # line address ports read by bank selection: line width, bank bits
 export BANK_PORTS = req_line fill_line
 export BANK_LINE = 26 2
+
+# answer, credit and fill registers at their pins after global placement
+export PORT_REGISTERS_AT_PINS = 1

@@ -6,7 +6,19 @@ include $(dir $(DESIGN_CONFIG))../common.mk
 BLOCK_RESULTS = $(PROJECT_DIR)/build/flow/$(1)/results
 export SYNTH_BLACKBOXES = rtu_slice rtu_node_cache
 export ADDITIONAL_LEFS = $(foreach block,$(SYNTH_BLACKBOXES),$(call BLOCK_RESULTS,$(block))/$(block).lef)
-export ADDITIONAL_LIBS = $(foreach block,$(SYNTH_BLACKBOXES),$(call BLOCK_RESULTS,$(block))/$(block)_slow.lib)
+
+# The front end elaborates the partitions' SRAM wrappers too, so it needs the
+# macros' cells, though no macro stands at the top. It would meet each
+# partition twice, as a black box of its RTL and as a Liberty cell, so
+# synthesis reads the partitions' views only from the floorplan on.
+export ADDITIONAL_LIBS = $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64,$(call MACRO_LIB,$(macro)))
+ifeq ($(filter do-yosys%,$(MAKECMDGOALS)),)
+export ADDITIONAL_LIBS += $(foreach block,$(SYNTH_BLACKBOXES),$(call BLOCK_RESULTS,$(block))/$(block)_slow.lib)
+endif
+
+# The size rule for keeping hierarchy cannot cost the partitions' black
+# boxes, so the top keeps every module, and its strips find them by name.
+export SYNTH_MINIMUM_KEEP_SIZE =
 
 # floorplan
 LEVEL_WIDTH = $(shell awk 'BEGIN { print $(STRIP_WEST) + 2 * $(SLICE_WIDTH) + 2 * $(CHANNEL_X) + $(CACHE_WIDTH) + $(STRIP_EAST) }')
@@ -14,6 +26,7 @@ LEVEL_HEIGHT = $(shell awk 'BEGIN { print $(STRIP_SOUTH) + $(CACHE_HEIGHT) + $(S
 export MAX_ROUTING_LAYER = M7
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
+export TAP_ROW_MIN_WIDTH = 4
 export MACRO_PLACEMENT_TCL = $(SCRIPTS)/macros_top.tcl
 export IO_CONSTRAINTS = $(SCRIPTS)/pins_top.tcl
 export PDN_TCL = $(SCRIPTS)/pdn_top.tcl

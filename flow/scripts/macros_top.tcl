@@ -1,6 +1,6 @@
 # Top partitions: the node cache as a column in the middle, slices 0 and 1
 # west of it (north, south), slices 2 and 3 east of it, mirrored about y so
-# that their cache pins face west; the channels between them stay plain
+# that their cache pins face west
 
 set block [ord::get_db_block]
 set south $::env(STRIP_SOUTH)
@@ -32,12 +32,14 @@ if {$placed != 5} {
   utl::error FLW 9170 "placed $placed partitions, expected five"
 }
 
-# channels: between the slices on each side, and between slices and cache
+# Channels between the slices on each side and between slices and cache stay
+# free of logic. Their blockages are soft, so that repeaters on the nets that
+# cross them can still stand there.
 set channels [list \
   [list $::env(STRIP_WEST) [expr {$south + $::env(SLICE_HEIGHT)}] [expr {$cache_x - $::env(CHANNEL_X)}] $north_y] \
   [list $east_x [expr {$south + $::env(SLICE_HEIGHT)}] [expr {$east_x + $::env(SLICE_WIDTH)}] $north_y] \
   [list [expr {$cache_x - $::env(CHANNEL_X)}] $south $cache_x [expr {$south + $::env(CACHE_HEIGHT)}]] \
   [list [expr {$cache_x + $::env(CACHE_WIDTH)}] $south $east_x [expr {$south + $::env(CACHE_HEIGHT)}]]]
 foreach channel $channels {
-  create_blockage -region $channel
+  create_blockage -region $channel -soft
 }

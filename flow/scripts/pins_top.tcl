@@ -6,12 +6,13 @@ source $::env(SCRIPTS)/pins.tcl
 set width [expr {$::env(STRIP_WEST) + 2 * $::env(SLICE_WIDTH) + 2 * $::env(CHANNEL_X) + $::env(CACHE_WIDTH) + $::env(STRIP_EAST)}]
 set height [expr {$::env(STRIP_SOUTH) + $::env(CACHE_HEIGHT) + $::env(STRIP_NORTH)}]
 
-# west and east, centered
+# West pins are centered. East pins start at the south strip, which carries
+# leaves and completions from slices 0 and 1 eastward to the lanes.
 set ray_pins [ports_bits {ray_in_ready ray_in_valid ray_in_id ray_in_data}]
 place_edge $ray_pins west [centered_start $ray_pins [expr {$height / 2}]]
 set east_pins [ports_bits {leaf_valid leaf_ready leaf_ray_id leaf_addr leaf_tmax
   tmax_valid tmax_ready tmax_ray_id tmax_hit tmax_value done_valid done_ready done_ray_id}]
-place_edge $east_pins east [centered_start $east_pins [expr {$height / 2}]]
+place_edge $east_pins east [expr {$::env(STRIP_SOUTH) - 12.0}]
 
 # north, in the node cache's order and centered on it, so that each fill bit
 # runs straight down to its cache pin

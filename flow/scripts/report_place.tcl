@@ -59,36 +59,41 @@ line [format "worst slack from inputs %.1f ps, to outputs %.1f ps" \
   [get_property [lindex [find_timing_paths -from $inputs -path_delay max] 0] slack] \
   [get_property [lindex [find_timing_paths -to $outputs -path_delay max] 0] slack]]
 
-# Bank selection reads the low bits of each line address. Its paths run from
-# those bits to the endpoints that the other line bits do not reach, and they
-# keep 120 ps of margin for the late change to bank selection.
+# Bank selection reads the low bits of each line address. Its paths run to
+# the endpoints that every bank bit reaches and no other line bit does (the
+# decoded bank, not the stored line), and they keep 120 ps of margin for the
+# late change to bank selection.
+proc fanout_names {ports} {
+  return [lmap pin [get_fanout -from $ports -endpoints_only -flat] { get_full_name $pin }]
+}
 if {[info exists ::env(BANK_PORTS)]} {
   lassign $::env(BANK_LINE) line_width bank_bits
   foreach bus $::env(BANK_PORTS) {
-    set bits [get_ports $bus*]
-    set count [expr {[llength $bits] / $line_width}]
+    set count [expr {[llength [get_ports $bus*]] / $line_width}]
     for {set line 0} {$line < $count} {incr line} {
       set base [expr {$line * $line_width}]
-      set bank [get_ports [lmap bit [lrange [lsort -dictionary [lmap port $bits { get_full_name $port }]] 0 end] {
-        regexp {\[(\d+)\]} $bit -> index
-        expr {$index >= $base && $index < $base + $bank_bits ? $bit : [continue]}
-      }]]
-      set rest [get_ports [lmap bit [lmap port $bits { get_full_name $port }] {
-        regexp {\[(\d+)\]} $bit -> index
-        expr {$index >= $base + $bank_bits && $index < $base + $line_width ? $bit : [continue]}
-      }]]
-      set others [lmap pin [get_fanout -from $rest -endpoints_only -flat] { get_full_name $pin }]
-      set ends [lmap pin [get_fanout -from $bank -endpoints_only -flat] {
-        expr {[get_full_name $pin] in $others ? [continue] : $pin}
-      }]
+      set bank {}
+      set ends {}
+      for {set bit 0} {$bit < $line_width} {incr bit} {
+        set port [get_ports "$bus\[[expr {$base + $bit}]\]"]
+        if {$bit < $bank_bits} {
+          lappend bank $port
+          set reached [fanout_names $port]
+          set ends [expr {$bit ? [lmap name $ends { expr {$name in $reached ? $name : [continue]} }] : $reached}]
+        } else {
+          set reached [fanout_names $port]
+          set ends [lmap name $ends { expr {$name in $reached ? [continue] : $name} }]
+        }
+      }
       if {![llength $ends]} {
         line "bank bits of $bus line $line reach no endpoint of their own"
         continue
       }
-      set path [lindex [find_timing_paths -from $bank -to $ends -path_delay max] 0]
-      line [format "bank path from %s line %d: slack %.1f ps, to %s" $bus $line \
-        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
-      report_checks -from $bank -to $ends -path_delay max -digits 1 >> $::env(REPORTS_DIR)/place_bank_paths.txt
+      set pins [get_pins $ends]
+      set path [lindex [find_timing_paths -from $bank -to $pins -path_delay max] 0]
+      line [format "bank path from %s line %d: slack %.1f ps, to %s (%d endpoints)" $bus $line \
+        [get_property $path slack] [get_full_name [get_property $path endpoint]] [llength $ends]]
+      report_checks -from $bank -to $pins -path_delay max -digits 1 >> $::env(REPORTS_DIR)/place_bank_paths.txt
     }
   }
 }

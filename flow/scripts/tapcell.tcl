@@ -1,11 +1,12 @@
 # Well taps and end caps
 
-# Rows narrower than 14 um beside a macro get no tap, so they are removed and
-# no cell can stand there.
+# Every row segment gets an end cap, which is a tap, at both ends. Partitions
+# drop row segments under 14 um beside a macro, so that no cell stands in a
+# sliver; the top keeps its 10 um strips, whose rows are tapped at both ends.
 tapcell \
   -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \
   -endcap_master $::env(TAP_CELL_NAME) \
   -halo_width_x $::env(MACRO_ROWS_HALO_X) \
   -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
-  -row_min_width 14
+  -row_min_width $::env(TAP_ROW_MIN_WIDTH)

@@ -1,0 +1,12 @@
+# Flow-only margin for the late change to bank selection, not a sign-off
+# constraint: the line bits that bank selection reads are timed 120 ps short
+# of the period, so that placement and repair keep room for an XOR there.
+set bank_bits {}
+foreach {bus lines} {req_line 4 fill_line 1} {
+  for {set line 0} {$line < $lines} {incr line} {
+    for {set bit 0} {$bit < 2} {incr bit} {
+      lappend bank_bits [get_ports "$bus\[[expr {$line * 26 + $bit}]\]"]
+    }
+  }
+}
+set_max_delay 880 -from $bank_bits
