@@ -163,11 +163,12 @@ C7   Misses to one bank can take all eight         low       One free entry is k
      then retried until one frees.                           a reserve is idle for another bank.               most two entries, so they do not cover
                                                                                                                it.
 
-C8   rst_n drives the reset flops directly with    medium    None yet. Flat timing decides whether the         Flat timing of the rst_n paths (planned,
-     no register of its own. It arrives at the               partitions' rst_n budget is cut or rst_n gets a   not run).
-     partition pins after 400 ps outside the unit            register at the top.
-     and the top's wiring, while the partition
-     constraints assume 350 ps there.
+C8   rst_n drove the reset flops directly with     medium    rst_n goes into one register at the top, which    Placement of the top with the registered
+     no register of its own. It arrived at the               drives the strips and partitions. The core        reset (runs/placement.rst); the
+     partition pins after 400 ps outside the unit            enters and leaves reset one edge later, and the   testbench's reset_core, reset_reg and
+     and the top's wiring, while the partition               interface states it. The placed top missed        reset_both runs check the ports from the
+     constraints assume 350 ps there.                        timing by 222 ps on these paths before.           second edge of the reset.
+
 ===  ============================================  ========  ================================================  ========================================
 
 A run marked pass is one of the testbench's twelve runs in Verilator at

@@ -219,6 +219,12 @@ reset              minimum length         ports while asserted
 ``reg_rst_n``      4 ``reg_clk`` cycles   ``reg_ack`` low, the core's ports keep working
 =================  =====================  =====================================================
 
+The core samples ``rst_n`` into a register first, so it enters reset at the second
+rising edge that samples ``rst_n`` low and leaves reset one edge after ``rst_n`` is
+sampled high. The ports in the table are quiet from that second edge until one edge
+after the reset ends. A transfer in the first cycle of ``rst_n`` is accepted as in any
+other cycle and is then lost with the rest of the traffic in flight.
+
 ``rst_n`` alone drops every ray in flight without a completion, empties the node
 cache, clears every register and waits for fills that it ignores. After it ends, the
 unit is idle. A ray offered in the first cycle after it waits for ``ray_in_ready``.

@@ -456,9 +456,15 @@ reset          minimum length            what sets the length
                                          level
 =============  ========================  ================================================
 
+The top takes ``rst_n`` into one register before it fans out to the strips and
+partitions, so the core enters reset at the second rising edge that samples
+``rst_n`` low and leaves it one edge after ``rst_n`` is sampled high again. A
+transfer in the first cycle of ``rst_n`` is accepted as in any other cycle and then
+cleared with the rest of the traffic in flight.
+
 ``rst_n`` alone clears every slot, so rays in flight are dropped without a
 completion, and clears the cache, the credits and the registers (ROOT, STATUS and
-the counters go to zero). No port accepts a transfer while it is asserted. Fills
+the counters go to zero). No port accepts a transfer while the core is in reset. Fills
 and tmax updates that arrive are dropped or held as *Fairmont-RTU interface*
 describes, as is a register transfer that overlaps it.
 
@@ -642,11 +648,10 @@ those pins through bank selection to the first register may take at most
 1000 - 30 - 350 - 120 - setup (10 to 25 ps), that is 475 to 490 ps. The placement
 report lists the worst slack from ``req_line`` and ``fill_line``.
 
-``rst_n`` is the exception to the shares above. It reaches the partitions' reset
-flops from the unit's pin through the top's buffers without a register, so the
-400 ps outside the unit, the top's wiring and each partition's 650 ps must fit one
-cycle together, which the 350 ps that the partition constraints assume does not
-cover (see *Fairmont-RTU design review*).
+``rst_n`` follows the same shares once it is registered. The unit's pin goes into
+one register in the south strip, and that register drives the partitions' ``rst_n``
+pins and the strips' reset logic through the top's buffers, with the same 350 ps at
+a partition pin as any other crossing.
 
 
 Protocol models

@@ -131,10 +131,18 @@ module rtu_top
   logic [SLICES-1:0] depth_error;
   logic miss_event;
 
+  // Core reset, registered once before it fans out across the die. The
+  // partitions and strips enter and leave reset one cycle after rst_n.
+  logic core_rst_n;
+
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n;
+  end
+
   // west strip: ray intake
   rtu_top_intake u_intake (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .ray_in_valid(ray_in_valid),
     .ray_in_ready(ray_in_ready),
     .ray_in_id(ray_in_id),
@@ -152,7 +160,7 @@ module rtu_top
       .WIDTH(RAY_ID_W + RAY_W)
     ) u_ray_stage (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(core_rst_n),
       .scan_en(scan_en),
       .in_valid(dispatch[s]),
       .in_data({intake_ray_id, intake_ray_data}),
@@ -164,7 +172,7 @@ module rtu_top
       .WIDTH(LEAF_W)
     ) u_leaf_spine (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(core_rst_n),
       .scan_en(scan_en),
       .in_valid(slice_leaf_valid[s]),
       .in_data(slice_leaf[s]),
@@ -176,7 +184,7 @@ module rtu_top
       .WIDTH(RAY_ID_W)
     ) u_done_spine (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(core_rst_n),
       .scan_en(scan_en),
       .in_valid(slice_done_valid[s]),
       .in_data(slice_done_ray_id[s]),
@@ -193,7 +201,7 @@ module rtu_top
       .CREDITS(4)
     ) u_leaf_lane (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(core_rst_n),
       .scan_en(scan_en),
       .in_valid(spine_leaf_valid[2*lane +: 2]),
       .in_data(spine_leaf[2*lane +: 2]),
@@ -218,7 +226,7 @@ module rtu_top
     .CREDITS(2)
   ) u_done_merge (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .in_valid(spine_done_valid),
     .in_data(spine_done_ray_id),
@@ -232,7 +240,7 @@ module rtu_top
   // east strip: tmax updates, then one copy for each pair of slices
   rtu_top_updates u_updates (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .tmax_valid(tmax_valid),
     .tmax_ready(tmax_ready),
     .tmax_ray_id(tmax_ray_id),
@@ -251,7 +259,7 @@ module rtu_top
         .WIDTH(UPDATE_W)
       ) u_update_stage (
         .clk(clk),
-        .rst_n(rst_n),
+        .rst_n(core_rst_n),
         .scan_en(scan_en),
         .in_valid(accepted_valid[lane]),
         .in_data({accepted_ray_id[lane*RAY_ID_W +: RAY_ID_W], accepted_hit[lane], accepted_tmax[lane*32 +: 32]}),
@@ -272,7 +280,7 @@ module rtu_top
     .CREDITS(2)
   ) u_miss_merge (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .in_valid(cache_miss_valid),
     .in_data(cache_miss_line),
@@ -313,7 +321,7 @@ module rtu_top
 
   rtu_reg_block u_reg_block (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .request(request),
     .request_write(request_write),
     .request_addr(request_addr),
@@ -335,7 +343,7 @@ module rtu_top
   // partitions
   rtu_node_cache u_node_cache (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .scan_in(scan_in[19:16]),
     .scan_out(scan_out[19:16]),
@@ -364,7 +372,7 @@ module rtu_top
 
   rtu_slice u_slice0 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .scan_in(scan_in[3:0]),
     .scan_out(scan_out[3:0]),
@@ -405,7 +413,7 @@ module rtu_top
 
   rtu_slice u_slice1 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .scan_in(scan_in[7:4]),
     .scan_out(scan_out[7:4]),
@@ -446,7 +454,7 @@ module rtu_top
 
   rtu_slice u_slice2 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .scan_in(scan_in[11:8]),
     .scan_out(scan_out[11:8]),
@@ -487,7 +495,7 @@ module rtu_top
 
   rtu_slice u_slice3 (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .scan_en(scan_en),
     .scan_in(scan_in[15:12]),
     .scan_out(scan_out[15:12]),

@@ -126,7 +126,8 @@ module rtu_tb;
   bit done_ready_high;
 
   // observation
-  logic rst_before;
+  logic [1:0] rst_history;
+  bit reset_acted;
   bit reset_seen;
   bit reset_entered;
   logic [1:0] leaf_valid_before;
@@ -309,12 +310,14 @@ module rtu_tb;
     core_release_edge_ns = 0.0;
   end
 
+  // The core registers rst_n once, so it enters and leaves reset one edge after the edge that
+  // samples the change. These two times are those later edges.
   always @(negedge clk) begin
     if (core_reset_request && rst_n) begin
-      core_reset_edge_ns = $realtime + period_ns / 2.0;
+      core_reset_edge_ns = $realtime + 1.5 * period_ns;
     end
     if (!core_reset_request && !rst_n) begin
-      core_release_edge_ns = $realtime + period_ns / 2.0;
+      core_release_edge_ns = $realtime + 1.5 * period_ns;
     end
     rst_n = !core_reset_request;
   end
@@ -426,18 +429,15 @@ module rtu_tb;
   endtask
 
   // west intake driver
+  // A ray stays offered across a core reset until ray_in_ready takes it.
   always @(negedge clk) begin
     int id;
-    if (ray_taken || core_reset_request) begin
-      if (!ray_taken && presenting) begin
-        free_ids.push_front(int'(ray_in_id));
-        rays_left++;
-      end
+    if (ray_taken) begin
       ray_taken = 0;
       presenting = 0;
       ray_in_valid = 0;
     end
-    if (!presenting && !core_reset_request && dispatch_enable && rays_left > 0 && in_flight < in_flight_limit
+    if (!presenting && dispatch_enable && rays_left > 0 && in_flight < in_flight_limit
         && free_ids.size() > 0 && $urandom_range(99) < intake_percent) begin
       id = free_ids.pop_front();
       if (ray_list.size() > 0) begin
@@ -601,7 +601,7 @@ module rtu_tb;
     free_ids = again;
     reused_id = (again.size() > 0) ? again[0] : -1;
     for (int id = 0; id < id_limit; id++) begin
-      if (!(id inside {again})) begin
+      if (!(id inside {again}) && !(presenting && id == int'(ray_in_id))) begin
         free_ids.push_back(id);
       end
     end
@@ -617,27 +617,29 @@ module rtu_tb;
       $finish;
     end
 
-    if (!rst_n) begin
+    // The ports show the reset state when rst_n was sampled low two edges ago. Until then they work
+    // as usual, and what they transfer is lost when the core enters reset.
+    if (!rst_history[1]) begin
       if (!reset_entered) begin
         reset_entered = 1;
+        reset_acted = 1;
         reset_scoreboard();
       end
-      if (rst_before === 1'b0) begin
-        reset_seen = 1;
-        if (ray_in_ready !== 1'b0 || tmax_ready !== 2'b00 || leaf_valid !== 2'b00 || done_valid !== 1'b0 || miss_valid !== 1'b0) begin
-          fail("a port is active while the core is in reset");
+      reset_seen = 1;
+      if (ray_in_ready !== 1'b0 || tmax_ready !== 2'b00 || leaf_valid !== 2'b00 || done_valid !== 1'b0 || miss_valid !== 1'b0) begin
+        fail("a port is active while the core is in reset");
+      end
+      if (rst_n && first_cycle_access) begin
+        if (ray_in_valid && tmax_valid[0] && fill_valid && leaf_ready == 2'b11 && done_ready && miss_ready) begin
+          $display("cycle %0d: cycle %0d after the end of rst_n with every input port active", cycle + 1,
+                   rst_history[0] ? 2 : 1);
+        end else begin
+          fail("bench: an input port idle in a first cycle after the core reset");
         end
       end
       leaf_valid_before = '0;
       done_valid_before = 0;
-    end else begin
-      if (reset_entered && first_cycle_access) begin
-        if (ray_in_valid && tmax_valid[0] && fill_valid && leaf_ready == 2'b11 && done_ready && miss_ready) begin
-          $display("cycle %0d: first cycle after the core reset with every input port active", cycle + 1);
-        end else begin
-          fail("bench: an input port idle in the first cycle after the core reset");
-        end
-      end
+    end else if (reset_acted) begin
       reset_entered = 0;
       if (reset_seen && ($isunknown(ray_in_ready) || $isunknown(leaf_valid) || $isunknown(done_valid)
                          || $isunknown(miss_valid) || $isunknown(tmax_ready))) begin
@@ -720,7 +722,7 @@ module rtu_tb;
       done_ready_before = done_ready;
       done_id_before = done_ray_id;
     end
-    rst_before = rst_n;
+    rst_history = {rst_history[0], rst_n};
   end
 
   // sequence steps
@@ -885,14 +887,15 @@ module rtu_tb;
     return word;
   endfunction
 
-  // core reset of a given length, with an access on every input port in the first cycle after it
+  // Core reset of a given length, with an access on every input port in the first cycle after rst_n
+  // and in the first cycle after the core's own reset. The second stray fill meets a core out of reset.
   task automatic core_reset(input int length, input bit every_port);
     logic [LINE_W-1:0] root_line;
     core_reset_request = 1;
     wait_cycles(length);
     first_cycle_access = every_port;
+    root_line = LINE_W'(root_address >> 6);
     if (every_port) begin
-      root_line = LINE_W'(root_address >> 6);
       u_l1.send_stray(root_line, stray_node());
       stray_edge = cycle + 1;
       u_triangle.send_stray(STRAY_ID);
@@ -902,6 +905,10 @@ module rtu_tb;
       intake_percent = 100;
     end
     core_reset_request = 0;
+    wait_cycles(1);
+    if (every_port) begin
+      u_l1.send_stray(root_line, stray_node());
+    end
     wait_cycles(1);
     first_cycle_access = 0;
     u_triangle.ready_high = 0;
@@ -1165,6 +1172,7 @@ module rtu_tb;
     logic [LINE_W-1:0] stale_lines [$];
     longint waited;
     load_case("misses");
+    u_l1.alias_root = 1;
     set_root(root_address);
     u_l1.set_latency(20, 120);
     u_triangle.latency_min = 2;
@@ -1688,7 +1696,8 @@ module rtu_tb;
     done_ready_percent = 100;
     done_ready_low = 0;
     done_ready_high = 0;
-    rst_before = 1;
+    rst_history = 2'b11;
+    reset_acted = 0;
     reset_seen = 0;
     reset_entered = 0;
     leaf_valid_before = '0;

@@ -56,6 +56,8 @@ module rtu_tb_l1
   logic [LINE_W-1:0] stray_line;
   logic [NODE_W-1:0] stray_data;
   bit in_reset;
+  logic [1:0] rst_history;
+  bit reset_acted;
   longint fill_edge [int];
   longint miss_edge [int];
   longint stale_fill_edge [int];
@@ -104,6 +106,8 @@ module rtu_tb_l1
     stray_line = '0;
     stray_data = '0;
     in_reset = 1;
+    rst_history = 2'b11;
+    reset_acted = 0;
     shown_edge = 0;
     shown_valid = 0;
     shown_ready = 0;
@@ -293,13 +297,17 @@ module rtu_tb_l1
     logic shown_again;
     fill_t entry;
 
-    shown_again = shown_valid && !shown_ready && !in_reset;
+    // A fill driven now lands in the core's reset when rst_n is low at this sample. The miss port
+    // still works for two more edges, and a miss taken then is lost with the core's state.
+    in_reset = !rst_n;
     if (!rst_n) begin
-      in_reset = 1;
-      misses_since_reset = 0;
       forget_resident();
-    end else begin
-      in_reset = 0;
+    end
+    shown_again = shown_valid && !shown_ready;
+    if (!rst_history[1]) begin
+      reset_acted = 1;
+      misses_since_reset = 0;
+    end else if (reset_acted) begin
       if (shown_again && (!miss_valid || miss_line != shown_line)) begin
         fail("miss request changed or withdrawn before it was taken");
       end
@@ -336,9 +344,10 @@ module rtu_tb_l1
         end
       end
     end
-    shown_valid = miss_valid && rst_n;
+    shown_valid = miss_valid && rst_history[1] && reset_acted;
     shown_ready = miss_ready;
     shown_line = miss_line;
+    rst_history = {rst_history[0], rst_n};
   end
 
 endmodule

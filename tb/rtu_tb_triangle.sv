@@ -38,6 +38,7 @@ module rtu_tb_triangle
   answer_t pending [2][$];
   bit [1:0] taken;
   bit in_reset;
+  logic [1:0] rst_history;
   bit stray_request;
   int stray_id;
 
@@ -52,6 +53,7 @@ module rtu_tb_triangle
     hold_new = 0;
     taken = '0;
     in_reset = 1;
+    rst_history = 2'b00;
     stray_request = 0;
     stray_id = 0;
     leaf_ready = '0;
@@ -154,13 +156,16 @@ module rtu_tb_triangle
   end
 
   // observe
+  // The update port keeps working for two edges after rst_n falls. The answers are dropped once the
+  // port is quiet, and not after rst_n rises, so that an update offered then waits for tmax_ready.
   always @(posedge sample) begin
-    in_reset = !rst_n;
+    in_reset = !rst_n && !rst_history[1];
     for (int lane = 0; lane < 2; lane++) begin
-      if (tmax_valid[lane] && tmax_ready[lane] && rst_n) begin
+      if (tmax_valid[lane] && tmax_ready[lane] && rst_history[1]) begin
         taken[lane] = 1;
       end
     end
+    rst_history = {rst_history[0], rst_n};
   end
 
 endmodule
