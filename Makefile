@@ -17,6 +17,7 @@ test-model:
 include model/model.mk
 include flow/flow.mk
 include signoff/signoff.mk
+include scripts/checks.mk
 
 # continuous integration
 ci: ci-model ci-function ci-place ci-early ci-floorplan

@@ -40,7 +40,9 @@ array set macro_orientation {
   rtu_node_cache {*data_lo* R0 *data_hi* MY *_tag* {R0 MY}}
   rtu_top {*u_slice0* R0 *u_slice1* R0 *u_slice2* MY *u_slice3* MY *u_node_cache* R0}
 }
-set halo 2.16
+# Rows keep the flow's macro halo: 2.16 um in the partitions, 1.08 um at the top.
+array set halo_by_level {rtu_slice 2.16 rtu_node_cache 2.16 rtu_top 1.08}
+set halo $halo_by_level($level)
 set slvt_limit 25.0
 
 # flow settings

@@ -1,0 +1,41 @@
+// Clock gate models for the ASAP7 ICG cells, which Yosys's Liberty reader skips
+
+// The enable latch is open while CLK is low, so GCLK follows CLK whenever
+// ENA or the test enable SE was high before the rising edge.
+`define ICG_CELL(name) \
+module name (input CLK, input ENA, input SE, output GCLK); \
+  reg enabled; \
+  always @(CLK or ENA or SE) if (!CLK) enabled = ENA | SE; \
+  assign GCLK = CLK & enabled; \
+endmodule
+
+`ICG_CELL(ICGx1_ASAP7_75t_R)
+`ICG_CELL(ICGx1_ASAP7_75t_L)
+`ICG_CELL(ICGx1_ASAP7_75t_SL)
+`ICG_CELL(ICGx2_ASAP7_75t_R)
+`ICG_CELL(ICGx2_ASAP7_75t_L)
+`ICG_CELL(ICGx2_ASAP7_75t_SL)
+`ICG_CELL(ICGx2p67DC_ASAP7_75t_R)
+`ICG_CELL(ICGx2p67DC_ASAP7_75t_L)
+`ICG_CELL(ICGx2p67DC_ASAP7_75t_SL)
+`ICG_CELL(ICGx3_ASAP7_75t_R)
+`ICG_CELL(ICGx3_ASAP7_75t_L)
+`ICG_CELL(ICGx3_ASAP7_75t_SL)
+`ICG_CELL(ICGx4DC_ASAP7_75t_R)
+`ICG_CELL(ICGx4DC_ASAP7_75t_L)
+`ICG_CELL(ICGx4DC_ASAP7_75t_SL)
+`ICG_CELL(ICGx4_ASAP7_75t_R)
+`ICG_CELL(ICGx4_ASAP7_75t_L)
+`ICG_CELL(ICGx4_ASAP7_75t_SL)
+`ICG_CELL(ICGx5_ASAP7_75t_R)
+`ICG_CELL(ICGx5_ASAP7_75t_L)
+`ICG_CELL(ICGx5_ASAP7_75t_SL)
+`ICG_CELL(ICGx5p33DC_ASAP7_75t_R)
+`ICG_CELL(ICGx5p33DC_ASAP7_75t_L)
+`ICG_CELL(ICGx5p33DC_ASAP7_75t_SL)
+`ICG_CELL(ICGx6p67DC_ASAP7_75t_R)
+`ICG_CELL(ICGx6p67DC_ASAP7_75t_L)
+`ICG_CELL(ICGx6p67DC_ASAP7_75t_SL)
+`ICG_CELL(ICGx8DC_ASAP7_75t_R)
+`ICG_CELL(ICGx8DC_ASAP7_75t_L)
+`ICG_CELL(ICGx8DC_ASAP7_75t_SL)
