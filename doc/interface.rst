@@ -11,10 +11,9 @@ Ports
 -----
 
 Every output comes straight from a flop and every input goes straight into one,
-through buffers only. There are two exceptions. An inbound ready drives the load
-enable of its own output register, and ``rst_n`` drives the synchronous reset of
-the control flops directly, through its own buffer tree, without a register of its
-own.
+through buffers only. The exception is an inbound ready, which drives the load
+enable of its own output register. ``rst_n`` too goes into one register, whose
+output drives the synchronous reset of the control flops.
 
 West: ray intake
 ~~~~~~~~~~~~~~~~

@@ -821,8 +821,9 @@ These have been run for this document:
 * the flow's first synthesis, which sized the outlines above.
 
 The fixed latencies inside the unit (5, 4 and 7 cycles) are read from the RTL and
-are not checked by the testbench, which measures only pin to pin. The testbench does
-not force bank conflicts, does not check the exact tmax value or NODE_VISITS beyond
-its bounds, and does not run scan or four-state checks (Verilator is two-state). No
-placement, timing, power or congestion figure is given here, because none has a
-recorded run yet.
+are not checked by the testbench, which measures only pin to pin. The testbench
+checks each ray's node visits against the reference model's count, exactly where at
+most two rays are in flight (22 rays) and as a lower bound elsewhere. It does not
+force bank conflicts or check the exact tmax value. Scan shift and the four-state
+reset check are the project's own scripts (``make scan-shift``, ``make four-state``).
+Placement, timing and routing figures are in the run records.

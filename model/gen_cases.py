@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import rtu_model as model
 import scenes
 
-CASES = ("workload", "misses", "deep", "parallel")
+CASES = ("workload", "misses", "deep", "parallel", "grazing")
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
@@ -63,6 +63,8 @@ def write_case(name):
               index_words, 8)
     write_hex(os.path.join(folder, "leaves.hex"), f"{name} case, ray, leaf address, flags, hit distance",
               entries, 32)
+    write_hex(os.path.join(folder, "visits.hex"), f"{name} case, node visits per ray when tmax is never lowered",
+              [record.open_trace.visits for record in analysis.records], 8)
     print(f"{name}: {analysis.summary()}, {len(entries)} entries")
 
 

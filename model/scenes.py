@@ -421,6 +421,130 @@ def parallel_scene():
     return Scene("parallel", triangles, tree, rays)
 
 
+# rays on the box test's own hit boundary
+
+GRAZING_BASE_RAYS = 600
+GRAZING_PER_BUCKET = 7
+GRAZING_MOVES = 4
+
+
+def plane_units(terms, low, high):
+    """Widened near and far of one axis in fine units, before the compare rounding."""
+    coarse_units, scale_units, _, negative = terms
+    base_units = coarse_units << model.FINE_BITS
+    if negative:
+        return base_units - high * scale_units - model.WIDEN, base_units - low * scale_units + model.WIDEN
+    return base_units + low * scale_units - model.WIDEN, base_units + high * scale_units + model.WIDEN
+
+
+def next_binary32(value, steps):
+    bits = model.bits_from_float(value)
+    if value == 0.0:
+        return value
+    return model.float_from_bits(bits + steps)
+
+
+def coarse_moves(origin_bits, inverse_bits, plane_bits, exponent):
+    """Whether the coarse term B of an axis moves when the difference or the product is one
+    binary32 step off, the size of error that the axis unit's rounding could make."""
+    terms = model.axis_terms(origin_bits, inverse_bits, plane_bits, exponent)
+    inverse = model.float_from_bits(inverse_bits)
+    difference = model.round_flush(model.float_from_bits(plane_bits) - model.float_from_bits(origin_bits))
+    coarse, power = terms[2], terms[2] - model.COARSE_BITS
+    for steps in (-1, 1):
+        for base in (model.round_flush(next_binary32(difference, steps) * inverse),
+                     next_binary32(model.round_flush(difference * inverse), steps)):
+            if base != 0.0 and math.isfinite(base) and abs(base) < math.ldexp(1.0, coarse):
+                if math.floor(base / math.ldexp(1.0, power)) != terms[0]:
+                    return True
+    return False
+
+
+def boundary_candidates(tree, rays):
+    """Leaf children whose entry or exit is set by one plane, keyed by (lane, axis, plane, side).
+
+    Each candidate is (fine-unit magnitude, ray, node line, child, bound value, coarse moves).
+    """
+    found = {}
+    for ray in rays:
+        trace = model.traverse(ray, tree.by_line, tree.root_address)
+        for line in sorted(set(line for line, _ in trace.path)):
+            node = tree.by_line[line]
+            result = model.box_test(ray, node)
+            terms = [model.axis_terms(ray.origin[axis], ray.inverse[axis], node.origin[axis], node.exponent[axis])
+                     for axis in range(3)]
+            for child in range(4):
+                if not result.hit[child] or node.kind[child] != model.CHILD_LEAF:
+                    continue
+                for axis in range(3):
+                    if terms[axis] is None:
+                        continue
+                    near_units, far_units = plane_units(terms[axis], node.low[child][axis], node.high[child][axis])
+                    near, far = model.child_interval(terms[axis], node.low[child][axis], node.high[child][axis])
+                    negative = terms[axis][3]
+                    binding = [(side, value, units) for side, value, units, bound
+                               in (("near", near, near_units, result.entry[child]),
+                                   ("far", far, far_units, result.exit[child])) if value == bound and value > 0]
+                    if not binding:
+                        continue
+                    moves = coarse_moves(ray.origin[axis], ray.inverse[axis], node.origin[axis], node.exponent[axis])
+                    for side, value, units in binding:
+                        key = (child % 2, axis, negative, side)
+                        found.setdefault(key, []).append((abs(units), ray, line, child, value, moves))
+    return found
+
+
+def boundary_pair(ray, side, bound):
+    """Two rays whose interval is one point: exactly on a bound, and one compare step outside it.
+
+    Compare floats keep 17 significant bits, so the next one is 128 binary32 steps away. A point
+    interval keeps the traversal to the few boxes around that point.
+    """
+    bits = model.bits_from_float(bound)
+    outside = bits - 128 if side == "near" else bits + 128
+    return Ray(ray.origin, ray.inverse, bits, bits), Ray(ray.origin, ray.inverse, outside, outside)
+
+
+def boundary_rays(tree, rays):
+    """Pairs of rays on both sides of the hit boundary of one leaf child, for every lane, axis,
+    direction sign and side. A small fine-unit magnitude keeps the compare rounding exact, so an
+    error of one fine step moves the result, and a spread of magnitudes exercises every shift.
+    Where one binary32 step in the axis terms moves B, a rounding error there shows as well."""
+    found = boundary_candidates(tree, rays)
+    chosen = []
+    for key in sorted(found):
+        by_width = {}
+        for candidate in sorted(found[key], key=lambda item: item[0]):
+            by_width.setdefault(candidate[0].bit_length(), []).append(candidate)
+        widths = sorted(by_width)
+        spread = sorted(set(widths[(len(widths) - 1) * step // (GRAZING_PER_BUCKET - 2)]
+                            for step in range(GRAZING_PER_BUCKET - 1)))
+        picks = by_width[widths[0]][1:2] + [by_width[width][0] for width in spread]
+        picks += [candidate for candidate in found[key] if candidate[5]][:GRAZING_MOVES]
+        for _, ray, line, child, bound, _ in picks:
+            hit_ray, miss_ray = boundary_pair(ray, key[3], bound)
+            address = tree.by_line[line].reference[child]
+            hit_trace = model.traverse(hit_ray, tree.by_line, tree.root_address)
+            miss_trace = model.traverse(miss_ray, tree.by_line, tree.root_address)
+            hit_requests = [request for request, _ in hit_trace.requests]
+            miss_requests = [request for request, _ in miss_trace.requests]
+            if address not in hit_requests or address in miss_requests:
+                continue
+            if line not in [visit for visit, _ in miss_trace.path]:
+                continue
+            chosen += [hit_ray, miss_ray]
+    return chosen
+
+
+def grazing_scene():
+    """The workload tree with rays that meet leaf boxes exactly on the widened bound."""
+    _, size, grid, spacing, triangles = workload_geometry()
+    tree = build_tree(triangles, "sah", 4)
+    base = Scene("grazing", triangles, tree, [])
+    rays = workload_scene().rays + random_rays(base, GRAZING_BASE_RAYS, 41)
+    return Scene("grazing", triangles, tree, boundary_rays(tree, rays))
+
+
 def random_rays(scene, count, seed):
     """Rays from anywhere around the scene, with zero direction components now and then."""
     rng = random.Random(seed)
@@ -444,6 +568,7 @@ BUILDERS = {
     "misses": misses_scene,
     "deep": deep_scene,
     "parallel": parallel_scene,
+    "grazing": grazing_scene,
 }
 
 

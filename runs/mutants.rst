@@ -68,3 +68,71 @@ no case ray lies that close to a box face, so only a case of rays placed tangent
 box faces would show them. Two restart-search survivors add re-descent visits
 without changing a leaf, which only a per-ray visit count would show. The
 remaining shortfalls stand in ``signoff/pending``.
+
+Reset register and the third round of tests
+-------------------------------------------
+
+Once the top registers ``rst_n``, the ports stay active for one more edge after
+``rst_n`` is first sampled low, and the core leaves reset one edge after it is
+sampled high. The bench now checks the ports quiet from the second edge until one
+edge after the reset ends, scoreboards whatever the ports transfer before that as
+traffic lost to the reset, and keeps a ray offered across the reset. Built against
+the previous top (no reset register), it fails reset_core and misses_invalidate with
+``a port is active while the core is in reset``. The slice level was rerun with this
+bench alone (``--only mutants -j 2``, 926 s) and gave the same 19 of 30.
+
+The bench then gained these checks:
+
+* a grazing case from the model: 372 rays whose interval is one point, exactly on
+  the widened near or far bound of a leaf box or one compare step outside it, for
+  each lane, axis, direction sign and side, with small fine-unit magnitudes and with
+  points where one binary32 step in the axis terms moves the coarse term;
+* node visits against the model's ``visits.hex``: at least the model's count with
+  every ray in flight, and exactly it with two rays in flight (20 grazing rays and
+  two deep ones);
+* a tree of the bench's own in which all 256 slots hold a ray with 64 leaves and no
+  answers, each of which must stop with 60 to 63 unanswered leaf requests, and whose
+  leaf addresses carry every low-bit pattern;
+* at most 63 unanswered leaf requests per ray, every leaf of a ray on one lane, rays
+  taken by an empty unit spread over the slices in turn, and a burst into one freed
+  slice kept on its lane.
+
+The twelve runs take 30 to 36 s together on a loaded machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules, before
+     - after
+     - control logic, after
+   * - ``rtu_slice``
+     - 19
+     - 22 (``--only mutants -j 1``, 1,738 s)
+     - 16 of 20 (passes)
+   * - ``rtu_top``
+     - 20
+     - 24 (``--only mutants -j 2``, 2,269 s)
+     - passes
+
+The slice now catches the lane's near-plane bit, the sign compare of the hit order
+and the low bit of a child reference in the box tester's delay line. Of the eight
+that remain, two only keep an SRAM read enable high (the ray record and a stack
+register file), where the reads are never used. The tmin key of a NaN bound (a fraction
+bit in an infinite key that is never the larger one) and the range test of an
+infinite near key (which only a near plane at plus infinity would reach) look
+unobservable. The other four need a point interval on one particular rounding: the
+sticky mask and the trailing-zero count of the axis difference, a Booth digit of the
+axis product, and the leading-zero count of a near position below 2^7 fine steps.
+In control logic, one restart-search condition at level 11 can never differ (a path
+below level 11 always holds a nonzero trail entry there), and the one at level 14
+needs a restart whose target is level 14, which no case ray makes.
+
+The top now catches the slot leaf-count bit, the intake round-robin bit, a carry-save
+bit of a lane, the tmax rounding, a bit of a lane's near result and a bit of the slot
+scheduler's first-ready search. Its six survivors are the pop-level compare of a
+slice step (the wrong trail level moves only when a later restart reads it, and the
+exact visit counts cover 22 rays), an overflow test of the axis rounding, the sign
+equality of one near-bound compare, a spare-entry search of the cache's miss table,
+one bit of the axis product and a clock gate's clock in a lane's converter. Neither
+level was rerun with another seed, and the node cache was not rerun.

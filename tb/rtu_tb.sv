@@ -16,6 +16,9 @@ module rtu_tb;
   localparam real REG_PERIOD_NS = 5.0;
   localparam int ERROR_LIMIT = 30;
   localparam int STRAY_ID = RAY_IDS - 1;
+  localparam int LEAF_LIMIT = 63;
+  localparam int STEP_LEAVES = 4;
+  localparam logic [31:0] LEAF_BASE = 32'h8000_0000;
 
   // register map
   localparam logic [15:0] REG_ID = 16'h0000;
@@ -82,6 +85,7 @@ module rtu_tb;
   logic [RAY_W-1:0] ray_word [0:MAX_RAYS-1];
   logic [31:0] ray_leaves [0:MAX_RAYS-1];
   logic [127:0] leaf_entry [0:MAX_ENTRIES-1];
+  logic [31:0] ray_visits [0:MAX_RAYS-1];
   int ray_count;
   int entry_count;
   logic [31:0] root_address;
@@ -93,6 +97,7 @@ module rtu_tb;
   int order_of [RAY_IDS];
   int leaves_of [RAY_IDS];
   int updates_of [RAY_IDS];
+  int lane_of [RAY_IDS];
   bit done_shown [RAY_IDS];
   bit exact_of [RAY_IDS];
   logic [31:0] tmax_now [RAY_IDS];
@@ -357,6 +362,7 @@ module rtu_tb;
   task automatic load_case(input string name);
     string folder;
     int handle;
+    string case_files [4] = '{"meta.hex", "rays.hex", "rayleaf.hex", "visits.hex"};
     bit used [logic [31:0]];
     logic [31:0] mask;
     folder = {case_root, "/", name};
@@ -366,17 +372,20 @@ module rtu_tb;
     for (int i = 0; i < MAX_RAYS; i++) begin
       ray_word[i] = '0;
       ray_leaves[i] = '0;
+      ray_visits[i] = '0;
     end
     for (int i = 0; i < MAX_ENTRIES; i++) begin
       leaf_entry[i] = '0;
     end
 
-    handle = $fopen({folder, "/meta.hex"}, "r");
-    if (handle == 0) begin
-      fail({"case file missing: ", folder, "/meta.hex"});
-      finish_run();
+    foreach (case_files[i]) begin
+      handle = $fopen({folder, "/", case_files[i]}, "r");
+      if (handle == 0) begin
+        fail({"case file missing: ", folder, "/", case_files[i]});
+        finish_run();
+      end
+      $fclose(handle);
     end
-    $fclose(handle);
     $readmemh({folder, "/meta.hex"}, meta);
     root_address = meta[0];
     ray_count = int'(meta[2]);
@@ -388,6 +397,7 @@ module rtu_tb;
     end
     $readmemh({folder, "/rays.hex"}, ray_word);
     $readmemh({folder, "/rayleaf.hex"}, ray_leaves);
+    $readmemh({folder, "/visits.hex"}, ray_visits);
     if (entry_count > 0) begin
       $readmemh({folder, "/leaves.hex"}, leaf_entry);
     end
@@ -440,8 +450,11 @@ module rtu_tb;
     if (!presenting && dispatch_enable && rays_left > 0 && in_flight < in_flight_limit
         && free_ids.size() > 0 && $urandom_range(99) < intake_percent) begin
       id = free_ids.pop_front();
-      if (ray_list.size() > 0) begin
+      if (ray_list.size() > 0 && ray_random) begin
         presented_ray = ray_list[$urandom_range(ray_list.size() - 1)];
+      end else if (ray_list.size() > 0) begin
+        presented_ray = ray_list[ray_cursor % ray_list.size()];
+        ray_cursor++;
       end else if (ray_random) begin
         presented_ray = ray_first + $urandom_range(ray_window - 1);
       end else begin
@@ -471,6 +484,7 @@ module rtu_tb;
     order_of[id] = dispatched;
     leaves_of[id] = 0;
     updates_of[id] = 0;
+    lane_of[id] = -1;
     done_shown[id] = 0;
     tmax_seen[id].delete();
     in_flight++;
@@ -534,6 +548,19 @@ module rtu_tb;
     end
     if (done_shown[id]) begin
       fail($sformatf("leaf request for ray ID %0d after its completion was shown", id));
+    end
+
+    // A ray stays in its slice, and each lane serves one pair of slices.
+    if (lane_of[id] < 0) begin
+      lane_of[id] = lane;
+    end else if (lane_of[id] != lane) begin
+      fail($sformatf("ray ID %0d sent leaf requests on both lanes", id));
+    end
+
+    // The pins see at most the slot's own count of unanswered leaves.
+    if (leaves_of[id] - updates_of[id] >= LEAF_LIMIT) begin
+      fail($sformatf("ray ID %0d has %0d unanswered leaf requests, more than %0d", id,
+                     leaves_of[id] - updates_of[id] + 1, LEAF_LIMIT));
     end
     ray = ray_of[id];
     first = int'(ray_leaves[ray][31:16]);
@@ -1103,11 +1130,122 @@ module rtu_tb;
     check_counters();
   endtask
 
+  // Rays taken in turn by an empty unit go to the slices in turn, so the lanes of their leaf
+  // requests repeat every four rays, two on one lane and then two on the other.
+  function automatic void check_turns(int start);
+    bit fits [SLICES];
+    int lane;
+    foreach (fits[first]) begin
+      fits[first] = 1;
+    end
+    for (int id = 0; id < RAY_IDS; id++) begin
+      if (busy[id] && order_of[id] >= start && lane_of[id] >= 0) begin
+        foreach (fits[first]) begin
+          lane = ((first + order_of[id] - start) % SLICES) / 2;
+          if (lane_of[id] != lane) begin
+            fits[first] = 0;
+          end
+        end
+      end
+    end
+    if (!(fits[0] || fits[1] || fits[2] || fits[3])) begin
+      fail("rays taken by an empty unit did not go to the slices in turn");
+    end
+  endfunction
+
+  // The root and the four nodes below it hold four nodes each, and those sixteen hold four leaves
+  // each, so a ray through it requests 64 leaves, four in each step. Leaf addresses need no
+  // alignment, and their low six bits take every value in every child position.
+  function automatic logic [31:0] bushy_leaf(int leaf);
+    return LEAF_BASE + 32'(64 * leaf + (13 * (leaf / 4) + 7 * (leaf % 4)) % 64);
+  endfunction
+
+  task automatic bushy_tree(input int root_index);
+    logic [NODE_W-1:0] word;
+    for (int node = 0; node < 21; node++) begin
+      word = '0;
+      word[119:96] = {3{8'd127}};
+      for (int child = 0; child < 4; child++) begin
+        word[128 + 48 * child +: 48] = 48'hffff_ff00_0000;
+        if (node < 5) begin
+          word[320 + 32 * child +: 32] = NODE_BASE + 32'(64 * (root_index + 1 + 4 * node + child));
+          word[448 + 2 * child +: 2] = CHILD_INTERIOR;
+        end else begin
+          word[320 + 32 * child +: 32] = bushy_leaf(4 * (node - 5) + child);
+          word[448 + 2 * child +: 2] = CHILD_LEAF;
+        end
+      end
+      u_l1.image[root_index + node] = word;
+    end
+  endtask
+
+  // Every slot holds a ray with 64 leaves to request and no answer comes back, so each slot stops
+  // at the last step that keeps its leaf count within 63.
+  task automatic leaf_limit_phase();
+    int start;
+    int first_leaf;
+    int waited;
+    int unanswered;
+    for (int i = 0; i < MAX_RAYS; i++) begin
+      ray_word[i] = '0;
+      ray_leaves[i] = '0;
+    end
+    ray_word[0] = {32'h447a_0000, 32'h0, {2{32'h7f80_0000}}, 32'h3f80_0000, {2{32'h42c8_0000}}, 32'hbf80_0000};
+    ray_leaves[0] = {16'd0, 16'd64};
+    for (int leaf = 0; leaf < 64; leaf++) begin
+      leaf_entry[leaf] = {32'd0, bushy_leaf(leaf), 32'h2, 32'h0};
+    end
+    ray_count = 1;
+    entry_count = 64;
+    case_name = "bushy";
+    bushy_tree(3000);
+    set_root(NODE_BASE + 64 * 3000);
+    u_l1.set_latency(20, 40);
+    u_triangle.latency_min = 2;
+    u_triangle.latency_max = 6;
+    u_triangle.hold_new = 1;
+    use_rays(0, 1, 0);
+    answers_miss = 1;
+    in_flight_limit = SLICES * SLOTS;
+    start = dispatched;
+    first_leaf = leaf_requests;
+    send_rays(SLICES * SLOTS);
+    wait_sent();
+    waited = 0;
+    while (leaf_requests - first_leaf < SLICES * SLOTS * (LEAF_LIMIT - STEP_LEAVES + 1) && waited < 20000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(300);
+    for (int id = 0; id < RAY_IDS; id++) begin
+      if (busy[id]) begin
+        unanswered = leaves_of[id] - updates_of[id];
+        if (unanswered < LEAF_LIMIT - STEP_LEAVES + 1 || unanswered > LEAF_LIMIT) begin
+          fail($sformatf("ray ID %0d stopped with %0d unanswered leaf requests, expected %0d to %0d", id, unanswered,
+                         LEAF_LIMIT - STEP_LEAVES + 1, LEAF_LIMIT));
+        end
+      end
+    end
+    if (in_flight != SLICES * SLOTS) begin
+      fail($sformatf("%0d rays in flight, expected every slot busy", in_flight));
+    end
+    check_turns(start);
+
+    // A core reset clears the full unit, which is quicker than answering 15,000 leaf requests.
+    core_reset(CORE_RESET_CYCLES, 0);
+    u_triangle.hold_new = 0;
+    answers_miss = 0;
+    dispatch_enable = 0;
+    check_counters();
+  endtask
+
   task automatic run_intake_burst();
     longint burst_start;
     int start;
     int lane_start [2];
     int released;
+    int freed_lane;
+    leaf_limit_phase();
     load_case("workload");
     set_root(root_address);
     u_l1.set_latency(20, 40);
@@ -1132,16 +1270,19 @@ module rtu_tb;
     if (ray_in_ready !== 1'b0) begin
       fail("ray_in_ready high with every slot busy");
     end
+    check_turns(start);
 
     // Rays taken in turn by an empty unit sit in the slices in turn,
     // so freeing every fourth ray frees one slice.
     u_triangle.hold_new = 0;
     dispatch_enable = 0;
     released = 0;
+    freed_lane = -1;
     for (int id = 0; id < RAY_IDS; id++) begin
       if (busy[id] && (order_of[id] - start) % SLICES == 0) begin
         u_triangle.release_id(id);
         released++;
+        freed_lane = lane_of[id];
       end
     end
     wait_in_flight(SLICES * SLOTS - released);
@@ -1158,6 +1299,14 @@ module rtu_tb;
     wait_in_flight(SLICES * SLOTS - released);
     $display("burst of %0d rays: leaf requests on lane 0: %0d, lane 1: %0d", SLOTS,
              lane_leaves[0] - lane_start[0], lane_leaves[1] - lane_start[1]);
+
+    // only the freed slice has slot credits, so the whole burst went there
+    if (freed_lane < 0) begin
+      fail("no leaf request seen from the rays of the freed slice");
+    end else if (lane_leaves[1 - freed_lane] != lane_start[1 - freed_lane]) begin
+      fail($sformatf("burst into the slice freed on lane %0d made leaf requests on lane %0d", freed_lane,
+                     1 - freed_lane));
+    end
     u_triangle.release_all();
     drain(30000);
 
@@ -1514,11 +1663,7 @@ module rtu_tb;
     load_case("parallel");
     set_root(root_address);
     u_l1.set_latency(10, 60);
-    use_rays(0, ray_count, 0);
-    answers_miss = 1;
-    send_rays(ray_count);
-    drain(30000);
-    answers_miss = 0;
+    visits_phase(0, ray_count, SLICES * SLOTS);
     send_rays(ray_count);
     drain(30000);
     reg_read32(REG_STATUS, status);
@@ -1530,11 +1675,8 @@ module rtu_tb;
     reg_write32(REG_CONTROL, 32'h1);
     load_case("deep");
     set_root(root_address);
-    use_rays(0, ray_count, 0);
-    answers_miss = 1;
-    send_rays(ray_count);
-    drain(30000);
-    answers_miss = 0;
+    visits_phase(0, ray_count, SLICES * SLOTS);
+    visits_phase(16, 2, 2);
     send_rays(ray_count);
     drain(30000);
     reg_expect(REG_STATUS, 32'h1, "STATUS after the deep case");
@@ -1543,6 +1685,49 @@ module rtu_tb;
     reg_write32(REG_STATUS, 32'h1);
     reg_expect(REG_STATUS, 32'h0, "STATUS after writing 1");
     check_counters();
+
+    // rays on the hit boundary of a leaf box, then a few alone for their exact visit counts
+    reg_write32(REG_CONTROL, 32'h1);
+    load_case("grazing");
+    set_root(root_address);
+    visits_phase(0, ray_count, SLICES * SLOTS);
+    visits_phase(0, ray_count < 20 ? ray_count : 20, 2);
+    check_counters();
+  endtask
+
+  // Node visits of rays sent once each, in order, with every answer a miss, against the reference
+  // traversal. A dropped step counts again, so the figure is exact only with at most two rays in
+  // flight, which the leaf queue and the leaf count always hold without a drop.
+  task automatic visits_phase(input int first, input int count, input int limit);
+    logic [31:0] visits_start;
+    logic [31:0] visits_end;
+    int expected;
+    int seen;
+    int saved_limit;
+    expected = 0;
+    for (int ray = first; ray < first + count; ray++) begin
+      expected += int'(ray_visits[ray]);
+    end
+    saved_limit = in_flight_limit;
+    in_flight_limit = limit;
+    reg_read32(REG_NODE_VISITS, visits_start);
+    use_rays(first, count, 0);
+    answers_miss = 1;
+    send_rays(count);
+    drain(60000);
+    answers_miss = 0;
+    reg_read32(REG_NODE_VISITS, visits_end);
+    in_flight_limit = saved_limit;
+    seen = int'(visits_end - visits_start);
+    $display("case %s: %0d rays, %0d node visits, %0d by the reference traversal, %0d in flight at most", case_name,
+             count, seen, expected, limit);
+    if (limit <= 2 && seen != expected) begin
+      fail($sformatf("case %s: %0d node visits with at most %0d rays in flight, expected exactly %0d", case_name, seen,
+                     limit, expected));
+    end else if (seen < expected) begin
+      fail($sformatf("case %s: %0d node visits, fewer than the %0d of the reference traversal", case_name, seen,
+                     expected));
+    end
   endtask
 
   // single rays in an idle unit on small trees of the bench's own
@@ -1678,6 +1863,7 @@ module rtu_tb;
       order_of[id] = 0;
       leaves_of[id] = 0;
       updates_of[id] = 0;
+      lane_of[id] = -1;
       done_shown[id] = 0;
     end
     dispatch_enable = 0;
