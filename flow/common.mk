@@ -35,13 +35,23 @@ export SYNTH_MINIMUM_KEEP_SIZE = 1000000000
 export SYNTH_CANONICALIZE_TCL = $(SCRIPTS)/synth_hierarchy.tcl
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-export VERILOG_FILES = $(PROJECT_DIR)/rtl/rtu_pkg.sv \
-  $(filter-out %/rtu_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+# The partitions leave out the top's own files, so that a change there
+# leaves their runs standing.
+TOP_RTL = $(wildcard $(PROJECT_DIR)/rtl/rtu_top*.sv $(PROJECT_DIR)/rtl/rtu_reg_*.sv)
+LEVEL_RTL = $(filter-out $(if $(filter rtu_top,$(DESIGN_NAME)),,$(TOP_RTL)),$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/rtu_pkg.sv $(filter-out %/rtu_pkg.sv,$(LEVEL_RTL))
 export SDC_FILE = $(PROJECT_DIR)/constraints/$(DESIGN_NAME).func.sdc
 
 # macro views from the kit
 MACRO_LEF = $(KIT)/lef/$(1).lef
 MACRO_LIB = $(KIT)/lib/NLDM/$(1).lib
+
+# Every stage after synthesis times and repairs the slow and the fast
+# corner. The SRAM views are typical only and serve both, while the top
+# takes each partition's view of the corner.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst _slow.lib,_fast.lib,$(ADDITIONAL_LIBS))
 
 # floorplan
 export DIE_AREA = 0 0 $(LEVEL_WIDTH) $(LEVEL_HEIGHT)
@@ -68,3 +78,25 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(SCRIPTS)/supplies.tcl
 
 # The flow SDC leaves scan_en free, so that shift paths are timed and repaired.
 export FLOW_SCAN_EN_FREE = 1
+
+# clock tree
+# The committed SDC is read again once the tree stands, so that port
+# budgets count from the registers' mean clock arrival. Repair then works on
+# both corners. Hold keeps 10 ps because flat timing of the hierarchy reads
+# hold inside a partition a few ps worse than the partition alone.
+export LEVEL_SDC_FILES = $(SDC_FILE) $(wildcard $(FLOW_DIR)/$(DESIGN_NAME)/margin.sdc)
+export CLOCK_TREE_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_SRAM_MASTERS = fakeram7_* fakeregfile_*
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/supplies.tcl
+
+# final
+# The final report opens the GUI for its pictures, and there is no display.
+# The kit has no layout for the register file, so the GDS keeps every SRAM
+# as an empty cell.
+export QT_QPA_PLATFORM = offscreen
+export GDS_ALLOW_EMPTY = fake.*

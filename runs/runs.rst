@@ -3,8 +3,10 @@ Runs
 
 Flow runs at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps of setup
 uncertainty, ideal clocks and placement parasitics. Hold, overflow and DRC have no
-figure before a clock tree and routing exist. Areas are standard-cell areas in
-um2; cell counts include taps, buffers and repair.
+figure before a clock tree and routing exist. From the clock tree on, clocks are
+propagated, parasitics come from the stage (placement after the tree, global
+route, extraction once routed), and hold is the worse of the two corners. Areas are
+standard-cell areas in um2; cell counts include taps, buffers and repair.
 
 .. list-table::
    :header-rows: 1
@@ -89,3 +91,23 @@ um2; cell counts include taps, buffers and repair.
      - -
      - 18,312 / 3,080
      - ``placement.rst``
+   * - routing 1, clock tree and global route (flow of commit "Flow: clock tree, routing and final stages")
+     - rtu_slice
+     - global route
+     - -4.6
+     - -12.9
+     - +9.8
+     - 0
+     - -
+     - 106,536 / 14,851
+     - ``routing.rst``
+   * - routing 1, same settings
+     - rtu_node_cache
+     - clock tree; global route stopped at overflow
+     - -69.0
+     - -12,719
+     - +10.0
+     - 10,433 gcells
+     - -
+     - -
+     - ``routing.rst``

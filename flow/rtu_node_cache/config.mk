@@ -23,3 +23,5 @@ export BANK_LINE = 26 2
 
 # answer, credit and fill registers at their pins after global placement
 export PORT_REGISTERS_AT_PINS = 1
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rtu_node_cache/global_route.tcl

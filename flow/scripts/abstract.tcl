@@ -1,10 +1,13 @@
-# Views of a placed partition for the top: LEF and the Liberty of the corner
-# that this session loads (one corner a session, so that no corner's
+# Views of a partition for the top: LEF and the Liberty of the corner that
+# this session loads (one corner a session, so that no corner's
 # clock-to-output leaks into another's view)
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_6_place_repair_timing.odb
+
+# the routed block with its tree, else the placed one
+set routed [file exists $::env(RESULTS_DIR)/6_final.odb]
+read_db $::env(RESULTS_DIR)/[expr {$routed ? "6_final.odb" : "3_6_place_repair_timing.odb"}]
 source $::env(LAYER_PARASITICS_FILE)
 
 # write_timing_model would count the clock port's driver into every arc, so
@@ -21,9 +24,15 @@ proc ::set_driving_cell {args} {
   }
   sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
 }
+set ::clock_tree_built $routed
 read_sdc $::env(SDC_FILE)
 
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set corner [dict get {WC slow TC typical BC fast} $::env(CORNER)]
