@@ -91,7 +91,7 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - -
      - 18,312 / 3,080
      - ``placement.rst``
-   * - routing 1, clock tree and global route (flow of commit "Flow: clock tree, routing and final stages")
+   * - routing 1, clock tree and global route (flow of commit 1d9b7c7)
      - rtu_slice
      - global route
      - -4.6
