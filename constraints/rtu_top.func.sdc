@@ -37,6 +37,11 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The partitions' views carry no slew limit on their pins, so the kit's
+# 320 ps is set for the whole level. Without it, nets into the partitions
+# were left unbuffered with 2.7 ns of slew.
+set_max_transition 320 [current_design]
+
 # budgets, from the registers' mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -92,6 +97,20 @@ set_output_delay {*}$outside -max 400 $core_scan_outputs
 set_output_delay {*}$outside -min 0 $core_scan_outputs
 set_output_delay {*}$register_side -max 400 [get_ports {scan_out[21]}]
 set_output_delay {*}$register_side -min 0 [get_ports {scan_out[21]}]
+
+# The partitions' scan inputs (chains 0 to 19) cross the die without a
+# register and reach a flop only while scan enable is high. The flow leaves
+# scan enable free, so there their setup, which belongs to the shift mode, is
+# not timed at 1 GHz. Hold is still checked. Sign-off holds scan enable low in
+# this mode, which disables these paths without an exception.
+if {[info exists ::env(FLOW_SCAN_EN_FREE)]} {
+  set partition_scan_inputs {}
+  for {set chain 0} {$chain < 20} {incr chain} {
+    lappend partition_scan_inputs [get_ports "scan_in\[$chain\]"]
+  }
+  set_false_path -setup -from $partition_scan_inputs
+}
+
 set_input_delay {*}$outside -max 400 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$register_side -max 400 -add_delay [get_ports scan_en]

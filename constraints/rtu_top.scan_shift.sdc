@@ -30,6 +30,11 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# The partitions' views carry no slew limit on their pins, so the kit's
+# 320 ps is set for the whole level. Without it, nets into the partitions
+# were left unbuffered with 2.7 ns of slew.
+set_max_transition 320 [current_design]
+
 # every port, against the registers' mean clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -131,18 +131,52 @@ module rtu_top
   logic [SLICES-1:0] depth_error;
   logic miss_event;
 
-  // Core reset, registered once before it fans out across the die. The
-  // partitions and strips enter and leave reset one cycle after rst_n.
-  logic core_rst_n;
+  // Core reset, registered at the same edge for each partition and strip, so
+  // that all of them leave reset together one cycle after rst_n. The copies
+  // are separate instances because synthesis would merge equal registers,
+  // and one register cannot reach every corner of the die in a cycle.
+  logic [SLICES-1:0] slice_rst_n;
+  logic cache_rst_n;
+  logic west_rst_n;
+  logic east_rst_n;
+  logic south_rst_n;
 
-  always_ff @(posedge clk) begin
-    core_rst_n <= rst_n;
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice_reset
+    rtu_top_reset u_reset (
+      .clk(clk),
+      .rst_n(rst_n),
+      .core_rst_n(slice_rst_n[s])
+    );
   end
+
+  rtu_top_reset u_cache_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .core_rst_n(cache_rst_n)
+  );
+
+  rtu_top_reset u_west_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .core_rst_n(west_rst_n)
+  );
+
+  rtu_top_reset u_east_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .core_rst_n(east_rst_n)
+  );
+
+  rtu_top_reset u_south_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .core_rst_n(south_rst_n)
+  );
 
   // west strip: ray intake
   rtu_top_intake u_intake (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(west_rst_n),
     .ray_in_valid(ray_in_valid),
     .ray_in_ready(ray_in_ready),
     .ray_in_id(ray_in_id),
@@ -160,7 +194,7 @@ module rtu_top
       .WIDTH(RAY_ID_W + RAY_W)
     ) u_ray_stage (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(slice_rst_n[s]),
       .scan_en(scan_en),
       .in_valid(dispatch[s]),
       .in_data({intake_ray_id, intake_ray_data}),
@@ -172,7 +206,7 @@ module rtu_top
       .WIDTH(LEAF_W)
     ) u_leaf_spine (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(slice_rst_n[s]),
       .scan_en(scan_en),
       .in_valid(slice_leaf_valid[s]),
       .in_data(slice_leaf[s]),
@@ -184,7 +218,7 @@ module rtu_top
       .WIDTH(RAY_ID_W)
     ) u_done_spine (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(slice_rst_n[s]),
       .scan_en(scan_en),
       .in_valid(slice_done_valid[s]),
       .in_data(slice_done_ray_id[s]),
@@ -201,7 +235,7 @@ module rtu_top
       .CREDITS(4)
     ) u_leaf_lane (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(east_rst_n),
       .scan_en(scan_en),
       .in_valid(spine_leaf_valid[2*lane +: 2]),
       .in_data(spine_leaf[2*lane +: 2]),
@@ -226,7 +260,7 @@ module rtu_top
     .CREDITS(2)
   ) u_done_merge (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(east_rst_n),
     .scan_en(scan_en),
     .in_valid(spine_done_valid),
     .in_data(spine_done_ray_id),
@@ -240,7 +274,7 @@ module rtu_top
   // east strip: tmax updates, then one copy for each pair of slices
   rtu_top_updates u_updates (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(east_rst_n),
     .tmax_valid(tmax_valid),
     .tmax_ready(tmax_ready),
     .tmax_ray_id(tmax_ray_id),
@@ -259,7 +293,7 @@ module rtu_top
         .WIDTH(UPDATE_W)
       ) u_update_stage (
         .clk(clk),
-        .rst_n(core_rst_n),
+        .rst_n(east_rst_n),
         .scan_en(scan_en),
         .in_valid(accepted_valid[lane]),
         .in_data({accepted_ray_id[lane*RAY_ID_W +: RAY_ID_W], accepted_hit[lane], accepted_tmax[lane*32 +: 32]}),
@@ -273,14 +307,14 @@ module rtu_top
     end
   end
 
-  // north strip: misses toward the L1
+  // north strip: misses toward the L1, reset with the cache
   rtu_top_merge #(
     .SOURCES(1),
     .WIDTH(LINE_W),
     .CREDITS(2)
   ) u_miss_merge (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(cache_rst_n),
     .scan_en(scan_en),
     .in_valid(cache_miss_valid),
     .in_data(cache_miss_line),
@@ -321,7 +355,7 @@ module rtu_top
 
   rtu_reg_block u_reg_block (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(south_rst_n),
     .request(request),
     .request_write(request_write),
     .request_addr(request_addr),
@@ -343,7 +377,7 @@ module rtu_top
   // partitions
   rtu_node_cache u_node_cache (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(cache_rst_n),
     .scan_en(scan_en),
     .scan_in(scan_in[19:16]),
     .scan_out(scan_out[19:16]),
@@ -372,7 +406,7 @@ module rtu_top
 
   rtu_slice u_slice0 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(slice_rst_n[0]),
     .scan_en(scan_en),
     .scan_in(scan_in[3:0]),
     .scan_out(scan_out[3:0]),
@@ -413,7 +447,7 @@ module rtu_top
 
   rtu_slice u_slice1 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(slice_rst_n[1]),
     .scan_en(scan_en),
     .scan_in(scan_in[7:4]),
     .scan_out(scan_out[7:4]),
@@ -454,7 +488,7 @@ module rtu_top
 
   rtu_slice u_slice2 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(slice_rst_n[2]),
     .scan_en(scan_en),
     .scan_in(scan_in[11:8]),
     .scan_out(scan_out[11:8]),
@@ -495,7 +529,7 @@ module rtu_top
 
   rtu_slice u_slice3 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(slice_rst_n[3]),
     .scan_en(scan_en),
     .scan_in(scan_in[15:12]),
     .scan_out(scan_out[15:12]),

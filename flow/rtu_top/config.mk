@@ -2,8 +2,11 @@
 export DESIGN_NAME = rtu_top
 include $(dir $(DESIGN_CONFIG))../common.mk
 
-# partition views from their own runs
-BLOCK_RESULTS = $(PROJECT_DIR)/build/flow/$(1)/results
+# Partition views from their own runs. PARTITION_VIEWS on the command line
+# (FLOW_EXTRA) points at another set, such as views of the partitions'
+# clock-tree databases while their routed views do not exist yet.
+PARTITION_VIEWS ?= $(PROJECT_DIR)/build/flow
+BLOCK_RESULTS = $(PARTITION_VIEWS)/$(1)/results
 export SYNTH_BLACKBOXES = rtu_slice rtu_node_cache
 export ADDITIONAL_LEFS = $(foreach block,$(SYNTH_BLACKBOXES),$(call BLOCK_RESULTS,$(block))/$(block).lef)
 
@@ -33,4 +36,6 @@ export PDN_TCL = $(SCRIPTS)/pdn_top.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(SCRIPTS)/global_place_pre_top.tcl
+export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/global_place_top.tcl
 export SCAN_CHAIN_CLOCKS = clk reg_clk

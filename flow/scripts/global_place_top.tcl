@@ -1,0 +1,225 @@
+# Top after global placement: strip logic and reset registers to their
+# places, the gates of the port registers beside them, then the steps that
+# every level takes
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# port registers free again for legalization and repair
+set ::held [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+    dict set ::held $inst 1
+  }
+}
+
+# The buffers of the timing-driven passes would stay behind when cells move
+# below, so they go, and the repair after global placement buffers afresh.
+# The port buffers stay.
+set stale {}
+foreach inst [$block getInsts] {
+  if {[string match BUF* [[$inst getMaster] getName]] && ![regexp {^(input|output)\d+$} [$inst getName]]} {
+    lappend stale [$inst getName]
+  }
+}
+if {[llength $stale]} {
+  remove_buffers {*}$stale
+}
+
+# The placer sees wire length only, and it left registers at one end of a
+# crossing whose other end then missed the cycle. These groups are moved as
+# a whole, each keeping its arrangement scaled into its box, so that both
+# their input and their output cross at most about 400 um:
+# - the ray data registers of slices 2 and 3 into the north and the south
+#   strip 100 um to 220 um east of the west edge. Their valid registers and
+#   clock gates stay by the slices, whose ray_valid logic takes most of the
+#   cycle, and the gated clock is carried to the data by the clock tree;
+# - the tmax update stages of slices 0 and 1 into the south strip below
+#   slice 1;
+# - the leaf and completion credit registers of slices 0 and 1 into the
+#   south strip west of the cache, between their merges in the south-east
+#   corner and the slices' pins;
+# - leaf lane 0 into the south-east corner beside lane 1 and the east pins,
+#   since its read pointers, arbiter and output register close one loop
+#   through leaf_ready in a cycle, and the leaf spine registers of slices 0
+#   and 1 into the south strip half way between those slices and the lane.
+proc move_group {patterns box} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set members {}
+  foreach inst [$block getInsts] {
+    set path [string map {\\ {}} [$inst getName]]
+    if {[dict exists $::grouped $inst]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $path]} {
+        lappend members $inst
+        dict set ::grouped $inst 1
+        break
+      }
+    }
+  }
+  if {![llength $members]} {
+    utl::error FLW 9191 "No cells match $patterns."
+  }
+  set xs [lmap inst $members { lindex [$inst getLocation] 0 }]
+  set ys [lmap inst $members { lindex [$inst getLocation] 1 }]
+  set x_min [tcl::mathfunc::min {*}$xs]
+  set y_min [tcl::mathfunc::min {*}$ys]
+  set x_span [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x_min)}]
+  set y_span [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y_min)}]
+  lassign [lmap value $box { expr {round($value * $dbu)} }] left bottom right top
+  set x_scale [expr {min(1.0, double($right - $left) / $x_span)}]
+  set y_scale [expr {min(1.0, double($top - $bottom) / $y_span)}]
+  foreach inst $members x $xs y $ys {
+    $inst setLocation [expr {$left + round(($x - $x_min) * $x_scale)}] [expr {$bottom + round(($y - $y_min) * $y_scale)}]
+  }
+  utl::info FLW 9192 "Moved [llength $members] cells of $patterns into ($box)."
+}
+
+set ::grouped [dict create]
+set core [$block getCoreArea]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu - 2}]
+set core_top [expr {double([$core yMax]) / $dbu - 2}]
+set south $::env(STRIP_SOUTH)
+set cache_x [expr {$::env(STRIP_WEST) + $::env(SLICE_WIDTH) + $::env(CHANNEL_X)}]
+set east_x [expr {$cache_x + $::env(CACHE_WIDTH) + $::env(CHANNEL_X)}]
+set north [expr {$south + $::env(CACHE_HEIGHT)}]
+set west [expr {$::env(STRIP_WEST) + 100}]
+move_group {g_slice?2?.u_ray_stage/out_data*} \
+  [list $west $north [expr {$west + 120}] $core_top]
+move_group {g_slice?3?.u_ray_stage/out_data*} \
+  [list $west $core_bottom [expr {$west + 120}] [expr {$south - 2}]]
+move_group {g_pair?0?.g_update*} [list $west $core_bottom [expr {$west + 60}] [expr {$south - 2}]]
+move_group {g_lane?0?.u_leaf_lane/in_credit* u_done_merge/in_credit?0?* u_done_merge/in_credit?1?*} \
+  [list [expr {$west + 60}] $core_bottom [expr {$west + 140}] [expr {$south - 2}]]
+move_group {g_lane?0?.u_leaf_lane/*} [list [expr {$east_x + 100}] $core_bottom $core_right [expr {$south - 2}]]
+move_group {g_slice?0?.u_leaf_spine/* g_slice?1?.u_leaf_spine/*} \
+  [list $west $core_bottom [expr {$west + 140}] [expr {$south - 2}]]
+
+# Synthesis drives a register's output through an inverter (QN), which
+# stays with the register wherever it moved.
+set inverters 0
+foreach inst [concat [dict keys $::grouped] [dict keys $::held]] {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      set cell [$load getInst]
+      if {[$load isInputSignal] && [regexp {^(INV|BUF)} [[$cell getMaster] getName]]} {
+        $cell setLocation {*}[$inst getLocation]
+        incr inverters
+      }
+    }
+  }
+}
+utl::info FLW 9196 "Moved $inverters output inverters to their registers."
+
+# Each partition's reset register stands 2 um outside the partition's
+# rst_n pin. The partition needs about half the cycle behind that pin, and
+# the register's own input comes from the south pins with 400 ps spent.
+set inset [expr {2 * $dbu}]
+foreach inst [$block getInsts] {
+  if {![string match *_reset/core_rst_n* [$inst getName]]} {
+    continue
+  }
+  set nets [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]} }]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      } elseif {[regexp {^(BUF|INV)} [[$cell getMaster] getName]]} {
+        lappend nets [[$cell findITerm Y] getNet]
+      } elseif {[[$cell getMaster] isBlock]} {
+        set box [$cell getBBox]
+        lassign [$iterm getAvgXY] found x y
+        set below [expr {2 * $y < [$box yMin] + [$box yMax]}]
+        set y [expr {$below ? [$box yMin] - $inset : [$box yMax] + $inset}]
+        set prefix [string range [$inst getName] 0 [string last / [$inst getName]]]
+        foreach cell [$block getInsts] {
+          if {[string first $prefix [$cell getName]] == 0} {
+            $cell setLocation $x $y
+          }
+        }
+      }
+    }
+  }
+}
+
+# Gates between an input port and port registers alone, such as the ready
+# muxes of an output register and their shared select, stand at that input
+# pin. Left where the placer put them, they sat 300 um from the pins whose
+# ready they take and whose registers they load.
+proc endpoints {inst depth} {
+  if {[dict exists $::reach $inst]} {
+    return [dict get $::reach $inst]
+  }
+  set found {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      set cell [$load getInst]
+      if {![$load isInputSignal] || $cell eq $inst} {
+        continue
+      } elseif {[[$cell getMaster] isSequential] || [[$cell getMaster] isBlock]} {
+        lappend found $cell
+      } elseif {$depth > 12} {
+        lappend found far
+      } else {
+        lappend found {*}[endpoints $cell [expr {$depth + 1}]]
+      }
+    }
+  }
+  set found [lsort -unique $found]
+  dict set ::reach $inst $found
+  return $found
+}
+
+set ::reach [dict create]
+set followers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getNet] eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  set pending [list [$bterm getNet]]
+  set seen [dict create]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach load [$net getITerms] {
+      set cell [$load getInst]
+      if {![$load isInputSignal] || [dict exists $seen $cell] || [[$cell getMaster] isSequential]
+          || [[$cell getMaster] isBlock] || [dict size $seen] > 400} {
+        continue
+      }
+      dict set seen $cell 1
+      set ends [endpoints $cell 0]
+      if {![llength $ends] || [lsearch -exact -not [lmap end $ends { dict exists $::held $end }] 1] >= 0} {
+        continue
+      }
+      $cell setLocation $x $y
+      incr followers
+      foreach output [$cell getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+}
+utl::info FLW 9193 "Moved $followers gates to the input pins of their port registers."
+
+source $::env(SCRIPTS)/global_place_post.tcl
