@@ -16,6 +16,7 @@ from rtu_model import Ray, Node, round_binary32
 
 MUST_MARGIN = 1e-9
 LATE_ANSWER = 5
+SLICE_COPIES = 4
 
 
 # triangle generation
@@ -364,6 +365,12 @@ def deep_scene():
         slope_y = 0.0 if index < 2 else rng.uniform(-0.3, 0.3)
         slope_z = rng.uniform(-0.3, 0.3)
         rays.append(make_ray((2.0, 2.0 * slope_y, 2.0 * slope_z), (-1.0, -slope_y, -slope_z), 0.0, 100.0))
+
+    # the same rays three times more, each time one place later, so that every ray meets
+    # every slice when the unit hands rays to the slices in turn
+    first = list(rays)
+    for shift in range(1, SLICE_COPIES):
+        rays += first[-shift:] + first[:-shift]
     return Scene("deep", triangles, tree, rays)
 
 
@@ -523,17 +530,269 @@ def boundary_rays(tree, rays):
         picks += [candidate for candidate in found[key] if candidate[5]][:GRAZING_MOVES]
         for _, ray, line, child, bound, _ in picks:
             hit_ray, miss_ray = boundary_pair(ray, key[3], bound)
-            address = tree.by_line[line].reference[child]
-            hit_trace = model.traverse(hit_ray, tree.by_line, tree.root_address)
-            miss_trace = model.traverse(miss_ray, tree.by_line, tree.root_address)
-            hit_requests = [request for request, _ in hit_trace.requests]
-            miss_requests = [request for request, _ in miss_trace.requests]
-            if address not in hit_requests or address in miss_requests:
-                continue
-            if line not in [visit for visit, _ in miss_trace.path]:
-                continue
-            chosen += [hit_ray, miss_ray]
+            if pair_shows(tree, hit_ray, miss_ray, line, child):
+                chosen += [hit_ray, miss_ray]
     return chosen
+
+
+def pair_shows(tree, hit_ray, miss_ray, line, child):
+    """Whether the hit ray requests the child and the miss ray visits its node without doing so."""
+    address = tree.by_line[line].reference[child]
+    hit_trace = model.traverse(hit_ray, tree.by_line, tree.root_address)
+    miss_trace = model.traverse(miss_ray, tree.by_line, tree.root_address)
+    hit_requests = [request for request, _ in hit_trace.requests]
+    miss_requests = [request for request, _ in miss_trace.requests]
+    if address not in hit_requests or address in miss_requests:
+        return False
+    return line in [visit for visit, _ in miss_trace.path]
+
+
+# Rays aimed at single roundings of the axis terms. Each one meets a leaf box on one
+# plane of one axis, and the two other axes run at unit speed through the middle of
+# the box, so that only the chosen axis decides the hit.
+
+ROUNDING_LEAVES = 6
+
+
+def leaf_children(tree):
+    """(node line, child) of every leaf child, in line order."""
+    found = []
+    for line in sorted(tree.by_line):
+        node = tree.by_line[line]
+        for child in range(4):
+            if node.kind[child] == model.CHILD_LEAF:
+                found.append((line, child))
+    return found
+
+
+def placed_ray(node, child, axis, origin, inverse, bound, start=None):
+    """A ray with the given origin and inverse on one axis whose point at bound lies in the
+    middle of the child's box on the other two axes."""
+    low, high = node.child_box(child)
+    origins = []
+    inverses = []
+    for other in range(3):
+        if other == axis:
+            origins.append(origin)
+            inverses.append(inverse)
+        else:
+            origins.append(float((low[other] + high[other]) / 2) - bound)
+            inverses.append(1.0)
+    return Ray.from_floats(origins, inverses, bound if start is None else start, bound)
+
+
+def plane_pair(tree, line, child, axis, origin, inverse, side):
+    """Rays on and just outside one widened plane of a leaf child, or None when they do
+    not single it out."""
+    node = tree.by_line[line]
+    origin = round_binary32(origin)
+    if not math.isfinite(origin):
+        return None
+    terms = model.axis_terms(model.bits_from_float(origin), model.bits_from_float(inverse),
+                             node.origin[axis], node.exponent[axis])
+    if terms is None:
+        return None
+    near, far = model.child_interval(terms, node.low[child][axis], node.high[child][axis])
+    bound = near if side == "near" else far
+    if bound == 0.0 or not abs(bound) < 1e6:
+        return None
+    hit_ray, miss_ray = boundary_pair(placed_ray(node, child, axis, origin, inverse, bound), side, bound)
+    if not pair_shows(tree, hit_ray, miss_ray, line, child):
+        return None
+    return [hit_ray, miss_ray]
+
+
+def exact_origin(plane_bits, difference):
+    """Origin whose difference from the plane is exactly difference, or None."""
+    plane = model.float_from_bits(plane_bits)
+    origin = round_binary32(plane - difference)
+    if not math.isfinite(origin) or Fraction(plane) - Fraction(origin) != Fraction(difference):
+        return None
+    return origin
+
+
+def first_pairs(tree, attempts, count):
+    """The first count pairs that single out their child, from (line, child, axis, origin,
+    inverse, side) attempts."""
+    chosen = []
+    for attempt in attempts:
+        pair = plane_pair(tree, *attempt)
+        if pair:
+            chosen.append(pair)
+            if len(chosen) == count:
+                break
+    return chosen
+
+
+def coarse_units(difference, inverse, exponent):
+    """B of an axis for a given difference, as the axis terms compute it."""
+    base = model.round_flush(difference * inverse)
+    if base == 0.0 or not math.isfinite(base):
+        return None
+    fraction, power = math.frexp(abs(base))
+    scale_power = (model.bits_from_float(inverse) >> 23 & 0xFF) + exponent - 254
+    coarse = max(power - 1, scale_power + model.FINE_BITS) + 1
+    return math.floor(Fraction(base) / Fraction(2) ** (coarse - model.COARSE_BITS))
+
+
+def exact_product_attempts(tree, axes, inverse, mantissas, step_powers, sign):
+    """Attempts whose difference is sign * mantissa * 2^(step power - 23) steps of the node,
+    so that the product with an inverse of few bits is exact or an exact tie."""
+    for line, child in leaf_children(tree):
+        node = tree.by_line[line]
+        for axis in axes:
+            step = math.ldexp(1.0, node.exponent[axis] - 127)
+            for mantissa in mantissas:
+                for power in step_powers:
+                    difference = sign * math.ldexp(mantissa, power - 23) * step
+                    origin = exact_origin(node.origin[axis], difference)
+                    if origin is None:
+                        continue
+                    for side in ("far", "near"):
+                        yield line, child, axis, origin, inverse, side
+
+
+def tie_mantissa(shift, remainder):
+    """An odd 24-bit mantissa M with 3 M = remainder modulo 2^(11 + shift), so that
+    1.5 M lies half a unit beside a multiple of the coarse step."""
+    period = 1 << (11 + shift)
+    for multiple in range((3 << 22) // period, (1 << 25) // period):
+        value = multiple * period + remainder
+        if value % 3 == 0 and (value // 3) % 2 == 1 and (1 << 23) <= value // 3 < (1 << 24) * 2 // 3:
+            return value // 3
+    raise ValueError("no tie mantissa")
+
+
+def product_rays(tree):
+    """Differences and inverses whose product is exact, or an exact tie of round to nearest
+    even, with B on the edge of its next value."""
+    chosen = []
+    # a negative base of a whole number of coarse units, so that any lost bit would move B
+    for shift in range(1, 8):
+        mantissa = (1 << 23) | (1 << (16 + shift))
+        attempts = exact_product_attempts(tree, (0, 1, 2), 1.0, [mantissa], [8 - shift], -1.0)
+        chosen += first_pairs(tree, attempts, 2)
+    # a far origin whose product lies a few units below the next coarse step
+    mantissa = (1 << 23) | (1 << 12) | 0x3C0
+    for inverse, sign in ((1.0, 1.0), (-1.0, -1.0)):
+        attempts = exact_product_attempts(tree, (0, 1, 2), inverse, [mantissa], [8, 9], sign)
+        chosen += first_pairs(tree, attempts, 2)
+    # ties of the product, in both directions from the coarse step
+    for inverse, sign, shift in ((1.5, 1.0, 0), (-1.5, -1.0, 0), (1.5, -1.0, 2), (1.5, -1.0, 5)):
+        mantissas = [tie_mantissa(shift, -1), tie_mantissa(shift, 1)]
+        attempts = exact_product_attempts(tree, (0, 1, 2), inverse, mantissas, [8 - shift], sign)
+        chosen += first_pairs(tree, attempts, 3)
+    return chosen
+
+
+def tie_rays(tree):
+    """Origins whose bits below the round bit of the difference are few and nonzero, above
+    an exact tie, with an inverse under which the tie rounded to even would move B. A sticky
+    bit lost in the alignment then shows."""
+    rng = random.Random(83)
+    chosen = []
+    patterns = ((17, (1 << 23) | (1 << 16) | (1 << 8)), (17, (1 << 23) | (1 << 16) | (1 << 10)),
+                (12, (1 << 23) | (1 << 11) | (1 << 8)))
+    for line, child in leaf_children(tree):
+        node = tree.by_line[line]
+        plane = model.float_from_bits(node.origin[0])
+        if plane <= 0.0 or node.origin[0] & 1 or not node.origin[0] & 0x7F_FFFF:
+            continue
+        _, power = math.frexp(plane)
+        for lag, mantissa in patterns:
+            origin = math.ldexp(mantissa, power - 1 - lag - 23)
+            difference = model.round_flush(plane - origin)
+            other = next_binary32(difference, 1)
+            for _ in range(400):
+                inverse = round_binary32(rng.uniform(1.0, 2.0))
+                if coarse_units(difference, inverse, node.exponent[0]) != coarse_units(other, inverse,
+                                                                                        node.exponent[0]):
+                    chosen += first_pairs(tree, [(line, child, 0, origin, inverse, side)
+                                                 for side in ("near", "far")], 1)
+                    break
+        if len(chosen) >= ROUNDING_LEAVES:
+            break
+    return chosen
+
+
+def near_position_rays(tree):
+    """Origins just outside a near plane, so that the widened near position is a few dozen
+    fine steps, on both sides of zero. The inverse carries low bits, so that q S is not a
+    whole number of coarse steps."""
+    chosen = []
+    counts = {}
+    for line, child in leaf_children(tree):
+        node = tree.by_line[line]
+        step = Fraction(2) ** (node.exponent[0] - 127)
+        origin_x = Fraction(model.float_from_bits(node.origin[0]))
+        for sign in (1, -1):
+            key = (child % 2, sign)
+            if counts.get(key, 0) >= 2:
+                continue
+            plane = origin_x + step * (node.low[child][0] if sign > 0 else node.high[child][0])
+            for extra in range(1, 512, 3):
+                origin = float(plane - sign * (model.WIDEN + 80 * (extra % 2)) * step / (1 << 13))
+                inverse = sign * (1.0 + extra / (1 << 13))
+                origin_bits = model.bits_from_float(round_binary32(origin))
+                terms = model.axis_terms(origin_bits, model.bits_from_float(inverse), node.origin[0], node.exponent[0])
+                if terms is None:
+                    continue
+                units = plane_units(terms, node.low[child][0], node.high[child][0])[0]
+                if not 32 <= abs(units) < 128:
+                    continue
+                pair = plane_pair(tree, line, child, 0, origin, inverse, "near")
+                if pair:
+                    chosen.append(pair)
+                    counts[key] = counts.get(key, 0) + 1
+                    break
+    return chosen
+
+
+def unbounded_rays(tree):
+    """Rays whose product on one axis overflows binary32 although the inverse is below 2^64,
+    so that the axis bounds no box."""
+    chosen = []
+    for axis in range(3):
+        for line, child in leaf_children(tree)[::7][:3]:
+            node = tree.by_line[line]
+            for sign in (1.0, -1.0):
+                ray = placed_ray(node, child, axis, -sign * 2.0 ** 100, sign * 2.0 ** 40, 1.0)
+                trace = model.traverse(ray, tree.by_line, tree.root_address)
+                if node.reference[child] in [request for request, _ in trace.requests] and len(trace.path) < 40:
+                    chosen.append([ray])
+    return chosen
+
+
+def behind_rays(tree):
+    """Rays with a negative interval that ends at minus the near key of child 0 ahead of the
+    origin, so that only the sign separates that key from tmax."""
+    chosen = []
+    for line, child in leaf_children(tree):
+        if child != 0 or len(chosen) >= ROUNDING_LEAVES:
+            continue
+        node = tree.by_line[line]
+        step = Fraction(2) ** (node.exponent[0] - 127)
+        plane = Fraction(model.float_from_bits(node.origin[0])) + step * node.low[0][0]
+        origin = round_binary32(float(plane - step / 2))
+        probe = placed_ray(node, 0, 0, origin, 1.0, 0.0, -1e30)
+        near = model.box_test(probe, node).entry[0]
+        if not 0.0 < near < 1e6:
+            continue
+        ray = Ray(probe.origin, probe.inverse, probe.tmin, model.bits_from_float(-near))
+        trace = model.traverse(ray, tree.by_line, tree.root_address)
+        if line in [visit for visit, _ in trace.path] and len(trace.path) < 40:
+            chosen.append([ray])
+    return chosen
+
+
+def rounding_rays(tree):
+    """The aimed rays, each group sent once to every slice in turn."""
+    rays = []
+    for group in product_rays(tree) + tie_rays(tree) + near_position_rays(tree) + unbounded_rays(tree) \
+            + behind_rays(tree):
+        for ray in group:
+            rays += [ray] * SLICE_COPIES
+    return rays
 
 
 def grazing_scene():
@@ -542,7 +801,7 @@ def grazing_scene():
     tree = build_tree(triangles, "sah", 4)
     base = Scene("grazing", triangles, tree, [])
     rays = workload_scene().rays + random_rays(base, GRAZING_BASE_RAYS, 41)
-    return Scene("grazing", triangles, tree, boundary_rays(tree, rays))
+    return Scene("grazing", triangles, tree, boundary_rays(tree, rays) + rounding_rays(tree))
 
 
 def random_rays(scene, count, seed):

@@ -136,3 +136,105 @@ exact visit counts cover 22 rays), an overflow test of the axis rounding, the si
 equality of one near-bound compare, a spare-entry search of the cache's miss table,
 one bit of the axis product and a clock gate's clock in a lane's converter. Neither
 level was rerun with another seed, and the node cache was not rerun.
+
+Rays aimed at one rounding
+--------------------------
+
+Each arithmetic survivor changes one rounding inside the axis terms or a lane, and
+the change reaches the leaf set only for a ray that lies on a widened bound exactly
+where that rounding decides B or a key. Random and camera rays almost never do, so
+the model now writes such rays on purpose. Each one meets one plane of a leaf box
+while the other two axes cross the box at unit speed through its middle, so the
+chosen axis alone decides the hit, and each comes as a pair on the bound and one
+compare step outside it. The grazing case gained these families (448 rays):
+
+* an inverse of 1.0 or 1.5 and a difference of few mantissa bits, so that the
+  product is exact, or an exact tie of round to nearest even, with B one unit from
+  its next value;
+* a difference whose only bits below the round bit are a few low ones above an exact
+  tie, so that a sticky bit lost in the alignment turns the rounding;
+* an origin just outside a near plane and an inverse with low bits, so that the
+  widened near position is 32 to 127 fine steps on either side of zero;
+* an origin 2^100 away on one axis with an inverse of 2^40, whose product overflows
+  binary32 although the inverse alone would bound the axis;
+* a negative interval that ends at minus the near key of child 0, so that only the
+  sign tells that key from tmax.
+
+Every such ray is sent four times in a row, which gives one copy to each slice. The
+deep case also sends its 24 rays three more times, each time shifted by one place,
+so that every deep ray meets every slice. The top's trail-level survivor needs a pop
+to level 13 followed by a restart through level 12, and only deep rays 12 and 16 do
+that. Both used to land in the same slice, which was not the mutated one.
+
+Before the reruns each family was tried on the mutant it aims at, with the
+``deep_parallel`` run of the mutant benches left by the earlier runs (a rebuild
+was not needed, because only case files changed). The aimed rays made slice mutants 5,
+7, 14 and 28 and top mutants 4, 6, 12 and 20 fail, while the same benches with
+no mutant passed. The first attempt at mutant 28 assumed that the mutant makes the
+trailing-zero count of the origin too small, and it missed. The mutated netlist
+(``mutated.v`` of the run) makes the test for a one in mantissa bits 8 to 11 always
+fail, so the count comes out too large whenever the lowest one lies there, and a
+sticky bit is lost. The family was changed to such origins above a tie.
+
+The twelve runs now take 31.4 s together (the bench built on the RTL of this
+commit, one run after another on a loaded machine). ``deep_parallel`` takes 4.5 s
+and 40,230 cycles, against 4.1 s and 37,005 cycles before.
+
+Both levels were rerun with ``--only mutants -j 1`` on the RTL of this commit, side
+by side. The top's control draw differs from the last one, because that run saw a
+top with a reset register that this commit does not hold. Both rows leave
+``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all modules, before
+     - after
+     - control logic, after
+   * - ``rtu_slice``
+     - 22
+     - 26 (``mut_slice3``, 1,260 s, passes)
+     - 16 of 20 (passes)
+   * - ``rtu_top``
+     - 24
+     - 28 (``mut_top2``, 3,547 s, passes)
+     - 15 of 20, one more proved equivalent (passes)
+
+The slice's remaining four survivors, and why they stay:
+
+* Mutant 0 sets a fraction bit in the key of a NaN tmin, which puts it below minus
+  infinity in the compare order. It can only compare differently with a key of
+  minus infinity. A tmax of minus infinity still passes tmin <= tmax, and far keys
+  are never minus infinity (a negative far key that overflows is saturated to a
+  finite one). A near key of minus infinity no longer passes near <= tmin, but the
+  order stage takes that test together with near <= the other child's near, which
+  minus infinity always passes. So no output can change. Note that no case ray has
+  a NaN tmin, and the proof in the run stopped at its frame limit.
+* Mutant 21 also flags the key of infinity as above range in lane 0's near maximum.
+  A near key of minus infinity is saturated to itself, so only a selected near key
+  of plus infinity would change. A lane never makes one. An unbounded axis gives
+  minus infinity for near. A bounded axis has a window between 26 and 279 and a
+  leading-zero count of at most 23, so its keys carry exponent fields between 3 and
+  280, never the 511 of infinity.
+* Mutants 22 and 24 hold the read enable of a stack register file and the chip
+  enable of the ray-record SRAM high. The extra reads are never used, and signoff
+  sets such mutants aside when its analysis shows that. Here the analysis finds the
+  change spreading past the RAM instead (``spread22.log`` and ``spread24.log`` end
+  with an output of the miter asserted in frame 0 and in frame 9). We read this as
+  the stray read data reaching registers that load every cycle without an enable:
+  the box tester's input stage, and the step's ``s0_tmax`` and ``s1_tmax``, which
+  follow the ray record. The bench cannot see these reads.
+
+The top's two survivors:
+
+* Mutant 19 keeps miss entry 7 from being handed out as the first spare entry.
+  When entry 7 is the only free one, a bank that lacks a reserve gets none, and its
+  next miss is answered retry and sent again once a fill frees another entry. Only
+  the time of a miss request moves. The interface allows at most eight outstanding
+  misses but does not promise the eighth, so no check of it can catch this.
+* Mutant 28 inverts the clock pin of the path clock gate of slot 26 in slice 1 (the
+  net carries a converter's name because every clock pin of the slice shares it).
+  We have not analysed it.
+
+The node cache was not rerun, and neither level was run with another seed.

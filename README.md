@@ -13,29 +13,40 @@ hardened traversal slice `rtu_slice`, one hardened node cache `rtu_node_cache`
 *`rtu_slice` after placement (colours by module).*
 
 **Status: not signed off.** The RTL is complete at full size and passes its
-testbench; the partitions are placed within 3 ps of 1.0 GHz; the top is not yet placed, and no
-level has a clock tree, routing, GDS or a full `signoff` run. Each figure below
-names its run; `runs/runs.rst` lists the runs with their commits, and `runs/` has
-their records.
+testbench. All three levels are placed at 1.0 GHz within 11 ps of the period
+(slice -5.1 ps, node cache -10.2 ps, top -7.5 ps on the partitions' placed
+views). The slice has a clock tree and a clean global route and is in detailed
+routing; the node cache has a clock tree, but its global route overflows in the
+bank bands, which needs a floorplan change. The top has no clock tree yet. No
+level has a GDS or a full `signoff` run. Each figure below names its run;
+`runs/runs.rst` lists the runs with their commits, and `runs/` has their records.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock, setup at SS with 5% OCV and 30 ps | WNS >= 0 | slice -2.5 ps (placement B, commit 5747ebf), node cache -2.0 ps (placement A); top not placed | `runs/placement.rst` |
-| hold at FF | >= 0 | not measured (no clock tree yet) | - |
-| sustained all-hit workload | >= 75% of peak | 96.4% of a peak of 2 visits/cycle (`BOX_LANES` = 2); re-requested steps count as visits | testbench run `workload`, commit 2a05576; 96.3 in `signoff --only bench` |
-| ray to ray record / slice to east pins / hit to box tester | <= 5 / 4 / 7 cycles | 4 / 3 (4 with contention) / 6 (7 after a wait), by register count; pins show only end-to-end figures | design; testbench run `latency` |
-| cells per slice / node cache / top (estimates) | about 24,000 / 19,000 / 10,000 | 89,414 / 35,413 placed; top about 9,200 (rough synthesis) | placements B and A; `runs/first_synthesis.rst` |
-| utilization at floorplan | slice 52%, cache 46% | slice 51.3% (CI run of commit 9d78689); cache 48.4% at its earlier outline, 46.5% by area at the current one (not yet floorplanned) | `scripts/check_floorplan.tcl` |
-| outline | 1.6 : 1 | 571.776 x 357.504 um planned (1.599), not yet placed | flow settings, commit 9d78689 |
-| SLVT share | <= 25% per level | 0% (slice, cache) | `scripts/check_floorplan.tcl` |
-| scan | full scan, 4 chains per partition | 4 chains, every flop on one (slice 16,953; cache 6,819) | `scripts/check_floorplan.tcl` on placements B and A |
-| mutants caught | 26 of 30, and 14 of 20 in control | slice 19, node cache 27, top 20 of 30 (CI run of commit 9d78689); control passes at every level | `runs/mutants.rst` |
-| coverage, gate simulation, equivalence, timing, IR drop, DRC, LVS | per `signoff` | not run | - |
+| clock, setup at SS with 5% OCV and 30 ps, placed | WNS >= -50 ps (trial), >= 0 at sign-off | slice -5.1 ps, node cache -10.2 ps (placements of routing run 1, commit 1d9b7c7); top -7.5 ps (placement 11, commit a4864b7) | `runs/routing.rst`, `runs/placement.rst` |
+| clock after the tree and global route | WNS >= 0, hold >= 0 | slice -4.6 ps setup, +9.8 ps hold (both corners); node cache -69.0 ps after its tree, global route not converged | `runs/routing.rst` |
+| bank-select margin (R12) | >= 120 ps | 147.8 ps worst (request line 1), fill 256.3 ps, cache placement of routing run 1 | flow report `place_report.txt` |
+| sustained all-hit workload | >= 75% of peak | 96.4% of a peak of 2 visits/cycle (`BOX_LANES` = 2); re-requested steps count as visits | testbench run `workload`; `signoff --only bench` at every level passes |
+| ray to ray record / slice to east pins / hit to box tester | <= 5 / 4 / 7 cycles | 4 / 3 (4 with contention) / 6 (7 after a wait), by register count; the testbench measures pin to pin only | design; testbench run `latency` |
+| cells per slice / node cache / top (estimates; size check 1.5 times 48,000 / 38,000 / 20,000) | about 24,000 / 19,000 / 10,000 | 90,796 / 28,027 synthesized; 89,427 / 35,935 / 19,778 placed; the slice is over the size check (`signoff/pending`) | flow synthesis and placement reports |
+| utilization at floorplan | slice 52%, cache 46% | slice 51.3%, cache 48.8% | `make check-targets` on the placed databases |
+| outline | 1.6 : 1, channels <= 12 um | 571.776 x 357.504 um (1.599), channels 11.904 and 12.000 um | `make check-targets` |
+| SLVT share | <= 25% per level | 0% | `scripts/check_floorplan.tcl` |
+| scan | full scan, 4 chains per partition | every chain shifts its pattern in simulation: slice 4 chains of 4,238 to 4,239 flops, cache 4 of 1,704 to 1,705, top 22 chains (79,136 flops with the partitions) | `make scan-shift` on the placed netlists |
+| control outputs known after reset | no X or Z | none unknown for 300 cycles after minimum resets | `make four-state` (Icarus) |
+| mutants caught | 26 of 30, and 14 of 20 in control | slice 26 (16 of 20 in control), node cache 27, top 28 (15 of 20) | `runs/mutants.rst` (top on the RTL of commit 2f3d838) |
+| coverage | 90% of lines and branches | lines / branches: top 98.93% / 96.90%, slice 98.01% / 94.85%, node cache 100% / 100% | `runs/coverage.rst` |
+| gate simulation, equivalence, sign-off timing, IR drop, DRC, LVS | per `signoff` | not run | - |
 | ECO (XOR bank select) | netlist equivalent, instances reported | not started | - |
 
-Open items with their figures are listed in `signoff/pending`.
+Open items with their figures are listed in `signoff/pending`. Beyond those, the
+node cache's global route overflows (about 10,400 gcells, nearly all vertical, in
+the two bank bands beside the data SRAM columns, `runs/routing.rst`); the flow's
+own estimate of the slice's IR drop reads 7.6% against the partition's 1% share;
+the partitions' clock trees differ by 95 ps of insertion delay; and the top has no
+clock tree or routing yet.
 
 ## Layout of the repository
 
@@ -65,7 +76,13 @@ Icarus Verilog and Python 3 with NumPy; `make model` also needs Debian's `rumur`
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | runs both Murphi models and their planted faults (outside CI) |
 | `make place-rtu_slice` (and the other levels) | synthesis, floorplan and placement |
+| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL` | clock tree, global route (fails on overflow), detailed route, fill and GDS; the top needs the partitions' views first |
+| `make abstract-LEVEL` | a partition's LEF and one Liberty view per corner, each written in a session of its own |
 | `make bench-LEVEL` | `signoff run` on the bench and mutants of one level |
+| `make signoff-LEVEL` | the full `signoff run` of one level |
+| `make scan-shift`, `make four-state` | scan shift simulation of every chain of every level, four-state reset simulation; `CHECK_STAGE=final` takes the routed netlists |
+| `make flat-timing`, `make clock-check`, `make check-targets` | flat timing over the hierarchy in both modes at SS and FF, clock insertion and skew at partition crossings, utilization, channels, SLVT and outline |
+| `make scan-shift-faults` (and `four-state-faults`, `check-targets-faults`, `check-clock-faults`) | each own check on a bad input, which must fail |
 
 `build/` holds every result and is never committed.
 
