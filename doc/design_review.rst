@@ -163,11 +163,11 @@ C7   Misses to one bank can take all eight         low       One free entry is k
      then retried until one frees.                           a reserve is idle for another bank.               most two entries, so they do not cover
                                                                                                                it.
 
-C8   rst_n drove the reset flops directly with     medium    rst_n goes into one register at the top, which    Placement of the top with the registered
-     no register of its own. It arrived at the               drives the strips and partitions. The core        reset (runs/placement.rst); the
-     partition pins after 400 ps outside the unit            enters and leaves reset one edge later, and the   testbench's reset_core, reset_reg and
-     and the top's wiring, while the partition               interface states it. The placed top missed        reset_both runs check the ports from the
-     constraints assume 350 ps there.                        timing by 222 ps on these paths before.           second edge of the reset.
+C8   rst_n drove the reset flops directly with     medium    rst_n goes into a register for each partition     Placement of the top with the registered
+     no register of its own. It arrived at the               and strip, all at one edge, which drive them.     reset (runs/placement.rst); the
+     partition pins after 400 ps outside the unit            The core enters and leaves reset one edge         testbench's reset_core, reset_reg and
+     and the top's wiring, while the partition               later, and the interface states it. The placed    reset_both runs check the ports from the
+     constraints assume 350 ps there.                        top missed timing by 222 ps on these paths.       second edge of the reset.
 
 ===  ============================================  ========  ================================================  ========================================
 

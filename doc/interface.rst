@@ -12,8 +12,8 @@ Ports
 
 Every output comes straight from a flop and every input goes straight into one,
 through buffers only. The exception is an inbound ready, which drives the load
-enable of its own output register. ``rst_n`` too goes into one register, whose
-output drives the synchronous reset of the control flops.
+enable of its own output register. ``rst_n`` too goes into registers first, one for
+each partition and strip, and these drive the synchronous reset of the control flops.
 
 West: ray intake
 ~~~~~~~~~~~~~~~~

@@ -456,8 +456,8 @@ reset          minimum length            what sets the length
                                          level
 =============  ========================  ================================================
 
-The top takes ``rst_n`` into one register before it fans out to the strips and
-partitions, so the core enters reset at the second rising edge that samples
+The top takes ``rst_n`` into a register for each partition and strip, all loaded
+at the same edge, so the core enters reset at the second rising edge that samples
 ``rst_n`` low and leaves it one edge after ``rst_n`` is sampled high again. A
 transfer in the first cycle of ``rst_n`` is accepted as in any other cycle and then
 cleared with the rest of the traffic in flight.
@@ -649,9 +649,10 @@ those pins through bank selection to the first register may take at most
 report lists the worst slack from ``req_line`` and ``fill_line``.
 
 ``rst_n`` follows the same shares once it is registered. The unit's pin goes into
-one register in the south strip, and that register drives the partitions' ``rst_n``
-pins and the strips' reset logic through the top's buffers, with the same 350 ps at
-a partition pin as any other crossing.
+one register for each partition and strip (``rtu_top_reset``), placed next to the
+partition's ``rst_n`` pin or in its strip, with the same 350 ps at a partition pin
+as any other crossing. The copies are separate instances because synthesis merges
+equal registers.
 
 
 Protocol models

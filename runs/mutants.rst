@@ -238,3 +238,21 @@ The top's two survivors:
   We have not analysed it.
 
 The node cache was not rerun, and neither level was run with another seed.
+
+CI trial of commit 92def8e
+--------------------------
+
+The CI command ran on a fresh clone of commit 92def8e, which adds the top's
+reset copies (``rtu_top_reset``) to the RTL that the runs above used. Every level
+passed its bars there (``signoff run --only lock,design,bench,mutants -j 4``):
+
+==================  ============  ===============================  ==========
+level               all modules   control logic                    run time
+==================  ============  ===============================  ==========
+``rtu_slice``       26 of 30      16 of 20                         586 s
+``rtu_node_cache``  27 of 30      20 of 20                         310 s
+``rtu_top``         28 of 30      16 of 20, 1 proved equivalent    1,131 s
+==================  ============  ===============================  ==========
+
+The slice's control survivors were 90 and 97 (the restart search over the trail
+rows), 102 (the zero test of ``record_tmax``) and 109 (the scheduler's grant).

@@ -91,6 +91,56 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - -
      - 18,312 / 3,080
      - ``placement.rst``
+   * - placement 1, ``rst_n`` registered once (commit 7d23e37)
+     - rtu_top
+     - detailed placement and repair
+     - -203.0
+     - -25,218
+     - -
+     - -
+     - -
+     - 18,099 / 3,018
+     - ``placement.rst``
+   * - placement 11, a reset register per partition and strip, port registers held at their pins, strip groups moved after global placement
+     - rtu_top
+     - detailed placement and repair
+     - -7.5
+     - -7.5
+     - -
+     - -
+     - -
+     - 19,778 / 4,039
+     - ``placement.rst``
+   * - placement 12, as placement 11 on views of the partitions' clock-tree databases
+     - rtu_top
+     - detailed placement and repair
+     - -130.9
+     - -143.6
+     - -
+     - -
+     - -
+     - 19,952 / 4,060
+     - ``top_clock_tree.rst``
+   * - global route of placement 12, congestion allowed, no clock tree
+     - rtu_top
+     - global route (overflow)
+     - -209.5
+     - -955.0
+     - -
+     - 52,733
+     - -
+     - -
+     - ``placement.rst``
+   * - clock tree 4, partitions' clock pins on the register tree (same views)
+     - rtu_top
+     - clock tree; repair stopped at the buffer limit
+     - -859.4
+     - -13,007
+     - -322.9
+     - -
+     - -
+     - -
+     - ``top_clock_tree.rst``
    * - routing 1, clock tree and global route (flow of commit 1d9b7c7)
      - rtu_slice
      - global route

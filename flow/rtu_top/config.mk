@@ -39,3 +39,10 @@ export PLACE_DENSITY = 0.60
 export PRE_GLOBAL_PLACE_TCL = $(SCRIPTS)/global_place_pre_top.tcl
 export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/global_place_top.tcl
 export SCAN_CHAIN_CLOCKS = clk reg_clk
+# clock tree
+# The top has no SRAM, and the partitions' clock pins take the place of the
+# SRAM pins: they are hung on the nearest leaf of the register tree once it
+# stands. Balanced against the partitions' insertion delay instead, the tree
+# spread its register arrivals over 1.25 ns on the views of the partitions'
+# clock-tree databases.
+export CLOCK_SRAM_MASTERS = rtu_slice rtu_node_cache

@@ -100,8 +100,10 @@ move_group {g_lane?0?.u_leaf_lane/*} [list [expr {$east_x + 100}] $core_bottom $
 move_group {g_slice?0?.u_leaf_spine/* g_slice?1?.u_leaf_spine/*} \
   [list $west $core_bottom [expr {$west + 140}] [expr {$south - 2}]]
 
-# Synthesis drives a register's output through an inverter (QN), which
-# stays with the register wherever it moved.
+# An inverter or buffer right after a moved cell, such as the one that
+# synthesis puts after a register's QN, moves with that cell. Left behind,
+# the inverter of a credit register drove 100 fF across the die with 2.3 ns
+# of slew.
 set inverters 0
 foreach inst [concat [dict keys $::grouped] [dict keys $::held]] {
   foreach output [$inst getITerms] {
