@@ -116,6 +116,33 @@ non-default rule off two bank clock nets and began another 30, and was stopped
 56 minutes in. The cache's congestion is a floorplan matter (outline, the SRAM
 columns and the strips beside them) and is not solved by layer settings.
 
+Detailed route of the slice
+---------------------------
+
+The slice's detailed route (``make final-rtu_slice`` at ten threads, from the
+global route above) ran for 90 minutes and 34.7 GB. The router's own count went
+from 31,870 violations after its first pass to 3,846, 2,382 and 13, and the final
+check reads none. Antenna checks found no net or pin violation, so no diode was
+added. Fill, the final report and the GDS followed (``6_final_report.txt``):
+
+.. code-block:: text
+
+   level rtu_slice at 6_final: 106536 cells, 14851 um2 of cells, 2258 um2 of macros, core 30275 um2
+   detailed route: 0 markers
+   timing with extracted parasitics:
+     slow: setup WNS 8.0 ps, TNS 0.0 ps; hold WNS 1.0 ps, TNS 0.0 ps
+     fast: setup WNS 161.4 ps, TNS 0.0 ps; hold WNS 0.7 ps, TNS 0.0 ps
+
+Setup came out 12.6 ps better than at global route. The worst endpoints are the
+completion ray ID registers of the slot table and ``node_req_slot[0]``
+(13.6 ps). These are the flow's own figures with its extraction; sign-off
+extracts and times the layout afresh. ``runs/rtu_slice_routed.png`` is the flow's
+routing picture of the final database, reduced in size.
+
+An earlier detailed route of the same database stopped in its third
+optimization pass (1,060 violations at 60%), because the process that started it
+ended. The run above began again from the global route.
+
 Power grid
 ----------
 
@@ -130,7 +157,7 @@ Not run or not checked
 ----------------------
 
 - The cache's detailed route, final database and GDS, and its sign-off run.
-- The slice's detailed route, final database and sign-off run, still running.
+- The slice's sign-off run.
 - A common insertion delay for both partitions.
 - The overflow line of ``5_1_grt_report.txt`` quotes the wrong line of the log
   (``Total Placement Failures``). The figures above are from the router's own

@@ -151,6 +151,16 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - -
      - 106,536 / 14,851
      - ``routing.rst``
+   * - routing 1, same settings, from the global route above
+     - rtu_slice
+     - detailed route, fill, GDS (flow's extraction)
+     - +8.0
+     - 0.0
+     - +0.7
+     - 0
+     - 0
+     - 106,536 / 14,851
+     - ``routing.rst``
    * - routing 1, same settings
      - rtu_node_cache
      - clock tree; global route stopped at overflow

@@ -8,25 +8,29 @@ the L1. It is built for ASAP7 at 1.0 GHz as a hierarchy: four copies of the
 hardened traversal slice `rtu_slice`, one hardened node cache `rtu_node_cache`
 (28 SRAM macros in all), and the top `rtu_top`.
 
-<img src="runs/rtu_slice_placed.png" width="420" alt="rtu_slice after placement: box tester and ray-record SRAM at the east edge facing the cache, stack and trail register files in the middle, slot table to the west">
+<img src="runs/rtu_slice_routed.png" width="420" alt="rtu_slice after detailed routing on M2 to M6: the ray-record SRAM at the east edge facing the cache, the stack and trail register files in the middle">
 
-*`rtu_slice` after placement (colours by module).*
+*`rtu_slice` after detailed routing (routing run 1).*
 
 **Status: not signed off.** The RTL is complete at full size and passes its
-testbench. All three levels are placed at 1.0 GHz within 11 ps of the period
-(slice -5.1 ps, node cache -10.2 ps, top -7.5 ps on the partitions' placed
-views). The slice has a clock tree and a clean global route and is in detailed
-routing; the node cache has a clock tree, but its global route overflows in the
-bank bands, which needs a floorplan change. The top has no clock tree yet. No
-level has a GDS or a full `signoff` run. Each figure below names its run;
-`runs/runs.rst` lists the runs with their commits, and `runs/` has their records.
+testbench, with mutants and coverage over their bars at every level. All three
+levels are placed at 1.0 GHz within 11 ps of the period (slice -5.1 ps, node cache
+-10.2 ps, top -7.5 ps on the partitions' placed views). The slice is routed to GDS
+with no DRC marker, +8.0 ps setup and +0.7 ps hold in the flow's own extraction;
+its `signoff` run has not finished. The node cache has a clock tree, but its global
+route overflows in the bank bands, which needs a floorplan change. The top's first
+clock tree failed (837 ps of spread), and a global route of the placed top reads
+its strips over their tracks. No level has a full `signoff` run. Each figure below
+names its run; `runs/runs.rst` lists the runs with their commits, and `runs/` has
+their records.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
 | clock, setup at SS with 5% OCV and 30 ps, placed | WNS >= -50 ps (trial), >= 0 at sign-off | slice -5.1 ps, node cache -10.2 ps (placements of routing run 1, commit 1d9b7c7); top -7.5 ps (placement 11, commit a4864b7) | `runs/routing.rst`, `runs/placement.rst` |
-| clock after the tree and global route | WNS >= 0, hold >= 0 | slice -4.6 ps setup, +9.8 ps hold (both corners); node cache -69.0 ps after its tree, global route not converged | `runs/routing.rst` |
+| clock after the tree and global route | WNS >= 0, hold >= 0 | slice -4.6 ps setup, +9.8 ps hold (both corners); node cache -69.0 ps after its tree, global route not converged; top tree spread 837 ps, repair stopped at -859 ps | `runs/routing.rst`, `runs/top_clock_tree.rst` |
+| routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | slice +8.0 ps setup (SS), +0.7 ps hold (FF), 0 DRC markers, 0 antenna violations, GDS written | routing run 1, commit 1d9b7c7, `runs/routing.rst` |
 | bank-select margin (R12) | >= 120 ps | 147.8 ps worst (request line 1), fill 256.3 ps, cache placement of routing run 1 | flow report `place_report.txt` |
 | sustained all-hit workload | >= 75% of peak | 96.4% of a peak of 2 visits/cycle (`BOX_LANES` = 2); re-requested steps count as visits | testbench run `workload`; `signoff --only bench` at every level passes |
 | ray to ray record / slice to east pins / hit to box tester | <= 5 / 4 / 7 cycles | 4 / 3 (4 with contention) / 6 (7 after a wait), by register count; the testbench measures pin to pin only | design; testbench run `latency` |
@@ -43,10 +47,11 @@ level has a GDS or a full `signoff` run. Each figure below names its run;
 
 Open items with their figures are listed in `signoff/pending`. Beyond those, the
 node cache's global route overflows (about 10,400 gcells, nearly all vertical, in
-the two bank bands beside the data SRAM columns, `runs/routing.rst`); the flow's
-own estimate of the slice's IR drop reads 7.6% against the partition's 1% share;
-the partitions' clock trees differ by 95 ps of insertion delay; and the top has no
-clock tree or routing yet.
+the two bank bands beside the data SRAM columns, `runs/routing.rst`); the top's
+strips read 82% to 116% of their tracks in a global route (R10), and its register
+tree needs a trunk of its own (`runs/top_clock_tree.rst`); the flow's own estimate
+of the slice's IR drop reads 7.6% against the partition's 1% share; and the
+partitions' clock trees differ by 95 ps of insertion delay.
 
 ## Layout of the repository
 
