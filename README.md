@@ -91,9 +91,9 @@ Icarus Verilog and Python 3 with NumPy; `make model` also needs Debian's `rumur`
 
 `build/` holds every result and is never committed.
 
-A CI run of commit 9d78689 on this machine took about 55 minutes: 28 for the bench
-and mutants of the three levels side by side, 12 for the slice's synthesis and
-global placement, and the rest for the node cache's synthesis, the early views and
-checks, and the floorplan check. That run stopped at the early views, whose library
-list came out empty; with the fix of commit c6a2380 the remaining steps passed on
-the same clone, with the mutant shortfalls open as listed.
+A trial of the CI command on a fresh clone of commit 92def8e, with an empty HOME,
+passed every step in 36 minutes on this machine: about 20 for the bench and
+mutants of the three levels side by side, and the rest for the slice's synthesis
+and global placement, the node cache's synthesis, the early views and checks, and
+the floorplan check. The own scripts of `scripts/checks.mk` and the flow beyond
+global placement run outside CI.
