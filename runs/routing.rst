@@ -143,6 +143,25 @@ An earlier detailed route of the same database stopped in its third
 optimization pass (1,060 violations at 60%), because the process that started it
 ended. The run above began again from the global route.
 
+Own checks on the routed slice
+------------------------------
+
+``make scan-shift-rtu_slice CHECK_STAGE=final`` traced and shifted the four
+chains of the final netlist (``6_final.v``): 4,238, 4,238, 4,238 and 4,239
+flops, each showing its 256-bit pattern after exactly its length, chain 3
+inverted. ``make clock-check-rtu_slice-SS clock-check-rtu_slice-FF
+CLOCK_STAGE=6_final`` read the routed tree with the flow's extraction:
+
+=======  ===========================  ==========  ===================
+corner   register insertion (ps)      skew (ps)   SRAM clock pins (ps)
+=======  ===========================  ==========  ===================
+SS       319.9 to 433.9, mean 382.7   114.0       398.4 to 409.7
+FF       185.4 to 246.2, mean 222.2   60.7        231.2 to 240.1
+=======  ===========================  ==========  ===================
+
+The SRAM clock pins sit 20 ps after the registers' mean at SS, on the register
+tree as intended.
+
 Power grid
 ----------
 

@@ -38,7 +38,7 @@ their records.
 | utilization at floorplan | slice 52%, cache 46% | slice 51.3%, cache 48.8% | `make check-targets` on the placed databases |
 | outline | 1.6 : 1, channels <= 12 um | 571.776 x 357.504 um (1.599), channels 11.904 and 12.000 um | `make check-targets` |
 | SLVT share | <= 25% per level | 0% | `scripts/check_floorplan.tcl` |
-| scan | full scan, 4 chains per partition | every chain shifts its pattern in simulation: slice 4 chains of 4,238 to 4,239 flops, cache 4 of 1,704 to 1,705, top 22 chains (79,136 flops with the partitions) | `make scan-shift` on the placed netlists |
+| scan | full scan, 4 chains per partition | every chain shifts its pattern in simulation: slice 4 chains of 4,238 to 4,239 flops (placed and routed netlists), cache 4 of 1,704 to 1,705, top 22 chains (79,136 flops with the partitions) | `make scan-shift` on the placed netlists; `CHECK_STAGE=final` on the routed slice (`runs/routing.rst`) |
 | control outputs known after reset | no X or Z | none unknown for 300 cycles after minimum resets | `make four-state` (Icarus) |
 | mutants caught | 26 of 30, and 14 of 20 in control | slice 26 (16 of 20 in control), node cache 27 (20 of 20), top 28 (16 of 20) | CI trial run of commit 92def8e; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | lines / branches: top 98.93% / 96.90%, slice 98.01% / 94.85%, node cache 100% / 100% | `runs/coverage.rst` |
