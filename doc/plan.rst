@@ -603,9 +603,16 @@ Clocks
 ``clk`` enters at the middle of the south edge. Each partition builds its own tree
 to one insertion delay, and the top balances its strips and the partitions' clock
 pins to it, so that registers on both ends of a partition crossing see under 30 ps
-of skew. SRAM clock pins join the register tree. The insertion delay is set after
-the first clock-tree run. ``reg_clk`` clocks only the register-port front end in
-the south strip.
+of skew. SRAM clock pins join the register tree. ``reg_clk`` clocks only the
+register-port front end in the south strip.
+
+The first clock trees set the partitions' insertion delay. At the slow corner the
+slice's registers see a mean arrival of 383 ps and the cache's 478 ps, because
+the cache's tree spans its full 317 um height around the SRAM columns (routing
+run 1). The slower tree sets the target, so both partitions are built to 480 ps
+mean register arrival at SS, and the slice's tree gets the difference as delay at
+its root. The top's tree must then deliver its strip registers to the same
+arrival as the partitions' registers see through their pins.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~
