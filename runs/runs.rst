@@ -161,6 +161,16 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - 0
      - 106,536 / 14,851
      - ``routing.rst``
+   * - sign-off run 1 of the routed slice (signoff's own extraction)
+     - rtu_slice
+     - sign-off, FAIL on structure, electrical, clocks, ir
+     - +8.0
+     - 0.0
+     - +1.0
+     - 0
+     - 0
+     - 106,536 / 14,851
+     - ``signoff_slice.rst``
    * - routing 1, same settings
      - rtu_node_cache
      - clock tree; global route stopped at overflow

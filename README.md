@@ -16,11 +16,13 @@ hardened traversal slice `rtu_slice`, one hardened node cache `rtu_node_cache`
 testbench, with mutants and coverage over their bars at every level. All three
 levels are placed at 1.0 GHz within 11 ps of the period (slice -5.1 ps, node cache
 -10.2 ps, top -7.5 ps on the partitions' placed views). The slice is routed to GDS
-with no DRC marker, +8.0 ps setup and +0.7 ps hold in the flow's own extraction;
-its `signoff` run has not finished. The node cache has a clock tree, but its global
+with no DRC marker, and its first full `signoff` run passed timing in both modes
+at every corner (+8.0 ps setup, +1.0 ps hold), DRC, LVS, equivalence and the
+gate-level bench, and failed on scan-enable slew, three unbuffered scan outputs,
+one port register's skew and 1.011% of IR drop (`runs/signoff_slice.rst`). The node cache has a clock tree, but its global
 route overflows in the bank bands, which needs a floorplan change. The top's first
 clock tree failed (837 ps of spread), and a global route of the placed top reads
-its strips over their tracks. No level has a full `signoff` run. Each figure below
+its strips over their tracks. Each figure below
 names its run; `runs/runs.rst` lists the runs with their commits, and `runs/` has
 their records.
 
@@ -42,7 +44,8 @@ their records.
 | control outputs known after reset | no X or Z | none unknown for 300 cycles after minimum resets | `make four-state` (Icarus) |
 | mutants caught | 26 of 30, and 14 of 20 in control | slice 26 (16 of 20 in control), node cache 27 (20 of 20), top 28 (16 of 20) | CI trial run of commit 92def8e; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | lines / branches: top 98.93% / 96.90%, slice 98.01% / 94.85%, node cache 100% / 100% | `runs/coverage.rst` |
-| gate simulation, equivalence, sign-off timing, IR drop, DRC, LVS | per `signoff` | not run | - |
+| sign-off of the routed slice | SIGNOFF PASS | FAIL: timing (+8.0 ps setup, +1.0 ps hold, both modes, SS/TT/FF), DRC, LVS, equivalence, gate-level bench, power (60.7 mW) pass; electrical (30 scan-enable pins at 335.8 ps against 320, three scan outputs without a port buffer), clocks (one port register at 60.5 ps against 50), IR drop (1.011% against 1%) fail; size open | sign-off run 1, `runs/signoff_slice.rst` |
+| sign-off of the node cache and the top | SIGNOFF PASS | not run (no routed database) | - |
 | ECO (XOR bank select) | netlist equivalent, instances reported | not started | - |
 
 Open items with their figures are listed in `signoff/pending`. Beyond those, the
