@@ -170,7 +170,9 @@ The flow's own static analysis, run by hand on the slice's clock-tree database
 read a worst drop of 7.6% on VDD and 7.2% on VSS. The partition's share of the
 drop is 1%. This is an estimate, not sign-off's figure at the workload's power,
 but it is far enough off that the partition grid (M5 and M6 straps at a 5.4 um
-pitch) needs a look before sign-off.
+pitch) needs a look before sign-off. The sign-off run of the routed slice, with
+the workload's activity at the typical corner, read 1.011% (7.08 mV) at the
+stack register file (``signoff_slice.rst``).
 
 Not run or not checked
 ----------------------
