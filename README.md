@@ -94,8 +94,8 @@ Icarus Verilog and Python 3 with NumPy; `make model` also needs Debian's `rumur`
 
 `build/` holds every result and is never committed.
 
-A trial of the CI command on a fresh clone of commit 92def8e, with an empty HOME,
-passed every step in 36 minutes on this machine: about 20 for the bench and
+Trials of the CI command on fresh clones of commits 92def8e and f05ec53, with an
+empty HOME, passed every step in 36 and 33 minutes on this machine: about 20 for the bench and
 mutants of the three levels side by side, and the rest for the slice's synthesis
 and global placement, the node cache's synthesis, the early views and checks, and
 the floorplan check. The own scripts of `scripts/checks.mk` and the flow beyond
