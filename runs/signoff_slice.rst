@@ -47,3 +47,14 @@ run writes with ``--record``.
 Timing is the sign-off's own: the flow's figures for the same layout were +8.0 ps
 setup and +0.7 ps hold, so the two extractions agree to well under a picosecond
 on setup.
+
+A second full run (``--record``, 21 minutes) on the same layout, with the reserved
+bits allowed, passed structure as well and wrote its figures to
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rtu_slice (not signed off): 23 passed; failed: ir, clocks, electrical; open: size
+
+It read the pending list before the rows for ir, clocks and electrical were
+added, so those three show as failed rather than open.
