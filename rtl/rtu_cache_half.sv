@@ -70,12 +70,15 @@ module rtu_cache_half
       assign select[b] = t_slice[b][s];
     end
 
-    always_comb begin
-      selected = '0;
-      for (int b = 0; b < BANKS; b++) begin
-        selected = selected | ({HALF_W{select[b]}} & bank_data[b]);
-      end
-    end
+    // Banks 0 and 1 stand in the north half of the column and banks 2 and 3
+    // in the south half. Each pair is merged in its own half, so that only
+    // one half-line per slice crosses the center band.
+    logic [HALF_W-1:0] north_pair;
+    logic [HALF_W-1:0] south_pair;
+
+    assign north_pair = ({HALF_W{select[0]}} & bank_data[0]) | ({HALF_W{select[1]}} & bank_data[1]);
+    assign south_pair = ({HALF_W{select[2]}} & bank_data[2]) | ({HALF_W{select[3]}} & bank_data[3]);
+    assign selected = north_pair | south_pair;
 
     rtu_clock_gate u_gate (
       .clk(clk),
