@@ -1,13 +1,26 @@
 # Sign-off runs per level; each --only run gets its own folder
 SIGNOFF_CORES ?= 8
 
-.PHONY: $(foreach level,$(LEVELS),bench-$(level) early-$(level) signoff-$(level))
-
-bench-%:
+# Pattern rules do not apply to phony targets, so these hang on FORCE.
+bench-%: FORCE
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/$*.bench
 
-early-%:
+early-%: FORCE
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(EARLY_$*) --out build/signoff/$*.early
 
-signoff-%:
+signoff-%: FORCE
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES)
+
+# Every level from synthesis to GDS, the sign-off run of each level, and the
+# own checks on the routed levels. It takes hours and runs outside CI. Each
+# step runs even after another has failed, and the target fails if any did.
+.PHONY: signoff
+signoff:
+	$(MAKE) final-rtu_top
+	status=0; \
+	for level in $(LEVELS); do $(MAKE) signoff-$$level || status=1; done; \
+	for check in scan-shift four-state clock-check check-targets; do \
+	  $(MAKE) $$check CHECK_STAGE=final || status=1; \
+	done; \
+	$(MAKE) flat-timing FLAT_SOURCE=signoff || status=1; \
+	exit $$status

@@ -23,5 +23,13 @@ export BANK_LINE = 26 2
 
 # answer, credit and fill registers at their pins after global placement
 export PORT_REGISTERS_AT_PINS = 1
+# clock tree
+# Each SRAM clock pin gets a buffer fed from a net of the register tree,
+# chosen so that the SRAM is clocked about 20 ps ahead of the registers'
+# mean. That eases the SRAMs' 50 ps of hold on their data pins and leaves
+# enough of the cycle to the address paths, which have about 5 ps to spare.
+export CLOCK_SRAM_ADVANCE = 20
+export CLOCK_SRAM_REACH = 60
+
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rtu_node_cache/global_route.tcl

@@ -10,3 +10,10 @@ foreach {bus lines} {req_line 4 fill_line 1} {
   }
 }
 set_max_delay 880 -from $bank_bits
+
+# Scan enable is left free in the flow, so that the shift paths get hold
+# repair. Its setup at the functional period has no meaning, since sign-off
+# holds it low in the functional mode and shifts at 10 ns. Timed at 1 ns
+# from the south pins to 6,800 scan-enable pins over the cache's 317 um, it
+# failed by 107 ps and repair strung rebuffer chains through the SRAM bands.
+set_false_path -setup -from [get_ports scan_en]

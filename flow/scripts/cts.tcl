@@ -1,6 +1,6 @@
 # Clock tree of a level. The SRAM clock pins stay off the clock net while
-# the tree is built and are then hung on the nearest leaf of the register
-# tree, so that they are clocked with the registers around them and not from
+# the tree is built and are then hung on a net of the register tree near
+# them, so that they are clocked with the registers around them and not from
 # a macro tree of their own. Timing is then repaired against the tree, with
 # the port budgets counted from the registers' mean arrival.
 
@@ -39,13 +39,18 @@ utl::info FLW 9200 "[expr {[llength $sram_pins] / 2}] SRAM clock pins are off th
 # tree
 repair_clock_inverters
 set_dont_use $::env(DONT_USE_CELLS)
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-  -buf_list $::env(CLOCK_TREE_BUFFER) -root_buf $::env(CLOCK_TREE_BUFFER)
+if {[env_var_exists_and_non_empty CLOCK_TRUNK_TCL]} {
+  source $::env(CLOCK_TRUNK_TCL)
+} else {
+  clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+    -buf_list $::env(CLOCK_TREE_BUFFER) -root_buf $::env(CLOCK_TREE_BUFFER)
+}
 
 # Leaves of the ungated register tree, with the places of their drivers.
 # Nets into clock gates are left out, because the tree builder clocks the
 # gates early, and so are the unconnected outputs of its dummy loads.
 set leaves {}
+set taps {}
 set pending [lsort -unique [dict values $sram_pins]]
 while {[llength $pending]} {
   set pending [lassign $pending net]
@@ -66,15 +71,26 @@ while {[llength $pending]} {
     }
   }
   set driver [$net getFirstOutput]
-  if {$sinks && $driver ne "NULL"} {
+  if {$driver eq "NULL"} {
+    continue
+  }
+  if {$sinks} {
     lappend leaves $net {*}[lrange [$driver getAvgXY] 1 2]
   }
+  lappend taps $net $driver {*}[lrange [$driver getAvgXY] 1 2]
 }
 
-# each SRAM clock pin onto the nearest leaf
+# Each SRAM clock pin goes onto the nearest leaf. With CLOCK_SRAM_ADVANCE
+# set, each gets a buffer of its own instead, fed from the net within
+# CLOCK_SRAM_REACH whose arrival at the slow corner, plus the buffer's
+# delay, is nearest to the registers' mean less the advance. A leaf next to
+# an SRAM can be clocked 90 ps after the registers that write it, and the
+# SRAM's 50 ps hold then took five buffers on each data pin, which crowded
+# the routing beside the SRAM columns. The buffer keeps the SRAM's 25 fF
+# clock pin off the leaf.
 set dbu [$block getDbUnitsPerMicron]
-foreach {iterm net} $sram_pins {
-  lassign [lrange [$iterm getAvgXY] 1 2] x y
+proc nearest_leaf {x y} {
+  upvar 1 leaves leaves
   set nearest ""
   set distance inf
   foreach {leaf leaf_x leaf_y} $leaves {
@@ -84,9 +100,79 @@ foreach {iterm net} $sram_pins {
       set distance $length
     }
   }
-  $iterm connect $nearest
-  utl::info FLW 9201 [format "%s/%s hangs on %s, %.1f um from its driver." \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$nearest getName] [expr {$distance / $dbu}]]
+  return [list $nearest $distance]
+}
+
+if {![env_var_exists_and_non_empty CLOCK_SRAM_ADVANCE]} {
+  foreach {iterm net} $sram_pins {
+    lassign [nearest_leaf {*}[lrange [$iterm getAvgXY] 1 2]] leaf distance
+    $iterm connect $leaf
+    puts [format "SRAM clock pin %s/%s hangs on %s, %.1f um from its driver." \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] [expr {$distance / $dbu}]]
+  }
+} else {
+  # arrivals of the register tree's nets
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set arrivals [lmap pin [sta::all_registers -clock_pins] {
+    set value [get_property $pin arrival_max_rise]
+    expr {[string is double -strict $value] ? $value : [continue]}
+  }]
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $::env(CLOCK_SRAM_ADVANCE)}]
+  set choices {}
+  foreach {net driver tap_x tap_y} $taps {
+    set arrival [get_property [get_pins [string map {[ \\[ ] \\]} [[$driver getInst] getName]]/[[$driver getMTerm] getName]] arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+      lappend choices $net $tap_x $tap_y $arrival
+    }
+  }
+  utl::info FLW 9204 [format "SRAM clock pins aim at %.1f ps at the slow corner, among %d nets." \
+    $target [expr {[llength $choices] / 4}]]
+
+  # a buffer for each SRAM, first on the nearest leaf to measure its delay
+  set master [[ord::get_db] findMaster $::env(CLOCK_TREE_BUFFER)]
+  set buffered {}
+  foreach {iterm net} $sram_pins {
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set name sram_clock_buffer_[expr {[llength $buffered] / 2}]
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [lindex [nearest_leaf $x $y] 0]
+    [$buffer findITerm Y] connect $output
+    $iterm connect $output
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    lappend buffered $iterm $buffer
+  }
+  estimate_parasitics -placement
+
+  # then onto the net whose arrival suits
+  set reach [expr {$::env(CLOCK_SRAM_REACH) * $dbu}]
+  foreach {iterm buffer} $buffered {
+    set sram_pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set delay [expr {[get_property $sram_pin arrival_max_rise] - [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    set chosen ""
+    set error inf
+    foreach {tap tap_x tap_y arrival} $choices {
+      set length [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      if {$length <= $reach && abs($arrival + $delay - $target) < $error} {
+        set chosen $tap
+        set distance $length
+        set error [expr {abs($arrival + $delay - $target)}]
+        set expected [expr {$arrival + $delay}]
+      }
+    }
+    if {$chosen eq ""} {
+      utl::error FLW 9205 "No net of the register tree lies within reach of [[$iterm getInst] getName]."
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $chosen
+    puts [format "SRAM clock pin %s/%s: own buffer of %.1f ps on %s, %.1f um away, expected arrival %.1f ps." \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $delay [$chosen getName] \
+      [expr {$distance / $dbu}] $expected]
+  }
 }
 
 # legal places for the tree
