@@ -813,6 +813,15 @@ port and its synchronizers (an invalidate is a pulse on a ``clk`` edge), the
 register-port reset, leaf requests and tmax updates.
 
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 067744b. The last change before the freeze merges
+each bank pair's half-lines in its own half of the node cache's column, which
+the cache's global route called for (congestion beside the inner data SRAMs).
+From here on a change to ``rtl/`` needs a reason from a report, a review or a
+failing test, and its commit states that reason.
+
 What has been run
 -----------------
 

@@ -12,8 +12,9 @@ hardened traversal slice `rtu_slice`, one hardened node cache `rtu_node_cache`
 
 *`rtu_slice` after detailed routing (routing run 1).*
 
-**Status: not signed off.** The RTL is complete at full size and passes its
-testbench, with mutants and coverage over their bars at every level. All three
+**Status: not signed off.** The RTL is frozen at commit 067744b: from there on
+an RTL change needs a reason from a report, a review or a failing test, written
+in its commit. The RTL is complete at full size and passes its testbench, with mutants and coverage over their bars at every level. All three
 levels are placed at 1.0 GHz within 11 ps of the period (slice -5.1 ps, node cache
 -10.2 ps, top -7.5 ps on the partitions' placed views). The slice is routed to GDS
 with no DRC marker, and its first full `signoff` run passed timing in both modes
