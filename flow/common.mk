@@ -16,10 +16,6 @@ export CACHE_WIDTH = 128.256
 export CACHE_HEIGHT = 317.472
 export CHANNEL_X = 11.904
 export CHANNEL_Y = 12.0
-export STRIP_WEST = 9.984
-export STRIP_EAST = 9.984
-export STRIP_SOUTH = 24.0
-export STRIP_NORTH = 16.032
 export CORE_MARGIN = 1.08
 core_area = $(shell awk 'BEGIN { m = $(CORE_MARGIN); print m, m, $(1) - m, $(2) - m }')
 

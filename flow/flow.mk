@@ -52,7 +52,7 @@ FLOW_FLOORPLAN_HOOKS = $(call FLOW_HOOK,layer_rc scan_replace pins pins_slice pi
 FLOW_GLOBAL_HOOKS = $(call FLOW_HOOK,layer_rc port_registers global_place_post scan_stitch \
   $(if $(filter rtu_top,$*),global_place_pre_top global_place_top))
 FLOW_PLACE_HOOKS = $(call FLOW_HOOK,layer_rc supplies report_place save_image)
-FLOW_CTS_HOOKS = $(call FLOW_HOOK,layer_rc cts timing_summary)
+FLOW_CTS_HOOKS = $(call FLOW_HOOK,layer_rc cts timing_summary $(if $(filter rtu_top,$*),clock_trunk_top))
 FLOW_ROUTE_HOOKS = $(call FLOW_HOOK,layer_rc supplies report_route timing_summary) \
   $(wildcard $(FLOW_ROOT)/flow/$*/global_route.tcl)
 FLOW_FINAL_HOOKS = $(call FLOW_HOOK,layer_rc supplies report_route timing_summary)
@@ -132,6 +132,26 @@ $(FLOW_BUILD)/%/stamps/abstract: $(FLOW_BUILD)/%/stamps/final FORCE
 	    RUN_LOG_NAME_STEM=abstract_typical CORNERS= CORNER=TC && \
 	  $(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_fast CORNERS= CORNER=BC,)
+
+# ECO on the routed slice in a variant folder of its own: the edits with
+# incremental routing, then the final report and GDS
+ECO_SLICE = $(FLOW_BUILD)/rtu_slice/eco
+flow_eco = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/rtu_slice/config.mk \
+  WORK_HOME=$(ECO_SLICE) RESULTS_DIR=$(ECO_SLICE)/results LOG_DIR=$(ECO_SLICE)/logs \
+  REPORTS_DIR=$(ECO_SLICE)/reports OBJECTS_DIR=$(ECO_SLICE)/objects $(FLOW_ARGS)
+
+$(ECO_SLICE)/stamps/final: $(FLOW_BUILD)/%/eco/stamps/final: $(FLOW_BUILD)/%/stamps/final FORCE
+	$(call flow_stage,$@,$(filter-out FORCE,$^) $(FLOW_FINAL_HOOKS) $(call FLOW_HOOK,eco_slice),\
+	  $(flow_eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_slice.tcl \
+	    RUN_LOG_NAME_STEM=6_eco ECO_BASE=$(FLOW_RESULTS) && \
+	  cp $(ECO_SLICE)/results/6_1_fill.sdc $(ECO_SLICE)/results/6_final.sdc && \
+	  $(flow_eco) do-6_report do-gds && \
+	  $(flow_eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_route.tcl \
+	    RUN_LOG_NAME_STEM=report_final REPORT_STAGE=6_final,)
+
+.PHONY: eco-rtu_slice
+eco-rtu_slice: $(ECO_SLICE)/stamps/final
 
 # picture of the routed level from its GDS
 $(FLOW_BUILD)/%/reports/routed.png: $(FLOW_BUILD)/%/stamps/final FORCE

@@ -24,6 +24,17 @@ endif
 export SYNTH_MINIMUM_KEEP_SIZE =
 
 # floorplan
+# The strips are sized so that the nets crossing each of them use at most
+# 70% of its tracks after the router's adjustment (M4 in the south and
+# north strips, M3 in the west and east ones). The west and east strips
+# take what is left of 1.6 times the height, on the 0.192 um grid of M5
+# and M7, so the outline follows a change in the cache's width.
+export STRIP_SOUTH = 35.04
+export STRIP_NORTH = 19.008
+export STRIP_WEST := $(shell awk 'BEGIN { height = $(STRIP_SOUTH) + $(CACHE_HEIGHT) + $(STRIP_NORTH); \
+  rest = 1.6 * height - 2 * $(SLICE_WIDTH) - 2 * $(CHANNEL_X) - $(CACHE_WIDTH); \
+  print int(rest / 2 / 0.192 + 1e-6) * 0.192 }')
+export STRIP_EAST = $(STRIP_WEST)
 LEVEL_WIDTH = $(shell awk 'BEGIN { print $(STRIP_WEST) + 2 * $(SLICE_WIDTH) + 2 * $(CHANNEL_X) + $(CACHE_WIDTH) + $(STRIP_EAST) }')
 LEVEL_HEIGHT = $(shell awk 'BEGIN { print $(STRIP_SOUTH) + $(CACHE_HEIGHT) + $(STRIP_NORTH) }')
 export MAX_ROUTING_LAYER = M7
@@ -41,8 +52,16 @@ export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/global_place_top.tcl
 export SCAN_CHAIN_CLOCKS = clk reg_clk
 # clock tree
 # The top has no SRAM, and the partitions' clock pins take the place of the
-# SRAM pins: they are hung on the nearest leaf of the register tree once it
-# stands. Balanced against the partitions' insertion delay instead, the tree
-# spread its register arrivals over 1.25 ns on the views of the partitions'
-# clock-tree databases.
+# SRAM pins. They are off the clock net while the trunk is built, and each
+# is then hung on the feed that the trunk script ends beside it, the only
+# clock net within reach, so the advance only sets what cts.tcl aims at.
+# The insertion delays are the partitions' mean register arrivals for port
+# budgets at the slow corner, from their clock tree runs.
 export CLOCK_SRAM_MASTERS = rtu_slice rtu_node_cache
+export CLOCK_TRUNK_TCL = $(SCRIPTS)/clock_trunk_top.tcl
+export CLOCK_TRUNK_STEP = 150
+export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_DELAY_STEP = 26
+export CLOCK_PARTITION_INSERTION = rtu_slice 383 rtu_node_cache 479
+export CLOCK_SRAM_ADVANCE = 460
+export CLOCK_SRAM_REACH = 3

@@ -13,7 +13,25 @@ set places [dict create \
   2 [list $east_x $north_y MY] \
   3 [list $east_x $south MY]]
 
-# Positions are already on the tracks that the partitions' pins use.
+# Positions are already on the tracks that the partitions' pins use. A
+# mirrored slice's south pins then lie half an M5 pitch off the tracks,
+# and the router finds no access to them, so that slice is moved by the
+# distance from its clock pin to the nearest M5 track.
+proc track_shift {inst pin} {
+  set block [ord::get_db_block]
+  set iterm [$inst findITerm $pin]
+  set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  set tracks [[$block findTrackGrid $layer] getGridX]
+  set x [lindex [$iterm getAvgXY] 1]
+  set index [lsearch -sorted -integer -bisect $tracks $x]
+  set track [lindex $tracks $index]
+  set next [lindex $tracks [expr {$index + 1}]]
+  if {$next ne "" && $next - $x < $x - $track} {
+    set track $next
+  }
+  return [expr {double($track - $x) / [$block getDbUnitsPerMicron]}]
+}
+
 set placed 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -22,6 +40,12 @@ foreach inst [$block getInsts] {
   } elseif {$master eq "rtu_slice" && [regexp {u_slice(\d)$} [$inst getName] -> index]} {
     lassign [dict get $places $index] x y orientation
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    if {$orientation eq "MY"} {
+      set shift [expr {round([track_shift $inst clk] * [$block getDbUnitsPerMicron])}]
+      lassign [$inst getLocation] left bottom
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$left + $shift}] $bottom
+    }
   } else {
     continue
   }
