@@ -3,8 +3,8 @@ design = "designs/rtu_slice.json"
 
 [files]
 synth = "build/flow/rtu_slice/results/1_2_yosys.v"
-odb = "build/flow/rtu_slice/results/6_final.odb"
-gds = "build/flow/rtu_slice/results/6_final.gds"
+odb = "build/flow/rtu_slice/eco/results/6_final.odb"
+gds = "build/flow/rtu_slice/eco/results/6_final.gds"
 
 # modes
 [[mode]]

@@ -1,0 +1,383 @@
+# ECO on the routed slice: scan-enable split, scan-out port buffers and one
+# early port register moved to a later leaf of its clock tree
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS)/timing_summary.tcl
+
+# routed database, both corners
+# These are the reads of the flow's load_design, which only takes files
+# from RESULTS_DIR, and that is the ECO's own folder here.
+set base $::env(ECO_BASE)
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db {*}[hier_options] $base/6_final.odb
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# routed parasitics and the committed constraints
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $base/6_final.spef
+}
+unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
+set ::clock_tree_built 1
+foreach file $::env(LEVEL_SDC_FILES) {
+  read_sdc $file
+}
+set_propagated_clock [all_clocks]
+
+set report [open $::env(REPORTS_DIR)/eco_edits.txt w]
+proc line {text} {
+  puts $::report $text
+  puts $text
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc plain {name} {
+  return [string map {\\ ""} $name]
+}
+
+proc sta_pin {iterm} {
+  return [get_pins [pin_name $iterm]]
+}
+
+proc slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+# clock arrival of a register pin at one corner, midway between early and
+# late, as the port budgets count it
+proc arrival {pin corner} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $times clk $corner]]
+}
+
+proc hold_slack {pin corner} {
+  set path [find_timing_paths -path_delay min -to $pin -scenes $corner]
+  return [get_property $path slack]
+}
+
+line "before the ECO, with the routed parasitics:"
+foreach text [timing_summary] {
+  line "  $text"
+}
+
+# Global routing follows every net edited from here on.
+remove_fillers
+global_route -start_incremental
+set edited_nets {}
+set new_insts {}
+
+# scan enable
+# A scan-enable net whose far loads see more than the target gets a second
+# buffer among them, of the driver's own type, and those loads move onto it.
+# The target lies 20 ps under the Liberty limit of 320 ps, because routing
+# of the new net is not known yet.
+set slew_target 300.0
+set over {}
+foreach pin [get_pins -hierarchical */SE] {
+  if {[get_property $pin direction] eq "input" && [slew $pin] > $slew_target} {
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict lappend over [$net getName] [sta::sta_to_db_pin $pin]
+  }
+}
+set count 0
+set scan_enable {}
+dict for {name iterms} $over {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set margin [expr {2 * $dbu}]
+  set x_low [expr {[tcl::mathfunc::min {*}$xs] - $margin}]
+  set x_high [expr {[tcl::mathfunc::max {*}$xs] + $margin}]
+  set y_low [expr {[tcl::mathfunc::min {*}$ys] - $margin}]
+  set y_high [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
+  set loads {}
+  set worst 0.0
+  set x_sum 0.0
+  set y_sum 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high} {
+      lappend loads [sta_pin $iterm]
+      set worst [expr {max($worst, [slew [sta_pin $iterm]])}]
+      set x_sum [expr {$x_sum + $x}]
+      set y_sum [expr {$y_sum + $y}]
+    }
+  }
+  set x [expr {$x_sum / [llength $loads] / $dbu}]
+  set y [expr {$y_sum / [llength $loads] / $dbu}]
+  set cell [[[$driver getInst] getMaster] getName]
+  set fanout [expr {[llength [$net getITerms]] - 1}]
+  incr count
+  set buffer [insert_buffer -net $name -load_pins $loads -buffer_cell $cell \
+    -location [list $x $y] -buffer_name eco_scan_enable_$count -net_name eco_scan_enable_$count]
+  set inst [sta::sta_to_db_inst $buffer]
+  set new_net [[$inst findITerm Y] getNet]
+  lappend new_insts $inst
+  lappend edited_nets $net $new_net
+  dict set scan_enable $inst [lmap pin $loads { get_full_name $pin }]
+  line [format "scan enable: %d of %d loads of %s (driver %s, %s) move to %s (%s) at (%.1f, %.1f) on %s;\
+    %d of them were over %.0f ps, worst %.1f ps" \
+    [llength $loads] $fanout $name [plain [[$driver getInst] getName]] $cell \
+    [$inst getName] $cell $x $y [$new_net getName] [llength $iterms] $slew_target $worst]
+}
+
+# scan-out port buffers
+# The chains are stitched after the flow buffers its ports, so some scan
+# outputs hang on their last flop. Each gets a buffer next to its port, of
+# the type that already drives another scan output.
+set port_cell ""
+set unbuffered {}
+foreach port [get_ports scan_out*] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set driver [[$bterm getNet] getFirstOutput]
+  set master [[$driver getInst] getMaster]
+  if {[string match BUF* [$master getName]]} {
+    set port_cell [$master getName]
+  } else {
+    lappend unbuffered $port
+  }
+}
+set core [$block getCoreArea]
+foreach port $unbuffered {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - $dbu) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - $dbu) / double($dbu)}]
+  set name eco_[regsub -all {\W} [get_full_name $port] _]
+  set buffer [insert_buffer -load_pins $port -buffer_cell $port_cell \
+    -location [list $x $y] -buffer_name $name -net_name $name]
+  set inst [sta::sta_to_db_inst $buffer]
+  lappend new_insts $inst
+  lappend edited_nets $net [[$inst findITerm Y] getNet]
+  line [format "port buffer: %s was driven by %s (%s) on %s, now by %s (%s) at (%.1f, %.1f)" \
+    [get_full_name $port] [plain [pin_name $driver]] [[[$driver getInst] getMaster] getName] [plain [$net getName]] \
+    [$inst getName] $port_cell $x $y]
+}
+
+# port register on an early branch
+# The register sits on the upper level of its gated tree, ahead of every
+# leaf. It moves to the nearest leaf of the same tree whose registers are
+# clocked within the window of the mean at the slow corner, so that it
+# keeps its clock gate.
+set register [sta::sta_to_db_inst [get_cells {u_intake.write_data[243]$_DFF_P_}]]
+set window 20.0
+set reach [expr {30 * $dbu}]
+set clock_iterm [$register findITerm CLK]
+set clock_pin [sta_pin $clock_iterm]
+set old_net [$clock_iterm getNet]
+set mean [mean_clock_arrival clk slow]
+foreach corner $::env(CORNERS) {
+  dict set before $corner [arrival $clock_pin $corner]
+}
+
+# the tree below its clock gate, or below the clock port
+set root $old_net
+set driver [$root getFirstOutput]
+while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  set root [[[$driver getInst] findITerm A] getNet]
+  set driver [$root getFirstOutput]
+}
+lassign [$clock_iterm getAvgXY] found register_x register_y
+set pending [list $root]
+set choice ""
+set distance inf
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set sink ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && $inst ne $register} {
+      set sink $iterm
+    }
+  }
+  if {$sink eq "" || $net eq $old_net} {
+    continue
+  }
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  set length [expr {abs($x - $register_x) + abs($y - $register_y)}]
+  set leaf_arrival [arrival [sta_pin $sink] slow]
+  if {abs($leaf_arrival - $mean) <= $window && $length <= $reach && $length < $distance} {
+    set choice $net
+    set distance $length
+    set choice_sink [sta_pin $sink]
+  }
+}
+if {$choice eq ""} {
+  utl::error FLW 9300 "No leaf of [$root getName] within $window ps of the mean near [$register getName]."
+}
+foreach corner $::env(CORNERS) {
+  dict set shift $corner [expr {[arrival $choice_sink $corner] - [dict get $before $corner]}]
+}
+line [format "port register: %s on %s, %.1f ps at the slow corner against a mean of %.1f ps, moves to %s\
+  (%.1f um from its driver), whose registers are at %.1f ps" \
+  [plain [$register getName]] [$old_net getName] [dict get $before slow] $mean [$choice getName] \
+  [expr {$distance / double($dbu)}] [arrival $choice_sink slow]]
+
+# A later clock takes hold slack from the register's own inputs. Where the
+# routed slack less the shift would fall under the flow's hold margin, a
+# delay buffer goes on the input.
+set hold_cell BUFx2_ASAP7_75t_R
+foreach pin_name {D SI} {
+  set pin [sta_pin [$register findITerm $pin_name]]
+  set least inf
+  foreach corner $::env(CORNERS) {
+    set least [expr {min($least, [hold_slack $pin $corner] - [dict get $shift $corner])}]
+  }
+  if {$least >= $::env(HOLD_SLACK_MARGIN)} {
+    line [format "  %s keeps %.1f ps of hold after the shift" [get_full_name $pin] $least]
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  lassign [[$register findITerm $pin_name] getAvgXY] found x y
+  set name eco_hold_[string tolower $pin_name]
+  set buffer [insert_buffer -load_pins $pin -buffer_cell $hold_cell \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name]
+  set inst [sta::sta_to_db_inst $buffer]
+  lappend new_insts $inst
+  lappend edited_nets $net [[$inst findITerm Y] getNet]
+  line [format "  %s would keep %.1f ps of hold after the shift, so %s (%s) goes ahead of it" \
+    [get_full_name $pin] $least [$inst getName] $hold_cell]
+}
+$clock_iterm disconnect
+$clock_iterm connect $choice
+set clock_pin [sta_pin $clock_iterm]
+lappend edited_nets $old_net $choice
+
+# legal places for the new cells only
+# The others are locked, so that nothing routed moves.
+set locked {}
+foreach inst [$block getInsts] {
+  if {$inst ni $new_insts && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach inst $new_insts {
+  lassign [$inst getLocation] x y
+  line [format "placed: %s (%s) at (%.2f, %.2f)" [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# routing of the edited nets
+foreach net [lsort -unique $edited_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments OR_SEED -or_seed 1
+append_env_var arguments OR_K -or_k 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that was not edited, as it did on the first run at this scan-enable pin.
+# Such a net loses its wire as well, and the route runs again.
+set again {u_slots.g_slot\[4\].line\[9\]$_DFF_P_/SE}
+for {set attempt 1} {1} {incr attempt} {
+  foreach name $again {
+    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      utl::info FLW 9302 "Wire of [$net getName] destroyed for the pin $name."
+    }
+  }
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$arguments} message]} {
+    break
+  }
+  set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+  set again [lindex [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] end]
+  close $log
+  if {$attempt == 3 || ![string match *DRT-1231* $message] || $again eq ""} {
+    utl::error FLW 9303 "Detailed route stopped: $message"
+  }
+}
+if {[check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$arguments
+  check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+}
+if {![design_is_routed]} {
+  utl::error FLW 9301 "The ECO left nets unrouted."
+}
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# figures after the ECO, with the extraction of the final report
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/eco.spef
+}
+line "after the ECO, with extracted parasitics:"
+dict for {inst pins} $scan_enable {
+  set worst 0.0
+  foreach name $pins {
+    set worst [expr {max($worst, [slew [get_pins $name]])}]
+  }
+  line [format "  %s: worst load transition %.1f ps over %d loads" [$inst getName] $worst [llength $pins]]
+}
+set worst 0.0
+set worst_pin ""
+foreach pin [get_pins -hierarchical */SE] {
+  if {[get_property $pin direction] eq "input" && [slew $pin] > $worst} {
+    set worst [slew $pin]
+    set worst_pin [get_full_name $pin]
+  }
+}
+line [format "  worst scan-enable transition: %.1f ps at %s" $worst $worst_pin]
+set mean [mean_clock_arrival clk slow]
+line [format "  %s at %.1f ps at the slow corner against a mean of %.1f ps (%.1f ps from it)" \
+  [get_full_name $clock_pin] [arrival $clock_pin slow] $mean [expr {[arrival $clock_pin slow] - $mean}]]
+foreach pin_name {D SI} {
+  set pin [sta_pin [$register findITerm $pin_name]]
+  line [format "  hold at %s: %.1f ps (slow), %.1f ps (fast)" [get_full_name $pin] \
+    [hold_slack $pin slow] [hold_slack $pin fast]]
+}
+foreach text [timing_summary] {
+  line "  $text"
+}
+close $report
