@@ -58,3 +58,26 @@ bits allowed, passed structure as well and wrote its figures to
 
 It read the pending list before the rows for ir, clocks and electrical were
 added, so those three show as failed rather than open.
+
+Run 3, on the ECO database
+--------------------------
+
+The third full run (``signoff run signoff/rtu_slice.toml --record``, five
+threads, 29 minutes) read the slice's ECO database (``slice_eco.rst``,
+commit 2ad5ae0), with the four pending rows of the mended misses removed. It
+ended SIGNOFF OPEN: 25 checks passed, and only the two listed items stay open.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc           3 of 3 items passed
+   PASS  lvs           7 of 7 items passed
+   OPEN  size         fail cells: 84580 cells (at most 72000)
+   OPEN  ir           fail drop/VDD: 1.011 % (at most 1), 7.08 mV at u_stack_ram0.u_macro
+   SIGNOFF OPEN rtu_slice (not signed off): 25 passed; open: size, ir
+
+Setup is +7.9 ps and hold +1.0 ps, power 60.7 mW, and the figures in
+``runs/signoff.csv`` are this run's. The IR drop is unchanged, since the ECO
+did not touch the grid.

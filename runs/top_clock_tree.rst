@@ -73,3 +73,55 @@ partition pins on the register tree    clock tree         837 ps      -1,721    
 
 Spreads are those of the register arrivals at the slow corner. A dash marks a
 try that stopped before timing was reported.
+
+Own trunk (commit 01f8f0e)
+--------------------------
+
+The strips were resized for review row R10 (south 35.04 um, north 19.008 um,
+west and east 17.664 um, outline 594.432 x 371.52 um, 1.600 to 1), the top
+was placed again on the routed slice's views and the cache's clock-tree views,
+and ``flow/scripts/clock_trunk_top.tcl`` replaced the stock tree. It places a
+BUFx12 trunk by hand from the clock pin along the south strip, up the side
+strips and up the channels beside the cache into the north strip, with a tap at
+every stop and one for each of the 42 clock gates. The tree builder then makes
+only the leaves below the taps (``clock_tree_synthesis -clk_nets``), and stacked
+BUFx4 bring every tap to one mean arrival at the slow corner. Each partition
+pin gets an early feed of its own, so that the pin's arrival plus the
+partition's insertion delay (slice 383 ps, cache 479 ps) lands with the top's
+registers.
+
+In a trial of ``cts.tcl`` on that placement, before repair (slow corner):
+
+.. code-block:: text
+
+   target 726.1 ps; taps and feeds 715.4 to 736.9 ps; clock gates 715.0 to 738.0 ps
+   registers: mean 720.8 ps, max 798.0 ps (the stock tree spread 837.5 ps)
+   partition pins 246.7 ps (cache) to 335.9 ps (slices)
+   setup WNS -912.6 ps, hold WNS -100.2 ps (slow), -98.5 ps (fast)
+
+The means of both ends of every partition crossing then lie within about 22 ps
+at SS, from the taps' means and the partitions' mean insertion delays. The
+registers inside the partitions were not read one by one.
+
+The full stage still fails. Setup repair stopped at -598.3 ps (``RSZ-0062``),
+and hold repair stopped at its buffer limit after 6,792 buffers (``RSZ-0060``)
+with -30.7 ps left, so no ``4_cts.odb`` exists. About 950 input-port registers
+fail hold: their least input delay is 0 against the mean-arrival reference
+register, and the taps that meet within 24 ps at SS spread 76 ps at FF, since
+stacked BUFx4 speed up more from SS to FF than the wire-heavy trunk does. The
+worst setup group is scan enable to the scan-enable pins (about -400 ps over
+900 ps of buffer tree), which the cache's flow drops from timing (its own
+``margin.sdc``) and the top's flow does not yet.
+
+Mirrored slices placed on the 0.192 um grid put their south pins half an M5
+pitch off the tracks, and pin access stopped with ``DRT-0073`` on
+``u_slice2/clk``. ``macros_top.tcl`` now moves each mirrored slice onto the
+track (0.024 um), after which pin access passed in a trial global route. That
+route, with congestion allowed, had not cleared its overflow after 19 of 30
+extra iterations when it was stopped, so no strip usage after the resize has
+been read.
+
+Still to do at the top: balance the taps at both corners (or delay with wire
+instead of stacked cells), drop scan-enable setup in the flow, a hold buffer
+limit sized for the input ports, then global and detailed route, the GDS and
+its sign-off run.

@@ -1,0 +1,83 @@
+Node cache: clock tree and global route
+=======================================
+
+The node cache's first global route overflowed in the strips beside its two
+data SRAM columns (``runs/routing.rst``). This record covers the runs that
+followed it, from commit dfdbea1 on. All ran ``make grt-rtu_node_cache`` or
+``make final-rtu_node_cache`` at 6 to 12 threads, on this machine, in one
+session. Figures are from ``cts_clock.txt``, the clock-tree log and the router's
+``congestion-N.rpt`` files (N is the congestion iteration).
+
+Causes
+------
+
+Three things crowd the strips, which are 27 um wide at the first outline:
+
+* Each SRAM's 256 read and 256 write data pins sit on every M4 track of two
+  12 um stretches of its edge, so every pin turns vertical right beside it.
+* Every slice can read every bank, so half-lines of the north banks run south
+  and those of the south banks run north, past the SRAMs that block M1 to M4.
+* Hold at the SRAM data pins. The fill data register that drives them is
+  clocked about 15 ps before the registers' mean at the fast corner, the SRAMs
+  up to 85 ps after it, and the SRAM wants 50 ps of hold. Repair put four to
+  seven BUFx2 on each pin, 5,500 to 7,800 buffers in all.
+
+Changes tried
+-------------
+
+``cts.tcl`` can now give each SRAM clock pin a BUFx12 of its own, fed from the
+net of the register tree whose arrival suits (``CLOCK_SRAM_ADVANCE``,
+``CLOCK_SRAM_REACH``). Before, the SRAM's 25 fF pin hung on the nearest leaf,
+sometimes five of them on one leaf. The outline grew from 120.96 to 128.256 um,
+the 46% utilization that the plan asks for (the placed cache read 48.8%). The
+answer mux merges each bank pair in its own half (RTL commit 067744b). In the
+flow only, scan enable has no setup check (``margin.sdc``), and hold repair may
+use the HB3 and HB4 delay cells (``CLOCK_HOLD_DELAY_CELLS``).
+
+===  ===================================  ============  ====================================  =========  ======================================
+run  what changed                         hold buffers  setup after the tree, WNS / TNS (ps)  iteration  overflowing gcells / vertical overflow
+===  ===================================  ============  ====================================  =========  ======================================
+1    first pass, nearest leaf, 120.96 um  5,569         -69.0 / -12,719                       15         10,433 / 26,445
+B    own SRAM buffers, 20 ps ahead        5,412         -69.0 / -292                          5          10,114 / 14,135
+C    own SRAM buffers, 45 ps ahead        7,837         -101.5 / -29,797                      -          not routed
+A    B at 128.256 um                      6,965         -97.6 / -8,407                        5          2,920 / 3,523
+A                                                                                             25         2,337 / 2,630
+D    A, HB cells free everywhere          -             stopped                               -          not routed
+E    A with the paired answer mux         5,205         -106.9 / -139,643                     15         5,320 / 6,321
+F    E, no scan enable setup in the flow  7,713         -91.6 / -108                          5          4,242 / 5,035
+G    F, HB cells for hold repair          883           -91.6 / -1,596                        5          3,922 / 4,705
+===  ===================================  ============  ====================================  =========  ======================================
+
+A dash marks a figure that the run did not reach.
+
+Run D placed 635 HB cells as plain buffers, because placement's repair may use
+any free buffer. Its tree came out at 627 ps mean and 217 ps spread, and it was
+stopped before repair. Hold cells are therefore freed only for the hold pass of
+the clock-tree repair.
+
+In run E, setup repair fought the scan enable, whose input has a functional
+350 ps budget: eleven buffer stages carried it 560 ps across the cache's height
+to 6,800 scan-enable pins, and 3,645 endpoints failed by up to 107 ps. Sign-off
+holds scan enable low in the functional mode and shifts at 10 ns, so the flow's
+own margin file drops that setup check (run F). The worst paths of run F are the
+SRAM address paths from the slot queues (13 logic levels, -91.6 ps on
+``u_bank3_data_lo`` address bit 0): the SRAM clocks land up to 200 ps ahead of
+some queue registers, because the tree spreads its registers over 125 ps.
+
+What the runs show
+------------------
+
+The wider outline cut the overflow to about a quarter, and the delay cells cut
+the hold buffers from 7,713 to 883, but neither cleared the overflow. Run A
+stalled at 2,300 to 2,600 overflowing gcells from its tenth iteration on. Runs E
+to G, with the paired mux and a new placement, read more overflow than run A, and
+their hot spot moved from the north inner bank (y = 190 to 210 um) to the south
+half (y = 60 to 140 um) and over the SRAM columns. Several settings changed
+together there, so the paired mux's own effect is not known.
+
+Run H takes run G's tree into a global route that lets the overflow through
+(15 iterations) and a detailed route bounded at 30 iterations, so that the cache
+gets a GDS and a sign-off run, however dirty. The overflow stays a listed miss.
+The next floorplan change should move logic out of the south strips' hot spot:
+a soft blockage over the SRAM pin edges, or the SRAM pairs pushed to the cache's
+north and south ends so that the centre band widens.
