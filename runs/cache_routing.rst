@@ -75,9 +75,14 @@ their hot spot moved from the north inner bank (y = 190 to 210 um) to the south
 half (y = 60 to 140 um) and over the SRAM columns. Several settings changed
 together there, so the paired mux's own effect is not known.
 
-Run H takes run G's tree into a global route that lets the overflow through
-(15 iterations) and a detailed route bounded at 30 iterations, so that the cache
-gets a GDS and a sign-off run, however dirty. The overflow stays a listed miss.
+Run H took run G's tree into a global route that let the overflow through
+(``-allow_congestion``, 15 iterations), so that the cache could get a dirty
+GDS and a sign-off run. After its iterations the router took the non-default
+rule off clock nets and began them again, and it was still doing so 50 minutes
+in, too late for a detailed route and a sign-off run in this pass. That setting
+is not committed, so the committed flow still stops on overflow. The cache has
+no detailed route, GDS or sign-off run of its layout yet.
+
 The next floorplan change should move logic out of the south strips' hot spot:
 a soft blockage over the SRAM pin edges, or the SRAM pairs pushed to the cache's
 north and south ends so that the centre band widens.

@@ -30,6 +30,11 @@ export PORT_REGISTERS_AT_PINS = 1
 # enough of the cycle to the address paths, which have about 5 ps to spare.
 export CLOCK_SRAM_ADVANCE = 20
 export CLOCK_SRAM_REACH = 60
+# Each SRAM data pin needs about 45 ps more at the fast corner to meet the
+# SRAM's 50 ps of hold, which took four to seven BUFx2 a pin (7,700 buffers
+# in all) and crowded the SRAM columns' edges. Hold repair may use the HB
+# delay cells too.
+export CLOCK_HOLD_DELAY_CELLS = */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rtu_node_cache/global_route.tcl

@@ -247,7 +247,18 @@ report_clock_skew -setup >> $::env(REPORTS_DIR)/cts_clock.txt
 report_clock_skew -hold >> $::env(REPORTS_DIR)/cts_clock.txt
 
 # repair against the tree
-repair_timing_helper
+# With CLOCK_HOLD_DELAY_CELLS set, setup is repaired first with the usual
+# cells, and hold then also with those delay cells, which the flow bars
+# elsewhere because they are slow.
+if {[env_var_exists_and_non_empty CLOCK_HOLD_DELAY_CELLS]} {
+  repair_timing_helper -setup
+  set delay_cells [get_lib_cells $::env(CLOCK_HOLD_DELAY_CELLS)]
+  unset_dont_use $delay_cells
+  repair_timing_helper -hold
+  set_dont_use $delay_cells
+} else {
+  repair_timing_helper
+}
 detailed_placement
 global_connect
 check_placement -verbose
