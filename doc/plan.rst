@@ -513,18 +513,20 @@ ABC). A partition's utilization is its cell and macro area over its core area,
 which lies inside a 1.08 um margin, counted on the floorplan database by the
 project's floorplan check.
 
-====================  ==========  ======  ================  ================  ======
-block                 cells and   target  outline           core              util
+====================  ==========  ======  =================  =================  ======
+block                 cells and   target  outline            core               util
                       macros
-====================  ==========  ======  ================  ================  ======
-``rtu_slice``         15,537      52%     203.52 x 152.736  201.36 x 150.576  51.2%
-``rtu_node_cache``    17,408      46%     120.96 x 317.472  118.80 x 315.312  46.5%
-====================  ==========  ======  ================  ================  ======
+====================  ==========  ======  =================  =================  ======
+``rtu_slice``         15,537      52%     203.52 x 152.736   201.36 x 150.576   51.2%
+``rtu_node_cache``    18,315      46%     128.256 x 317.472  126.096 x 315.312  46.1%
+====================  ==========  ======  =================  =================  ======
 
 Areas are in um2 and sizes in um. The slice's area was read at the floorplan of
 an outline of 193.536 x 146.88 um (56.1%, over the target), and the outline was
-then grown to the one above. The cache's area was read at an outline of 115.776 x
-318.72 um (48.4%). The slice holds about 89,000 placed cells against the 24,000
+then grown to the one above. The cache was first 120.96 um wide, where its placed
+database read 48.8% and its global route overflowed beside the SRAM columns, so
+it was widened to the target. Its figure above is from the placed database at
+the new width. The slice holds about 89,000 placed cells against the 24,000
 first estimated, mostly pipeline flops and arithmetic in the box tester. The top's
 roughly 9,200 cells sit in its four strips, which are sized by their wiring rather
 than their cells.
@@ -533,7 +535,7 @@ The slices set the die's height: two of them and the channel between them make
 2 x 152.736 + 12.0 = 317.472 um, which the cache column matches. The cache's own
 stack of four data SRAMs per column (187.2 um) and its centre band (allocator, miss
 entries, the four tag SRAMs) fit well inside that. Across, the two back-to-back
-SRAM columns take 66.5 um of the cache's 120.96, which leaves about 27 um on each
+SRAM columns take 66.5 um of the cache's 128.256, which leaves about 31 um on each
 side for the half-line logic that muxes its column for all four slices, so only
 2 x 256 bits per direction cross the columns.
 
@@ -543,23 +545,32 @@ Outline
 ===================  =========  =============================================
 item                 um         reason
 ===================  =========  =============================================
-west strip           9.984      first port registers
+west strip           17.664     first port registers, ray bus and leaf lines
 slices 0 and 1       203.52
 channel              11.904     at most 12, on the 0.192 um grid
-node cache           120.96
+node cache           128.256
 channel              11.904
 slices 2 and 3       203.52
-east strip           9.984      last port registers, leaf lane outputs
-**width**            571.776
-south strip          24.0       leaves, completions and updates, register
+east strip           17.664     last port registers, leaf lane outputs
+**width**            594.432
+south strip          35.04      leaves, completions and updates, register
                                 port, scan, clock entry
 cache column         317.472
-north strip          16.032     ray bus to slices 2 and 3, fill and miss path
-**height**           357.504
+north strip          19.008     ray bus to slices 2 and 3, fill and miss path
+**height**           371.52
 ===================  =========  =============================================
 
-The outline is 571.776 x 357.504 um, a ratio of 1.599. Offsets are multiples of
-0.192 um in x and 0.048 um in y, so partition pins land on the top's tracks.
+The outline is 594.432 x 371.52 um, a ratio of 1.600. Offsets are multiples of
+0.192 um in x and 0.048 um in y, so partition pins land on the top's tracks,
+except that the mirrored slices 2 and 3 move a further 0.024 um onto the M5
+tracks, since mirroring puts their south pins half a pitch off them.
+
+The first outline had strips of 24.0, 16.032 and 9.984 um around a 120.96 um
+cache (571.776 x 357.504 um). A global route of the top placed in it read the
+south strip at 101% of its M4 tracks and the west strip at 116% of its M3 tracks
+at the worst cut (review row R10). The south and north strips were then sized
+from those counts for 70%, and the west and east strips take what remains of
+1.6 times the height.
 
 Strip track budgets
 ~~~~~~~~~~~~~~~~~~~
@@ -573,8 +584,8 @@ ports at the worst cut, beside the cache.
 ===========  ======  ==========  ======  =========  ===========================
 strip        height  M4 + M6     nets    raw use    largest adjustment for 70%
 ===========  ======  ==========  ======  =========  ===========================
-north        16.032  334 + 250   270     46%        0.33
-south        24.0    500 + 375   311     36%        0.49
+north        19.008  396 + 297   270     39%        0.43
+south        35.04   730 + 547   311     24%        0.65
 ===========  ======  ==========  ======  =========  ===========================
 
 The north strip carries the ray bus to slices 2 and 3 (256 data bits, the ID, and a
@@ -582,8 +593,10 @@ valid and a credit per slice). The
 south strip carries, at the cut west of the cache, the leaf requests and
 completions of slices 0 and 1 with their credits (176), the update bus going west
 (89), ROOT (26), the event lines (4) and their scan chains (16). The flow's stock
-adjustment of 0.5 would put the north strip at 92% of its capacity, so the top's
-flow must set at most 0.33 on M4 and M6.
+adjustment of 0.5 would put the north strip at 78% of its capacity, so the top's
+flow must set at most 0.43 on M4 and M6. These counts take each net once at the
+worst cut. The top's global route found more, since nets also turn and wander in
+the strips (R10 above), and that is why the strips grew.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -603,8 +616,9 @@ Clocks
 ``clk`` enters at the middle of the south edge. Each partition builds its own tree
 to one insertion delay, and the top balances its strips and the partitions' clock
 pins to it, so that registers on both ends of a partition crossing see under 30 ps
-of skew. SRAM clock pins join the register tree. ``reg_clk`` clocks only the
-register-port front end in the south strip.
+of skew. SRAM clock pins join the register tree, in the cache each through a
+buffer of its own. ``reg_clk`` clocks only the register-port front end in the
+south strip.
 
 The first clock trees set the partitions' insertion delay. At the slow corner the
 slice's registers see a mean arrival of 383 ps and the cache's 478 ps, because
@@ -612,7 +626,10 @@ the cache's tree spans its full 317 um height around the SRAM columns (routing
 run 1). The slower tree sets the target, so both partitions are built to 480 ps
 mean register arrival at SS, and the slice's tree gets the difference as delay at
 its root. The top's tree must then deliver its strip registers to the same
-arrival as the partitions' registers see through their pins.
+arrival as the partitions' registers see through their pins. That common target
+has not been built yet. The top's own trunk instead feeds each partition pin
+early by that partition's own insertion delay (383 ps for the routed slice, 479
+ps for the cache), which serves the crossings as well.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

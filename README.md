@@ -14,48 +14,55 @@ hardened traversal slice `rtu_slice`, one hardened node cache `rtu_node_cache`
 
 **Status: not signed off.** The RTL is frozen at commit 067744b: from there on
 an RTL change needs a reason from a report, a review or a failing test, written
-in its commit. The RTL is complete at full size and passes its testbench, with mutants and coverage over their bars at every level. All three
-levels are placed at 1.0 GHz within 11 ps of the period (slice -5.1 ps, node cache
--10.2 ps, top -7.5 ps on the partitions' placed views). The slice is routed to GDS
-with no DRC marker, and its first full `signoff` run passed timing in both modes
-at every corner (+8.0 ps setup, +1.0 ps hold), DRC, LVS, equivalence and the
-gate-level bench, and failed on scan-enable slew, three unbuffered scan outputs,
-one port register's skew and 1.011% of IR drop (`runs/signoff_slice.rst`). The node cache has a clock tree, but its global
-route overflows in the bank bands, which needs a floorplan change. The top's first
-clock tree failed (837 ps of spread), and a global route of the placed top reads
-its strips over their tracks. Each figure below
-names its run; `runs/runs.rst` lists the runs with their commits, and `runs/` has
-their records.
+in its commit. The RTL is complete at full size and passes its testbench, with
+mutants and coverage over their bars at every level. The slice is routed to GDS
+and mended by a scripted ECO on its routed database, and its third full
+`signoff` run ends SIGNOFF OPEN: 25 checks pass (timing in both modes at every
+corner, DRC, LVS, equivalence, electrical, clocks, the gate-level bench, power)
+and only its two listed items stay open, its size and 1.011% of IR drop
+(`runs/signoff_slice.rst`, commit 76b2282). The node cache has a clock tree at
+the plan's 46% utilization, but its global route still overflows beside the
+data SRAM columns, so it has no detailed route, GDS or sign-off run yet
+(`runs/cache_routing.rst`). The top is placed at its new outline with strips
+sized for their tracks and has a clock trunk of its own, but its clock-tree
+stage stops in hold repair (`runs/top_clock_tree.rst`). Flat timing on
+extracted parasitics has not been run, since the top is not routed. Each
+figure below names its run; `runs/runs.rst` lists the runs with their commits,
+and `runs/` has their records.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
 | clock, setup at SS with 5% OCV and 30 ps, placed | WNS >= -50 ps (trial), >= 0 at sign-off | slice -5.1 ps, node cache -10.2 ps (placements of routing run 1, commit 1d9b7c7); top -7.5 ps (placement 11, commit a4864b7) | `runs/routing.rst`, `runs/placement.rst` |
-| clock after the tree and global route | WNS >= 0, hold >= 0 | slice -4.6 ps setup, +9.8 ps hold (both corners); node cache -69.0 ps after its tree, global route not converged; top tree spread 837 ps, repair stopped at -859 ps | `runs/routing.rst`, `runs/top_clock_tree.rst` |
+| clock after the tree and global route | WNS >= 0, hold >= 0 | slice -4.6 ps setup, +9.8 ps hold (both corners); node cache -91.6 ps on 38 endpoints after its tree (run G), global route not converged (3,922 overflowing gcells at the fifth iteration); top: trunk taps within 715 to 737 ps at SS, the stage stops in hold repair (RSZ-0060) | `runs/routing.rst`, `runs/cache_routing.rst`, `runs/top_clock_tree.rst` |
 | routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | slice +8.0 ps setup (SS), +0.7 ps hold (FF), 0 DRC markers, 0 antenna violations, GDS written | routing run 1, commit 1d9b7c7, `runs/routing.rst` |
 | bank-select margin (R12) | >= 120 ps | 147.8 ps worst (request line 1), fill 256.3 ps, cache placement of routing run 1 | flow report `place_report.txt` |
 | sustained all-hit workload | >= 75% of peak | 96.4% of a peak of 2 visits/cycle (`BOX_LANES` = 2); re-requested steps count as visits | testbench run `workload`; `signoff --only bench` at every level passes |
 | ray to ray record / slice to east pins / hit to box tester | <= 5 / 4 / 7 cycles | 4 / 3 (4 with contention) / 6 (7 after a wait), by register count; the testbench measures pin to pin only | design; testbench run `latency` |
 | cells per slice / node cache / top (estimates; size check 1.5 times 48,000 / 38,000 / 20,000) | about 24,000 / 19,000 / 10,000 | 90,796 / 28,027 synthesized; 89,427 / 35,935 / 19,778 placed; the slice is over the size check (`signoff/pending`) | flow synthesis and placement reports |
-| utilization at floorplan | slice 52%, cache 46% | slice 51.3%, cache 48.8% | `make check-targets` on the placed databases |
-| outline | 1.6 : 1, channels <= 12 um | 571.776 x 357.504 um (1.599), channels 11.904 and 12.000 um | `make check-targets` |
+| utilization at floorplan | slice 52%, cache 46% | slice 51.3%, cache 46.1% (128.256 um wide, commit cbd4be0) | `make check-targets` on the placed databases |
+| outline | 1.6 : 1, channels <= 12 um | 594.432 x 371.52 um (1.6000); channels west of the cache 11.904 um and between slices 12.000 um; east of the cache 19.176 um on the placement that still used the cache's narrower clock-tree view, so the check fails there until the top is placed on the new view | `make check-targets` on the placements of this pass |
 | SLVT share | <= 25% per level | 0% | `scripts/check_floorplan.tcl` |
 | scan | full scan, 4 chains per partition | every chain shifts its pattern in simulation: slice 4 chains of 4,238 to 4,239 flops (placed and routed netlists), cache 4 of 1,704 to 1,705, top 22 chains (79,136 flops with the partitions) | `make scan-shift` on the placed netlists; `CHECK_STAGE=final` on the routed slice (`runs/routing.rst`) |
 | control outputs known after reset | no X or Z | none unknown for 300 cycles after minimum resets | `make four-state` (Icarus) |
 | mutants caught | 26 of 30, and 14 of 20 in control | slice 26 (16 of 20 in control), node cache 27 (20 of 20), top 28 (16 of 20) | CI trial run of commit 92def8e; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | lines / branches: top 98.93% / 96.90%, slice 98.01% / 94.85%, node cache 100% / 100% | `runs/coverage.rst` |
-| sign-off of the routed slice | SIGNOFF PASS | FAIL: timing (+8.0 ps setup, +1.0 ps hold, both modes, SS/TT/FF), DRC, LVS, equivalence, gate-level bench, power (60.7 mW) pass; electrical (30 scan-enable pins at 335.8 ps against 320, three scan outputs without a port buffer), clocks (one port register at 60.5 ps against 50), IR drop (1.011% against 1%) fail; size open | sign-off run 1, `runs/signoff_slice.rst` |
+| sign-off of the routed slice | SIGNOFF PASS | OPEN on the ECO database: 25 checks pass, timing +7.9 ps setup and +1.0 ps hold in both modes at SS/TT/FF, DRC, LVS, equivalence, electrical, clocks, gate-level bench, power (60.7 mW); open and listed: size (84,580 cells against 72,000) and IR drop (1.011% against 1%) | sign-off run 3, commit 76b2282, `runs/signoff_slice.rst`, `runs/slice_eco.rst` |
 | sign-off of the node cache and the top | SIGNOFF PASS | not run (no routed database) | - |
 | ECO (XOR bank select) | netlist equivalent, instances reported | not started | - |
 
 Open items with their figures are listed in `signoff/pending`. Beyond those, the
-node cache's global route overflows (about 10,400 gcells, nearly all vertical, in
-the two bank bands beside the data SRAM columns, `runs/routing.rst`); the top's
-strips read 82% to 116% of their tracks in a global route (R10), and its register
-tree needs a trunk of its own (`runs/top_clock_tree.rst`); the flow's own estimate
-of the slice's IR drop reads 7.6% against the partition's 1% share; and the
-partitions' clock trees differ by 95 ps of insertion delay.
+node cache's global route overflows in the strips beside its data SRAM columns
+(runs A to G in `runs/cache_routing.rst`: the wider outline cut the overflow to
+a quarter and delay cells cut the hold buffers from 7,713 to 883, but no run
+cleared it); the top's clock-tree stage stops in hold repair at about 950
+input-port registers, and its strips have not been read after the resize
+(`runs/top_clock_tree.rst`); the cache's and the top's GDS, their sign-off runs,
+and flat timing on extracted parasitics are not done. The slice's routed
+database comes from the flow of commit 1d9b7c7 with the ECO of commit 2ad5ae0;
+later flow changes (the clock script, the cache RTL) would make `make` build it
+again.
 
 ## Layout of the repository
 
@@ -86,6 +93,8 @@ Icarus Verilog and Python 3 with NumPy; `make model` also needs Debian's `rumur`
 | `make model` | runs both Murphi models and their planted faults (outside CI) |
 | `make place-rtu_slice` (and the other levels) | synthesis, floorplan and placement |
 | `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL` | clock tree, global route (fails on overflow), detailed route, fill and GDS; the top needs the partitions' views first |
+| `make eco-rtu_slice` | the scripted ECO on the routed slice (scan-enable split, scan-out port buffers, one port register moved), which sign-off reads |
+| `make signoff` | every level to GDS, the `signoff run` of each level, and the own checks on the routed levels (hours, outside CI) |
 | `make abstract-LEVEL` | a partition's LEF and one Liberty view per corner, each written in a session of its own |
 | `make bench-LEVEL` | `signoff run` on the bench and mutants of one level |
 | `make signoff-LEVEL` | the full `signoff run` of one level |
@@ -95,8 +104,8 @@ Icarus Verilog and Python 3 with NumPy; `make model` also needs Debian's `rumur`
 
 `build/` holds every result and is never committed.
 
-Trials of the CI command on fresh clones of commits 92def8e and f05ec53, with an
-empty HOME, passed every step in 36 and 33 minutes on this machine: about 20 for the bench and
+Trials of the CI command on fresh clones of commits 92def8e, f05ec53 and 2ad5ae0,
+with an empty HOME, passed every step in 36, 33 and 32 minutes on this machine: about 20 for the bench and
 mutants of the three levels side by side, and the rest for the slice's synthesis
 and global placement, the node cache's synthesis, the early views and checks, and
 the floorplan check. The own scripts of `scripts/checks.mk` and the flow beyond
