@@ -12,7 +12,7 @@ KIT = $(FLOW_HOME)/platforms/asap7
 # The cache is as tall as two slices and the channel between them.
 export SLICE_WIDTH = 203.52
 export SLICE_HEIGHT = 152.736
-export CACHE_WIDTH = 128.256
+export CACHE_WIDTH = 120.96
 export CACHE_HEIGHT = 317.472
 export CHANNEL_X = 11.904
 export CHANNEL_Y = 12.0
