@@ -513,20 +513,20 @@ ABC). A partition's utilization is its cell and macro area over its core area,
 which lies inside a 1.08 um margin, counted on the floorplan database by the
 project's floorplan check.
 
-====================  ==========  ======  =================  =================  ======
-block                 cells and   target  outline            core               util
+====================  ==========  ======  ================  ================  ======
+block                 cells and   target  outline           core              util
                       macros
-====================  ==========  ======  =================  =================  ======
-``rtu_slice``         15,537      52%     203.52 x 152.736   201.36 x 150.576   51.2%
-``rtu_node_cache``    18,315      46%     128.256 x 317.472  126.096 x 315.312  46.1%
-====================  ==========  ======  =================  =================  ======
+====================  ==========  ======  ================  ================  ======
+``rtu_slice``         15,537      52%     203.52 x 152.736  201.36 x 150.576  51.2%
+``rtu_node_cache``    17,408      46%     120.96 x 317.472  118.80 x 315.312  46.5%
+====================  ==========  ======  ================  ================  ======
 
 Areas are in um2 and sizes in um. The slice's area was read at the floorplan of
 an outline of 193.536 x 146.88 um (56.1%, over the target), and the outline was
-then grown to the one above. The cache was first 120.96 um wide, where its placed
-database read 48.8% and its global route overflowed beside the SRAM columns, so
-it was widened to the target. Its figure above is from the placed database at
-the new width. The slice holds about 89,000 placed cells against the 24,000
+then grown to the one above. The cache's area was read at an outline of 115.776 x
+318.72 um (48.4%). Placement adds buffers, so the placed cache reads 48.8%. A
+cache widened to 128.256 um, sized from that placed figure, read 43.7% at the
+floorplan, below the target, and was not kept. The slice holds about 89,000 placed cells against the 24,000
 first estimated, mostly pipeline flops and arithmetic in the box tester. The top's
 roughly 9,200 cells sit in its four strips, which are sized by their wiring rather
 than their cells.
@@ -535,7 +535,7 @@ The slices set the die's height: two of them and the channel between them make
 2 x 152.736 + 12.0 = 317.472 um, which the cache column matches. The cache's own
 stack of four data SRAMs per column (187.2 um) and its centre band (allocator, miss
 entries, the four tag SRAMs) fit well inside that. Across, the two back-to-back
-SRAM columns take 66.5 um of the cache's 128.256, which leaves about 31 um on each
+SRAM columns take 66.5 um of the cache's 120.96, which leaves about 27 um on each
 side for the half-line logic that muxes its column for all four slices, so only
 2 x 256 bits per direction cross the columns.
 
@@ -545,13 +545,13 @@ Outline
 ===================  =========  =============================================
 item                 um         reason
 ===================  =========  =============================================
-west strip           17.664     first port registers, ray bus and leaf lines
+west strip           21.312     first port registers, ray bus and leaf lines
 slices 0 and 1       203.52
 channel              11.904     at most 12, on the 0.192 um grid
-node cache           128.256
+node cache           120.96
 channel              11.904
 slices 2 and 3       203.52
-east strip           17.664     last port registers, leaf lane outputs
+east strip           21.312     last port registers, leaf lane outputs
 **width**            594.432
 south strip          35.04      leaves, completions and updates, register
                                 port, scan, clock entry

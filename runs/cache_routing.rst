@@ -29,7 +29,7 @@ Changes tried
 net of the register tree whose arrival suits (``CLOCK_SRAM_ADVANCE``,
 ``CLOCK_SRAM_REACH``). Before, the SRAM's 25 fF pin hung on the nearest leaf,
 sometimes five of them on one leaf. The outline grew from 120.96 to 128.256 um,
-the 46% utilization that the plan asks for (the placed cache read 48.8%). The
+sized from the placed cache's 48.8% for the plan's 46%. The
 answer mux merges each bank pair in its own half (RTL commit 067744b). In the
 flow only, scan enable has no setup check (``margin.sdc``), and hold repair may
 use the HB3 and HB4 delay cells (``CLOCK_HOLD_DELAY_CELLS``).
@@ -46,6 +46,7 @@ D    A, HB cells free everywhere          -             stopped                 
 E    A with the paired answer mux         5,205         -106.9 / -139,643                     15         5,320 / 6,321
 F    E, no scan enable setup in the flow  7,713         -91.6 / -108                          5          4,242 / 5,035
 G    F, HB cells for hold repair          883           -91.6 / -1,596                        5          3,922 / 4,705
+J    G at 120.96 um                       2,584         -149.6 / -2,649                       5          10,105 / 14,540
 ===  ===================================  ============  ====================================  =========  ======================================
 
 A dash marks a figure that the run did not reach.
@@ -64,11 +65,22 @@ SRAM address paths from the slot queues (13 logic levels, -91.6 ps on
 ``u_bank3_data_lo`` address bit 0): the SRAM clocks land up to 200 ps ahead of
 some queue registers, because the tree spreads its registers over 125 ps.
 
+The wider outline was a mistake: the plan's 46% counts the synthesized netlist
+at the floorplan, where the 120.96 um cache already reads 46.4%, while the 48.8%
+came from the placed database with placement's buffers. At 128.256 um the
+floorplan check read 43.7% and failed its 2-point band, so the width went back
+to 120.96 um. Run J keeps every other change of run G at that width: it reads
+10,105 overflowing gcells at the fifth iteration, as many as run B, with its hot
+spots beside all four inner and outer banks (y = 60 to 140 um and 180 to 220
+um). So at the plan's width the strips lack tracks whatever the clock and hold
+settings, and the answer mux's pairing does not change that.
+
 What the runs show
 ------------------
 
-The wider outline cut the overflow to about a quarter, and the delay cells cut
-the hold buffers from 7,713 to 883, but neither cleared the overflow. Run A
+The wider outline cut the overflow to about a quarter but misses the
+utilization target, and the delay cells cut the hold buffers from 7,713 to 883,
+but nothing cleared the overflow. Run A
 stalled at 2,300 to 2,600 overflowing gcells from its tenth iteration on. Runs E
 to G, with the paired mux and a new placement, read more overflow than run A, and
 their hot spot moved from the north inner bank (y = 190 to 210 um) to the south
@@ -83,6 +95,10 @@ in, too late for a detailed route and a sign-off run in this pass. That setting
 is not committed, so the committed flow still stops on overflow. The cache has
 no detailed route, GDS or sign-off run of its layout yet.
 
-The next floorplan change should move logic out of the south strips' hot spot:
-a soft blockage over the SRAM pin edges, or the SRAM pairs pushed to the cache's
-north and south ends so that the centre band widens.
+At the plan's width the vertical demand beside the columns must come down.
+The next changes to try, judged at the fifth iteration of global route: the
+crossbar's answer registers kept next to their pair's SRAMs instead of at the
+slice pins, so that the half-lines cross the centre band once and registered; a
+soft blockage along the SRAM pin edges, so that the data registers and their
+wires spread out; and the SRAM pairs pushed to the cache's north and south
+ends.

@@ -181,3 +181,103 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - -
      - -
      - ``routing.rst``
+   * - ECO on routing run 1 (commit 2ad5ae0)
+     - rtu_slice
+     - ECO route, fill, GDS
+     - +7.9
+     - 0.0
+     - +1.0
+     - 0
+     - 0
+     - 106,542 / 14,852
+     - ``slice_eco.rst``
+   * - sign-off run 3, ECO database (commit 76b2282)
+     - rtu_slice
+     - sign-off, OPEN on size and ir
+     - +7.9
+     - 0.0
+     - +1.0
+     - 0
+     - 0
+     - 106,542 / 14,852
+     - ``signoff_slice.rst``
+   * - cache run B: own SRAM clock buffers, 120.96 um
+     - rtu_node_cache
+     - clock tree; global route stopped at overflow
+     - -69.0
+     - -292
+     - +10.0
+     - 10,114 gcells (iteration 5)
+     - -
+     - -
+     - ``cache_routing.rst``
+   * - cache run A: B at 128.256 um
+     - rtu_node_cache
+     - clock tree; global route stalled
+     - -97.6
+     - -8,407
+     - +10.0
+     - 2,337 gcells (iteration 25)
+     - -
+     - -
+     - ``cache_routing.rst``
+   * - cache run E: paired answer mux (RTL 067744b)
+     - rtu_node_cache
+     - clock tree; global route stopped
+     - -106.9
+     - -139,643
+     - +10.0
+     - 5,320 gcells (iteration 15)
+     - -
+     - -
+     - ``cache_routing.rst``
+   * - cache run F: no scan-enable setup in the flow
+     - rtu_node_cache
+     - clock tree; global route stopped
+     - -91.6
+     - -108
+     - +10.0
+     - 4,242 gcells (iteration 5)
+     - -
+     - -
+     - ``cache_routing.rst``
+   * - cache run G: HB delay cells for hold (commit 0645043)
+     - rtu_node_cache
+     - clock tree; global route stopped
+     - -91.6
+     - -1,596
+     - +10.0
+     - 3,922 gcells (iteration 5)
+     - -
+     - -
+     - ``cache_routing.rst``
+   * - cache run J: run G at 120.96 um (commit c169d0d)
+     - rtu_node_cache
+     - clock tree; global route stopped at overflow
+     - -149.6
+     - -2,649
+     - +10.0
+     - 10,105 gcells (iteration 5)
+     - -
+     - -
+     - ``cache_routing.rst``
+   * - top placement on the resized strips, 120.96 um cache view (commit c169d0d)
+     - rtu_top
+     - placement
+     - -120.2
+     - -514.8
+     - -
+     - -
+     - -
+     - 20,176 / 4,085
+     - ``top_clock_tree.rst``
+   * - top clock trunk, full clock-tree stage
+     - rtu_top
+     - clock tree stopped in hold repair (RSZ-0060)
+     - -598.3
+     - -
+     - -30.7
+     - -
+     - -
+     - -
+     - ``top_clock_tree.rst``

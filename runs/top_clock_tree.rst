@@ -90,6 +90,13 @@ pin gets an early feed of its own, so that the pin's arrival plus the
 partition's insertion delay (slice 383 ps, cache 479 ps) lands with the top's
 registers.
 
+Placed again at the final outline with the 120.96 um cache (commit c169d0d),
+the top reads 20,176 cells, setup WNS -120.2 ps and TNS -514.8 ps on 7
+endpoints, and ``make check-targets`` passes (outline 1.6000, channels 11.880
+to 12.000 um). ``runs/rtu_top_placed_strips.png`` shows that placement. The
+trunk figures below come from the placement before it, with the trial 128.256 um
+cache slot.
+
 In a trial of ``cts.tcl`` on that placement, before repair (slow corner):
 
 .. code-block:: text

@@ -20,9 +20,8 @@ and mended by a scripted ECO on its routed database, and its third full
 `signoff` run ends SIGNOFF OPEN: 25 checks pass (timing in both modes at every
 corner, DRC, LVS, equivalence, electrical, clocks, the gate-level bench, power)
 and only its two listed items stay open, its size and 1.011% of IR drop
-(`runs/signoff_slice.rst`, commit 76b2282). The node cache has a clock tree at
-the plan's 46% utilization, but its global route still overflows beside the
-data SRAM columns, so it has no detailed route, GDS or sign-off run yet
+(`runs/signoff_slice.rst`, commit 76b2282). The node cache has a clock tree, but
+its global route still overflows beside the data SRAM columns, so it has no detailed route, GDS or sign-off run yet
 (`runs/cache_routing.rst`). The top is placed at its new outline with strips
 sized for their tracks and has a clock trunk of its own, but its clock-tree
 stage stops in hold repair (`runs/top_clock_tree.rst`). Flat timing on
@@ -41,8 +40,8 @@ and `runs/` has their records.
 | sustained all-hit workload | >= 75% of peak | 96.4% of a peak of 2 visits/cycle (`BOX_LANES` = 2); re-requested steps count as visits | testbench run `workload`; `signoff --only bench` at every level passes |
 | ray to ray record / slice to east pins / hit to box tester | <= 5 / 4 / 7 cycles | 4 / 3 (4 with contention) / 6 (7 after a wait), by register count; the testbench measures pin to pin only | design; testbench run `latency` |
 | cells per slice / node cache / top (estimates; size check 1.5 times 48,000 / 38,000 / 20,000) | about 24,000 / 19,000 / 10,000 | 90,796 / 28,027 synthesized; 89,427 / 35,935 / 19,778 placed; the slice is over the size check (`signoff/pending`) | flow synthesis and placement reports |
-| utilization at floorplan | slice 52%, cache 46% | slice 51.3%, cache 46.1% (128.256 um wide, commit cbd4be0) | `make check-targets` on the placed databases |
-| outline | 1.6 : 1, channels <= 12 um | 594.432 x 371.52 um (1.6000); channels west of the cache 11.904 um and between slices 12.000 um; east of the cache 19.176 um on the placement that still used the cache's narrower clock-tree view, so the check fails there until the top is placed on the new view | `make check-targets` on the placements of this pass |
+| utilization at floorplan | slice 52%, cache 46% | slice 51.3%, cache 46.4% at 120.96 um (a trial at 128.256 um read 43.7% and was reverted) | `make check-targets` (floorplan check) |
+| outline | 1.6 : 1, channels <= 12 um | 594.432 x 371.52 um (1.6000), strips 35.04 / 19.008 / 21.312 um (south, north, west and east); channels 11.904 and 11.880 um beside the cache, 12.000 um between slices | `make check-targets` on the placements of this pass |
 | SLVT share | <= 25% per level | 0% | `scripts/check_floorplan.tcl` |
 | scan | full scan, 4 chains per partition | every chain shifts its pattern in simulation: slice 4 chains of 4,238 to 4,239 flops (placed and routed netlists), cache 4 of 1,704 to 1,705, top 22 chains (79,136 flops with the partitions) | `make scan-shift` on the placed netlists; `CHECK_STAGE=final` on the routed slice (`runs/routing.rst`) |
 | control outputs known after reset | no X or Z | none unknown for 300 cycles after minimum resets | `make four-state` (Icarus) |
@@ -54,9 +53,9 @@ and `runs/` has their records.
 
 Open items with their figures are listed in `signoff/pending`. Beyond those, the
 node cache's global route overflows in the strips beside its data SRAM columns
-(runs A to G in `runs/cache_routing.rst`: the wider outline cut the overflow to
-a quarter and delay cells cut the hold buffers from 7,713 to 883, but no run
-cleared it); the top's clock-tree stage stops in hold repair at about 950
+(runs A to J in `runs/cache_routing.rst`: a wider outline cut the overflow to
+a quarter but missed the 46% utilization and was reverted, delay cells cut the
+hold buffers from 7,713 to 883, and no run cleared the overflow); the top's clock-tree stage stops in hold repair at about 950
 input-port registers, and its strips have not been read after the resize
 (`runs/top_clock_tree.rst`); the cache's and the top's GDS, their sign-off runs,
 and flat timing on extracted parasitics are not done. The slice's routed
