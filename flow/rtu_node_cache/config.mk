@@ -11,6 +11,11 @@ LEVEL_WIDTH = $(CACHE_WIDTH)
 LEVEL_HEIGHT = $(CACHE_HEIGHT)
 export MAX_ROUTING_LAYER = M6
 export MACRO_PLACEMENT_TCL = $(SCRIPTS)/macros_cache.tcl
+# The SRAM pairs stand 10 um from the north and south edges, which leaves
+# the centre band 128 um tall for the lines that cross between the halves.
+# With the pairs centered in their halves, global route kept five times the
+# overflow.
+export CACHE_SRAM_END_GAP = 10
 export IO_CONSTRAINTS = $(SCRIPTS)/pins_cache.tcl
 export PDN_TCL = $(SCRIPTS)/pdn_partition.tcl
 

@@ -34,11 +34,22 @@ proc size_of {inst} {
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
-# Each half holds two banks, stacked and centered in it.
+# Each half holds two banks, stacked. With CACHE_SRAM_END_GAP set, each pair
+# stands that far from the cache's north or south edge, which leaves the centre
+# band wide for the lines that cross between the halves; otherwise the pair
+# is centered in its half.
 lassign [size_of [dict get $data 0 lo]] width height
 foreach bank {0 1 2 3} {
   set half_bottom [expr {$bank < 2 ? $center : $core_bottom}]
   set y [expr {$half_bottom + ($half_height - 2 * $height) / 2 + ($bank % 2 ? 0 : $height)}]
+  if {[env_var_exists_and_non_empty CACHE_SRAM_END_GAP]} {
+    set gap $::env(CACHE_SRAM_END_GAP)
+    if {$bank < 2} {
+      set y [expr {$core_top - $gap - 2 * $height + ($bank % 2 ? 0 : $height)}]
+    } else {
+      set y [expr {$core_bottom + $gap + ($bank % 2 ? 0 : $height)}]
+    }
+  }
   place_macro -macro_name [[dict get $data $bank lo] getName] -location [list [expr {$middle - $width}] $y] -orientation R0
   place_macro -macro_name [[dict get $data $bank hi] getName] -location [list $middle $y] -orientation MY
 }
