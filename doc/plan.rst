@@ -537,7 +537,11 @@ stack of four data SRAMs per column (187.2 um) and its centre band (allocator, m
 entries, the four tag SRAMs) fit well inside that. Across, the two back-to-back
 SRAM columns take 66.5 um of the cache's 120.96, which leaves about 27 um on each
 side for the half-line logic that muxes its column for all four slices, so only
-2 x 256 bits per direction cross the columns.
+2 x 256 bits per direction cross the columns. Each pair of banks stands 10 um
+from the cache's north or south edge, not centered in its half, so that the
+centre band is about 128 um tall and free of SRAMs. The half-lines that pass
+between the halves then have the band's full width, and with the pairs centered
+the global route kept five times the overflow beside the columns.
 
 Outline
 ~~~~~~~

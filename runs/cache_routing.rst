@@ -47,6 +47,7 @@ E    A with the paired answer mux         5,205         -106.9 / -139,643       
 F    E, no scan enable setup in the flow  7,713         -91.6 / -108                          5          4,242 / 5,035
 G    F, HB cells for hold repair          883           -91.6 / -1,596                        5          3,922 / 4,705
 J    G at 120.96 um                       2,584         -149.6 / -2,649                       5          10,105 / 14,540
+K    J, SRAM pairs 10 um from the ends    1,562         -93.4 / -1,268                        5          2,008 / 2,626
 ===  ===================================  ============  ====================================  =========  ======================================
 
 A dash marks a figure that the run did not reach.
@@ -95,10 +96,22 @@ in, too late for a detailed route and a sign-off run in this pass. That setting
 is not committed, so the committed flow still stops on overflow. The cache has
 no detailed route, GDS or sign-off run of its layout yet.
 
+Run K keeps run J and moves each SRAM pair to 10 um from the cache's north or
+south edge (``CACHE_SRAM_END_GAP``), so that the centre band grows from about
+65 to 128 um and holds no SRAM. At the fifth iteration it reads 2,008
+overflowing gcells, a fifth of run J's at the same width and fewer than the wide
+run A, with setup at -93.4 ps on 24 endpoints after the tree and 1,562 hold
+buffers. What is left lies just above the south pair's upper bank (y = 80 to
+120 um) and just below the north pair's lower bank (y = 200 to 220 um), where
+those banks' read data pins face the centre band. The later iterations did not
+clear it: 1,458 gcells at the tenth, 1,510 at the fifteenth and 1,585 at the
+twentieth, so run K stalls at about a seventh of run J's overflow. The route
+was stopped there, and the cache has no detailed route yet.
+
 At the plan's width the vertical demand beside the columns must come down.
-The next changes to try, judged at the fifth iteration of global route: the
-crossbar's answer registers kept next to their pair's SRAMs instead of at the
+The next changes to try, judged at the fifth iteration of global route, on
+top of run K: the inner banks turned over (MX), so that their read data pins
+face their pair's outer bank and not the band; the crossbar's answer registers kept next to their pair's SRAMs instead of at the
 slice pins, so that the half-lines cross the centre band once and registered; a
 soft blockage along the SRAM pin edges, so that the data registers and their
-wires spread out; and the SRAM pairs pushed to the cache's north and south
-ends.
+wires spread out.

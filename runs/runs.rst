@@ -261,6 +261,16 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - -
      - -
      - ``cache_routing.rst``
+   * - cache run K: SRAM pairs 10 um from the ends (commit 42d5bf8)
+     - rtu_node_cache
+     - clock tree; global route stalled
+     - -93.4
+     - -1,268
+     - +10.0
+     - 1,585 gcells (iteration 20)
+     - -
+     - -
+     - ``cache_routing.rst``
    * - top placement on the resized strips, 120.96 um cache view (commit c169d0d)
      - rtu_top
      - placement

@@ -34,7 +34,7 @@ and `runs/` has their records.
 | target | required | measured | run |
 |---|---|---|---|
 | clock, setup at SS with 5% OCV and 30 ps, placed | WNS >= -50 ps (trial), >= 0 at sign-off | slice -5.1 ps, node cache -10.2 ps (placements of routing run 1, commit 1d9b7c7); top -7.5 ps (placement 11, commit a4864b7) | `runs/routing.rst`, `runs/placement.rst` |
-| clock after the tree and global route | WNS >= 0, hold >= 0 | slice -4.6 ps setup, +9.8 ps hold (both corners); node cache -91.6 ps on 38 endpoints after its tree (run G), global route not converged (3,922 overflowing gcells at the fifth iteration); top: trunk taps within 715 to 737 ps at SS, the stage stops in hold repair (RSZ-0060) | `runs/routing.rst`, `runs/cache_routing.rst`, `runs/top_clock_tree.rst` |
+| clock after the tree and global route | WNS >= 0, hold >= 0 | slice -4.6 ps setup, +9.8 ps hold (both corners); node cache -93.4 ps on 24 endpoints after its tree (run K, commit 42d5bf8), global route not converged (1,585 overflowing gcells at the twentieth iteration); top: trunk taps within 715 to 737 ps at SS, the stage stops in hold repair (RSZ-0060) | `runs/routing.rst`, `runs/cache_routing.rst`, `runs/top_clock_tree.rst` |
 | routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | slice +8.0 ps setup (SS), +0.7 ps hold (FF), 0 DRC markers, 0 antenna violations, GDS written | routing run 1, commit 1d9b7c7, `runs/routing.rst` |
 | bank-select margin (R12) | >= 120 ps | 147.8 ps worst (request line 1), fill 256.3 ps, cache placement of routing run 1 | flow report `place_report.txt` |
 | sustained all-hit workload | >= 75% of peak | 96.4% of a peak of 2 visits/cycle (`BOX_LANES` = 2); re-requested steps count as visits | testbench run `workload`; `signoff --only bench` at every level passes |
@@ -53,9 +53,10 @@ and `runs/` has their records.
 
 Open items with their figures are listed in `signoff/pending`. Beyond those, the
 node cache's global route overflows in the strips beside its data SRAM columns
-(runs A to J in `runs/cache_routing.rst`: a wider outline cut the overflow to
+(runs A to K in `runs/cache_routing.rst`: a wider outline cut the overflow to
 a quarter but missed the 46% utilization and was reverted, delay cells cut the
-hold buffers from 7,713 to 883, and no run cleared the overflow); the top's clock-tree stage stops in hold repair at about 950
+hold buffers from 7,713 to 883, and the SRAM pairs moved to the cache's ends
+brought it from 10,105 to about 1,500 overflowing gcells, where it stalls); the top's clock-tree stage stops in hold repair at about 950
 input-port registers, and its strips have not been read after the resize
 (`runs/top_clock_tree.rst`); the cache's and the top's GDS, their sign-off runs,
 and flat timing on extracted parasitics are not done. The slice's routed
@@ -103,8 +104,9 @@ Icarus Verilog and Python 3 with NumPy; `make model` also needs Debian's `rumur`
 
 `build/` holds every result and is never committed.
 
-Trials of the CI command on fresh clones of commits 92def8e, f05ec53 and 2ad5ae0,
-with an empty HOME, passed every step in 36, 33 and 32 minutes on this machine: about 20 for the bench and
+Trials of the CI command on fresh clones of commits 92def8e, f05ec53, 2ad5ae0 and
+69b1e4e, with an empty HOME, passed every step in 36, 33, 32 and 32 minutes on
+this machine: about 20 for the bench and
 mutants of the three levels side by side, and the rest for the slice's synthesis
 and global placement, the node cache's synthesis, the early views and checks, and
 the floorplan check. The own scripts of `scripts/checks.mk` and the flow beyond
