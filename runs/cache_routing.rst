@@ -48,6 +48,7 @@ F    E, no scan enable setup in the flow  7,713         -91.6 / -108            
 G    F, HB cells for hold repair          883           -91.6 / -1,596                        5          3,922 / 4,705
 J    G at 120.96 um                       2,584         -149.6 / -2,649                       5          10,105 / 14,540
 K    J, SRAM pairs 10 um from the ends    1,562         -93.4 / -1,268                        5          2,008 / 2,626
+L    K, inner banks turned over           1,753         -73.1 / -73                           10         627 / 756
 ===  ===================================  ============  ====================================  =========  ======================================
 
 A dash marks a figure that the run did not reach.
@@ -109,9 +110,13 @@ twentieth, so run K stalls at about a seventh of run J's overflow. The route
 was stopped there, and the cache has no detailed route yet.
 
 At the plan's width the vertical demand beside the columns must come down.
-The next changes to try, judged at the fifth iteration of global route, on
-top of run K: the inner banks turned over (MX), so that their read data pins
-face their pair's outer bank and not the band; the crossbar's answer registers kept next to their pair's SRAMs instead of at the
+Run L turns the inner bank of each pair over (MX for the low half, R180 for
+the high half), so that its read data pins face its pair's outer bank: 788
+overflowing gcells at the fifth iteration and 627 at the tenth, with setup at
+-73.1 ps on one endpoint after the tree. It was stopped at the session's end,
+still falling. The turned banks are placed by odb at exact coordinates, not
+snapped to the rows as place_macro does, which pin access has not been checked
+for. Further changes to try: the crossbar's answer registers kept next to their pair's SRAMs instead of at the
 slice pins, so that the half-lines cross the centre band once and registered; a
 soft blockage along the SRAM pin edges, so that the data registers and their
 wires spread out.

@@ -16,6 +16,9 @@ export MACRO_PLACEMENT_TCL = $(SCRIPTS)/macros_cache.tcl
 # With the pairs centered in their halves, global route kept five times the
 # overflow.
 export CACHE_SRAM_END_GAP = 10
+# The inner bank of each pair is turned over (MX, R180), so that its read
+# data pins face its pair's outer bank and not the centre band.
+export CACHE_SRAM_FLIP_INNER = 1
 export IO_CONSTRAINTS = $(SCRIPTS)/pins_cache.tcl
 export PDN_TCL = $(SCRIPTS)/pdn_partition.tcl
 

@@ -50,6 +50,16 @@ foreach bank {0 1 2 3} {
       set y [expr {$core_bottom + $gap + ($bank % 2 ? 0 : $height)}]
     }
   }
+  if {[env_var_exists_and_non_empty CACHE_SRAM_FLIP_INNER] && $bank in {1 2}} {
+    foreach half {lo hi} left [list [expr {$middle - $width}] $middle] orient {MX R180} {
+      set inst [dict get $data $bank $half]
+      $inst setOrient $orient
+      $inst setLocation 0 0
+      set box [$inst getBBox]
+      $inst setLocation [expr {round($left * $dbu) - [$box xMin]}] [expr {round($y * $dbu) - [$box yMin]}]
+    }
+    continue
+  }
   place_macro -macro_name [[dict get $data $bank lo] getName] -location [list [expr {$middle - $width}] $y] -orientation R0
   place_macro -macro_name [[dict get $data $bank hi] getName] -location [list $middle $y] -orientation MY
 }
