@@ -81,7 +81,7 @@ $(TOP_ALONE)/results/1_2_yosys.v: early-views build/stubs/rtu_slice.sv build/stu
 ci-early: ci-place synth-rtu_node_cache early-views $(TOP_ALONE)/results/1_2_yosys.v
 	signoff run signoff/rtu_slice.toml -j 4 --early build/flow/rtu_slice/results/3_3_place_gp.odb --out build/signoff/rtu_slice.early
 	signoff run signoff/rtu_node_cache.toml -j 4 --early build/flow/rtu_node_cache/results/1_2_yosys.v --out build/signoff/rtu_node_cache.early
-	signoff run signoff/rtu_top.toml -j 4 -D views=$(EARLY_VIEWS) --early $(TOP_ALONE)/results/1_2_yosys.v --out build/signoff/rtu_top.early
+	signoff run signoff/rtu_top.toml -j 4 -D slice_views=$(EARLY_VIEWS)/rtu_slice/results -D cache_views=$(EARLY_VIEWS)/rtu_node_cache/results --early $(TOP_ALONE)/results/1_2_yosys.v --out build/signoff/rtu_top.early
 
 # floorplan and scan targets of the placed slice, and the check's own failure on a bad setting
 ci-floorplan: ci-place

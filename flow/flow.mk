@@ -150,8 +150,19 @@ $(ECO_SLICE)/stamps/final: $(FLOW_BUILD)/%/eco/stamps/final: $(FLOW_BUILD)/%/sta
 	  $(flow_eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_route.tcl \
 	    RUN_LOG_NAME_STEM=report_final REPORT_STAGE=6_final,)
 
-.PHONY: eco-rtu_slice
+# views of the slice for the top from the ECO database, which sign-off reads
+$(ECO_SLICE)/stamps/abstract: $(FLOW_BUILD)/%/eco/stamps/abstract: $(ECO_SLICE)/stamps/final FORCE
+	$(call flow_stage,$@,$(filter-out FORCE,$^) $(call FLOW_HOOK,layer_rc abstract),\
+	  $(flow_eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_slow CORNERS= CORNER=WC && \
+	  $(flow_eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_typical CORNERS= CORNER=TC && \
+	  $(flow_eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_fast CORNERS= CORNER=BC,)
+
+.PHONY: eco-rtu_slice abstract-eco-rtu_slice
 eco-rtu_slice: $(ECO_SLICE)/stamps/final
+abstract-eco-rtu_slice: $(ECO_SLICE)/stamps/abstract
 
 # picture of the routed level from its GDS
 $(FLOW_BUILD)/%/reports/routed.png: $(FLOW_BUILD)/%/stamps/final FORCE
@@ -159,8 +170,8 @@ $(FLOW_BUILD)/%/reports/routed.png: $(FLOW_BUILD)/%/stamps/final FORCE
 	  -rd gds=$(FLOW_RESULTS)/6_final.gds -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  -rd image=$@
 
-# The top links the partitions from their views.
-$(FLOW_BUILD)/rtu_top/stamps/synth: $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/stamps/abstract)
+# The top links the partitions from their views, the slice's from its ECO.
+$(FLOW_BUILD)/rtu_top/stamps/synth: $(ECO_SLICE)/stamps/abstract $(FLOW_BUILD)/rtu_node_cache/stamps/abstract
 
 define flow_level
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) abstract-$(1) image-$(1)

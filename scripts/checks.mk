@@ -10,13 +10,16 @@ VT_FLAVORS := R L SL
 # place: netlists written from 3_place.odb; final: the flow's 6_final.v
 CHECK_STAGE ?= place
 CHECK_DB_STAGE := $(if $(filter final,$(CHECK_STAGE)),6_final,3_place)
-check_db = build/flow/$(1)/results/$(CHECK_DB_STAGE).odb
-check_netlist = $(if $(filter final,$(CHECK_STAGE)),build/flow/$(1)/results/6_final.v,$(CHECKS)/netlists/$(1).place.v)
+# The slice's final database and views are those of its ECO, which sign-off reads.
+final_results = build/flow/$(1)/$(if $(filter rtu_slice,$(1)),eco/)results
+stage_results = $(if $(filter 6_final,$(2)),$(call final_results,$(1)),build/flow/$(1)/results)
+check_db = $(call stage_results,$(1),$(CHECK_DB_STAGE))/$(CHECK_DB_STAGE).odb
+check_netlist = $(if $(filter final,$(CHECK_STAGE)),$(call final_results,$(1))/6_final.v,$(CHECKS)/netlists/$(1).place.v)
 
 CHECK_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,$(VT_FLAVORS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64,$(KIT_DIR)/lef/$(macro).lef) \
-  $(foreach level,$(CHECK_PARTITIONS),build/flow/$(level)/results/$(level).lef)
+  $(foreach level,$(CHECK_PARTITIONS),$(call final_results,$(level))/$(level).lef)
 
 # standard cells of one corner (SS, TT or FF), every threshold voltage
 corner_libs = $(foreach vt,$(VT_FLAVORS),\
@@ -125,10 +128,10 @@ four-state-faults: $(FOUR_STATE_DIR)/four_state.vvp
 # routing, extracted with the kit's rules after it
 VIEW_DIR := $(CHECKS)/views
 define level_views
-$(VIEW_DIR)/$(1)/$(2).spef: build/flow/$(2)/results/$(1).odb
+$(VIEW_DIR)/$(1)/$(2).spef: $(call stage_results,$(2),$(1))/$(1).odb
 	mkdir -p $$(@D)
 	DB=$$< NETLIST=$(VIEW_DIR)/$(1)/$(2).v SPEF=$$@ PARASITICS=$(if $(filter 6_final,$(1)),extract,estimate) \
-	  LIBS='$$(call corner_libs,SS) $$(MACRO_LIBS) $(foreach level,$(CHECK_PARTITIONS),build/flow/$(level)/results/$(level)_slow.lib)' \
+	  LIBS='$$(call corner_libs,SS) $$(MACRO_LIBS) $(foreach level,$(CHECK_PARTITIONS),$(call final_results,$(level))/$(level)_slow.lib)' \
 	  openroad -exit -no_init -threads 1 scripts/write_views.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }
 $(VIEW_DIR)/$(1)/$(2).v: $(VIEW_DIR)/$(1)/$(2).spef
 	test -f $$@
@@ -184,8 +187,9 @@ check-targets: $(foreach level,$(CHECK_LEVELS),$(call check_db,$(level)))
 	  openroad -exit -no_init -threads 1 scripts/check_targets.tcl > $(TARGET_DIR)/targets.log 2>&1; \
 	  status=$$?; grep -E '^(rtu_|FAIL|target check)' $(TARGET_DIR)/targets.log; \
 	  test $$status -eq 0 && grep -q '^target check: [0-9]* checks passed' $(TARGET_DIR)/targets.log
-	for level in $(CHECK_LEVELS); do \
-	  LEVEL=$$level FLOORPLAN_DB=build/flow/$$level/results/2_floorplan.odb PLACED_DB=build/flow/$$level/results/$(CHECK_DB_STAGE).odb \
+	for pair in $(foreach level,$(CHECK_LEVELS),$(level):$(call check_db,$(level))); do \
+	  level=$${pair%%:*}; \
+	  LEVEL=$$level FLOORPLAN_DB=build/flow/$$level/results/2_floorplan.odb PLACED_DB=$${pair#*:} \
 	    CONFIG=flow/$$level/config.mk openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl > $(TARGET_DIR)/$$level.floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(rtu_|FAIL|floorplan check)' $(TARGET_DIR)/$$level.floorplan.log; \
 	  test $$status -eq 0 && grep -q "^floorplan check of $$level: [0-9]* checks passed" $(TARGET_DIR)/$$level.floorplan.log || exit 1; \

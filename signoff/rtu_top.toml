@@ -1,9 +1,11 @@
 include = "signoff/rtu_top.limits.toml"
 design = "design.json"
 
-# The partitions' views; an early check may point this at views of an earlier stage.
+# The partitions' views, the slice's from its ECO database; an early check
+# may point these at views of an earlier stage.
 [vars]
-views = "build/flow"
+slice_views = "build/flow/rtu_slice/eco/results"
+cache_views = "build/flow/rtu_node_cache/results"
 
 [files]
 synth = "build/flow/rtu_top/results/1_2_yosys.v"
@@ -34,15 +36,15 @@ model = ["macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "rtu_slice"
-lef = "$views/rtu_slice/results/rtu_slice.lef"
-gds = "build/flow/rtu_slice/results/6_final.gds"
-lib = { slow = "$views/rtu_slice/results/rtu_slice_slow.lib", typical = "$views/rtu_slice/results/rtu_slice_typical.lib", fast = "$views/rtu_slice/results/rtu_slice_fast.lib" }
+lef = "$slice_views/rtu_slice.lef"
+gds = "build/flow/rtu_slice/eco/results/6_final.gds"
+lib = { slow = "$slice_views/rtu_slice_slow.lib", typical = "$slice_views/rtu_slice_typical.lib", fast = "$slice_views/rtu_slice_fast.lib" }
 
 [[macro]]
 name = "rtu_node_cache"
-lef = "$views/rtu_node_cache/results/rtu_node_cache.lef"
+lef = "$cache_views/rtu_node_cache.lef"
 gds = "build/flow/rtu_node_cache/results/6_final.gds"
-lib = { slow = "$views/rtu_node_cache/results/rtu_node_cache_slow.lib", typical = "$views/rtu_node_cache/results/rtu_node_cache_typical.lib", fast = "$views/rtu_node_cache/results/rtu_node_cache_fast.lib" }
+lib = { slow = "$cache_views/rtu_node_cache_slow.lib", typical = "$cache_views/rtu_node_cache_typical.lib", fast = "$cache_views/rtu_node_cache_fast.lib" }
 
 # scan
 [[inserted]]

@@ -5,3 +5,12 @@
 # layers keep 5%.
 set_global_routing_layer_adjustment M3 0.05
 set_global_routing_layer_adjustment M5 0.05
+
+# The tree's root nets carry a double-spacing rule. Under congestion the
+# router drops it one net at a time and starts its iterations again, which
+# took an hour here, so the rule is dropped before routing.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}

@@ -5,8 +5,9 @@ include $(dir $(DESIGN_CONFIG))../common.mk
 # Partition views from their own runs. PARTITION_VIEWS on the command line
 # (FLOW_EXTRA) points at another set, such as views of the partitions'
 # clock-tree databases while their routed views do not exist yet.
+# The slice's views come from its ECO database, which sign-off reads.
 PARTITION_VIEWS ?= $(PROJECT_DIR)/build/flow
-BLOCK_RESULTS = $(PARTITION_VIEWS)/$(1)/results
+BLOCK_RESULTS = $(PARTITION_VIEWS)/$(1)/$(if $(filter rtu_slice,$(1)),eco/)results
 export SYNTH_BLACKBOXES = rtu_slice rtu_node_cache
 export ADDITIONAL_LEFS = $(foreach block,$(SYNTH_BLACKBOXES),$(call BLOCK_RESULTS,$(block))/$(block).lef)
 
@@ -65,3 +66,20 @@ export CLOCK_DELAY_STEP = 26
 export CLOCK_PARTITION_INSERTION = rtu_slice 383 rtu_node_cache 479
 export CLOCK_SRAM_ADVANCE = 460
 export CLOCK_SRAM_REACH = 3
+# The tap delays are stacked BUFx4, which speed up more from SS to FF than
+# the trunk's wires do, so the taps that meet within 24 ps at SS spread 76 ps
+# at FF. The inputs' registers on late taps then need up to 60 ps of hold
+# there, which took over 6,800 BUFx2 before repair gave up. Hold repair may
+# use the HB delay cells too.
+export CLOCK_HOLD_DELAY_CELLS = */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rtu_top/global_route.tcl
+# Global route leaves about 180 gcells over capacity by one track, all in
+# the leaf lanes' logic in the south-east corner. The detailed router is
+# left to clear them, and its violation count decides the run.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# final
+# The GDS takes the partitions' own layouts, the slice's from its ECO.
+export ADDITIONAL_GDS = $(foreach block,$(SYNTH_BLACKBOXES),$(call BLOCK_RESULTS,$(block))/6_final.gds)

@@ -12,7 +12,14 @@ set ray_pins [ports_bits {ray_in_ready ray_in_valid ray_in_id ray_in_data}]
 place_edge $ray_pins west [centered_start $ray_pins [expr {$height / 2}]]
 set east_pins [ports_bits {leaf_valid leaf_ready leaf_ray_id leaf_addr leaf_tmax
   tmax_valid tmax_ready tmax_ray_id tmax_hit tmax_value done_valid done_ready done_ray_id}]
-place_edge $east_pins east [expr {$::env(STRIP_SOUTH) - 12.0}]
+
+# The east pins stand two steps apart. At one step the leaf lanes packed
+# into the south-east corner and global route overflowed there.
+set position [expr {$::env(STRIP_SOUTH) - 12.0}]
+foreach pin $east_pins {
+  place_edge [list $pin] east $position
+  set position [expr {$position + 2 * $::pin_step}]
+}
 
 # north, in the node cache's order and centered on it, so that each fill bit
 # runs straight down to its cache pin
