@@ -53,7 +53,7 @@ FLOW_GLOBAL_HOOKS = $(call FLOW_HOOK,layer_rc port_registers global_place_post s
   $(if $(filter rtu_top,$*),global_place_pre_top global_place_top))
 FLOW_PLACE_HOOKS = $(call FLOW_HOOK,layer_rc supplies report_place save_image)
 FLOW_CTS_HOOKS = $(call FLOW_HOOK,layer_rc cts timing_summary $(if $(filter rtu_top,$*),clock_trunk_top))
-FLOW_ROUTE_HOOKS = $(call FLOW_HOOK,layer_rc supplies report_route timing_summary) \
+FLOW_ROUTE_HOOKS = $(call FLOW_HOOK,layer_rc supplies report_route timing_summary global_route) \
   $(wildcard $(FLOW_ROOT)/flow/$*/global_route.tcl)
 FLOW_FINAL_HOOKS = $(call FLOW_HOOK,layer_rc supplies report_route timing_summary)
 FLOW_SDC = $(FLOW_ROOT)/constraints/$*.func.sdc
@@ -103,10 +103,14 @@ $(FLOW_BUILD)/%/stamps/cts: $(FLOW_BUILD)/%/stamps/place FORCE
 	  $(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/cts.tcl \
 	    RUN_LOG_NAME_STEM=4_1_cts,$(FLOW_AFTER_CTS))
 
-# global route with repair, which fails on any overflow
+# global route with repair, which fails on any overflow; the levels whose
+# overflow goes to the detailed router take the own script without repair
+FLOW_OWN_GRT := rtu_node_cache rtu_top
+flow_grt = $(if $(filter $(1),$(FLOW_OWN_GRT)),run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/global_route.tcl \
+  RUN_LOG_NAME_STEM=5_1_grt,do-5_1_grt)
 $(FLOW_BUILD)/%/stamps/grt: $(FLOW_BUILD)/%/stamps/cts FORCE
 	$(call flow_stage,$@,$(filter-out FORCE,$^) $(FLOW_ROUTE_HOOKS),\
-	  $(call flow_orfs,$*) do-5_1_grt && \
+	  $(call flow_orfs,$*) $(call flow_grt,$*) && \
 	  $(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_route.tcl \
 	    RUN_LOG_NAME_STEM=report_grt REPORT_STAGE=5_1_grt,$(FLOW_AFTER_ROUTE))
 

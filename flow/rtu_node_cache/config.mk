@@ -46,7 +46,7 @@ export CLOCK_HOLD_DELAY_CELLS = */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rtu_node_cache/global_route.tcl
-# Global route leaves about 550 gcells over capacity by one or two tracks,
+# Global route leaves about 750 gcells over capacity by one to three tracks,
 # in two bands beside the inner banks' far edges, and more iterations no
 # longer lower that. The detailed router is left to clear them, and its
 # violation count decides the run.

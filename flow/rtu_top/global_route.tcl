@@ -82,17 +82,3 @@ if {$index} {
   global_connect
   detailed_placement
 }
-
-# The stock stage routes again after each repair without -allow_congestion,
-# and every call of global_route resets that setting, so those incremental
-# routes worked for 40 minutes on the overflow that the first route had let
-# through and then stopped (GRT-0116). They get the flag here.
-if {"-allow_congestion" in $::env(GLOBAL_ROUTE_ARGS) && [info commands ::global_route_stock] eq ""} {
-  rename ::global_route ::global_route_stock
-  proc ::global_route {args} {
-    if {"-end_incremental" in $args} {
-      lappend args -allow_congestion
-    }
-    ::global_route_stock {*}$args
-  }
-}
