@@ -120,3 +120,37 @@ for. Further changes to try: the crossbar's answer registers kept next to their 
 slice pins, so that the half-lines cross the centre band once and registered; a
 soft blockage along the SRAM pin edges, so that the data registers and their
 wires spread out.
+
+Run M (commit 53078cb) keeps run L's floorplan and lets global route end with
+overflow (``-allow_congestion``, 15 iterations), so that the detailed router
+decides. In runs H, K and L the router had begun its iterations again each
+time it took the double-spacing rule off one congested clock root net, which
+cost 15 to 30 minutes a round. Run M drops that rule from every net before
+routing (``flow/rtu_node_cache/global_route.tcl``), and the route ended after
+one round of 15 iterations (1,152, 830 and 732 overflowing gcells at the
+fifth, tenth and fifteenth):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              665177        245764           36.95%             1 /  0 /  2
+   M3             1111644        752061           67.65%             0 /  3 / 336
+   M4              676718        216192           31.95%             1 /  1 /  5
+   M5              972558        428181           44.03%             0 /  3 / 464
+   M6              621564         94210           15.16%             1 /  1 /  4
+   Total          4047661       1736408           42.90%             3 /  8 / 811
+
+The overflow lies in two bands, just below the top edge of the south pair's
+upper bank (y = 95 to 105 um) and just below the north pair's lower bank
+(y = 210 to 220 um), across the side strips and the SRAM columns' edges: the
+vertical cut beside each pair that all of its banks' lines must pass. After
+the tree, setup fails on one endpoint, the output ``miss_event`` (-73.1 ps),
+whose register was placed far from its pin and reaches it through 364 ps of
+wire buffers.
+
+The stock stage's repair on the global route's parasitics then read setup
+-114.4 ps on ``miss_event`` and hold -98.2 ps on the write data registers
+(48 ns of hold TNS), and its incremental routes could not finish with the
+overflow, as the top's record explains. From commit 3ab8426 the cache routes
+globally once with ``flow/scripts/global_route.tcl``, without repair.
+

@@ -291,3 +291,43 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - -
      - -
      - ``top_clock_tree.rst``
+   * - cache run L: inner banks turned over (commit be53e16)
+     - rtu_node_cache
+     - clock tree; global route stopped
+     - -73.1
+     - -73.1
+     - +10.0
+     - 627 gcells (iteration 10)
+     - -
+     - -
+     - ``cache_routing.rst``
+   * - cache run M: overflow left to the detailed router (commits 53078cb to 3ab8426)
+     - rtu_node_cache
+     - global route
+     - -73.1
+     - -73.1
+     - +10.0
+     - 748 gcells (811 tracks)
+     - -
+     - -
+     - ``cache_routing.rst``
+   * - top run A: M8 in the router's range, views of the slice's ECO and cache run M (commit 53078cb)
+     - rtu_top
+     - clock tree; global route stopped
+     - -5.8
+     - -8.0
+     - -72.1
+     - 1,334 gcells (iteration 25)
+     - -
+     - -
+     - ``top_routing.rst``
+   * - top run B: east pins two steps apart, nets round the cache (commits 53078cb to 3ab8426)
+     - rtu_top
+     - global route
+     - -7.0
+     - -11.1
+     - -62.9
+     - 181 gcells (iteration 30)
+     - -
+     - -
+     - ``top_routing.rst``

@@ -132,3 +132,7 @@ Still to do at the top: balance the taps at both corners (or delay with wire
 instead of stacked cells), drop scan-enable setup in the flow, a hold buffer
 limit sized for the input ports, then global and detailed route, the GDS and
 its sign-off run.
+
+From commit 53078cb the stage passes, with the HB delay cells for hold repair
+and no scan-enable setup in the flow. Its figures are in the record "Top clock
+tree and global route".
