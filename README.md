@@ -20,12 +20,16 @@ and mended by a scripted ECO on its routed database, and its third full
 `signoff` run ends SIGNOFF OPEN: 25 checks pass (timing in both modes at every
 corner, DRC, LVS, equivalence, electrical, clocks, the gate-level bench, power)
 and only its two listed items stay open, its size and 1.011% of IR drop
-(`runs/signoff_slice.rst`, commit 76b2282). The node cache has a clock tree, but
-its global route still overflows beside the data SRAM columns, so it has no detailed route, GDS or sign-off run yet
-(`runs/cache_routing.rst`). The top is placed at its new outline with strips
-sized for their tracks and has a clock trunk of its own, but its clock-tree
-stage stops in hold repair (`runs/top_clock_tree.rst`). Flat timing on
-extracted parasitics has not been run, since the top is not routed. Each
+(`runs/signoff_slice.rst`, commit 76b2282). The node cache and the top pass their clock-tree
+stages and reach detailed routing with the overflow that global route leaves
+(748 gcells in the cache, 181 at the top), since the cache's bands beside its
+SRAM pairs and the top's south-east corner kept a few tracks too few. Their
+detailed routes, GDS and sign-off runs are in progress
+(`runs/cache_routing.rst`, `runs/top_routing.rst`). Their global-route stage
+has no repair (the stock stage's incremental routes fail on the overflow), and
+the global route's parasitics read setup -355.5 ps in the cache and -824.4 ps
+at the top, so an ECO on the routed databases is needed. Flat timing on
+extracted parasitics has not been run, since the top is not routed yet. Each
 figure below names its run; `runs/runs.rst` lists the runs with their commits,
 and `runs/` has their records.
 
@@ -34,7 +38,7 @@ and `runs/` has their records.
 | target | required | measured | run |
 |---|---|---|---|
 | clock, setup at SS with 5% OCV and 30 ps, placed | WNS >= -50 ps (trial), >= 0 at sign-off | slice -5.1 ps, node cache -10.2 ps (placements of routing run 1, commit 1d9b7c7); top -7.5 ps (placement 11, commit a4864b7) | `runs/routing.rst`, `runs/placement.rst` |
-| clock after the tree and global route | WNS >= 0, hold >= 0 | slice -4.6 ps setup, +9.8 ps hold (both corners); node cache -93.4 ps on 24 endpoints after its tree (run K, commit 42d5bf8), global route not converged (1,585 overflowing gcells at the twentieth iteration); top: trunk taps within 715 to 737 ps at SS, the stage stops in hold repair (RSZ-0060) | `runs/routing.rst`, `runs/cache_routing.rst`, `runs/top_clock_tree.rst` |
+| clock after the tree and global route | WNS >= 0, hold >= 0 | slice -4.6 ps setup, +9.8 ps hold (both corners); node cache after its tree -73.1 ps on one endpoint (`miss_event`), hold +10.0 ps; top after its tree -7.0 ps on 3 endpoints, hold -62.9 ps on one (`leaf_ready[1]`); at global route, without repair: cache -355.5 ps setup and -138.6 ps hold, top -824.4 ps setup and -62.3 ps hold | `runs/routing.rst`, cache run M and top run B (commit 3ab8426) in `runs/cache_routing.rst` and `runs/top_routing.rst` |
 | routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | slice +8.0 ps setup (SS), +0.7 ps hold (FF), 0 DRC markers, 0 antenna violations, GDS written | routing run 1, commit 1d9b7c7, `runs/routing.rst` |
 | bank-select margin (R12) | >= 120 ps | 147.8 ps worst (request line 1), fill 256.3 ps, cache placement of routing run 1 | flow report `place_report.txt` |
 | sustained all-hit workload | >= 75% of peak | 96.4% of a peak of 2 visits/cycle (`BOX_LANES` = 2); re-requested steps count as visits | testbench run `workload`; `signoff --only bench` at every level passes |
@@ -48,21 +52,26 @@ and `runs/` has their records.
 | mutants caught | 26 of 30, and 14 of 20 in control | slice 26 (16 of 20 in control), node cache 27 (20 of 20), top 28 (16 of 20) | CI trial run of commit 92def8e; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | lines / branches: top 98.93% / 96.90%, slice 98.01% / 94.85%, node cache 100% / 100% | `runs/coverage.rst` |
 | sign-off of the routed slice | SIGNOFF PASS | OPEN on the ECO database: 25 checks pass, timing +7.9 ps setup and +1.0 ps hold in both modes at SS/TT/FF, DRC, LVS, equivalence, electrical, clocks, gate-level bench, power (60.7 mW); open and listed: size (84,580 cells against 72,000) and IR drop (1.011% against 1%) | sign-off run 3, commit 76b2282, `runs/signoff_slice.rst`, `runs/slice_eco.rst` |
-| sign-off of the node cache and the top | SIGNOFF PASS | not run (no routed database) | - |
+| sign-off of the node cache and the top | SIGNOFF PASS | not run yet (detailed routes in progress) | - |
 | ECO (XOR bank select) | netlist equivalent, instances reported | not started | - |
 
 Open items with their figures are listed in `signoff/pending`. Beyond those, the
-node cache's global route overflows in the strips beside its data SRAM columns
-(runs A to K in `runs/cache_routing.rst`: a wider outline cut the overflow to
-a quarter but missed the 46% utilization and was reverted, delay cells cut the
-hold buffers from 7,713 to 883, and the SRAM pairs moved to the cache's ends
-brought it from 10,105 to about 1,500 overflowing gcells, where it stalls); the top's clock-tree stage stops in hold repair at about 950
-input-port registers, and its strips have not been read after the resize
-(`runs/top_clock_tree.rst`); the cache's and the top's GDS, their sign-off runs,
-and flat timing on extracted parasitics are not done. The slice's routed
-database comes from the flow of commit 1d9b7c7 with the ECO of commit 2ad5ae0;
-later flow changes (the clock script, the cache RTL) would make `make` build it
-again.
+node cache's global route leaves 748 overflowing gcells in the bands beside its
+SRAM pairs (runs A to M in `runs/cache_routing.rst`: the pairs moved to the
+cache's ends and their inner banks turned over brought it from 10,105 gcells
+to about 750), and the top's leaves 181 in its south-east corner
+(`runs/top_routing.rst`); both are left to the detailed router. The top's
+global route needed M8 in the router's range without capacity, since the
+router otherwise closes M7 over the partitions. Repair after global route is
+skipped at both levels, so their routed timing is open. The top was placed
+and routed on views of the cache's clock-tree database (run M) and of the
+slice's ECO database. The partitions are not yet built to one insertion delay;
+the top's trunk feeds each partition pin early by its own (slice 383 ps,
+cache 479 ps). The slice's routed database comes from the flow of commit
+1d9b7c7 with the ECO of commit 2ad5ae0, and later changes to the shared flow
+files (the clock script, the cache RTL, the top's pin script, which every
+level's floorplan stage hashes) would make `make` build the slice again, and
+the cache from its floorplan.
 
 ## Layout of the repository
 
@@ -104,9 +113,9 @@ Icarus Verilog and Python 3 with NumPy; `make model` also needs Debian's `rumur`
 
 `build/` holds every result and is never committed.
 
-Trials of the CI command on fresh clones of commits 92def8e, f05ec53, 2ad5ae0 and
-69b1e4e, with an empty HOME, passed every step in 36, 33, 32 and 32 minutes on
-this machine: about 20 for the bench and
+Trials of the CI command on fresh clones of commits 92def8e, f05ec53, 2ad5ae0,
+69b1e4e and 0e7610c, with an empty HOME, passed every step in 36, 33, 32, 32 and
+37 minutes on this machine (the last beside two flow runs): about 20 for the bench and
 mutants of the three levels side by side, and the rest for the slice's synthesis
 and global placement, the node cache's synthesis, the early views and checks, and
 the floorplan check. The own scripts of `scripts/checks.mk` and the flow beyond
