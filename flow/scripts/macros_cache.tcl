@@ -39,6 +39,9 @@ proc size_of {inst} {
 # band wide for the lines that cross between the halves; otherwise the pair
 # is centered in its half.
 lassign [size_of [dict get $data 0 lo]] width height
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set track_origin [lindex [$m4_grid getGridY] 0]
+set track_step [expr {[lindex [$m4_grid getGridY] 1] - $track_origin}]
 foreach bank {0 1 2 3} {
   set half_bottom [expr {$bank < 2 ? $center : $core_bottom}]
   set y [expr {$half_bottom + ($half_height - 2 * $height) / 2 + ($bank % 2 ? 0 : $height)}]
@@ -57,6 +60,16 @@ foreach bank {0 1 2 3} {
       $inst setLocation 0 0
       set box [$inst getBBox]
       $inst setLocation [expr {round($left * $dbu) - [$box xMin]}] [expr {round($y * $dbu) - [$box yMin]}]
+
+      # The turned bank's pins come off the M4 tracks (detailed route found
+      # no path to them), so the bank moves onto the nearest track away from
+      # its pair's outer bank.
+      set pin [[$inst findITerm "rd_out\[0\]"] getBBox]
+      set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set off [expr {($pin_y - $track_origin) % $track_step}]
+      set shift [expr {$bank == 1 ? -$off : ($off ? $track_step - $off : 0)}]
+      set location [$inst getLocation]
+      $inst setLocation [lindex $location 0] [expr {[lindex $location 1] + $shift}]
     }
     continue
   }

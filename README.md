@@ -101,7 +101,7 @@ Icarus Verilog and Python 3 with NumPy; `make model` also needs Debian's `rumur`
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | runs both Murphi models and their planted faults (outside CI) |
 | `make place-rtu_slice` (and the other levels) | synthesis, floorplan and placement |
-| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL` | clock tree, global route (fails on overflow), detailed route, fill and GDS; the top needs the partitions' views first |
+| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL` | clock tree, global route (the slice's fails on overflow; the cache and the top leave theirs to the detailed router), detailed route, fill and GDS; the top needs the partitions' views first |
 | `make eco-rtu_slice` | the scripted ECO on the routed slice (scan-enable split, scan-out port buffers, one port register moved), which sign-off reads |
 | `make signoff` | every level to GDS, the `signoff run` of each level, and the own checks on the routed levels (hours, outside CI) |
 | `make abstract-LEVEL` | a partition's LEF and one Liberty view per corner, each written in a session of its own |
