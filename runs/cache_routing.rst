@@ -154,3 +154,19 @@ The stock stage's repair on the global route's parasitics then read setup
 overflow, as the top's record explains. From commit 3ab8426 the cache routes
 globally once with ``flow/scripts/global_route.tcl``, without repair.
 
+Run M's detailed route stopped ten minutes in, at 70% of its first pass with
+37,482 violations:
+
+.. code-block:: text
+
+   [ERROR DRT-0255] Maze Route cannot find path of net u_bank1_data_hi.rdata\[166\] in worker of routeBox ( 91770 247380 ) ( 95760 251370 ).
+   Failed to find a path between pin u_bank1_data_hi.u_macro/rd_out[166] and source aps:
+
+All eleven nets named lead to the turned banks' pins (``u_bank1_data_hi``,
+``u_bank2_data_hi``). Those banks were placed by odb at exact coordinates, and
+their pins stood 2 and 16 nm off the M4 tracks (the outer banks', placed by
+``place_macro``, lie on them). From commit cc279fb each turned bank moves onto
+the nearest track away from its pair's outer bank, and all eight data SRAMs'
+``rd_out[0]`` pins then lie on M4 tracks (read from the floorplan of run N).
+Run N repeats run M with that change.
+
