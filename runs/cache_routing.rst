@@ -170,3 +170,11 @@ the nearest track away from its pair's outer bank, and all eight data SRAMs'
 ``rd_out[0]`` pins then lie on M4 tracks (read from the floorplan of run N).
 Run N repeats run M with that change.
 
+Run N reads setup -90.4 ps on four endpoints after the tree, with hold met
+(+10.0 ps at FF). Its global route ended with 504 overflowing gcells (550
+tracks over, at most two on a gcell), 852, 617 and 504 at the fifth, tenth and
+fifteenth iterations, against run M's 1,152, 830 and 732. On the global
+route's parasitics, without repair, it reads setup -248.1 ps on 40 endpoints
+and hold -42.3 ps on 536 at FF. Its detailed route was started and had not
+finished when this pass ended, so the cache still has no GDS or sign-off run.
+

@@ -303,10 +303,10 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - ``cache_routing.rst``
    * - cache run M: overflow left to the detailed router (commits 53078cb to 3ab8426)
      - rtu_node_cache
-     - global route
-     - -73.1
-     - -73.1
-     - +10.0
+     - detailed route stopped (DRT-0255, turned banks' pins off track)
+     - -355.5 (global route)
+     - -59,356
+     - -138.6
      - 748 gcells (811 tracks)
      - -
      - -
@@ -323,11 +323,21 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - ``top_routing.rst``
    * - top run B: east pins two steps apart, nets round the cache (commits 53078cb to 3ab8426)
      - rtu_top
-     - global route
-     - -7.0
-     - -11.1
-     - -62.9
+     - detailed route, not finished (8,066 violations after the fourth pass)
+     - -824.4 (global route)
+     - -12,130
+     - -62.3
      - 181 gcells (iteration 30)
-     - -
+     - 8,066
      - -
      - ``top_routing.rst``
+   * - cache run N: turned banks on the M4 tracks (commit cc279fb)
+     - rtu_node_cache
+     - detailed route, not finished
+     - -248.1 (global route)
+     - -2,143
+     - -42.3
+     - 504 gcells (550 tracks)
+     - -
+     - -
+     - ``cache_routing.rst``

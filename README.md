@@ -22,14 +22,17 @@ corner, DRC, LVS, equivalence, electrical, clocks, the gate-level bench, power)
 and only its two listed items stay open, its size and 1.011% of IR drop
 (`runs/signoff_slice.rst`, commit 76b2282). The node cache and the top pass their clock-tree
 stages and reach detailed routing with the overflow that global route leaves
-(748 gcells in the cache, 181 at the top), since the cache's bands beside its
-SRAM pairs and the top's south-east corner kept a few tracks too few. Their
-detailed routes, GDS and sign-off runs are in progress
-(`runs/cache_routing.rst`, `runs/top_routing.rst`). Their global-route stage
-has no repair (the stock stage's incremental routes fail on the overflow), and
-the global route's parasitics read setup -355.5 ps in the cache and -824.4 ps
-at the top, so an ECO on the routed databases is needed. Flat timing on
-extracted parasitics has not been run, since the top is not routed yet. Each
+(504 gcells in the cache, run N, commit cc279fb; 181 at the top, run B), since
+the cache's bands beside its SRAM pairs and the top's south-east corner keep a
+few tracks too few. Neither detailed route finished in this pass: the top's
+read 8,066 violations after its fourth pass, and the cache's first one (run M)
+stopped on SRAM pins off the M4 tracks, which commit cc279fb mends. So the
+cache and the top have no GDS or sign-off run yet (`runs/cache_routing.rst`,
+`runs/top_routing.rst`). Their global-route stage has no repair (the stock
+stage's incremental routes fail on the overflow), and the global route's
+parasitics read setup -248.1 ps in the cache and -824.4 ps at the top, so an
+ECO on the routed databases is needed. Flat timing on extracted parasitics has
+not been run. Each
 figure below names its run; `runs/runs.rst` lists the runs with their commits,
 and `runs/` has their records.
 
@@ -38,7 +41,7 @@ and `runs/` has their records.
 | target | required | measured | run |
 |---|---|---|---|
 | clock, setup at SS with 5% OCV and 30 ps, placed | WNS >= -50 ps (trial), >= 0 at sign-off | slice -5.1 ps, node cache -10.2 ps (placements of routing run 1, commit 1d9b7c7); top -7.5 ps (placement 11, commit a4864b7) | `runs/routing.rst`, `runs/placement.rst` |
-| clock after the tree and global route | WNS >= 0, hold >= 0 | slice -4.6 ps setup, +9.8 ps hold (both corners); node cache after its tree -73.1 ps on one endpoint (`miss_event`), hold +10.0 ps; top after its tree -7.0 ps on 3 endpoints, hold -62.9 ps on one (`leaf_ready[1]`); at global route, without repair: cache -355.5 ps setup and -138.6 ps hold, top -824.4 ps setup and -62.3 ps hold | `runs/routing.rst`, cache run M and top run B (commit 3ab8426) in `runs/cache_routing.rst` and `runs/top_routing.rst` |
+| clock after the tree and global route | WNS >= 0, hold >= 0 | slice -4.6 ps setup, +9.8 ps hold (both corners); node cache after its tree -90.4 ps on 4 endpoints, hold +10.0 ps (run N); top after its tree -7.0 ps on 3 endpoints, hold -62.9 ps on one (`leaf_ready[1]`); at global route, without repair: cache -248.1 ps setup and -42.3 ps hold (run N, commit cc279fb), top -824.4 ps setup and -62.3 ps hold (run B, commit 3ab8426) | `runs/routing.rst`, `runs/cache_routing.rst`, `runs/top_routing.rst` |
 | routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | slice +8.0 ps setup (SS), +0.7 ps hold (FF), 0 DRC markers, 0 antenna violations, GDS written | routing run 1, commit 1d9b7c7, `runs/routing.rst` |
 | bank-select margin (R12) | >= 120 ps | 147.8 ps worst (request line 1), fill 256.3 ps, cache placement of routing run 1 | flow report `place_report.txt` |
 | sustained all-hit workload | >= 75% of peak | 96.4% of a peak of 2 visits/cycle (`BOX_LANES` = 2); re-requested steps count as visits | testbench run `workload`; `signoff --only bench` at every level passes |
@@ -52,14 +55,14 @@ and `runs/` has their records.
 | mutants caught | 26 of 30, and 14 of 20 in control | slice 26 (16 of 20 in control), node cache 27 (20 of 20), top 28 (16 of 20) | CI trial run of commit 92def8e; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | lines / branches: top 98.93% / 96.90%, slice 98.01% / 94.85%, node cache 100% / 100% | `runs/coverage.rst` |
 | sign-off of the routed slice | SIGNOFF PASS | OPEN on the ECO database: 25 checks pass, timing +7.9 ps setup and +1.0 ps hold in both modes at SS/TT/FF, DRC, LVS, equivalence, electrical, clocks, gate-level bench, power (60.7 mW); open and listed: size (84,580 cells against 72,000) and IR drop (1.011% against 1%) | sign-off run 3, commit 76b2282, `runs/signoff_slice.rst`, `runs/slice_eco.rst` |
-| sign-off of the node cache and the top | SIGNOFF PASS | not run yet (detailed routes in progress) | - |
+| sign-off of the node cache and the top | SIGNOFF PASS | not run (detailed routes not finished) | - |
 | ECO (XOR bank select) | netlist equivalent, instances reported | not started | - |
 
 Open items with their figures are listed in `signoff/pending`. Beyond those, the
-node cache's global route leaves 748 overflowing gcells in the bands beside its
-SRAM pairs (runs A to M in `runs/cache_routing.rst`: the pairs moved to the
+node cache's global route leaves 504 overflowing gcells in the bands beside its
+SRAM pairs (runs A to N in `runs/cache_routing.rst`: the pairs moved to the
 cache's ends and their inner banks turned over brought it from 10,105 gcells
-to about 750), and the top's leaves 181 in its south-east corner
+to 504), and the top's leaves 181 in its south-east corner
 (`runs/top_routing.rst`); both are left to the detailed router. The top's
 global route needed M8 in the router's range without capacity, since the
 router otherwise closes M7 over the partitions. Repair after global route is
