@@ -175,6 +175,6 @@ Run N reads setup -90.4 ps on four endpoints after the tree, with hold met
 tracks over, at most two on a gcell), 852, 617 and 504 at the fifth, tenth and
 fifteenth iterations, against run M's 1,152, 830 and 732. On the global
 route's parasitics, without repair, it reads setup -248.1 ps on 40 endpoints
-and hold -42.3 ps on 536 at FF. Its detailed route was started and had not
-finished when this pass ended, so the cache still has no GDS or sign-off run.
+and hold -42.3 ps on 536 at FF. Its detailed route read 14,979 violations after
+its first pass and had not finished when this pass ended, so the cache still has no GDS or sign-off run.
 

@@ -323,12 +323,12 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - ``top_routing.rst``
    * - top run B: east pins two steps apart, nets round the cache (commits 53078cb to 3ab8426)
      - rtu_top
-     - detailed route, not finished (8,066 violations after the fourth pass)
+     - detailed route, not finished (7,559 violations after the fifth pass)
      - -824.4 (global route)
      - -12,130
      - -62.3
      - 181 gcells (iteration 30)
-     - 8,066
+     - 7,559
      - -
      - ``top_routing.rst``
    * - cache run N: turned banks on the M4 tracks (commit cc279fb)
@@ -338,6 +338,6 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - -2,143
      - -42.3
      - 504 gcells (550 tracks)
-     - -
+     - 14,979 (first pass)
      - -
      - ``cache_routing.rst``

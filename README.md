@@ -25,8 +25,9 @@ stages and reach detailed routing with the overflow that global route leaves
 (504 gcells in the cache, run N, commit cc279fb; 181 at the top, run B), since
 the cache's bands beside its SRAM pairs and the top's south-east corner keep a
 few tracks too few. Neither detailed route finished in this pass: the top's
-read 8,066 violations after its fourth pass, and the cache's first one (run M)
-stopped on SRAM pins off the M4 tracks, which commit cc279fb mends. So the
+read 7,559 violations after its fifth pass, the cache's first one (run M)
+stopped on SRAM pins off the M4 tracks, which commit cc279fb mends, and run N
+read 14,979 after its first pass. So the
 cache and the top have no GDS or sign-off run yet (`runs/cache_routing.rst`,
 `runs/top_routing.rst`). Their global-route stage has no repair (the stock
 stage's incremental routes fail on the overflow), and the global route's
