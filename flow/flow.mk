@@ -47,8 +47,11 @@ FLOW_TOP_RTL = $(wildcard $(FLOW_ROOT)/rtl/rtu_top*.sv $(FLOW_ROOT)/rtl/rtu_reg_
 FLOW_RTL = $(sort $(filter-out $(if $(filter rtu_top,$*),,$(FLOW_TOP_RTL)),$(wildcard $(FLOW_ROOT)/rtl/*.sv)))
 FLOW_SETTINGS = $(FLOW_ROOT)/flow/common.mk $(FLOW_ROOT)/flow/$*/config.mk
 FLOW_HOOK = $(foreach name,$(1),$(FLOW_ROOT)/flow/scripts/$(name).tcl)
-FLOW_FLOORPLAN_HOOKS = $(call FLOW_HOOK,layer_rc scan_replace pins pins_slice pins_cache pins_top \
-  macros_slice macros_cache macros_top tapcell pdn_partition pdn_top)
+# Each level's floorplan counts its own pin, macro and grid scripts only.
+FLOW_LEVEL_SCRIPTS_rtu_slice := pins_slice macros_slice pdn_partition
+FLOW_LEVEL_SCRIPTS_rtu_node_cache := pins_cache macros_cache pdn_partition
+FLOW_LEVEL_SCRIPTS_rtu_top := pins_top macros_top pdn_top
+FLOW_FLOORPLAN_HOOKS = $(call FLOW_HOOK,layer_rc scan_replace pins tapcell $(FLOW_LEVEL_SCRIPTS_$*))
 FLOW_GLOBAL_HOOKS = $(call FLOW_HOOK,layer_rc port_registers global_place_post scan_stitch \
   $(if $(filter rtu_top,$*),global_place_pre_top global_place_top))
 FLOW_PLACE_HOOKS = $(call FLOW_HOOK,layer_rc supplies report_place save_image)
@@ -64,7 +67,7 @@ FLOW_RESULTS = $(FLOW_BUILD)/$*/results
 .PHONY: FORCE
 FORCE:
 
-.PRECIOUS: $(addprefix $(FLOW_BUILD)/%/stamps/,netlist synth floorplan global place cts grt route final abstract)
+.PRECIOUS: $(addprefix $(FLOW_BUILD)/%/stamps/,netlist synth floorplan global place cts views grt route final abstract)
 
 # synthesis: netlist, then the database with the constraints and any
 # flow-only margin of the level
@@ -137,25 +140,45 @@ $(FLOW_BUILD)/%/stamps/abstract: $(FLOW_BUILD)/%/stamps/final FORCE
 	  $(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_fast CORNERS= CORNER=BC,)
 
-# ECO on the routed slice in a variant folder of its own: the edits with
-# incremental routing, then the final report and GDS
-ECO_SLICE = $(FLOW_BUILD)/rtu_slice/eco
-flow_eco = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(FLOW_ROOT)/flow/rtu_slice/config.mk \
-  WORK_HOME=$(ECO_SLICE) RESULTS_DIR=$(ECO_SLICE)/results LOG_DIR=$(ECO_SLICE)/logs \
-  REPORTS_DIR=$(ECO_SLICE)/reports OBJECTS_DIR=$(ECO_SLICE)/objects $(FLOW_ARGS)
+# views of a partition's clock-tree database, on which the top is laid out
+# while the partitions route; its LEF must equal the routed one (views-match)
+$(FLOW_BUILD)/%/stamps/views: $(FLOW_BUILD)/%/stamps/cts FORCE
+	$(call flow_stage,$@,$(filter-out FORCE,$^) $(call FLOW_HOOK,layer_rc abstract),\
+	  $(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
+	    RUN_LOG_NAME_STEM=views_slow CORNERS= CORNER=WC VIEW_SOURCE=cts VIEWS_DIR=$(FLOW_BUILD)/$*/views && \
+	  $(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
+	    RUN_LOG_NAME_STEM=views_typical CORNERS= CORNER=TC VIEW_SOURCE=cts VIEWS_DIR=$(FLOW_BUILD)/$*/views && \
+	  $(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
+	    RUN_LOG_NAME_STEM=views_fast CORNERS= CORNER=BC VIEW_SOURCE=cts VIEWS_DIR=$(FLOW_BUILD)/$*/views,$(FLOW_AFTER_CTS))
 
-$(ECO_SLICE)/stamps/final: $(FLOW_BUILD)/%/eco/stamps/final: $(FLOW_BUILD)/%/stamps/final FORCE
-	$(call flow_stage,$@,$(filter-out FORCE,$^) $(FLOW_FINAL_HOOKS) $(call FLOW_HOOK,eco_slice),\
-	  $(flow_eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/eco_slice.tcl \
+# ECO on a routed level in a variant folder of its own: the slice's edits
+# (eco_slice.tcl) or timing repair (eco_timing.tcl), with incremental
+# routing, then the final report and GDS
+FLOW_ECO_LEVELS := rtu_slice rtu_node_cache
+FLOW_ECO_SCRIPT_rtu_slice := eco_slice
+FLOW_ECO_SCRIPT_rtu_node_cache := eco_timing
+ECO_SLICE = $(FLOW_BUILD)/rtu_slice/eco
+FLOW_ECO = $(FLOW_BUILD)/$*/eco
+flow_eco = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$*/config.mk \
+  WORK_HOME=$(FLOW_ECO) RESULTS_DIR=$(FLOW_ECO)/results LOG_DIR=$(FLOW_ECO)/logs \
+  REPORTS_DIR=$(FLOW_ECO)/reports OBJECTS_DIR=$(FLOW_ECO)/objects $(FLOW_ARGS)
+
+FLOW_ECO_FINAL := $(foreach level,$(FLOW_ECO_LEVELS),$(FLOW_BUILD)/$(level)/eco/stamps/final)
+FLOW_ECO_ABSTRACT := $(foreach level,$(FLOW_ECO_LEVELS),$(FLOW_BUILD)/$(level)/eco/stamps/abstract)
+.PRECIOUS: $(FLOW_ECO_FINAL) $(FLOW_ECO_ABSTRACT)
+
+$(FLOW_ECO_FINAL): $(FLOW_BUILD)/%/eco/stamps/final: $(FLOW_BUILD)/%/stamps/final FORCE
+	$(call flow_stage,$@,$(filter-out FORCE,$^) $(FLOW_FINAL_HOOKS) $(call FLOW_HOOK,$(FLOW_ECO_SCRIPT_$*)),\
+	  $(flow_eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(FLOW_ECO_SCRIPT_$*).tcl \
 	    RUN_LOG_NAME_STEM=6_eco ECO_BASE=$(FLOW_RESULTS) && \
-	  cp $(ECO_SLICE)/results/6_1_fill.sdc $(ECO_SLICE)/results/6_final.sdc && \
+	  cp $(FLOW_ECO)/results/6_1_fill.sdc $(FLOW_ECO)/results/6_final.sdc && \
 	  $(flow_eco) do-6_report do-gds && \
 	  $(flow_eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_route.tcl \
 	    RUN_LOG_NAME_STEM=report_final REPORT_STAGE=6_final,)
 
-# views of the slice for the top from the ECO database, which sign-off reads
-$(ECO_SLICE)/stamps/abstract: $(FLOW_BUILD)/%/eco/stamps/abstract: $(ECO_SLICE)/stamps/final FORCE
+# views of a level for the top from its ECO database, which sign-off reads
+$(FLOW_ECO_ABSTRACT): $(FLOW_BUILD)/%/eco/stamps/abstract: $(FLOW_BUILD)/%/eco/stamps/final FORCE
 	$(call flow_stage,$@,$(filter-out FORCE,$^) $(call FLOW_HOOK,layer_rc abstract),\
 	  $(flow_eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_slow CORNERS= CORNER=WC && \
@@ -164,9 +187,9 @@ $(ECO_SLICE)/stamps/abstract: $(FLOW_BUILD)/%/eco/stamps/abstract: $(ECO_SLICE)/
 	  $(flow_eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
 	    RUN_LOG_NAME_STEM=abstract_fast CORNERS= CORNER=BC,)
 
-.PHONY: eco-rtu_slice abstract-eco-rtu_slice
-eco-rtu_slice: $(ECO_SLICE)/stamps/final
-abstract-eco-rtu_slice: $(ECO_SLICE)/stamps/abstract
+.PHONY: $(foreach level,$(FLOW_ECO_LEVELS),eco-$(level) abstract-eco-$(level))
+$(foreach level,$(FLOW_ECO_LEVELS),$(eval eco-$(level): $(FLOW_BUILD)/$(level)/eco/stamps/final))
+$(foreach level,$(FLOW_ECO_LEVELS),$(eval abstract-eco-$(level): $(FLOW_BUILD)/$(level)/eco/stamps/abstract))
 
 # picture of the routed level from its GDS
 $(FLOW_BUILD)/%/reports/routed.png: $(FLOW_BUILD)/%/stamps/final FORCE
@@ -174,15 +197,27 @@ $(FLOW_BUILD)/%/reports/routed.png: $(FLOW_BUILD)/%/stamps/final FORCE
 	  -rd gds=$(FLOW_RESULTS)/6_final.gds -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 	  -rd image=$@
 
-# The top links the partitions from their views, the slice's from its ECO.
-$(FLOW_BUILD)/rtu_top/stamps/synth: $(ECO_SLICE)/stamps/abstract $(FLOW_BUILD)/rtu_node_cache/stamps/abstract
+# The top is laid out on the partitions' clock-tree views and takes their
+# routed layouts at its final stage, the slice's from its ECO, once their
+# routed LEF is seen to equal the one it was laid out on.
+FLOW_VIEWS_ROUTED_rtu_slice = $(ECO_SLICE)/results
+FLOW_VIEWS_ROUTED_rtu_node_cache = $(FLOW_BUILD)/rtu_node_cache/results
+$(FLOW_BUILD)/rtu_top/stamps/synth: $(foreach block,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(block)/stamps/views)
+$(FLOW_BUILD)/rtu_top/stamps/final: $(FLOW_BUILD)/rtu_top/stamps/partitions
+FLOW_ROUTED_VIEWS := $(ECO_SLICE)/stamps/abstract $(FLOW_BUILD)/rtu_node_cache/stamps/abstract
+$(FLOW_BUILD)/rtu_top/stamps/partitions: $(FLOW_ROUTED_VIEWS) FORCE
+	@mkdir -p $(dir $@)
+	scripts/check_views_match.sh $(FLOW_BUILD)/rtu_slice/views/rtu_slice.lef $(FLOW_VIEWS_ROUTED_rtu_slice)/rtu_slice.lef
+	scripts/check_views_match.sh $(FLOW_BUILD)/rtu_node_cache/views/rtu_node_cache.lef $(FLOW_VIEWS_ROUTED_rtu_node_cache)/rtu_node_cache.lef
+	cat $(FLOW_ROUTED_VIEWS) > $@.new && mv $@.new $@
 
 define flow_level
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) abstract-$(1) image-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) views-$(1) grt-$(1) route-$(1) final-$(1) abstract-$(1) image-$(1)
 synth-$(1): $(FLOW_BUILD)/$(1)/stamps/synth
 floorplan-$(1): $(FLOW_BUILD)/$(1)/stamps/floorplan
 place-$(1): $(FLOW_BUILD)/$(1)/stamps/place
 cts-$(1): $(FLOW_BUILD)/$(1)/stamps/cts
+views-$(1): $(FLOW_BUILD)/$(1)/stamps/views
 grt-$(1): $(FLOW_BUILD)/$(1)/stamps/grt
 route-$(1): $(FLOW_BUILD)/$(1)/stamps/route
 final-$(1): $(FLOW_BUILD)/$(1)/stamps/final

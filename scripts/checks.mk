@@ -31,7 +31,7 @@ corner_libs = $(foreach vt,$(VT_FLAVORS),\
 MACRO_MODELS := $(wildcard macros/*.sv)
 MACRO_LIBS := $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64,$(KIT_DIR)/lib/NLDM/$(macro).lib)
 
-.PHONY: scan-shift scan-shift-faults four-state four-state-faults flat-timing check-targets check-targets-faults clock-check check-clock-faults
+.PHONY: scan-shift scan-shift-faults four-state four-state-faults flat-timing check-targets check-targets-faults clock-check check-clock-faults views-match-faults
 
 $(CHECKS)/netlists/%.place.v: build/flow/%/results/3_place.odb
 	mkdir -p $(@D)
@@ -234,3 +234,15 @@ check-clock-faults:
 	! $(MAKE) --no-print-directory clock-check-rtu_top-SS CLOCK_STAGE=3_place
 	grep '^clock check rtu_top SS: [0-9]* crossings over' $(CHECKS)/clock/3_place/rtu_top_SS.log
 	@echo "clock faults: flat timing and the clock check were seen to fail without a tree"
+
+# views match: the cache's laid-out LEF against a copy with one pin moved
+# by one database unit must fail, and against itself must pass
+VIEWS_FAULT_DIR := $(CHECKS)/views_match
+.PHONY: views-match-faults
+views-match-faults: build/flow/rtu_node_cache/stamps/views
+	mkdir -p $(VIEWS_FAULT_DIR)
+	python3 tests/cases/views/move_pin.py build/flow/rtu_node_cache/views/rtu_node_cache.lef $(VIEWS_FAULT_DIR)/moved_pin.lef
+	scripts/check_views_match.sh build/flow/rtu_node_cache/views/rtu_node_cache.lef build/flow/rtu_node_cache/views/rtu_node_cache.lef
+	! scripts/check_views_match.sh build/flow/rtu_node_cache/views/rtu_node_cache.lef $(VIEWS_FAULT_DIR)/moved_pin.lef 2> $(VIEWS_FAULT_DIR)/moved_pin.log
+	grep -q '^views-match: FAIL' $(VIEWS_FAULT_DIR)/moved_pin.log
+	@echo "views match faults: the moved pin was seen to fail"

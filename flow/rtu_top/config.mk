@@ -2,14 +2,15 @@
 export DESIGN_NAME = rtu_top
 include $(dir $(DESIGN_CONFIG))../common.mk
 
-# Partition views from their own runs. PARTITION_VIEWS on the command line
-# (FLOW_EXTRA) points at another set, such as views of the partitions'
-# clock-tree databases while their routed views do not exist yet.
-# The slice's views come from its ECO database, which sign-off reads.
-PARTITION_VIEWS ?= $(PROJECT_DIR)/build/flow
-BLOCK_RESULTS = $(PARTITION_VIEWS)/$(1)/$(if $(filter rtu_slice,$(1)),eco/)results
+# The top is laid out on views of the partitions' clock-tree databases
+# (BLOCK_VIEWS, written by each partition's views stage), so that it routes
+# while they do; its final stage takes their routed layouts (BLOCK_RESULTS,
+# the slice's from its ECO) once their routed LEF equals the one laid out
+# on. Sign-off times the top on the routed views.
+BLOCK_VIEWS = $(PROJECT_DIR)/build/flow/$(1)/views
+BLOCK_RESULTS = $(PROJECT_DIR)/build/flow/$(1)/$(if $(filter rtu_slice,$(1)),eco/)results
 export SYNTH_BLACKBOXES = rtu_slice rtu_node_cache
-export ADDITIONAL_LEFS = $(foreach block,$(SYNTH_BLACKBOXES),$(call BLOCK_RESULTS,$(block))/$(block).lef)
+export ADDITIONAL_LEFS = $(foreach block,$(SYNTH_BLACKBOXES),$(call BLOCK_VIEWS,$(block))/$(block).lef)
 
 # The front end elaborates the partitions' SRAM wrappers too, so it needs the
 # macros' cells, though no macro stands at the top. It would meet each
@@ -17,7 +18,7 @@ export ADDITIONAL_LEFS = $(foreach block,$(SYNTH_BLACKBOXES),$(call BLOCK_RESULT
 # synthesis reads the partitions' views only from the floorplan on.
 export ADDITIONAL_LIBS = $(foreach macro,fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64,$(call MACRO_LIB,$(macro)))
 ifeq ($(filter do-yosys%,$(MAKECMDGOALS)),)
-export ADDITIONAL_LIBS += $(foreach block,$(SYNTH_BLACKBOXES),$(call BLOCK_RESULTS,$(block))/$(block)_slow.lib)
+export ADDITIONAL_LIBS += $(foreach block,$(SYNTH_BLACKBOXES),$(call BLOCK_VIEWS,$(block))/$(block)_slow.lib)
 endif
 
 # The size rule for keeping hierarchy cannot cost the partitions' black

@@ -5,10 +5,23 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-# the routed block with its tree, else the placed one
-set routed [file exists $::env(RESULTS_DIR)/6_final.odb]
-read_db $::env(RESULTS_DIR)/[expr {$routed ? "6_final.odb" : "3_6_place_repair_timing.odb"}]
+# VIEW_SOURCE=cts takes the clock-tree database, with its tree and the
+# placement's parasitics: the views that the top is laid out on. Otherwise
+# the routed block with its extraction, else the placed one. VIEWS_DIR
+# takes the views where RESULTS_DIR is not their place.
+set from_tree [expr {[env_var_exists_and_non_empty VIEW_SOURCE] && $::env(VIEW_SOURCE) eq "cts"}]
+set routed [expr {!$from_tree && [file exists $::env(RESULTS_DIR)/6_final.odb]}]
+if {$from_tree} {
+  set db 4_cts.odb
+} elseif {$routed} {
+  set db 6_final.odb
+} else {
+  set db 3_6_place_repair_timing.odb
+}
+read_db $::env(RESULTS_DIR)/$db
 source $::env(LAYER_PARASITICS_FILE)
+set out [expr {[env_var_exists_and_non_empty VIEWS_DIR] ? $::env(VIEWS_DIR) : $::env(RESULTS_DIR)}]
+file mkdir $out
 
 # write_timing_model would count the clock port's driver into every arc, so
 # the clock ports get none here.
@@ -24,19 +37,22 @@ proc ::set_driving_cell {args} {
   }
   sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
 }
-set ::clock_tree_built $routed
+set ::clock_tree_built [expr {$routed || $from_tree}]
 read_sdc $::env(SDC_FILE)
 
 if {$routed} {
   set_propagated_clock [all_clocks]
   read_spef $::env(RESULTS_DIR)/6_final.spef
 } else {
+  if {$from_tree} {
+    set_propagated_clock [all_clocks]
+  }
   estimate_parasitics -placement
 }
 set_clock_latency -source 0 [all_clocks]
 
 set corner [dict get {WC slow TC typical BC fast} $::env(CORNER)]
 set name $::env(DESIGN_NAME)
-write_timing_model -library_name ${name}_$corner $::env(RESULTS_DIR)/${name}_$corner.lib
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef
-utl::info FLW 9160 "Wrote $name.lef and ${name}_$corner.lib."
+write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
+write_abstract_lef -bloat_occupied_layers $out/$name.lef
+utl::info FLW 9160 "Wrote $name.lef and ${name}_$corner.lib from $db into $out."
