@@ -606,7 +606,9 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 Partitions route M1 to M6 with rails on M1 and M2, straps on M5 and M6 and their
-supply pins on M6. The top routes signals up to M7 and carries power on M8 and M9,
+supply pins on M6. The straps stand 5.4 um apart in the node cache and 4.32 um
+apart in the slice, whose first sign-off runs read 1.011% of static drop at the
+stack register file with 5.4 um. The top routes signals up to M7 and carries power on M8 and M9,
 joined to the partitions through M7. Power enters through M9 bumps on a 50 um pitch
 per rail. The static IR-drop limit of 3% per rail (18.9 mV at 0.63 V) is shared: 2%
 (12.6 mV) for the top grid and 1% (6.3 mV) inside each partition. The macros draw

@@ -48,7 +48,7 @@ FLOW_RTL = $(sort $(filter-out $(if $(filter rtu_top,$*),,$(FLOW_TOP_RTL)),$(wil
 FLOW_SETTINGS = $(FLOW_ROOT)/flow/common.mk $(FLOW_ROOT)/flow/$*/config.mk
 FLOW_HOOK = $(foreach name,$(1),$(FLOW_ROOT)/flow/scripts/$(name).tcl)
 # Each level's floorplan counts its own pin, macro and grid scripts only.
-FLOW_LEVEL_SCRIPTS_rtu_slice := pins_slice macros_slice pdn_partition
+FLOW_LEVEL_SCRIPTS_rtu_slice := pins_slice macros_slice pdn_slice
 FLOW_LEVEL_SCRIPTS_rtu_node_cache := pins_cache macros_cache pdn_partition
 FLOW_LEVEL_SCRIPTS_rtu_top := pins_top macros_top pdn_top
 FLOW_FLOORPLAN_HOOKS = $(call FLOW_HOOK,layer_rc scan_replace pins tapcell $(FLOW_LEVEL_SCRIPTS_$*))

@@ -12,7 +12,7 @@ LEVEL_HEIGHT = $(SLICE_HEIGHT)
 export MAX_ROUTING_LAYER = M6
 export MACRO_PLACEMENT_TCL = $(SCRIPTS)/macros_slice.tcl
 export IO_CONSTRAINTS = $(SCRIPTS)/pins_slice.tcl
-export PDN_TCL = $(SCRIPTS)/pdn_partition.tcl
+export PDN_TCL = $(SCRIPTS)/pdn_slice.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
