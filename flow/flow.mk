@@ -56,7 +56,8 @@ FLOW_GLOBAL_HOOKS = $(call FLOW_HOOK,layer_rc port_registers global_place_post s
   $(if $(filter rtu_top,$*),global_place_pre_top global_place_top))
 FLOW_PLACE_HOOKS = $(call FLOW_HOOK,layer_rc supplies report_place save_image)
 FLOW_CTS_HOOKS = $(call FLOW_HOOK,layer_rc cts timing_summary $(if $(filter rtu_top,$*),clock_trunk_top))
-FLOW_ROUTE_HOOKS = $(call FLOW_HOOK,layer_rc supplies report_route timing_summary global_route) \
+FLOW_ROUTE_HOOKS = $(call FLOW_HOOK,layer_rc supplies report_route timing_summary \
+  $(if $(filter $*,$(FLOW_OWN_GRT)),global_route)) \
   $(wildcard $(FLOW_ROOT)/flow/$*/global_route.tcl)
 FLOW_FINAL_HOOKS = $(call FLOW_HOOK,layer_rc supplies report_route timing_summary)
 FLOW_SDC = $(FLOW_ROOT)/constraints/$*.func.sdc
@@ -107,10 +108,13 @@ $(FLOW_BUILD)/%/stamps/cts: $(FLOW_BUILD)/%/stamps/place FORCE
 	    RUN_LOG_NAME_STEM=4_1_cts,$(FLOW_AFTER_CTS))
 
 # global route with repair, which fails on any overflow; the levels whose
-# overflow goes to the detailed router take the own script without repair
+# overflow goes to the detailed router take the own script, which repairs
+# in one session and routes the repaired database afresh in the next
 FLOW_OWN_GRT := rtu_node_cache rtu_top
 flow_grt = $(if $(filter $(1),$(FLOW_OWN_GRT)),run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/global_route.tcl \
-  RUN_LOG_NAME_STEM=5_1_grt,do-5_1_grt)
+  RUN_LOG_NAME_STEM=5_1_grt_repair GRT_SESSION=repair && \
+  $(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/global_route.tcl \
+  RUN_LOG_NAME_STEM=5_1_grt GRT_SESSION=route,do-5_1_grt)
 $(FLOW_BUILD)/%/stamps/grt: $(FLOW_BUILD)/%/stamps/cts FORCE
 	$(call flow_stage,$@,$(filter-out FORCE,$^) $(FLOW_ROUTE_HOOKS),\
 	  $(call flow_orfs,$*) $(call flow_grt,$*) && \
@@ -151,12 +155,11 @@ $(FLOW_BUILD)/%/stamps/views: $(FLOW_BUILD)/%/stamps/cts FORCE
 	  $(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/abstract.tcl \
 	    RUN_LOG_NAME_STEM=views_fast CORNERS= CORNER=BC VIEW_SOURCE=cts VIEWS_DIR=$(FLOW_BUILD)/$*/views,$(FLOW_AFTER_CTS))
 
-# ECO on a routed level in a variant folder of its own: the slice's edits
-# (eco_slice.tcl) or timing repair (eco_timing.tcl), with incremental
-# routing, then the final report and GDS
-FLOW_ECO_LEVELS := rtu_slice rtu_node_cache
+# ECO on a routed level in a variant folder of its own, with the level's
+# own script (FLOW_ECO_SCRIPT_LEVEL) and incremental routing, then the
+# final report and GDS
+FLOW_ECO_LEVELS := rtu_slice
 FLOW_ECO_SCRIPT_rtu_slice := eco_slice
-FLOW_ECO_SCRIPT_rtu_node_cache := eco_timing
 ECO_SLICE = $(FLOW_BUILD)/rtu_slice/eco
 FLOW_ECO = $(FLOW_BUILD)/$*/eco
 flow_eco = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
