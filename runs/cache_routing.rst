@@ -178,3 +178,8 @@ route's parasitics, without repair, it reads setup -248.1 ps on 40 endpoints
 and hold -42.3 ps on 536 at FF. Its detailed route read 14,979 violations after
 its first pass and had not finished when this pass ended, so the cache still has no GDS or sign-off run.
 
+
+Run O (commit e7bea5e) rebuilt the cache from an empty ``build/`` with
+repair in the global-route stage and a second route; its tree and first
+global route repeat run N's figures exactly. Its figures and detailed route
+are in ``views_and_repair.rst``.

@@ -341,3 +341,33 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - 14,979 (first pass)
      - -
      - ``cache_routing.rst``
+   * - slice rebuild: straps at 4.32 um, empty build (commits 34e55a3 to c6320fd)
+     - rtu_slice
+     - global route (detailed route not run)
+     - -3.3 (global route)
+     - -7.7
+     - +9.6
+     - 0
+     - -
+     - 106,889 / 14,876
+     - ``views_and_repair.rst``
+   * - cache run O: repair in the global-route stage, second route (commit e7bea5e)
+     - rtu_node_cache
+     - detailed route, not finished
+     - -209.4 (global route)
+     - -1,032
+     - -11.8
+     - 631 gcells
+     - 4,243 (fifth pass)
+     - 38,869 / 5,741
+     - ``views_and_repair.rst``
+   * - top run C: clock-tree views, repair in the global-route stage (commit e7bea5e)
+     - rtu_top
+     - detailed route, not finished
+     - -767.9 (global route)
+     - -6,982
+     - -10.3
+     - 328 gcells
+     - 10,409 (third pass)
+     - 25,606 / 4,748
+     - ``views_and_repair.rst``

@@ -107,3 +107,7 @@ pass, then 11,234, 9,899, 8,066 and 7,559 after the next four, each pass taking
 lie has not been read. The top therefore has no GDS and no sign-off run yet,
 and flat timing on extracted parasitics waits for it and for the routed cache.
 
+
+Run C (commit e7bea5e) is the first top laid out on the partitions' own
+clock-tree views (views stage) and with repair in the global-route stage.
+Its figures and detailed route are in ``views_and_repair.rst``.

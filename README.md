@@ -20,19 +20,22 @@ and mended by a scripted ECO on its routed database, and its third full
 `signoff` run ends SIGNOFF OPEN: 25 checks pass (timing in both modes at every
 corner, DRC, LVS, equivalence, electrical, clocks, the gate-level bench, power)
 and only its two listed items stay open, its size and 1.011% of IR drop
-(`runs/signoff_slice.rst`, commit 76b2282). The node cache and the top pass their clock-tree
-stages and reach detailed routing with the overflow that global route leaves
-(504 gcells in the cache, run N, commit cc279fb; 181 at the top, run B), since
-the cache's bands beside its SRAM pairs and the top's south-east corner keep a
-few tracks too few. Neither detailed route finished in this pass: the top's
-read 7,559 violations after its fifth pass, the cache's first one (run M)
-stopped on SRAM pins off the M4 tracks, which commit cc279fb mends, and run N
-read 14,979 after its first pass. So the
-cache and the top have no GDS or sign-off run yet (`runs/cache_routing.rst`,
-`runs/top_routing.rst`). Their global-route stage has no repair (the stock
-stage's incremental routes fail on the overflow), and the global route's
-parasitics read setup -248.1 ps in the cache and -824.4 ps at the top, so an
-ECO on the routed databases is needed. Flat timing on extracted parasitics has
+(`runs/signoff_slice.rst`, commit 76b2282); its straps now stand 4.32 um
+apart for the IR drop (commit c6320fd), and that layout is not yet routed.
+In the latest pass every level was rebuilt from an empty `build/` (commits
+34e55a3 to e7bea5e, `runs/views_and_repair.rst`): the slice up to its global
+route (no overflow, setup -3.3 ps), the node cache (run O) and the top (run C)
+into detailed routing. The top is now laid out on views of the partitions'
+clock-tree databases, and the cache and the top repair timing in their
+global-route stage and then route afresh. The second route takes other ways
+for the repaired nets, so the global route's parasitics still read setup
+-209.4 ps in the cache (631 overflowing gcells) and -767.9 ps at the top (328),
+on long SRAM address hops in the cache and on east-to-west crossings at the
+top. Neither detailed route finished: the cache's read 34,004
+violations after its first pass and 4,243 after its fifth, the top's 22,319
+and then 10,409 after its third, where it was stopped (run B read 9,899 there). So the cache and the top have no GDS or sign-off run yet
+(`runs/cache_routing.rst`, `runs/top_routing.rst`, `runs/views_and_repair.rst`).
+Flat timing on extracted parasitics has
 not been run. Each
 figure below names its run; `runs/runs.rst` lists the runs with their commits,
 and `runs/` has their records.
@@ -42,7 +45,7 @@ and `runs/` has their records.
 | target | required | measured | run |
 |---|---|---|---|
 | clock, setup at SS with 5% OCV and 30 ps, placed | WNS >= -50 ps (trial), >= 0 at sign-off | slice -5.1 ps, node cache -10.2 ps (placements of routing run 1, commit 1d9b7c7); top -7.5 ps (placement 11, commit a4864b7) | `runs/routing.rst`, `runs/placement.rst` |
-| clock after the tree and global route | WNS >= 0, hold >= 0 | slice -4.6 ps setup, +9.8 ps hold (both corners); node cache after its tree -90.4 ps on 4 endpoints, hold +10.0 ps (run N); top after its tree -7.0 ps on 3 endpoints, hold -62.9 ps on one (`leaf_ready[1]`); at global route, without repair: cache -248.1 ps setup and -42.3 ps hold (run N, commit cc279fb), top -824.4 ps setup and -62.3 ps hold (run B, commit 3ab8426) | `runs/routing.rst`, `runs/cache_routing.rst`, `runs/top_routing.rst` |
+| clock after the tree and global route | WNS >= 0, hold >= 0 | slice after its tree +7.0 ps setup, +10.0 ps hold; at global route -3.3 ps setup, +9.6 ps hold (rebuild with 4.32 um straps); node cache after its tree -90.4 ps on 4 endpoints, hold +10.0 ps (runs N and O); top after its tree -7.0 ps on 3 endpoints, hold -62.9 ps on one (run B); at global route with repair on the first route and a second route: cache -209.4 ps setup (63 endpoints), -11.8 ps hold (run O), top -767.9 ps setup (128), -10.3 ps hold (run C), both commit e7bea5e | `runs/routing.rst`, `runs/cache_routing.rst`, `runs/top_routing.rst`, `runs/views_and_repair.rst` |
 | routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | slice +8.0 ps setup (SS), +0.7 ps hold (FF), 0 DRC markers, 0 antenna violations, GDS written | routing run 1, commit 1d9b7c7, `runs/routing.rst` |
 | bank-select margin (R12) | >= 120 ps | 147.8 ps worst (request line 1), fill 256.3 ps, cache placement of routing run 1 | flow report `place_report.txt` |
 | sustained all-hit workload | >= 75% of peak | 96.4% of a peak of 2 visits/cycle (`BOX_LANES` = 2); re-requested steps count as visits | testbench run `workload`; `signoff --only bench` at every level passes |
@@ -60,22 +63,23 @@ and `runs/` has their records.
 | ECO (XOR bank select) | netlist equivalent, instances reported | not started | - |
 
 Open items with their figures are listed in `signoff/pending`. Beyond those, the
-node cache's global route leaves 504 overflowing gcells in the bands beside its
-SRAM pairs (runs A to N in `runs/cache_routing.rst`: the pairs moved to the
-cache's ends and their inner banks turned over brought it from 10,105 gcells
-to 504), and the top's leaves 181 in its south-east corner
-(`runs/top_routing.rst`); both are left to the detailed router. The top's
-global route needed M8 in the router's range without capacity, since the
-router otherwise closes M7 over the partitions. Repair after global route is
-skipped at both levels, so their routed timing is open. The top was placed
-and routed on views of the cache's clock-tree database (run M) and of the
-slice's ECO database. The partitions are not yet built to one insertion delay;
-the top's trunk feeds each partition pin early by its own (slice 383 ps,
-cache 479 ps). The slice's routed database comes from the flow of commit
-1d9b7c7 with the ECO of commit 2ad5ae0, and later changes to the shared flow
-files (the clock script, the cache RTL, the top's pin script, which every
-level's floorplan stage hashes) would make `make` build the slice again, and
-the cache from its floorplan.
+node cache's global route leaves 631 overflowing gcells in the bands beside its
+SRAM pairs (run O; runs A to N in `runs/cache_routing.rst` brought it from
+10,105 gcells to 504 without repair), and the top's leaves 328, most in its
+south-east corner; both are left to the detailed router. The top's global
+route needs M8 in the router's range without capacity, since the router
+otherwise closes M7 over the partitions. Repair now runs on the first global
+route, but the second route that the detailed router follows takes other
+ways, so the routed timing of both levels is open; repair on the routed
+database stopped in the resizer (`runs/views_and_repair.rst`). The top's
+east-to-west crossings (credit return from slice 3, the done merge) need room
+in the strips or a register on the way. Whether each partition's routed LEF
+equals its clock-tree views' is checked before the top's final stage and has
+not run yet. The partitions are not yet built to one insertion delay; the top's
+trunk feeds each partition pin early by its own (slice 383 ps, cache 479 ps).
+The slice's signed-off database comes from the flow of commit 1d9b7c7 with the
+ECO of commit 2ad5ae0; `make` now builds the slice with its 4.32 um straps,
+which has been run up to global route only.
 
 ## Layout of the repository
 
@@ -105,15 +109,16 @@ Icarus Verilog and Python 3 with NumPy; `make model` also needs Debian's `rumur`
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | runs both Murphi models and their planted faults (outside CI) |
 | `make place-rtu_slice` (and the other levels) | synthesis, floorplan and placement |
-| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL` | clock tree, global route (the slice's fails on overflow; the cache and the top leave theirs to the detailed router), detailed route, fill and GDS; the top needs the partitions' views first |
+| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL` | clock tree, global route (the slice's fails on overflow; the cache and the top repair on a first route and route afresh in a second session, leaving the overflow to the detailed router), detailed route, fill and GDS; the top's synthesis needs the partitions' clock-tree views, its final stage their routed layouts |
+| `make views-LEVEL` | a partition's LEF and one Liberty view per corner from its clock-tree database, each corner in a session of its own: the views the top is laid out on |
 | `make eco-rtu_slice` | the scripted ECO on the routed slice (scan-enable split, scan-out port buffers, one port register moved), which sign-off reads |
 | `make signoff` | every level to GDS, the `signoff run` of each level, and the own checks on the routed levels (hours, outside CI) |
-| `make abstract-LEVEL` | a partition's LEF and one Liberty view per corner, each written in a session of its own |
+| `make abstract-LEVEL` | a partition's LEF and one Liberty view per corner from its routed database (the slice's from its ECO, `abstract-eco-rtu_slice`), each written in a session of its own; sign-off times the top on these, and the top's final stage runs only once their LEF equals the clock-tree views' (`scripts/check_views_match.sh`) |
 | `make bench-LEVEL` | `signoff run` on the bench and mutants of one level |
 | `make signoff-LEVEL` | the full `signoff run` of one level |
 | `make scan-shift`, `make four-state` | scan shift simulation of every chain of every level, four-state reset simulation; `CHECK_STAGE=final` takes the routed netlists |
 | `make flat-timing`, `make clock-check`, `make check-targets` | flat timing over the hierarchy in both modes at SS and FF, clock insertion and skew at partition crossings, utilization, channels, SLVT and outline |
-| `make scan-shift-faults` (and `four-state-faults`, `check-targets-faults`, `check-clock-faults`) | each own check on a bad input, which must fail |
+| `make scan-shift-faults` (and `four-state-faults`, `check-targets-faults`, `check-clock-faults`, `views-match-faults`) | each own check on a bad input, which must fail |
 
 `build/` holds every result and is never committed.
 
