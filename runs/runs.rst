@@ -358,7 +358,7 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - -1,032
      - -11.8
      - 631 gcells
-     - 4,243 (fifth pass)
+     - 2,571 (ninth pass)
      - 38,869 / 5,741
      - ``views_and_repair.rst``
    * - top run C: clock-tree views, repair in the global-route stage (commit e7bea5e)

@@ -113,6 +113,7 @@ pass        node cache, run O                           top, run C
 3           15,363                                      10,409
 4           5,485                                       stopped at half (9,469 so far)
 5           4,243                                       -
+6 to 9      3,493, 3,164, 2,971, 2,571                  -
 ==========  ==========================================  ==========================================
 
 The top's was stopped in its fourth pass to free the machine, and the

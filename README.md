@@ -32,7 +32,7 @@ for the repaired nets, so the global route's parasitics still read setup
 -209.4 ps in the cache (631 overflowing gcells) and -767.9 ps at the top (328),
 on long SRAM address hops in the cache and on east-to-west crossings at the
 top. Neither detailed route finished: the cache's read 34,004
-violations after its first pass and 4,243 after its fifth, the top's 22,319
+violations after its first pass and 2,571 after its ninth, the top's 22,319
 and then 10,409 after its third, where it was stopped (run B read 9,899 there). So the cache and the top have no GDS or sign-off run yet
 (`runs/cache_routing.rst`, `runs/top_routing.rst`, `runs/views_and_repair.rst`).
 Flat timing on extracted parasitics has
