@@ -24,9 +24,9 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # A stage runs when the hash of its inputs differs from the one in its stamp.
 # The settings files count only up to the first section of a later stage
-# (a line "# clock tree", "# routing" or "# final"), so that a change to a
-# later stage leaves the earlier ones standing. The thread count is no
-# input, so that a level can be continued at another.
+# (a line "# clock tree", "# routing", "# detailed route" or "# final"), so
+# that a change to a later stage leaves the earlier ones standing. The
+# thread count is no input, so that a level can be continued at another.
 # $(1) stamp, $(2) input files, $(3) command, $(4) the later sections
 flow_stage = @mkdir -p $(dir $(1)); \
   hash=$$( { sha256sum $(2); \
@@ -40,6 +40,7 @@ flow_stage = @mkdir -p $(dir $(1)); \
   fi
 FLOW_AFTER_PLACE = clock tree|routing|final
 FLOW_AFTER_CTS = routing|final
+FLOW_AFTER_GRT = detailed route|final
 FLOW_AFTER_ROUTE = final
 
 # The partitions leave out the top's own files, as common.mk does.
@@ -119,7 +120,7 @@ $(FLOW_BUILD)/%/stamps/grt: $(FLOW_BUILD)/%/stamps/cts FORCE
 	$(call flow_stage,$@,$(filter-out FORCE,$^) $(FLOW_ROUTE_HOOKS),\
 	  $(call flow_orfs,$*) $(call flow_grt,$*) && \
 	  $(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_route.tcl \
-	    RUN_LOG_NAME_STEM=report_grt REPORT_STAGE=5_1_grt,$(FLOW_AFTER_ROUTE))
+	    RUN_LOG_NAME_STEM=report_grt REPORT_STAGE=5_1_grt,$(FLOW_AFTER_GRT))
 
 # detailed route and antenna repair
 $(FLOW_BUILD)/%/stamps/route: $(FLOW_BUILD)/%/stamps/grt FORCE

@@ -51,3 +51,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rtu_node_cache/global_route.tcl
 # longer lower that. The detailed router is left to clear them, and its
 # violation count decides the run.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# detailed route
+# The detailed route of the global route above (run O) fell from 34,004
+# violations to 2,571 over nine passes of about ten minutes each and had not
+# ended, since the bank bands stay over capacity. Until they are cured, the
+# route stops after six passes and the layout keeps the violations left,
+# which sign-off's DRC counts.
+export DETAILED_ROUTE_END_ITERATION = 6

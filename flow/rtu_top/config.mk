@@ -81,6 +81,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rtu_top/global_route.tcl
 # left to clear them, and its violation count decides the run.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# detailed route
+# The detailed route of the global route above (run C) read 22,319, 11,282
+# and 10,409 violations after its first three passes, of 10 to 25 minutes
+# each, over the gcells that stay over capacity. Until they are cured, the
+# route stops after five passes and the layout keeps the violations left,
+# which sign-off's DRC counts.
+export DETAILED_ROUTE_END_ITERATION = 5
+
 # final
 # The GDS takes the partitions' own layouts, the slice's from its ECO.
 export ADDITIONAL_GDS = $(foreach block,$(SYNTH_BLACKBOXES),$(call BLOCK_RESULTS,$(block))/6_final.gds)
