@@ -371,3 +371,23 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - 10,409 (third pass)
      - 25,606 / 4,748
      - ``views_and_repair.rst``
+   * - cache run O, detailed route stopped after seven passes (commit e146e62)
+     - rtu_node_cache
+     - GDS and sign-off run (SIGNOFF FAIL)
+     - -174.5 (extracted)
+     - -1,280.5
+     - -30.3
+     - 631 gcells
+     - 3,164
+     - 38,869 / 5,741
+     - ``first_gds.rst``
+   * - top run C, detailed route stopped after six passes (commit e146e62)
+     - rtu_top
+     - detailed route
+     - -767.9 (global route)
+     - -6,982
+     - -10.3
+     - 328 gcells
+     - 6,782
+     - 25,606 / 4,748
+     - ``first_gds.rst``

@@ -22,19 +22,21 @@ corner, DRC, LVS, equivalence, electrical, clocks, the gate-level bench, power)
 and only its two listed items stay open, its size and 1.011% of IR drop
 (`runs/signoff_slice.rst`, commit 76b2282); its straps now stand 4.32 um
 apart for the IR drop (commit c6320fd), and that layout is not yet routed.
-In the latest pass every level was rebuilt from an empty `build/` (commits
-34e55a3 to e7bea5e, `runs/views_and_repair.rst`): the slice up to its global
-route (no overflow, setup -3.3 ps), the node cache (run O) and the top (run C)
-into detailed routing. The top is now laid out on views of the partitions'
-clock-tree databases, and the cache and the top repair timing in their
-global-route stage and then route afresh. The second route takes other ways
-for the repaired nets, so the global route's parasitics still read setup
--209.4 ps in the cache (631 overflowing gcells) and -767.9 ps at the top (328),
-on long SRAM address hops in the cache and on east-to-west crossings at the
-top. Neither detailed route finished: the cache's read 34,004
-violations after its first pass and 2,571 after its ninth, the top's 22,319
-and then 10,409 after its third, where it was stopped (run B read 9,899 there). So the cache and the top have no GDS or sign-off run yet
-(`runs/cache_routing.rst`, `runs/top_routing.rst`, `runs/views_and_repair.rst`).
+In the latest passes every level was rebuilt from an empty `build/` (commits
+34e55a3 to e146e62, `runs/views_and_repair.rst`, `runs/first_gds.rst`). The
+top is now laid out on views of the partitions' clock-tree databases, and the
+cache and the top repair timing in their global-route stage and then route
+afresh; the second route takes other ways for the repaired nets. The
+detailed routes of the cache and the top now stop after a set number of
+passes (commit e146e62), so that both reach a GDS with the violations left.
+The node cache has its first GDS and its first full `signoff` run: SIGNOFF
+FAIL, 20 checks pass and eight fail (routing and DRC on 3,164 router markers
+in its bank bands, LVS 263 shorts, setup -174.5 ps and hold -30.3 ps, slew,
+port skew 116.6 ps, IR drop 1.396%, and the missing `--record` row), each
+listed in `signoff/pending`. The top's detailed route ends with 6,782
+violations, all in one 42 x 24 um box in its south-east corner where the leaf
+lane `g_lane[0]` is packed; its final stage waits for the slice's ECO. The
+slice is being routed with its 4.32 um straps.
 Flat timing on extracted parasitics has
 not been run. Each
 figure below names its run; `runs/runs.rst` lists the runs with their commits,
@@ -59,7 +61,8 @@ and `runs/` has their records.
 | mutants caught | 26 of 30, and 14 of 20 in control | slice 26 (16 of 20 in control), node cache 27 (20 of 20), top 28 (16 of 20) | CI trial run of commit 92def8e; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | lines / branches: top 98.93% / 96.90%, slice 98.01% / 94.85%, node cache 100% / 100% | `runs/coverage.rst` |
 | sign-off of the routed slice | SIGNOFF PASS | OPEN on the ECO database: 25 checks pass, timing +7.9 ps setup and +1.0 ps hold in both modes at SS/TT/FF, DRC, LVS, equivalence, electrical, clocks, gate-level bench, power (60.7 mW); open and listed: size (84,580 cells against 72,000) and IR drop (1.011% against 1%) | sign-off run 3, commit 76b2282, `runs/signoff_slice.rst`, `runs/slice_eco.rst` |
-| sign-off of the node cache and the top | SIGNOFF PASS | not run (detailed routes not finished) | - |
+| sign-off of the node cache | SIGNOFF PASS | FAIL: 20 checks pass; routing and DRC (3,164 router markers left after seven passes), LVS (263 shorts), slack (setup -174.5 ps at SS, hold -30.3 ps at FF), electrical (612.4 ps slew; three scan outputs without port buffer), clocks (port skew 116.6 ps), IR drop (1.396%), record fail | first sign-off run of the cache, commit e146e62, `runs/first_gds.rst` |
+| sign-off of the top | SIGNOFF PASS | not run: detailed route ends with 6,782 violations in the south-east corner (six passes, commit e146e62); final stage waits for the slice's ECO | `runs/first_gds.rst` |
 | ECO (XOR bank select) | netlist equivalent, instances reported | not started | - |
 
 Open items with their figures are listed in `signoff/pending`. Beyond those, the
@@ -74,8 +77,11 @@ ways, so the routed timing of both levels is open; repair on the routed
 database stopped in the resizer (`runs/views_and_repair.rst`). The top's
 east-to-west crossings (credit return from slice 3, the done merge) need room
 in the strips or a register on the way. Whether each partition's routed LEF
-equals its clock-tree views' is checked before the top's final stage and has
-not run yet. The partitions are not yet built to one insertion delay; the top's
+equals its clock-tree views' is checked before the top's final stage; the
+cache's was found equal when run by hand on its routed LEF, and the slice's
+has not been read yet. The cache's clock tree spreads 142.3 ps over its
+registers and 107.0 ps over its SRAM clock pins at SS, which costs its worst
+setup path 138 ps and gives its port skew (`runs/first_gds.rst`). The partitions are not yet built to one insertion delay; the top's
 trunk feeds each partition pin early by its own (slice 383 ps, cache 479 ps).
 The slice's signed-off database comes from the flow of commit 1d9b7c7 with the
 ECO of commit 2ad5ae0; `make` now builds the slice with its 4.32 um straps,
