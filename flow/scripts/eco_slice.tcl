@@ -1,5 +1,5 @@
-# ECO on the routed slice: scan-enable split, scan-out port buffers and one
-# early port register moved to a later leaf of its clock tree
+# ECO on the routed slice: scan-enable split, scan-out port buffers and the
+# port registers far from the mean clock arrival moved to a leaf nearer it
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS)/timing_summary.tcl
@@ -71,6 +71,7 @@ remove_fillers
 global_route -start_incremental
 set edited_nets {}
 set new_insts {}
+set moved_registers {}
 
 # scan enable
 # A scan-enable net whose far loads see more than the target gets a second
@@ -171,102 +172,133 @@ foreach port $unbuffered {
     [$inst getName] $port_cell $x $y]
 }
 
-# port register on an early branch
-# The register sits on the upper level of its gated tree, ahead of every
-# leaf. It moves to the nearest leaf of the same tree whose registers are
-# clocked within the window of the mean at the slow corner, so that it
-# keeps its clock gate.
-set register [sta::sta_to_db_inst [get_cells {u_intake.write_data[243]$_DFF_P_}]]
+# port registers on an early or late branch
+# The registers named here are those that the clocks check of the routed
+# slice found clocked too far from the mean arrival at a port. Each moves
+# to the nearest leaf of its own tree (below its clock gate, or below the
+# clock port) whose registers are clocked within 20 ps of the mean, so that
+# it keeps its clock gate. A register without such a leaf within reach
+# stays where it is, with a line in the report, and the clocks check
+# judges it again.
+set port_register_names {}
 set window 20.0
 set reach [expr {30 * $dbu}]
-set clock_iterm [$register findITerm CLK]
-set clock_pin [sta_pin $clock_iterm]
-set old_net [$clock_iterm getNet]
 set mean [mean_clock_arrival clk slow]
-foreach corner $::env(CORNERS) {
-  dict set before $corner [arrival $clock_pin $corner]
+set port_registers {}
+foreach name $port_register_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 9300 "No register $name in the routed slice."
+  }
+  dict set port_registers $name $inst
 }
+set moved 0
+set count 0
+dict for {name register} $port_registers {
+  set clock_iterm [$register findITerm CLK]
+  if {[$clock_iterm getNet] eq "NULL"} {
+    continue
+  }
+  set clock_pin [sta_pin $clock_iterm]
+  incr count
+  set old_net [$clock_iterm getNet]
+  set before {}
+  foreach corner $::env(CORNERS) {
+    dict set before $corner [arrival $clock_pin $corner]
+  }
 
-# the tree below its clock gate, or below the clock port
-set root $old_net
-set driver [$root getFirstOutput]
-while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-  set root [[[$driver getInst] findITerm A] getNet]
+  # the tree below its clock gate, or below the clock port
+  set root $old_net
   set driver [$root getFirstOutput]
-}
-lassign [$clock_iterm getAvgXY] found register_x register_y
-set pending [list $root]
-set choice ""
-set distance inf
-while {[llength $pending]} {
-  set pending [lassign $pending net]
-  set sink ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
+  while {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set root [[[$driver getInst] findITerm A] getNet]
+    set driver [$root getFirstOutput]
+  }
+  lassign [$clock_iterm getAvgXY] found register_x register_y
+  set pending [list $root]
+  set choice ""
+  set distance inf
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set sink ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK" && $inst ne $register} {
+        set sink $iterm
+      }
+    }
+    if {$sink eq "" || $net eq $old_net} {
       continue
     }
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend pending $output
-      }
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && $inst ne $register} {
-      set sink $iterm
+    lassign [[$net getFirstOutput] getAvgXY] found x y
+    set length [expr {abs($x - $register_x) + abs($y - $register_y)}]
+    set leaf_arrival [arrival [sta_pin $sink] slow]
+    if {abs($leaf_arrival - $mean) <= $window && $length <= $reach && $length < $distance} {
+      set choice $net
+      set distance $length
+      set choice_sink [sta_pin $sink]
     }
   }
-  if {$sink eq "" || $net eq $old_net} {
+  if {$choice eq ""} {
+    line [format "port register: %s on %s, %.1f ps at the slow corner against a mean of %.1f ps, has no leaf\
+      of %s within %.0f ps of the mean and %.0f um; it stays" \
+      [plain $name] [$old_net getName] [dict get $before slow] $mean [$root getName] $window \
+      [expr {$reach / double($dbu)}]]
     continue
   }
-  lassign [[$net getFirstOutput] getAvgXY] found x y
-  set length [expr {abs($x - $register_x) + abs($y - $register_y)}]
-  set leaf_arrival [arrival [sta_pin $sink] slow]
-  if {abs($leaf_arrival - $mean) <= $window && $length <= $reach && $length < $distance} {
-    set choice $net
-    set distance $length
-    set choice_sink [sta_pin $sink]
-  }
-}
-if {$choice eq ""} {
-  utl::error FLW 9300 "No leaf of [$root getName] within $window ps of the mean near [$register getName]."
-}
-foreach corner $::env(CORNERS) {
-  dict set shift $corner [expr {[arrival $choice_sink $corner] - [dict get $before $corner]}]
-}
-line [format "port register: %s on %s, %.1f ps at the slow corner against a mean of %.1f ps, moves to %s\
-  (%.1f um from its driver), whose registers are at %.1f ps" \
-  [plain [$register getName]] [$old_net getName] [dict get $before slow] $mean [$choice getName] \
-  [expr {$distance / double($dbu)}] [arrival $choice_sink slow]]
-
-# A later clock takes hold slack from the register's own inputs. Where the
-# routed slack less the shift would fall under the flow's hold margin, a
-# delay buffer goes on the input.
-set hold_cell BUFx2_ASAP7_75t_R
-foreach pin_name {D SI} {
-  set pin [sta_pin [$register findITerm $pin_name]]
-  set least inf
+  set shift {}
   foreach corner $::env(CORNERS) {
-    set least [expr {min($least, [hold_slack $pin $corner] - [dict get $shift $corner])}]
+    dict set shift $corner [expr {[arrival $choice_sink $corner] - [dict get $before $corner]}]
   }
-  if {$least >= $::env(HOLD_SLACK_MARGIN)} {
-    line [format "  %s keeps %.1f ps of hold after the shift" [get_full_name $pin] $least]
-    continue
+  line [format "port register: %s on %s, %.1f ps at the slow corner against a mean of %.1f ps, moves to %s\
+    (%.1f um from its driver), whose registers are at %.1f ps" \
+    [plain $name] [$old_net getName] [dict get $before slow] $mean [$choice getName] \
+    [expr {$distance / double($dbu)}] [arrival $choice_sink slow]]
+
+  # A later clock takes hold slack from the register's own inputs. Where
+  # the routed slack less the shift would fall under the flow's hold
+  # margin, a delay buffer goes on the input.
+  set hold_cell BUFx2_ASAP7_75t_R
+  foreach pin_name {D SI} {
+    if {[$register findITerm $pin_name] eq "NULL"} {
+      continue
+    }
+    set pin [sta_pin [$register findITerm $pin_name]]
+    set least inf
+    foreach corner $::env(CORNERS) {
+      set least [expr {min($least, [hold_slack $pin $corner] - [dict get $shift $corner])}]
+    }
+    if {$least >= $::env(HOLD_SLACK_MARGIN)} {
+      line [format "  %s keeps %.1f ps of hold after the shift" [get_full_name $pin] $least]
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    lassign [[$register findITerm $pin_name] getAvgXY] found x y
+    set buffer_name eco_hold_${count}_[string tolower $pin_name]
+    set buffer [insert_buffer -load_pins $pin -buffer_cell $hold_cell \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $buffer_name -net_name $buffer_name]
+    set inst [sta::sta_to_db_inst $buffer]
+    lappend new_insts $inst
+    lappend edited_nets $net [[$inst findITerm Y] getNet]
+    line [format "  %s would keep %.1f ps of hold after the shift, so %s (%s) goes ahead of it" \
+      [get_full_name $pin] $least [$inst getName] $hold_cell]
   }
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  lassign [[$register findITerm $pin_name] getAvgXY] found x y
-  set name eco_hold_[string tolower $pin_name]
-  set buffer [insert_buffer -load_pins $pin -buffer_cell $hold_cell \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name $name]
-  set inst [sta::sta_to_db_inst $buffer]
-  lappend new_insts $inst
-  lappend edited_nets $net [[$inst findITerm Y] getNet]
-  line [format "  %s would keep %.1f ps of hold after the shift, so %s (%s) goes ahead of it" \
-    [get_full_name $pin] $least [$inst getName] $hold_cell]
+  $clock_iterm disconnect
+  $clock_iterm connect $choice
+  lappend edited_nets $old_net $choice
+  lappend moved_registers $register
+  incr moved
 }
-$clock_iterm disconnect
-$clock_iterm connect $choice
-set clock_pin [sta_pin $clock_iterm]
-lappend edited_nets $old_net $choice
+line [format "port registers: %d named, %d moved" $count $moved]
 
 # legal places for the new cells only
 # The others are locked, so that nothing routed moves.
@@ -306,9 +338,9 @@ append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
-# that was not edited, as it did on the first run at this scan-enable pin.
-# Such a net loses its wire as well, and the route runs again.
-set again {u_slots.g_slot\[4\].line\[9\]$_DFF_P_/SE}
+# that was not edited, as it did on a scan-enable pin in the first run of
+# this ECO. Such a net loses its wire as well, and the route runs again.
+set again {}
 for {set attempt 1} {1} {incr attempt} {
   foreach name $again {
     set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
@@ -370,12 +402,18 @@ foreach pin [get_pins -hierarchical */SE] {
 }
 line [format "  worst scan-enable transition: %.1f ps at %s" $worst $worst_pin]
 set mean [mean_clock_arrival clk slow]
-line [format "  %s at %.1f ps at the slow corner against a mean of %.1f ps (%.1f ps from it)" \
-  [get_full_name $clock_pin] [arrival $clock_pin slow] $mean [expr {[arrival $clock_pin slow] - $mean}]]
-foreach pin_name {D SI} {
-  set pin [sta_pin [$register findITerm $pin_name]]
-  line [format "  hold at %s: %.1f ps (slow), %.1f ps (fast)" [get_full_name $pin] \
-    [hold_slack $pin slow] [hold_slack $pin fast]]
+foreach register $moved_registers {
+  set clock_pin [sta_pin [$register findITerm CLK]]
+  line [format "  %s at %.1f ps at the slow corner against a mean of %.1f ps (%.1f ps from it)" \
+    [get_full_name $clock_pin] [arrival $clock_pin slow] $mean [expr {[arrival $clock_pin slow] - $mean}]]
+  foreach pin_name {D SI} {
+    if {[$register findITerm $pin_name] eq "NULL"} {
+      continue
+    }
+    set pin [sta_pin [$register findITerm $pin_name]]
+    line [format "  hold at %s: %.1f ps (slow), %.1f ps (fast)" [get_full_name $pin] \
+      [hold_slack $pin slow] [hold_slack $pin fast]]
+  }
 }
 foreach text [timing_summary] {
   line "  $text"
