@@ -123,3 +123,27 @@ was started and stopped after 25 minutes, because it shared the machine with
 the slice's detailed route, which needs about 35 GB; so ``record`` stays
 failed until such a run completes. The mutation run left one survivor:
 ``rtl/rtu_cache_miss.sv`` line 215, ``u_miss.send_mask[3]`` stuck at 0.
+
+The slice with its 4.32 um straps
+---------------------------------
+
+The slice's detailed route of its rebuilt global route (``make
+final-rtu_slice`` at 14 threads) read 32,833, 4,447, 3,023, 47, 10, 10 and 0
+violations over seven passes, in 2 h 17 min at up to 36.9 GB, with no antenna
+violation. Its final report reads 0 markers, 106,889 cells at 57.0%, setup
++3.1 ps at SS and hold +2.8 ps at FF with the flow's extraction. The ECO
+stage was not run, so the slice has no ECO database on this build and the
+top's final stage did not run.
+
+``signoff run --only ir,slack,clocks,electrical,routing,lvs,drc`` on a copy of
+the slice's configuration that points at this final database (not the ECO's):
+slack, routing, DRC and LVS pass; IR drop passes with the new straps, and its
+pending row was taken out as the run asks; electrical fails only on
+``scan_out[0]`` to ``scan_out[2]`` without a port buffer; clocks fail on port
+skew (``u_intake.write_data[243]`` at 308.4 ps against a mean of 387.1 ps at SS,
+78.8 ps against 50 ps, one of 3,330 port registers) and on clock slew (65.3 ps
+at TT on 11 pins against 60 ps). The ECO mends the first two; the clock slew
+is new. The routed LEF differs from the clock-tree views' LEF in 20 lines: the
+obstruction rectangles end at 151.601 um instead of 151.493 um, so the
+views-match check would stop the top's final stage, and the views stage must
+write the same obstructions as the routed abstract.

@@ -36,7 +36,12 @@ port skew 116.6 ps, IR drop 1.396%, and the missing `--record` row), each
 listed in `signoff/pending`. The top's detailed route ends with 6,782
 violations, all in one 42 x 24 um box in its south-east corner where the leaf
 lane `g_lane[0]` is packed; its final stage waits for the slice's ECO. The
-slice is being routed with its 4.32 um straps.
+slice is routed again with its 4.32 um straps (0 markers, setup +3.1 ps,
+hold +2.8 ps): a partial sign-off run on that database passes slack, routing,
+DRC, LVS and IR drop, and fails on three unbuffered scan outputs, one port
+register's skew (78.8 ps) and clock slew on 11 pins (65.3 ps at TT); its ECO
+has not run on it, and its routed LEF differs from its clock-tree views' in
+the obstruction's height, so the top's final stage is blocked there.
 Flat timing on extracted parasitics has
 not been run. Each
 figure below names its run; `runs/runs.rst` lists the runs with their commits,
