@@ -55,4 +55,48 @@ set corner [dict get {WC slow TC typical BC fast} $::env(CORNER)]
 set name $::env(DESIGN_NAME)
 write_timing_model -library_name ${name}_$corner $out/${name}_$corner.lib
 write_abstract_lef -bloat_occupied_layers $out/$name.lef
+
+# The writer draws each occupied layer's obstruction over the bounding box
+# of that layer's shapes, which routing still widens: the slice's grew from
+# 151.493 um high on its clock-tree database to 151.601 um routed, so the
+# routed LEF no longer equalled the one the top was laid out on, and the
+# top's router could have used the strip between them. Each layer's
+# obstruction now covers the whole outline, from the clock-tree database
+# as from the routed one.
+proc lef_number {value} {
+  return [string trimright [string trimright [format %.4f $value] 0] .]
+}
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set outline [join [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+  lef_number [expr {double($value) / $dbu}] }]]
+set file [open $out/$name.lef]
+set lines [split [read -nonewline $file] \n]
+close $file
+set obstruction 0
+set layers 0
+set result {}
+foreach line $lines {
+  if {[regexp {^  OBS\s*$} $line]} {
+    set obstruction 1
+  } elseif {$obstruction && [regexp {^  END\s*$} $line]} {
+    set obstruction 0
+  } elseif {$obstruction && [regexp {^\s+LAYER\s} $line]} {
+    incr layers
+    lappend result $line "     RECT  $outline ;"
+    continue
+  } elseif {$obstruction && [regexp {^\s+RECT\s} $line]} {
+    continue
+  } elseif {$obstruction && ![regexp {^\s*$} $line]} {
+    utl::error FLW 9161 "Unexpected line in the obstructions of $name.lef: $line"
+  }
+  lappend result $line
+}
+if {!$layers} {
+  utl::error FLW 9162 "$name.lef has no obstruction."
+}
+set file [open $out/$name.lef w]
+puts $file [join $result \n]
+close $file
+utl::info FLW 9163 "Obstructions of $layers layers of $name.lef cover the outline ($outline)."
 utl::info FLW 9160 "Wrote $name.lef and ${name}_$corner.lib from $db into $out."

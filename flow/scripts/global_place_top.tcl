@@ -29,8 +29,8 @@ if {[llength $stale]} {
 
 # The placer sees wire length only, and it left registers at one end of a
 # crossing whose other end then missed the cycle. These groups are moved as
-# a whole, each keeping its arrangement scaled into its box, so that both
-# their input and their output cross at most about 400 um:
+# a whole, each keeping its order in x and in y spread over its box, so
+# that both their input and their output cross at most about 400 um:
 # - the ray data registers of slices 2 and 3 into the north and the south
 #   strip 100 um to 220 um east of the west edge. Their valid registers and
 #   clock gates stay by the slices, whose ray_valid logic takes most of the
@@ -64,18 +64,28 @@ proc move_group {patterns box} {
   if {![llength $members]} {
     utl::error FLW 9191 "No cells match $patterns."
   }
-  set xs [lmap inst $members { lindex [$inst getLocation] 0 }]
-  set ys [lmap inst $members { lindex [$inst getLocation] 1 }]
-  set x_min [tcl::mathfunc::min {*}$xs]
-  set y_min [tcl::mathfunc::min {*}$ys]
-  set x_span [expr {max(1, [tcl::mathfunc::max {*}$xs] - $x_min)}]
-  set y_span [expr {max(1, [tcl::mathfunc::max {*}$ys] - $y_min)}]
+  # Each member takes the place of its rank in x and in y, spread evenly
+  # over the box. Scaling the placer's span into the box instead let a few
+  # far members set the scale: leaf lane 0 (2,714 cells) then packed into
+  # the east 40 um of its 122 um box, its cells filling up to 93% of a
+  # 10 um square, and the detailed router left 6,782 violations there
+  # (run C of the top).
+  set count [llength $members]
   lassign [lmap value $box { expr {round($value * $dbu)} }] left bottom right top
-  set x_scale [expr {min(1.0, double($right - $left) / $x_span)}]
-  set y_scale [expr {min(1.0, double($top - $bottom) / $y_span)}]
-  foreach inst $members x $xs y $ys {
-    $inst setLocation [expr {$left + round(($x - $x_min) * $x_scale)}] [expr {$bottom + round(($y - $y_min) * $y_scale)}]
+  foreach axis {0 1} low [list $left $bottom] high [list $right $top] {
+    set order [lsort -integer -indices [lmap inst $members { lindex [$inst getLocation] $axis }]]
+    set rank 0
+    foreach index $order {
+      set place($index,$axis) [expr {$low + round(($rank + 0.5) * ($high - $low) / double($count))}]
+      incr rank
+    }
   }
+  set index 0
+  foreach inst $members {
+    $inst setLocation $place($index,0) $place($index,1)
+    incr index
+  }
+  array unset place
   utl::info FLW 9192 "Moved [llength $members] cells of $patterns into ($box)."
 }
 
