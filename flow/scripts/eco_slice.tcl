@@ -1,5 +1,6 @@
-# ECO on the routed slice: scan-enable split, scan-out port buffers and the
+# ECO on the routed slice: scan-enable split, scan-out port buffers, the
 # port registers far from the mean clock arrival moved to a leaf nearer it
+# or delayed towards it, and the SRAM clock pins on leaf drivers of their own
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS)/timing_summary.tcl
@@ -72,6 +73,7 @@ global_route -start_incremental
 set edited_nets {}
 set new_insts {}
 set moved_registers {}
+set macro_clocks [dict create]
 
 # scan enable
 # A scan-enable net whose far loads see more than the target gets a second
@@ -177,16 +179,23 @@ foreach port $unbuffered {
 # slice found clocked too far from the mean arrival at a port. Each moves
 # to the nearest leaf of its own tree (below its clock gate, or below the
 # clock port) whose registers are clocked within 20 ps of the mean, so that
-# it keeps its clock gate. A register without such a leaf within reach
-# stays where it is, with a line in the report, and the clocks check
-# judges it again.
-set port_register_names {}
+# it keeps its clock gate. An early register without such a leaf within
+# reach takes delay buffers on its clock pin instead; a late one stays
+# where it is, with a line in the report, and the clocks check judges it
+# again. The one named below sits on the gated data clock of the intake,
+# whose leaves all arrive about 79 ps before the mean.
+set port_register_names {
+  u_intake.write_data[243]$_DFF_P_
+}
 set window 20.0
 set reach [expr {30 * $dbu}]
 set mean [mean_clock_arrival clk slow]
 set port_registers {}
 foreach name $port_register_names {
   set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\[ \\[ \] \\]} $name]]
+  }
   if {$inst eq "NULL"} {
     utl::error FLW 9300 "No register $name in the routed slice."
   }
@@ -247,7 +256,7 @@ dict for {name register} $port_registers {
       set choice_sink [sta_pin $sink]
     }
   }
-  if {$choice eq ""} {
+  if {$choice eq "" && [dict get $before slow] >= $mean - $window} {
     line [format "port register: %s on %s, %.1f ps at the slow corner against a mean of %.1f ps, has no leaf\
       of %s within %.0f ps of the mean and %.0f um; it stays" \
       [plain $name] [$old_net getName] [dict get $before slow] $mean [$root getName] $window \
@@ -255,17 +264,48 @@ dict for {name register} $port_registers {
     continue
   }
   set shift {}
-  foreach corner $::env(CORNERS) {
-    dict set shift $corner [expr {[arrival $choice_sink $corner] - [dict get $before $corner]}]
+  if {$choice eq ""} {
+    # An early register without such a leaf takes delay buffers on its own
+    # clock pin, one at a time, while the gap to the mean exceeds half the
+    # last buffer's delay. The hold slack read below already counts them.
+    set delay_cell BUFx2_ASAP7_75t_R
+    lassign [$clock_iterm getAvgXY] found x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set delays 0
+    set step [expr {2 * $window}]
+    set now [dict get $before slow]
+    while {$mean - $now > $step / 2 && $delays < 6} {
+      incr delays
+      set buffer_name eco_clock_delay_${count}_$delays
+      set buffer [insert_buffer -load_pins $clock_pin -buffer_cell $delay_cell -location $location \
+        -buffer_name $buffer_name -net_name $buffer_name]
+      set inst [sta::sta_to_db_inst $buffer]
+      lappend new_insts $inst
+      lappend edited_nets [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
+      set clock_pin [sta_pin $clock_iterm]
+      set step [expr {[arrival $clock_pin slow] - $now}]
+      set now [arrival $clock_pin slow]
+    }
+    foreach corner $::env(CORNERS) {
+      dict set shift $corner 0.0
+    }
+    line [format "port register: %s on %s, %.1f ps at the slow corner against a mean of %.1f ps, has no leaf\
+      of %s within %.0f ps of the mean and %.0f um; %d delay buffers (%s) on its clock pin bring it to %.1f ps" \
+      [plain $name] [$old_net getName] [dict get $before slow] $mean [$root getName] $window \
+      [expr {$reach / double($dbu)}] $delays $delay_cell $now]
+  } else {
+    foreach corner $::env(CORNERS) {
+      dict set shift $corner [expr {[arrival $choice_sink $corner] - [dict get $before $corner]}]
+    }
+    line [format "port register: %s on %s, %.1f ps at the slow corner against a mean of %.1f ps, moves to %s\
+      (%.1f um from its driver), whose registers are at %.1f ps" \
+      [plain $name] [$old_net getName] [dict get $before slow] $mean [$choice getName] \
+      [expr {$distance / double($dbu)}] [arrival $choice_sink slow]]
   }
-  line [format "port register: %s on %s, %.1f ps at the slow corner against a mean of %.1f ps, moves to %s\
-    (%.1f um from its driver), whose registers are at %.1f ps" \
-    [plain $name] [$old_net getName] [dict get $before slow] $mean [$choice getName] \
-    [expr {$distance / double($dbu)}] [arrival $choice_sink slow]]
 
   # A later clock takes hold slack from the register's own inputs. Where
-  # the routed slack less the shift would fall under the flow's hold
-  # margin, a delay buffer goes on the input.
+  # the routed slack less the shift still to come would fall under the
+  # flow's hold margin, a delay buffer goes on the input.
   set hold_cell BUFx2_ASAP7_75t_R
   foreach pin_name {D SI} {
     if {[$register findITerm $pin_name] eq "NULL"} {
@@ -292,13 +332,76 @@ dict for {name register} $port_registers {
     line [format "  %s would keep %.1f ps of hold after the shift, so %s (%s) goes ahead of it" \
       [get_full_name $pin] $least [$inst getName] $hold_cell]
   }
-  $clock_iterm disconnect
-  $clock_iterm connect $choice
-  lappend edited_nets $old_net $choice
+  if {$choice ne ""} {
+    $clock_iterm disconnect
+    $clock_iterm connect $choice
+    lappend edited_nets $old_net $choice
+  }
   lappend moved_registers $register
   incr moved
 }
 line [format "port registers: %d named, %d moved" $count $moved]
+
+# SRAM clock pins on a leaf driver of their own
+# The macros' clock pins hang on leaves of the register tree. Each pin
+# loads 25 fF, and a regfile has two, so the registers on three such
+# leaves saw 60.6 to 65.3 ps of clock slew at the typical corner against
+# the 60 ps of the clocks check (signoff run of the routed slice). Each
+# macro on a leaf shared with registers gets a copy of that leaf's buffer,
+# driven from the leaf buffer's own input net and placed beside it, and
+# its clock pins move onto the copy's output: the macro's clock keeps its
+# depth in the tree, and the registers' leaf loses the macro's load.
+set macro_leaves 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set shared [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"} {
+        dict lappend shared $net $iterm
+        break
+      }
+    }
+  }
+  dict for {net iterms} $shared {
+    set leaf [[$net getFirstOutput] getInst]
+    set before [lmap iterm $iterms { slew [sta_pin $iterm] }]
+    set name eco_clock_[regsub -all {\W} [plain [$inst getName]] _]
+    if {[dict size $shared] > 1} {
+      append name _[incr macro_leaves]
+    }
+    set copy [odb::dbInst_create $block [$leaf getMaster] $name]
+    set copy_net [odb::dbNet_create $block $name]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[$leaf getLocation]
+    $copy setPlacementStatus PLACED
+    lappend new_insts $copy
+    lappend edited_nets $net $copy_net [[$leaf findITerm A] getNet]
+    dict set macro_clocks $copy [list $net $iterms]
+    line [format "SRAM clock: %s of %s left %s (%s, %d loads), now on %s (%s) on %s;\
+      slow-corner slew at the pins %s ps" \
+      [join [lmap iterm $iterms { [$iterm getMTerm] getName }] " and "] [plain [$inst getName]] \
+      [$net getName] [$leaf getName] [expr {[llength [$net getITerms]] - 1 + [llength $iterms]}] \
+      [$copy getName] [[$leaf getMaster] getName] [$copy_net getName] \
+      [join [lmap value $before { format %.1f $value }] " and "]]
+  }
+}
 
 # legal places for the new cells only
 # The others are locked, so that nothing routed moves.
@@ -401,6 +504,20 @@ foreach pin [get_pins -hierarchical */SE] {
   }
 }
 line [format "  worst scan-enable transition: %.1f ps at %s" $worst $worst_pin]
+dict for {copy entry} $macro_clocks {
+  lassign $entry net iterms
+  set worst 0.0
+  set worst_pin ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [slew [sta_pin $iterm]] > $worst} {
+      set worst [slew [sta_pin $iterm]]
+      set worst_pin [plain [pin_name $iterm]]
+    }
+  }
+  line [format "  %s: slow-corner clock slew %s ps at the macro's pins; worst left on %s: %.1f ps at %s" \
+    [$copy getName] [join [lmap iterm $iterms { format %.1f [slew [sta_pin $iterm]] }] " and "] \
+    [$net getName] $worst $worst_pin]
+}
 set mean [mean_clock_arrival clk slow]
 foreach register $moved_registers {
   set clock_pin [sta_pin [$register findITerm CLK]]
