@@ -82,11 +82,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rtu_top/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # detailed route
-# The detailed route of the global route above (run C) read 22,319, 11,282
-# and 10,409 violations after its first three passes, of 10 to 25 minutes
-# each, over the gcells that stay over capacity. Until they are cured, the
-# route stops after five passes and the layout keeps the violations left,
-# which sign-off's DRC counts.
+# The detailed route of run C read 22,319, 11,282 and 10,409 violations
+# after its first three passes, of 10 to 25 minutes each, all in the
+# south-east corner where leaf lane 0 was packed. The router counts its
+# passes from 0 to this setting, so the route stops after six passes and
+# the layout keeps any violations left, which sign-off's DRC counts.
 export DETAILED_ROUTE_END_ITERATION = 5
 
 # final
