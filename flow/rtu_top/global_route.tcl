@@ -18,11 +18,15 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # Nets across the node cache
-# Placement buffers long nets along a straight line, and a few two-pin nets
-# from the west channel to the east channel then run straight across the
-# node cache, whose view leaves the top no horizontal layer there. Each gets
-# a buffer in the nearer of the south and north strips, so that its route
-# goes round the cache.
+# Placement buffers long nets along a straight line, and a few nets from
+# the west channel to the east channel then run straight across the node
+# cache, whose view leaves the top no horizontal layer there. The loads of
+# such a net on the far side of the cache from its driver, level with the
+# cache, move to a buffer in the nearer of the south and north strips, so
+# that their route goes round the cache. Two-pin nets alone were taken
+# first; a three-pin net of slice 2's ray stage, from the west channel to
+# the north strip and to the east channel, then overflowed the global
+# route across the cache (212 gcells).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cache [[$block findInst u_node_cache] getBBox]
@@ -30,33 +34,47 @@ set die [$block getDieArea]
 set south_y [expr {$::env(STRIP_SOUTH) / 2.0}]
 set north_y [expr {double([$die yMax]) / $dbu - $::env(STRIP_NORTH) / 2.0}]
 set middle_x [expr {([$cache xMin] + [$cache xMax]) / 2.0 / $dbu}]
+proc cache_side {iterm cache} {
+  set box [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$y <= [$cache yMin] || $y >= [$cache yMax]} {
+    return [list strip $y]
+  } elseif {$x < [$cache xMin]} {
+    return [list west $y]
+  } elseif {$x > [$cache xMax]} {
+    return [list east $y]
+  }
+  return [list over $y]
+}
 set crossing {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
     continue
   }
-  set iterms [$net getITerms]
-  if {[llength $iterms] != 2} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
     continue
   }
-  set west 0
-  set east 0
-  set inside 1
-  set y_sum 0
-  foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    incr west [expr {$x < [$cache xMin]}]
-    incr east [expr {$x > [$cache xMax]}]
-    set inside [expr {$inside && $y > [$cache yMin] && $y < [$cache yMax]}]
-    set y_sum [expr {$y_sum + $y}]
-    if {[$iterm getIoType] eq "INPUT"} {
-      set load $iterm
+  lassign [cache_side $driver $cache] driver_side driver_y
+  if {$driver_side ni {west east}} {
+    continue
+  }
+  set far_side [expr {$driver_side eq "west" ? "east" : "west"}]
+  set loads {}
+  set y_sum $driver_y
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    lassign [cache_side $iterm $cache] side y
+    if {$side eq $far_side} {
+      lappend loads $iterm
+      set y_sum [expr {$y_sum + $y}]
     }
   }
-  if {$west == 1 && $east == 1 && $inside} {
-    lappend crossing [list $net $load [expr {$y_sum / 2.0 / $dbu}]]
+  if {[llength $loads]} {
+    lappend crossing [list $net $loads [expr {$y_sum / ([llength $loads] + 1.0) / $dbu}]]
   }
 }
 
@@ -64,17 +82,19 @@ set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set cache_middle_y [expr {([$cache yMin] + [$cache yMax]) / 2.0 / $dbu}]
 set index 0
 foreach entry $crossing {
-  lassign $entry net load y
+  lassign $entry net loads y
   set strip_y [expr {$y < $cache_middle_y ? $south_y : $north_y}]
   set buffer [odb::dbInst_create $block $master cache_detour_$index]
   set detour [odb::dbNet_create $block cache_detour_net_$index]
-  $load disconnect
-  $load connect $detour
+  foreach load $loads {
+    $load disconnect
+    $load connect $detour
+  }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $detour
   $buffer setLocation [expr {round($middle_x * $dbu)}] [expr {round($strip_y * $dbu)}]
   $buffer setPlacementStatus PLACED
-  utl::info FLW 9211 "[$net getName] ([format %.1f $y] um) goes round the node cache through cache_detour_$index."
+  utl::info FLW 9211 "[$net getName] ([format %.1f $y] um, [llength $loads] far loads) goes round the node cache through cache_detour_$index."
   incr index
 }
 utl::info FLW 9210 "Buffered $index nets round the node cache."
