@@ -403,6 +403,24 @@ foreach inst [$block getInsts] {
   }
 }
 
+# scan-enable nets routed afresh
+# The router's passes go over the whole die, and in three runs of this ECO
+# it stopped on a scan-enable pin that no edit touched (DRT-1231, a pin
+# without access point), in the last run twice, each time after one or two
+# passes of about 40 minutes at eight threads. Every net that feeds a
+# scan-enable pin therefore loses its wire here and is routed afresh with
+# the edited nets.
+set scan_enable_nets {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm SE]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    lappend scan_enable_nets [$iterm getNet]
+  }
+}
+set scan_enable_nets [lsort -unique $scan_enable_nets]
+lappend edited_nets {*}$scan_enable_nets
+line [format "scan-enable nets routed afresh: %d" [llength $scan_enable_nets]]
+
 # legal places for the new cells only
 # The others are locked, so that nothing routed moves.
 set locked {}
@@ -440,9 +458,9 @@ append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that was not edited, as it did on a scan-enable pin in the first run of
-# this ECO. Such a net loses its wire as well, and the route runs again.
+# The router can still stop on a pin without an access point (DRT-1231) on
+# a net that was not edited. Such a net loses its wire as well, and the
+# route runs again, at most four times in all.
 set again {}
 for {set attempt 1} {1} {incr attempt} {
   foreach name $again {
@@ -457,11 +475,12 @@ for {set attempt 1} {1} {incr attempt} {
     break
   }
   set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
-  set again [lindex [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] end]
+  set pin [lindex [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] end]
   close $log
-  if {$attempt == 3 || ![string match *DRT-1231* $message] || $again eq ""} {
+  if {$attempt == 4 || ![string match *DRT-1231* $message] || $pin eq "" || $pin in $again} {
     utl::error FLW 9303 "Detailed route stopped: $message"
   }
+  lappend again $pin
 }
 if {[check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]} {
   repair_antennas
