@@ -391,3 +391,43 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - 6,782
      - 25,606 / 4,748
      - ``first_gds.rst``
+   * - slice with 4.32 um straps, routed (commit e146e62 flow, recorded in 5b2465f)
+     - rtu_slice
+     - GDS; partial sign-off run on the final database
+     - +3.1 (extracted)
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 106,889 / 14,876
+     - ``first_gds.rst``
+   * - cache run O, sign-off run with ``--record`` (flow of commit e146e62)
+     - rtu_node_cache
+     - sign-off run (SIGNOFF FAIL, figures recorded)
+     - -174.5 (extracted)
+     - -1,280.5
+     - -30.3
+     - 631 gcells
+     - 3,164
+     - 38,869 / 5,741
+     - ``second_pass.rst``
+   * - slice ECO on the 4.32 um slice (commit 8c6e091)
+     - rtu_slice
+     - ECO detailed route, stopped by hand in its third attempt
+     - -
+     - -
+     - -
+     - -
+     - 2,076 (attempt 3, first pass)
+     - -
+     - ``second_pass.rst``
+   * - top run D: outline obstructions, groups spread by rank, cache hook for every net (commits 1920a29, 6a50517)
+     - rtu_top
+     - global route; detailed route started
+     - -208.0 (global route)
+     - -7,657.8
+     - +0.8
+     - 0
+     - -
+     - 26,208 / 4,748
+     - ``second_pass.rst``

@@ -1,0 +1,88 @@
+Second pass: outline obstructions, the top's run D, the slice ECO's stops
+==========================================================================
+
+These runs follow ``first_gds.rst``. They aimed at the top's final stage
+and sign-off runs of the ECO slice and of the top; neither was reached in
+this pass. Commits are named with each step; figures come from the logs and
+reports named beside them.
+
+Partition obstructions over the outline
+---------------------------------------
+
+``abstract.tcl`` drew each occupied layer's obstruction over the bounding box
+of that layer's shapes. Routing widened the slice's from 151.493 um high (its
+clock-tree database) to 151.601 um (routed), so the routed LEF differed from
+the views the top is laid out on in 20 lines, and ``views-match`` would have
+stopped the top's final stage. The strip between the two heights was open to
+the top's router on M1 to M6 over each slice. From commit 1920a29 each layer's
+obstruction covers the whole outline. A trial on the slice's clock-tree and
+routed databases, one corner each, wrote two LEF files that ``cmp`` found
+equal (obstructions 0 0 203.52 152.736 on ten layers). The node cache's
+obstructions already covered its outline. The views of both partitions were
+written again, so the top was laid out afresh (run D).
+
+Node cache record
+-----------------
+
+``signoff run signoff/rtu_node_cache.toml -j 6 --record`` on the routed cache
+of ``first_gds.rst`` (41 minutes) wrote its 20 figures to
+``runs/signoff.csv`` (commit ec63d23). Its other results equal the first full
+run: 20 checks pass, and routing, IR drop, DRC, LVS, slack, clocks and
+electrical stay open with their rows in ``signoff/pending``. The record check
+failed only on its own pending row, which it asked to remove.
+
+Top run D
+---------
+
+Placement
+~~~~~~~~~
+
+``global_place_top.tcl`` moved leaf lane 0 into a box of 122 by 32 um in the
+south strip by scaling the placer's span into the box. A few far cells set
+that span, so the lane's 2,714 cells took the east 40 um of the box. A count
+of cell area in 10 um squares of run C's placed database, run by hand, read
+up to 93.3% in the squares where all of run C's 6,782 detailed-route
+violations lay. From commit 1920a29 each moved cell takes the place of its
+rank in x and in y across its box. The same count on run D's placement reads
+at most 61.2%, in the squares of leaf lane 1 beside the east pins; lane 0 no
+longer has a square over 30%.
+
+Global route
+~~~~~~~~~~~~
+
+The first global route of the repair session then overflowed 212 gcells in
+one row across the node cache (x 220 to 360 um, y 100 to 120 um), all on
+``g_slice[2].u_ray_stage/net15992``: a three-pin net from the west channel to
+a clock gate in the north strip and to a buffer in the east channel. The
+hook that takes nets round the cache took two-pin nets only. From commit
+6a50517 it takes the loads of any net on the far side of the cache from its
+driver, level with the cache, onto a buffer in the nearer strip; it buffered
+27 nets, and both global routes of the stage end with no overflow.
+
+==================================.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - passes
+     - end
+   * - 1
+     - pin access 13 min; stopped at the start of pass 0
+     - DRT-1231 on ``u_slots.g_slot[41].line[22]/SE``
+   * - 2
+     - pin access 16 min; pass 0 1,094 violations (38 min 55 s), pass 1 981
+       (39 min 15 s)
+     - DRT-1231 on ``u_box_tester/u_pass.data_out[128]/SE`` at the start of
+       pass 2
+   * - 3
+     - pin access 14 min; pass 0 2,076 (36 min 55 s)
+     - stopped by hand in pass 1
+
+The passes took over three times as long as in the first ECO on the earlier
+slice (``slice_eco.rst``: four passes in 46 minutes), and the process held
+33 to 36 GB, so the top's detailed route could not run beside it. It was
+stopped in its third attempt so that the top could route. Commit f19f394
+routes all 696 scan-enable nets afresh with the edited nets, so that no
+scan-enable pin keeps an old wire, and the retry keeps each pin it has met,
+for at most four attempts; that version has not been run to its end. The
+slice's full sign-off run, the top's final stage (which takes the ECO's
+layout and LEF) and the top's sign-off run wait for it.

@@ -15,37 +15,36 @@ hardened traversal slice `rtu_slice`, one hardened node cache `rtu_node_cache`
 **Status: not signed off.** The RTL is frozen at commit 067744b: from there on
 an RTL change needs a reason from a report, a review or a failing test, written
 in its commit. The RTL is complete at full size and passes its testbench, with
-mutants and coverage over their bars at every level. The slice is routed to GDS
-and mended by a scripted ECO on its routed database, and its third full
-`signoff` run ends SIGNOFF OPEN: 25 checks pass (timing in both modes at every
-corner, DRC, LVS, equivalence, electrical, clocks, the gate-level bench, power)
-and only its two listed items stay open, its size and 1.011% of IR drop
-(`runs/signoff_slice.rst`, commit 76b2282); its straps now stand 4.32 um
-apart for the IR drop (commit c6320fd), and that layout is not yet routed.
-In the latest passes every level was rebuilt from an empty `build/` (commits
-34e55a3 to e146e62, `runs/views_and_repair.rst`, `runs/first_gds.rst`). The
-top is now laid out on views of the partitions' clock-tree databases, and the
-cache and the top repair timing in their global-route stage and then route
-afresh; the second route takes other ways for the repaired nets. The
-detailed routes of the cache and the top now stop after a set number of
-passes (commit e146e62), so that both reach a GDS with the violations left.
-The node cache has its first GDS and its first full `signoff` run: SIGNOFF
-FAIL, 20 checks pass and eight fail (routing and DRC on 3,164 router markers
-in its bank bands, LVS 263 shorts, setup -174.5 ps and hold -30.3 ps, slew,
-port skew 116.6 ps, IR drop 1.396%, and the missing `--record` row), each
-listed in `signoff/pending`. The top's detailed route ends with 6,782
-violations, all in one 42 x 24 um box in its south-east corner where the leaf
-lane `g_lane[0]` is packed; its final stage waits for the slice's ECO. The
-slice is routed again with its 4.32 um straps (0 markers, setup +3.1 ps,
-hold +2.8 ps): a partial sign-off run on that database passes slack, routing,
-DRC, LVS and IR drop, and fails on three unbuffered scan outputs, one port
-register's skew (78.8 ps) and clock slew on 11 pins (65.3 ps at TT); its ECO
-has not run on it, and its routed LEF differs from its clock-tree views' in
-the obstruction's height, so the top's final stage is blocked there.
-Flat timing on extracted parasitics has
-not been run. Each
-figure below names its run; `runs/runs.rst` lists the runs with their commits,
-and `runs/` has their records.
+mutants and coverage over their bars at every level.
+
+- `rtu_slice`: routed to GDS with its 4.32 um straps (0 router markers, setup
+  +3.1 ps at SS, hold +2.8 ps at FF with the flow's extraction); a partial
+  sign-off run on that final database passes slack, routing, DRC, LVS and IR
+  drop, and fails on three unbuffered scan outputs, one port register's skew
+  (78.8 ps) and clock slew on 11 pins (65.3 ps at TT) (`runs/first_gds.rst`).
+  The ECO that mends these (commit 8c6e091) made its edits, but its detailed
+  route stopped twice on scan-enable pins without access point and was
+  stopped by hand in its third attempt; commit f19f394 routes every
+  scan-enable net afresh and has not been run to its end
+  (`runs/second_pass.rst`). The slice's earlier layout (commit 76b2282) had
+  ended SIGNOFF OPEN with 25 checks passing (`runs/signoff_slice.rst`).
+- `rtu_node_cache`: GDS and two full sign-off runs, the second with
+  `--record`: SIGNOFF FAIL, 20 checks pass; routing and DRC (3,164 router
+  markers left in its bank bands), LVS (263 shorts), slack (setup -174.5 ps,
+  hold -30.3 ps), electrical, clocks (port skew 116.6 ps) and IR drop
+  (1.396%) fail, each listed in `signoff/pending` (`runs/first_gds.rst`,
+  `runs/second_pass.rst`).
+- `rtu_top`: laid out afresh as run D on views whose obstructions cover each
+  partition's outline (commit 1920a29), with its moved groups spread by rank
+  and every net across the cache sent round it (commit 6a50517). Global
+  route ends with no overflow and setup -208.0 ps at SS on its long
+  crossings; its detailed route runs. No GDS or sign-off run of the top yet:
+  its final stage takes the slice's ECO layout.
+- Flat timing on extracted parasitics has not been run; it needs the top's
+  final stage. The partitions are not yet built to one insertion delay.
+
+Each figure below names its run; `runs/runs.rst` lists the runs with their
+commits, and `runs/` has their records.
 
 ## Targets and results
 
@@ -65,32 +64,33 @@ and `runs/` has their records.
 | control outputs known after reset | no X or Z | none unknown for 300 cycles after minimum resets | `make four-state` (Icarus) |
 | mutants caught | 26 of 30, and 14 of 20 in control | slice 26 (16 of 20 in control), node cache 27 (20 of 20), top 28 (16 of 20) | CI trial run of commit 92def8e; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | lines / branches: top 98.93% / 96.90%, slice 98.01% / 94.85%, node cache 100% / 100% | `runs/coverage.rst` |
-| sign-off of the routed slice | SIGNOFF PASS | OPEN on the ECO database: 25 checks pass, timing +7.9 ps setup and +1.0 ps hold in both modes at SS/TT/FF, DRC, LVS, equivalence, electrical, clocks, gate-level bench, power (60.7 mW); open and listed: size (84,580 cells against 72,000) and IR drop (1.011% against 1%) | sign-off run 3, commit 76b2282, `runs/signoff_slice.rst`, `runs/slice_eco.rst` |
-| sign-off of the node cache | SIGNOFF PASS | FAIL: 20 checks pass; routing and DRC (3,164 router markers left after seven passes), LVS (263 shorts), slack (setup -174.5 ps at SS, hold -30.3 ps at FF), electrical (612.4 ps slew; three scan outputs without port buffer), clocks (port skew 116.6 ps), IR drop (1.396%), record fail | first sign-off run of the cache, commit e146e62, `runs/first_gds.rst` |
-| sign-off of the top | SIGNOFF PASS | not run: detailed route ends with 6,782 violations in the south-east corner (six passes, commit e146e62); final stage waits for the slice's ECO | `runs/first_gds.rst` |
+| sign-off of the routed slice | SIGNOFF PASS | earlier layout (5.4 um straps): OPEN on its ECO database, 25 checks pass, timing +7.9 ps setup and +1.0 ps hold in both modes at SS/TT/FF; open: size (84,580 cells against 72,000) and IR drop (1.011%). Current layout (4.32 um straps): partial run on the final database passes slack, routing, DRC, LVS, IR drop (0.820%); fails port buffers, port skew 78.8 ps, clock slew 65.3 ps at TT; its ECO has not finished | sign-off run 3, commit 76b2282, `runs/signoff_slice.rst`; partial run on the current layout, `runs/first_gds.rst`; ECO, `runs/second_pass.rst` |
+| sign-off of the node cache | SIGNOFF PASS | FAIL: 20 checks pass; routing and DRC (3,164 router markers left after seven passes), LVS (263 shorts), slack (setup -174.5 ps at SS, hold -30.3 ps at FF), electrical (612.4 ps slew; three scan outputs without port buffer), clocks (port skew 116.6 ps), IR drop (1.396%); the second run, with `--record`, recorded its figures | sign-off runs 1 and 2 of the cache, flow of commit e146e62, `runs/first_gds.rst`, `runs/second_pass.rst` |
+| sign-off of the top | SIGNOFF PASS | not run: run C's detailed route ended with 6,782 violations where leaf lane 0 was packed; run D (lane spread, no global-route overflow, setup -208.0 ps at global route) is in detailed route; the final stage waits for the slice's ECO | `runs/first_gds.rst`, `runs/second_pass.rst` |
 | ECO (XOR bank select) | netlist equivalent, instances reported | not started | - |
 
 Open items with their figures are listed in `signoff/pending`. Beyond those, the
 node cache's global route leaves 631 overflowing gcells in the bands beside its
 SRAM pairs (run O; runs A to N in `runs/cache_routing.rst` brought it from
-10,105 gcells to 504 without repair), and the top's leaves 328, most in its
-south-east corner; both are left to the detailed router. The top's global
-route needs M8 in the router's range without capacity, since the router
-otherwise closes M7 over the partitions. Repair now runs on the first global
-route, but the second route that the detailed router follows takes other
-ways, so the routed timing of both levels is open; repair on the routed
-database stopped in the resizer (`runs/views_and_repair.rst`). The top's
-east-to-west crossings (credit return from slice 3, the done merge) need room
-in the strips or a register on the way. Whether each partition's routed LEF
-equals its clock-tree views' is checked before the top's final stage; the
-cache's was found equal when run by hand on its routed LEF, and the slice's
-has not been read yet. The cache's clock tree spreads 142.3 ps over its
-registers and 107.0 ps over its SRAM clock pins at SS, which costs its worst
-setup path 138 ps and gives its port skew (`runs/first_gds.rst`). The partitions are not yet built to one insertion delay; the top's
-trunk feeds each partition pin early by its own (slice 383 ps, cache 479 ps).
-The slice's signed-off database comes from the flow of commit 1d9b7c7 with the
-ECO of commit 2ad5ae0; `make` now builds the slice with its 4.32 um straps,
-which has been run up to global route only.
+10,105 gcells to 504 without repair), which it leaves to the detailed router;
+the top's run D has none. The top's global route needs M8 in the router's
+range without capacity, since the router otherwise closes M7 over the
+partitions. Repair runs on the first global route, and the second route that
+the detailed router follows takes other ways, so the routed timing of the
+cache is open; repair on the routed database stopped in the resizer
+(`runs/views_and_repair.rst`). The top's long crossings (slice 0's update
+room to the update merge round the cache, slice 2's ray valid, the intake's
+return count, the done merge) miss setup by up to 208 ps at global route and
+need room in the strips or a register on the way. Each partition's LEF now
+covers its outline with obstructions, so the routed LEF and the clock-tree
+views' LEF matched in a trial on the slice and for the cache's rebuilt views and abstract (`scripts/check_views_match.sh`, run by hand); the check runs before the top's
+final stage. The cache's clock tree spreads 142.3 ps over its registers and
+107.0 ps over its SRAM clock pins at SS, which costs its worst setup path
+138 ps and gives its port skew (`runs/first_gds.rst`). The partitions are
+not yet built to one insertion delay; the top's trunk feeds each partition
+pin early by its own (slice 383 ps, cache 479 ps). The slice's ECO on its
+current layout takes about 39 minutes a router pass and 33 to 36 GB, so it
+cannot share the machine with another detailed route.
 
 ## Layout of the repository
 
@@ -122,7 +122,7 @@ Icarus Verilog and Python 3 with NumPy; `make model` also needs Debian's `rumur`
 | `make place-rtu_slice` (and the other levels) | synthesis, floorplan and placement |
 | `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL` | clock tree, global route (the slice's fails on overflow; the cache and the top repair on a first route and route afresh in a second session, leaving the overflow to the detailed router), detailed route, fill and GDS; the top's synthesis needs the partitions' clock-tree views, its final stage their routed layouts |
 | `make views-LEVEL` | a partition's LEF and one Liberty view per corner from its clock-tree database, each corner in a session of its own: the views the top is laid out on |
-| `make eco-rtu_slice` | the scripted ECO on the routed slice (scan-enable split, scan-out port buffers, one port register moved), which sign-off reads |
+| `make eco-rtu_slice` | the scripted ECO on the routed slice (scan-enable split, scan-out port buffers, named port registers moved or delayed, SRAM clock pins on leaf copies, scan-enable nets routed afresh), which sign-off reads |
 | `make signoff` | every level to GDS, the `signoff run` of each level, and the own checks on the routed levels (hours, outside CI) |
 | `make abstract-LEVEL` | a partition's LEF and one Liberty view per corner from its routed database (the slice's from its ECO, `abstract-eco-rtu_slice`), each written in a session of its own; sign-off times the top on these, and the top's final stage runs only once their LEF equals the clock-tree views' (`scripts/check_views_match.sh`) |
 | `make bench-LEVEL` | `signoff run` on the bench and mutants of one level |
