@@ -423,7 +423,7 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - ``second_pass.rst``
    * - top run D: outline obstructions, groups spread by rank, cache hook for every net (commits 1920a29, 6a50517)
      - rtu_top
-     - global route; detailed route started
+     - global route; detailed route stopped by hand in its first pass
      - -208.0 (global route)
      - -7,657.8
      - +0.8

@@ -59,7 +59,59 @@ hook that takes nets round the cache took two-pin nets only. From commit
 driver, level with the cache, onto a buffer in the nearer strip; it buffered
 27 nets, and both global routes of the stage end with no overflow.
 
-==================================.. list-table::
+==========================================  ==========================================
+global-route stage, run D                   figure
+==========================================  ==========================================
+overflow, repair and route sessions         0 and 0 gcells
+setup at SS, global-route parasitics        -208.0 ps, TNS -7,657.8 ps, 276 endpoints
+setup at FF                                 +64.5 ps
+hold at SS / FF                             +13.4 ps / +0.8 ps
+cells, cell area                            26,208, 4,748 um2
+==========================================  ==========================================
+
+Run C read -767.9 ps there. The worst paths now are the long crossings of the
+top: ``u_slice0/update_room`` to ``u_updates/room_q[0]`` leaves the slice at
+974.3 ps and spends 842 ps in nine buffers and their wires round the cache
+(through ``cache_detour_0``) to a register in the east; then the ray valid of
+slice 2 (-182.9 ps), the intake's return count (-176.4 ps) and the done
+merge's output data (-158.6 ps). The detailed route was started on this
+global route to reach a GDS and sign-off, with the setup miss left open.
+
+Detailed route
+~~~~~~~~~~~~~~
+
+Its first start, beside the slice ECO, was stopped within minutes when the
+two together held 45 of the machine's 47 GB. The second start, alone at
+eight threads, reached 20% of its first pass with 1,109 violations in
+4 min 39 s (run C: 929 at 20% in 4 min 12 s), then reported no further
+progress for 65 minutes (run C had reached 30% at 8 min 44 s). It was
+stopped by hand so that the slice ECO, which the top's final stage needs,
+could run. Which part of the die held the router is not known: the router
+reports no position while a pass runs. What differs from run C there is not
+yet read; candidates are the 27 detour buffers, which the hook places at
+one point in each strip before legalization, and the obstructions that now
+close the top 1.2 um of each slice on M1 to M6 (the slice has no pins on
+its north edge).
+
+Slice ECO
+---------
+
+The ECO of commit 8c6e091 on the slice with 4.32 um straps made these edits,
+from its log (``6_eco.log``), at the slow corner:
+
+- three BUFx16f port buffers ahead of ``scan_out[0]`` to ``scan_out[2]``;
+- three BUFx2 delay buffers on the clock pin of
+  ``u_intake.write_data[243]``, from 308.4 ps to 386.9 ps against a mean of
+  387.1 ps (no leaf of its gated tree lies near the mean), with BUFx2 hold
+  buffers ahead of its D and SI;
+- a copy of the leaf buffer for each of the four macros on a leaf shared with
+  registers (``u_ray_ram``, ``u_stack_ram0``, ``u_stack_ram1``,
+  ``u_trail_ram``), taking the macros' clock pins;
+- no scan-enable pin over 300 ps, so no split.
+
+Its detailed route did not end:
+
+.. list-table::
    :header-rows: 1
 
    * - attempt
@@ -83,6 +135,8 @@ slice (``slice_eco.rst``: four passes in 46 minutes), and the process held
 stopped in its third attempt so that the top could route. Commit f19f394
 routes all 696 scan-enable nets afresh with the edited nets, so that no
 scan-enable pin keeps an old wire, and the retry keeps each pin it has met,
-for at most four attempts; that version has not been run to its end. The
+for at most four attempts; that version was started after the top's
+detailed route was stopped, and had not ended when this record was
+written. The
 slice's full sign-off run, the top's final stage (which takes the ECO's
 layout and LEF) and the top's sign-off run wait for it.

@@ -38,8 +38,9 @@ mutants and coverage over their bars at every level.
   partition's outline (commit 1920a29), with its moved groups spread by rank
   and every net across the cache sent round it (commit 6a50517). Global
   route ends with no overflow and setup -208.0 ps at SS on its long
-  crossings; its detailed route runs. No GDS or sign-off run of the top yet:
-  its final stage takes the slice's ECO layout.
+  crossings; its detailed route made no progress past 20% of its first pass
+  in 65 minutes and was stopped by hand. No GDS or sign-off run of the top
+  yet: its final stage takes the slice's ECO layout.
 - Flat timing on extracted parasitics has not been run; it needs the top's
   final stage. The partitions are not yet built to one insertion delay.
 
@@ -66,7 +67,7 @@ commits, and `runs/` has their records.
 | coverage | 90% of lines and branches | lines / branches: top 98.93% / 96.90%, slice 98.01% / 94.85%, node cache 100% / 100% | `runs/coverage.rst` |
 | sign-off of the routed slice | SIGNOFF PASS | earlier layout (5.4 um straps): OPEN on its ECO database, 25 checks pass, timing +7.9 ps setup and +1.0 ps hold in both modes at SS/TT/FF; open: size (84,580 cells against 72,000) and IR drop (1.011%). Current layout (4.32 um straps): partial run on the final database passes slack, routing, DRC, LVS, IR drop (0.820%); fails port buffers, port skew 78.8 ps, clock slew 65.3 ps at TT; its ECO has not finished | sign-off run 3, commit 76b2282, `runs/signoff_slice.rst`; partial run on the current layout, `runs/first_gds.rst`; ECO, `runs/second_pass.rst` |
 | sign-off of the node cache | SIGNOFF PASS | FAIL: 20 checks pass; routing and DRC (3,164 router markers left after seven passes), LVS (263 shorts), slack (setup -174.5 ps at SS, hold -30.3 ps at FF), electrical (612.4 ps slew; three scan outputs without port buffer), clocks (port skew 116.6 ps), IR drop (1.396%); the second run, with `--record`, recorded its figures | sign-off runs 1 and 2 of the cache, flow of commit e146e62, `runs/first_gds.rst`, `runs/second_pass.rst` |
-| sign-off of the top | SIGNOFF PASS | not run: run C's detailed route ended with 6,782 violations where leaf lane 0 was packed; run D (lane spread, no global-route overflow, setup -208.0 ps at global route) is in detailed route; the final stage waits for the slice's ECO | `runs/first_gds.rst`, `runs/second_pass.rst` |
+| sign-off of the top | SIGNOFF PASS | not run: run C's detailed route ended with 6,782 violations where leaf lane 0 was packed; run D (lane spread, no global-route overflow, setup -208.0 ps at global route) stalled in its first detailed-route pass and was stopped; the final stage waits for the slice's ECO | `runs/first_gds.rst`, `runs/second_pass.rst` |
 | ECO (XOR bank select) | netlist equivalent, instances reported | not started | - |
 
 Open items with their figures are listed in `signoff/pending`. Beyond those, the
