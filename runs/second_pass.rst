@@ -89,9 +89,12 @@ stopped by hand so that the slice ECO, which the top's final stage needs,
 could run. Which part of the die held the router is not known: the router
 reports no position while a pass runs. What differs from run C there is not
 yet read; candidates are the 27 detour buffers, which the hook places at
-one point in each strip before legalization, and the obstructions that now
-close the top 1.2 um of each slice on M1 to M6 (the slice has no pins on
-its north edge).
+one point in each strip before legalization (25 of them, BUFx12, stand within
+4 by 3 um at x 295.5 to 298.9 um, y 15.9 to 19.2 um in the global-route
+database; the hook's earlier form, for two-pin nets only, placed its
+detours the same way in run C), and the obstructions that now close the
+top 1.2 um of each slice on M1 to M6 (the slice has no pins on its north
+edge).
 
 Slice ECO
 ---------
