@@ -143,3 +143,11 @@ detailed route was stopped, and had not ended when this record was
 written. The
 slice's full sign-off run, the top's final stage (which takes the ECO's
 layout and LEF) and the top's sign-off run wait for it.
+
+The run of commit f19f394, started once the top's route was stopped, took
+its pin access and its first pass without a stop: 9,909 violations after
+pass 0 (42 min 59 s at eight threads, 35.0 GB at its peak; M2 and M3 shorts
+849 and 1,018, and 4,753 rechecks), against 1,094 when only the edited nets
+were routed afresh. Its second pass was running at the end of this record,
+so routing the 696 scan-enable nets afresh cost a dirtier first pass, and
+whether it ends clean, and in how many passes, is not yet known.
