@@ -16,3 +16,10 @@ export PDN_TCL = $(SCRIPTS)/pdn_slice.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+
+# clock tree
+# Port registers clocked more than 25 ps before the mean take delay buffers
+# on their clock pins, against the clocks check's 50 ps (5% of the period).
+export CLOCK_PORT_EARLY_LIMIT = 25
+export CLOCK_PORT_DELAY_CELL = BUFx2_ASAP7_75t_R
+export CLOCK_PORT_SKIP = clk rst_n scan_en scan_in* scan_out*

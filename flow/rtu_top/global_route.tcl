@@ -33,7 +33,6 @@ set cache [[$block findInst u_node_cache] getBBox]
 set die [$block getDieArea]
 set south_y [expr {$::env(STRIP_SOUTH) / 2.0}]
 set north_y [expr {double([$die yMax]) / $dbu - $::env(STRIP_NORTH) / 2.0}]
-set middle_x [expr {([$cache xMin] + [$cache xMax]) / 2.0 / $dbu}]
 proc cache_side {iterm cache} {
   set box [[$iterm getInst] getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -78,12 +77,26 @@ foreach net [$block getNets] {
   }
 }
 
+# The buffers of each strip stand evenly along the cache's width. Placed
+# at one point, run D's 25 buffers of the south strip were legalized into
+# a patch of 4 by 3 um, and the first detailed-route pass then made no
+# progress past 20% for an hour.
 set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set cache_middle_y [expr {([$cache yMin] + [$cache yMax]) / 2.0 / $dbu}]
+set cache_x_min [expr {[$cache xMin] / double($dbu)}]
+set cache_width [expr {([$cache xMax] - [$cache xMin]) / double($dbu)}]
+set strip_count [dict create south 0 north 0]
+foreach entry $crossing {
+  dict incr strip_count [expr {[lindex $entry 2] < $cache_middle_y ? "south" : "north"}]
+}
+set strip_index [dict create south 0 north 0]
 set index 0
 foreach entry $crossing {
   lassign $entry net loads y
-  set strip_y [expr {$y < $cache_middle_y ? $south_y : $north_y}]
+  set strip [expr {$y < $cache_middle_y ? "south" : "north"}]
+  set strip_y [expr {$strip eq "south" ? $south_y : $north_y}]
+  set middle_x [expr {$cache_x_min + $cache_width * ([dict get $strip_index $strip] + 0.5) / [dict get $strip_count $strip]}]
+  dict incr strip_index $strip
   set buffer [odb::dbInst_create $block $master cache_detour_$index]
   set detour [odb::dbNet_create $block cache_detour_net_$index]
   foreach load $loads {

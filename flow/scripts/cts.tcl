@@ -104,11 +104,41 @@ proc nearest_leaf {x y} {
 }
 
 if {![env_var_exists_and_non_empty CLOCK_SRAM_ADVANCE]} {
+  # Each SRAM takes its nearest leaf's depth, on a copy of that leaf's
+  # buffer fed from the buffer's own input, so that its clock pins (25 fF
+  # each, two on a regfile) stay off the registers' leaf. On the shared
+  # leaves of the routed slice the registers saw up to 65.3 ps of clock
+  # slew at the typical corner, against 60 ps (signoff run of the routed
+  # slice). A leaf driven by anything but a buffer feeds a tree buffer.
+  set copies [dict create]
   foreach {iterm net} $sram_pins {
     lassign [nearest_leaf {*}[lrange [$iterm getAvgXY] 1 2]] leaf distance
-    $iterm connect $leaf
-    puts [format "SRAM clock pin %s/%s hangs on %s, %.1f um from its driver." \
-      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] [expr {$distance / $dbu}]]
+    set key [list [$iterm getInst] $leaf]
+    if {![dict exists $copies $key]} {
+      set driver_iterm [$leaf getFirstOutput]
+      set driver [$driver_iterm getInst]
+      set name sram_clock_leaf_[dict size $copies]
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        set copy [odb::dbInst_create $block [$driver getMaster] $name]
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+      } else {
+        set copy [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_TREE_BUFFER)] $name]
+        [$copy findITerm A] connect $leaf
+      }
+      set copy_net [odb::dbNet_create $block ${name}_net]
+      $copy_net setSigType CLOCK
+      [$copy findITerm Y] connect $copy_net
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      set x [expr {int(([lindex [$driver_iterm getAvgXY] 1] + $x) / 2)}]
+      set y [expr {int(([lindex [$driver_iterm getAvgXY] 2] + $y) / 2)}]
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      dict set copies $key $copy_net
+    }
+    $iterm connect [dict get $copies $key]
+    puts [format "SRAM clock pin %s/%s hangs on %s, a copy of the driver of %s, %.1f um from it." \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [dict get $copies $key] [$leaf getName] \
+      [expr {$distance / $dbu}]]
   }
 } else {
   # arrivals of the register tree's nets
@@ -209,6 +239,155 @@ if {[env_var_exists_and_non_empty CLOCK_INSERTION_TARGET]} {
     }
   }
   global_connect
+}
+
+# Registers on port paths clocked early
+# The port budgets count from the registers' mean arrival, and the clocks
+# check holds each register on a port path within 5% of the period of that
+# mean. The tree builder does not balance gated branches against free
+# ones: on the routed slice the intake's gated data clock reached its port
+# register 78.8 ps before the mean. With CLOCK_PORT_EARLY_LIMIT set, each
+# port register clocked more than that many ps before the mean at the slow
+# corner takes delay buffers on its clock pin, one at a time, while the
+# gap exceeds half the last buffer's delay (at most six). Late registers
+# are reported only: a buffer cannot take delay away.
+if {[env_var_exists_and_non_empty CLOCK_PORT_EARLY_LIMIT]} {
+  set limit $::env(CLOCK_PORT_EARLY_LIMIT)
+  set delay_cell $::env(CLOCK_PORT_DELAY_CELL)
+  proc clock_pin_arrival {pin} {
+    sta::worst_slack_cmd max
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    return [sta::time_sta_ui [dict get $times clk slow]]
+  }
+  proc is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && [$inst findITerm CLK] ne "NULL" && ![string match ICG* [$master getName]]}]
+  }
+  proc is_logic {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && [$inst findITerm CLK] eq "NULL"}]
+  }
+  # Registers reached from the data inputs through logic, and registers
+  # that reach the outputs through logic, in the database's own netlist.
+  # The ports of CLOCK_PORT_SKIP (clock, reset, scan) are left out.
+  set port_registers [dict create]
+  set seen [dict create]
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    set skip 0
+    foreach pattern $::env(CLOCK_PORT_SKIP) {
+      if {[string match $pattern [$bterm getName]]} {
+        set skip 1
+      }
+    }
+    if {$skip || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward [$bterm getNet]
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+      lappend backward [$bterm getNet]
+    }
+  }
+  while {[llength $forward]} {
+    set forward [lassign $forward net]
+    if {[dict exists $seen f$net]} {
+      continue
+    }
+    dict set seen f$net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        dict set port_registers [$inst getName] $inst
+      } elseif {[is_logic $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend forward [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  while {[llength $backward]} {
+    set backward [lassign $backward net]
+    if {[dict exists $seen b$net]} {
+      continue
+    }
+    dict set seen b$net 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[is_register $inst]} {
+      dict set port_registers [$inst getName] $inst
+    } elseif {[is_logic $inst]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend backward [$input getNet]
+        }
+      }
+    }
+  }
+  set mean [mean_clock_arrival clk slow]
+  set late 0
+  set early {}
+  dict for {name inst} $port_registers {
+    if {[[$inst findITerm CLK] getNet] eq "NULL"} {
+      continue
+    }
+    set now [clock_pin_arrival [get_pins $name/CLK]]
+    if {$now > $mean + $limit} {
+      incr late
+      utl::warn FLW 9207 [format "Port register %s is clocked at %.1f ps, %.1f ps after the mean." \
+        $name $now [expr {$now - $mean}]]
+    } elseif {$mean - $now > $limit} {
+      lappend early $name $inst $now
+    }
+  }
+  # The first early register's first buffer gives the delay of one; each
+  # register then takes as many as round its gap to the mean, at most six.
+  set step 0.0
+  set delayed {}
+  foreach {name inst before} $early {
+    lassign [[$inst findITerm CLK] getAvgXY] found x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set count [expr {$step > 0 ? min(6, max(1, round(($mean - $before) / $step))) : 1}]
+    for {set i 1} {$i <= $count} {incr i} {
+      set buffer_name port_clock_delay_[expr {[llength $delayed] / 3}]_$i
+      insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell $delay_cell -location $location \
+        -buffer_name $buffer_name -net_name $buffer_name
+    }
+    if {$step == 0.0} {
+      estimate_parasitics -placement
+      set step [expr {[clock_pin_arrival [get_pins $name/CLK]] - $before}]
+      if {$step <= 0} {
+        utl::error FLW 9209 "A clock delay buffer added no delay."
+      }
+      set more [expr {min(5, round(($mean - $before - $step) / $step))}]
+      for {set i 2} {$i <= $more + 1} {incr i} {
+        set buffer_name port_clock_delay_0_$i
+        insert_buffer -load_pins [get_pins $name/CLK] -buffer_cell $delay_cell -location $location \
+          -buffer_name $buffer_name -net_name $buffer_name
+      }
+      set count [expr {$more + 1}]
+    }
+    lappend delayed $name $before $count
+  }
+  estimate_parasitics -placement
+  foreach {name before count} $delayed {
+    utl::info FLW 9206 [format "Port register %s: %.1f ps against a mean of %.1f ps, %d delay buffers (%s) bring it to %.1f ps." \
+      $name $before $mean $count $delay_cell [clock_pin_arrival [get_pins $name/CLK]]]
+  }
+  utl::info FLW 9208 [format "%d port registers, %d delayed (%.1f ps a buffer), %d late by more than %.0f ps." \
+    [dict size $port_registers] [expr {[llength $delayed] / 3}] $step $late $limit]
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
 }
 
 # insertion delay and skew at the slow corner (late) and the fast corner (early)

@@ -407,89 +407,102 @@ foreach inst [$block getInsts] {
 # The router's passes go over the whole die, and in three runs of this ECO
 # it stopped on a scan-enable pin that no edit touched (DRT-1231, a pin
 # without access point), in the last run twice, each time after one or two
-# passes of about 40 minutes at eight threads. Every net that feeds a
-# scan-enable pin therefore loses its wire here and is routed afresh with
-# the edited nets.
-set scan_enable_nets {}
-foreach inst [$block getInsts] {
-  set iterm [$inst findITerm SE]
-  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-    lappend scan_enable_nets [$iterm getNet]
-  }
-}
-set scan_enable_nets [lsort -unique $scan_enable_nets]
-lappend edited_nets {*}$scan_enable_nets
-line [format "scan-enable nets routed afresh: %d" [llength $scan_enable_nets]]
-
-# legal places for the new cells only
-# The others are locked, so that nothing routed moves.
-set locked {}
-foreach inst [$block getInsts] {
-  if {$inst ni $new_insts && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-foreach inst $new_insts {
-  lassign [$inst getLocation] x y
-  line [format "placed: %s (%s) at (%.2f, %.2f)" [$inst getName] [[$inst getMaster] getName] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-
-# routing of the edited nets
-foreach net [lsort -unique $edited_nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-set arguments {}
-append_env_var arguments dbProcessNode -db_process_node 1
-append_env_var arguments OR_SEED -or_seed 1
-append_env_var arguments OR_K -or_k 1
-append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-# The router can still stop on a pin without an access point (DRT-1231) on
-# a net that was not edited. Such a net loses its wire as well, and the
-# route runs again, at most four times in all.
-set again {}
-for {set attempt 1} {1} {incr attempt} {
-  foreach name $again {
-    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      utl::info FLW 9302 "Wire of [$net getName] destroyed for the pin $name."
+# passes of about 40 minutes at eight threads. With ECO_SCAN_ENABLE_AFRESH
+# set, every net that feeds a scan-enable pin loses its wire and is routed
+# afresh with the edited nets; that cost a first pass of 9,909 violations
+# against 1,094 (second pass of the slice's sign-off work), so by default
+# only the retry below handles such pins.
+if {[llength $edited_nets] && [env_var_exists_and_non_empty ECO_SCAN_ENABLE_AFRESH]} {
+  set scan_enable_nets {}
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend scan_enable_nets [$iterm getNet]
     }
   }
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$arguments} message]} {
-    break
-  }
-  set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
-  set pin [lindex [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] end]
-  close $log
-  if {$attempt == 4 || ![string match *DRT-1231* $message] || $pin eq "" || $pin in $again} {
-    utl::error FLW 9303 "Detailed route stopped: $message"
-  }
-  lappend again $pin
+  set scan_enable_nets [lsort -unique $scan_enable_nets]
+  lappend edited_nets {*}$scan_enable_nets
+  line [format "scan-enable nets routed afresh: %d" [llength $scan_enable_nets]]
 }
-if {[check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$arguments
-  check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
-}
-if {![design_is_routed]} {
-  utl::error FLW 9301 "The ECO left nets unrouted."
+
+# With nothing edited, the routed database stands as it is: no placement,
+# no routing, and the fill that was taken out goes back.
+set edited [llength $edited_nets]
+line [format "edited nets: %d, new cells: %d" $edited [llength $new_insts]]
+
+if {$edited} {
+  # legal places for the new cells only
+  # The others are locked, so that nothing routed moves.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $new_insts && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach inst $new_insts {
+    lassign [$inst getLocation] x y
+    line [format "placed: %s (%s) at (%.2f, %.2f)" [$inst getName] [[$inst getMaster] getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+
+  # routing of the edited nets
+  foreach net [lsort -unique $edited_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set arguments {}
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+  # The router can still stop on a pin without an access point (DRT-1231) on
+  # a net that was not edited. Such a net loses its wire as well, and the
+  # route runs again, at most four times in all.
+  set again {}
+  for {set attempt 1} {1} {incr attempt} {
+    foreach name $again {
+      set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        utl::info FLW 9302 "Wire of [$net getName] destroyed for the pin $name."
+      }
+    }
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$arguments} message]} {
+      break
+    }
+    set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+    set pin [lindex [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] end]
+    close $log
+    if {$attempt == 4 || ![string match *DRT-1231* $message] || $pin eq "" || $pin in $again} {
+      utl::error FLW 9303 "Detailed route stopped: $message"
+    }
+    lappend again $pin
+  }
+  if {[check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$arguments
+    check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 9301 "The ECO left nets unrouted."
+  }
+} else {
+  global_route -end_incremental
 }
 
 # fill and supplies

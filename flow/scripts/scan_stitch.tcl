@@ -120,6 +120,23 @@ proc chain_order {flops bin} {
 # A chain must not end on the first stage of a synchronizer.
 set no_end $::env(SCAN_CHAIN_NO_END)
 
+# the cell that buffers the level's other outputs
+set port_cell ""
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]] || $net eq "NULL"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver ne "NULL" && [is_buffer $driver]} {
+    set port_cell [[$driver getMaster] getName]
+    break
+  }
+}
+if {$port_cell eq ""} {
+  utl::error FLW 9113 "No output port of [$block getName] has a port buffer to copy."
+}
+
 foreach bit $chains flops $groups {
   set flops [chain_order $flops $bin]
   if {[string match $no_end [[lindex $flops end] getName]]} {
@@ -154,7 +171,25 @@ foreach bit $chains flops $groups {
     set old $next
   }
 
-  utl::info FLW 9112 "Chain $bit: [llength $flops] flops, from [[lindex $flops 0] getName] to [[lindex $flops end] getName]."
+  # The flow buffered its ports before the chains existed, so scan_out now
+  # hangs on the chain's last flop. It gets a port buffer of the flow's own
+  # type, beside the port, as every other output has.
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $dbu), [$core xMax] - $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $dbu), [$core yMax] - $dbu)}]
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_cell] scan_out_buffer_$bit]
+  set port_net [odb::dbNet_create $block scan_out_buffer_$bit]
+  $port disconnect
+  $port connect $port_net
+  [$port_buffer findITerm A] connect $net
+  [$port_buffer findITerm Y] connect $port_net
+  $port_buffer setLocation $x $y
+  $port_buffer setPlacementStatus PLACED
+
+  utl::info FLW 9112 "Chain $bit: [llength $flops] flops, from [[lindex $flops 0] getName] to [[lindex $flops end] getName],\
+    out through [$port_buffer getName] ($port_cell)."
 }
 
 # buffers from the placer and the new scan nets' cells on the supplies
