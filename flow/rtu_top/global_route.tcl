@@ -90,8 +90,15 @@ foreach entry $crossing {
   dict incr strip_count [expr {[lindex $entry 2] < $cache_middle_y ? "south" : "north"}]
 }
 set strip_index [dict create south 0 north 0]
+# The hook runs in the repair session and again in the routing session,
+# where nets that repair buffered can cross the cache anew: the new
+# buffers take the next free numbers.
 set index 0
+set added 0
 foreach entry $crossing {
+  while {[$block findInst cache_detour_$index] ne "NULL" || [$block findNet cache_detour_net_$index] ne "NULL"} {
+    incr index
+  }
   lassign $entry net loads y
   set strip [expr {$y < $cache_middle_y ? "south" : "north"}]
   set strip_y [expr {$strip eq "south" ? $south_y : $north_y}]
@@ -109,9 +116,10 @@ foreach entry $crossing {
   $buffer setPlacementStatus PLACED
   utl::info FLW 9211 "[$net getName] ([format %.1f $y] um, [llength $loads] far loads) goes round the node cache through cache_detour_$index."
   incr index
+  incr added
 }
-utl::info FLW 9210 "Buffered $index nets round the node cache."
-if {$index} {
+utl::info FLW 9210 "Buffered $added nets round the node cache."
+if {$added} {
   global_connect
   detailed_placement
 }
