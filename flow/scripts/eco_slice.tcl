@@ -215,6 +215,13 @@ dict for {name register} $port_registers {
   foreach corner $::env(CORNERS) {
     dict set before $corner [arrival $clock_pin $corner]
   }
+  # A register already within the window of the mean stays as it is (the
+  # clock tree stage delays early port registers from commit e3e280e).
+  if {abs([dict get $before slow] - $mean) <= $window} {
+    line [format "port register: %s on %s, %.1f ps at the slow corner against a mean of %.1f ps, is within\
+      %.0f ps of the mean; it stays" [plain $name] [$old_net getName] [dict get $before slow] $mean $window]
+    continue
+  }
 
   # the tree below its clock gate, or below the clock port
   set root $old_net
