@@ -55,6 +55,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # The detailed route of the global route above (run O) fell from 34,004
 # violations to 2,571 over nine passes of about ten minutes each and had not
 # ended, since the bank bands stay over capacity. Until they are cured, the
-# route stops after six passes and the layout keeps the violations left,
-# which sign-off's DRC counts.
+# route stops: the router counts its passes from 0 to this setting, so it
+# runs seven, and the layout keeps the violations left, which sign-off's
+# DRC counts.
 export DETAILED_ROUTE_END_ITERATION = 6
