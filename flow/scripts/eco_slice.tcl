@@ -512,6 +512,18 @@ if {$edited} {
   global_route -end_incremental
 }
 
+# A net named as an instance makes its SPEF nodes read as that instance's
+# pins (STA-1652: 161 warnings for the four scan_out_buffer nets of the
+# routed slice, whose stitching gave buffer and net one name). Such nets
+# take a suffix; their wires stay.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    set old_name [$net getName]
+    $net rename ${old_name}_net
+    line "net renamed: $old_name to [$net getName]"
+  }
+}
+
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
