@@ -410,6 +410,68 @@ foreach inst [$block getInsts] {
   }
 }
 
+# setup by threshold swap
+# A cell on a path short of the setup target at the slow corner changes
+# from its RVT to its LVT twin, which has the same outline and pins, so no
+# wire changes. Each round takes the worst path that still has an RVT cell
+# and swaps all of them; it ends when no path is short of the target or
+# none has an RVT cell left. The target keeps 10 ps over sign-off's bar,
+# since sign-off extracts the layout afresh (the slice's routed setup at SS
+# read -1.8 ps with the flow's extraction on one path, an input port to the
+# ray SRAM's address).
+set setup_target 10.0
+set swapped_cells {}
+set hold_before {}
+foreach corner $::env(CORNERS) {
+  dict set hold_before $corner [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
+}
+for {set round 1} {$round <= 40} {incr round} {
+  set chosen {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 50 -endpoint_path_count 1 \
+                  -slack_max [expr {$setup_target - 0.001}]] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set name [get_full_name $pin]
+      if {[string first / $name] < 0 || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*)_ASAP7_75t_R$} $master -> base]} {
+        continue
+      }
+      set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+      if {$twin eq "NULL" || [$twin getWidth] != [[$inst getMaster] getWidth]} {
+        continue
+      }
+      lappend chosen $inst $twin $path
+    }
+    if {[llength $chosen]} {
+      break
+    }
+  }
+  if {![llength $chosen]} {
+    break
+  }
+  set path [lindex $chosen 2]
+  set slack [get_property $path slack]
+  set names {}
+  foreach {inst twin path} $chosen {
+    lappend names "[plain [$inst getName]] ([[$inst getMaster] getName])"
+    $inst swapMaster $twin
+    lappend swapped_cells $inst
+  }
+  line [format "setup swap %d: %s at %.1f ps; to LVT: %s" $round \
+    [get_full_name [get_property $path endpoint]] $slack [join $names ", "]]
+}
+set setup_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+line [format "setup swaps: %d cells to LVT; setup at the slow corner %.1f ps against a target of %.1f ps" \
+  [llength $swapped_cells] $setup_after $setup_target]
+foreach corner $::env(CORNERS) {
+  line [format "  hold at %s: %.1f ps before the swaps, %.1f ps after" $corner [dict get $hold_before $corner] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+}
+
 # scan-enable nets routed afresh
 # The router's passes go over the whole die, and in three runs of this ECO
 # it stopped on a scan-enable pin that no edit touched (DRT-1231, a pin
