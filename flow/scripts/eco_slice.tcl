@@ -437,10 +437,10 @@ for {set round 1} {$round <= 40} {incr round} {
       }
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       set master [[$inst getMaster] getName]
-      if {![regexp {^(.*)_ASAP7_75t_R$} $master -> base]} {
+      if {![regexp {^(.*)_ASAP7_75t_R$} $master -> stem]} {
         continue
       }
-      set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_L]
+      set twin [[ord::get_db] findMaster ${stem}_ASAP7_75t_L]
       if {$twin eq "NULL" || [$twin getWidth] != [[$inst getMaster] getWidth]} {
         continue
       }
