@@ -420,21 +420,31 @@ foreach inst [$block getInsts] {
 # read -1.8 ps with the flow's extraction on one path, an input port to the
 # ray SRAM's address).
 set setup_target 10.0
+set hold_room 40.0
 set swapped_cells {}
 set hold_before {}
 foreach corner $::env(CORNERS) {
   dict set hold_before $corner [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
 }
 for {set round 1} {$round <= 40} {incr round} {
-  set chosen {}
+  # The paths are read into names first: a timing query made while a path
+  # is held invalidates it.
+  set short {}
   foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 50 -endpoint_path_count 1 \
                   -slack_max [expr {$setup_target - 0.001}]] {
+    set pins {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      set name [get_full_name $pin]
-      if {[string first / $name] < 0 || [get_property $pin direction] ne "output"} {
-        continue
+      if {[string first / [get_full_name $pin]] >= 0 && [get_property $pin direction] eq "output"} {
+        lappend pins [get_full_name $pin]
       }
+    }
+    lappend short [get_full_name [get_property $path endpoint]] [get_property $path slack] $pins
+  }
+  set chosen {}
+  foreach {endpoint slack pins} $short {
+    foreach name $pins {
+      set pin [get_pins $name]
       set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       set master [[$inst getMaster] getName]
       if {![regexp {^(.*)_ASAP7_75t_R$} $master -> stem]} {
@@ -444,7 +454,13 @@ for {set round 1} {$round <= 40} {incr round} {
       if {$twin eq "NULL" || [$twin getWidth] != [[$inst getMaster] getWidth]} {
         continue
       }
-      lappend chosen $inst $twin $path
+      # A faster cell takes hold slack from every path through it: only a
+      # cell whose output keeps the hold margin's worth of slack plus the
+      # swap's gain at every corner is taken.
+      if {[get_property $pin slack_min] < $hold_room} {
+        continue
+      }
+      lappend chosen $inst $twin
     }
     if {[llength $chosen]} {
       break
@@ -453,17 +469,31 @@ for {set round 1} {$round <= 40} {incr round} {
   if {![llength $chosen]} {
     break
   }
-  set path [lindex $chosen 2]
-  set slack [get_property $path slack]
   set names {}
-  foreach {inst twin path} $chosen {
+  foreach {inst twin} $chosen {
     lappend names "[plain [$inst getName]] ([[$inst getMaster] getName])"
     $inst swapMaster $twin
     lappend swapped_cells $inst
   }
-  line [format "setup swap %d: %s at %.1f ps; to LVT: %s" $round \
-    [get_full_name [get_property $path endpoint]] $slack [join $names ", "]]
+  line [format "setup swap %d: %s at %.1f ps; to LVT: %s" $round $endpoint $slack [join $names ", "]]
 }
+# Each swapped cell's output is read again; one left under the flow's hold
+# margin goes back to RVT.
+set reverted {}
+foreach inst $swapped_cells {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[get_property $pin slack_min] < $::env(HOLD_SLACK_MARGIN)} {
+    regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> stem
+    $inst swapMaster [[ord::get_db] findMaster ${stem}_ASAP7_75t_R]
+    lappend reverted $inst
+    line [format "  %s back to RVT: %.1f ps of hold at its output" [plain [$inst getName]] [get_property $pin slack_min]]
+  }
+}
+set swapped_cells [lmap inst $swapped_cells { expr {$inst in $reverted ? [continue] : $inst} }]
 set setup_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 line [format "setup swaps: %d cells to LVT; setup at the slow corner %.1f ps against a target of %.1f ps" \
   [llength $swapped_cells] $setup_after $setup_target]
@@ -572,6 +602,9 @@ if {$edited} {
   }
 } else {
   global_route -end_incremental
+  # The wires are the routed slice's, so its router report stands for them.
+  file copy -force [file dirname $base]/reports/5_route_drc.rpt $::env(REPORTS_DIR)/5_route_drc.rpt
+  line "no edit needs routing: the wires and the router report are the routed slice's"
 }
 
 # A net named as an instance makes its SPEF nodes read as that instance's
