@@ -411,95 +411,106 @@ foreach inst [$block getInsts] {
 }
 
 # setup by threshold swap
-# A cell on a path short of the setup target at the slow corner changes
-# from its RVT to its LVT twin, which has the same outline and pins, so no
-# wire changes. Each round takes the worst path that still has an RVT cell
-# and swaps all of them; it ends when no path is short of the target or
-# none has an RVT cell left. The target keeps 10 ps over sign-off's bar,
-# since sign-off extracts the layout afresh (the slice's routed setup at SS
-# read -1.8 ps with the flow's extraction on one path, an input port to the
-# ray SRAM's address).
-set setup_target 10.0
-set hold_room 40.0
-set swapped_cells {}
-set hold_before {}
-foreach corner $::env(CORNERS) {
-  dict set hold_before $corner [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
-}
-for {set round 1} {$round <= 40} {incr round} {
-  # The paths are read into names first: a timing query made while a path
-  # is held invalidates it.
-  set short {}
-  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 50 -endpoint_path_count 1 \
-                  -slack_max [expr {$setup_target - 0.001}]] {
-    set pins {}
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[string first / [get_full_name $pin]] >= 0 && [get_property $pin direction] eq "output"} {
-        lappend pins [get_full_name $pin]
-      }
-    }
-    lappend short [get_full_name [get_property $path endpoint]] [get_property $path slack] $pins
+# Only with ECO_SETUP_SWAP set. On the routed slice the swapped cells' wires
+# no longer reached their pins at sign-off: LVS read 11 nets open at the
+# four swapped cells (input541/A on M1 does not reach node_rsp_status[1],
+# and 10 more) and extraction left those nets without parasitics, although
+# the RVT and LVT views draw the same pins. swapMaster renews the
+# instance's pins, and the routed wires keep their ties to the old ones.
+# A swap therefore needs its cells' nets routed again.
+if {[env_var_exists_and_non_empty ECO_SETUP_SWAP]} {
+  # A cell on a path short of the setup target at the slow corner changes
+  # from its RVT to its LVT twin, which has the same outline and pins, so no
+  # wire changes. Each round takes the worst path that still has an RVT cell
+  # and swaps all of them; it ends when no path is short of the target or
+  # none has an RVT cell left. The target keeps 10 ps over sign-off's bar,
+  # since sign-off extracts the layout afresh (the slice's routed setup at SS
+  # read -1.8 ps with the flow's extraction on one path, an input port to the
+  # ray SRAM's address).
+  set setup_target 10.0
+  set hold_room 40.0
+  set swapped_cells {}
+  set hold_before {}
+  foreach corner $::env(CORNERS) {
+    dict set hold_before $corner [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
   }
-  set chosen {}
-  foreach {endpoint slack pins} $short {
-    foreach name $pins {
-      set pin [get_pins $name]
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.*)_ASAP7_75t_R$} $master -> stem]} {
-        continue
+  for {set round 1} {$round <= 40} {incr round} {
+    # The paths are read into names first: a timing query made while a path
+    # is held invalidates it.
+    set short {}
+    foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 50 -endpoint_path_count 1 \
+                    -slack_max [expr {$setup_target - 0.001}]] {
+      set pins {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[string first / [get_full_name $pin]] >= 0 && [get_property $pin direction] eq "output"} {
+          lappend pins [get_full_name $pin]
+        }
       }
-      set twin [[ord::get_db] findMaster ${stem}_ASAP7_75t_L]
-      if {$twin eq "NULL" || [$twin getWidth] != [[$inst getMaster] getWidth]} {
-        continue
-      }
-      # A faster cell takes hold slack from every path through it: only a
-      # cell whose output keeps the hold margin's worth of slack plus the
-      # swap's gain at every corner is taken.
-      if {[get_property $pin slack_min] < $hold_room} {
-        continue
-      }
-      lappend chosen $inst $twin
+      lappend short [get_full_name [get_property $path endpoint]] [get_property $path slack] $pins
     }
-    if {[llength $chosen]} {
+    set chosen {}
+    foreach {endpoint slack pins} $short {
+      foreach name $pins {
+        set pin [get_pins $name]
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_R$} $master -> stem]} {
+          continue
+        }
+        set twin [[ord::get_db] findMaster ${stem}_ASAP7_75t_L]
+        if {$twin eq "NULL" || [$twin getWidth] != [[$inst getMaster] getWidth]} {
+          continue
+        }
+        # A faster cell takes hold slack from every path through it: only a
+        # cell whose output keeps the hold margin's worth of slack plus the
+        # swap's gain at every corner is taken.
+        if {[get_property $pin slack_min] < $hold_room} {
+          continue
+        }
+        lappend chosen $inst $twin
+      }
+      if {[llength $chosen]} {
+        break
+      }
+    }
+    if {![llength $chosen]} {
       break
     }
+    set names {}
+    foreach {inst twin} $chosen {
+      lappend names "[plain [$inst getName]] ([[$inst getMaster] getName])"
+      $inst swapMaster $twin
+      lappend swapped_cells $inst
+    }
+    line [format "setup swap %d: %s at %.1f ps; to LVT: %s" $round $endpoint $slack [join $names ", "]]
   }
-  if {![llength $chosen]} {
-    break
-  }
-  set names {}
-  foreach {inst twin} $chosen {
-    lappend names "[plain [$inst getName]] ([[$inst getMaster] getName])"
-    $inst swapMaster $twin
-    lappend swapped_cells $inst
-  }
-  line [format "setup swap %d: %s at %.1f ps; to LVT: %s" $round $endpoint $slack [join $names ", "]]
-}
-# Each swapped cell's output is read again; one left under the flow's hold
-# margin goes back to RVT.
-set reverted {}
-foreach inst $swapped_cells {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+  # Each swapped cell's output is read again; one left under the flow's hold
+  # margin goes back to RVT.
+  set reverted {}
+  foreach inst $swapped_cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {[get_property $pin slack_min] < $::env(HOLD_SLACK_MARGIN)} {
+      regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> stem
+      $inst swapMaster [[ord::get_db] findMaster ${stem}_ASAP7_75t_R]
+      lappend reverted $inst
+      line [format "  %s back to RVT: %.1f ps of hold at its output" [plain [$inst getName]] [get_property $pin slack_min]]
     }
   }
-  if {[get_property $pin slack_min] < $::env(HOLD_SLACK_MARGIN)} {
-    regexp {^(.*)_ASAP7_75t_L$} [[$inst getMaster] getName] -> stem
-    $inst swapMaster [[ord::get_db] findMaster ${stem}_ASAP7_75t_R]
-    lappend reverted $inst
-    line [format "  %s back to RVT: %.1f ps of hold at its output" [plain [$inst getName]] [get_property $pin slack_min]]
+  set swapped_cells [lmap inst $swapped_cells { expr {$inst in $reverted ? [continue] : $inst} }]
+  set setup_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  line [format "setup swaps: %d cells to LVT; setup at the slow corner %.1f ps against a target of %.1f ps" \
+    [llength $swapped_cells] $setup_after $setup_target]
+  foreach corner $::env(CORNERS) {
+    line [format "  hold at %s: %.1f ps before the swaps, %.1f ps after" $corner [dict get $hold_before $corner] \
+      [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
   }
-}
-set swapped_cells [lmap inst $swapped_cells { expr {$inst in $reverted ? [continue] : $inst} }]
-set setup_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-line [format "setup swaps: %d cells to LVT; setup at the slow corner %.1f ps against a target of %.1f ps" \
-  [llength $swapped_cells] $setup_after $setup_target]
-foreach corner $::env(CORNERS) {
-  line [format "  hold at %s: %.1f ps before the swaps, %.1f ps after" $corner [dict get $hold_before $corner] \
-    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+} else {
+  line "setup swaps: not run (ECO_SETUP_SWAP unset)"
 }
 
 # scan-enable nets routed afresh
