@@ -415,8 +415,9 @@ foreach inst [$block getInsts] {
 # no longer reached their pins at sign-off: LVS read 11 nets open at the
 # four swapped cells (input541/A on M1 does not reach node_rsp_status[1],
 # and 10 more) and extraction left those nets without parasitics, although
-# the RVT and LVT views draw the same pins. swapMaster renews the
-# instance's pins, and the routed wires keep their ties to the old ones.
+# the RVT and LVT views draw the same pins (compared for INVx1). The cause
+# was not read further; a likely one is that swapMaster renews the
+# instance's pins while the routed wires keep their ties to the old ones.
 # A swap therefore needs its cells' nets routed again.
 if {[env_var_exists_and_non_empty ECO_SETUP_SWAP]} {
   # A cell on a path short of the setup target at the slow corner changes
