@@ -60,7 +60,10 @@ FLOW_CTS_HOOKS = $(call FLOW_HOOK,layer_rc cts timing_summary $(if $(filter rtu_
 FLOW_ROUTE_HOOKS = $(call FLOW_HOOK,layer_rc supplies report_route timing_summary \
   $(if $(filter $*,$(FLOW_OWN_GRT)),global_route)) \
   $(wildcard $(FLOW_ROOT)/flow/$*/global_route.tcl)
-FLOW_FINAL_HOOKS = $(call FLOW_HOOK,layer_rc supplies report_route timing_summary)
+# The levels without an ECO stage rename nets that carry an instance's name
+# before fill (net_names); the slice's ECO does it there.
+FLOW_FINAL_HOOKS = $(call FLOW_HOOK,layer_rc supplies report_route timing_summary \
+  $(if $(filter $*,$(FLOW_ECO_LEVELS)),,net_names))
 FLOW_SDC = $(FLOW_ROOT)/constraints/$*.func.sdc
 FLOW_MARGIN = $(wildcard $(FLOW_ROOT)/flow/$*/margin.sdc)
 FLOW_STAMPS = $(FLOW_BUILD)/$*/stamps

@@ -91,4 +91,6 @@ export DETAILED_ROUTE_END_ITERATION = 5
 
 # final
 # The GDS takes the partitions' own layouts, the slice's from its ECO.
+# Nets named as instances take a suffix before fill.
+export PRE_FILLCELL_TCL = $(SCRIPTS)/net_names.tcl
 export ADDITIONAL_GDS = $(foreach block,$(SYNTH_BLACKBOXES),$(call BLOCK_RESULTS,$(block))/6_final.gds)
