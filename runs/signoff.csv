@@ -7,18 +7,17 @@ rtu_node_cache,bench_latency_ray_to_leaf,33
 rtu_node_cache,bench_latency_ray_to_miss,12
 rtu_node_cache,bench_latency_update_to_done,14
 rtu_node_cache,bench_visit_rate_pct,96.4
-rtu_node_cache,cell_area_um2,5740.7
+rtu_node_cache,cell_area_um2,5700.93
 rtu_node_cache,core_area_um2,37432.7
 rtu_node_cache,die_area_um2,38401.4
 rtu_node_cache,excepted_endpoints,0
 rtu_node_cache,exceptions,2
-rtu_node_cache,hold_slack_ns,-0.030295
+rtu_node_cache,hold_slack_ns,-0.02505
 rtu_node_cache,period_ns,1
-rtu_node_cache,power_mw,70.5646
-rtu_node_cache,setup_slack_ns,-0.174512
+rtu_node_cache,setup_slack_ns,-0.076538
 rtu_node_cache,synth_cells,27648
 rtu_node_cache,timed_endpoints,36026
-rtu_node_cache,wire_length_um,985675
+rtu_node_cache,wire_length_um,984902
 rtu_slice,bench_cycles,12315
 rtu_slice,bench_latency_fill_to_done,35
 rtu_slice,bench_latency_fill_to_leaf,34

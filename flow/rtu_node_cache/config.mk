@@ -59,7 +59,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # runs seven, and the layout keeps the violations left, which sign-off's
 # DRC counts.
 export DETAILED_ROUTE_END_ITERATION = 6
-
 # final
 # Nets named as instances take a suffix before fill (the slice's ECO does the
 # same for the slice).
