@@ -15,34 +15,31 @@ hardened traversal slice `rtu_slice`, one hardened node cache `rtu_node_cache`
 **Status: not signed off.** The RTL is frozen at commit 067744b: from there on
 an RTL change needs a reason from a report, a review or a failing test, written
 in its commit. The RTL is complete at full size and passes its testbench, with
-mutants and coverage over their bars at every level.
+mutants and coverage over their bars at every level. Every level was rebuilt
+from synthesis in the third pass (`runs/third_pass.rst`); the figures here
+come from that build unless a row says otherwise.
 
-- `rtu_slice`: routed to GDS with its 4.32 um straps (0 router markers, setup
-  +3.1 ps at SS, hold +2.8 ps at FF with the flow's extraction); a partial
-  sign-off run on that final database passes slack, routing, DRC, LVS and IR
-  drop, and fails on three unbuffered scan outputs, one port register's skew
-  (78.8 ps) and clock slew on 11 pins (65.3 ps at TT) (`runs/first_gds.rst`).
-  The ECO that mends these (commit 8c6e091) made its edits, but its detailed
-  route stopped twice on scan-enable pins without access point and was
-  stopped by hand in its third attempt; commit f19f394 routes every
-  scan-enable net afresh and has not been run to its end
-  (`runs/second_pass.rst`). The slice's earlier layout (commit 76b2282) had
-  ended SIGNOFF OPEN with 25 checks passing (`runs/signoff_slice.rst`).
-- `rtu_node_cache`: GDS and two full sign-off runs, the second with
-  `--record`: SIGNOFF FAIL, 20 checks pass; routing and DRC (3,164 router
-  markers left in its bank bands), LVS (263 shorts), slack (setup -174.5 ps,
-  hold -30.3 ps), electrical, clocks (port skew 116.6 ps) and IR drop
-  (1.396%) fail, each listed in `signoff/pending` (`runs/first_gds.rst`,
-  `runs/second_pass.rst`).
-- `rtu_top`: laid out afresh as run D on views whose obstructions cover each
-  partition's outline (commit 1920a29), with its moved groups spread by rank
-  and every net across the cache sent round it (commit 6a50517). Global
-  route ends with no overflow and setup -208.0 ps at SS on its long
-  crossings; its detailed route made no progress past 20% of its first pass
-  in 65 minutes and was stopped by hand. No GDS or sign-off run of the top
-  yet: its final stage takes the slice's ECO layout.
-- Flat timing on extracted parasitics has not been run; it needs the top's
-  final stage. The partitions are not yet built to one insertion delay.
+- `rtu_slice`: routed to GDS (0 router markers) with the former ECO fixes
+  moved into placement and the clock tree (scan-out port buffers, SRAM clock
+  pins on leaf copies, 1,095 early port registers delayed). Its ECO stage
+  edited nothing. Full sign-off run with `--record`: SIGNOFF FAIL, 24 checks
+  pass (LVS, DRC, routing, IR drop, electrical, port skew, equivalence,
+  gate-level bench, power 61.1 mW); failed: slack (setup -1.8 ps at SS on one
+  input-to-SRAM path) and clocks (clock slew 93.5 ps at TT on 5 pins); open:
+  size.
+- `rtu_node_cache`: routed to GDS with 3,515 router markers left in its bank
+  bands after seven passes; setup -178.8 ps and hold -25.0 ps with the flow's
+  extraction. Its sign-off run on this build is recorded in
+  `runs/third_pass.rst`.
+- `rtu_top`: run E laid out on this build's partition views, detour buffers
+  spread along the cache: global route without overflow (setup -206.6 ps at
+  SS), detailed route through six passes to 296 violations in the south-east
+  corner (run D had stalled in its first pass), final stage and GDS
+  (setup -313.2 ps, hold -25.8 ps with the flow's extraction). Its sign-off
+  run is recorded in `runs/third_pass.rst`.
+- Flat timing on extracted parasitics has not been run on this build. The
+  partitions are not yet built to one insertion delay (slice 415 ps, cache
+  463 ps at SS).
 
 Each figure below names its run; `runs/runs.rst` lists the runs with their
 commits, and `runs/` has their records.
