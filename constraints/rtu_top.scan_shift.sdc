@@ -55,12 +55,14 @@ for {set chain 0} {$chain < 21} {incr chain} {
   lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set core_inputs [get_ports -regexp {ray_in_valid|ray_in_id.*|ray_in_data.*|leaf_ready.*|tmax_valid.*|tmax_ray_id.*|tmax_hit.*|tmax_value.*|done_ready|miss_ready|fill_.*|rst_n|scan_en}]
+# The pattern is anchored: unanchored, rst_n also matched reg_rst_n, which
+# then had two input delays (signoff's timing checks stopped on it).
+set core_inputs [get_ports -regexp {^(ray_in_valid|ray_in_id.*|ray_in_data.*|leaf_ready.*|tmax_valid.*|tmax_ray_id.*|tmax_hit.*|tmax_value.*|done_ready|miss_ready|fill_.*|rst_n|scan_en)$}]
 set_input_delay {*}$outside -max 3000 $core_inputs
 set_input_delay {*}$outside -min 0 $core_inputs
 set_input_delay {*}$outside -max 3000 $core_scan_inputs
 set_input_delay {*}$outside -min 0 $core_scan_inputs
-set core_outputs [get_ports -regexp {ray_in_ready|leaf_valid.*|leaf_ray_id.*|leaf_addr.*|leaf_tmax.*|tmax_ready.*|done_valid|done_ray_id.*|miss_valid|miss_line.*}]
+set core_outputs [get_ports -regexp {^(ray_in_ready|leaf_valid.*|leaf_ray_id.*|leaf_addr.*|leaf_tmax.*|tmax_ready.*|done_valid|done_ray_id.*|miss_valid|miss_line.*)$}]
 set_output_delay {*}$outside -max 3000 $core_outputs
 set_output_delay {*}$outside -min 0 $core_outputs
 set_output_delay {*}$outside -max 3000 $core_scan_outputs

@@ -431,3 +431,33 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - -
      - 26,208 / 4,748
      - ``second_pass.rst``
+   * - slice, third pass: rebuilt with the former ECO fixes in placement and clock tree; ECO without edits (commits e3e280e to 5b42f6e)
+     - rtu_slice
+     - GDS; full sign-off run with ``--record`` (SIGNOFF FAIL: slack, clocks; open: size)
+     - -1.8 (extracted)
+     - -1.8
+     - +1.4
+     - 0
+     - 0
+     - 108,185 / 14,971
+     - ``third_pass.rst``
+   * - cache, third pass: rebuilt, scan-out port buffers (commits e3e280e to 5b42f6e)
+     - rtu_node_cache
+     - GDS
+     - -178.8 (extracted)
+     - -9,704.6
+     - -25.0
+     - 627 gcells
+     - 3,515
+     - 38,480 / 5,701
+     - ``third_pass.rst``
+   * - top run E: this build's views, insertion delays 415 / 463 ps, detour buffers spread (commit e193f88)
+     - rtu_top
+     - GDS (detailed route stopped by its setting after six passes)
+     - -313.2 (extracted)
+     - -5,968.7
+     - -25.8
+     - 0
+     - 296
+     - 25,704 / 4,698
+     - ``third_pass.rst``

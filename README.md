@@ -49,8 +49,8 @@ commits, and `runs/` has their records.
 | target | required | measured | run |
 |---|---|---|---|
 | clock, setup at SS with 5% OCV and 30 ps, placed | WNS >= -50 ps (trial), >= 0 at sign-off | slice -5.1 ps, node cache -10.2 ps (placements of routing run 1, commit 1d9b7c7); top -7.5 ps (placement 11, commit a4864b7) | `runs/routing.rst`, `runs/placement.rst` |
-| clock after the tree and global route | WNS >= 0, hold >= 0 | slice after its tree +7.0 ps setup, +10.0 ps hold; at global route -3.3 ps setup, +9.6 ps hold (rebuild with 4.32 um straps); node cache after its tree -90.4 ps on 4 endpoints, hold +10.0 ps (runs N and O); top after its tree -7.0 ps on 3 endpoints, hold -62.9 ps on one (run B); at global route with repair on the first route and a second route: cache -209.4 ps setup (63 endpoints), -11.8 ps hold (run O), top -767.9 ps setup (128), -10.3 ps hold (run C), both commit e7bea5e | `runs/routing.rst`, `runs/cache_routing.rst`, `runs/top_routing.rst`, `runs/views_and_repair.rst` |
-| routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | slice +8.0 ps setup (SS), +0.7 ps hold (FF), 0 DRC markers, 0 antenna violations, GDS written | routing run 1, commit 1d9b7c7, `runs/routing.rst` |
+| clock after the tree and global route | WNS >= 0, hold >= 0 | third pass: slice after its tree +6.1 ps setup, +9.8 ps hold, at global route -7.8 ps (13 endpoints), +8.9 ps hold; node cache after its tree -87.4 ps (3 endpoints), +10.0 ps hold, at global route -168.2 ps, -45.0 ps hold; top run E after its tree -93.2 ps, -43.0 ps hold, at global route -206.6 ps (74 endpoints), -36.5 ps hold (183 endpoints at FF) | `runs/third_pass.rst` |
+| routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | third pass: slice -1.8 ps setup (one endpoint, after its ECO), +1.4 ps hold, 0 markers; node cache -178.8 ps, -25.0 ps hold, 3,515 markers; top run E -313.2 ps, -25.8 ps hold, 296 markers; GDS for every level | `runs/third_pass.rst` |
 | bank-select margin (R12) | >= 120 ps | 147.8 ps worst (request line 1), fill 256.3 ps, cache placement of routing run 1 | flow report `place_report.txt` |
 | sustained all-hit workload | >= 75% of peak | 96.4% of a peak of 2 visits/cycle (`BOX_LANES` = 2); re-requested steps count as visits | testbench run `workload`; `signoff --only bench` at every level passes |
 | ray to ray record / slice to east pins / hit to box tester | <= 5 / 4 / 7 cycles | 4 / 3 (4 with contention) / 6 (7 after a wait), by register count; the testbench measures pin to pin only | design; testbench run `latency` |
@@ -62,33 +62,30 @@ commits, and `runs/` has their records.
 | control outputs known after reset | no X or Z | none unknown for 300 cycles after minimum resets | `make four-state` (Icarus) |
 | mutants caught | 26 of 30, and 14 of 20 in control | slice 26 (16 of 20 in control), node cache 27 (20 of 20), top 28 (16 of 20) | CI trial run of commit 92def8e; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | lines / branches: top 98.93% / 96.90%, slice 98.01% / 94.85%, node cache 100% / 100% | `runs/coverage.rst` |
-| sign-off of the routed slice | SIGNOFF PASS | earlier layout (5.4 um straps): OPEN on its ECO database, 25 checks pass, timing +7.9 ps setup and +1.0 ps hold in both modes at SS/TT/FF; open: size (84,580 cells against 72,000) and IR drop (1.011%). Current layout (4.32 um straps): partial run on the final database passes slack, routing, DRC, LVS, IR drop (0.820%); fails port buffers, port skew 78.8 ps, clock slew 65.3 ps at TT; its ECO has not finished | sign-off run 3, commit 76b2282, `runs/signoff_slice.rst`; partial run on the current layout, `runs/first_gds.rst`; ECO, `runs/second_pass.rst` |
+| sign-off of the routed slice | SIGNOFF PASS | FAIL: 24 checks pass (LVS, DRC, routing, IR drop, electrical, port skew, equivalence, gate-level bench, power 61.1 mW); failed: slack (setup -1.8 ps at SS, one endpoint), clocks (clock slew 93.5 ps at TT on 5 pins); open: size (84,580 cells against 72,000) | full run with `--record` of the third pass, `runs/third_pass.rst` |
 | sign-off of the node cache | SIGNOFF PASS | FAIL: 20 checks pass; routing and DRC (3,164 router markers left after seven passes), LVS (263 shorts), slack (setup -174.5 ps at SS, hold -30.3 ps at FF), electrical (612.4 ps slew; three scan outputs without port buffer), clocks (port skew 116.6 ps), IR drop (1.396%); the second run, with `--record`, recorded its figures | sign-off runs 1 and 2 of the cache, flow of commit e146e62, `runs/first_gds.rst`, `runs/second_pass.rst` |
 | sign-off of the top | SIGNOFF PASS | not run: run C's detailed route ended with 6,782 violations where leaf lane 0 was packed; run D (lane spread, no global-route overflow, setup -208.0 ps at global route) stalled in its first detailed-route pass and was stopped; the final stage waits for the slice's ECO | `runs/first_gds.rst`, `runs/second_pass.rst` |
 | ECO (XOR bank select) | netlist equivalent, instances reported | not started | - |
 
 Open items with their figures are listed in `signoff/pending`. Beyond those, the
-node cache's global route leaves 631 overflowing gcells in the bands beside its
-SRAM pairs (run O; runs A to N in `runs/cache_routing.rst` brought it from
-10,105 gcells to 504 without repair), which it leaves to the detailed router;
-the top's run D has none. The top's global route needs M8 in the router's
-range without capacity, since the router otherwise closes M7 over the
-partitions. Repair runs on the first global route, and the second route that
-the detailed router follows takes other ways, so the routed timing of the
-cache is open; repair on the routed database stopped in the resizer
-(`runs/views_and_repair.rst`). The top's long crossings (slice 0's update
-room to the update merge round the cache, slice 2's ray valid, the intake's
-return count, the done merge) miss setup by up to 208 ps at global route and
-need room in the strips or a register on the way. Each partition's LEF now
-covers its outline with obstructions, so the routed LEF and the clock-tree
-views' LEF matched in a trial on the slice and for the cache's rebuilt views and abstract (`scripts/check_views_match.sh`, run by hand); the check runs before the top's
-final stage. The cache's clock tree spreads 142.3 ps over its registers and
-107.0 ps over its SRAM clock pins at SS, which costs its worst setup path
-138 ps and gives its port skew (`runs/first_gds.rst`). The partitions are
-not yet built to one insertion delay; the top's trunk feeds each partition
-pin early by its own (slice 383 ps, cache 479 ps). The slice's ECO on its
-current layout takes about 39 minutes a router pass and 33 to 36 GB, so it
-cannot share the machine with another detailed route.
+node cache's global route leaves 627 overflowing gcells in the bands beside its
+SRAM pairs, which it leaves to the detailed router (`runs/cache_routing.rst`,
+`runs/third_pass.rst`). Repair runs on the first global route, and the
+second route that the detailed router follows takes other ways, so the
+routed timing of the cache is open. The top's long crossings (a slice's ray
+credit to the intake's return count round the cache, the update room, the
+done merge) miss setup by up to 313 ps once routed and need room in the
+strips or a register on the way; the top's registers on its input ports are
+clocked up to 187 ps after the mean at FF at global route (run E), which leaves hold misses that
+repair does not close. Each partition's LEF covers its outline with
+obstructions, and the routed LEF of each partition equals its clock-tree
+views in this build (`scripts/check_views_match.sh`; the top's final stage
+runs it). The slice's ECO can swap RVT cells to LVT on short setup paths,
+but on the routed slice the swapped cells' wires no longer reached their
+pins at sign-off, so the swap is off until it routes those nets again. The
+scan stitching names each scan-out buffer and its net alike; the final
+stage of the cache and the top, and the slice's ECO, rename the nets apart,
+since the netlist could not otherwise be read.
 
 ## Layout of the repository
 
@@ -120,7 +117,7 @@ Icarus Verilog and Python 3 with NumPy; `make model` also needs Debian's `rumur`
 | `make place-rtu_slice` (and the other levels) | synthesis, floorplan and placement |
 | `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL` | clock tree, global route (the slice's fails on overflow; the cache and the top repair on a first route and route afresh in a second session, leaving the overflow to the detailed router), detailed route, fill and GDS; the top's synthesis needs the partitions' clock-tree views, its final stage their routed layouts |
 | `make views-LEVEL` | a partition's LEF and one Liberty view per corner from its clock-tree database, each corner in a session of its own: the views the top is laid out on |
-| `make eco-rtu_slice` | the scripted ECO on the routed slice (scan-enable split, scan-out port buffers, named port registers moved or delayed, SRAM clock pins on leaf copies, scan-enable nets routed afresh), which sign-off reads |
+| `make eco-rtu_slice` | the scripted ECO on the routed slice (scan-enable split, scan-out port buffers, named port registers moved or delayed, SRAM clock pins on leaf copies; with `ECO_SCAN_ENABLE_AFRESH`, scan-enable nets routed afresh; with `ECO_SETUP_SWAP`, RVT to LVT swaps on short setup paths), which sign-off reads; with nothing to edit it neither places nor routes |
 | `make signoff` | every level to GDS, the `signoff run` of each level, and the own checks on the routed levels (hours, outside CI) |
 | `make abstract-LEVEL` | a partition's LEF and one Liberty view per corner from its routed database (the slice's from its ECO, `abstract-eco-rtu_slice`), each written in a session of its own; sign-off times the top on these, and the top's final stage runs only once their LEF equals the clock-tree views' (`scripts/check_views_match.sh`) |
 | `make bench-LEVEL` | `signoff run` on the bench and mutants of one level |
