@@ -14,6 +14,7 @@ rtu_node_cache,excepted_endpoints,0
 rtu_node_cache,exceptions,2
 rtu_node_cache,hold_slack_ns,-0.02505
 rtu_node_cache,period_ns,1
+rtu_node_cache,power_mw,70.4662
 rtu_node_cache,setup_slack_ns,-0.076538
 rtu_node_cache,synth_cells,27648
 rtu_node_cache,timed_endpoints,36026

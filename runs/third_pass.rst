@@ -213,3 +213,88 @@ same flow but for the swap) passed slack in all 36 items and failed LVS
 (11 nets open at the four swapped cells) and parasitics (the same 11 nets);
 it was stopped before its clocks, IR, DRC and record checks, and the swap
 was taken out of the ECO's default.
+
+Node cache sign-off
+-------------------
+
+The first sign-off run on this build's cache (``-j 5 --record``) stopped in
+Yosys on the final netlist: ``Failed to detect width for identifier
+\scan_out_buffer_0``, since the stitching gave the scan-out buffers and
+their nets one name; gatesim, equivalence, rtl, structure, crossings and
+power failed on it, and parasitics found the four nets without
+parasitics. From commit 5b42f6e the final stage of the cache and the top
+renames such nets (``net_names.tcl``, ahead of fill: four nets in the
+cache, two in the top), and the final stage and views were made again
+(the cache's LEF is unchanged). Starting that, the route stage of the cache
+began again because a blank line had entered the hashed part of the cache's
+settings; it was stopped within its pin access, the line taken out, and the
+route stamp written again with the hash of the unchanged inputs (the routed
+database of 02:45 stands; the router's own log of that run was overwritten
+by the stopped start, and the figures above come from the make log kept
+beside the build).
+
+The second run (``-j 4 --record``) on the renamed database: the items that
+the first run could not read pass (gatesim, equivalence, rtl, structure,
+crossings, power, parasitics), and the misses are those already listed,
+with this build's figures:
+
+- LVS: 232 shorts (run 2 of the earlier build: 263);
+- electrical: slew over 320 ps on 215 pins at SS, worst 695.8 ps at
+  ``u_half_hi.g_slice[1].answer[8]`` D; no scan output lacks a port buffer;
+- slack: setup -76.5 ps at SS (51 endpoints), hold -25.1 ps at FF
+  (91 endpoints, bank data scan paths);
+- clocks: port skew 67.2 ps at SS (563 of 4,179 port registers), clock slew
+  82.4 ps at TT on 2 pins;
+- IR drop 1.396% at the tag SRAM (the strap pitch is unchanged);
+- routing: the router's 3,515 markers in the bank bands; DRC 142 markers in
+  seven rules, in the same bands.
+
+Verdict: **SIGNOFF OPEN**, 20 checks pass, every miss on the pending list
+(34 minutes); the record check wrote its 20 figures to ``runs/signoff.csv``.
+
+Top sign-off, run E
+-------------------
+
+The top's first full sign-off run (``-j 6 --record``, on the final stage of
+commit 5b42f6e) stopped its timing checks on the scan-shift constraints:
+the core-port pattern ``rst_n`` also matched ``reg_rst_n``, which then took a
+second input delay with a reference pin. Commit 77420ff anchors the
+patterns. A timing-only run on the same database with the mended
+constraints (``--only parasitics,slack,clocks,electrical,sdc,exceptions,
+constrained,corners,crossings``, own ``--out``) read:
+
+- slack: setup -313.2 ps at SS in func mode (237 of 13,148 endpoints, worst
+  ``g_slice[0].u_done_spine/out_data[4]`` to the done merge), -92.8 ps at
+  TT; hold -22.2 ps at FF (168 endpoints, worst ``ray_in_data[20]`` to
+  ``u_intake/ray_data[20]``);
+- electrical: slew over 320 ps on 328 pins at SS, worst 992.2 ps at the
+  partition pin ``u_slice3/ray_data[232]``;
+- crossings: 79 crossings between ``clk`` and ``reg_clk`` without a
+  ``[[crossing]]`` entry (the register port's synchronizers and read data);
+- parasitics and corners pass.
+
+The full run itself, still going when this was recorded, had by then read:
+structure fails on five unread inputs (``reg_wdata[1]`` to ``[5]``),
+routing on the router's 296 markers (cut shorts in the leaf lanes at
+x 588.8 to 589.3 um, y 23 to 25 um), IR drop 3.470% (VSS) and 3.253% (VDD)
+against 2% at the slices; lock, size, placement, design, equivalence,
+grid, rtl, bench, power, macros, gatesim and coverage pass. Its LVS, DRC,
+clocks and record had not reported. Each miss has a row in
+``signoff/pending``.
+
+What is open after this pass
+----------------------------
+
+- Slice: the one setup path (-1.8 ps) and the clock slew at
+  ``u_step.depth_error``, which the tree builder hung on a trunk net 69 um
+  away. A threshold swap needs its cells' nets routed again in the ECO.
+- Cache: the bank bands (route, DRC, LVS), its routed timing and slew, the
+  port skew (its early port registers could take the slice's clock-tree
+  delay buffers; the late ones cannot), IR drop at 5.4 um straps.
+- Top: the long crossings round the cache (setup, slew), its input-port
+  registers clocked late (hold), the register port's crossing entries and
+  unread inputs, IR drop, the leaf-lane corner's markers; its LVS, DRC and
+  clocks results.
+- Flat timing on this build's extracted parasitics; the scan-shift and
+  target checks on the routed netlists of this build; the scan stitching's
+  shared buffer and net names (renamed after routing for now).

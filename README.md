@@ -28,15 +28,16 @@ come from that build unless a row says otherwise.
   input-to-SRAM path) and clocks (clock slew 93.5 ps at TT on 5 pins); open:
   size.
 - `rtu_node_cache`: routed to GDS with 3,515 router markers left in its bank
-  bands after seven passes; setup -178.8 ps and hold -25.0 ps with the flow's
-  extraction. Its sign-off run on this build is recorded in
-  `runs/third_pass.rst`.
+  bands after seven passes. Full sign-off run with `--record`: SIGNOFF OPEN,
+  20 checks pass; routing, DRC, LVS, slack, clocks, electrical and IR drop
+  stay open, each with its row in `signoff/pending`.
 - `rtu_top`: run E laid out on this build's partition views, detour buffers
   spread along the cache: global route without overflow (setup -206.6 ps at
   SS), detailed route through six passes to 296 violations in the south-east
   corner (run D had stalled in its first pass), final stage and GDS
-  (setup -313.2 ps, hold -25.8 ps with the flow's extraction). Its sign-off
-  run is recorded in `runs/third_pass.rst`.
+  (setup -313.2 ps, hold -25.8 ps with the flow's extraction). Its first
+  full sign-off run had not finished when this was recorded; its misses so
+  far are in `signoff/pending` and `runs/third_pass.rst`.
 - Flat timing on extracted parasitics has not been run on this build. The
   partitions are not yet built to one insertion delay (slice 415 ps, cache
   463 ps at SS).
@@ -63,8 +64,8 @@ commits, and `runs/` has their records.
 | mutants caught | 26 of 30, and 14 of 20 in control | slice 26 (16 of 20 in control), node cache 27 (20 of 20), top 28 (16 of 20) | CI trial run of commit 92def8e; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | lines / branches: top 98.93% / 96.90%, slice 98.01% / 94.85%, node cache 100% / 100% | `runs/coverage.rst` |
 | sign-off of the routed slice | SIGNOFF PASS | FAIL: 24 checks pass (LVS, DRC, routing, IR drop, electrical, port skew, equivalence, gate-level bench, power 61.1 mW); failed: slack (setup -1.8 ps at SS, one endpoint), clocks (clock slew 93.5 ps at TT on 5 pins); open: size (84,580 cells against 72,000) | full run with `--record` of the third pass, `runs/third_pass.rst` |
-| sign-off of the node cache | SIGNOFF PASS | FAIL: 20 checks pass; routing and DRC (3,164 router markers left after seven passes), LVS (263 shorts), slack (setup -174.5 ps at SS, hold -30.3 ps at FF), electrical (612.4 ps slew; three scan outputs without port buffer), clocks (port skew 116.6 ps), IR drop (1.396%); the second run, with `--record`, recorded its figures | sign-off runs 1 and 2 of the cache, flow of commit e146e62, `runs/first_gds.rst`, `runs/second_pass.rst` |
-| sign-off of the top | SIGNOFF PASS | not run: run C's detailed route ended with 6,782 violations where leaf lane 0 was packed; run D (lane spread, no global-route overflow, setup -208.0 ps at global route) stalled in its first detailed-route pass and was stopped; the final stage waits for the slice's ECO | `runs/first_gds.rst`, `runs/second_pass.rst` |
+| sign-off of the node cache | SIGNOFF PASS | OPEN: 20 checks pass (gatesim, equivalence, electrical scan-out buffers among them); open, each listed: routing and DRC (3,515 router markers, 142 DRC markers), LVS (232 shorts), slack (setup -76.5 ps at SS, hold -25.1 ps at FF), electrical (695.8 ps slew), clocks (port skew 67.2 ps), IR drop (1.396%) | sign-off run 2 of the third pass, with `--record`, `runs/third_pass.rst` |
+| sign-off of the top | SIGNOFF PASS | first full run (third pass, run E) not finished at this record: failed so far structure (5 unread inputs), crossings (79 clk/reg_clk crossings without an entry), routing (296 markers), IR drop (3.47% against 2%); a timing-only run read setup -313.2 ps at SS, hold -22.2 ps at FF, slew 992.2 ps; equivalence, gate-level bench, power, coverage pass | `runs/third_pass.rst` |
 | ECO (XOR bank select) | netlist equivalent, instances reported | not started | - |
 
 Open items with their figures are listed in `signoff/pending`. Beyond those, the
