@@ -276,10 +276,11 @@ constrained,corners,crossings``, own ``--out``) read:
 The full run itself, still going when this was recorded, had by then read:
 structure fails on five unread inputs (``reg_wdata[1]`` to ``[5]``),
 routing on the router's 296 markers (cut shorts in the leaf lanes at
-x 588.8 to 589.3 um, y 23 to 25 um), IR drop 3.470% (VSS) and 3.253% (VDD)
+x 588.8 to 589.3 um, y 23 to 25 um), LVS on 17 shorts (power to two
+partition-pin nets, and nets of the leaf lanes), IR drop 3.470% (VSS) and 3.253% (VDD)
 against 2% at the slices; lock, size, placement, design, equivalence,
-grid, rtl, bench, power, macros, gatesim and coverage pass. Its LVS, DRC,
-clocks and record had not reported. Each miss has a row in
+grid, rtl, bench, power, macros, gatesim and coverage pass. Its DRC, clocks and
+record had not reported. Each miss has a row in
 ``signoff/pending``.
 
 What is open after this pass

@@ -65,7 +65,7 @@ commits, and `runs/` has their records.
 | coverage | 90% of lines and branches | lines / branches: top 98.93% / 96.90%, slice 98.01% / 94.85%, node cache 100% / 100% | `runs/coverage.rst` |
 | sign-off of the routed slice | SIGNOFF PASS | FAIL: 24 checks pass (LVS, DRC, routing, IR drop, electrical, port skew, equivalence, gate-level bench, power 61.1 mW); failed: slack (setup -1.8 ps at SS, one endpoint), clocks (clock slew 93.5 ps at TT on 5 pins); open: size (84,580 cells against 72,000) | full run with `--record` of the third pass, `runs/third_pass.rst` |
 | sign-off of the node cache | SIGNOFF PASS | OPEN: 20 checks pass (gatesim, equivalence, electrical scan-out buffers among them); open, each listed: routing and DRC (3,515 router markers, 142 DRC markers), LVS (232 shorts), slack (setup -76.5 ps at SS, hold -25.1 ps at FF), electrical (695.8 ps slew), clocks (port skew 67.2 ps), IR drop (1.396%) | sign-off run 2 of the third pass, with `--record`, `runs/third_pass.rst` |
-| sign-off of the top | SIGNOFF PASS | first full run (third pass, run E) not finished at this record: failed so far structure (5 unread inputs), crossings (79 clk/reg_clk crossings without an entry), routing (296 markers), IR drop (3.47% against 2%); a timing-only run read setup -313.2 ps at SS, hold -22.2 ps at FF, slew 992.2 ps; equivalence, gate-level bench, power, coverage pass | `runs/third_pass.rst` |
+| sign-off of the top | SIGNOFF PASS | first full run (third pass, run E) not finished at this record: failed so far structure (5 unread inputs), crossings (79 clk/reg_clk crossings without an entry), routing (296 markers), LVS (17 shorts), IR drop (3.47% against 2%); a timing-only run read setup -313.2 ps at SS, hold -22.2 ps at FF, slew 992.2 ps; equivalence, gate-level bench, power, coverage pass | `runs/third_pass.rst` |
 | ECO (XOR bank select) | netlist equivalent, instances reported | not started | - |
 
 Open items with their figures are listed in `signoff/pending`. Beyond those, the
@@ -131,7 +131,9 @@ Icarus Verilog and Python 3 with NumPy; `make model` also needs Debian's `rumur`
 
 Trials of the CI command on fresh clones of commits 92def8e, f05ec53, 2ad5ae0,
 69b1e4e and 0e7610c, with an empty HOME, passed every step in 36, 33, 32, 32 and
-37 minutes on this machine (the last beside two flow runs): about 20 for the bench and
+37 minutes on this machine (the last beside two flow runs); a trial on commit
+95f4807 passed in 35 minutes beside two sign-off runs (the commits after it
+change the top's scan-shift constraints, records and the pending list): about 20 for the bench and
 mutants of the three levels side by side, and the rest for the slice's synthesis
 and global placement, the node cache's synthesis, the early views and checks, and
 the floorplan check. The own scripts of `scripts/checks.mk` and the flow beyond
