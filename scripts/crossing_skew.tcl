@@ -37,7 +37,9 @@ proc clock_arrival {inst} {
 
 # Register pairs on the given path ends: how many, the largest skew in ps
 # (capture clock arrival less launch clock arrival), and that pair's
-# instances. Ends from or to a port are left out.
+# instances. Ends from or to a port are left out, and so are clock-gating
+# checks at a clock gate's enable: a gate is no register, and it sits at
+# the root of its branch, so its clock comes early by design.
 proc crossing_skew {ends} {
   set worst_skew 0.0
   set skew_pair {}
@@ -45,6 +47,9 @@ proc crossing_skew {ends} {
   foreach end $ends {
     set launch [launch_pin $end]
     if {$launch eq "" || [$launch is_top_level_port] || [$end is_output_delay] || ![$end is_check]} {
+      continue
+    }
+    if {[string match ICG* [get_property [[$end pin] instance] ref_name]]} {
       continue
     }
     set launch_arrival [clock_arrival [$launch instance]]

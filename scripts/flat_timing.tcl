@@ -70,6 +70,28 @@ foreach check {max min} {
   }
 }
 
+# Port budgets: the SDC counts them from the mean clock arrival of the
+# design's registers, which flat are the partitions' registers as well as
+# the top's. The two means show how far the flat budgets moved.
+if {$::env(CLOCKS) eq "propagated"} {
+  set flat_mean [mean_clock_arrival clk]
+  set sum 0.0
+  set count 0
+  foreach inst [all_registers -edge_triggered -clock clk] {
+    if {[regexp {^(u_slice[0-3]|u_node_cache)/} [get_full_name $inst]]} {
+      continue
+    }
+    set arrival [clock_arrival $inst]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival * 1e12}]
+      incr count
+    }
+  }
+  note [format "  clk budgets count from %.1f ps, the mean over all %s registers; the top's own %d registers'\
+    mean is %.1f ps" $flat_mean [llength [all_registers -edge_triggered -clock clk]] $count \
+    [expr {$count ? $sum / $count : 0.0}]]
+}
+
 # Paths across each partition's boundary, into it and out of it. Skew is the
 # capture register's clock arrival less the launch register's, on paths with
 # a register at both ends.

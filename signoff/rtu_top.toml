@@ -76,3 +76,179 @@ scheme = "qualified"
 from = ["u_reg_block.read_data"]
 to = ["u_reg_front.reg_rdata"]
 reason = "read data is written in the cycle before acknowledge rises and held until the next access; the front end copies it on the rise of its synchronized acknowledge"
+
+# M9 bumps, each rail on a 50 um pitch, five feed points under each
+# 16 um pad; written by scripts/bump_sources.py, which says how
+[power]
+sources.VDD = [
+  ["M9", 13.08, 17.0], ["M9", 13.08, 21.0], ["M9", 13.08, 25.0], ["M9", 13.08, 29.0], ["M9", 13.08, 33.0],
+  ["M9", 13.08, 67.0], ["M9", 13.08, 71.0], ["M9", 13.08, 75.0], ["M9", 13.08, 79.0], ["M9", 13.08, 83.0],
+  ["M9", 13.08, 117.0], ["M9", 13.08, 121.0], ["M9", 13.08, 125.0], ["M9", 13.08, 129.0], ["M9", 13.08, 133.0],
+  ["M9", 13.08, 167.0], ["M9", 13.08, 171.0], ["M9", 13.08, 175.0], ["M9", 13.08, 179.0], ["M9", 13.08, 183.0],
+  ["M9", 13.08, 217.0], ["M9", 13.08, 221.0], ["M9", 13.08, 225.0], ["M9", 13.08, 229.0], ["M9", 13.08, 233.0],
+  ["M9", 13.08, 267.0], ["M9", 13.08, 271.0], ["M9", 13.08, 275.0], ["M9", 13.08, 279.0], ["M9", 13.08, 283.0],
+  ["M9", 13.08, 317.0], ["M9", 13.08, 321.0], ["M9", 13.08, 325.0], ["M9", 13.08, 329.0], ["M9", 13.08, 333.0],
+  ["M9", 63.08, 17.0], ["M9", 63.08, 21.0], ["M9", 63.08, 25.0], ["M9", 63.08, 29.0], ["M9", 63.08, 33.0],
+  ["M9", 63.08, 67.0], ["M9", 63.08, 71.0], ["M9", 63.08, 75.0], ["M9", 63.08, 79.0], ["M9", 63.08, 83.0],
+  ["M9", 63.08, 117.0], ["M9", 63.08, 121.0], ["M9", 63.08, 125.0], ["M9", 63.08, 129.0], ["M9", 63.08, 133.0],
+  ["M9", 63.08, 167.0], ["M9", 63.08, 171.0], ["M9", 63.08, 175.0], ["M9", 63.08, 179.0], ["M9", 63.08, 183.0],
+  ["M9", 63.08, 217.0], ["M9", 63.08, 221.0], ["M9", 63.08, 225.0], ["M9", 63.08, 229.0], ["M9", 63.08, 233.0],
+  ["M9", 63.08, 267.0], ["M9", 63.08, 271.0], ["M9", 63.08, 275.0], ["M9", 63.08, 279.0], ["M9", 63.08, 283.0],
+  ["M9", 63.08, 317.0], ["M9", 63.08, 321.0], ["M9", 63.08, 325.0], ["M9", 63.08, 329.0], ["M9", 63.08, 333.0],
+  ["M9", 113.08, 17.0], ["M9", 113.08, 21.0], ["M9", 113.08, 25.0], ["M9", 113.08, 29.0], ["M9", 113.08, 33.0],
+  ["M9", 113.08, 67.0], ["M9", 113.08, 71.0], ["M9", 113.08, 75.0], ["M9", 113.08, 79.0], ["M9", 113.08, 83.0],
+  ["M9", 113.08, 117.0], ["M9", 113.08, 121.0], ["M9", 113.08, 125.0], ["M9", 113.08, 129.0], ["M9", 113.08, 133.0],
+  ["M9", 113.08, 167.0], ["M9", 113.08, 171.0], ["M9", 113.08, 175.0], ["M9", 113.08, 179.0], ["M9", 113.08, 183.0],
+  ["M9", 113.08, 217.0], ["M9", 113.08, 221.0], ["M9", 113.08, 225.0], ["M9", 113.08, 229.0], ["M9", 113.08, 233.0],
+  ["M9", 113.08, 267.0], ["M9", 113.08, 271.0], ["M9", 113.08, 275.0], ["M9", 113.08, 279.0], ["M9", 113.08, 283.0],
+  ["M9", 113.08, 317.0], ["M9", 113.08, 321.0], ["M9", 113.08, 325.0], ["M9", 113.08, 329.0], ["M9", 113.08, 333.0],
+  ["M9", 163.08, 17.0], ["M9", 163.08, 21.0], ["M9", 163.08, 25.0], ["M9", 163.08, 29.0], ["M9", 163.08, 33.0],
+  ["M9", 163.08, 67.0], ["M9", 163.08, 71.0], ["M9", 163.08, 75.0], ["M9", 163.08, 79.0], ["M9", 163.08, 83.0],
+  ["M9", 163.08, 117.0], ["M9", 163.08, 121.0], ["M9", 163.08, 125.0], ["M9", 163.08, 129.0], ["M9", 163.08, 133.0],
+  ["M9", 163.08, 167.0], ["M9", 163.08, 171.0], ["M9", 163.08, 175.0], ["M9", 163.08, 179.0], ["M9", 163.08, 183.0],
+  ["M9", 163.08, 217.0], ["M9", 163.08, 221.0], ["M9", 163.08, 225.0], ["M9", 163.08, 229.0], ["M9", 163.08, 233.0],
+  ["M9", 163.08, 267.0], ["M9", 163.08, 271.0], ["M9", 163.08, 275.0], ["M9", 163.08, 279.0], ["M9", 163.08, 283.0],
+  ["M9", 163.08, 317.0], ["M9", 163.08, 321.0], ["M9", 163.08, 325.0], ["M9", 163.08, 329.0], ["M9", 163.08, 333.0],
+  ["M9", 213.08, 17.0], ["M9", 213.08, 21.0], ["M9", 213.08, 25.0], ["M9", 213.08, 29.0], ["M9", 213.08, 33.0],
+  ["M9", 213.08, 67.0], ["M9", 213.08, 71.0], ["M9", 213.08, 75.0], ["M9", 213.08, 79.0], ["M9", 213.08, 83.0],
+  ["M9", 213.08, 117.0], ["M9", 213.08, 121.0], ["M9", 213.08, 125.0], ["M9", 213.08, 129.0], ["M9", 213.08, 133.0],
+  ["M9", 213.08, 167.0], ["M9", 213.08, 171.0], ["M9", 213.08, 175.0], ["M9", 213.08, 179.0], ["M9", 213.08, 183.0],
+  ["M9", 213.08, 217.0], ["M9", 213.08, 221.0], ["M9", 213.08, 225.0], ["M9", 213.08, 229.0], ["M9", 213.08, 233.0],
+  ["M9", 213.08, 267.0], ["M9", 213.08, 271.0], ["M9", 213.08, 275.0], ["M9", 213.08, 279.0], ["M9", 213.08, 283.0],
+  ["M9", 213.08, 317.0], ["M9", 213.08, 321.0], ["M9", 213.08, 325.0], ["M9", 213.08, 329.0], ["M9", 213.08, 333.0],
+  ["M9", 263.08, 17.0], ["M9", 263.08, 21.0], ["M9", 263.08, 25.0], ["M9", 263.08, 29.0], ["M9", 263.08, 33.0],
+  ["M9", 263.08, 67.0], ["M9", 263.08, 71.0], ["M9", 263.08, 75.0], ["M9", 263.08, 79.0], ["M9", 263.08, 83.0],
+  ["M9", 263.08, 117.0], ["M9", 263.08, 121.0], ["M9", 263.08, 125.0], ["M9", 263.08, 129.0], ["M9", 263.08, 133.0],
+  ["M9", 263.08, 167.0], ["M9", 263.08, 171.0], ["M9", 263.08, 175.0], ["M9", 263.08, 179.0], ["M9", 263.08, 183.0],
+  ["M9", 263.08, 217.0], ["M9", 263.08, 221.0], ["M9", 263.08, 225.0], ["M9", 263.08, 229.0], ["M9", 263.08, 233.0],
+  ["M9", 263.08, 267.0], ["M9", 263.08, 271.0], ["M9", 263.08, 275.0], ["M9", 263.08, 279.0], ["M9", 263.08, 283.0],
+  ["M9", 263.08, 317.0], ["M9", 263.08, 321.0], ["M9", 263.08, 325.0], ["M9", 263.08, 329.0], ["M9", 263.08, 333.0],
+  ["M9", 313.08, 17.0], ["M9", 313.08, 21.0], ["M9", 313.08, 25.0], ["M9", 313.08, 29.0], ["M9", 313.08, 33.0],
+  ["M9", 313.08, 67.0], ["M9", 313.08, 71.0], ["M9", 313.08, 75.0], ["M9", 313.08, 79.0], ["M9", 313.08, 83.0],
+  ["M9", 313.08, 117.0], ["M9", 313.08, 121.0], ["M9", 313.08, 125.0], ["M9", 313.08, 129.0], ["M9", 313.08, 133.0],
+  ["M9", 313.08, 167.0], ["M9", 313.08, 171.0], ["M9", 313.08, 175.0], ["M9", 313.08, 179.0], ["M9", 313.08, 183.0],
+  ["M9", 313.08, 217.0], ["M9", 313.08, 221.0], ["M9", 313.08, 225.0], ["M9", 313.08, 229.0], ["M9", 313.08, 233.0],
+  ["M9", 313.08, 267.0], ["M9", 313.08, 271.0], ["M9", 313.08, 275.0], ["M9", 313.08, 279.0], ["M9", 313.08, 283.0],
+  ["M9", 313.08, 317.0], ["M9", 313.08, 321.0], ["M9", 313.08, 325.0], ["M9", 313.08, 329.0], ["M9", 313.08, 333.0],
+  ["M9", 363.08, 17.0], ["M9", 363.08, 21.0], ["M9", 363.08, 25.0], ["M9", 363.08, 29.0], ["M9", 363.08, 33.0],
+  ["M9", 363.08, 67.0], ["M9", 363.08, 71.0], ["M9", 363.08, 75.0], ["M9", 363.08, 79.0], ["M9", 363.08, 83.0],
+  ["M9", 363.08, 117.0], ["M9", 363.08, 121.0], ["M9", 363.08, 125.0], ["M9", 363.08, 129.0], ["M9", 363.08, 133.0],
+  ["M9", 363.08, 167.0], ["M9", 363.08, 171.0], ["M9", 363.08, 175.0], ["M9", 363.08, 179.0], ["M9", 363.08, 183.0],
+  ["M9", 363.08, 217.0], ["M9", 363.08, 221.0], ["M9", 363.08, 225.0], ["M9", 363.08, 229.0], ["M9", 363.08, 233.0],
+  ["M9", 363.08, 267.0], ["M9", 363.08, 271.0], ["M9", 363.08, 275.0], ["M9", 363.08, 279.0], ["M9", 363.08, 283.0],
+  ["M9", 363.08, 317.0], ["M9", 363.08, 321.0], ["M9", 363.08, 325.0], ["M9", 363.08, 329.0], ["M9", 363.08, 333.0],
+  ["M9", 413.08, 17.0], ["M9", 413.08, 21.0], ["M9", 413.08, 25.0], ["M9", 413.08, 29.0], ["M9", 413.08, 33.0],
+  ["M9", 413.08, 67.0], ["M9", 413.08, 71.0], ["M9", 413.08, 75.0], ["M9", 413.08, 79.0], ["M9", 413.08, 83.0],
+  ["M9", 413.08, 117.0], ["M9", 413.08, 121.0], ["M9", 413.08, 125.0], ["M9", 413.08, 129.0], ["M9", 413.08, 133.0],
+  ["M9", 413.08, 167.0], ["M9", 413.08, 171.0], ["M9", 413.08, 175.0], ["M9", 413.08, 179.0], ["M9", 413.08, 183.0],
+  ["M9", 413.08, 217.0], ["M9", 413.08, 221.0], ["M9", 413.08, 225.0], ["M9", 413.08, 229.0], ["M9", 413.08, 233.0],
+  ["M9", 413.08, 267.0], ["M9", 413.08, 271.0], ["M9", 413.08, 275.0], ["M9", 413.08, 279.0], ["M9", 413.08, 283.0],
+  ["M9", 413.08, 317.0], ["M9", 413.08, 321.0], ["M9", 413.08, 325.0], ["M9", 413.08, 329.0], ["M9", 413.08, 333.0],
+  ["M9", 463.08, 17.0], ["M9", 463.08, 21.0], ["M9", 463.08, 25.0], ["M9", 463.08, 29.0], ["M9", 463.08, 33.0],
+  ["M9", 463.08, 67.0], ["M9", 463.08, 71.0], ["M9", 463.08, 75.0], ["M9", 463.08, 79.0], ["M9", 463.08, 83.0],
+  ["M9", 463.08, 117.0], ["M9", 463.08, 121.0], ["M9", 463.08, 125.0], ["M9", 463.08, 129.0], ["M9", 463.08, 133.0],
+  ["M9", 463.08, 167.0], ["M9", 463.08, 171.0], ["M9", 463.08, 175.0], ["M9", 463.08, 179.0], ["M9", 463.08, 183.0],
+  ["M9", 463.08, 217.0], ["M9", 463.08, 221.0], ["M9", 463.08, 225.0], ["M9", 463.08, 229.0], ["M9", 463.08, 233.0],
+  ["M9", 463.08, 267.0], ["M9", 463.08, 271.0], ["M9", 463.08, 275.0], ["M9", 463.08, 279.0], ["M9", 463.08, 283.0],
+  ["M9", 463.08, 317.0], ["M9", 463.08, 321.0], ["M9", 463.08, 325.0], ["M9", 463.08, 329.0], ["M9", 463.08, 333.0],
+  ["M9", 513.08, 17.0], ["M9", 513.08, 21.0], ["M9", 513.08, 25.0], ["M9", 513.08, 29.0], ["M9", 513.08, 33.0],
+  ["M9", 513.08, 67.0], ["M9", 513.08, 71.0], ["M9", 513.08, 75.0], ["M9", 513.08, 79.0], ["M9", 513.08, 83.0],
+  ["M9", 513.08, 117.0], ["M9", 513.08, 121.0], ["M9", 513.08, 125.0], ["M9", 513.08, 129.0], ["M9", 513.08, 133.0],
+  ["M9", 513.08, 167.0], ["M9", 513.08, 171.0], ["M9", 513.08, 175.0], ["M9", 513.08, 179.0], ["M9", 513.08, 183.0],
+  ["M9", 513.08, 217.0], ["M9", 513.08, 221.0], ["M9", 513.08, 225.0], ["M9", 513.08, 229.0], ["M9", 513.08, 233.0],
+  ["M9", 513.08, 267.0], ["M9", 513.08, 271.0], ["M9", 513.08, 275.0], ["M9", 513.08, 279.0], ["M9", 513.08, 283.0],
+  ["M9", 513.08, 317.0], ["M9", 513.08, 321.0], ["M9", 513.08, 325.0], ["M9", 513.08, 329.0], ["M9", 513.08, 333.0],
+  ["M9", 563.08, 17.0], ["M9", 563.08, 21.0], ["M9", 563.08, 25.0], ["M9", 563.08, 29.0], ["M9", 563.08, 33.0],
+  ["M9", 563.08, 67.0], ["M9", 563.08, 71.0], ["M9", 563.08, 75.0], ["M9", 563.08, 79.0], ["M9", 563.08, 83.0],
+  ["M9", 563.08, 117.0], ["M9", 563.08, 121.0], ["M9", 563.08, 125.0], ["M9", 563.08, 129.0], ["M9", 563.08, 133.0],
+  ["M9", 563.08, 167.0], ["M9", 563.08, 171.0], ["M9", 563.08, 175.0], ["M9", 563.08, 179.0], ["M9", 563.08, 183.0],
+  ["M9", 563.08, 217.0], ["M9", 563.08, 221.0], ["M9", 563.08, 225.0], ["M9", 563.08, 229.0], ["M9", 563.08, 233.0],
+  ["M9", 563.08, 267.0], ["M9", 563.08, 271.0], ["M9", 563.08, 275.0], ["M9", 563.08, 279.0], ["M9", 563.08, 283.0],
+  ["M9", 563.08, 317.0], ["M9", 563.08, 321.0], ["M9", 563.08, 325.0], ["M9", 563.08, 329.0], ["M9", 563.08, 333.0],
+]
+sources.VSS = [
+  ["M9", 11.08, 42.0], ["M9", 11.08, 46.0], ["M9", 11.08, 50.0], ["M9", 11.08, 54.0], ["M9", 11.08, 58.0],
+  ["M9", 11.08, 92.0], ["M9", 11.08, 96.0], ["M9", 11.08, 100.0], ["M9", 11.08, 104.0], ["M9", 11.08, 108.0],
+  ["M9", 11.08, 142.0], ["M9", 11.08, 146.0], ["M9", 11.08, 150.0], ["M9", 11.08, 154.0], ["M9", 11.08, 158.0],
+  ["M9", 11.08, 192.0], ["M9", 11.08, 196.0], ["M9", 11.08, 200.0], ["M9", 11.08, 204.0], ["M9", 11.08, 208.0],
+  ["M9", 11.08, 242.0], ["M9", 11.08, 246.0], ["M9", 11.08, 250.0], ["M9", 11.08, 254.0], ["M9", 11.08, 258.0],
+  ["M9", 11.08, 292.0], ["M9", 11.08, 296.0], ["M9", 11.08, 300.0], ["M9", 11.08, 304.0], ["M9", 11.08, 308.0],
+  ["M9", 11.08, 342.0], ["M9", 11.08, 346.0], ["M9", 11.08, 350.0], ["M9", 11.08, 354.0], ["M9", 11.08, 358.0],
+  ["M9", 61.08, 42.0], ["M9", 61.08, 46.0], ["M9", 61.08, 50.0], ["M9", 61.08, 54.0], ["M9", 61.08, 58.0],
+  ["M9", 61.08, 92.0], ["M9", 61.08, 96.0], ["M9", 61.08, 100.0], ["M9", 61.08, 104.0], ["M9", 61.08, 108.0],
+  ["M9", 61.08, 142.0], ["M9", 61.08, 146.0], ["M9", 61.08, 150.0], ["M9", 61.08, 154.0], ["M9", 61.08, 158.0],
+  ["M9", 61.08, 192.0], ["M9", 61.08, 196.0], ["M9", 61.08, 200.0], ["M9", 61.08, 204.0], ["M9", 61.08, 208.0],
+  ["M9", 61.08, 242.0], ["M9", 61.08, 246.0], ["M9", 61.08, 250.0], ["M9", 61.08, 254.0], ["M9", 61.08, 258.0],
+  ["M9", 61.08, 292.0], ["M9", 61.08, 296.0], ["M9", 61.08, 300.0], ["M9", 61.08, 304.0], ["M9", 61.08, 308.0],
+  ["M9", 61.08, 342.0], ["M9", 61.08, 346.0], ["M9", 61.08, 350.0], ["M9", 61.08, 354.0], ["M9", 61.08, 358.0],
+  ["M9", 111.08, 42.0], ["M9", 111.08, 46.0], ["M9", 111.08, 50.0], ["M9", 111.08, 54.0], ["M9", 111.08, 58.0],
+  ["M9", 111.08, 92.0], ["M9", 111.08, 96.0], ["M9", 111.08, 100.0], ["M9", 111.08, 104.0], ["M9", 111.08, 108.0],
+  ["M9", 111.08, 142.0], ["M9", 111.08, 146.0], ["M9", 111.08, 150.0], ["M9", 111.08, 154.0], ["M9", 111.08, 158.0],
+  ["M9", 111.08, 192.0], ["M9", 111.08, 196.0], ["M9", 111.08, 200.0], ["M9", 111.08, 204.0], ["M9", 111.08, 208.0],
+  ["M9", 111.08, 242.0], ["M9", 111.08, 246.0], ["M9", 111.08, 250.0], ["M9", 111.08, 254.0], ["M9", 111.08, 258.0],
+  ["M9", 111.08, 292.0], ["M9", 111.08, 296.0], ["M9", 111.08, 300.0], ["M9", 111.08, 304.0], ["M9", 111.08, 308.0],
+  ["M9", 111.08, 342.0], ["M9", 111.08, 346.0], ["M9", 111.08, 350.0], ["M9", 111.08, 354.0], ["M9", 111.08, 358.0],
+  ["M9", 161.08, 42.0], ["M9", 161.08, 46.0], ["M9", 161.08, 50.0], ["M9", 161.08, 54.0], ["M9", 161.08, 58.0],
+  ["M9", 161.08, 92.0], ["M9", 161.08, 96.0], ["M9", 161.08, 100.0], ["M9", 161.08, 104.0], ["M9", 161.08, 108.0],
+  ["M9", 161.08, 142.0], ["M9", 161.08, 146.0], ["M9", 161.08, 150.0], ["M9", 161.08, 154.0], ["M9", 161.08, 158.0],
+  ["M9", 161.08, 192.0], ["M9", 161.08, 196.0], ["M9", 161.08, 200.0], ["M9", 161.08, 204.0], ["M9", 161.08, 208.0],
+  ["M9", 161.08, 242.0], ["M9", 161.08, 246.0], ["M9", 161.08, 250.0], ["M9", 161.08, 254.0], ["M9", 161.08, 258.0],
+  ["M9", 161.08, 292.0], ["M9", 161.08, 296.0], ["M9", 161.08, 300.0], ["M9", 161.08, 304.0], ["M9", 161.08, 308.0],
+  ["M9", 161.08, 342.0], ["M9", 161.08, 346.0], ["M9", 161.08, 350.0], ["M9", 161.08, 354.0], ["M9", 161.08, 358.0],
+  ["M9", 211.08, 42.0], ["M9", 211.08, 46.0], ["M9", 211.08, 50.0], ["M9", 211.08, 54.0], ["M9", 211.08, 58.0],
+  ["M9", 211.08, 92.0], ["M9", 211.08, 96.0], ["M9", 211.08, 100.0], ["M9", 211.08, 104.0], ["M9", 211.08, 108.0],
+  ["M9", 211.08, 142.0], ["M9", 211.08, 146.0], ["M9", 211.08, 150.0], ["M9", 211.08, 154.0], ["M9", 211.08, 158.0],
+  ["M9", 211.08, 192.0], ["M9", 211.08, 196.0], ["M9", 211.08, 200.0], ["M9", 211.08, 204.0], ["M9", 211.08, 208.0],
+  ["M9", 211.08, 242.0], ["M9", 211.08, 246.0], ["M9", 211.08, 250.0], ["M9", 211.08, 254.0], ["M9", 211.08, 258.0],
+  ["M9", 211.08, 292.0], ["M9", 211.08, 296.0], ["M9", 211.08, 300.0], ["M9", 211.08, 304.0], ["M9", 211.08, 308.0],
+  ["M9", 211.08, 342.0], ["M9", 211.08, 346.0], ["M9", 211.08, 350.0], ["M9", 211.08, 354.0], ["M9", 211.08, 358.0],
+  ["M9", 261.08, 42.0], ["M9", 261.08, 46.0], ["M9", 261.08, 50.0], ["M9", 261.08, 54.0], ["M9", 261.08, 58.0],
+  ["M9", 261.08, 92.0], ["M9", 261.08, 96.0], ["M9", 261.08, 100.0], ["M9", 261.08, 104.0], ["M9", 261.08, 108.0],
+  ["M9", 261.08, 142.0], ["M9", 261.08, 146.0], ["M9", 261.08, 150.0], ["M9", 261.08, 154.0], ["M9", 261.08, 158.0],
+  ["M9", 261.08, 192.0], ["M9", 261.08, 196.0], ["M9", 261.08, 200.0], ["M9", 261.08, 204.0], ["M9", 261.08, 208.0],
+  ["M9", 261.08, 242.0], ["M9", 261.08, 246.0], ["M9", 261.08, 250.0], ["M9", 261.08, 254.0], ["M9", 261.08, 258.0],
+  ["M9", 261.08, 292.0], ["M9", 261.08, 296.0], ["M9", 261.08, 300.0], ["M9", 261.08, 304.0], ["M9", 261.08, 308.0],
+  ["M9", 261.08, 342.0], ["M9", 261.08, 346.0], ["M9", 261.08, 350.0], ["M9", 261.08, 354.0], ["M9", 261.08, 358.0],
+  ["M9", 311.08, 42.0], ["M9", 311.08, 46.0], ["M9", 311.08, 50.0], ["M9", 311.08, 54.0], ["M9", 311.08, 58.0],
+  ["M9", 311.08, 92.0], ["M9", 311.08, 96.0], ["M9", 311.08, 100.0], ["M9", 311.08, 104.0], ["M9", 311.08, 108.0],
+  ["M9", 311.08, 142.0], ["M9", 311.08, 146.0], ["M9", 311.08, 150.0], ["M9", 311.08, 154.0], ["M9", 311.08, 158.0],
+  ["M9", 311.08, 192.0], ["M9", 311.08, 196.0], ["M9", 311.08, 200.0], ["M9", 311.08, 204.0], ["M9", 311.08, 208.0],
+  ["M9", 311.08, 242.0], ["M9", 311.08, 246.0], ["M9", 311.08, 250.0], ["M9", 311.08, 254.0], ["M9", 311.08, 258.0],
+  ["M9", 311.08, 292.0], ["M9", 311.08, 296.0], ["M9", 311.08, 300.0], ["M9", 311.08, 304.0], ["M9", 311.08, 308.0],
+  ["M9", 311.08, 342.0], ["M9", 311.08, 346.0], ["M9", 311.08, 350.0], ["M9", 311.08, 354.0], ["M9", 311.08, 358.0],
+  ["M9", 361.08, 42.0], ["M9", 361.08, 46.0], ["M9", 361.08, 50.0], ["M9", 361.08, 54.0], ["M9", 361.08, 58.0],
+  ["M9", 361.08, 92.0], ["M9", 361.08, 96.0], ["M9", 361.08, 100.0], ["M9", 361.08, 104.0], ["M9", 361.08, 108.0],
+  ["M9", 361.08, 142.0], ["M9", 361.08, 146.0], ["M9", 361.08, 150.0], ["M9", 361.08, 154.0], ["M9", 361.08, 158.0],
+  ["M9", 361.08, 192.0], ["M9", 361.08, 196.0], ["M9", 361.08, 200.0], ["M9", 361.08, 204.0], ["M9", 361.08, 208.0],
+  ["M9", 361.08, 242.0], ["M9", 361.08, 246.0], ["M9", 361.08, 250.0], ["M9", 361.08, 254.0], ["M9", 361.08, 258.0],
+  ["M9", 361.08, 292.0], ["M9", 361.08, 296.0], ["M9", 361.08, 300.0], ["M9", 361.08, 304.0], ["M9", 361.08, 308.0],
+  ["M9", 361.08, 342.0], ["M9", 361.08, 346.0], ["M9", 361.08, 350.0], ["M9", 361.08, 354.0], ["M9", 361.08, 358.0],
+  ["M9", 411.08, 42.0], ["M9", 411.08, 46.0], ["M9", 411.08, 50.0], ["M9", 411.08, 54.0], ["M9", 411.08, 58.0],
+  ["M9", 411.08, 92.0], ["M9", 411.08, 96.0], ["M9", 411.08, 100.0], ["M9", 411.08, 104.0], ["M9", 411.08, 108.0],
+  ["M9", 411.08, 142.0], ["M9", 411.08, 146.0], ["M9", 411.08, 150.0], ["M9", 411.08, 154.0], ["M9", 411.08, 158.0],
+  ["M9", 411.08, 192.0], ["M9", 411.08, 196.0], ["M9", 411.08, 200.0], ["M9", 411.08, 204.0], ["M9", 411.08, 208.0],
+  ["M9", 411.08, 242.0], ["M9", 411.08, 246.0], ["M9", 411.08, 250.0], ["M9", 411.08, 254.0], ["M9", 411.08, 258.0],
+  ["M9", 411.08, 292.0], ["M9", 411.08, 296.0], ["M9", 411.08, 300.0], ["M9", 411.08, 304.0], ["M9", 411.08, 308.0],
+  ["M9", 411.08, 342.0], ["M9", 411.08, 346.0], ["M9", 411.08, 350.0], ["M9", 411.08, 354.0], ["M9", 411.08, 358.0],
+  ["M9", 461.08, 42.0], ["M9", 461.08, 46.0], ["M9", 461.08, 50.0], ["M9", 461.08, 54.0], ["M9", 461.08, 58.0],
+  ["M9", 461.08, 92.0], ["M9", 461.08, 96.0], ["M9", 461.08, 100.0], ["M9", 461.08, 104.0], ["M9", 461.08, 108.0],
+  ["M9", 461.08, 142.0], ["M9", 461.08, 146.0], ["M9", 461.08, 150.0], ["M9", 461.08, 154.0], ["M9", 461.08, 158.0],
+  ["M9", 461.08, 192.0], ["M9", 461.08, 196.0], ["M9", 461.08, 200.0], ["M9", 461.08, 204.0], ["M9", 461.08, 208.0],
+  ["M9", 461.08, 242.0], ["M9", 461.08, 246.0], ["M9", 461.08, 250.0], ["M9", 461.08, 254.0], ["M9", 461.08, 258.0],
+  ["M9", 461.08, 292.0], ["M9", 461.08, 296.0], ["M9", 461.08, 300.0], ["M9", 461.08, 304.0], ["M9", 461.08, 308.0],
+  ["M9", 461.08, 342.0], ["M9", 461.08, 346.0], ["M9", 461.08, 350.0], ["M9", 461.08, 354.0], ["M9", 461.08, 358.0],
+  ["M9", 511.08, 42.0], ["M9", 511.08, 46.0], ["M9", 511.08, 50.0], ["M9", 511.08, 54.0], ["M9", 511.08, 58.0],
+  ["M9", 511.08, 92.0], ["M9", 511.08, 96.0], ["M9", 511.08, 100.0], ["M9", 511.08, 104.0], ["M9", 511.08, 108.0],
+  ["M9", 511.08, 142.0], ["M9", 511.08, 146.0], ["M9", 511.08, 150.0], ["M9", 511.08, 154.0], ["M9", 511.08, 158.0],
+  ["M9", 511.08, 192.0], ["M9", 511.08, 196.0], ["M9", 511.08, 200.0], ["M9", 511.08, 204.0], ["M9", 511.08, 208.0],
+  ["M9", 511.08, 242.0], ["M9", 511.08, 246.0], ["M9", 511.08, 250.0], ["M9", 511.08, 254.0], ["M9", 511.08, 258.0],
+  ["M9", 511.08, 292.0], ["M9", 511.08, 296.0], ["M9", 511.08, 300.0], ["M9", 511.08, 304.0], ["M9", 511.08, 308.0],
+  ["M9", 511.08, 342.0], ["M9", 511.08, 346.0], ["M9", 511.08, 350.0], ["M9", 511.08, 354.0], ["M9", 511.08, 358.0],
+  ["M9", 561.08, 42.0], ["M9", 561.08, 46.0], ["M9", 561.08, 50.0], ["M9", 561.08, 54.0], ["M9", 561.08, 58.0],
+  ["M9", 561.08, 92.0], ["M9", 561.08, 96.0], ["M9", 561.08, 100.0], ["M9", 561.08, 104.0], ["M9", 561.08, 108.0],
+  ["M9", 561.08, 142.0], ["M9", 561.08, 146.0], ["M9", 561.08, 150.0], ["M9", 561.08, 154.0], ["M9", 561.08, 158.0],
+  ["M9", 561.08, 192.0], ["M9", 561.08, 196.0], ["M9", 561.08, 200.0], ["M9", 561.08, 204.0], ["M9", 561.08, 208.0],
+  ["M9", 561.08, 242.0], ["M9", 561.08, 246.0], ["M9", 561.08, 250.0], ["M9", 561.08, 254.0], ["M9", 561.08, 258.0],
+  ["M9", 561.08, 292.0], ["M9", 561.08, 296.0], ["M9", 561.08, 300.0], ["M9", 561.08, 304.0], ["M9", 561.08, 308.0],
+  ["M9", 561.08, 342.0], ["M9", 561.08, 346.0], ["M9", 561.08, 350.0], ["M9", 561.08, 354.0], ["M9", 561.08, 358.0],
+]

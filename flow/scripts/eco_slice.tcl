@@ -184,11 +184,20 @@ foreach port $unbuffered {
 # where it is, with a line in the report, and the clocks check judges it
 # again. The one named below sits on the gated data clock of the intake,
 # whose leaves all arrive about 79 ps before the mean.
+#
+# A register whose clock pin stands farther than far_limit from the driver
+# of its clock net moves the same way, whatever its arrival: the wire to it
+# sets its clock slew. The clocks check of the routed slice read 93.5 ps at
+# the typical corner, against 60 ps, at u_step.depth_error, which the tree
+# builder hung 69.7 um south of its leaf buffer on clknet_6_24__leaf_clk_regs
+# (full signoff run of the third pass); no other register of that build
+# stands more than 24 um from its clock driver.
 set port_register_names {
   u_intake.write_data[243]$_DFF_P_
 }
 set window 20.0
 set reach [expr {30 * $dbu}]
+set far_limit [expr {40 * $dbu}]
 set mean [mean_clock_arrival clk slow]
 set port_registers {}
 foreach name $port_register_names {
@@ -199,11 +208,32 @@ foreach name $port_register_names {
   if {$inst eq "NULL"} {
     utl::error FLW 9300 "No register $name in the routed slice."
   }
-  dict set port_registers $name $inst
+  dict set port_registers $name [list $inst port]
+}
+foreach inst [$block getInsts] {
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL" || [[$inst getMaster] isBlock]
+      || [string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set driver [[$clock_iterm getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$clock_iterm getAvgXY] found x y
+  set length [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  if {$length > $far_limit && ![dict exists $port_registers [$inst getName]]} {
+    dict set port_registers [$inst getName] [list $inst far]
+    line [format "far register: %s stands %.1f um from %s, the driver of its clock net %s" \
+      [plain [$inst getName]] [expr {$length / double($dbu)}] [plain [[$driver getInst] getName]] \
+      [[$clock_iterm getNet] getName]]
+  }
 }
 set moved 0
 set count 0
-dict for {name register} $port_registers {
+dict for {name entry} $port_registers {
+  lassign $entry register kind
   set clock_iterm [$register findITerm CLK]
   if {[$clock_iterm getNet] eq "NULL"} {
     continue
@@ -217,7 +247,7 @@ dict for {name register} $port_registers {
   }
   # A register already within the window of the mean stays as it is (the
   # clock tree stage delays early port registers from commit e3e280e).
-  if {abs([dict get $before slow] - $mean) <= $window} {
+  if {$kind eq "port" && abs([dict get $before slow] - $mean) <= $window} {
     line [format "port register: %s on %s, %.1f ps at the slow corner against a mean of %.1f ps, is within\
       %.0f ps of the mean; it stays" [plain $name] [$old_net getName] [dict get $before slow] $mean $window]
     continue
@@ -263,7 +293,7 @@ dict for {name register} $port_registers {
       set choice_sink [sta_pin $sink]
     }
   }
-  if {$choice eq "" && [dict get $before slow] >= $mean - $window} {
+  if {$choice eq "" && ($kind eq "far" || [dict get $before slow] >= $mean - $window)} {
     line [format "port register: %s on %s, %.1f ps at the slow corner against a mean of %.1f ps, has no leaf\
       of %s within %.0f ps of the mean and %.0f um; it stays" \
       [plain $name] [$old_net getName] [dict get $before slow] $mean [$root getName] $window \
@@ -347,7 +377,7 @@ dict for {name register} $port_registers {
   lappend moved_registers $register
   incr moved
 }
-line [format "port registers: %d named, %d moved" $count $moved]
+line [format "port and far registers: %d taken, %d moved" $count $moved]
 
 # SRAM clock pins on a leaf driver of their own
 # The macros' clock pins hang on leaves of the register tree. Each pin
@@ -411,15 +441,17 @@ foreach inst [$block getInsts] {
 }
 
 # setup by threshold swap
-# Only with ECO_SETUP_SWAP set. On the routed slice the swapped cells' wires
-# no longer reached their pins at sign-off: LVS read 11 nets open at the
+# On by default; ECO_SETUP_SWAP = 0 leaves it out. On the routed slice the
+# swapped cells' wires no longer reached their pins at sign-off when the
+# swap alone was made (ECO of the third pass): LVS read 11 nets open at the
 # four swapped cells (input541/A on M1 does not reach node_rsp_status[1],
 # and 10 more) and extraction left those nets without parasitics, although
 # the RVT and LVT views draw the same pins (compared for INVx1). The cause
 # was not read further; a likely one is that swapMaster renews the
 # instance's pins while the routed wires keep their ties to the old ones.
-# A swap therefore needs its cells' nets routed again.
-if {[env_var_exists_and_non_empty ECO_SETUP_SWAP]} {
+# Every net of a swapped cell is therefore routed again with the edited
+# nets below.
+if {![env_var_equals ECO_SETUP_SWAP 0]} {
   # A cell on a path short of the setup target at the slow corner changes
   # from its RVT to its LVT twin, which has the same outline and pins, so no
   # wire changes. Each round takes the worst path that still has an RVT cell
@@ -502,6 +534,15 @@ if {[env_var_exists_and_non_empty ECO_SETUP_SWAP]} {
       line [format "  %s back to RVT: %.1f ps of hold at its output" [plain [$inst getName]] [get_property $pin slack_min]]
     }
   }
+  # a cell swapped back has been swapped twice, so its nets count too
+  foreach inst $swapped_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend edited_nets $net
+      }
+    }
+  }
   set swapped_cells [lmap inst $swapped_cells { expr {$inst in $reverted ? [continue] : $inst} }]
   set setup_after [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
   line [format "setup swaps: %d cells to LVT; setup at the slow corner %.1f ps against a target of %.1f ps" \
@@ -511,7 +552,7 @@ if {[env_var_exists_and_non_empty ECO_SETUP_SWAP]} {
       [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
   }
 } else {
-  line "setup swaps: not run (ECO_SETUP_SWAP unset)"
+  line "setup swaps: not run (ECO_SETUP_SWAP = 0)"
 }
 
 # scan-enable nets routed afresh
