@@ -541,7 +541,12 @@ side for the half-line logic that muxes its column for all four slices, so only
 from the cache's north or south edge, not centered in its half, so that the
 centre band is about 128 um tall and free of SRAMs. The half-lines that pass
 between the halves then have the band's full width, and with the pairs centered
-the global route kept five times the overflow beside the columns.
+the global route kept five times the overflow beside the columns. The outer
+bank of each pair (banks 0 and 3) stands as drawn in the west column (R0) and
+mirrored in the east one (MY); the inner bank (banks 1 and 2) is turned over
+(MX and R180), so that its read pins face its pair's outer bank rather than the
+centre band, which took the global route's overflow beside the columns from
+1,458 to 627 gcells (cache runs K and L).
 
 Outline
 ~~~~~~~

@@ -37,7 +37,7 @@ array set pin_sides {
 }
 array set macro_orientation {
   rtu_slice {*u_ray_ram* R0 *u_stack_ram* R0 *u_trail_ram* R0}
-  rtu_node_cache {*data_lo* R0 *data_hi* MY *_tag* {R0 MY}}
+  rtu_node_cache {*bank[12]_data_lo* MX *bank[12]_data_hi* R180 *data_lo* R0 *data_hi* MY *_tag* {R0 MY}}
   rtu_top {*u_slice0* R0 *u_slice1* R0 *u_slice2* MY *u_slice3* MY *u_node_cache* R0}
 }
 # Rows keep the flow's macro halo: 2.16 um in the partitions, 1.08 um at the top.
