@@ -27,6 +27,14 @@ foreach {instance spef} $::env(PARASITICS) {
   }
 }
 
+# With a clock tree the SDC's port budgets take a reference pin at the
+# registers' mean clock arrival (at_mean_arrival), as in sign-off, only once
+# ::clock_tree_built is set; without it they count from an ideal clock at 0,
+# which read every input port's hold short by its register's whole clock
+# latency (first flat run on the routed build: -420.3 ps at FF).
+if {$::env(CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/rtu_top.$mode.sdc
 
 # The top's SDC has no SRAMs of its own. Inside the partitions their views are
@@ -63,7 +71,7 @@ note [format "flat %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.
   $mode $corner [expr {$setup_wns * 1e12}] [expr {$setup_tns * 1e12}] \
   [expr {$hold_wns * 1e12}] [expr {$hold_tns * 1e12}] $::env(CLOCKS)]
 foreach check {max min} {
-  set worst [lindex [find_timing_paths -path_delay $check -group_path_count 1] 0]
+  set worst [lindex [find_timing_paths -path_delay $check -group_path_count 1 -sort_by_slack] 0]
   if {$worst ne ""} {
     note [format "  worst %s path from %s to %s" [check_name $check] \
       [get_full_name [launch_pin $worst]] [get_full_name [$worst pin]]]
