@@ -621,13 +621,16 @@ if {$edited} {
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
   # The router can still stop on a pin without an access point (DRT-1231) on
-  # a net that was not edited. Such a net loses its wire as well, and the
-  # route runs again, at most four times in all.
+  # a net that was not edited. Each such net loses its wire as well, and the
+  # route runs again, at most four times in all. The router names several
+  # pins at once at times; every pin it has named so far is taken (the ECO
+  # run of the third pass took only the last one each time, and so stopped
+  # again on the first: g_slot[50].line[6]/SE after sum_2[0]/SI).
   set again {}
   for {set attempt 1} {1} {incr attempt} {
     foreach name $again {
       set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
-      if {[$net getWire] ne "NULL"} {
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         utl::info FLW 9302 "Wire of [$net getName] destroyed for the pin $name."
       }
@@ -637,12 +640,17 @@ if {$edited} {
       break
     }
     set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
-    set pin [lindex [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] end]
+    set named {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
+      if {$pin ni $again && $pin ni $named} {
+        lappend named $pin
+      }
+    }
     close $log
-    if {$attempt == 4 || ![string match *DRT-1231* $message] || $pin eq "" || $pin in $again} {
+    if {$attempt == 4 || ![string match *DRT-1231* $message] || ![llength $named]} {
       utl::error FLW 9303 "Detailed route stopped: $message"
     }
-    lappend again $pin
+    lappend again {*}$named
   }
   if {[check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]} {
     repair_antennas
