@@ -461,3 +461,13 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - 296
      - 25,704 / 4,698
      - ``third_pass.rst``
+   * - slice ECO of the third pass with the swap routed and the far register moved (commit 897738d)
+     - rtu_slice
+     - ECO detailed route, stopped by hand in its fourth attempt (DRT-1231 retries)
+     - +10.5 (before routing)
+     - -
+     - +1.4
+     - -
+     - 2,811 (attempt 3, second pass)
+     - -
+     - ``third_pass_checks.rst``

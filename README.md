@@ -26,7 +26,10 @@ come from that build unless a row says otherwise.
   pass (LVS, DRC, routing, IR drop, electrical, port skew, equivalence,
   gate-level bench, power 61.1 mW); failed: slack (setup -1.8 ps at SS on one
   input-to-SRAM path) and clocks (clock slew 93.5 ps at TT on 5 pins); open:
-  size.
+  size. An ECO for both (a threshold swap whose nets are routed again, and
+  the one far register moved to a leaf) did not finish its route: it stopped
+  on pins without access points and was stopped by hand
+  (`runs/third_pass_checks.rst`); the ECO database without edits stands.
 - `rtu_node_cache`: routed to GDS with 3,515 router markers left in its bank
   bands after seven passes. Full sign-off run with `--record`: SIGNOFF OPEN,
   20 checks pass; routing, DRC, LVS, slack, clocks, electrical and IR drop
@@ -38,9 +41,17 @@ come from that build unless a row says otherwise.
   (setup -313.2 ps, hold -25.8 ps with the flow's extraction). Its first
   full sign-off run had not finished when this was recorded; its misses so
   far are in `signoff/pending` and `runs/third_pass.rst`.
-- Flat timing on extracted parasitics has not been run on this build. The
-  partitions are not yet built to one insertion delay (slice 415 ps, cache
-  463 ps at SS).
+- Flat timing on sign-off's extracted parasitics, both modes at SS and FF
+  (`runs/third_pass_checks.rst`): func setup -313.2 ps at SS, +11.6 ps at FF;
+  hold -80.5 / -68.9 ps (func), -62.6 / -62.0 ps (scan_shift). Every partition
+  crossing misses the 30 ps skew limit (up to 204.1 ps at SS): the cache's
+  routed tree came out 58 ps later than the clock-tree stage the top was
+  balanced to, and the top's partition feeds were balanced on placement
+  parasitics. The partitions are not built to one insertion delay (slice
+  413.9 ps, cache 521.3 ps at SS after routing).
+- The own checks on the routed netlists pass: scan shift of every chain
+  (4 + 4 in the partitions, 22 at the top), four-state reset, targets and floorplan (after the
+  plan took in the cache's turned inner banks).
 
 Each figure below names its run; `runs/runs.rst` lists the runs with their
 commits, and `runs/` has their records.
@@ -59,8 +70,10 @@ commits, and `runs/` has their records.
 | utilization at floorplan | slice 52%, cache 46% | slice 51.3%, cache 46.4% at 120.96 um (a trial at 128.256 um read 43.7% and was reverted) | `make check-targets` (floorplan check) |
 | outline | 1.6 : 1, channels <= 12 um | 594.432 x 371.52 um (1.6000), strips 35.04 / 19.008 / 21.312 um (south, north, west and east); channels 11.904 and 11.880 um beside the cache, 12.000 um between slices | `make check-targets` on the placements of this pass |
 | SLVT share | <= 25% per level | 0% | `scripts/check_floorplan.tcl` |
-| scan | full scan, 4 chains per partition | every chain shifts its pattern in simulation: slice 4 chains of 4,238 to 4,239 flops (placed and routed netlists), cache 4 of 1,704 to 1,705, top 22 chains (79,136 flops with the partitions) | `make scan-shift` on the placed netlists; `CHECK_STAGE=final` on the routed slice (`runs/routing.rst`) |
-| control outputs known after reset | no X or Z | none unknown for 300 cycles after minimum resets | `make four-state` (Icarus) |
+| scan | full scan, 4 chains per partition | every chain shifts its pattern in simulation: slice 4 chains of 4,238 to 4,239 flops (placed and routed netlists), cache 4 of 1,704 to 1,705, top 22 chains (79,136 flops with the partitions) | `make scan-shift` on the placed netlists, and with `CHECK_STAGE=final` on the routed netlists of the third pass (`runs/third_pass_checks.rst`) |
+| flat timing, extracted, every mode and corner | WNS >= 0, hold >= 0 | func: setup -313.2 ps (SS), +11.6 ps (FF); hold -80.5 / -68.9 ps; scan_shift: setup met, hold -62.6 / -62.0 ps | `make flat-timing FLAT_SOURCE=signoff` on the sign-off runs of the third pass, `runs/third_pass_checks.rst` |
+| skew at partition crossings | < 30 ps | up to 204.1 ps at SS, 141.3 ps at FF (all ten crossings over); registers' mean arrival slices 653.7 to 686.4 ps, cache 802.7 ps, top 710.0 ps at SS | `make clock-check CLOCK_STAGE=6_final`, `runs/third_pass_checks.rst` |
+| control outputs known after reset | no X or Z | none unknown for 300 cycles after minimum resets | `make four-state` (Icarus), also on the routed netlists of the third pass |
 | mutants caught | 26 of 30, and 14 of 20 in control | slice 26 (16 of 20 in control), node cache 27 (20 of 20), top 28 (16 of 20) | CI trial run of commit 92def8e; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | lines / branches: top 98.93% / 96.90%, slice 98.01% / 94.85%, node cache 100% / 100% | `runs/coverage.rst` |
 | sign-off of the routed slice | SIGNOFF PASS | FAIL: 24 checks pass (LVS, DRC, routing, IR drop, electrical, port skew, equivalence, gate-level bench, power 61.1 mW); failed: slack (setup -1.8 ps at SS, one endpoint), clocks (clock slew 93.5 ps at TT on 5 pins); open: size (84,580 cells against 72,000) | full run with `--record` of the third pass, `runs/third_pass.rst` |
@@ -81,9 +94,9 @@ clocked up to 187 ps after the mean at FF at global route (run E), which leaves 
 repair does not close. Each partition's LEF covers its outline with
 obstructions, and the routed LEF of each partition equals its clock-tree
 views in this build (`scripts/check_views_match.sh`; the top's final stage
-runs it). The slice's ECO can swap RVT cells to LVT on short setup paths,
-but on the routed slice the swapped cells' wires no longer reached their
-pins at sign-off, so the swap is off until it routes those nets again. The
+runs it). The slice's ECO swaps RVT cells to LVT on short setup paths and
+routes the swapped cells' nets again (made alone, the swap left their wires
+short of their pins at sign-off); that ECO has not finished a route yet. The
 scan stitching names each scan-out buffer and its net alike; the final
 stage of the cache and the top, and the slice's ECO, rename the nets apart,
 since the netlist could not otherwise be read.
@@ -118,7 +131,7 @@ Icarus Verilog and Python 3 with NumPy; `make model` also needs Debian's `rumur`
 | `make place-rtu_slice` (and the other levels) | synthesis, floorplan and placement |
 | `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL` | clock tree, global route (the slice's fails on overflow; the cache and the top repair on a first route and route afresh in a second session, leaving the overflow to the detailed router), detailed route, fill and GDS; the top's synthesis needs the partitions' clock-tree views, its final stage their routed layouts |
 | `make views-LEVEL` | a partition's LEF and one Liberty view per corner from its clock-tree database, each corner in a session of its own: the views the top is laid out on |
-| `make eco-rtu_slice` | the scripted ECO on the routed slice (scan-enable split, scan-out port buffers, named port registers moved or delayed, SRAM clock pins on leaf copies; with `ECO_SCAN_ENABLE_AFRESH`, scan-enable nets routed afresh; with `ECO_SETUP_SWAP`, RVT to LVT swaps on short setup paths), which sign-off reads; with nothing to edit it neither places nor routes |
+| `make eco-rtu_slice` | the scripted ECO on the routed slice (scan-enable split, scan-out port buffers, named port registers and registers far from their clock driver moved or delayed, SRAM clock pins on leaf copies, RVT to LVT swaps on short setup paths with their nets routed again unless `ECO_SETUP_SWAP=0`; with `ECO_SCAN_ENABLE_AFRESH`, scan-enable nets routed afresh), which sign-off reads; with nothing to edit it neither places nor routes |
 | `make signoff` | every level to GDS, the `signoff run` of each level, and the own checks on the routed levels (hours, outside CI) |
 | `make abstract-LEVEL` | a partition's LEF and one Liberty view per corner from its routed database (the slice's from its ECO, `abstract-eco-rtu_slice`), each written in a session of its own; sign-off times the top on these, and the top's final stage runs only once their LEF equals the clock-tree views' (`scripts/check_views_match.sh`) |
 | `make bench-LEVEL` | `signoff run` on the bench and mutants of one level |
