@@ -471,3 +471,13 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - 2,811 (attempt 3, second pass)
      - -
      - ``third_pass_checks.rst``
+   * - top run E, full sign-off run with ``--record`` (settings of commits ded2bce and 897738d)
+     - rtu_top
+     - sign-off run (SIGNOFF FAIL: drc, clocks, levels; open: routing, IR, LVS, slack, electrical)
+     - -313.2 (extracted)
+     - -9,260
+     - -22.2
+     - 0
+     - 296 (router), 156 (DRC)
+     - 25,704 / 4,698
+     - ``third_pass_checks.rst``

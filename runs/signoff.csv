@@ -39,3 +39,24 @@ rtu_slice,setup_slack_ns,-0.001806
 rtu_slice,synth_cells,90796
 rtu_slice,timed_endpoints,69620
 rtu_slice,wire_length_um,609125
+rtu_top,bench_cycles,12315
+rtu_top,bench_latency_fill_to_done,35
+rtu_top,bench_latency_fill_to_leaf,34
+rtu_top,bench_latency_ray_to_done,34
+rtu_top,bench_latency_ray_to_leaf,33
+rtu_top,bench_latency_ray_to_miss,12
+rtu_top,bench_latency_update_to_done,14
+rtu_top,bench_visit_rate_pct,96.4
+rtu_top,cell_area_um2,4697.54
+rtu_top,core_area_um2,218762
+rtu_top,die_area_um2,220843
+rtu_top,excepted_endpoints,316
+rtu_top,exceptions,10
+rtu_top,hold_slack_ns,-0.022216
+rtu_top,max_delays_ns,1
+rtu_top,period_ns,1
+rtu_top,power_mw,322.725
+rtu_top,setup_slack_ns,-0.313223
+rtu_top,synth_cells,13277
+rtu_top,timed_endpoints,26788
+rtu_top,wire_length_um,948591

@@ -1,5 +1,5 @@
 Third pass: own checks on the routed build, flat timing, slice ECO, top sign-off
-===============================================================================
+================================================================================
 
 These runs follow ``third_pass.rst`` on the same build (``build/flow/LEVEL``
 of the third pass). Figures come from the logs and reports named beside
@@ -173,3 +173,56 @@ A top sign-off run that had flat timing's four sessions and an ir run
 beside it was stopped by the machine's memory limit (the kernel ended its LVS
 process at 41.6 GB) 37 minutes in; its items until then are those of the
 full run below.
+
+Top sign-off, full run (``signoff run signoff/rtu_top.toml -j 6 --record``)
+---------------------------------------------------------------------------
+
+On run E's final stage (the slice's ECO database without edits, the
+cache's routed database), with the settings of commits ded2bce and 897738d,
+alone on the machine: 1 h 33 min, of which DRC took 5,597 s over 456
+windows and LVS 1,933 s. **SIGNOFF FAIL**, 21 checks pass (lock, size,
+placement, structure, design, equivalence, crossings, grid, rtl,
+parasitics, corners, bench, constrained, exceptions, sdc, coverage,
+macros, gatesim, mutants, power 322.7 mW, goals).
+
+Failed:
+
+- drc: 156 markers in 10 rules (M8.S.5 64, M4.S.2 22, M8.L.1 19, M5.S.2
+  18, V4.S.1-2-3 16 and five more), nearly all in the south-east leaf
+  lanes at x 586 to 590 um, y 20 to 27 um, where the router left its
+  markers; a few at (238.3, 139 to 140) and (335.5, 247.0) um;
+- clocks: clock slew 254.6 ps at TT on 89 of 4,504 pins, worst
+  ``u_done_merge/g_source[0].write_q[0]``, which the tree builder hung on
+  ``clknet_3_1_0_clock_trunk_39_net`` 123.9 um from its driver (read in the
+  final database); port skew 59.8 ps (SS), 73.1 ps (TT), 84.9 ps (FF)
+  against 50 ps;
+- levels: the slice's own run fails and the cache's is open.
+
+Open, each with its row in ``signoff/pending``: routing (296 markers), IR
+drop (4.427% and 3.952% at the bumps), LVS (17 shorts), slack (setup
+-313.2 ps at SS, -92.8 ps at TT; hold -22.2 ps at FF, -12.5 ps at SS),
+electrical (slew over 320 ps on 328 pins at SS, worst 992.2 ps at
+``u_slice3/ray_data[232]``). The record check wrote 21 figures to
+``runs/signoff.csv``. The rows for drc, clocks and levels were added after
+this run, so a run now reads them as open.
+
+CI
+--
+
+A trial of ``.ci/run`` on a fresh clone of commit 09f00a9 with an empty
+HOME passed every step in 33 minutes, beside the top's sign-off run (its
+DRC). The commits after it change the pending list and records only.
+
+What is open after this record
+------------------------------
+
+- Slice: the ECO above, to be run again with its retry mended; it carries
+  the setup path (-1.8 ps) and the clock slew at ``u_step.depth_error``.
+- Cache: the bank bands (route, DRC, LVS), routed timing and slew, port
+  skew, IR drop; its routed tree 58 ps later than its clock-tree stage.
+- Top: the long crossings (setup, slew), hold at the input ports, its
+  clock tree (registers hung far on trunk nets, port skew), the partitions'
+  clock balance (crossing skew up to 204 ps), IR drop into the slices, the
+  south-east corner's markers and shorts.
+- Partitions not built to one insertion delay; no sign-off configuration
+  with ``[frozen]`` for the bank-select ECO yet.

@@ -16,8 +16,10 @@ hardened traversal slice `rtu_slice`, one hardened node cache `rtu_node_cache`
 an RTL change needs a reason from a report, a review or a failing test, written
 in its commit. The RTL is complete at full size and passes its testbench, with
 mutants and coverage over their bars at every level. Every level was rebuilt
-from synthesis in the third pass (`runs/third_pass.rst`); the figures here
-come from that build unless a row says otherwise.
+from synthesis in the third pass (`runs/third_pass.rst`), and every level
+has a GDS and a full sign-off run of that build (`runs/third_pass_checks.rst`
+for the top, flat timing and the own checks); the figures here come from that
+build unless a row says otherwise.
 
 - `rtu_slice`: routed to GDS (0 router markers) with the former ECO fixes
   moved into placement and the clock tree (scan-out port buffers, SRAM clock
@@ -35,12 +37,16 @@ come from that build unless a row says otherwise.
   20 checks pass; routing, DRC, LVS, slack, clocks, electrical and IR drop
   stay open, each with its row in `signoff/pending`.
 - `rtu_top`: run E laid out on this build's partition views, detour buffers
-  spread along the cache: global route without overflow (setup -206.6 ps at
-  SS), detailed route through six passes to 296 violations in the south-east
-  corner (run D had stalled in its first pass), final stage and GDS
-  (setup -313.2 ps, hold -25.8 ps with the flow's extraction). Its first
-  full sign-off run had not finished when this was recorded; its misses so
-  far are in `signoff/pending` and `runs/third_pass.rst`.
+  spread along the cache: global route without overflow, detailed route
+  through six passes to 296 violations in the south-east corner, final
+  stage and GDS. Full sign-off run with `--record`
+  (`runs/third_pass_checks.rst`): SIGNOFF FAIL, 21 checks pass (equivalence,
+  crossings, structure, gate-level bench, coverage, mutants, power 322.7 mW
+  among them); failed: DRC (156 markers, nearly all in the south-east leaf
+  lanes), clocks (clock slew 254.6 ps, port skew up to 84.9 ps) and levels
+  (the slice's run fails); open: routing, IR drop (4.427% at the M9 bumps),
+  LVS (17 shorts), slack (setup -313.2 ps at SS, hold -22.2 ps at FF) and
+  electrical (slew 992.2 ps).
 - Flat timing on sign-off's extracted parasitics, both modes at SS and FF
   (`runs/third_pass_checks.rst`): func setup -313.2 ps at SS, +11.6 ps at FF;
   hold -80.5 / -68.9 ps (func), -62.6 / -62.0 ps (scan_shift). Every partition
@@ -78,7 +84,7 @@ commits, and `runs/` has their records.
 | coverage | 90% of lines and branches | lines / branches: top 98.93% / 96.90%, slice 98.01% / 94.85%, node cache 100% / 100% | `runs/coverage.rst` |
 | sign-off of the routed slice | SIGNOFF PASS | FAIL: 24 checks pass (LVS, DRC, routing, IR drop, electrical, port skew, equivalence, gate-level bench, power 61.1 mW); failed: slack (setup -1.8 ps at SS, one endpoint), clocks (clock slew 93.5 ps at TT on 5 pins); open: size (84,580 cells against 72,000) | full run with `--record` of the third pass, `runs/third_pass.rst` |
 | sign-off of the node cache | SIGNOFF PASS | OPEN: 20 checks pass (gatesim, equivalence, electrical scan-out buffers among them); open, each listed: routing and DRC (3,515 router markers, 142 DRC markers), LVS (232 shorts), slack (setup -76.5 ps at SS, hold -25.1 ps at FF), electrical (695.8 ps slew), clocks (port skew 67.2 ps), IR drop (1.396%) | sign-off run 2 of the third pass, with `--record`, `runs/third_pass.rst` |
-| sign-off of the top | SIGNOFF PASS | first full run (third pass, run E) not finished at this record: failed so far structure (5 unread inputs), crossings (79 clk/reg_clk crossings without an entry), routing (296 markers), LVS (17 shorts), IR drop (3.47% against 2%); a timing-only run read setup -313.2 ps at SS, hold -22.2 ps at FF, slew 992.2 ps; equivalence, gate-level bench, power, coverage pass | `runs/third_pass.rst` |
+| sign-off of the top | SIGNOFF PASS | FAIL: 21 checks pass; failed drc (156 markers), clocks (clock slew 254.6 ps at TT, port skew 84.9 ps at FF), levels (the slice's run fails); open, each listed: routing (296 markers), IR drop (4.427% VSS, 3.952% VDD at the M9 bumps), LVS (17 shorts), slack (setup -313.2 ps at SS, hold -22.2 ps at FF), electrical (992.2 ps slew) | full run with `--record` of the third pass, `runs/third_pass_checks.rst` |
 | ECO (XOR bank select) | netlist equivalent, instances reported | not started | - |
 
 Open items with their figures are listed in `signoff/pending`. Beyond those, the
@@ -145,8 +151,9 @@ Icarus Verilog and Python 3 with NumPy; `make model` also needs Debian's `rumur`
 Trials of the CI command on fresh clones of commits 92def8e, f05ec53, 2ad5ae0,
 69b1e4e and 0e7610c, with an empty HOME, passed every step in 36, 33, 32, 32 and
 37 minutes on this machine (the last beside two flow runs); a trial on commit
-95f4807 passed in 35 minutes beside two sign-off runs (the commits after it
-change the top's scan-shift constraints, records and the pending list): about 20 for the bench and
+95f4807 passed in 35 minutes beside two sign-off runs, and one on commit
+09f00a9 in 33 minutes beside the top's sign-off run (the commits after it
+change records and the pending list only): about 20 for the bench and
 mutants of the three levels side by side, and the rest for the slice's synthesis
 and global placement, the node cache's synthesis, the early views and checks, and
 the floorplan check. The own scripts of `scripts/checks.mk` and the flow beyond
