@@ -165,7 +165,12 @@ full pass (18 minutes). The third attempt routed two passes (2,882 and
 2,811 violations, 35 GB at its peak) and stopped in its third on two more
 pins. The run was stopped by hand in its fourth attempt, so that the top's
 sign-off run, whose LVS needs about 42 GB, could have the machine. Commit
-08687c5 makes each retry take every pin named so far; it has not been run.
+08687c5 makes each retry take every pin named so far. A rerun with it
+(``make eco-rtu_slice FLOW_CORES=10``, after the top's sign-off run) stopped
+in its first attempt on the same two pins, and its retry took both
+(``FLW-9302`` twice in ``6_eco.log``); its second attempt was at 40% of its
+first pass (1,383 violations) when it was stopped by hand at the end of the
+working session, so the mended retry has not yet finished a route.
 The ECO database of the first ECO of this pass (no edits) stands, and the
 top and its sign-off read it.
 
