@@ -25,3 +25,8 @@ uncertainty_ns = [0.008, 0.030]
 [power]
 macro_mw."fakeram7_64x256" = 2.0
 macro_mw."fakeram7_64x28" = 0.4
+
+# outline at 46% utilization at the start of placement (120.96 x 317.472 um)
+[[goal]]
+figure = "die_area_um2"
+max = 38500

@@ -90,3 +90,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_visit_rate_pct"
 min = 75
+
+# outline: partitions at their utilization, 12 um channels, 1.6 : 1 (594.432 x 371.52 um)
+[[goal]]
+figure = "die_area_um2"
+max = 221000
