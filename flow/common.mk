@@ -86,6 +86,7 @@ export CLOCK_SRAM_MASTERS = fakeram7_* fakeregfile_*
 export SETUP_SLACK_MARGIN = 5
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+export CLOCK_SINK_REACH = 40
 
 # routing
 export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/supplies.tcl

@@ -18,6 +18,14 @@ export PDN_TCL = $(SCRIPTS)/pdn_slice.tcl
 export PLACE_DENSITY = 0.62
 
 # clock tree
+# Both partitions are built to one mean register arrival at the slow
+# corner, which the top's trunk is balanced to. The slice's own tree is the
+# faster one (415.3 ps at its clock-tree stage, 413.9 ps routed), so it
+# takes buffers at its root.
+export CLOCK_INSERTION_TARGET = 470
+# Setup repair keeps 20 ps, because the routed slice lost up to 7 ps
+# against its global route and one path ended 1.8 ps short.
+export SETUP_SLACK_MARGIN = 20
 # Port registers clocked more than 25 ps before the mean take delay buffers
 # on their clock pins, against the clocks check's 50 ps (5% of the period).
 export CLOCK_PORT_EARLY_LIMIT = 25

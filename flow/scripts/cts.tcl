@@ -80,6 +80,52 @@ while {[llength $pending]} {
   lappend taps $net $driver {*}[lrange [$driver getAvgXY] 1 2]
 }
 
+# Far registers
+# The tree builder can hang a register far from the buffer that drives it
+# (u_step.depth_error 69.7 um from its leaf in the routed slice), and the
+# long branch then breaks the clock slew limit at that register and its
+# neighbours. With CLOCK_SINK_REACH set, a register further than that from
+# its driver moves to the leaf whose driver is nearest to it.
+if {[env_var_exists_and_non_empty CLOCK_SINK_REACH]} {
+  set reach [expr {$::env(CLOCK_SINK_REACH) * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  foreach {net leaf_x leaf_y} $leaves {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm getIoType] ne "INPUT" || [string match BUF* $master] || [string match ICG* $master]} {
+        continue
+      }
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$length <= $reach} {
+        continue
+      }
+      set nearest $net
+      set distance $length
+      foreach {other other_x other_y} $leaves {
+        set other_length [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$other_length < $distance} {
+          set nearest $other
+          set distance $other_length
+        }
+      }
+      if {$nearest eq $net} {
+        utl::warn FLW 9210 [format "Register %s lies %.1f um from its clock driver, and no leaf is nearer." \
+          [$inst getName] [expr {$length / double([$block getDbUnitsPerMicron])}]]
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $nearest
+      incr moved
+      utl::info FLW 9211 [format "Register %s moves from %s (%.1f um) to %s (%.1f um)." [$inst getName] \
+        [$net getName] [expr {$length / double([$block getDbUnitsPerMicron])}] [$nearest getName] \
+        [expr {$distance / double([$block getDbUnitsPerMicron])}]]
+    }
+  }
+  utl::info FLW 9212 "$moved registers moved to a nearer leaf."
+}
+
 # Each SRAM clock pin goes onto the nearest leaf. With CLOCK_SRAM_ADVANCE
 # set, each gets a buffer of its own instead, fed from the net within
 # CLOCK_SRAM_REACH whose arrival at the slow corner, plus the buffer's
@@ -221,14 +267,21 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Both partitions are brought to one insertion delay, which the top
-# balances its strips to. A shorter tree gets buffers at its root.
+# balances its strips to. A shorter tree gets buffers on its clock pin's
+# net, placed among that net's loads (the tree's root buffers). Placed at
+# the pin, a buffer made the slice's tree faster (386.1 ps), since it
+# drove the wire to the root buffers better than the pin's driver does.
 if {[env_var_exists_and_non_empty CLOCK_INSERTION_TARGET]} {
   set target $::env(CLOCK_INSERTION_TARGET)
   set mean [mean_clock_arrival clk slow]
+  utl::info FLW 9201 [format "Mean arrival %.1f ps against %.1f ps before root buffers." $mean $target]
+  set loads [lmap iterm [[[$block findBTerm clk] getNet] getITerms] { lrange [$iterm getAvgXY] 1 2 }]
+  set root_x [expr {[tcl::mathop::+ {*}[lmap xy $loads { lindex $xy 0 }]] / [llength $loads] / double($dbu)}]
+  set root_y [expr {[tcl::mathop::+ {*}[lmap xy $loads { lindex $xy 1 }]] / [llength $loads] / double($dbu)}]
   set step 0.0
   while {$target - $mean > $step / 2} {
-    set root [[$block findBTerm clk] getNet]
-    insert_buffer -buffer_cell $::env(CLOCK_TREE_BUFFER) -net [$root getName] -buffer_name clock_delay
+    insert_buffer -buffer_cell $::env(CLOCK_TREE_BUFFER) -net [[[$block findBTerm clk] getNet] getName] \
+      -buffer_name clock_delay -location [list $root_x $root_y]
     detailed_placement
     estimate_parasitics -placement
     set step [expr {[mean_clock_arrival clk slow] - $mean}]
