@@ -266,8 +266,10 @@ Leaf queue, updates and completion
 The leaf queue has eight entries, and a step may write up to four leaf requests. A
 step that cannot place all of them, or whose slot's leaf count would pass 63, is
 dropped and the slot asks for the same node again. East back-pressure therefore
-stops issue without losing work, and the traversal step never stalls after an
-answer.
+holds a ray's progress without losing work, and the traversal step never stalls
+after an answer. Note that issue does not stop: the slot keeps asking for the same
+node, so node requests, box tests and NODE_VISITS go on while no leaf leaves (the
+backpressure test held both lanes for 2,000 cycles and saw 2,324 dropped steps).
 
 Both update lanes are broadcast to every slice. Each slice matches the ray ID
 against its busy slots. An update without the hit bit releases one leaf at once. A
@@ -278,7 +280,8 @@ already on their way into it and 8 more would exceed 16 entries, because updates
 keep arriving for a few cycles after ``tmax_ready`` falls. An update that matches
 no busy slot is dropped. A slot whose traversal has ended and whose leaf count is
 zero presents its completion, and is freed, with its slot credit returned, when the
-top takes the completion.
+completion leaves the slice for the top's completion merge, a few cycles before the
+transfer at ``done_valid``.
 
 Leaf lanes
 ~~~~~~~~~~
@@ -459,8 +462,8 @@ reset          minimum length            what sets the length
 The top takes ``rst_n`` into a register for each partition and strip, all loaded
 at the same edge, so the core enters reset at the second rising edge that samples
 ``rst_n`` low and leaves it one edge after ``rst_n`` is sampled high again. A
-transfer in the first cycle of ``rst_n`` is accepted as in any other cycle and then
-cleared with the rest of the traffic in flight.
+transfer at either of the first two edges that sample ``rst_n`` low is accepted as
+in any other cycle and then cleared with the rest of the traffic in flight.
 
 ``rst_n`` alone clears every slot, so rays in flight are dropped without a
 completion, and clears the cache, the credits and the registers (ROOT, STATUS and
@@ -532,21 +535,55 @@ roughly 9,200 cells sit in its four strips, which are sized by their wiring rath
 than their cells.
 
 The slices set the die's height: two of them and the channel between them make
-2 x 152.736 + 12.0 = 317.472 um, which the cache column matches. The cache's own
-stack of four data SRAMs per column (187.2 um) and its centre band (allocator, miss
-entries, the four tag SRAMs) fit well inside that. Across, the two back-to-back
-SRAM columns take 66.5 um of the cache's 120.96, which leaves about 27 um on each
-side for the half-line logic that muxes its column for all four slices, so only
-2 x 256 bits per direction cross the columns. Each pair of banks stands 10 um
-from the cache's north or south edge, not centered in its half, so that the
-centre band is about 128 um tall and free of SRAMs. The half-lines that pass
-between the halves then have the band's full width, and with the pairs centered
-the global route kept five times the overflow beside the columns. The outer
-bank of each pair (banks 0 and 3) stands as drawn in the west column (R0) and
-mirrored in the east one (MY); the inner bank (banks 1 and 2) is turned over
-(MX and R180), so that its read pins face its pair's outer bank rather than the
-centre band, which took the global route's overflow beside the columns from
-1,458 to 627 gcells (cache runs K and L).
+2 x 152.736 + 12.0 = 317.472 um, which the cache column matches.
+
+Node-cache floorplan
+~~~~~~~~~~~~~~~~~~~~
+
+Inside the cache, the eight data SRAMs (33.25 x 46.8 um each) stand in two blocks
+of four. The low halves of all four banks form the north block and the high halves
+the south block, so that every slice's low half-line is muxed in the north and its
+high half-line in the south. In each block the west column is mirrored (MY) and
+the east column drawn as is (R0), so the pins of all four SRAMs face a 32.3 um
+centre channel. Banks 0 and 1 form the outer row, 10 um from the cache's edge, and
+banks 2 and 3 the inner row, 5.4 um further in. The crossbar first merges banks 0
+and 1 and banks 2 and 3 of each half (``rtu_cache_half``), and those pairs now
+face each other across the channel at the same heights. The columns stand 10 um
+inside the cache's west and east edges, which leaves strips there for the slices'
+port registers. The four tag SRAMs sit at the centre, in a band 97 um tall between
+the two blocks that also holds the queues, the allocator, the lookups and the miss
+entries.
+
+The earlier arrangement put each half-line column back to back in the middle and
+its logic in 27 um strips beside it. Every bank's half-line then had to run north
+or south past the other bank pair to reach two of the four slices, on M3 and M5
+in those strips, and the global route held 627 overflowing gcells there (M3 at
+67% overall). The floorplan above was sized instead from a count of the bits that
+cross each cut and of the vertical or horizontal tracks left at that cut, after
+the SRAMs (which block M1 to M4) and the power straps. The count takes M3 at
+0.036 um and M5 at 0.048 um for vertical wires, M2 (seven tracks a 0.27 um row),
+M4 at 0.048 um and M6 at 0.064 um for horizontal ones, with M5 straps taking 9%
+of M5 at their 3.24 um pitch and M6 straps 13% of M6.
+
+====================================  ======  ======  =====  ==========================
+cut                                   tracks  bits    use    bits counted
+====================================  ======  ======  =====  ==========================
+centre line, 118.8 um across          4,740   1,380   29%    low answers of slices 1
+                                                             and 3, high answers of
+                                                             slices 0 and 2, high fill
+                                                             half, requests
+between the rows of a block           3,705   1,800   49%    one pair merge per slice
+                                                             and bit, fill to the inner
+                                                             row, passing fill half,
+                                                             answers above the cut
+west column of a block, 157.7 um      4,300   550     13%    one slice's answers and
+                                                             requests to its pins
+====================================  ======  ======  =====  ==========================
+
+Between the rows, the free layers are M3 and M5 in the channel and the two strips
+(2,444 tracks) and M5 over the two SRAMs of the row (1,261 after the straps). Every cut stays
+under the 70% that the plan allows. The slices' cache-port pins keep their places,
+so the slices need no new floorplan.
 
 Outline
 ~~~~~~~

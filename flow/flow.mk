@@ -50,11 +50,12 @@ FLOW_SETTINGS = $(FLOW_ROOT)/flow/common.mk $(FLOW_ROOT)/flow/$*/config.mk
 FLOW_HOOK = $(foreach name,$(1),$(FLOW_ROOT)/flow/scripts/$(name).tcl)
 # Each level's floorplan counts its own pin, macro and grid scripts only.
 FLOW_LEVEL_SCRIPTS_rtu_slice := pins_slice macros_slice pdn_slice
-FLOW_LEVEL_SCRIPTS_rtu_node_cache := pins_cache macros_cache pdn_partition
+FLOW_LEVEL_SCRIPTS_rtu_node_cache := pins_cache macros_cache pdn_cache
 FLOW_LEVEL_SCRIPTS_rtu_top := pins_top macros_top pdn_top
 FLOW_FLOORPLAN_HOOKS = $(call FLOW_HOOK,layer_rc scan_replace pins tapcell $(FLOW_LEVEL_SCRIPTS_$*))
 FLOW_GLOBAL_HOOKS = $(call FLOW_HOOK,layer_rc port_registers global_place_post scan_stitch \
-  $(if $(filter rtu_top,$*),global_place_pre_top global_place_top))
+  $(if $(filter rtu_top,$*),global_place_pre_top global_place_top) \
+  $(if $(filter rtu_node_cache,$*),global_place_cache spare_cells_cache))
 FLOW_PLACE_HOOKS = $(call FLOW_HOOK,layer_rc supplies report_place save_image)
 FLOW_CTS_HOOKS = $(call FLOW_HOOK,layer_rc cts timing_summary $(if $(filter rtu_top,$*),clock_trunk_top))
 FLOW_ROUTE_HOOKS = $(call FLOW_HOOK,layer_rc supplies report_route timing_summary \

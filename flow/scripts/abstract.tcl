@@ -23,20 +23,13 @@ source $::env(LAYER_PARASITICS_FILE)
 set out [expr {[env_var_exists_and_non_empty VIEWS_DIR] ? $::env(VIEWS_DIR) : $::env(RESULTS_DIR)}]
 file mkdir $out
 
-# write_timing_model would count the clock port's driver into every arc, so
-# the clock ports get none here.
+# write_timing_model counts a port's driving cell into every arc from it,
+# while the top times its own driver. With the BUFx2 of the SDC on the data
+# inputs, the slice's views read setup up to 113 ps long and hold up to
+# 113 ps short at SS (node_rsp_slot[2]), which hid hold misses at the top.
+# So no port gets a driving cell here.
 unset -nocomplain ::env(FLOW_SCAN_EN_FREE)
-rename ::set_driving_cell ::sdc_set_driving_cell
-proc ::set_driving_cell {args} {
-  set clock_ports [lmap clock [all_clocks] { get_full_name [lindex [get_property $clock sources] 0] }]
-  set ports {}
-  foreach port [lindex $args end] {
-    if {[get_full_name $port] ni $clock_ports} {
-      lappend ports $port
-    }
-  }
-  sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
-}
+proc ::set_driving_cell {args} {}
 set ::clock_tree_built [expr {$routed || $from_tree}]
 read_sdc $::env(SDC_FILE)
 

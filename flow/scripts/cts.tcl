@@ -292,6 +292,7 @@ if {[env_var_exists_and_non_empty CLOCK_INSERTION_TARGET]} {
     }
   }
   global_connect
+  estimate_parasitics -placement
 }
 
 # Registers on port paths clocked early

@@ -1,16 +1,16 @@
-# Node-cache macros: data SRAMs in two columns back to back in the middle, low
-# halves west (pins west) and high halves east (mirrored, pins east); banks 0
-# and 1 in the north half, 2 and 3 in the south half; tag SRAMs in the center
-# band, even banks west and odd banks east
+# Node-cache macros: low halves of the four banks in the north half, high
+# halves in the south half, each half a 2 x 2 block around a centre channel
+# that both columns face; tag SRAMs in the centre band
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
-set middle [expr {double([$core xMin] + [$core xMax]) / 2 / $dbu}]
+set middle [expr {($core_left + $core_right) / 2}]
 set center [expr {($core_bottom + $core_top) / 2}]
-set half_height [expr {($core_top - $core_bottom) / 2}]
 
 set data {}
 set tags {}
@@ -34,47 +34,30 @@ proc size_of {inst} {
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
-# Each half holds two banks, stacked. With CACHE_SRAM_END_GAP set, each pair
-# stands that far from the cache's north or south edge, which leaves the centre
-# band wide for the lines that cross between the halves; otherwise the pair
-# is centered in its half.
+# data SRAMs
+# The west column is mirrored (MY) and the east one drawn as is (R0), so
+# that every data SRAM's pins face the centre channel. Banks 0 and 1 form
+# the outer row of each half and banks 2 and 3 the inner row, so that the
+# crossbar's pair merges (banks 0 and 1, banks 2 and 3) run straight across
+# the channel between two SRAMs whose pins stand at the same heights.
 lassign [size_of [dict get $data 0 lo]] width height
-set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
-set track_origin [lindex [$m4_grid getGridY] 0]
-set track_step [expr {[lindex [$m4_grid getGridY] 1] - $track_origin}]
-foreach bank {0 1 2 3} {
-  set half_bottom [expr {$bank < 2 ? $center : $core_bottom}]
-  set y [expr {$half_bottom + ($half_height - 2 * $height) / 2 + ($bank % 2 ? 0 : $height)}]
-  if {[env_var_exists_and_non_empty CACHE_SRAM_END_GAP]} {
-    set gap $::env(CACHE_SRAM_END_GAP)
-    if {$bank < 2} {
-      set y [expr {$core_top - $gap - 2 * $height + ($bank % 2 ? 0 : $height)}]
+set strip $::env(CACHE_SRAM_STRIP)
+set end_gap $::env(CACHE_SRAM_END_GAP)
+set row_gap $::env(CACHE_SRAM_ROW_GAP)
+set west [expr {$core_left + $strip}]
+set east [expr {$core_right - $strip - $width}]
+foreach half {lo hi} {
+  foreach bank {0 1 2 3} {
+    set row [expr {$bank < 2 ? 0 : 1}]
+    set offset [expr {$end_gap + $row * ($height + $row_gap)}]
+    set y [expr {$half eq "lo" ? $core_top - $offset - $height : $core_bottom + $offset}]
+    set inst [dict get $data $bank $half]
+    if {$bank % 2} {
+      place_macro -macro_name [$inst getName] -location [list $east $y] -orientation R0
     } else {
-      set y [expr {$core_bottom + $gap + ($bank % 2 ? 0 : $height)}]
+      place_macro -macro_name [$inst getName] -location [list $west $y] -orientation MY
     }
   }
-  if {[env_var_exists_and_non_empty CACHE_SRAM_FLIP_INNER] && $bank in {1 2}} {
-    foreach half {lo hi} left [list [expr {$middle - $width}] $middle] orient {MX R180} {
-      set inst [dict get $data $bank $half]
-      $inst setOrient $orient
-      $inst setLocation 0 0
-      set box [$inst getBBox]
-      $inst setLocation [expr {round($left * $dbu) - [$box xMin]}] [expr {round($y * $dbu) - [$box yMin]}]
-
-      # The turned bank's pins come off the M4 tracks (detailed route found
-      # no path to them), so the bank moves onto the nearest track away from
-      # its pair's outer bank.
-      set pin [[$inst findITerm "rd_out\[0\]"] getBBox]
-      set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-      set off [expr {($pin_y - $track_origin) % $track_step}]
-      set shift [expr {$bank == 1 ? -$off : ($off ? $track_step - $off : 0)}]
-      set location [$inst getLocation]
-      $inst setLocation [lindex $location 0] [expr {[lindex $location 1] + $shift}]
-    }
-    continue
-  }
-  place_macro -macro_name [[dict get $data $bank lo] getName] -location [list [expr {$middle - $width}] $y] -orientation R0
-  place_macro -macro_name [[dict get $data $bank hi] getName] -location [list $middle $y] -orientation MY
 }
 
 # tags: banks 0 and 1 above the center line, 2 and 3 below it
