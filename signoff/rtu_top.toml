@@ -81,90 +81,90 @@ reason = "read data is written in the cycle before acknowledge rises and held un
 # 16 um pad; written by scripts/bump_sources.py, which says how
 [power]
 sources.VDD = [
-  ["M9", 13.08, 17.0], ["M9", 13.08, 21.0], ["M9", 13.08, 25.0], ["M9", 13.08, 29.0], ["M9", 13.08, 33.0],
-  ["M9", 13.08, 67.0], ["M9", 13.08, 71.0], ["M9", 13.08, 75.0], ["M9", 13.08, 79.0], ["M9", 13.08, 83.0],
-  ["M9", 13.08, 117.0], ["M9", 13.08, 121.0], ["M9", 13.08, 125.0], ["M9", 13.08, 129.0], ["M9", 13.08, 133.0],
-  ["M9", 13.08, 167.0], ["M9", 13.08, 171.0], ["M9", 13.08, 175.0], ["M9", 13.08, 179.0], ["M9", 13.08, 183.0],
-  ["M9", 13.08, 217.0], ["M9", 13.08, 221.0], ["M9", 13.08, 225.0], ["M9", 13.08, 229.0], ["M9", 13.08, 233.0],
-  ["M9", 13.08, 267.0], ["M9", 13.08, 271.0], ["M9", 13.08, 275.0], ["M9", 13.08, 279.0], ["M9", 13.08, 283.0],
-  ["M9", 13.08, 317.0], ["M9", 13.08, 321.0], ["M9", 13.08, 325.0], ["M9", 13.08, 329.0], ["M9", 13.08, 333.0],
-  ["M9", 63.08, 17.0], ["M9", 63.08, 21.0], ["M9", 63.08, 25.0], ["M9", 63.08, 29.0], ["M9", 63.08, 33.0],
-  ["M9", 63.08, 67.0], ["M9", 63.08, 71.0], ["M9", 63.08, 75.0], ["M9", 63.08, 79.0], ["M9", 63.08, 83.0],
-  ["M9", 63.08, 117.0], ["M9", 63.08, 121.0], ["M9", 63.08, 125.0], ["M9", 63.08, 129.0], ["M9", 63.08, 133.0],
-  ["M9", 63.08, 167.0], ["M9", 63.08, 171.0], ["M9", 63.08, 175.0], ["M9", 63.08, 179.0], ["M9", 63.08, 183.0],
-  ["M9", 63.08, 217.0], ["M9", 63.08, 221.0], ["M9", 63.08, 225.0], ["M9", 63.08, 229.0], ["M9", 63.08, 233.0],
-  ["M9", 63.08, 267.0], ["M9", 63.08, 271.0], ["M9", 63.08, 275.0], ["M9", 63.08, 279.0], ["M9", 63.08, 283.0],
-  ["M9", 63.08, 317.0], ["M9", 63.08, 321.0], ["M9", 63.08, 325.0], ["M9", 63.08, 329.0], ["M9", 63.08, 333.0],
-  ["M9", 113.08, 17.0], ["M9", 113.08, 21.0], ["M9", 113.08, 25.0], ["M9", 113.08, 29.0], ["M9", 113.08, 33.0],
-  ["M9", 113.08, 67.0], ["M9", 113.08, 71.0], ["M9", 113.08, 75.0], ["M9", 113.08, 79.0], ["M9", 113.08, 83.0],
-  ["M9", 113.08, 117.0], ["M9", 113.08, 121.0], ["M9", 113.08, 125.0], ["M9", 113.08, 129.0], ["M9", 113.08, 133.0],
-  ["M9", 113.08, 167.0], ["M9", 113.08, 171.0], ["M9", 113.08, 175.0], ["M9", 113.08, 179.0], ["M9", 113.08, 183.0],
-  ["M9", 113.08, 217.0], ["M9", 113.08, 221.0], ["M9", 113.08, 225.0], ["M9", 113.08, 229.0], ["M9", 113.08, 233.0],
-  ["M9", 113.08, 267.0], ["M9", 113.08, 271.0], ["M9", 113.08, 275.0], ["M9", 113.08, 279.0], ["M9", 113.08, 283.0],
-  ["M9", 113.08, 317.0], ["M9", 113.08, 321.0], ["M9", 113.08, 325.0], ["M9", 113.08, 329.0], ["M9", 113.08, 333.0],
-  ["M9", 163.08, 17.0], ["M9", 163.08, 21.0], ["M9", 163.08, 25.0], ["M9", 163.08, 29.0], ["M9", 163.08, 33.0],
-  ["M9", 163.08, 67.0], ["M9", 163.08, 71.0], ["M9", 163.08, 75.0], ["M9", 163.08, 79.0], ["M9", 163.08, 83.0],
-  ["M9", 163.08, 117.0], ["M9", 163.08, 121.0], ["M9", 163.08, 125.0], ["M9", 163.08, 129.0], ["M9", 163.08, 133.0],
-  ["M9", 163.08, 167.0], ["M9", 163.08, 171.0], ["M9", 163.08, 175.0], ["M9", 163.08, 179.0], ["M9", 163.08, 183.0],
-  ["M9", 163.08, 217.0], ["M9", 163.08, 221.0], ["M9", 163.08, 225.0], ["M9", 163.08, 229.0], ["M9", 163.08, 233.0],
-  ["M9", 163.08, 267.0], ["M9", 163.08, 271.0], ["M9", 163.08, 275.0], ["M9", 163.08, 279.0], ["M9", 163.08, 283.0],
-  ["M9", 163.08, 317.0], ["M9", 163.08, 321.0], ["M9", 163.08, 325.0], ["M9", 163.08, 329.0], ["M9", 163.08, 333.0],
-  ["M9", 213.08, 17.0], ["M9", 213.08, 21.0], ["M9", 213.08, 25.0], ["M9", 213.08, 29.0], ["M9", 213.08, 33.0],
-  ["M9", 213.08, 67.0], ["M9", 213.08, 71.0], ["M9", 213.08, 75.0], ["M9", 213.08, 79.0], ["M9", 213.08, 83.0],
-  ["M9", 213.08, 117.0], ["M9", 213.08, 121.0], ["M9", 213.08, 125.0], ["M9", 213.08, 129.0], ["M9", 213.08, 133.0],
-  ["M9", 213.08, 167.0], ["M9", 213.08, 171.0], ["M9", 213.08, 175.0], ["M9", 213.08, 179.0], ["M9", 213.08, 183.0],
-  ["M9", 213.08, 217.0], ["M9", 213.08, 221.0], ["M9", 213.08, 225.0], ["M9", 213.08, 229.0], ["M9", 213.08, 233.0],
-  ["M9", 213.08, 267.0], ["M9", 213.08, 271.0], ["M9", 213.08, 275.0], ["M9", 213.08, 279.0], ["M9", 213.08, 283.0],
-  ["M9", 213.08, 317.0], ["M9", 213.08, 321.0], ["M9", 213.08, 325.0], ["M9", 213.08, 329.0], ["M9", 213.08, 333.0],
-  ["M9", 263.08, 17.0], ["M9", 263.08, 21.0], ["M9", 263.08, 25.0], ["M9", 263.08, 29.0], ["M9", 263.08, 33.0],
-  ["M9", 263.08, 67.0], ["M9", 263.08, 71.0], ["M9", 263.08, 75.0], ["M9", 263.08, 79.0], ["M9", 263.08, 83.0],
-  ["M9", 263.08, 117.0], ["M9", 263.08, 121.0], ["M9", 263.08, 125.0], ["M9", 263.08, 129.0], ["M9", 263.08, 133.0],
-  ["M9", 263.08, 167.0], ["M9", 263.08, 171.0], ["M9", 263.08, 175.0], ["M9", 263.08, 179.0], ["M9", 263.08, 183.0],
-  ["M9", 263.08, 217.0], ["M9", 263.08, 221.0], ["M9", 263.08, 225.0], ["M9", 263.08, 229.0], ["M9", 263.08, 233.0],
-  ["M9", 263.08, 267.0], ["M9", 263.08, 271.0], ["M9", 263.08, 275.0], ["M9", 263.08, 279.0], ["M9", 263.08, 283.0],
-  ["M9", 263.08, 317.0], ["M9", 263.08, 321.0], ["M9", 263.08, 325.0], ["M9", 263.08, 329.0], ["M9", 263.08, 333.0],
-  ["M9", 313.08, 17.0], ["M9", 313.08, 21.0], ["M9", 313.08, 25.0], ["M9", 313.08, 29.0], ["M9", 313.08, 33.0],
-  ["M9", 313.08, 67.0], ["M9", 313.08, 71.0], ["M9", 313.08, 75.0], ["M9", 313.08, 79.0], ["M9", 313.08, 83.0],
-  ["M9", 313.08, 117.0], ["M9", 313.08, 121.0], ["M9", 313.08, 125.0], ["M9", 313.08, 129.0], ["M9", 313.08, 133.0],
-  ["M9", 313.08, 167.0], ["M9", 313.08, 171.0], ["M9", 313.08, 175.0], ["M9", 313.08, 179.0], ["M9", 313.08, 183.0],
-  ["M9", 313.08, 217.0], ["M9", 313.08, 221.0], ["M9", 313.08, 225.0], ["M9", 313.08, 229.0], ["M9", 313.08, 233.0],
-  ["M9", 313.08, 267.0], ["M9", 313.08, 271.0], ["M9", 313.08, 275.0], ["M9", 313.08, 279.0], ["M9", 313.08, 283.0],
-  ["M9", 313.08, 317.0], ["M9", 313.08, 321.0], ["M9", 313.08, 325.0], ["M9", 313.08, 329.0], ["M9", 313.08, 333.0],
-  ["M9", 363.08, 17.0], ["M9", 363.08, 21.0], ["M9", 363.08, 25.0], ["M9", 363.08, 29.0], ["M9", 363.08, 33.0],
-  ["M9", 363.08, 67.0], ["M9", 363.08, 71.0], ["M9", 363.08, 75.0], ["M9", 363.08, 79.0], ["M9", 363.08, 83.0],
-  ["M9", 363.08, 117.0], ["M9", 363.08, 121.0], ["M9", 363.08, 125.0], ["M9", 363.08, 129.0], ["M9", 363.08, 133.0],
-  ["M9", 363.08, 167.0], ["M9", 363.08, 171.0], ["M9", 363.08, 175.0], ["M9", 363.08, 179.0], ["M9", 363.08, 183.0],
-  ["M9", 363.08, 217.0], ["M9", 363.08, 221.0], ["M9", 363.08, 225.0], ["M9", 363.08, 229.0], ["M9", 363.08, 233.0],
-  ["M9", 363.08, 267.0], ["M9", 363.08, 271.0], ["M9", 363.08, 275.0], ["M9", 363.08, 279.0], ["M9", 363.08, 283.0],
-  ["M9", 363.08, 317.0], ["M9", 363.08, 321.0], ["M9", 363.08, 325.0], ["M9", 363.08, 329.0], ["M9", 363.08, 333.0],
-  ["M9", 413.08, 17.0], ["M9", 413.08, 21.0], ["M9", 413.08, 25.0], ["M9", 413.08, 29.0], ["M9", 413.08, 33.0],
-  ["M9", 413.08, 67.0], ["M9", 413.08, 71.0], ["M9", 413.08, 75.0], ["M9", 413.08, 79.0], ["M9", 413.08, 83.0],
-  ["M9", 413.08, 117.0], ["M9", 413.08, 121.0], ["M9", 413.08, 125.0], ["M9", 413.08, 129.0], ["M9", 413.08, 133.0],
-  ["M9", 413.08, 167.0], ["M9", 413.08, 171.0], ["M9", 413.08, 175.0], ["M9", 413.08, 179.0], ["M9", 413.08, 183.0],
-  ["M9", 413.08, 217.0], ["M9", 413.08, 221.0], ["M9", 413.08, 225.0], ["M9", 413.08, 229.0], ["M9", 413.08, 233.0],
-  ["M9", 413.08, 267.0], ["M9", 413.08, 271.0], ["M9", 413.08, 275.0], ["M9", 413.08, 279.0], ["M9", 413.08, 283.0],
-  ["M9", 413.08, 317.0], ["M9", 413.08, 321.0], ["M9", 413.08, 325.0], ["M9", 413.08, 329.0], ["M9", 413.08, 333.0],
-  ["M9", 463.08, 17.0], ["M9", 463.08, 21.0], ["M9", 463.08, 25.0], ["M9", 463.08, 29.0], ["M9", 463.08, 33.0],
-  ["M9", 463.08, 67.0], ["M9", 463.08, 71.0], ["M9", 463.08, 75.0], ["M9", 463.08, 79.0], ["M9", 463.08, 83.0],
-  ["M9", 463.08, 117.0], ["M9", 463.08, 121.0], ["M9", 463.08, 125.0], ["M9", 463.08, 129.0], ["M9", 463.08, 133.0],
-  ["M9", 463.08, 167.0], ["M9", 463.08, 171.0], ["M9", 463.08, 175.0], ["M9", 463.08, 179.0], ["M9", 463.08, 183.0],
-  ["M9", 463.08, 217.0], ["M9", 463.08, 221.0], ["M9", 463.08, 225.0], ["M9", 463.08, 229.0], ["M9", 463.08, 233.0],
-  ["M9", 463.08, 267.0], ["M9", 463.08, 271.0], ["M9", 463.08, 275.0], ["M9", 463.08, 279.0], ["M9", 463.08, 283.0],
-  ["M9", 463.08, 317.0], ["M9", 463.08, 321.0], ["M9", 463.08, 325.0], ["M9", 463.08, 329.0], ["M9", 463.08, 333.0],
-  ["M9", 513.08, 17.0], ["M9", 513.08, 21.0], ["M9", 513.08, 25.0], ["M9", 513.08, 29.0], ["M9", 513.08, 33.0],
-  ["M9", 513.08, 67.0], ["M9", 513.08, 71.0], ["M9", 513.08, 75.0], ["M9", 513.08, 79.0], ["M9", 513.08, 83.0],
-  ["M9", 513.08, 117.0], ["M9", 513.08, 121.0], ["M9", 513.08, 125.0], ["M9", 513.08, 129.0], ["M9", 513.08, 133.0],
-  ["M9", 513.08, 167.0], ["M9", 513.08, 171.0], ["M9", 513.08, 175.0], ["M9", 513.08, 179.0], ["M9", 513.08, 183.0],
-  ["M9", 513.08, 217.0], ["M9", 513.08, 221.0], ["M9", 513.08, 225.0], ["M9", 513.08, 229.0], ["M9", 513.08, 233.0],
-  ["M9", 513.08, 267.0], ["M9", 513.08, 271.0], ["M9", 513.08, 275.0], ["M9", 513.08, 279.0], ["M9", 513.08, 283.0],
-  ["M9", 513.08, 317.0], ["M9", 513.08, 321.0], ["M9", 513.08, 325.0], ["M9", 513.08, 329.0], ["M9", 513.08, 333.0],
-  ["M9", 563.08, 17.0], ["M9", 563.08, 21.0], ["M9", 563.08, 25.0], ["M9", 563.08, 29.0], ["M9", 563.08, 33.0],
-  ["M9", 563.08, 67.0], ["M9", 563.08, 71.0], ["M9", 563.08, 75.0], ["M9", 563.08, 79.0], ["M9", 563.08, 83.0],
-  ["M9", 563.08, 117.0], ["M9", 563.08, 121.0], ["M9", 563.08, 125.0], ["M9", 563.08, 129.0], ["M9", 563.08, 133.0],
-  ["M9", 563.08, 167.0], ["M9", 563.08, 171.0], ["M9", 563.08, 175.0], ["M9", 563.08, 179.0], ["M9", 563.08, 183.0],
-  ["M9", 563.08, 217.0], ["M9", 563.08, 221.0], ["M9", 563.08, 225.0], ["M9", 563.08, 229.0], ["M9", 563.08, 233.0],
-  ["M9", 563.08, 267.0], ["M9", 563.08, 271.0], ["M9", 563.08, 275.0], ["M9", 563.08, 279.0], ["M9", 563.08, 283.0],
-  ["M9", 563.08, 317.0], ["M9", 563.08, 321.0], ["M9", 563.08, 325.0], ["M9", 563.08, 329.0], ["M9", 563.08, 333.0],
+  ["M9", 17.08, 17.0], ["M9", 17.08, 21.0], ["M9", 17.08, 25.0], ["M9", 17.08, 29.0], ["M9", 17.08, 33.0],
+  ["M9", 17.08, 67.0], ["M9", 17.08, 71.0], ["M9", 17.08, 75.0], ["M9", 17.08, 79.0], ["M9", 17.08, 83.0],
+  ["M9", 17.08, 117.0], ["M9", 17.08, 121.0], ["M9", 17.08, 125.0], ["M9", 17.08, 129.0], ["M9", 17.08, 133.0],
+  ["M9", 17.08, 167.0], ["M9", 17.08, 171.0], ["M9", 17.08, 175.0], ["M9", 17.08, 179.0], ["M9", 17.08, 183.0],
+  ["M9", 17.08, 217.0], ["M9", 17.08, 221.0], ["M9", 17.08, 225.0], ["M9", 17.08, 229.0], ["M9", 17.08, 233.0],
+  ["M9", 17.08, 267.0], ["M9", 17.08, 271.0], ["M9", 17.08, 275.0], ["M9", 17.08, 279.0], ["M9", 17.08, 283.0],
+  ["M9", 17.08, 317.0], ["M9", 17.08, 321.0], ["M9", 17.08, 325.0], ["M9", 17.08, 329.0], ["M9", 17.08, 333.0],
+  ["M9", 67.08, 17.0], ["M9", 67.08, 21.0], ["M9", 67.08, 25.0], ["M9", 67.08, 29.0], ["M9", 67.08, 33.0],
+  ["M9", 67.08, 67.0], ["M9", 67.08, 71.0], ["M9", 67.08, 75.0], ["M9", 67.08, 79.0], ["M9", 67.08, 83.0],
+  ["M9", 67.08, 117.0], ["M9", 67.08, 121.0], ["M9", 67.08, 125.0], ["M9", 67.08, 129.0], ["M9", 67.08, 133.0],
+  ["M9", 67.08, 167.0], ["M9", 67.08, 171.0], ["M9", 67.08, 175.0], ["M9", 67.08, 179.0], ["M9", 67.08, 183.0],
+  ["M9", 67.08, 217.0], ["M9", 67.08, 221.0], ["M9", 67.08, 225.0], ["M9", 67.08, 229.0], ["M9", 67.08, 233.0],
+  ["M9", 67.08, 267.0], ["M9", 67.08, 271.0], ["M9", 67.08, 275.0], ["M9", 67.08, 279.0], ["M9", 67.08, 283.0],
+  ["M9", 67.08, 317.0], ["M9", 67.08, 321.0], ["M9", 67.08, 325.0], ["M9", 67.08, 329.0], ["M9", 67.08, 333.0],
+  ["M9", 117.08, 17.0], ["M9", 117.08, 21.0], ["M9", 117.08, 25.0], ["M9", 117.08, 29.0], ["M9", 117.08, 33.0],
+  ["M9", 117.08, 67.0], ["M9", 117.08, 71.0], ["M9", 117.08, 75.0], ["M9", 117.08, 79.0], ["M9", 117.08, 83.0],
+  ["M9", 117.08, 117.0], ["M9", 117.08, 121.0], ["M9", 117.08, 125.0], ["M9", 117.08, 129.0], ["M9", 117.08, 133.0],
+  ["M9", 117.08, 167.0], ["M9", 117.08, 171.0], ["M9", 117.08, 175.0], ["M9", 117.08, 179.0], ["M9", 117.08, 183.0],
+  ["M9", 117.08, 217.0], ["M9", 117.08, 221.0], ["M9", 117.08, 225.0], ["M9", 117.08, 229.0], ["M9", 117.08, 233.0],
+  ["M9", 117.08, 267.0], ["M9", 117.08, 271.0], ["M9", 117.08, 275.0], ["M9", 117.08, 279.0], ["M9", 117.08, 283.0],
+  ["M9", 117.08, 317.0], ["M9", 117.08, 321.0], ["M9", 117.08, 325.0], ["M9", 117.08, 329.0], ["M9", 117.08, 333.0],
+  ["M9", 167.08, 17.0], ["M9", 167.08, 21.0], ["M9", 167.08, 25.0], ["M9", 167.08, 29.0], ["M9", 167.08, 33.0],
+  ["M9", 167.08, 67.0], ["M9", 167.08, 71.0], ["M9", 167.08, 75.0], ["M9", 167.08, 79.0], ["M9", 167.08, 83.0],
+  ["M9", 167.08, 117.0], ["M9", 167.08, 121.0], ["M9", 167.08, 125.0], ["M9", 167.08, 129.0], ["M9", 167.08, 133.0],
+  ["M9", 167.08, 167.0], ["M9", 167.08, 171.0], ["M9", 167.08, 175.0], ["M9", 167.08, 179.0], ["M9", 167.08, 183.0],
+  ["M9", 167.08, 217.0], ["M9", 167.08, 221.0], ["M9", 167.08, 225.0], ["M9", 167.08, 229.0], ["M9", 167.08, 233.0],
+  ["M9", 167.08, 267.0], ["M9", 167.08, 271.0], ["M9", 167.08, 275.0], ["M9", 167.08, 279.0], ["M9", 167.08, 283.0],
+  ["M9", 167.08, 317.0], ["M9", 167.08, 321.0], ["M9", 167.08, 325.0], ["M9", 167.08, 329.0], ["M9", 167.08, 333.0],
+  ["M9", 217.08, 17.0], ["M9", 217.08, 21.0], ["M9", 217.08, 25.0], ["M9", 217.08, 29.0], ["M9", 217.08, 33.0],
+  ["M9", 217.08, 67.0], ["M9", 217.08, 71.0], ["M9", 217.08, 75.0], ["M9", 217.08, 79.0], ["M9", 217.08, 83.0],
+  ["M9", 217.08, 117.0], ["M9", 217.08, 121.0], ["M9", 217.08, 125.0], ["M9", 217.08, 129.0], ["M9", 217.08, 133.0],
+  ["M9", 217.08, 167.0], ["M9", 217.08, 171.0], ["M9", 217.08, 175.0], ["M9", 217.08, 179.0], ["M9", 217.08, 183.0],
+  ["M9", 217.08, 217.0], ["M9", 217.08, 221.0], ["M9", 217.08, 225.0], ["M9", 217.08, 229.0], ["M9", 217.08, 233.0],
+  ["M9", 217.08, 267.0], ["M9", 217.08, 271.0], ["M9", 217.08, 275.0], ["M9", 217.08, 279.0], ["M9", 217.08, 283.0],
+  ["M9", 217.08, 317.0], ["M9", 217.08, 321.0], ["M9", 217.08, 325.0], ["M9", 217.08, 329.0], ["M9", 217.08, 333.0],
+  ["M9", 267.08, 17.0], ["M9", 267.08, 21.0], ["M9", 267.08, 25.0], ["M9", 267.08, 29.0], ["M9", 267.08, 33.0],
+  ["M9", 267.08, 67.0], ["M9", 267.08, 71.0], ["M9", 267.08, 75.0], ["M9", 267.08, 79.0], ["M9", 267.08, 83.0],
+  ["M9", 267.08, 117.0], ["M9", 267.08, 121.0], ["M9", 267.08, 125.0], ["M9", 267.08, 129.0], ["M9", 267.08, 133.0],
+  ["M9", 267.08, 167.0], ["M9", 267.08, 171.0], ["M9", 267.08, 175.0], ["M9", 267.08, 179.0], ["M9", 267.08, 183.0],
+  ["M9", 267.08, 217.0], ["M9", 267.08, 221.0], ["M9", 267.08, 225.0], ["M9", 267.08, 229.0], ["M9", 267.08, 233.0],
+  ["M9", 267.08, 267.0], ["M9", 267.08, 271.0], ["M9", 267.08, 275.0], ["M9", 267.08, 279.0], ["M9", 267.08, 283.0],
+  ["M9", 267.08, 317.0], ["M9", 267.08, 321.0], ["M9", 267.08, 325.0], ["M9", 267.08, 329.0], ["M9", 267.08, 333.0],
+  ["M9", 317.08, 17.0], ["M9", 317.08, 21.0], ["M9", 317.08, 25.0], ["M9", 317.08, 29.0], ["M9", 317.08, 33.0],
+  ["M9", 317.08, 67.0], ["M9", 317.08, 71.0], ["M9", 317.08, 75.0], ["M9", 317.08, 79.0], ["M9", 317.08, 83.0],
+  ["M9", 317.08, 117.0], ["M9", 317.08, 121.0], ["M9", 317.08, 125.0], ["M9", 317.08, 129.0], ["M9", 317.08, 133.0],
+  ["M9", 317.08, 167.0], ["M9", 317.08, 171.0], ["M9", 317.08, 175.0], ["M9", 317.08, 179.0], ["M9", 317.08, 183.0],
+  ["M9", 317.08, 217.0], ["M9", 317.08, 221.0], ["M9", 317.08, 225.0], ["M9", 317.08, 229.0], ["M9", 317.08, 233.0],
+  ["M9", 317.08, 267.0], ["M9", 317.08, 271.0], ["M9", 317.08, 275.0], ["M9", 317.08, 279.0], ["M9", 317.08, 283.0],
+  ["M9", 317.08, 317.0], ["M9", 317.08, 321.0], ["M9", 317.08, 325.0], ["M9", 317.08, 329.0], ["M9", 317.08, 333.0],
+  ["M9", 367.08, 17.0], ["M9", 367.08, 21.0], ["M9", 367.08, 25.0], ["M9", 367.08, 29.0], ["M9", 367.08, 33.0],
+  ["M9", 367.08, 67.0], ["M9", 367.08, 71.0], ["M9", 367.08, 75.0], ["M9", 367.08, 79.0], ["M9", 367.08, 83.0],
+  ["M9", 367.08, 117.0], ["M9", 367.08, 121.0], ["M9", 367.08, 125.0], ["M9", 367.08, 129.0], ["M9", 367.08, 133.0],
+  ["M9", 367.08, 167.0], ["M9", 367.08, 171.0], ["M9", 367.08, 175.0], ["M9", 367.08, 179.0], ["M9", 367.08, 183.0],
+  ["M9", 367.08, 217.0], ["M9", 367.08, 221.0], ["M9", 367.08, 225.0], ["M9", 367.08, 229.0], ["M9", 367.08, 233.0],
+  ["M9", 367.08, 267.0], ["M9", 367.08, 271.0], ["M9", 367.08, 275.0], ["M9", 367.08, 279.0], ["M9", 367.08, 283.0],
+  ["M9", 367.08, 317.0], ["M9", 367.08, 321.0], ["M9", 367.08, 325.0], ["M9", 367.08, 329.0], ["M9", 367.08, 333.0],
+  ["M9", 417.08, 17.0], ["M9", 417.08, 21.0], ["M9", 417.08, 25.0], ["M9", 417.08, 29.0], ["M9", 417.08, 33.0],
+  ["M9", 417.08, 67.0], ["M9", 417.08, 71.0], ["M9", 417.08, 75.0], ["M9", 417.08, 79.0], ["M9", 417.08, 83.0],
+  ["M9", 417.08, 117.0], ["M9", 417.08, 121.0], ["M9", 417.08, 125.0], ["M9", 417.08, 129.0], ["M9", 417.08, 133.0],
+  ["M9", 417.08, 167.0], ["M9", 417.08, 171.0], ["M9", 417.08, 175.0], ["M9", 417.08, 179.0], ["M9", 417.08, 183.0],
+  ["M9", 417.08, 217.0], ["M9", 417.08, 221.0], ["M9", 417.08, 225.0], ["M9", 417.08, 229.0], ["M9", 417.08, 233.0],
+  ["M9", 417.08, 267.0], ["M9", 417.08, 271.0], ["M9", 417.08, 275.0], ["M9", 417.08, 279.0], ["M9", 417.08, 283.0],
+  ["M9", 417.08, 317.0], ["M9", 417.08, 321.0], ["M9", 417.08, 325.0], ["M9", 417.08, 329.0], ["M9", 417.08, 333.0],
+  ["M9", 467.08, 17.0], ["M9", 467.08, 21.0], ["M9", 467.08, 25.0], ["M9", 467.08, 29.0], ["M9", 467.08, 33.0],
+  ["M9", 467.08, 67.0], ["M9", 467.08, 71.0], ["M9", 467.08, 75.0], ["M9", 467.08, 79.0], ["M9", 467.08, 83.0],
+  ["M9", 467.08, 117.0], ["M9", 467.08, 121.0], ["M9", 467.08, 125.0], ["M9", 467.08, 129.0], ["M9", 467.08, 133.0],
+  ["M9", 467.08, 167.0], ["M9", 467.08, 171.0], ["M9", 467.08, 175.0], ["M9", 467.08, 179.0], ["M9", 467.08, 183.0],
+  ["M9", 467.08, 217.0], ["M9", 467.08, 221.0], ["M9", 467.08, 225.0], ["M9", 467.08, 229.0], ["M9", 467.08, 233.0],
+  ["M9", 467.08, 267.0], ["M9", 467.08, 271.0], ["M9", 467.08, 275.0], ["M9", 467.08, 279.0], ["M9", 467.08, 283.0],
+  ["M9", 467.08, 317.0], ["M9", 467.08, 321.0], ["M9", 467.08, 325.0], ["M9", 467.08, 329.0], ["M9", 467.08, 333.0],
+  ["M9", 517.08, 17.0], ["M9", 517.08, 21.0], ["M9", 517.08, 25.0], ["M9", 517.08, 29.0], ["M9", 517.08, 33.0],
+  ["M9", 517.08, 67.0], ["M9", 517.08, 71.0], ["M9", 517.08, 75.0], ["M9", 517.08, 79.0], ["M9", 517.08, 83.0],
+  ["M9", 517.08, 117.0], ["M9", 517.08, 121.0], ["M9", 517.08, 125.0], ["M9", 517.08, 129.0], ["M9", 517.08, 133.0],
+  ["M9", 517.08, 167.0], ["M9", 517.08, 171.0], ["M9", 517.08, 175.0], ["M9", 517.08, 179.0], ["M9", 517.08, 183.0],
+  ["M9", 517.08, 217.0], ["M9", 517.08, 221.0], ["M9", 517.08, 225.0], ["M9", 517.08, 229.0], ["M9", 517.08, 233.0],
+  ["M9", 517.08, 267.0], ["M9", 517.08, 271.0], ["M9", 517.08, 275.0], ["M9", 517.08, 279.0], ["M9", 517.08, 283.0],
+  ["M9", 517.08, 317.0], ["M9", 517.08, 321.0], ["M9", 517.08, 325.0], ["M9", 517.08, 329.0], ["M9", 517.08, 333.0],
+  ["M9", 567.08, 17.0], ["M9", 567.08, 21.0], ["M9", 567.08, 25.0], ["M9", 567.08, 29.0], ["M9", 567.08, 33.0],
+  ["M9", 567.08, 67.0], ["M9", 567.08, 71.0], ["M9", 567.08, 75.0], ["M9", 567.08, 79.0], ["M9", 567.08, 83.0],
+  ["M9", 567.08, 117.0], ["M9", 567.08, 121.0], ["M9", 567.08, 125.0], ["M9", 567.08, 129.0], ["M9", 567.08, 133.0],
+  ["M9", 567.08, 167.0], ["M9", 567.08, 171.0], ["M9", 567.08, 175.0], ["M9", 567.08, 179.0], ["M9", 567.08, 183.0],
+  ["M9", 567.08, 217.0], ["M9", 567.08, 221.0], ["M9", 567.08, 225.0], ["M9", 567.08, 229.0], ["M9", 567.08, 233.0],
+  ["M9", 567.08, 267.0], ["M9", 567.08, 271.0], ["M9", 567.08, 275.0], ["M9", 567.08, 279.0], ["M9", 567.08, 283.0],
+  ["M9", 567.08, 317.0], ["M9", 567.08, 321.0], ["M9", 567.08, 325.0], ["M9", 567.08, 329.0], ["M9", 567.08, 333.0],
 ]
 sources.VSS = [
   ["M9", 11.08, 42.0], ["M9", 11.08, 46.0], ["M9", 11.08, 50.0], ["M9", 11.08, 54.0], ["M9", 11.08, 58.0],

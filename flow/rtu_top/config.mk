@@ -82,12 +82,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rtu_top/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 
 # detailed route
-# The detailed route of run C read 22,319, 11,282 and 10,409 violations
-# after its first three passes, of 10 to 25 minutes each, all in the
-# south-east corner where leaf lane 0 was packed. The router counts its
-# passes from 0 to this setting, so the route stops after six passes and
-# the layout keeps any violations left, which sign-off's DRC counts.
-export DETAILED_ROUTE_END_ITERATION = 5
+# Global route may use M8 with no capacity (see its script), and the
+# detailed router takes its top layer from there: it put 234 um of leaf
+# lane wiring on M8 in the south-east corner, which broke M8's spacing and
+# length rules. So the detailed router stops at M7.
+export DETAILED_ROUTE_ARGS = -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 -drc_report_iter_step 5
 
 # final
 # The GDS takes the partitions' own layouts, the slice's from its ECO.

@@ -41,6 +41,7 @@ if {[llength $stale]} {
 #   south strip west of the cache, between their merges in the south-east
 #   corner and the slices' pins;
 # - leaf lane 0 into the south-east corner beside lane 1 and the east pins,
+#   8 um clear of the east edge, where the pins' own wires run,
 #   since its read pointers, arbiter and output register close one loop
 #   through leaf_ready in a cycle, and the leaf spine registers of slices 0
 #   and 1 into the south strip half way between those slices and the lane.
@@ -106,7 +107,7 @@ move_group {g_slice?3?.u_ray_stage/out_data*} \
 move_group {g_pair?0?.g_update*} [list $west $core_bottom [expr {$west + 60}] [expr {$south - 2}]]
 move_group {g_lane?0?.u_leaf_lane/in_credit* u_done_merge/in_credit?0?* u_done_merge/in_credit?1?*} \
   [list [expr {$west + 60}] $core_bottom [expr {$west + 140}] [expr {$south - 2}]]
-move_group {g_lane?0?.u_leaf_lane/*} [list [expr {$east_x + 100}] $core_bottom $core_right [expr {$south - 2}]]
+move_group {g_lane?0?.u_leaf_lane/*} [list [expr {$east_x + 60}] $core_bottom [expr {$core_right - 8}] [expr {$south - 2}]]
 move_group {g_slice?0?.u_leaf_spine/* g_slice?1?.u_leaf_spine/*} \
   [list $west $core_bottom [expr {$west + 140}] [expr {$south - 2}]]
 

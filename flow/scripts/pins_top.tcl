@@ -13,12 +13,14 @@ place_edge $ray_pins west [centered_start $ray_pins [expr {$height / 2}]]
 set east_pins [ports_bits {leaf_valid leaf_ready leaf_ray_id leaf_addr leaf_tmax
   tmax_valid tmax_ready tmax_ray_id tmax_hit tmax_value done_valid done_ready done_ray_id}]
 
-# The east pins stand two steps apart. At one step the leaf lanes packed
-# into the south-east corner and global route overflowed there.
+# The east pins stand three steps apart. At one step the leaf lanes packed
+# into the south-east corner and global route overflowed there, and at two
+# steps the detailed router left 296 markers beside the lowest pins, in the
+# east strip's corner, and took M8 there (full top run of the third pass).
 set position [expr {$::env(STRIP_SOUTH) - 12.0}]
 foreach pin $east_pins {
   place_edge [list $pin] east $position
-  set position [expr {$position + 2 * $::pin_step}]
+  set position [expr {$position + 3 * $::pin_step}]
 }
 
 # north, in the node cache's order and centered on it, so that each fill bit
