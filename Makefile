@@ -18,9 +18,13 @@ include model/model.mk
 include flow/flow.mk
 include signoff/signoff.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # continuous integration
-ci: ci-model ci-function ci-place ci-early ci-floorplan
+# A plain `make ci` runs its steps side by side through a sub-make with its
+# own job count.
+ci:
+	$(MAKE) -j 8 --output-sync=recurse ci-model ci-function ci-slice-place ci-early ci-floorplan
 	@echo "CI: every step passed"
 
 # the model's tests, and the committed cases equal to freshly generated ones
@@ -29,17 +33,36 @@ ci-model:
 	python3 model/gen_cases.py
 	git diff --exit-code --stat -- tests/cases
 
-# bench and mutants on every level, side by side
-ci-function:
+# Bench, coverage and mutants of each level, after the cases are written.
+# The function runs take 8, 4 and 2 of the 15 cores and run at a lower
+# priority (nice) than the slice's synthesis, placement and early check,
+# which form the longest chain.
+CI_FUNCTION := $(addprefix ci-function-,$(LEVELS))
+CI_CORES_rtu_top := 8
+CI_CORES_rtu_slice := 4
+CI_CORES_rtu_node_cache := 2
+.PHONY: $(CI_FUNCTION) ci-slice-synth ci-slice-place ci-cache-synth ci-views
+.PHONY: ci-early-rtu_slice ci-early-rtu_node_cache ci-early-rtu_top
+ci-function: $(CI_FUNCTION)
+
+$(CI_FUNCTION): ci-function-%: ci-model
 	mkdir -p build/ci
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 4 --only lock,design,bench,mutants \
-	    --out build/signoff/$$level.ci > build/ci/$$level.function.log 2>&1 & \
-	done; \
-	status=0; \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
-	for level in $(LEVELS); do tail -n 25 build/ci/$$level.function.log; done; \
+	nice -n 5 signoff run signoff/$*.toml -j $(CI_CORES_$*) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff/$*.ci > build/ci/$*.function.log 2>&1; \
+	status=$$?; \
+	tail -n 40 build/ci/$*.function.log; \
 	exit $$status
+
+# The flow's make takes several steps as goals of one call and would run
+# them side by side under -j, so CI calls the flow through serial makes.
+ci-slice-synth:
+	$(MAKE) -j1 synth-rtu_slice
+
+ci-slice-place: ci-slice-synth
+	$(MAKE) -j1 ci-place
+
+ci-cache-synth:
+	$(MAKE) -j1 synth-rtu_node_cache
 
 # The top's early check reads the partitions' timing views; in CI they come
 # from the synthesized partitions, one corner a session.
@@ -77,14 +100,27 @@ $(TOP_ALONE)/results/1_2_yosys.v: early-views build/stubs/rtu_slice.sv build/stu
 	  ADDITIONAL_LIBS='$(CURDIR)/$(EARLY_VIEWS)/rtu_slice/results/rtu_slice_slow.lib $(CURDIR)/$(EARLY_VIEWS)/rtu_node_cache/results/rtu_node_cache_slow.lib' \
 	  do-yosys-canonicalize do-yosys
 
+# early views and the top's own netlist
+# The views come from the synthesized slice, and -o leaves out the
+# placement that early-views lists.
+ci-views: ci-slice-synth ci-cache-synth
+	mkdir -p build/ci
+	$(MAKE) -j1 -o ci-place -o synth-rtu_node_cache early-views $(TOP_ALONE)/results/1_2_yosys.v
+
 # constraints of every level: the slice on its placement, the others on their netlists
-ci-early: ci-place synth-rtu_node_cache early-views $(TOP_ALONE)/results/1_2_yosys.v
+ci-early: ci-early-rtu_slice ci-early-rtu_node_cache ci-early-rtu_top
+
+ci-early-rtu_slice: ci-slice-place
 	signoff run signoff/rtu_slice.toml -j 4 --early build/flow/rtu_slice/results/3_3_place_gp.odb --out build/signoff/rtu_slice.early
+
+ci-early-rtu_node_cache: ci-cache-synth
 	signoff run signoff/rtu_node_cache.toml -j 4 --early build/flow/rtu_node_cache/results/1_2_yosys.v --out build/signoff/rtu_node_cache.early
+
+ci-early-rtu_top: ci-views
 	signoff run signoff/rtu_top.toml -j 4 -D slice_views=$(EARLY_VIEWS)/rtu_slice/results -D cache_views=$(EARLY_VIEWS)/rtu_node_cache/results --early $(TOP_ALONE)/results/1_2_yosys.v --out build/signoff/rtu_top.early
 
 # floorplan and scan targets of the placed slice, and the check's own failure on a bad setting
-ci-floorplan: ci-place
+ci-floorplan: ci-slice-place
 	LEVEL=rtu_slice FLOORPLAN_DB=build/flow/rtu_slice/results/2_floorplan.odb \
 	  PLACED_DB=build/flow/rtu_slice/results/3_3_place_gp.odb CONFIG=flow/rtu_slice/config.mk \
 	  openroad -exit -no_init scripts/check_floorplan.tcl

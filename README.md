@@ -131,7 +131,7 @@ Icarus Verilog and Python 3 with NumPy; `make model` also needs Debian's `rumur`
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command (`.ci/run`): model tests, bench and mutants on every level, the slice through global placement, early constraint checks on every level, the floorplan check |
+| `make ci` | the CI test command (`.ci/run`), its steps side by side: model tests, bench, coverage and mutants on every level, the slice through global placement, early constraint checks on every level, the floorplan check |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | runs both Murphi models and their planted faults (outside CI) |
 | `make place-rtu_slice` (and the other levels) | synthesis, floorplan and placement |
