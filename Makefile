@@ -19,6 +19,7 @@ include flow/flow.mk
 include signoff/signoff.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # continuous integration
 # A plain `make ci` runs its steps side by side through a sub-make with its

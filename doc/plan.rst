@@ -648,12 +648,26 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 Partitions route M1 to M6 with rails on M1 and M2, straps on M5 and M6 and their
-supply pins on M6. The straps stand 5.4 um apart in the node cache and 4.32 um
-apart in the slice, whose first sign-off runs read 1.011% of static drop at the
-stack register file with 5.4 um. The top routes signals up to M7 and carries power on M8 and M9,
-joined to the partitions through M7. Power enters through M9 bumps on a 50 um pitch
-per rail. The static IR-drop limit of 3% per rail (18.9 mV at 0.63 V) is shared: 2%
-(12.6 mV) for the top grid and 1% (6.3 mV) inside each partition. The macros draw
+supply pins on M6. The slice's straps stand 4.32 um apart on both layers, since
+its first sign-off runs read 1.011% of static drop at the stack register file with
+5.4 um. The node cache's M5 straps stand 3.24 um apart and its M6 straps 5.4 um:
+with both at 5.4 um it read 1.396% at the tag SRAM ``u_bank0_tag``, whose M4
+supply pins met only two or three M5 straps, and the drop falls about in
+proportion to the M5 pitch (sign-off run 2 of the third pass). The top routes
+signals up to M7 and carries power on M8 and M9, joined to the partitions through
+M7. Power enters through M9 bumps on a 50 um pitch per rail. The static IR-drop
+limit of 3% per rail (18.9 mV at 0.63 V) is shared: 2% (12.6 mV) for the top grid
+and 1% (6.3 mV) inside each partition.
+
+The top's straps follow from the partitions' currents. For a strap of width w on
+a pitch p, fed at both ends of a run L and loaded uniformly at j, the drop is
+j p L^2 R / 8 w, with R = 0.4 ohm a square on M7 to M9. At the slice's 2.6 uA/um2
+and a 50 um bump pitch, M8 at 1.6 um on 25 um and M9 at 1.6 um gave 5.0 and 4.7
+mV, and the top's IR run of the third pass read 4.427% at the worst slice
+terminal. So M8 and M9 take the kit's widest strap, 2 um, M8 on a 7.8 um pitch
+and M9 on 25 um with a bump on every other strap (1.3 and 1.9 mV by the same
+formula), while M7 keeps 0.544 um on 10.8 um (0.4 mV), since it is also the top's
+only signal layer over the partitions. The macros draw
 4.7 mW per slice and 17.6 mW in the cache, 36.4 mW in all, by the estimates used
 for IR analysis. The standard cells' power comes from the workload run's activity
 and is not known yet.

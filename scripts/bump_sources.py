@@ -3,11 +3,11 @@
 
 Supplies enter through M9 bumps, each rail on a 50 um pitch (plan, Power and
 IR drop). The top's grid (flow/scripts/pdn_top.tcl) runs full-height M9
-straps 4 um wide on a 50 um pitch, VDD centred at x = 17.08 um and VSS at
-x = 11.08 um plus multiples of 50 um. A VDD bump sits every 50 um along each
-VDD strap from y = 25 um and a VSS bump every 50 um along each VSS strap from
-y = 50 um, so that the rails stagger. A bump's 16 um pad lands on its strap at
-five points 4 um apart.
+straps 2 um wide on a 25 um pitch, VDD centred at x = 14.08 um and VSS at
+x = 11.08 um plus multiples of 25 um. A VDD bump sits every 50 um along
+every other VDD strap from y = 25 um and a VSS bump every 50 um along every
+other VSS strap from y = 50 um, so that the rails stagger. A bump's 16 um
+pad lands on its strap at five points 4 um apart.
 
 Usage: python3 scripts/bump_sources.py, and paste its output at the end of
 signoff/rtu_top.toml in place of the section it printed before.
@@ -16,7 +16,7 @@ signoff/rtu_top.toml in place of the section it printed before.
 STRAPS = 12          # per rail across the die's 594 um
 ROWS = 7             # per strap over the die's 371 um
 PITCH = 50.0
-RAILS = {"VDD": (17.08, 25.0), "VSS": (11.08, 50.0)}
+RAILS = {"VDD": (14.08, 25.0), "VSS": (11.08, 50.0)}
 PAD_POINTS = (-8.0, -4.0, 0.0, 4.0, 8.0)
 
 

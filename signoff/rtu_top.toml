@@ -81,90 +81,90 @@ reason = "read data is written in the cycle before acknowledge rises and held un
 # 16 um pad; written by scripts/bump_sources.py, which says how
 [power]
 sources.VDD = [
-  ["M9", 17.08, 17.0], ["M9", 17.08, 21.0], ["M9", 17.08, 25.0], ["M9", 17.08, 29.0], ["M9", 17.08, 33.0],
-  ["M9", 17.08, 67.0], ["M9", 17.08, 71.0], ["M9", 17.08, 75.0], ["M9", 17.08, 79.0], ["M9", 17.08, 83.0],
-  ["M9", 17.08, 117.0], ["M9", 17.08, 121.0], ["M9", 17.08, 125.0], ["M9", 17.08, 129.0], ["M9", 17.08, 133.0],
-  ["M9", 17.08, 167.0], ["M9", 17.08, 171.0], ["M9", 17.08, 175.0], ["M9", 17.08, 179.0], ["M9", 17.08, 183.0],
-  ["M9", 17.08, 217.0], ["M9", 17.08, 221.0], ["M9", 17.08, 225.0], ["M9", 17.08, 229.0], ["M9", 17.08, 233.0],
-  ["M9", 17.08, 267.0], ["M9", 17.08, 271.0], ["M9", 17.08, 275.0], ["M9", 17.08, 279.0], ["M9", 17.08, 283.0],
-  ["M9", 17.08, 317.0], ["M9", 17.08, 321.0], ["M9", 17.08, 325.0], ["M9", 17.08, 329.0], ["M9", 17.08, 333.0],
-  ["M9", 67.08, 17.0], ["M9", 67.08, 21.0], ["M9", 67.08, 25.0], ["M9", 67.08, 29.0], ["M9", 67.08, 33.0],
-  ["M9", 67.08, 67.0], ["M9", 67.08, 71.0], ["M9", 67.08, 75.0], ["M9", 67.08, 79.0], ["M9", 67.08, 83.0],
-  ["M9", 67.08, 117.0], ["M9", 67.08, 121.0], ["M9", 67.08, 125.0], ["M9", 67.08, 129.0], ["M9", 67.08, 133.0],
-  ["M9", 67.08, 167.0], ["M9", 67.08, 171.0], ["M9", 67.08, 175.0], ["M9", 67.08, 179.0], ["M9", 67.08, 183.0],
-  ["M9", 67.08, 217.0], ["M9", 67.08, 221.0], ["M9", 67.08, 225.0], ["M9", 67.08, 229.0], ["M9", 67.08, 233.0],
-  ["M9", 67.08, 267.0], ["M9", 67.08, 271.0], ["M9", 67.08, 275.0], ["M9", 67.08, 279.0], ["M9", 67.08, 283.0],
-  ["M9", 67.08, 317.0], ["M9", 67.08, 321.0], ["M9", 67.08, 325.0], ["M9", 67.08, 329.0], ["M9", 67.08, 333.0],
-  ["M9", 117.08, 17.0], ["M9", 117.08, 21.0], ["M9", 117.08, 25.0], ["M9", 117.08, 29.0], ["M9", 117.08, 33.0],
-  ["M9", 117.08, 67.0], ["M9", 117.08, 71.0], ["M9", 117.08, 75.0], ["M9", 117.08, 79.0], ["M9", 117.08, 83.0],
-  ["M9", 117.08, 117.0], ["M9", 117.08, 121.0], ["M9", 117.08, 125.0], ["M9", 117.08, 129.0], ["M9", 117.08, 133.0],
-  ["M9", 117.08, 167.0], ["M9", 117.08, 171.0], ["M9", 117.08, 175.0], ["M9", 117.08, 179.0], ["M9", 117.08, 183.0],
-  ["M9", 117.08, 217.0], ["M9", 117.08, 221.0], ["M9", 117.08, 225.0], ["M9", 117.08, 229.0], ["M9", 117.08, 233.0],
-  ["M9", 117.08, 267.0], ["M9", 117.08, 271.0], ["M9", 117.08, 275.0], ["M9", 117.08, 279.0], ["M9", 117.08, 283.0],
-  ["M9", 117.08, 317.0], ["M9", 117.08, 321.0], ["M9", 117.08, 325.0], ["M9", 117.08, 329.0], ["M9", 117.08, 333.0],
-  ["M9", 167.08, 17.0], ["M9", 167.08, 21.0], ["M9", 167.08, 25.0], ["M9", 167.08, 29.0], ["M9", 167.08, 33.0],
-  ["M9", 167.08, 67.0], ["M9", 167.08, 71.0], ["M9", 167.08, 75.0], ["M9", 167.08, 79.0], ["M9", 167.08, 83.0],
-  ["M9", 167.08, 117.0], ["M9", 167.08, 121.0], ["M9", 167.08, 125.0], ["M9", 167.08, 129.0], ["M9", 167.08, 133.0],
-  ["M9", 167.08, 167.0], ["M9", 167.08, 171.0], ["M9", 167.08, 175.0], ["M9", 167.08, 179.0], ["M9", 167.08, 183.0],
-  ["M9", 167.08, 217.0], ["M9", 167.08, 221.0], ["M9", 167.08, 225.0], ["M9", 167.08, 229.0], ["M9", 167.08, 233.0],
-  ["M9", 167.08, 267.0], ["M9", 167.08, 271.0], ["M9", 167.08, 275.0], ["M9", 167.08, 279.0], ["M9", 167.08, 283.0],
-  ["M9", 167.08, 317.0], ["M9", 167.08, 321.0], ["M9", 167.08, 325.0], ["M9", 167.08, 329.0], ["M9", 167.08, 333.0],
-  ["M9", 217.08, 17.0], ["M9", 217.08, 21.0], ["M9", 217.08, 25.0], ["M9", 217.08, 29.0], ["M9", 217.08, 33.0],
-  ["M9", 217.08, 67.0], ["M9", 217.08, 71.0], ["M9", 217.08, 75.0], ["M9", 217.08, 79.0], ["M9", 217.08, 83.0],
-  ["M9", 217.08, 117.0], ["M9", 217.08, 121.0], ["M9", 217.08, 125.0], ["M9", 217.08, 129.0], ["M9", 217.08, 133.0],
-  ["M9", 217.08, 167.0], ["M9", 217.08, 171.0], ["M9", 217.08, 175.0], ["M9", 217.08, 179.0], ["M9", 217.08, 183.0],
-  ["M9", 217.08, 217.0], ["M9", 217.08, 221.0], ["M9", 217.08, 225.0], ["M9", 217.08, 229.0], ["M9", 217.08, 233.0],
-  ["M9", 217.08, 267.0], ["M9", 217.08, 271.0], ["M9", 217.08, 275.0], ["M9", 217.08, 279.0], ["M9", 217.08, 283.0],
-  ["M9", 217.08, 317.0], ["M9", 217.08, 321.0], ["M9", 217.08, 325.0], ["M9", 217.08, 329.0], ["M9", 217.08, 333.0],
-  ["M9", 267.08, 17.0], ["M9", 267.08, 21.0], ["M9", 267.08, 25.0], ["M9", 267.08, 29.0], ["M9", 267.08, 33.0],
-  ["M9", 267.08, 67.0], ["M9", 267.08, 71.0], ["M9", 267.08, 75.0], ["M9", 267.08, 79.0], ["M9", 267.08, 83.0],
-  ["M9", 267.08, 117.0], ["M9", 267.08, 121.0], ["M9", 267.08, 125.0], ["M9", 267.08, 129.0], ["M9", 267.08, 133.0],
-  ["M9", 267.08, 167.0], ["M9", 267.08, 171.0], ["M9", 267.08, 175.0], ["M9", 267.08, 179.0], ["M9", 267.08, 183.0],
-  ["M9", 267.08, 217.0], ["M9", 267.08, 221.0], ["M9", 267.08, 225.0], ["M9", 267.08, 229.0], ["M9", 267.08, 233.0],
-  ["M9", 267.08, 267.0], ["M9", 267.08, 271.0], ["M9", 267.08, 275.0], ["M9", 267.08, 279.0], ["M9", 267.08, 283.0],
-  ["M9", 267.08, 317.0], ["M9", 267.08, 321.0], ["M9", 267.08, 325.0], ["M9", 267.08, 329.0], ["M9", 267.08, 333.0],
-  ["M9", 317.08, 17.0], ["M9", 317.08, 21.0], ["M9", 317.08, 25.0], ["M9", 317.08, 29.0], ["M9", 317.08, 33.0],
-  ["M9", 317.08, 67.0], ["M9", 317.08, 71.0], ["M9", 317.08, 75.0], ["M9", 317.08, 79.0], ["M9", 317.08, 83.0],
-  ["M9", 317.08, 117.0], ["M9", 317.08, 121.0], ["M9", 317.08, 125.0], ["M9", 317.08, 129.0], ["M9", 317.08, 133.0],
-  ["M9", 317.08, 167.0], ["M9", 317.08, 171.0], ["M9", 317.08, 175.0], ["M9", 317.08, 179.0], ["M9", 317.08, 183.0],
-  ["M9", 317.08, 217.0], ["M9", 317.08, 221.0], ["M9", 317.08, 225.0], ["M9", 317.08, 229.0], ["M9", 317.08, 233.0],
-  ["M9", 317.08, 267.0], ["M9", 317.08, 271.0], ["M9", 317.08, 275.0], ["M9", 317.08, 279.0], ["M9", 317.08, 283.0],
-  ["M9", 317.08, 317.0], ["M9", 317.08, 321.0], ["M9", 317.08, 325.0], ["M9", 317.08, 329.0], ["M9", 317.08, 333.0],
-  ["M9", 367.08, 17.0], ["M9", 367.08, 21.0], ["M9", 367.08, 25.0], ["M9", 367.08, 29.0], ["M9", 367.08, 33.0],
-  ["M9", 367.08, 67.0], ["M9", 367.08, 71.0], ["M9", 367.08, 75.0], ["M9", 367.08, 79.0], ["M9", 367.08, 83.0],
-  ["M9", 367.08, 117.0], ["M9", 367.08, 121.0], ["M9", 367.08, 125.0], ["M9", 367.08, 129.0], ["M9", 367.08, 133.0],
-  ["M9", 367.08, 167.0], ["M9", 367.08, 171.0], ["M9", 367.08, 175.0], ["M9", 367.08, 179.0], ["M9", 367.08, 183.0],
-  ["M9", 367.08, 217.0], ["M9", 367.08, 221.0], ["M9", 367.08, 225.0], ["M9", 367.08, 229.0], ["M9", 367.08, 233.0],
-  ["M9", 367.08, 267.0], ["M9", 367.08, 271.0], ["M9", 367.08, 275.0], ["M9", 367.08, 279.0], ["M9", 367.08, 283.0],
-  ["M9", 367.08, 317.0], ["M9", 367.08, 321.0], ["M9", 367.08, 325.0], ["M9", 367.08, 329.0], ["M9", 367.08, 333.0],
-  ["M9", 417.08, 17.0], ["M9", 417.08, 21.0], ["M9", 417.08, 25.0], ["M9", 417.08, 29.0], ["M9", 417.08, 33.0],
-  ["M9", 417.08, 67.0], ["M9", 417.08, 71.0], ["M9", 417.08, 75.0], ["M9", 417.08, 79.0], ["M9", 417.08, 83.0],
-  ["M9", 417.08, 117.0], ["M9", 417.08, 121.0], ["M9", 417.08, 125.0], ["M9", 417.08, 129.0], ["M9", 417.08, 133.0],
-  ["M9", 417.08, 167.0], ["M9", 417.08, 171.0], ["M9", 417.08, 175.0], ["M9", 417.08, 179.0], ["M9", 417.08, 183.0],
-  ["M9", 417.08, 217.0], ["M9", 417.08, 221.0], ["M9", 417.08, 225.0], ["M9", 417.08, 229.0], ["M9", 417.08, 233.0],
-  ["M9", 417.08, 267.0], ["M9", 417.08, 271.0], ["M9", 417.08, 275.0], ["M9", 417.08, 279.0], ["M9", 417.08, 283.0],
-  ["M9", 417.08, 317.0], ["M9", 417.08, 321.0], ["M9", 417.08, 325.0], ["M9", 417.08, 329.0], ["M9", 417.08, 333.0],
-  ["M9", 467.08, 17.0], ["M9", 467.08, 21.0], ["M9", 467.08, 25.0], ["M9", 467.08, 29.0], ["M9", 467.08, 33.0],
-  ["M9", 467.08, 67.0], ["M9", 467.08, 71.0], ["M9", 467.08, 75.0], ["M9", 467.08, 79.0], ["M9", 467.08, 83.0],
-  ["M9", 467.08, 117.0], ["M9", 467.08, 121.0], ["M9", 467.08, 125.0], ["M9", 467.08, 129.0], ["M9", 467.08, 133.0],
-  ["M9", 467.08, 167.0], ["M9", 467.08, 171.0], ["M9", 467.08, 175.0], ["M9", 467.08, 179.0], ["M9", 467.08, 183.0],
-  ["M9", 467.08, 217.0], ["M9", 467.08, 221.0], ["M9", 467.08, 225.0], ["M9", 467.08, 229.0], ["M9", 467.08, 233.0],
-  ["M9", 467.08, 267.0], ["M9", 467.08, 271.0], ["M9", 467.08, 275.0], ["M9", 467.08, 279.0], ["M9", 467.08, 283.0],
-  ["M9", 467.08, 317.0], ["M9", 467.08, 321.0], ["M9", 467.08, 325.0], ["M9", 467.08, 329.0], ["M9", 467.08, 333.0],
-  ["M9", 517.08, 17.0], ["M9", 517.08, 21.0], ["M9", 517.08, 25.0], ["M9", 517.08, 29.0], ["M9", 517.08, 33.0],
-  ["M9", 517.08, 67.0], ["M9", 517.08, 71.0], ["M9", 517.08, 75.0], ["M9", 517.08, 79.0], ["M9", 517.08, 83.0],
-  ["M9", 517.08, 117.0], ["M9", 517.08, 121.0], ["M9", 517.08, 125.0], ["M9", 517.08, 129.0], ["M9", 517.08, 133.0],
-  ["M9", 517.08, 167.0], ["M9", 517.08, 171.0], ["M9", 517.08, 175.0], ["M9", 517.08, 179.0], ["M9", 517.08, 183.0],
-  ["M9", 517.08, 217.0], ["M9", 517.08, 221.0], ["M9", 517.08, 225.0], ["M9", 517.08, 229.0], ["M9", 517.08, 233.0],
-  ["M9", 517.08, 267.0], ["M9", 517.08, 271.0], ["M9", 517.08, 275.0], ["M9", 517.08, 279.0], ["M9", 517.08, 283.0],
-  ["M9", 517.08, 317.0], ["M9", 517.08, 321.0], ["M9", 517.08, 325.0], ["M9", 517.08, 329.0], ["M9", 517.08, 333.0],
-  ["M9", 567.08, 17.0], ["M9", 567.08, 21.0], ["M9", 567.08, 25.0], ["M9", 567.08, 29.0], ["M9", 567.08, 33.0],
-  ["M9", 567.08, 67.0], ["M9", 567.08, 71.0], ["M9", 567.08, 75.0], ["M9", 567.08, 79.0], ["M9", 567.08, 83.0],
-  ["M9", 567.08, 117.0], ["M9", 567.08, 121.0], ["M9", 567.08, 125.0], ["M9", 567.08, 129.0], ["M9", 567.08, 133.0],
-  ["M9", 567.08, 167.0], ["M9", 567.08, 171.0], ["M9", 567.08, 175.0], ["M9", 567.08, 179.0], ["M9", 567.08, 183.0],
-  ["M9", 567.08, 217.0], ["M9", 567.08, 221.0], ["M9", 567.08, 225.0], ["M9", 567.08, 229.0], ["M9", 567.08, 233.0],
-  ["M9", 567.08, 267.0], ["M9", 567.08, 271.0], ["M9", 567.08, 275.0], ["M9", 567.08, 279.0], ["M9", 567.08, 283.0],
-  ["M9", 567.08, 317.0], ["M9", 567.08, 321.0], ["M9", 567.08, 325.0], ["M9", 567.08, 329.0], ["M9", 567.08, 333.0],
+  ["M9", 14.08, 17.0], ["M9", 14.08, 21.0], ["M9", 14.08, 25.0], ["M9", 14.08, 29.0], ["M9", 14.08, 33.0],
+  ["M9", 14.08, 67.0], ["M9", 14.08, 71.0], ["M9", 14.08, 75.0], ["M9", 14.08, 79.0], ["M9", 14.08, 83.0],
+  ["M9", 14.08, 117.0], ["M9", 14.08, 121.0], ["M9", 14.08, 125.0], ["M9", 14.08, 129.0], ["M9", 14.08, 133.0],
+  ["M9", 14.08, 167.0], ["M9", 14.08, 171.0], ["M9", 14.08, 175.0], ["M9", 14.08, 179.0], ["M9", 14.08, 183.0],
+  ["M9", 14.08, 217.0], ["M9", 14.08, 221.0], ["M9", 14.08, 225.0], ["M9", 14.08, 229.0], ["M9", 14.08, 233.0],
+  ["M9", 14.08, 267.0], ["M9", 14.08, 271.0], ["M9", 14.08, 275.0], ["M9", 14.08, 279.0], ["M9", 14.08, 283.0],
+  ["M9", 14.08, 317.0], ["M9", 14.08, 321.0], ["M9", 14.08, 325.0], ["M9", 14.08, 329.0], ["M9", 14.08, 333.0],
+  ["M9", 64.08, 17.0], ["M9", 64.08, 21.0], ["M9", 64.08, 25.0], ["M9", 64.08, 29.0], ["M9", 64.08, 33.0],
+  ["M9", 64.08, 67.0], ["M9", 64.08, 71.0], ["M9", 64.08, 75.0], ["M9", 64.08, 79.0], ["M9", 64.08, 83.0],
+  ["M9", 64.08, 117.0], ["M9", 64.08, 121.0], ["M9", 64.08, 125.0], ["M9", 64.08, 129.0], ["M9", 64.08, 133.0],
+  ["M9", 64.08, 167.0], ["M9", 64.08, 171.0], ["M9", 64.08, 175.0], ["M9", 64.08, 179.0], ["M9", 64.08, 183.0],
+  ["M9", 64.08, 217.0], ["M9", 64.08, 221.0], ["M9", 64.08, 225.0], ["M9", 64.08, 229.0], ["M9", 64.08, 233.0],
+  ["M9", 64.08, 267.0], ["M9", 64.08, 271.0], ["M9", 64.08, 275.0], ["M9", 64.08, 279.0], ["M9", 64.08, 283.0],
+  ["M9", 64.08, 317.0], ["M9", 64.08, 321.0], ["M9", 64.08, 325.0], ["M9", 64.08, 329.0], ["M9", 64.08, 333.0],
+  ["M9", 114.08, 17.0], ["M9", 114.08, 21.0], ["M9", 114.08, 25.0], ["M9", 114.08, 29.0], ["M9", 114.08, 33.0],
+  ["M9", 114.08, 67.0], ["M9", 114.08, 71.0], ["M9", 114.08, 75.0], ["M9", 114.08, 79.0], ["M9", 114.08, 83.0],
+  ["M9", 114.08, 117.0], ["M9", 114.08, 121.0], ["M9", 114.08, 125.0], ["M9", 114.08, 129.0], ["M9", 114.08, 133.0],
+  ["M9", 114.08, 167.0], ["M9", 114.08, 171.0], ["M9", 114.08, 175.0], ["M9", 114.08, 179.0], ["M9", 114.08, 183.0],
+  ["M9", 114.08, 217.0], ["M9", 114.08, 221.0], ["M9", 114.08, 225.0], ["M9", 114.08, 229.0], ["M9", 114.08, 233.0],
+  ["M9", 114.08, 267.0], ["M9", 114.08, 271.0], ["M9", 114.08, 275.0], ["M9", 114.08, 279.0], ["M9", 114.08, 283.0],
+  ["M9", 114.08, 317.0], ["M9", 114.08, 321.0], ["M9", 114.08, 325.0], ["M9", 114.08, 329.0], ["M9", 114.08, 333.0],
+  ["M9", 164.08, 17.0], ["M9", 164.08, 21.0], ["M9", 164.08, 25.0], ["M9", 164.08, 29.0], ["M9", 164.08, 33.0],
+  ["M9", 164.08, 67.0], ["M9", 164.08, 71.0], ["M9", 164.08, 75.0], ["M9", 164.08, 79.0], ["M9", 164.08, 83.0],
+  ["M9", 164.08, 117.0], ["M9", 164.08, 121.0], ["M9", 164.08, 125.0], ["M9", 164.08, 129.0], ["M9", 164.08, 133.0],
+  ["M9", 164.08, 167.0], ["M9", 164.08, 171.0], ["M9", 164.08, 175.0], ["M9", 164.08, 179.0], ["M9", 164.08, 183.0],
+  ["M9", 164.08, 217.0], ["M9", 164.08, 221.0], ["M9", 164.08, 225.0], ["M9", 164.08, 229.0], ["M9", 164.08, 233.0],
+  ["M9", 164.08, 267.0], ["M9", 164.08, 271.0], ["M9", 164.08, 275.0], ["M9", 164.08, 279.0], ["M9", 164.08, 283.0],
+  ["M9", 164.08, 317.0], ["M9", 164.08, 321.0], ["M9", 164.08, 325.0], ["M9", 164.08, 329.0], ["M9", 164.08, 333.0],
+  ["M9", 214.08, 17.0], ["M9", 214.08, 21.0], ["M9", 214.08, 25.0], ["M9", 214.08, 29.0], ["M9", 214.08, 33.0],
+  ["M9", 214.08, 67.0], ["M9", 214.08, 71.0], ["M9", 214.08, 75.0], ["M9", 214.08, 79.0], ["M9", 214.08, 83.0],
+  ["M9", 214.08, 117.0], ["M9", 214.08, 121.0], ["M9", 214.08, 125.0], ["M9", 214.08, 129.0], ["M9", 214.08, 133.0],
+  ["M9", 214.08, 167.0], ["M9", 214.08, 171.0], ["M9", 214.08, 175.0], ["M9", 214.08, 179.0], ["M9", 214.08, 183.0],
+  ["M9", 214.08, 217.0], ["M9", 214.08, 221.0], ["M9", 214.08, 225.0], ["M9", 214.08, 229.0], ["M9", 214.08, 233.0],
+  ["M9", 214.08, 267.0], ["M9", 214.08, 271.0], ["M9", 214.08, 275.0], ["M9", 214.08, 279.0], ["M9", 214.08, 283.0],
+  ["M9", 214.08, 317.0], ["M9", 214.08, 321.0], ["M9", 214.08, 325.0], ["M9", 214.08, 329.0], ["M9", 214.08, 333.0],
+  ["M9", 264.08, 17.0], ["M9", 264.08, 21.0], ["M9", 264.08, 25.0], ["M9", 264.08, 29.0], ["M9", 264.08, 33.0],
+  ["M9", 264.08, 67.0], ["M9", 264.08, 71.0], ["M9", 264.08, 75.0], ["M9", 264.08, 79.0], ["M9", 264.08, 83.0],
+  ["M9", 264.08, 117.0], ["M9", 264.08, 121.0], ["M9", 264.08, 125.0], ["M9", 264.08, 129.0], ["M9", 264.08, 133.0],
+  ["M9", 264.08, 167.0], ["M9", 264.08, 171.0], ["M9", 264.08, 175.0], ["M9", 264.08, 179.0], ["M9", 264.08, 183.0],
+  ["M9", 264.08, 217.0], ["M9", 264.08, 221.0], ["M9", 264.08, 225.0], ["M9", 264.08, 229.0], ["M9", 264.08, 233.0],
+  ["M9", 264.08, 267.0], ["M9", 264.08, 271.0], ["M9", 264.08, 275.0], ["M9", 264.08, 279.0], ["M9", 264.08, 283.0],
+  ["M9", 264.08, 317.0], ["M9", 264.08, 321.0], ["M9", 264.08, 325.0], ["M9", 264.08, 329.0], ["M9", 264.08, 333.0],
+  ["M9", 314.08, 17.0], ["M9", 314.08, 21.0], ["M9", 314.08, 25.0], ["M9", 314.08, 29.0], ["M9", 314.08, 33.0],
+  ["M9", 314.08, 67.0], ["M9", 314.08, 71.0], ["M9", 314.08, 75.0], ["M9", 314.08, 79.0], ["M9", 314.08, 83.0],
+  ["M9", 314.08, 117.0], ["M9", 314.08, 121.0], ["M9", 314.08, 125.0], ["M9", 314.08, 129.0], ["M9", 314.08, 133.0],
+  ["M9", 314.08, 167.0], ["M9", 314.08, 171.0], ["M9", 314.08, 175.0], ["M9", 314.08, 179.0], ["M9", 314.08, 183.0],
+  ["M9", 314.08, 217.0], ["M9", 314.08, 221.0], ["M9", 314.08, 225.0], ["M9", 314.08, 229.0], ["M9", 314.08, 233.0],
+  ["M9", 314.08, 267.0], ["M9", 314.08, 271.0], ["M9", 314.08, 275.0], ["M9", 314.08, 279.0], ["M9", 314.08, 283.0],
+  ["M9", 314.08, 317.0], ["M9", 314.08, 321.0], ["M9", 314.08, 325.0], ["M9", 314.08, 329.0], ["M9", 314.08, 333.0],
+  ["M9", 364.08, 17.0], ["M9", 364.08, 21.0], ["M9", 364.08, 25.0], ["M9", 364.08, 29.0], ["M9", 364.08, 33.0],
+  ["M9", 364.08, 67.0], ["M9", 364.08, 71.0], ["M9", 364.08, 75.0], ["M9", 364.08, 79.0], ["M9", 364.08, 83.0],
+  ["M9", 364.08, 117.0], ["M9", 364.08, 121.0], ["M9", 364.08, 125.0], ["M9", 364.08, 129.0], ["M9", 364.08, 133.0],
+  ["M9", 364.08, 167.0], ["M9", 364.08, 171.0], ["M9", 364.08, 175.0], ["M9", 364.08, 179.0], ["M9", 364.08, 183.0],
+  ["M9", 364.08, 217.0], ["M9", 364.08, 221.0], ["M9", 364.08, 225.0], ["M9", 364.08, 229.0], ["M9", 364.08, 233.0],
+  ["M9", 364.08, 267.0], ["M9", 364.08, 271.0], ["M9", 364.08, 275.0], ["M9", 364.08, 279.0], ["M9", 364.08, 283.0],
+  ["M9", 364.08, 317.0], ["M9", 364.08, 321.0], ["M9", 364.08, 325.0], ["M9", 364.08, 329.0], ["M9", 364.08, 333.0],
+  ["M9", 414.08, 17.0], ["M9", 414.08, 21.0], ["M9", 414.08, 25.0], ["M9", 414.08, 29.0], ["M9", 414.08, 33.0],
+  ["M9", 414.08, 67.0], ["M9", 414.08, 71.0], ["M9", 414.08, 75.0], ["M9", 414.08, 79.0], ["M9", 414.08, 83.0],
+  ["M9", 414.08, 117.0], ["M9", 414.08, 121.0], ["M9", 414.08, 125.0], ["M9", 414.08, 129.0], ["M9", 414.08, 133.0],
+  ["M9", 414.08, 167.0], ["M9", 414.08, 171.0], ["M9", 414.08, 175.0], ["M9", 414.08, 179.0], ["M9", 414.08, 183.0],
+  ["M9", 414.08, 217.0], ["M9", 414.08, 221.0], ["M9", 414.08, 225.0], ["M9", 414.08, 229.0], ["M9", 414.08, 233.0],
+  ["M9", 414.08, 267.0], ["M9", 414.08, 271.0], ["M9", 414.08, 275.0], ["M9", 414.08, 279.0], ["M9", 414.08, 283.0],
+  ["M9", 414.08, 317.0], ["M9", 414.08, 321.0], ["M9", 414.08, 325.0], ["M9", 414.08, 329.0], ["M9", 414.08, 333.0],
+  ["M9", 464.08, 17.0], ["M9", 464.08, 21.0], ["M9", 464.08, 25.0], ["M9", 464.08, 29.0], ["M9", 464.08, 33.0],
+  ["M9", 464.08, 67.0], ["M9", 464.08, 71.0], ["M9", 464.08, 75.0], ["M9", 464.08, 79.0], ["M9", 464.08, 83.0],
+  ["M9", 464.08, 117.0], ["M9", 464.08, 121.0], ["M9", 464.08, 125.0], ["M9", 464.08, 129.0], ["M9", 464.08, 133.0],
+  ["M9", 464.08, 167.0], ["M9", 464.08, 171.0], ["M9", 464.08, 175.0], ["M9", 464.08, 179.0], ["M9", 464.08, 183.0],
+  ["M9", 464.08, 217.0], ["M9", 464.08, 221.0], ["M9", 464.08, 225.0], ["M9", 464.08, 229.0], ["M9", 464.08, 233.0],
+  ["M9", 464.08, 267.0], ["M9", 464.08, 271.0], ["M9", 464.08, 275.0], ["M9", 464.08, 279.0], ["M9", 464.08, 283.0],
+  ["M9", 464.08, 317.0], ["M9", 464.08, 321.0], ["M9", 464.08, 325.0], ["M9", 464.08, 329.0], ["M9", 464.08, 333.0],
+  ["M9", 514.08, 17.0], ["M9", 514.08, 21.0], ["M9", 514.08, 25.0], ["M9", 514.08, 29.0], ["M9", 514.08, 33.0],
+  ["M9", 514.08, 67.0], ["M9", 514.08, 71.0], ["M9", 514.08, 75.0], ["M9", 514.08, 79.0], ["M9", 514.08, 83.0],
+  ["M9", 514.08, 117.0], ["M9", 514.08, 121.0], ["M9", 514.08, 125.0], ["M9", 514.08, 129.0], ["M9", 514.08, 133.0],
+  ["M9", 514.08, 167.0], ["M9", 514.08, 171.0], ["M9", 514.08, 175.0], ["M9", 514.08, 179.0], ["M9", 514.08, 183.0],
+  ["M9", 514.08, 217.0], ["M9", 514.08, 221.0], ["M9", 514.08, 225.0], ["M9", 514.08, 229.0], ["M9", 514.08, 233.0],
+  ["M9", 514.08, 267.0], ["M9", 514.08, 271.0], ["M9", 514.08, 275.0], ["M9", 514.08, 279.0], ["M9", 514.08, 283.0],
+  ["M9", 514.08, 317.0], ["M9", 514.08, 321.0], ["M9", 514.08, 325.0], ["M9", 514.08, 329.0], ["M9", 514.08, 333.0],
+  ["M9", 564.08, 17.0], ["M9", 564.08, 21.0], ["M9", 564.08, 25.0], ["M9", 564.08, 29.0], ["M9", 564.08, 33.0],
+  ["M9", 564.08, 67.0], ["M9", 564.08, 71.0], ["M9", 564.08, 75.0], ["M9", 564.08, 79.0], ["M9", 564.08, 83.0],
+  ["M9", 564.08, 117.0], ["M9", 564.08, 121.0], ["M9", 564.08, 125.0], ["M9", 564.08, 129.0], ["M9", 564.08, 133.0],
+  ["M9", 564.08, 167.0], ["M9", 564.08, 171.0], ["M9", 564.08, 175.0], ["M9", 564.08, 179.0], ["M9", 564.08, 183.0],
+  ["M9", 564.08, 217.0], ["M9", 564.08, 221.0], ["M9", 564.08, 225.0], ["M9", 564.08, 229.0], ["M9", 564.08, 233.0],
+  ["M9", 564.08, 267.0], ["M9", 564.08, 271.0], ["M9", 564.08, 275.0], ["M9", 564.08, 279.0], ["M9", 564.08, 283.0],
+  ["M9", 564.08, 317.0], ["M9", 564.08, 321.0], ["M9", 564.08, 325.0], ["M9", 564.08, 329.0], ["M9", 564.08, 333.0],
 ]
 sources.VSS = [
   ["M9", 11.08, 42.0], ["M9", 11.08, 46.0], ["M9", 11.08, 50.0], ["M9", 11.08, 54.0], ["M9", 11.08, 58.0],

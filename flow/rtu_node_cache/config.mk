@@ -19,6 +19,10 @@ export MACRO_PLACEMENT_TCL = $(SCRIPTS)/macros_cache.tcl
 export CACHE_SRAM_STRIP = 10
 export CACHE_SRAM_END_GAP = 10
 export CACHE_SRAM_ROW_GAP = 5.4
+# The strips beside the columns leave rows 7.8 um wide, which the stock
+# 14 um minimum removes, and the answer registers at the slices' pins then
+# found no place within the legalizer's reach.
+export TAP_ROW_MIN_WIDTH = 4
 export IO_CONSTRAINTS = $(SCRIPTS)/pins_cache.tcl
 export PDN_TCL = $(SCRIPTS)/pdn_cache.tcl
 

@@ -64,7 +64,7 @@ export CLOCK_TRUNK_TCL = $(SCRIPTS)/clock_trunk_top.tcl
 export CLOCK_TRUNK_STEP = 150
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_STEP = 26
-export CLOCK_PARTITION_INSERTION = rtu_slice 415 rtu_node_cache 463
+export CLOCK_PARTITION_INSERTION = rtu_slice 475 rtu_node_cache 464
 export CLOCK_SRAM_ADVANCE = 460
 export CLOCK_SRAM_REACH = 3
 # The tap delays are stacked BUFx4, which speed up more from SS to FF than

@@ -14,17 +14,17 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0
-# M8 and M9 carry no signals, so their straps are wide. With M8 at 1.6 um
-# on a 25 um pitch and M9 at 1.6 um, the drop from the bumps to the slices'
-# supply pins read 4.4% against the top's 2%, nearly all of it along M8
-# (0.4 ohm a square, up to 9.9 mA a strap) and M9. For a uniformly loaded
-# strap fed at both ends the drop is j p L^2 R / 8 w; at the slice's
-# 2.6 uA/um2, M8 at 3.2 um on 12.5 um and M9 at 4 um bring the two to about
-# 1.3 and 1.9 mV, four times less than before, while M7 at 10.8 um adds
-# 0.4 mV once the M8 straps are 12.5 um apart. Wide straps need 1 um of
-# spacing (M8.S.8, M9.S.8).
-add_pdn_stripe -grid core -layer M8 -width 3.2 -spacing 1.6 -pitch 12.5 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 2.0 -pitch 50.0 -offset 10.0
+# M8 and M9 carry no signals, so their straps are as wide as the kit
+# allows (2 um). With M8 at 1.6 um on a 25 um pitch and M9 at 1.6 um on
+# 50 um, the drop from the bumps to the slices' supply pins read 4.4%
+# against the top's 2%, nearly all of it along M8 (0.4 ohm a square, up to
+# 9.9 mA a strap) and M9. For a uniformly loaded strap fed at both ends the
+# drop is j p L^2 R / 8 w; at the slice's 2.6 uA/um2, M8 at 2 um on 7.8 um
+# and M9 at 2 um on 25 um (a bump on every other strap) bring the two to
+# about 1.3 and 1.9 mV, four times less than before, while M7 at 10.8 um
+# adds 0.4 mV. Straps of 1 um and wider need 1 um of spacing.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 7.8 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 25.0 -offset 10.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -8,12 +8,14 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set spare_masters {XOR2x1 XOR2x1 XNOR2x1 XNOR2x1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 BUFx2 BUFx2}
+set spare_masters {XOR2x1 XOR2x1 XOR2x1 XOR2x1 XNOR2x1 XNOR2x1 NAND2x1 NAND2x1 NOR2x1 NOR2x1 INVx1 INVx1 BUFx2 BUFx2}
 
 # Bank selection is pure wiring before the change (the bank is line[1:0]),
-# so its place is taken from what it touches: the line pins' bits 0 to 3,
-# their input buffers and every load behind them, among them the bank
-# registers of the queue or the fill.
+# so its place is taken from the loads of the line pins' bits 0 to 3 behind
+# their buffers, among them the bank registers of the queue or the fill.
+# The pins themselves are left out: counted in, they drew slice 3's group
+# 34 to 38 um away from its bank registers. Four XOR2 a group allow one on
+# each net that the bank registers hang on.
 set line_width [lindex $::env(BANK_LINE) 0]
 set groups {}
 foreach slice {0 1 2 3} {
@@ -30,11 +32,6 @@ foreach {name ports} $groups {
     if {$bterm eq "NULL"} {
       utl::error FLW 9220 "No port $port for $name."
     }
-    foreach shape [$bterm getBPins] {
-      set box [$shape getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
     set nets [list [$bterm getNet]]
     while {[llength $nets]} {
       set nets [lassign $nets net]
@@ -42,13 +39,14 @@ foreach {name ports} $groups {
         if {![$iterm isInputSignal]} {
           continue
         }
-        lassign [lrange [$iterm getAvgXY] 1 2] x y
-        lappend xs $x
-        lappend ys $y
         set inst [$iterm getInst]
         if {[string match BUF* [[$inst getMaster] getName]]} {
           lappend nets [[$inst findITerm Y] getNet]
+          continue
         }
+        lassign [lrange [$iterm getAvgXY] 1 2] x y
+        lappend xs $x
+        lappend ys $y
       }
     }
   }
