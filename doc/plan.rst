@@ -545,14 +545,17 @@ of four. The low halves of all four banks form the north block and the high halv
 the south block, so that every slice's low half-line is muxed in the north and its
 high half-line in the south. In each block the west column is mirrored (MY) and
 the east column drawn as is (R0), so the pins of all four SRAMs face a 32.3 um
-centre channel. Banks 0 and 1 form the outer row, 10 um from the cache's edge, and
-banks 2 and 3 the inner row, 5.4 um further in. The crossbar first merges banks 0
+centre channel. Banks 0 and 1 form the outer row, 10 um from the core's edge, and
+banks 2 and 3 the inner row, 5.4 um further in. The kit's 64x256 SRAM has its pins
+on its west edge as drawn, so the west column is the mirrored one. The crossbar first merges banks 0
 and 1 and banks 2 and 3 of each half (``rtu_cache_half``), and those pairs now
 face each other across the channel at the same heights. The columns stand 10 um
-inside the cache's west and east edges, which leaves strips there for the slices'
-port registers. The four tag SRAMs sit at the centre, in a band 97 um tall between
-the two blocks that also holds the queues, the allocator, the lookups and the miss
-entries.
+inside the core's west and east edges, which leaves strips there for the slices'
+port registers (rows down to 4 um wide are kept, since the stock 14 um minimum
+removed the strips' rows). The four tag SRAMs (14.63 x 6.0 um) sit in a 2 x 2
+group 29.3 um wide on the centre line, in a band 97 um tall between the two blocks
+that also holds the queues, the allocator, the lookups and the miss entries. Every
+SRAM keeps a 2.16 um halo.
 
 The earlier arrangement put each half-line column back to back in the middle and
 its logic in 27 um strips beside it. Every bank's half-line then had to run north
@@ -581,9 +584,15 @@ west column of a block, 157.7 um      4,300   550     13%    one slice's answers
 ====================================  ======  ======  =====  ==========================
 
 Between the rows, the free layers are M3 and M5 in the channel and the two strips
-(2,444 tracks) and M5 over the two SRAMs of the row (1,261 after the straps). Every cut stays
-under the 70% that the plan allows. The slices' cache-port pins keep their places,
-so the slices need no new floorplan.
+(2,444 tracks) and M5 over the two SRAMs of the row (1,261 after the straps). The
+channel alone has 1,509 of them, so the pair merges and the fill of the inner row
+(1,280 bits) would fill 85% of it if they stayed there. They need not, because M5
+over the SRAMs is reached from the channel through M6. The tag SRAMs take 29.3 um
+of M3 at the centre line. Every cut of the table stays under the 70% that the plan
+allows, and the first global route of the cache on this floorplan (earlier margin,
+same floorplan) ended with no overflow, M3 at 47% and M5 at 35% of their
+capacity. The slices' cache-port pins keep their places, so the slices need no new
+floorplan.
 
 Outline
 ~~~~~~~

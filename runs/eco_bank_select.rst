@@ -79,9 +79,9 @@ with spare groups  18         8            10     0        8        0      52
 The eight resized cells are spares swapped from RVT to LVT. Slice 3's two
 spares stood 34 and 38 um from their loads and were left in place. The
 closing build's groups hold four XOR2 each and stand at the middle of the
-line bits' loads, and the flow's margin covers bits 0 to 3; the ECO takes
-its spares by the names ``xor2_0`` to ``xor2_1`` and their ``_1`` copies,
-which must still be matched to the closing build's ``xor2_0`` to ``xor2_3``.
+line bits' loads, and the flow's margin covers bits 0 to 3. The ECO now
+takes the nearest free XOR2 of the group (``spare_bankK_xor2_0`` to ``_3``);
+that choice has not been run yet.
 
 Timing of the bank paths
 ~~~~~~~~~~~~~~~~~~~~~~~~

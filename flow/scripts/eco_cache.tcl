@@ -247,13 +247,24 @@ foreach name {g_slice[0].u_bank_select g_slice[1].u_bank_select g_slice[2].u_ban
       # cost 216 ps at SS (first trial).
       set high_net [nearest_net $line_high $x $y]
 
-      # The spare of the group is taken where it stands, unless it stands
-      # farther than spare_reach from the middle of the pins. There, and
-      # where the group has no spare left, a new cell goes to that middle.
-      set spare [$block findInst spare_bank${index}_xor2_$bit$suffix]
+      # The group's nearest free spare XOR2 is taken where it stands, unless
+      # it stands farther than spare_reach from the middle of the pins.
+      # There, and where the group has no spare left, a new cell goes to
+      # that middle.
+      set spare NULL
+      set distance inf
+      foreach candidate [$block getInsts] {
+        if {![string match spare_bank${index}_xor2_* [$candidate getName]] || $candidate in $spares_taken} {
+          continue
+        }
+        lassign [$candidate getLocation] spare_x spare_y
+        set length [expr {(abs($spare_x - $x) + abs($spare_y - $y)) / double($dbu)}]
+        if {$length < $distance} {
+          set spare $candidate
+          set distance $length
+        }
+      }
       if {$spare ne "NULL"} {
-        lassign [$spare getLocation] spare_x spare_y
-        set distance [expr {(abs($spare_x - $x) + abs($spare_y - $y)) / double($dbu)}]
         if {$distance > $spare_reach} {
           line [format "%s stands %.1f um from the loads of %s bank\[%d\], more than %.0f um; a new cell is placed" \
             [$spare getName] $distance $name $bit $spare_reach]
