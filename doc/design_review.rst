@@ -12,167 +12,204 @@ Rows C1 to C8 are changes to the reviewed architecture made while the RTL was
 built, each with the case or reason that led to it. They have not been through
 another review, and are checked only by the runs named in their row.
 
-===  ============================================  ========  ================================================  ========================================
+===  ============================================  ========  ================================================  ================================================
 id   failing case, or reason                       severity  fix or change, or reason for none                 covered by
-===  ============================================  ========  ================================================  ========================================
-R1   A slice at one visit per cycle reads its      high      Intake writes win. A colliding hit answer waits   intake_burst (run, pass). workload (run,
-     ray-record SRAM for every answer, so an                 in a one-entry buffer, and the slice skips an     96.4% of peak). Budget from the
-     intake write finds the port taken and a tmax            issue per intake. Updates use the cycles left     reference model's figure run.
+===  ============================================  ========  ================================================  ================================================
+R1   A slice at one visit per cycle reads its      high      Intake writes win. A colliding hit answer waits   intake_burst, pass. workload, 96.4% of peak. The
+     ray-record SRAM for every answer, so an                 in a one-entry buffer, and the slice skips an     port budget comes from the reference model's
+     intake write finds the port taken and a tmax            issue per intake. Updates use the cycles left     figure run.
      read-modify-write never gets its two cycles.            over, with skipped issues while they wait. The
      At L = 1/3 and 60% of updates hitting, the              port needs x(1 + 2Lh + 1/V), 1.281 cycles per
      port allows 70% of peak.                                visit on the workload scene. With two lanes a
                                                              slice visits at most 0.5 nodes per cycle, so the
                                                              port is busy for at most 0.64 of its cycles.
 
-R2   With BOX_LANES = 2, two requests from one     medium    The allocator grants a slice at most once every   BOX_LANES = 2 is the built value, so
-     slice granted in consecutive cycles give two            ceil(4/BOX_LANES) cycles, from the one package    every testbench run covers the spacing
-     answers while the box tester still needs the            parameter.                                        (all twelve pass). No run forces bank
-     first.                                                                                                    conflicts to test it under contention
-                                                                                                               (planned, not run).
+R2   With BOX_LANES = 2, two requests from one     medium    The allocator grants a slice at most once every   BOX_LANES = 2 is the built value, so every
+     slice granted in consecutive cycles give two            ceil(4/BOX_LANES) cycles, from the one package    testbench run has the spacing. bank_conflicts
+     answers while the box tester still needs the            parameter.                                        puts every slot of all four slices on lines of
+     first.                                                                                                    one bank and then of two (pass on the RTL, in
+                                                                                                               the cache's coverage and mutants checks and on
+                                                                                                               its synthesized netlist): each request answered
+                                                                                                               once with the right node, no slice paused for
+                                                                                                               more than 49 cycles. Allocator copies that never
+                                                                                                               rotate the priority or grant twice in one bank
+                                                                                                               fail it. A copy without the spacing passes it at
+                                                                                                               a lower visit rate, because the slice drops and
+                                                                                                               asks again (C3), and fails intake_burst.
 
-R3   With only buffers between inputs and flops,   medium    An inbound ready drives the load enable of its    random_ready (run, pass).
+R3   With only buffers between inputs and flops,   medium    An inbound ready drives the load enable of its    random_ready, pass.
      leaf_ready, done_ready and miss_ready cannot            own output register (one mux level). Partition
      steer their output registers in time, so a              crossings use credits.
      transfer is repeated or the port runs at
      half rate.
 
-R4   Ray 37 completes while an update for it is    high      One update per leaf request, a leaf count per     id_reuse (run, pass).
+R4   Ray 37 completes while an update for it is    high      One update per leaf request, a leaf count per     id_reuse, pass.
      still due, its ID is reused, and the old                slot, tmax = min(old, new), completion only at a
-     update lowers the new ray's tmax. A write-              count of zero, and a hit's leaf released only
-     back can also land in a slot freed and                  when its write is done.
+     update lowers the new ray's tmax. A                     count of zero, and a hit's leaf released only
+     write-back can also land in a slot freed and            when its write is done.
      refilled after its read.
 
-R5   A request reads the old tag in the fill's     high      Answers and wakes carry a generation bit, and a   Protocol models (run, pass, the faults
-     cycle and joins the closing entry. Its park             slot whose park answer names a woken generation   without the generation bit and without
-     answer arrives after the wake, and the ray              asks again. The cache also answers retry to a     the retry are caught). misses_invalidate
-     waits forever.                                          request whose entry is closing (C5), so a park    (run, pass).
+R5   A request reads the old tag in the fill's     high      Answers and wakes carry a generation bit, and a   make model, pass, and the faults without the
+     cycle and joins the closing entry. Its park             slot whose park answer names a woken generation   generation bit, joining a closing entry and a
+     answer arrives after the wake, and the ray              asks again. The cache also answers retry to a     buffered park answer are caught.
+     waits forever.                                          request whose entry is closing (C5), so a park    misses_invalidate, pass.
                                                              answer leaves before its wake.
 
-R6   With leaf_ready low for 1,000 cycles, about   high      A step that cannot place all its leaf requests    backpressure (run, pass).
+R6   With leaf_ready low for 1,000 cycles, about   high      A step that cannot place all its leaf requests    backpressure, pass.
      14 answers still arrive after issue stops               is dropped and its node requested again.
      and each can make four leaf requests, beyond
      any leaf queue.
 
-R7   rst_n just after the core acknowledged a      high      The core's reset state is synchronized into       reset_core and reset_reg (run, pass).
-     write cuts the acknowledge to a pulse that              reg_clk. The front end withdraws its request      reset_both, with a core reset in each
-     the reg_clk synchronizer can miss, and the              during a core reset and raises it again after,    cycle of a register write, odd cycles
-     held write is then performed again or never.            and acknowledges only for the core (see S5).      under one seed and even under the other
-                                                             After its reset the core ignores a request        (run, pass).
+R7   rst_n just after the core acknowledged a      high      The core's reset state is synchronized into       reset_core and reset_reg, pass. reset_both with
+     write cuts the acknowledge to a pulse that              reg_clk. The front end withdraws its request      a core reset in each cycle of a register write,
+     the reg_clk synchronizer can miss, and the              during a core reset and raises it again after,    odd cycles under one seed and even under the
+     held write is then performed again or never.            and acknowledges only for the core (see S5).      other, pass.
+                                                             After its reset the core ignores a request
                                                              already high until it falls.
 
-R8   A miss is sent, the cache is invalidated or   high      An invalidate marks pending entries stale, and a  Protocol models (run, pass, four faults
-     the core reset, and the stale fill sets a               stale fill writes nothing. A core reset clears    of this kind are caught).
-     valid bit, so later rays read old nodes.                every entry and outlasts every old fill (see      misses_invalidate and reset_core (run,
-                                                             S3).                                              pass).
+R8   A miss is sent, the cache is invalidated or   high      An invalidate marks pending entries stale, and a  make model, pass, and the message model's
+     the core reset, and the stale fill sets a               stale fill writes nothing. A core reset clears    invalidate, stale-fill and short-reset faults
+     valid bit, so later rays read old nodes.                every entry and outlasts every old fill (see      and the pipeline model's stale-bit,
+                                                             S3).                                              fill-beats-invalidate and short-reset faults are
+                                                                                                               caught. misses_invalidate and reset_core, pass.
 
-R9   Strips and channels add up to 254 um of       medium    The outline is derived in the specification.      The floorplan run and the project's
-     height against an outline of 250.                       Redone from the two-lane synthesis, it is         floorplan check (run on the slice and
-                                                             571.776 x 357.504 um.                             cache floorplans).
+R9   Strips and channels add up to 254 um of       medium    The outline is derived in the specification.      make check-targets on the routed build of the
+     height against an outline of 250.                       Redone from the two-lane synthesis and with the   third pass: 11 target checks pass (outline
+                                                             strips that R10's global route called for, it is  594.432 x 371.520 um at 1.6000, channels 11.880
+                                                             594.432 x 371.52 um.                              to 12.000 um), and the check fails on a widened
+                                                                                                               channel as it must. The floorplan check passes
+                                                                                                               on the slice, the cache and the top.
 
-R10  Above the partitions the top has only M7,     medium    The ray bus runs in a 16 um north strip and the   Global-route congestion of the top in
-     which runs north to south, and the south                south strip is 24 um. The specification derives   the first placement run (planned, not
-     strip would carry 489 nets on 546 derated               the strips' track use: 46% and 36% of the raw M4  run).
-     tracks.                                                 and M6 tracks, so the top's global-route
-                                                             adjustment on those layers must be 0.33 or less.
+R10  Above the partitions the top has only M7,     medium    The strips were sized from the counts of the      The global route of the top's placement 12, in
+     which runs north to south, and the south                top's first global route for 70% of their         the first outline, read the strips at up to 101%
+     strip would carry 489 nets on 546 derated               tracks: north 19.008 um with the ray bus and      (south, M4) and 116% (west, M3) of their
+     tracks.                                                 south 35.04 um, and the west and east strips      adjusted tracks, which sized the strips
+                                                             take what is left of the 1.6 ratio. The           (Partition placement, Global route of the
+                                                             specification derives their track use (39% and    strips). After the resize the global routes of
+                                                             24% of the raw M4 and M6 tracks), so the top's    the top's runs D and E end with no overflow
+                                                             global-route adjustment on those layers must be   (second and third pass records), and run E's
+                                                             0.43 or less.                                     detailed route leaves 296 markers, most of them
+                                                                                                               in the leaf lanes of the south-east corner.
+                                                                                                               Strip use after the resize has not been counted.
 
 R11  The two leaf lanes were not derived. At one   high      At the two-lane peak the lanes must carry 2L per  L from the reference model's figure run.
-     leaf per visit they cap the unit at half of             cycle, so they hold up to L = 1. The workload     workload (run, 96.4% of peak).
-     peak.                                                   scene gives L = 0.138.
+     leaf per visit they cap the unit at half of             cycle, so they hold up to L = 1. The workload     workload, 96.4% of peak. bank_conflicts runs the
+     peak.                                                   scene gives L = 0.138.                            lanes at L = 1 and 1.86 visits per cycle with no
+                                                                                                               step dropped, pass.
 
-R12  The late change puts an XOR2 of 58 to 86 ps   medium    The bank is computed before the first cache       Placed timing of the bank paths in every
-     on the bank bits, where the plan kept 50 ps.            register and stored there (see S6). The path      flow run, and the ECO run (planned, not
-                                                             from the request and fill pins through bank       run).
-                                                             selection may take 475 to 490 ps, which keeps
-                                                             120 ps of margin. XOR2 spares sit beside
-                                                             rtu_bank_select.
+R12  The late change puts an XOR2 of 58 to 86 ps   medium    The bank is computed before the first cache       The flow's placement report reads the bank paths
+     on the bank bits, where the plan kept 50 ps.            register and stored there (see S6). The path      against a flow-only bound 120 ps short of the
+                                                             from the request and fill pins through bank       period: 147.8 ps worst (request line 1) and
+                                                             selection may take 475 to 490 ps, which keeps     256.3 ps (fill) in the cache placement of
+                                                             120 ps of margin. XOR2 spares sit beside          routing run 1, and 150.2 ps in placement C. The
+                                                             rtu_bank_select.                                  ECO prepared on the third-pass cache ran to its
+                                                                                                               global route (Late change to bank selection,
+                                                                                                               prepared as an ECO of the node cache). Its
+                                                                                                               estimate on placement parasitics reads the bank
+                                                                                                               paths at down to -146.6 ps after it, against
+                                                                                                               68.4 ps and more before, because that margin
+                                                                                                               covered line[1:0] only. Its detailed route and
+                                                                                                               sign-off have not been run. The bench's twelve
+                                                                                                               runs and bank_conflicts pass on the patched RTL.
 
-S1   Two intakes into one slice in cycles t and    high      An answer that cannot read the port is dropped,   intake_burst with back-to-back intakes
-     t+1 under a full answer stream: the first               and its slot requests the same node again. Miss   under a full answer stream (run, pass).
-     answer takes the buffer, the second finds it            and retry answers never use the buffer. As        The protocol models cover dropped
-     full, and the cache cannot hold answers                 built, the waiting answer is the one dropped      answers (run, pass).
+S1   Two intakes into one slice in cycles t and    high      An answer that cannot read the port is dropped,   intake_burst with back-to-back intakes under a
+     t+1 under a full answer stream: the first               and its slot requests the same node again. Miss   full answer stream, pass. make model covers
+     answer takes the buffer, the second finds it            and retry answers never use the buffer. As        dropped answers, pass.
+     full, and the cache cannot hold answers                 built, the waiting answer is the one dropped
      back, so an answer and its ray are lost.                (C3).
 
-S2   An axis-parallel ray has an infinite inverse  high      An axis whose inverse direction is infinite,      Reference model unit tests, among them
-     direction, and the factored slab terms give             NaN, zero or subnormal, or whose terms are not    the axis-parallel case (run, 12 pass).
-     inf times 0 = NaN, so a box that is hit is              finite, puts no bound on any child. No NaN can    Box tester unit test, 100,000 vectors
-     skipped, in the model and the RTL alike.                arise. Such rays visit many more nodes (V =       per lane count (run, bit-exact).
-                                                             99.75 on the parallel scene).                     deep_parallel (run, pass).
+S2   An axis-parallel ray has an infinite inverse  high      An axis whose inverse direction is infinite,      The model's unit tests, among them the
+     direction, and the factored slab terms give             NaN, zero or subnormal, or whose terms are not    axis-parallel case, 12 pass. deep_parallel,
+     inf times 0 = NaN, so a box that is hit is              finite, puts no bound on any child. No NaN can    pass. The box tester's unit test that the
+     skipped, in the model and the RTL alike.                arise. Such rays visit many more nodes (V =       specification lists (100,000 vectors per lane
+                                                             99.75 on the parallel scene).                     count) has no file or record in the repository,
+                                                                                                               so it is not counted.
 
-S3   A fill dropped during a core reset leaves     high      A core reset clears every miss entry, and its     Protocol models (run, the short-reset
-     its entry pending, and later rays park on it            minimum length (512 cycles) covers the L1's       fault is caught in both). reset_core
-     forever. If the reset clears the entries                longest fill latency (400 cycles, an integration  with misses outstanding across the reset
-     instead, an old fill matches a new miss and             requirement).                                     (run, pass). Its L1 answers in 20 to 200
-     installs a line from before the reset.                                                                    cycles, so the 400-cycle bound is not
-                                                                                                               reached.
+S3   A fill dropped during a core reset leaves     high      A core reset clears every miss entry, and its     make model, the short-reset fault is caught in
+     its entry pending, and later rays park on it            minimum length (512 cycles) covers the L1's       both models. reset_core with misses outstanding
+     forever. If the reset clears the entries                longest fill latency (400 cycles, an integration  across the reset, pass. Its L1 answers in 20 to
+     instead, an old fill matches a new miss and             requirement).                                     200 cycles, so the 400-cycle bound is not
+     installs a line from before the reset.                                                                    reached.
 
-S4   After a core reset an update from before it   high      Updates matching no ray are accepted and          reset_core (run, pass). The testbench's
-     is accepted for a new ray with the same ID,             dropped. After a core reset the triangle unit     triangle unit is reset with the core,
-     lowers its tmax and completes it early.                 returns or discards its old requests before ray   and a stray update for no ray is sent
-                                                             IDs are reused, as the integration notes          after each reset. An old update for a
-                                                             require.                                          reused ID is not targeted. The ID rule
-                                                                                                               itself is the integrator's.
+S4   After a core reset an update from before it   high      Updates matching no ray are accepted and          reset_core, pass. The testbench's triangle unit
+     is accepted for a new ray with the same ID,             dropped. After a core reset the triangle unit     is reset with the core, and a stray update for
+     lowers its tmax and completes it early.                 returns or discards its old requests before ray   no ray is sent after each reset. An old update
+                                                             IDs are reused, as the integration notes          for a reused ID is not targeted. The ID rule
+                                                             require.                                          itself is the integrator's.
 
-S5   The front end completes a transfer that       high      The front end never acknowledges for the core.    reset_core with accesses during and
-     overlaps a core reset by itself and sees the            It withdraws its request while it sees the core   right after the reset, and reset_both
-     reset two reg_clk cycles late, so a write               in reset and raises it again afterwards. As       with a core reset in each cycle of a
-     just after or during the reset is                       built, a write that overlaps the reset is         write (run, pass).
+S5   The front end completes a transfer that       high      The front end never acknowledges for the core.    reset_core with accesses during and right after
+     overlaps a core reset by itself and sees the            It withdraws its request while it sees the core   the reset, and reset_both with a core reset in
+     reset two reg_clk cycles late, so a write               in reset and raises it again afterwards. As       each cycle of a write, pass.
+     just after or during the reset is                       built, a write that overlaps the reset is
      acknowledged and lost.                                  performed either before it, and cleared, or
                                                              after it, and is acknowledged once.
 
-S6   With the queue bypassed, an uncontended hit   medium    The bank is computed between the request pins     Placed timing of the pin-to-first-
-     goes from the cache's input register through            and the first cache register and stored there,    register path with its 120 ps margin,
-     bank selection to the allocator and SRAM                for the queue and the bypass alike.               and the ECO run (planned, not run). The
-     address in one cycle, so the late XOR lands                                                               RTL computes the bank there.
-     on the critical path.
+S6   With the queue bypassed, an uncontended hit   medium    The bank is computed between the request pins     As R12: 147.8 ps on the request lines against
+     goes from the cache's input register through            and the first cache register and stored there,    the flow-only bound in the cache placement of
+     bank selection to the allocator and SRAM                for the queue and the bypass alike.               routing run 1, and down to -146.6 ps in the
+     address in one cycle, so the late XOR lands                                                               estimate after the ECO's global route. The RTL
+     on the critical path.                                                                                     computes the bank in rtu_bank_select, between
+                                                                                                               the pins and the first register.
 
-C1   With four lanes the slice synthesized to      high      BOX_LANES = 2, within the accepted 2 to 4. Peak   workload (run, 96.4% of peak, counted
-     about 107,000 cells against the 24,000                  is two node visits per cycle, and the 75% target  with NODE_VISITS, so repeated steps are
-     planned, and a four-lane copy of the RTL                applies to it.                                    included and not separated). Every
-     sustained 70.1% of its peak in the workload                                                               testbench run is at two lanes.
-     run, below 75%, because the ray-record port
-     needs 1.281 cycles per visit.
+C1   With four lanes the slice synthesized to      high      BOX_LANES = 2, within the accepted 2 to 4. Peak   workload, 96.4% of peak, counted with
+     about 107,000 cells against the 24,000                  is two node visits per cycle, and the 75% target  NODE_VISITS, so repeated steps are included and
+     planned, and a four-lane copy of the RTL                applies to it.                                    not separated. The 70.1% is the workload run on
+     sustained 70.1% of its peak in the workload                                                               a four-lane copy of the RTL (First synthesis and
+     run, below 75%, because the ray-record port                                                               the lane count). Every other testbench run is at
+     needs 1.281 cycles per visit.                                                                             two lanes.
 
-C2   Carrying the stack and trail rows (192 bits)  low       The slot's fields, stack rows and trail row are   Every testbench run (pass). workload
-     with the slot through the 16-stage box                  read when the box-test result comes out. A visit  (run, 96.4% of peak). deep_parallel for
-     tester costs a wide pipeline in every slice.            takes one cycle more, and the visit loop is 26    restarts (run, pass).
+C2   Carrying the stack and trail rows (192 bits)  low       The slot's fields, stack rows and trail row are   Every testbench run, pass. workload, 96.4% of
+     with the slot through the 16-stage box                  read when the box-test result comes out. A visit  peak. deep_parallel for restarts, pass.
+     tester costs a wide pipeline in every slice.            takes one cycle more, and the visit loop is 26
                                                              cycles.
 
-C3   An answer kept in the response buffer for     medium    A waiting answer gets exactly one more edge. If   intake_burst (run, pass). The hit
-     more than one extra edge reaches the box                the port is still taken it is dropped, its slot   latency itself is read from the RTL, not
-     tester after edge 7, beyond the hit latency             requests again, and the newer answer takes the    measured.
+C3   An answer kept in the response buffer for     medium    A waiting answer gets exactly one more edge. If   intake_burst, pass. The hit latency itself is
+     more than one extra edge reaches the box                the port is still taken it is dropped, its slot   read from the RTL, not measured.
+     tester after edge 7, beyond the hit latency             requests again, and the newer answer takes the
      limit.                                                  buffer.
 
-C4   The miss table is matched at the compare and  high      The decision is made a cycle after the compare,   Pipeline model (run, pass, the fault
-     written a cycle later, so a request compared            and a request one cycle behind an allocation for  without it is caught). misses_invalidate
-     one cycle behind an allocation for its line             its line joins that entry.                        (run, pass).
+C4   The miss table is matched at the compare and  high      The decision is made a cycle after the compare,   make model, pass, and the pipeline model's fault
+     written a cycle later, so a request compared            and a request one cycle behind an allocation for  without the follow bypass is caught.
+     one cycle behind an allocation for its line             its line joins that entry.                        misses_invalidate, pass.
      takes a second entry for that line.
 
-C5   A request matches an entry that its fill      high      Such a request is answered retry and asks again,  Pipeline model (run, pass, the fault
-     frees at or since the compare, joins it, and            so a park answer leaves at least one cycle        without it is caught). misses_invalidate
-     parks on the entry's next generation with no            before its wake.                                  (run, pass).
+C5   A request matches an entry that its fill      high      Such a request is answered retry and asks again,  make model, pass, and the pipeline model's fault
+     frees at or since the compare, joins it, and            so a park answer leaves at least one cycle        that joins a closing entry is caught.
+     parks on the entry's next generation with no            before its wake.                                  misses_invalidate, pass.
      miss outstanding.
 
-C6   Matched in the write cycle, the eight line    medium    The fill's match is taken at the cache's fill     Pipeline model, which asserts that the
-     compares of a fill sit in front of the SRAM             pins and registered with the fill. The stale bit  early match equals a match at the write
-     and valid writes in one cycle.                          is still read in the write cycle.                 (run, pass, the short-reset fault is
-                                                                                                               caught by it). misses_invalidate and
-                                                                                                               reset_core (run, pass).
+C6   Matched in the write cycle, the eight line    medium    The fill's match is taken at the cache's fill     make model: the pipeline model asserts that the
+     compares of a fill sit in front of the SRAM             pins and registered with the fill. The stale bit  early match equals a match at the write, pass,
+     and valid writes in one cycle.                          is still read in the write cycle.                 and its short-reset fault stops on that
+                                                                                                               assertion. misses_invalidate and reset_core,
+                                                                                                               pass.
 
-C7   Misses to one bank can take all eight         low       One free entry is kept in reserve for each bank.  misses_invalidate (run, pass). The
-     entries, and every miss to another bank is              Near full occupancy a miss can be retried while   protocol models have one bank and at
-     then retried until one frees.                           a reserve is idle for another bank.               most two entries, so they do not cover
-                                                                                                               it.
+C7   Misses to one bank can take all eight         low       One free entry is kept in reserve for each bank.  misses_invalidate, pass. The protocol models
+     entries, and every miss to another bank is              Near full occupancy a miss can be retried while   have one bank and at most two entries, so they
+     then retried until one frees.                           a reserve is idle for another bank.               do not cover it.
 
-C8   rst_n drove the reset flops directly with     medium    rst_n goes into a register for each partition     Placement of the top with the registered
-     no register of its own. It arrived at the               and strip, all at one edge, which drive them.     reset (runs/placement.rst); the
-     partition pins after 400 ps outside the unit            The core enters and leaves reset one edge         testbench's reset_core, reset_reg and
-     and the top's wiring, while the partition               later, and the interface states it. The placed    reset_both runs check the ports from the
-     constraints assume 350 ps there.                        top missed timing by 222 ps on these paths.       second edge of the reset.
+C8   rst_n drove the reset flops directly with no  medium    rst_n goes into a register for each partition     Placement 11 of the top, with a reset register
+     register of its own. It arrived at the                  and strip, all at one edge, which drive them.     for each partition and strip, read -7.5 ps
+     partition pins after 400 ps outside the unit            The core enters and leaves reset one edge later,  against -203.0 ps for placement 1 with rst_n
+     and the top's wiring, while the partition               and the interface states it. The placed top       registered once (Partition placement).
+     constraints assume 350 ps there.                        missed timing by 222 ps on these paths.           reset_core, reset_reg and reset_both check the
+                                                                                                               ports from the second edge of the reset, pass.
 
-===  ============================================  ========  ================================================  ========================================
+===  ============================================  ========  ================================================  ================================================
 
-A run marked pass is one of the testbench's twelve runs in Verilator at
-``BOX_LANES`` = 2 (seed 1, and again with other seeds), or a run of
-``make model``. Runs marked planned have no recorded result yet. The reference
-model's figures and unit tests, and the box tester's unit test, come from their
-own runs.
+A testbench run named in the table runs in Verilator at ``BOX_LANES`` = 2. The
+twelve runs of the bench's list passed in the bench check of the third pass's
+sign-off run at every level (the slice's run, the node cache's run 2 and the top's
+full run), on the RTL, and in the gatesim check of those runs on the synthesized
+and final netlists. The 96.4% of the workload run is that check's figure at every
+level. ``bank_conflicts`` is not among the twelve, which is as many as the bench
+check takes. It stands as an extra bench in the node cache's sign-off
+configuration, whose coverage and mutants checks take it. A run of that
+configuration with CI's checks (lock, design, bench, coverage and mutants)
+passed with it, and its other runs were made by hand (*Bank conflicts under
+contention*).
+
+``make model`` and the model's unit tests were run again for this table, on the
+models and tests as at commit b1c7087, and unchanged since. The four model runs
+pass, each of the thirteen fault runs stops on its check, and the twelve unit
+tests pass. The late change's ECO (R12 and S6) has run to its global route only.

@@ -52,3 +52,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after floorplan and global placement"
+
+# bank conflicts under contention, a run beyond the twelve that the design's bench may hold
+[[extra_bench]]
+top = "rtu_tb"
+files = ["rtl/rtu_top.sv", "rtl/rtu_top_*.sv", "rtl/rtu_reg_*.sv", "rtl/rtu_sync2.sv", "rtl/rtu_slice.sv",
+  "rtl/rtu_slice_*.sv", "rtl/rtu_box_*.sv", "rtl/rtu_regfile_64x64.sv", "tb/rtu_tb_l1.sv",
+  "tb/rtu_tb_triangle.sv", "tb/rtu_tb_regs.sv", "tb/rtu_tb.sv"]
+plusargs = ["+test=bank_conflicts +seed=1"]
+timescale = "1ns/1ps"

@@ -151,6 +151,12 @@ module rtu_tb;
   int reused_id;
   bit first_cycle_access;
 
+  // leaf requests of a bank conflict run
+  bit conflict_log;
+  longint conflict_edge [$];
+  int conflict_order [$];
+  int conflict_lane [$];
+
   // totals
   int errors;
   int dispatched;
@@ -541,6 +547,11 @@ module rtu_tb;
     logic [127:0] word;
     leaf_requests++;
     lane_leaves[lane]++;
+    if (conflict_log) begin
+      conflict_edge.push_back(cycle + 1);
+      conflict_order.push_back(busy[id] ? order_of[id] : -1);
+      conflict_lane.push_back(lane);
+    end
     if (!busy[id]) begin
       fail($sformatf("leaf request for ray ID %0d, which is not in flight", id));
       u_triangle.push(lane, id, 0, 32'h0);
@@ -1815,6 +1826,258 @@ module rtu_tb;
     check_counters();
   endtask
 
+  // Bank conflict trees: a root with one leaf over two chains of six nodes, each node with one leaf,
+  // so that a ray makes 13 visits and 13 leaf requests without a restart. Ray 0 goes east and takes
+  // chain 0 first, ray 1 goes west and takes chain 1 first. Lines sit 16 apart, so line[3:2] is zero
+  // and every node keeps its bank under the late change's XOR as well.
+  localparam int CONFLICT_NODES = 13;
+  localparam int CHAIN_NODES = 6;
+  localparam int SECOND_ROOT = 256;
+
+  // A slice with visits left is granted at least every 33 cycles: a granted slot asks again 25
+  // cycles later, and the allocator puts each slice first for each bank for two cycles in every
+  // eight. A leaf request can wait up to 16 cycles longer than the one before it, behind the seven
+  // others of its queue on a lane shared with one other slice.
+  localparam int GRANT_GAP = 33;
+  localparam int LEAF_WAIT = 16;
+
+  // With two banks the chains alternate between banks 1 and 2 in opposite phase, so the two rays
+  // always ask for different banks, and the nodes at one depth share an index. An answer read from
+  // the wrong bank then finds a valid line with the right tag but another node.
+  function automatic int conflict_line(int banks, int node);
+    int chain;
+    int position;
+    if (banks == 1) begin
+      return 16 * node;
+    end
+    if (node == 0) begin
+      return 1025;
+    end
+    chain = (node - 1) / CHAIN_NODES;
+    position = (node - 1) % CHAIN_NODES;
+    return 1024 + 16 * (position + 1) + ((chain == 0) ? 1 + position % 2 : 2 - position % 2);
+  endfunction
+
+  function automatic logic [31:0] conflict_leaf(int banks, int node);
+    return LEAF_BASE + 32'(4096 * banks + 64 * node);
+  endfunction
+
+  function automatic logic [NODE_W-1:0] conflict_node(int banks, int node);
+    logic [NODE_W-1:0] word;
+    word = '0;
+    word[119:96] = {3{8'd127}};
+    if (node == 0) begin
+      word[128 +: 48] = 48'hffff_7f00_0000;
+      word[320 +: 32] = NODE_BASE + 32'(64 * conflict_line(banks, 1));
+      word[448 +: 2] = CHILD_INTERIOR;
+      word[176 +: 48] = 48'hffff_ff00_0080;
+      word[352 +: 32] = NODE_BASE + 32'(64 * conflict_line(banks, 1 + CHAIN_NODES));
+      word[450 +: 2] = CHILD_INTERIOR;
+      word[272 +: 48] = 48'hffff_ff00_0000;
+      word[416 +: 32] = conflict_leaf(banks, node);
+      word[454 +: 2] = CHILD_LEAF;
+    end else begin
+      if (node % CHAIN_NODES != 0) begin
+        word[128 +: 48] = 48'hffff_ff00_0000;
+        word[320 +: 32] = NODE_BASE + 32'(64 * conflict_line(banks, node + 1));
+        word[448 +: 2] = CHILD_INTERIOR;
+      end
+      word[176 +: 48] = 48'hffff_ff00_0000;
+      word[352 +: 32] = conflict_leaf(banks, node);
+      word[450 +: 2] = CHILD_LEAF;
+    end
+    return word;
+  endfunction
+
+  // Every slot of every slice parks on one miss for a cold root, and its fill wakes them together.
+  // From then on every request hits a line of the given banks, and every grant shows as one leaf
+  // request of its slice.
+  task automatic conflict_phase(input int banks);
+    logic [31:0] visits_start;
+    logic [31:0] visits_end;
+    int misses_start;
+    int start;
+    int rays;
+    int offset;
+    int slice;
+    int gap;
+    int first_done;
+    int count [SLICES];
+    int count_at_first [SLICES];
+    int largest_gap [SLICES];
+    longint previous [SLICES];
+    longint fill_edge;
+    longint first_edge;
+    longint last_edge;
+    longint span;
+    bit fits;
+
+    // tree, second root and rays
+    for (int node = 0; node < CONFLICT_NODES; node++) begin
+      u_l1.image[conflict_line(banks, node)] = conflict_node(banks, node);
+      leaf_entry[node] = {32'd0, conflict_leaf(banks, node), 32'h2, 32'h0};
+      leaf_entry[CONFLICT_NODES + node] = {32'd1, conflict_leaf(banks, node), 32'h2, 32'h0};
+    end
+    u_l1.image[conflict_line(banks, 0) + SECOND_ROOT] = conflict_node(banks, 0);
+    for (int i = 0; i < MAX_RAYS; i++) begin
+      ray_word[i] = '0;
+      ray_leaves[i] = '0;
+    end
+    ray_word[0] = {32'h447a_0000, 32'h0, {2{32'h7f80_0000}}, 32'h3f80_0000, {2{32'h42c8_0000}}, 32'hbf80_0000};
+    ray_word[1] = {32'h447a_0000, 32'h0, {2{32'h7f80_0000}}, 32'hbf80_0000, {2{32'h42c8_0000}}, 32'h4396_0000};
+    ray_leaves[0] = {16'd0, 16'(CONFLICT_NODES)};
+    ray_leaves[1] = {16'(CONFLICT_NODES), 16'(CONFLICT_NODES)};
+    ray_count = 2;
+    entry_count = 2 * CONFLICT_NODES;
+    case_name = (banks == 1) ? "one bank" : "two banks";
+
+    // every line of the tree into the cache through the first root
+    u_l1.set_latency(20, 40);
+    u_triangle.latency_min = 4;
+    u_triangle.latency_max = 4;
+    answers_miss = 1;
+    set_root(NODE_BASE + 32'(64 * conflict_line(banks, 0)));
+    use_rays(0, 2, 0);
+    send_rays(4);
+    drain(5000);
+
+    // every slot parked on the second root's miss
+    set_root(NODE_BASE + 32'(64 * (conflict_line(banks, 0) + SECOND_ROOT)));
+    u_l1.hold = 1;
+    misses_start = u_l1.misses;
+
+    // each slice takes the two rays in turn
+    ray_list.delete();
+    for (int i = 0; i < 2 * SLICES; i++) begin
+      ray_list.push_back(i / SLICES);
+    end
+    ray_cursor = 0;
+    start = dispatched;
+    rays = SLICES * SLOTS;
+    in_flight_limit = rays;
+    send_rays(rays);
+    wait_sent();
+    wait_cycles(100);
+    if (in_flight != rays || u_l1.held.size() != 1 || u_l1.misses != misses_start + 1) begin
+      fail($sformatf("%s: %0d rays in flight, %0d fills held, %0d misses, expected %0d, 1 and 1", case_name,
+                     in_flight, u_l1.held.size(), u_l1.misses - misses_start, rays));
+    end
+    reg_read32(REG_NODE_VISITS, visits_start);
+
+    // one fill wakes every slot
+    conflict_edge.delete();
+    conflict_order.delete();
+    conflict_lane.delete();
+    conflict_log = 1;
+    u_l1.hold = 0;
+    u_l1.release_held();
+    wait_cycles(2);
+    fill_edge = u_l1.last_fill_edge;
+    drain(30000);
+    conflict_log = 0;
+    answers_miss = 0;
+    ray_list.delete();
+    reg_read32(REG_NODE_VISITS, visits_end);
+
+    // Every answer is a hit and no step is dropped, so each ray makes exactly its 13 visits.
+    if (visits_end - visits_start != 32'(rays * CONFLICT_NODES)) begin
+      fail($sformatf("%s: %0d node visits for %0d rays of %0d nodes", case_name, visits_end - visits_start, rays,
+                     CONFLICT_NODES));
+    end
+    if (u_l1.misses != misses_start + 1) begin
+      fail($sformatf("%s: %0d misses after the tree was in the cache", case_name, u_l1.misses - misses_start - 1));
+    end
+    if (conflict_edge.size() == 0) begin
+      fail($sformatf("%s: no leaf request after the fill", case_name));
+      return;
+    end
+
+    // the slice of each ray, from the lanes of rays taken in turn by an empty unit
+    offset = -1;
+    for (int first = 0; first < SLICES; first++) begin
+      fits = 1;
+      foreach (conflict_order[i]) begin
+        if (conflict_order[i] < start || conflict_lane[i] != ((first + conflict_order[i] - start) % SLICES) / 2) begin
+          fits = 0;
+        end
+      end
+      if (fits) begin
+        offset = first;
+      end
+    end
+    if (offset < 0) begin
+      fail($sformatf("%s: rays taken by an empty unit did not go to the slices in turn", case_name));
+      return;
+    end
+
+    // leaf requests and longest pause per slice
+    first_edge = conflict_edge[0];
+    last_edge = first_edge;
+    foreach (count[s]) begin
+      count[s] = 0;
+      largest_gap[s] = 0;
+      previous[s] = first_edge;
+    end
+    foreach (conflict_edge[i]) begin
+      slice = (offset + conflict_order[i] - start) % SLICES;
+      gap = int'(conflict_edge[i] - previous[slice]);
+      if (gap > largest_gap[slice]) begin
+        largest_gap[slice] = gap;
+      end
+      previous[slice] = conflict_edge[i];
+      count[slice]++;
+      if (conflict_edge[i] > last_edge) begin
+        last_edge = conflict_edge[i];
+      end
+    end
+    first_done = 0;
+    foreach (previous[s]) begin
+      if (previous[s] < previous[first_done]) begin
+        first_done = s;
+      end
+    end
+    foreach (count_at_first[s]) begin
+      count_at_first[s] = 0;
+    end
+    foreach (conflict_edge[i]) begin
+      if (conflict_edge[i] <= previous[first_done]) begin
+        count_at_first[(offset + conflict_order[i] - start) % SLICES]++;
+      end
+    end
+    span = last_edge - first_edge;
+    $display("%s: %0d visits from %0d cycles after the fill, in %0d cycles, %0.3f per cycle", case_name,
+             rays * CONFLICT_NODES, first_edge - fill_edge, span, real'(rays * CONFLICT_NODES) / real'(span));
+    $display("%s: leaf requests per slice %0d %0d %0d %0d, largest gaps %0d %0d %0d %0d cycles (limit %0d)", case_name,
+             count[0], count[1], count[2], count[3], largest_gap[0], largest_gap[1], largest_gap[2], largest_gap[3],
+             GRANT_GAP + LEAF_WAIT);
+    $display("%s: slice %0d done first, at %0d cycles, the slices then at %0d %0d %0d %0d leaf requests", case_name,
+             first_done, previous[first_done] - first_edge, count_at_first[0], count_at_first[1], count_at_first[2],
+             count_at_first[3]);
+
+    foreach (count[s]) begin
+      if (count[s] != SLOTS * CONFLICT_NODES) begin
+        fail($sformatf("%s: slice %0d made %0d leaf requests, expected %0d", case_name, s, count[s],
+                       SLOTS * CONFLICT_NODES));
+      end
+      if (largest_gap[s] > GRANT_GAP + LEAF_WAIT) begin
+        fail($sformatf("%s: slice %0d made no leaf request for %0d cycles, more than %0d", case_name, s,
+                       largest_gap[s], GRANT_GAP + LEAF_WAIT));
+      end
+    end
+
+    // A bank grants at most one request per cycle.
+    if (span < longint'(rays * CONFLICT_NODES / banks - 1 - LEAF_WAIT)) begin
+      fail($sformatf("%s: %0d visits in %0d cycles, more than one grant per bank and cycle", case_name,
+                     rays * CONFLICT_NODES, span));
+    end
+  endtask
+
+  task automatic run_bank_conflicts();
+    conflict_phase(1);
+    conflict_phase(2);
+    check_counters();
+  endtask
+
   task automatic finish_run();
     int total;
     total = errors + u_l1.errors + u_regs.errors;
@@ -1903,6 +2166,7 @@ module rtu_tb;
     lane_leaves[1] = 0;
     reused_id = -1;
     first_cycle_access = 0;
+    conflict_log = 0;
     ray_in_valid = 0;
     ray_in_id = '0;
     ray_in_data = '0;
@@ -1931,6 +2195,7 @@ module rtu_tb;
       "reset_both": run_reset_both();
       "deep_parallel": run_deep_parallel();
       "latency": run_latency();
+      "bank_conflicts": run_bank_conflicts();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
