@@ -928,7 +928,9 @@ These have been run for this document:
 The fixed latencies inside the unit (5, 4 and 7 cycles) are read from the RTL and
 are not checked by the testbench, which measures only pin to pin. The testbench
 checks each ray's node visits against the reference model's count, exactly where at
-most two rays are in flight (22 rays) and as a lower bound elsewhere. It does not
-force bank conflicts or check the exact tmax value. Scan shift and the four-state
+most two rays are in flight (22 rays) and as a lower bound elsewhere. The
+``bank_conflicts`` run forces every slice onto one bank and then two, and bounds
+each slice's wait between leaf requests at 49 cycles. The testbench does not check
+the exact tmax value. Scan shift and the four-state
 reset check are the project's own scripts (``make scan-shift``, ``make four-state``).
 Placement, timing and routing figures are in the run records.
