@@ -460,6 +460,8 @@ if {![env_var_equals ECO_SETUP_SWAP 0]} {
   # since sign-off extracts the layout afresh (the slice's routed setup at SS
   # read -1.8 ps with the flow's extraction on one path, an input port to the
   # ray SRAM's address).
+  # A slice routed with setup met is left alone: every swap costs a route
+  # of the swapped cells' nets, which the router takes over the whole die.
   set setup_target 10.0
   set hold_room 40.0
   set swapped_cells {}
@@ -467,7 +469,12 @@ if {![env_var_equals ECO_SETUP_SWAP 0]} {
   foreach corner $::env(CORNERS) {
     dict set hold_before $corner [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]
   }
-  for {set round 1} {$round <= 40} {incr round} {
+  set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+  set rounds [expr {$setup_before < 0 ? 40 : 0}]
+  if {!$rounds} {
+    line [format "setup swaps: none, setup at the slow corner %.1f ps is met" $setup_before]
+  }
+  for {set round 1} {$round <= $rounds} {incr round} {
     # The paths are read into names first: a timing query made while a path
     # is held invalidates it.
     set short {}
