@@ -10,7 +10,9 @@ notes*.
 
 Rows C1 to C8 are changes to the reviewed architecture made while the RTL was
 built, each with the case or reason that led to it. They have not been through
-another review, and are checked only by the runs named in their row.
+another review, and are checked only by the runs named in their row. Row C9 is a
+change of the node cache's floorplan after RTL freeze, reviewed once (below the
+table).
 
 ===  ============================================  ========  ================================================  ================================================
 id   failing case, or reason                       severity  fix or change, or reason for none                 covered by
@@ -195,6 +197,14 @@ C8   rst_n drove the reset flops directly with no  medium    rst_n goes into a r
      constraints assume 350 ps there.                        missed timing by 222 ps on these paths.           reset_core, reset_reg and reset_both check the
                                                                                                                ports from the second edge of the reset, pass.
 
+C9   The node cache's half-line columns stood      high      Low halves in the north, high halves in the       Global route of the rebuilt cache: no overflow,
+     back to back in the middle, with their logic            south, each a 2 x 2 block of data SRAMs round a   M3 at 47%, M5 at 35%. Its detailed route and
+     in 27 um strips. Every bank's half-line had             32.3 um channel that all four face, so that the   sign-off: *Closure pass*.
+     to pass the other bank pair there to reach              pair merges run straight across the channel.
+     two of the four slices, and global route                Sized from a count of the bits at each cut.
+     kept 627 gcells over capacity (M3 at 67%),              Reviewed as below.
+     which left 3,515 router markers.
+
 ===  ============================================  ========  ================================================  ================================================
 
 A testbench run named in the table runs in Verilator at ``BOX_LANES`` = 2. The
@@ -208,6 +218,22 @@ configuration, whose coverage and mutants checks take it. A run of that
 configuration with CI's checks (lock, design, bench, coverage and mutants)
 passed with it, and its other runs were made by hand (*Bank conflicts under
 contention*).
+
+Row C9 is the one change read by a reviewer after the first two reviews. The
+reviewer had only the requirements and the specification, and reported eleven
+findings. Two were rated high: the channel between the rows, counted alone,
+would carry 85% of its tracks if the pair merges and the inner row's fill stayed
+in it, and the one-cycle path from a north SRAM to a south slice's answer
+register had no timing figure. The specification now counts the channel apart
+and says that M5 over the SRAMs is reached through M6, and it gives the first
+global route of the cache. The answer path's timing is read from the cache's
+routed build (*Closure pass*). The medium findings asked for the pin escape and
+band-edge cuts in the count, the allocator-to-address and fill paths, one strap
+pitch for the cache (now 3.24 um on M5, in the power section), placed spare cells
+and a rebuilt cache tree with a single clocking story. The spares and the cache's
+tree are in the build. The extra cuts, the fill path's placement and the clock
+section's rewrite are still open. The low findings (tag SRAM placement, core-edge
+offsets, pin side, halos) are in the specification.
 
 ``make model`` and the model's unit tests were run again for this table, on the
 models and tests as at commit b1c7087, and unchanged since. The four model runs
