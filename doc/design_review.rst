@@ -198,11 +198,11 @@ C8   rst_n drove the reset flops directly with no  medium    rst_n goes into a r
                                                                                                                ports from the second edge of the reset, pass.
 
 C9   The node cache's half-line columns stood      high      Low halves in the north, high halves in the       Global route of the rebuilt cache: no overflow,
-     back to back in the middle, with their logic            south, each a 2 x 2 block of data SRAMs round a   M3 at 47%, M5 at 35%. Its detailed route and
-     in 27 um strips. Every bank's half-line had             32.3 um channel that all four face, so that the   sign-off: *Closure pass*.
-     to pass the other bank pair there to reach              pair merges run straight across the channel.
-     two of the four slices, and global route                Sized from a count of the bits at each cut.
-     kept 627 gcells over capacity (M3 at 67%),              Reviewed as below.
+     back to back in the middle, with their logic            south, each a 2 x 2 block of data SRAMs round a   M3 at 47%, M5 at 35%. Its detailed route had
+     in 27 um strips. Every bank's half-line had             32.3 um channel that all four face, so that the   1,379 violations left after eight passes, all in
+     to pass the other bank pair there to reach              pair merges run straight across the channel.      the channel beside the inner rows, the cut the
+     two of the four slices, and global route                Sized from a count of the bits at each cut.       review asked to count apart (*Closure pass*).
+     kept 627 gcells over capacity (M3 at 67%),              Reviewed as below.                                Open.
      which left 3,515 router markers.
 
 ===  ============================================  ========  ================================================  ================================================
@@ -226,8 +226,8 @@ would carry 85% of its tracks if the pair merges and the inner row's fill stayed
 in it, and the one-cycle path from a north SRAM to a south slice's answer
 register had no timing figure. The specification now counts the channel apart
 and says that M5 over the SRAMs is reached through M6, and it gives the first
-global route of the cache. The answer path's timing is read from the cache's
-routed build (*Closure pass*). The medium findings asked for the pin escape and
+global route of the cache. The answer path's timing waits for the cache's
+routed build, whose detailed route did not finish in the closure pass. The medium findings asked for the pin escape and
 band-edge cuts in the count, the allocator-to-address and fill paths, one strap
 pitch for the cache (now 3.24 um on M5, in the power section), placed spare cells
 and a rebuilt cache tree with a single clocking story. The spares and the cache's

@@ -417,12 +417,14 @@ unit            flat timing: setup -313.2 ps at SS, hold -80.5 ps at SS and   ``
                 -68.9 ps at FF in ``func``, hold -62.6 ps in ``scan_shift``   FLAT_SOURCE=signoff``, third pass
 unit            every partition crossing over 30 ps of skew, up to 204.1 ps   ``make clock-check
                 at SS and 141.3 ps at FF                                      CLOCK_STAGE=6_final``, third pass
-views           the flow's partition views, which the top is laid out and     hand-off views of the third pass
-                signed off on, keep the ``BUFx2`` driving cell on inputs.     against the flow's
-                Against the hand-off views their setup arcs are 6 to 113 ps
+views           the third pass's flow views, on which the top was laid out    hand-off views of the third pass
+                and signed off, kept the ``BUFx2`` driving cell on inputs.    against the flow's
+                Against the hand-off views their setup arcs were 6 to 113 ps
                 longer and their hold arcs 5 to 113 ps shorter at SS (2 to
-                35 ps at FF), so the top's hold into the partitions reads
-                better than it is and its setup worse.
+                35 ps at FF), so the top's hold into the partitions read
+                better than it was. The flow's views stage writes no
+                driving cell since commit 5908daa, and the top has not been
+                signed off on such views yet.
 views           the Liberty views hold the ``func`` mode only, and the SDCs
                 need the sign-off tool's SDC procedures to be read
 ==============  ============================================================  ================================

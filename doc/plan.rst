@@ -691,16 +691,30 @@ of skew. SRAM clock pins join the register tree, in the cache each through a
 buffer of its own. ``reg_clk`` clocks only the register-port front end in the
 south strip.
 
-The first clock trees set the partitions' insertion delay. At the slow corner the
-slice's registers see a mean arrival of 383 ps and the cache's 478 ps, because
-the cache's tree spans its full 317 um height around the SRAM columns (routing
-run 1). The slower tree sets the target, so both partitions are built to 480 ps
-mean register arrival at SS, and the slice's tree gets the difference as delay at
-its root. The top's tree must then deliver its strip registers to the same
-arrival as the partitions' registers see through their pins. That common target
-has not been built yet. The top's own trunk instead feeds each partition pin
-early by that partition's own insertion delay (383 ps for the routed slice, 479
-ps for the cache), which serves the crossings as well.
+Both partitions are built to one mean register arrival at the slow corner, 470
+ps, measured as the mean that the port budgets count from. A tree that comes out
+faster takes buffers on its clock pin's net, placed among the root buffers (a
+buffer at the pin itself made the slice's tree faster, since it drove the wire to
+the root buffers better than the pin's driver). At the clock-tree stage of the
+closure pass the slice read 413.5 ps before and 475.1 ps after three BUFx12, the
+cache 433.0 ps before and 472.4 ps after two, and the routed slice 475.8 ps. The
+clock-tree step also moves any register hung more than 40 um from its clock
+driver to the nearest leaf.
+
+The top's own tree is a trunk drawn by hand (``flow/scripts/clock_trunk_top.tcl``).
+From the clock pin an entry BUFx12 feeds one root, and from there BUFx12 stages
+at most 150 um apart run along the south strip and up the west and east strips,
+and up the channels beside the cache into the north strip, on M4 to M7. A tap
+beside every trunk buffer drives the nearest registers through a small tree of
+its own, each clock gate gets a tap of its own, and chains of BUFx4 ahead of the
+early taps bring every tap to one mean arrival at SS. Each partition's clock pin
+has its own feed, a chain from the root that ends beside the pin, and is clocked
+earlier than the top's registers by that partition's insertion delay, so that the
+registers on both sides of a crossing see the same mean. At the top's clock-tree
+stage of the closure pass the partitions' pins read 331.4 to 337.1 ps and the
+top's registers 761.7 ps at SS. The BUFx4 delay chains speed up more from SS to FF
+than the trunk's wires, so taps that meet at SS spread at FF; the crossings' skew
+on the routed top has not been measured on this pass's partitions.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -86,7 +86,37 @@ register arrival spread at SS      120.3 ps            79.8 ps
 
 The worst paths at global route are the flow-only margin paths from
 ``fill_line`` to the fill's free list, timed against 880 ps instead of the
-period. The detailed route and sign-off of the rebuilt cache follow below.
+period.
+
+The detailed route (seven threads, no cap on its passes) did not finish
+within the pass:
+
+====  ==========
+pass  violations
+====  ==========
+0     32,559
+1     15,222
+2     6,160
+3     4,019
+4     3,037
+5     2,515
+6     1,687
+7     1,379
+====  ==========
+
+The router's report after pass 4 puts every one of its 3,037 markers in the
+centre channel, 2,070 beside the north block's inner row (banks 2 and 3 of the
+low halves) and 957 beside the south block's inner row, with seven in the band
+and none beside the outer rows. They are end-of-line keep-outs (1,347), shorts
+(743) and spacing (764). The inner row's stretch of the channel carries its own
+two SRAMs' pin escape (about 1,040 pins) and every wire that passes between the
+outer row and the band: the pair merges of the outer row, the answers of the
+slices in the other half and the high fill half, which enters at the north
+edge above the channel. This is the cut that the review asked to count apart
+(row C9); the floorplan's table counts the between-rows cut over the full
+width only. The next floorplan must take the passing traffic out of the inner
+row's channel (the fill's high half and the far slices' answers into the
+strips or over the SRAM columns on M5 and M6) or widen the channel there.
 
 Top
 ---

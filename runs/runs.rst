@@ -481,3 +481,33 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - 296 (router), 156 (DRC)
      - 25,704 / 4,698
      - ``third_pass_checks.rst``
+   * - slice, closure pass: rebuilt from its clock tree at one mean arrival (470 ps) with 20 ps of setup margin; ECO without edits (commits 9783b97, 5908daa, 4f14378)
+     - rtu_slice
+     - GDS; full sign-off run with ``--record`` (SIGNOFF FAIL only on two stale pending rows, then removed)
+     - +2.6 (sign-off)
+     - 0
+     - +0.3 (sign-off)
+     - 0
+     - 0
+     - 107,891 / 14,952
+     - ``closure.rst``
+   * - cache, closure pass: new floorplan (half-line blocks round a centre channel), spares, M5 straps at 3.24 um (commit 3c2f062)
+     - rtu_node_cache
+     - global route
+     - -49.2 (flow margin paths)
+     - -476
+     - -3.4
+     - 0
+     - -
+     - 37,068 / 5,883
+     - ``closure.rst``
+   * - top, closure pass: on the partitions' new clock-tree views, new grid, detailed router held to M7 (commit 3c2f062)
+     - rtu_top
+     - global route (detailed route not started: timing far from met)
+     - -387.9
+     - -18,109
+     - -65.7
+     - 11
+     - -
+     - 26,099 / 4,742
+     - ``closure.rst``
