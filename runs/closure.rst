@@ -48,11 +48,30 @@ after the first pass and 0 after the sixth, 107,891 cells at 57.2%, extracted
 ``u_intake.write_data[253]``) in the flow's report. The ECO stage found setup met
 and edited nothing.
 
-Its full sign-off run with ``--record`` passed every check whose figure is
-judged: setup +2.618 ps, hold +0.262 ps, clocks (slew and port skew), routing,
-DRC, LVS, IR drop, electrical, gate-level bench, equivalence and mutants. It
-read SIGNOFF FAIL only because the pending list still held rows for slack and
-clocks that nothing failed under. Those rows were removed.
+Three full sign-off runs with ``--record`` were made on this build (-j 4,
+beside the cache's detailed route):
+
+=====  ================  ====================================================
+run    verdict           why
+=====  ================  ====================================================
+1      SIGNOFF FAIL      every judged figure passed; slack and clocks failed
+                         only because the pending list still held their rows
+2      SIGNOFF FAIL      rows removed; the routing check's OpenROAD session
+                         was ended by the kernel's memory limit while a CI
+                         trial ran beside it (a check that cannot run fails)
+3      **SIGNOFF PASS**  28 checks pass, 41 minutes
+=====  ================  ====================================================
+
+The third run read setup +2.618 ps and hold +0.262 ps, clocks (slew and port
+skew), routing, DRC, LVS, IR drop, electrical, gate-level bench, equivalence and
+mutants passing, power 61.1 mW, and wrote its 20 figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS rtu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The routed tree reads a mean of 475.8 ps at SS (428.3 to 498.6 ps, skew 70.2 ps;
+``make clock-check-rtu_slice-SS CLOCK_STAGE=6_final``).
 
 Node cache
 ----------
@@ -88,8 +107,8 @@ The worst paths at global route are the flow-only margin paths from
 ``fill_line`` to the fill's free list, timed against 880 ps instead of the
 period.
 
-The detailed route (seven threads, no cap on its passes) did not finish
-within the pass:
+The detailed route (seven threads, no cap on its passes) had not finished
+when the pass was recorded:
 
 ====  ==========
 pass  violations
@@ -102,6 +121,9 @@ pass  violations
 5     2,515
 6     1,687
 7     1,379
+8     707
+9     626
+10    544
 ====  ==========
 
 The router's report after pass 4 puts every one of its 3,037 markers in the

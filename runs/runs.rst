@@ -483,7 +483,7 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - ``third_pass_checks.rst``
    * - slice, closure pass: rebuilt from its clock tree at one mean arrival (470 ps) with 20 ps of setup margin; ECO without edits (commits 9783b97, 5908daa, 4f14378)
      - rtu_slice
-     - GDS; full sign-off run with ``--record`` (SIGNOFF FAIL only on two stale pending rows, then removed)
+     - GDS; three full sign-off runs with ``--record``, the third SIGNOFF PASS (28 checks)
      - +2.6 (sign-off)
      - 0
      - +0.3 (sign-off)

@@ -27,18 +27,18 @@ rtu_slice,bench_latency_ray_to_leaf,33
 rtu_slice,bench_latency_ray_to_miss,12
 rtu_slice,bench_latency_update_to_done,14
 rtu_slice,bench_visit_rate_pct,96.4
-rtu_slice,cell_area_um2,14971.5
+rtu_slice,cell_area_um2,14952.3
 rtu_slice,core_area_um2,30275.3
 rtu_slice,die_area_um2,31084.8
 rtu_slice,excepted_endpoints,0
 rtu_slice,exceptions,2
-rtu_slice,hold_slack_ns,0.001386
+rtu_slice,hold_slack_ns,0.000262
 rtu_slice,period_ns,1
-rtu_slice,power_mw,61.1294
-rtu_slice,setup_slack_ns,-0.001806
+rtu_slice,power_mw,61.1295
+rtu_slice,setup_slack_ns,0.002618
 rtu_slice,synth_cells,90796
 rtu_slice,timed_endpoints,69620
-rtu_slice,wire_length_um,609125
+rtu_slice,wire_length_um,607281
 rtu_top,bench_cycles,12315
 rtu_top,bench_latency_fill_to_done,35
 rtu_top,bench_latency_fill_to_leaf,34
