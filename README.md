@@ -8,9 +8,9 @@ the L1. It is built for ASAP7 at 1.0 GHz as a hierarchy: four copies of the
 hardened traversal slice `rtu_slice`, one hardened node cache `rtu_node_cache`
 (28 SRAM macros in all), and the top `rtu_top`.
 
-<img src="runs/rtu_slice_routed.png" width="420" alt="rtu_slice after detailed routing on M2 to M6: the ray-record SRAM at the east edge facing the cache, the stack and trail register files in the middle">
+<img src="runs/rtu_slice_routed.png" width="420" alt="rtu_slice after detailed routing on M2 to M6 in the closure pass: the ray-record SRAM at the east edge facing the cache, the stack and trail register files in the middle">
 
-*`rtu_slice` after detailed routing (routing run 1).*
+*`rtu_slice` after detailed routing, signed off (closure pass; the flow's final routing picture, scaled to 900 px with ImageMagick's `convert`).*
 
 **Status: not signed off.** The RTL is frozen at commit 067744b: from there on
 an RTL change needs a reason from a report, a review or a failing test, written
