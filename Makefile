@@ -3,7 +3,7 @@ SHELL := /bin/bash
 LEVELS := rtu_slice rtu_node_cache rtu_top
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-.PHONY: all cases test-model ci ci-model ci-function ci-early ci-floorplan early-views clean
+.PHONY: all cases test-model ci ci-model ci-function ci-early ci-floorplan early-views formal-room formal-room-faults clean
 
 all: cases
 
@@ -25,7 +25,7 @@ include eco/eco.mk
 # A plain `make ci` runs its steps side by side through a sub-make with its
 # own job count.
 ci:
-	$(MAKE) -j 8 --output-sync=recurse ci-model ci-function ci-slice-place ci-early ci-floorplan
+	$(MAKE) -j 8 --output-sync=recurse ci-model ci-function ci-slice-place ci-early ci-floorplan formal-room formal-room-faults
 	@echo "CI: every step passed"
 
 # the model's tests, and the committed cases equal to freshly generated ones
@@ -131,6 +131,39 @@ ci-floorplan: ci-slice-place
 	  PLACED_DB=build/flow/rtu_slice/results/3_3_place_gp.odb CONFIG=build/ci/bad_config.mk \
 	  openroad -exit -no_init scripts/check_floorplan.tcl > build/ci/bad_config.log 2>&1
 	grep -q "MAX_ROUTING_LAYER is not M6" build/ci/bad_config.log
+
+# formal check of slice 0's update queue against its room count
+# The harness runs from the repository root, and the headroom_8 task reads
+# its copy of the update unit from FORMAL_ROOM_DIR.
+FORMAL_ROOM_DIR := build/formal/room
+FORMAL_ROOM_SBY := tb/formal/rtu_update_room.sby
+FORMAL_TIMEOUT := 1200
+
+# $(1) task, $(2) the return code and $(3) the status that sby must give
+formal_room_run = timeout $(FORMAL_TIMEOUT) sby -f -j 2 -d $(FORMAL_ROOM_DIR)/$(1) $(FORMAL_ROOM_SBY) $(1) \
+  > $(FORMAL_ROOM_DIR)/$(1).log 2>&1; \
+  status=$$?; grep -E 'summary: |DONE' $(FORMAL_ROOM_DIR)/$(1).log; \
+  test $$status -eq $(2) && grep -q 'DONE ($(3), rc=$(2))' $(FORMAL_ROOM_DIR)/$(1).log
+
+formal-room:
+	mkdir -p $(FORMAL_ROOM_DIR)
+	@$(call formal_room_run,bmc,0,PASS)
+	@$(call formal_room_run,prove,0,PASS)
+	grep -q 'summary: successful proof by k-induction' $(FORMAL_ROOM_DIR)/prove.log
+	@$(call formal_room_run,cover,0,PASS)
+	grep -q 'reached cover statement .*queue_fills' $(FORMAL_ROOM_DIR)/cover.log
+	@echo "formal room: no overflow in 40 cycles, proved by induction, and the queue can fill"
+
+# The update unit with the earlier headroom of 8 must overflow the queue.
+formal-room-faults:
+	mkdir -p $(FORMAL_ROOM_DIR)
+	sed 's/^  localparam int HEADROOM = 10;$$/  localparam int HEADROOM = 8;/' rtl/rtu_slice_update.sv \
+	  > $(FORMAL_ROOM_DIR)/rtu_slice_update_headroom_8.sv
+	grep -q '^  localparam int HEADROOM = 8;$$' $(FORMAL_ROOM_DIR)/rtu_slice_update_headroom_8.sv
+	@$(call formal_room_run,headroom_8,2,FAIL)
+	grep -q 'failed assertion .*queue_never_overflows' $(FORMAL_ROOM_DIR)/headroom_8.log
+	test -s $(FORMAL_ROOM_DIR)/headroom_8/engine_0/trace.vcd
+	@echo "formal room faults: headroom 8 was seen to overflow the queue"
 
 clean:
 	rm -rf build/*

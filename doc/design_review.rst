@@ -12,7 +12,9 @@ Rows C1 to C8 are changes to the reviewed architecture made while the RTL was
 built, each with the case or reason that led to it. They have not been through
 another review, and are checked only by the runs named in their row. Row C9 is a
 change of the node cache's floorplan after RTL freeze, reviewed once (below the
-table).
+table). Row C10 is a fault of the slice's room count for tmax updates, found by
+counting the edges of the room path after RTL freeze and decided by a formal
+check. It has not been reviewed again.
 
 ===  ============================================  ========  ================================================  ================================================
 id   failing case, or reason                       severity  fix or change, or reason for none                 covered by
@@ -204,6 +206,17 @@ C9   The node cache's half-line columns stood      high      Low halves in the n
      two of the four slices, and global route                Sized from a count of the bits at each cut.       review asked to count apart (*Closure pass*).
      kept 627 gcells over capacity (M3 at 67%),              Reviewed as below.                                Open.
      which left 3,515 router markers.
+
+C10  The slice withdraws its room for tmax         high      HEADROOM 10 in the slice's update unit, and the   make formal-room: bounded check to 40 cycles and
+     updates when the queue, the hits on their               specification counts the five edges (tmax         a proof by induction that the queue never takes
+     way in and 8 more would exceed 16 entries.              updates).                                         an entry while full, with the cover that it
+     After the room flop falls, the top can still                                                              fills to 16. make formal-room-faults: the same
+     take update pairs at five edges that the                                                                  check with 8 fails at edge 17 of its trace. Not
+     count has not seen (one in its accept                                                                     reviewed again.
+     register, four while the room passes its
+     room and ready registers), so 10 updates can
+     arrive, and the queue overflows by two when
+     the update engine gets no SRAM grant.
 
 ===  ============================================  ========  ================================================  ================================================
 

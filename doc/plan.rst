@@ -276,8 +276,13 @@ against its busy slots. An update without the hit bit releases one leaf at once.
 hit waits in a 16-entry queue for its read-modify-write and releases its leaf only
 when the write is done, so a leaf count of zero also means that no write for the
 slot is pending. The slice's room signal is a flop, low when the queue, the hits
-already on their way into it and 8 more would exceed 16 entries, because updates
-keep arriving for a few cycles after ``tmax_ready`` falls. An update that matches
+already on their way into it and 10 more would exceed 16 entries, because updates
+keep arriving after the room flop falls. The top can still accept updates at five
+edges that the slice's count has not seen: one update pair waits in the top's
+accept register, and four more pairs can be taken while the falling room passes
+the top's room and ready registers. The first count allowed for four edges and
+left the queue two entries short when the update engine got no SRAM grant for
+those cycles. An update that matches
 no busy slot is dropped. A slot whose traversal has ended and whose leaf count is
 zero presents its completion, and is freed, with its slot credit returned, when the
 completion leaves the slice for the top's completion merge, a few cycles before the

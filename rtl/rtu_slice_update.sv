@@ -38,10 +38,13 @@ module rtu_slice_update
 );
 
   // Room is withdrawn while the queue, with what is already inside the slice and
-  // four more cycles of two updates, could overflow.
+  // five more cycles of two updates, could overflow. Those five are the edges at
+  // which the top can still accept updates that this count has not seen: the one
+  // in the top's accept register, and four more while the room flop's value
+  // passes the top's room and ready registers.
   localparam int ENTRIES = 16;
   localparam int POINTER_W = 4;
-  localparam int HEADROOM = 8;
+  localparam int HEADROOM = 10;
 
   localparam logic [1:0] IDLE = 2'd0;
   localparam logic [1:0] READ = 2'd1;

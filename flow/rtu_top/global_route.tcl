@@ -114,11 +114,11 @@ foreach entry $crossing {
   [$buffer findITerm Y] connect $detour
   $buffer setLocation [expr {round($middle_x * $dbu)}] [expr {round($strip_y * $dbu)}]
   $buffer setPlacementStatus PLACED
-  utl::info FLW 9211 "[$net getName] ([format %.1f $y] um, [llength $loads] far loads) goes round the node cache through cache_detour_$index."
+  utl::info FLW 9217 "[$net getName] ([format %.1f $y] um, [llength $loads] far loads) goes round the node cache through cache_detour_$index."
   incr index
   incr added
 }
-utl::info FLW 9210 "Buffered $added nets round the node cache."
+utl::info FLW 9216 "Buffered $added nets round the node cache."
 if {$added} {
   global_connect
   detailed_placement

@@ -168,7 +168,7 @@ proc move_to_registers {gate pins} {
     return
   }
   $gate setLocation $x $y
-  utl::info FLW 9212 [format "%s moves %.0f um to the middle of its registers." [$gate getName] \
+  utl::info FLW 9215 [format "%s moves %.0f um to the middle of its registers." [$gate getName] \
     [expr {double(abs($x - $gate_x) + abs($y - $gate_y)) / $::dbu}]]
 
   # Its other inputs are taken from the net nearest to it in the buffer
@@ -257,7 +257,7 @@ foreach tap $taps {
   }
 }
 set taps [lmap tap $taps { expr {[dict exists $members $tap] ? $tap : [continue]} }]
-utl::info FLW 9210 "Clock trunk of [llength $trunk] buffers and [llength $taps] taps for [llength $sinks] sinks."
+utl::info FLW 9213 "Clock trunk of [llength $trunk] buffers and [llength $taps] taps for [llength $sinks] sinks."
 
 # Partition feeds. The slices in the north row are reached through the
 # channel between the slices and the cache on their side. Each feed starts
@@ -393,7 +393,7 @@ if {$count > 0} {
   set figures [balance_figures]
   set step_delay [expr {([dict get $figures [lindex $register_taps 0]] - $first) / $count}]
 }
-utl::info FLW 9211 [format "Clock target %.1f ps at the slow corner, %d shared delay buffers of %.1f ps." \
+utl::info FLW 9214 [format "Clock target %.1f ps at the slow corner, %d shared delay buffers of %.1f ps." \
   $target $count $step_delay]
 
 # A few passes from below, since a buffer's delay depends on what it drives

@@ -130,7 +130,7 @@ Icarus Verilog and Python 3 with NumPy; `make model` also needs Debian's `rumur`
 
 | command | what it does |
 |---|---|
-| `make ci` | the CI test command (`.ci/run`), its steps side by side: model tests, bench, coverage and mutants on every level, the slice through global placement, early constraint checks on every level, the floorplan check |
+| `make ci` | the CI test command (`.ci/run`), its steps side by side: model tests, bench, coverage and mutants on every level, the slice through global placement, early constraint checks on every level, the floorplan check, the formal check of the update queue and its bad input |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | runs both Murphi models and their planted faults (outside CI) |
 | `make place-rtu_slice` (and the other levels) | synthesis, floorplan and placement |
@@ -143,6 +143,7 @@ Icarus Verilog and Python 3 with NumPy; `make model` also needs Debian's `rumur`
 | `make abstract-LEVEL` | a partition's LEF and one Liberty view per corner from its routed database (the slice's from its ECO, `abstract-eco-rtu_slice`), each written in a session of its own; sign-off times the top on these, and the top's final stage runs only once their LEF equals the clock-tree views' (`scripts/check_views_match.sh`) |
 | `make bench-LEVEL` | `signoff run` on the bench and mutants of one level |
 | `make signoff-LEVEL` | the full `signoff run` of one level |
+| `make formal-room` (`formal-room-faults`) | SymbiYosys check that a slice's tmax-update queue never overflows behind the top's room path (bounded to 40 cycles and proved by induction); the faults target runs it with the earlier headroom of 8, which must fail |
 | `make scan-shift`, `make four-state` | scan shift simulation of every chain of every level, four-state reset simulation; `CHECK_STAGE=final` takes the routed netlists |
 | `make flat-timing`, `make clock-check`, `make check-targets` | flat timing over the hierarchy in both modes at SS and FF, clock insertion and skew at partition crossings, utilization, channels, SLVT and outline |
 | `make scan-shift-faults` (and `four-state-faults`, `check-targets-faults`, `check-clock-faults`, `views-match-faults`) | each own check on a bad input, which must fail |
