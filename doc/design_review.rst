@@ -14,7 +14,9 @@ another review, and are checked only by the runs named in their row. Row C9 is a
 change of the node cache's floorplan after RTL freeze, reviewed once (below the
 table). Row C10 is a fault of the slice's room count for tmax updates, found by
 counting the edges of the room path after RTL freeze and decided by a formal
-check. It has not been reviewed again.
+check. Row C11 adds registers on the crossings to and from slices 2 and 3 after
+the top's global route of the closure pass, within the fixed latencies. Neither
+has been reviewed again.
 
 ===  ============================================  ========  ================================================  ================================================
 id   failing case, or reason                       severity  fix or change, or reason for none                 covered by
@@ -217,6 +219,14 @@ C10  The slice withdraws its room for tmax         high      HEADROOM 10 in the 
      room and ready registers), so 10 updates can
      arrive, and the queue overflows by two when
      the update engine gets no SRAM grant.
+
+C11  Slices 2 and 3 take rays and give back slot   medium    A second ray register beside the ray pins of      Testbench run latency (ray figures of both
+     credits across the whole die, about 570 um              slices 2 and 3 (5 cycles to their ray records,    sides). The top's global route on this change
+     from the west pins. At the top's global                 within the limit of 5) and a register on their    (Closure pass). Not reviewed again.
+     route of the closure pass the ray register              slot credits halfway to the intake. The
+     to u_slice3's ray_data missed setup by 195.9            specification's table of the top's pipelines and
+     ps and the credits of slices 2 and 3 to the             the testbench's latency run give the two
+     intake's return count by 123.9 ps.                      latencies.
 
 ===  ============================================  ========  ================================================  ================================================
 

@@ -237,7 +237,8 @@ the unit, so the testbench does not see them.
 ==============================================  =========  ============================
 path                                            limit      as built
 ==============================================  =========  ============================
-west pins to the ray record                     5          4
+west pins to the ray record                     5          4 (slices 0 and 1), 5
+                                                           (slices 2 and 3)
 slice leaf register to the east pins            4          3, or 4 when the other slice
                                                            of the lane has one ready
 cache request to the box tester, on a hit       7          6, or 7 when the answer
@@ -245,20 +246,22 @@ cache request to the box tester, on a hit       7          6, or 7 when the answ
 ==============================================  =========  ============================
 
 The testbench's latency run measures these pin-to-pin latencies on single rays in an
-idle unit (L1 latency 30 cycles, triangle unit 5 cycles) and checks that two passes
-agree. They include the traversal itself, so they describe the design as built and
-are not limits.
+idle unit (L1 latency 30 cycles, triangle unit 5 cycles), sending each kind of ray to
+every slice in turn, and checks that two passes agree. They include the traversal
+itself, so they describe the design as built and are not limits. A ray sent to slice
+2 or 3 takes one cycle more from its transfer than one sent to slice 0 or 1.
 
-=================================================  ======
-from, to                                           cycles
-=================================================  ======
-ray transfer to its ``miss_line`` transfer         12
-ray transfer to its leaf request, on a hit         33
-ray transfer to its completion, on a hit           34
+=================================================  ===========================
+from, to                                           cycles (slices 0 and 1 / 2
+                                                   and 3)
+=================================================  ===========================
+ray transfer to its ``miss_line`` transfer         12 / 13
+ray transfer to its leaf request, on a hit         33 / 34
+ray transfer to its completion, on a hit           34 / 35
 fill to the leaf request it lets out               34
 fill to the completion it lets finish              35
 tmax update to the completion it lets finish       14
-=================================================  ======
+=================================================  ===========================
 
 
 Registers

@@ -407,9 +407,10 @@ named in each row, and the figures are those of the RTL as built.
 ====================  ====================================================  ========
 path                  registers (edge)                                      cycles
 ====================  ====================================================  ========
-ray intake            west pin register (1), ray register in the north      4
-                      strip for slices 2 and 3 or beside slices 0 and 1
-                      (2), slice input (3), ray-record write (4)
+ray intake            west pin register (1), ray register beside slices 0   4 or 5
+                      and 1, or in the north or south strip for slices 2
+                      and 3 (2), second ray register beside slices 2 and
+                      3 only (3), slice input, ray-record write
 leaf request          slice leaf register (0), spine (1), lane FIFO (2),    3
                       lane output register at the pins (3)
 completion            as a leaf request                                     3
@@ -421,7 +422,11 @@ fill                  north pin register (1), cache fill register (2),      3
                       write and wake register (3)
 ====================  ====================================================  ========
 
-A leaf request takes one cycle more when both slices of its lane have one ready in
+A ray takes 4 cycles to slices 0 and 1 and 5 to slices 2 and 3, whose ray pins
+face the east strip about 570 um from the west pins. Their slot credits also take
+one register more on the way back to the intake, so a freed slot in slices 2 and 3
+is offered at ``ray_in_ready`` one cycle later than one in slices 0 and 1. A leaf
+request takes one cycle more when both slices of its lane have one ready in
 the same cycle. A slice's room for updates reaches ``tmax_ready`` two edges after
 it changes.
 

@@ -65,6 +65,7 @@ module rtu_top
   logic [SLICES-1:0][RAY_ID_W-1:0] ray_id;
   logic [SLICES-1:0][RAY_W-1:0] ray_data;
   logic [SLICES-1:0] ray_credit;
+  logic [SLICES-1:0] returned_credit;
 
   // node requests and answers
   logic [SLICES-1:0] node_req_valid;
@@ -181,15 +182,21 @@ module rtu_top
     .ray_in_ready(ray_in_ready),
     .ray_in_id(ray_in_id),
     .ray_in_data(ray_in_data),
-    .slot_credit(ray_credit),
+    .slot_credit(returned_credit),
     .dispatch(dispatch),
     .ray_id(intake_ray_id),
     .ray_data(intake_ray_data)
   );
 
-  // Per slice: ray register toward the slice (north strip for slices 2 and 3),
-  // and the leaf and completion spine registers on the way east.
+  // Per slice: ray register toward the slice, and the leaf and completion
+  // spine registers on the way east. Slices 2 and 3 take their rays and give
+  // back their slot credits across the whole die, about 570 um from the west
+  // pins, so each of them has a second ray register beside its ray pins and a
+  // register on its credit, halfway along.
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    logic staged_valid;
+    logic [RAY_ID_W+RAY_W-1:0] staged_ray;
+
     rtu_top_stage #(
       .WIDTH(RAY_ID_W + RAY_W)
     ) u_ray_stage (
@@ -198,9 +205,39 @@ module rtu_top
       .scan_en(scan_en),
       .in_valid(dispatch[s]),
       .in_data({intake_ray_id, intake_ray_data}),
-      .out_valid(ray_valid[s]),
-      .out_data({ray_id[s], ray_data[s]})
+      .out_valid(staged_valid),
+      .out_data(staged_ray)
     );
+
+    if (s >= 2) begin : g_far
+      logic credit_q;
+
+      rtu_top_stage #(
+        .WIDTH(RAY_ID_W + RAY_W)
+      ) u_ray_relay (
+        .clk(clk),
+        .rst_n(slice_rst_n[s]),
+        .scan_en(scan_en),
+        .in_valid(staged_valid),
+        .in_data(staged_ray),
+        .out_valid(ray_valid[s]),
+        .out_data({ray_id[s], ray_data[s]})
+      );
+
+      always_ff @(posedge clk) begin
+        if (!slice_rst_n[s]) begin
+          credit_q <= 1'b0;
+        end else begin
+          credit_q <= ray_credit[s];
+        end
+      end
+
+      assign returned_credit[s] = credit_q;
+    end else begin : g_near
+      assign ray_valid[s] = staged_valid;
+      assign {ray_id[s], ray_data[s]} = staged_ray;
+      assign returned_credit[s] = ray_credit[s];
+    end
 
     rtu_top_stage #(
       .WIDTH(LEAF_W)

@@ -1769,12 +1769,47 @@ module rtu_tb;
     end
   endtask
 
-  task automatic run_latency();
+  // Latency figures by index. Rays reach slices 2 and 3 one cycle later than slices 0 and 1, so
+  // the figures that start at the west pins are kept per side. The others leave the slice by paths
+  // that are the same for every slice.
+  localparam int RAY_TO_MISS = 0;
+  localparam int FILL_TO_DONE = 1;
+  localparam int RAY_TO_DONE = 2;
+  localparam int FILL_TO_LEAF = 3;
+  localparam int UPDATE_TO_DONE = 4;
+  localparam int RAY_TO_LEAF = 5;
+  localparam int SECOND_ROOT_MISS = 6;
+  localparam int LATENCY_FIGURES = 7;
+
+  function automatic bit ray_path(int index);
+    return index == RAY_TO_MISS || index == RAY_TO_DONE || index == RAY_TO_LEAF;
+  endfunction
+
+  // The intake gives successive rays to slices 0, 1, 2 and 3 in turn while every slice has a free
+  // slot, starting at slice 0 after a core reset. One ray at a time is drained before the next, so
+  // the next ray's slice is the count of completions since the reset, modulo four. A leaf request
+  // shows the side at the pins as well (lane 0 for slices 0 and 1, lane 1 for 2 and 3).
+  task automatic latency_ray(input int ray, input bit with_leaf, output int slice);
     int visits;
-    int figure [2][6];
-    string names [6];
-    names = '{"latency_ray_to_miss", "latency_fill_to_done", "latency_ray_to_done",
-              "latency_fill_to_leaf", "latency_update_to_done", "latency_ray_to_leaf"};
+    int lane_before [2];
+    slice = completions_since_reset % SLICES;
+    lane_before = lane_leaves;
+    one_ray(ray, visits);
+    if (with_leaf && (lane_leaves[slice / 2] - lane_before[slice / 2] != 1
+                      || lane_leaves[1 - slice / 2] != lane_before[1 - slice / 2])) begin
+      fail($sformatf("ray for slice %0d sent %0d leaf requests on lane 0 and %0d on lane 1, expected one on lane %0d",
+                     slice, lane_leaves[0] - lane_before[0], lane_leaves[1] - lane_before[1], slice / 2));
+    end
+  endtask
+
+  task automatic run_latency();
+    int slice;
+    int figure [2][LATENCY_FIGURES][SLICES];
+    int near;
+    int far;
+    string names [LATENCY_FIGURES];
+    names = '{"latency_ray_to_miss", "latency_fill_to_done", "latency_ray_to_done", "latency_fill_to_leaf",
+              "latency_update_to_done", "latency_ray_to_leaf", "latency_ray_to_miss on the second root"};
     for (int i = 0; i < MAX_RAYS; i++) begin
       ray_word[i] = '0;
       ray_leaves[i] = '0;
@@ -1796,32 +1831,82 @@ module rtu_tb;
     u_triangle.latency_min = 5;
     u_triangle.latency_max = 5;
 
+    // Each kind of ray is sent four times in a row, once to each slice. A cold root is
+    // invalidated before each of its rays so that every one of them misses.
     for (int pass = 0; pass < 2; pass++) begin
-      reg_write32(REG_CONTROL, 32'h1);
       set_root(NODE_BASE + 64 * 4000);
-      one_ray(0, visits);
-      figure[pass][0] = int'(u_l1.last_miss_shown - last_accept_edge);
-      figure[pass][1] = int'(last_done_edge - u_l1.last_fill_edge);
-      one_ray(0, visits);
-      figure[pass][2] = int'(last_done_edge - last_accept_edge);
+      repeat (SLICES) begin
+        reg_write32(REG_CONTROL, 32'h1);
+        latency_ray(0, 0, slice);
+        figure[pass][RAY_TO_MISS][slice] = int'(u_l1.last_miss_shown - last_accept_edge);
+        figure[pass][FILL_TO_DONE][slice] = int'(last_done_edge - u_l1.last_fill_edge);
+      end
+      repeat (SLICES) begin
+        latency_ray(0, 0, slice);
+        figure[pass][RAY_TO_DONE][slice] = int'(last_done_edge - last_accept_edge);
+      end
+
       set_root(NODE_BASE + 64 * 4001);
-      one_ray(1, visits);
-      if (int'(u_l1.last_miss_shown - last_accept_edge) != figure[pass][0]) begin
-        fail("ray-to-miss latency differs between two roots");
+      repeat (SLICES) begin
+        reg_write32(REG_CONTROL, 32'h1);
+        latency_ray(1, 1, slice);
+        figure[pass][SECOND_ROOT_MISS][slice] = int'(u_l1.last_miss_shown - last_accept_edge);
+        figure[pass][FILL_TO_LEAF][slice] = int'(last_leaf_edge - u_l1.last_fill_edge);
+        figure[pass][UPDATE_TO_DONE][slice] = int'(last_done_edge - last_update_edge);
       end
-      figure[pass][3] = int'(last_leaf_edge - u_l1.last_fill_edge);
-      figure[pass][4] = int'(last_done_edge - last_update_edge);
-      one_ray(1, visits);
-      figure[pass][5] = int'(last_leaf_edge - last_accept_edge);
+      repeat (SLICES) begin
+        latency_ray(1, 1, slice);
+        figure[pass][RAY_TO_LEAF][slice] = int'(last_leaf_edge - last_accept_edge);
+      end
     end
-    for (int i = 0; i < 6; i++) begin
-      if (figure[0][i] != figure[1][i]) begin
-        fail($sformatf("%s not stable: %0d then %0d cycles", names[i], figure[0][i], figure[1][i]));
+
+    // stable and bounded
+    for (int i = 0; i < LATENCY_FIGURES; i++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        if (figure[0][i][s] != figure[1][i][s]) begin
+          fail($sformatf("%s of slice %0d not stable: %0d then %0d cycles", names[i], s, figure[0][i][s],
+                         figure[1][i][s]));
+        end
+        if (figure[0][i][s] < 1 || figure[0][i][s] > 60) begin
+          fail($sformatf("%s of slice %0d: %0d cycles, out of range", names[i], s, figure[0][i][s]));
+        end
       end
-      if (figure[0][i] < 1 || figure[0][i] > 60) begin
-        fail($sformatf("%s of %0d cycles out of range", names[i], figure[0][i]));
+    end
+
+    for (int s = 0; s < SLICES; s++) begin
+      if (figure[0][SECOND_ROOT_MISS][s] != figure[0][RAY_TO_MISS][s]) begin
+        fail($sformatf("ray-to-miss latency of slice %0d differs between two roots: %0d and %0d cycles", s,
+                       figure[0][RAY_TO_MISS][s], figure[0][SECOND_ROOT_MISS][s]));
       end
-      $display("FIGURE %s %0d", names[i], figure[0][i]);
+    end
+
+    // one cycle more to slices 2 and 3
+    for (int i = 0; i < LATENCY_FIGURES; i++) begin
+      if (i == SECOND_ROOT_MISS) begin
+        continue;
+      end
+      if (ray_path(i)) begin
+        near = figure[0][i][0];
+        far = figure[0][i][2];
+        if (figure[0][i][1] != near || figure[0][i][3] != far) begin
+          fail($sformatf("%s differs within a side: %0d and %0d cycles to slices 0 and 1, %0d and %0d to 2 and 3",
+                         names[i], figure[0][i][0], figure[0][i][1], figure[0][i][2], figure[0][i][3]));
+        end
+        if (far != near + 1) begin
+          fail($sformatf("%s is %0d cycles to slices 0 and 1 and %0d to slices 2 and 3, expected one more", names[i],
+                         near, far));
+        end
+        $display("FIGURE %s_near %0d", names[i], near);
+        $display("FIGURE %s_far %0d", names[i], far);
+      end else begin
+        for (int s = 1; s < SLICES; s++) begin
+          if (figure[0][i][s] != figure[0][i][0]) begin
+            fail($sformatf("%s differs between slices: %0d cycles for slice 0, %0d for slice %0d", names[i],
+                           figure[0][i][0], figure[0][i][s], s));
+          end
+        end
+        $display("FIGURE %s %0d", names[i], figure[0][i][0]);
+      end
     end
     check_counters();
   endtask

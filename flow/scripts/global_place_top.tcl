@@ -31,20 +31,23 @@ if {[llength $stale]} {
 # crossing whose other end then missed the cycle. These groups are moved as
 # a whole, each keeping its order in x and in y spread over its box, so
 # that both their input and their output cross at most about 400 um:
-# - the ray data registers of slices 2 and 3 into the north and the south
-#   strip 100 um to 220 um east of the west edge. Their valid registers and
-#   clock gates stay by the slices, whose ray_valid logic takes most of the
-#   cycle, and the gated clock is carried to the data by the clock tree;
-# - the tmax update stages of slices 0 and 1 into the south strip below
-#   slice 1;
+# - the first ray registers of slices 2 and 3 into the north and the south
+#   strip 100 um to 220 um east of the west edge, and their second ray
+#   registers into the east strip beside each slice's ray pins, whose
+#   ray_valid logic takes most of the cycle;
+# - the credit registers of slices 2 and 3 into the north and the south
+#   strip halfway between those slices' credit pins and the intake;
+# - the tmax update stages of slices 0 and 1, and the room registers of those
+#   slices, into the south strip below slice 1;
 # - the leaf and completion credit registers of slices 0 and 1 into the
 #   south strip west of the cache, between their merges in the south-east
 #   corner and the slices' pins;
 # - leaf lane 0 into the south-east corner beside lane 1 and the east pins,
 #   8 um clear of the east edge, where the pins' own wires run,
 #   since its read pointers, arbiter and output register close one loop
-#   through leaf_ready in a cycle, and the leaf spine registers of slices 0
-#   and 1 into the south strip half way between those slices and the lane.
+#   through leaf_ready in a cycle, and the leaf and completion spine
+#   registers of slices 0 and 1 into the south strip half way between those
+#   slices and the lane and the completion merge.
 proc move_group {patterns box} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -100,16 +103,53 @@ set cache_x [expr {$::env(STRIP_WEST) + $::env(SLICE_WIDTH) + $::env(CHANNEL_X)}
 set east_x [expr {$cache_x + $::env(CACHE_WIDTH) + $::env(CHANNEL_X)}]
 set north [expr {$south + $::env(CACHE_HEIGHT)}]
 set west [expr {$::env(STRIP_WEST) + 100}]
-move_group {g_slice?2?.u_ray_stage/out_data*} \
+move_group {g_slice?2?.u_ray_stage/*} \
   [list $west $north [expr {$west + 120}] $core_top]
-move_group {g_slice?3?.u_ray_stage/out_data*} \
+move_group {g_slice?3?.u_ray_stage/*} \
   [list $west $core_bottom [expr {$west + 120}] [expr {$south - 2}]]
-move_group {g_pair?0?.g_update*} [list $west $core_bottom [expr {$west + 60}] [expr {$south - 2}]]
+foreach slice {2 3} {
+  set ray_pins [lmap iterm [[$block findInst u_slice$slice] getITerms] {
+    expr {[string match ray_data* [[$iterm getMTerm] getName]] ? [$iterm getAvgXY] : [continue]}
+  }]
+  set pin_x [expr {double([lindex $ray_pins 0 1]) / $dbu}]
+  set pin_ys [lsort -real [lmap pin $ray_pins { expr {double([lindex $pin 2]) / $dbu} }]]
+  move_group "g_slice?$slice?.g_far.u_ray_relay/*" \
+    [list [expr {$pin_x + 1}] [expr {[lindex $pin_ys 0] - 10}] [expr {$pin_x + 11}] [lindex $pin_ys end]]
+}
+move_group {g_slice?2?.g_far.credit_q*} [list [expr {$west + 150}] $north [expr {$west + 190}] $core_top]
+move_group {g_slice?3?.g_far.credit_q*} [list [expr {$west + 150}] $core_bottom [expr {$west + 190}] [expr {$south - 2}]]
+move_group {g_pair?0?.g_update* u_updates/room_q?0?* u_updates/room_q?1?*} \
+  [list $west $core_bottom [expr {$west + 60}] [expr {$south - 2}]]
 move_group {g_lane?0?.u_leaf_lane/in_credit* u_done_merge/in_credit?0?* u_done_merge/in_credit?1?*} \
   [list [expr {$west + 60}] $core_bottom [expr {$west + 140}] [expr {$south - 2}]]
 move_group {g_lane?0?.u_leaf_lane/*} [list [expr {$east_x + 60}] $core_bottom [expr {$core_right - 8}] [expr {$south - 2}]]
-move_group {g_slice?0?.u_leaf_spine/* g_slice?1?.u_leaf_spine/*} \
+move_group {g_slice?0?.u_leaf_spine/* g_slice?1?.u_leaf_spine/* g_slice?0?.u_done_spine/* g_slice?1?.u_done_spine/*} \
   [list $west $core_bottom [expr {$west + 140}] [expr {$south - 2}]]
+
+# A gate that feeds only a moved register, such as the AND of a register
+# with a synchronous reset, moves with that register. Left behind, it put
+# the whole crossing ahead of the register.
+set feeders 0
+foreach inst [dict keys $::grouped] {
+  if {![[$inst getMaster] isSequential]} {
+    continue
+  }
+  foreach input [$inst getITerms] {
+    set net [$input getNet]
+    if {[[$input getMTerm] getName] ne "D" || $net eq "NULL" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set cell [$driver getInst]
+      set master [$cell getMaster]
+      if {[$driver isOutputSignal] && ![$master isSequential] && ![$master isBlock] && ![dict exists $::grouped $cell]} {
+        $cell setLocation {*}[$inst getLocation]
+        incr feeders
+      }
+    }
+  }
+}
+utl::info FLW 9197 "Moved $feeders gates that feed only a moved register."
 
 # An inverter or buffer right after a moved cell, such as the one that
 # synthesis puts after a register's QN, moves with that cell. Left behind,

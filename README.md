@@ -69,7 +69,7 @@ commits, and `runs/` has their records.
 | routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | closure pass: slice +2.6 ps setup, +0.5 ps hold (SS), -0.4 ps hold (FF, one input port), 0 markers (sign-off: +2.6 ps and +0.3 ps); node cache and top not routed on this pass (`runs/closure.rst`). Third pass: slice -1.8 ps setup (one endpoint, after its ECO), +1.4 ps hold, 0 markers; node cache -178.8 ps, -25.0 ps hold, 3,515 markers; top run E -313.2 ps, -25.8 ps hold, 296 markers; GDS for every level | `runs/third_pass.rst` |
 | bank-select margin (R12) | >= 120 ps | 164.6 ps worst (request line 3), fill 243.3 ps, cache placement of the closure pass (the flow's margin now covers line bits 0 to 3) | flow report `place_report.txt`, `runs/closure.rst` |
 | sustained all-hit workload | >= 75% of peak | 96.4% of a peak of 2 visits/cycle (`BOX_LANES` = 2); re-requested steps count as visits | testbench run `workload`; `signoff --only bench` at every level passes |
-| ray to ray record / slice to east pins / hit to box tester | <= 5 / 4 / 7 cycles | 4 / 3 (4 with contention) / 6 (7 after a wait), by register count; the testbench measures pin to pin only | design; testbench run `latency` |
+| ray to ray record / slice to east pins / hit to box tester | <= 5 / 4 / 7 cycles | 4 to slices 0 and 1, 5 to slices 2 and 3 / 3 (4 with contention) / 6 (7 after a wait), by register count; the testbench measures pin to pin only, one cycle more to slices 2 and 3 | design; testbench run `latency` |
 | cells per slice / node cache / top (estimates; the slice's limit 170,000 at two lanes) | about 85,000 / 19,000 / 10,000 | slice 84,580 synthesized without buffers and ties (sign-off size check, closure pass), 107,891 routed; cache 28,027 synthesized, 34,749 placed (closure pass); top 26,099 at global route (closure pass) | sign-off size check, flow reports |
 | die area (goal) | slice <= 31,100, cache <= 38,500, top <= 221,000 um2 | 31,085 / 38,401 / 220,843 um2 | sign-off run of the slice (closure pass); outlines in `flow/common.mk` |
 | utilization at floorplan | slice 52%, cache 46% | slice 51.3%, cache 46.4% at 120.96 um (a trial at 128.256 um read 43.7% and was reverted) | `make check-targets` (floorplan check) |
