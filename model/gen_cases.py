@@ -8,7 +8,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import rtu_model as model
 import scenes
 
-CASES = ("workload", "misses", "deep", "parallel", "grazing")
+CASES = ("workload", "misses", "deep", "parallel", "grazing", "boxes")
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 
@@ -20,12 +20,14 @@ def write_hex(path, title, words, digits):
 
 
 def case_entries(analysis):
-    """Allowed-leaf entries grouped by ray, and the per-ray index words."""
+    """Allowed-leaf entries grouped by ray, each ray's in the order that the reference traversal
+    requests them when tmax is never lowered, and the per-ray index words."""
     entries = []
     index_words = []
     for number, (ray, record) in enumerate(zip(analysis.scene.rays, analysis.records)):
         first = len(entries)
-        for address in sorted(record.allowed | record.must):
+        # the model check has made sure that every must leaf is among these
+        for address, _ in record.open_trace.requests:
             distance = record.distance[address]
             hit = distance != float("inf")
             flags = (1 if hit else 0) | (2 if address in record.must else 0)
@@ -61,8 +63,8 @@ def write_case(name):
               [ray.encode() for ray in scene.rays], 64)
     write_hex(os.path.join(folder, "rayleaf.hex"), f"{name} case, first leaf entry and count per ray",
               index_words, 8)
-    write_hex(os.path.join(folder, "leaves.hex"), f"{name} case, ray, leaf address, flags, hit distance",
-              entries, 32)
+    write_hex(os.path.join(folder, "leaves.hex"),
+              f"{name} case, ray, leaf address, flags, hit distance, in request order", entries, 32)
     write_hex(os.path.join(folder, "visits.hex"), f"{name} case, node visits per ray when tmax is never lowered",
               [record.open_trace.visits for record in analysis.records], 8)
     print(f"{name}: {analysis.summary()}, {len(entries)} entries")

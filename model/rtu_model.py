@@ -315,7 +315,7 @@ class BoxResult:
 
 
 def box_test(ray, node, tmax_bits=None):
-    """Test the four children of a node; interior hits are ordered by (entry, index)."""
+    """Test the four children of a node; interior hits are ordered by (entry, index), leaf hits by index."""
     terms = [axis_terms(ray.origin[axis], ray.inverse[axis], node.origin[axis], node.exponent[axis])
              for axis in range(3)]
     start = round_compare_bits(ray.tmin, False)
@@ -336,8 +336,7 @@ def box_test(ray, node, tmax_bits=None):
         kind = node.kind[index]
         result.hit[index] = kind in (CHILD_INTERIOR, CHILD_LEAF) and entry <= exit_
     hits = [index for index in range(4) if result.hit[index]]
-    result.leaf_hits = sorted((index for index in hits if node.kind[index] == CHILD_LEAF),
-                              key=lambda index: (result.entry[index], index))
+    result.leaf_hits = [index for index in hits if node.kind[index] == CHILD_LEAF]
     result.order = sorted((index for index in hits if node.kind[index] == CHILD_INTERIOR),
                           key=lambda index: (result.entry[index], index))
     return result

@@ -804,6 +804,140 @@ def grazing_scene():
     return Scene("grazing", triangles, tree, boundary_rays(tree, rays) + rounding_rays(tree))
 
 
+# box-test rules on a hand-made tree
+
+UNBOUNDED_ORIGIN = 0x7F80_0000
+QUIET_NAN = 0x7FC0_0000
+
+
+def rules_node(origin, exponent, children):
+    node = Node(origin, exponent)
+    for index, child in enumerate(children):
+        node.set_child(index, *child)
+    return node
+
+
+def rules_ray(origin_x, inverse_x, tmin, tmax, origin_y=0.0, inverse_y=math.inf, inverse_z=math.inf):
+    """A ray bounded on x alone unless told otherwise; an int is taken as binary32 bits."""
+    def bits(value):
+        return value if isinstance(value, int) else model.bits_from_float(value)
+
+    return Ray([bits(origin_x), bits(origin_y), 0], [bits(inverse_x), bits(inverse_y), bits(inverse_z)],
+               bits(tmin), bits(tmax))
+
+
+def boxes_tree():
+    """Root with four test nodes, whose interior children each lead to a node of one leaf.
+
+    The root and the leaf nodes sit at an infinite origin, so no axis bounds their children
+    and all of them tie on entry at tmin. Node 1 has leaf children whose x slabs are
+    inverted by 8 steps, so that near meets far exactly for some rays and equals minus far
+    for others. Node 2 has entries that tie and entries below tmin. Node 3 has a step of
+    2^120, so its keys saturate, and node 4 a step of 2^-126, so its keys fall below the
+    smallest normal.
+    """
+    full = ((0, 0, 0), (255, 255, 255))
+    nodes = [rules_node([UNBOUNDED_ORIGIN] * 3, [127] * 3,
+                        [(model.CHILD_INTERIOR, *full, model.NODE_BASE + 64 * (1 + k)) for k in range(4)])]
+
+    ends = [((150, 0, 0), (142, 255, 255)), ((140, 0, 0), (132, 255, 255)), ((136, 0, 0), (128, 255, 255)),
+            ((136, 0, 0), (128, 255, 255))]
+    nodes.append(rules_node([0, 0, 0], [127] * 3,
+                            [(model.CHILD_LEAF, *ends[k], model.LEAF_BASE + 16 * k) for k in range(4)]))
+
+    boxes = {
+        2: (127, [((200, 0, 0), (250, 255, 255)), ((100, 50, 0), (150, 60, 255)), ((150, 0, 0), (200, 255, 255)),
+                  ((80, 10, 0), (120, 255, 255))]),
+        3: (247, [((70, 0, 0), (80, 255, 255)), ((64, 0, 0), (90, 255, 255)), ((66, 0, 0), (66, 255, 255)),
+                  ((10, 0, 0), (63, 255, 255))]),
+        4: (1, [((0, 0, 0), (0, 255, 255)), ((1, 0, 0), (3, 255, 255)), ((2, 0, 0), (2, 255, 255)),
+                ((0, 0, 0), (5, 255, 255))]),
+    }
+    for test in (2, 3, 4):
+        exponent, children = boxes[test]
+        first = 5 + 4 * (test - 2)
+        nodes.append(rules_node([0, 0, 0], [exponent, 127, 127],
+                                [(model.CHILD_INTERIOR, *children[k], model.NODE_BASE + 64 * (first + k))
+                                 for k in range(4)]))
+
+    # a type-3 child is never requested, and neither is an empty one
+    leaves = []
+    for number in range(12):
+        address = model.LEAF_BASE + 16 * (4 + number)
+        leaves.append(address)
+        nodes.append(rules_node([UNBOUNDED_ORIGIN] * 3, [127] * 3,
+                                [(model.CHILD_LEAF, *full, address),
+                                 (3, *full, model.LEAF_BASE + 0x1000 + 16 * number),
+                                 (model.CHILD_EMPTY, *full, model.LEAF_BASE + 0x2000 + 16 * number)]))
+
+    tree = Tree()
+    tree.nodes = nodes
+    tree.node_count = len(nodes)
+    tree.root_address = model.NODE_BASE
+    tree.by_line = {(model.NODE_BASE >> 6) + index: node for index, node in enumerate(nodes)}
+    tree.depth = 2
+    tree.leaf_addresses = [model.LEAF_BASE + 16 * k for k in range(4)] + leaves
+    return tree
+
+
+def boxes_rays():
+    big = -1.5 * 2.0 ** 127
+    rays = [
+        # near equal to far on node 1 (8324, 8068 and -15868), then near equal to minus far
+        rules_ray(-8192.0, 1.0, 0.0, 1e4),
+        rules_ray(-8192.0, 1.0, 8324.0, 8324.0),
+        rules_ray(8200.0, -1.0, 0.0, 1e4),
+        rules_ray(16000.0, 1.0, -2e4, 0.0),
+        rules_ray(132.0, 1.0, -10.0, 10.0),
+        rules_ray(132.0, 1.0, QUIET_NAN, 0x7F80_0000),
+        rules_ray(132.0, -1.0, -10.0, 10.0),
+
+        # node 2 from either side, and from inside with tmin below, at and above its nearest entries
+        rules_ray(-100.0, 1.0, 0.0, 1e3),
+        rules_ray(300.0, -1.0, 0.0, 1e3),
+        rules_ray(160.0, 1.0, 0.0, 1e3),
+        rules_ray(160.0, 1.0, -100.0, 1e3),
+        rules_ray(160.0, 1.0, -70.0, 1e3),
+        rules_ray(160.0, 1.0, -60.125, 1e3),
+        rules_ray(160.0, 1.0, -50.0, 1e3),
+        rules_ray(-100.0, 1.0, 0.0, 1e3, -50.0, 1.0),
+        rules_ray(160.0, 1.0, -100.0, 1e3, -50.0, 1.0),
+
+        # keys of node 3 past the largest compare value, against interval ends at and near it
+        rules_ray(big, 1.0, 0.0, 0x7F80_0000),
+        rules_ray(big, 1.0, 0.0, 0x7F7F_FFFF),
+        rules_ray(big, 1.0, 0.0, 0x7F7F_FF80),
+        rules_ray(big, 1.0, 0.0, 0x7F7F_FF00),
+        rules_ray(big, -1.0, 0xFF80_0000, 0.0),
+        rules_ray(big, -1.0, QUIET_NAN, 0.0),
+        rules_ray(big, -1.0, 0xFF7F_FFFF, 0.0),
+        rules_ray(big, -1.0, 0xFF7F_FF80, 0.0),
+
+        # keys of node 4 below 2^-126, against zero and subnormal interval ends
+        rules_ray(0.0, 1.0, 0.0, 1.0),
+        rules_ray(0.0, 1.0, 0x8000_0000, 1.0),
+        rules_ray(0.0, 1.0, 0x8000_0001, 1.0),
+        rules_ray(0.0, 1.0, 0x0000_0001, 0x0000_0001),
+        rules_ray(0.0, 1.0, QUIET_NAN, 1.0),
+        rules_ray(0.0, -1.0, 0.0, 1.0),
+        rules_ray(0.0, -1.0, 0xFF80_0000, 0x8000_0001),
+
+        # no axis bounded, tmin above tmax, tmax rounded up into the next binade
+        rules_ray(0.0, QUIET_NAN, QUIET_NAN, QUIET_NAN, 0.0, 0, 0x8000_0000),
+        rules_ray(0.0, 1.0, 2.0, 1.0),
+        rules_ray(-8192.0, 1.0, 0.0, 0x3FFF_FFFF),
+    ]
+    copies = []
+    for ray in rays:
+        copies += [ray] * SLICE_COPIES
+    return copies
+
+
+def boxes_scene():
+    """The box test's ties, exact bounds and saturation on a tree of its own, with no triangles."""
+    return Scene("boxes", None, boxes_tree(), boxes_rays())
+
+
 def random_rays(scene, count, seed):
     """Rays from anywhere around the scene, with zero direction components now and then."""
     rng = random.Random(seed)
@@ -828,6 +962,7 @@ BUILDERS = {
     "deep": deep_scene,
     "parallel": parallel_scene,
     "grazing": grazing_scene,
+    "boxes": boxes_scene,
 }
 
 
@@ -967,7 +1102,32 @@ class Analysis:
         return lines
 
 
+def analyze_open(scene):
+    """Records of a scene without triangles: no leaf is hit, so no leaf is a must and every
+    answer is a miss."""
+    analysis = Analysis(scene)
+    for ray in scene.rays:
+        record = Record()
+        record.distance = {address: math.inf for address in scene.tree.leaf_addresses}
+        record.must = set()
+        record.beyond = set()
+        record.open_trace = model.traverse(ray, scene.tree.by_line, scene.tree.root_address)
+        record.trace = record.open_trace
+        requested_list = [address for address, _ in record.open_trace.requests]
+        record.allowed = set(requested_list)
+        record.requested = record.allowed
+        record.problems = []
+        if len(requested_list) != len(record.allowed):
+            record.problems.append("a leaf requested twice")
+        if record.allowed - set(scene.tree.leaf_addresses):
+            record.problems.append("a request for a child that is not a leaf")
+        analysis.records.append(record)
+    return analysis
+
+
 def analyze(scene):
+    if scene.triangles is None:
+        return analyze_open(scene)
     analysis = Analysis(scene)
     tree = scene.tree
     address_of = tree.leaf_addresses

@@ -89,6 +89,8 @@ module rtu_tb;
   int ray_count;
   int entry_count;
   logic [31:0] root_address;
+  // Case files list each ray's leaves in the order of the reference traversal.
+  bit entries_ordered;
 
   // rays in flight, by ray ID
   bit busy [RAY_IDS];
@@ -441,6 +443,7 @@ module rtu_tb;
     u_l1.flip_mask = mask;
     u_l1.flip_leaves = 0;
     case_name = name;
+    entries_ordered = 1;
     $display("case %s: %0d nodes, %0d rays, %0d leaf entries, root 0x%08h", name, meta[1], ray_count, entry_count, root_address);
   endtask
 
@@ -541,6 +544,8 @@ module rtu_tb;
     int first;
     int count;
     int entry;
+    int next;
+    logic [31:0] expected;
     bit twice;
     bit known_tmax;
     bit hit;
@@ -590,6 +595,20 @@ module rtu_tb;
         end
       end
     end
+    // With every answer a miss, a ray's requests must follow the reference traversal one by one:
+    // its nodes in visit order and the leaves of one node in child order.
+    if (entries_ordered && exact_of[id] && forms_of[id] != 3) begin
+      next = first + leaves_of[id];
+      expected = leaf_entry[next][95:64] ^ ((forms_of[id] == 2) ? u_l1.flip_mask : 32'h0);
+      if (leaves_of[id] >= count) begin
+        fail($sformatf("ray ID %0d (ray %0d) leaf request %0d (0x%08h) is one more than the reference traversal's %0d",
+                       id, ray, leaves_of[id] + 1, address, count));
+      end else if (address != expected) begin
+        fail($sformatf("ray ID %0d (ray %0d) leaf request %0d is 0x%08h, the reference traversal's is 0x%08h", id, ray,
+                       leaves_of[id] + 1, address, expected));
+      end
+    end
+
     if (entry < 0) begin
       if (twice) begin
         fail($sformatf("ray ID %0d (ray %0d) requested leaf 0x%08h twice", id, ray, address));
@@ -1209,6 +1228,7 @@ module rtu_tb;
     ray_count = 1;
     entry_count = 64;
     case_name = "bushy";
+    entries_ordered = 0;
     bushy_tree(3000);
     set_root(NODE_BASE + 64 * 3000);
     u_l1.set_latency(20, 40);
@@ -1704,6 +1724,14 @@ module rtu_tb;
     visits_phase(0, ray_count, SLICES * SLOTS);
     visits_phase(0, ray_count < 20 ? ray_count : 20, 2);
     check_counters();
+
+    // ties, exact bounds and saturated keys of the box test on a tree of the model's own, each ray
+    // four times in a row so that every slice takes it
+    reg_write32(REG_CONTROL, 32'h1);
+    load_case("boxes");
+    set_root(root_address);
+    visits_phase(0, ray_count, SLICES * SLOTS);
+    check_counters();
   endtask
 
   // Node visits of rays sent once each, in order, with every answer a miss, against the reference
@@ -1827,6 +1855,7 @@ module rtu_tb;
     latency_node(4000, 0);
     latency_node(4001, 1);
     case_name = "latency";
+    entries_ordered = 0;
     u_l1.set_latency(30, 30);
     u_triangle.latency_min = 5;
     u_triangle.latency_max = 5;
@@ -2015,6 +2044,7 @@ module rtu_tb;
     ray_count = 2;
     entry_count = 2 * CONFLICT_NODES;
     case_name = (banks == 1) ? "one bank" : "two banks";
+    entries_ordered = 0;
 
     // every line of the tree into the cache through the first root
     u_l1.set_latency(20, 40);
@@ -2252,6 +2282,7 @@ module rtu_tb;
     reused_id = -1;
     first_cycle_access = 0;
     conflict_log = 0;
+    entries_ordered = 0;
     ray_in_valid = 0;
     ray_in_id = '0;
     ray_in_data = '0;

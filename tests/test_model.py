@@ -92,6 +92,43 @@ class BoxTest(unittest.TestCase):
         self.assertEqual(result.order, [1, 3])
         self.assertEqual(result.exit[1], result.entry[1])
 
+    def test_leaf_order(self):
+        # leaf hits leave in child order, whatever their entries
+        node = unit_node([(CHILD_LEAF, (6, 0, 0), (8, 1, 1), LEAF_BASE),
+                          (CHILD_LEAF, (4, 0, 0), (6, 1, 1), LEAF_BASE + 16),
+                          (CHILD_LEAF, (2, 0, 0), (4, 1, 1), LEAF_BASE + 32)])
+        ray = Ray.from_floats((-1.0, 0.5, 0.5), (1.0, INF, INF), 0.0, 100.0)
+        result = model.box_test(ray, node)
+        self.assertEqual(result.entry[:3], [6.875, 4.875, 2.875])
+        self.assertEqual(result.leaf_hits, [0, 1, 2])
+        trace = model.traverse(ray, {NODE_BASE >> 6: node}, NODE_BASE)
+        self.assertEqual([address for address, _ in trace.requests], [LEAF_BASE, LEAF_BASE + 16, LEAF_BASE + 32])
+
+    def test_inverted_slab(self):
+        # diff 8192, base 8192, scale 1: E = 14, B = 8192, S = 256, h = 2^-8
+        # qlow 136 and qhigh 128, each widened by 4, meet at 8324, which still hits
+        node = unit_node([(CHILD_LEAF, (136, 0, 0), (128, 1, 1), LEAF_BASE)])
+        ray = Ray.from_floats((-8192.0, 0.5, 0.5), (1.0, INF, INF), 0.0, 1e4)
+        self.assertEqual(interval(ray, node, 0, 0), (8324.0, 8324.0))
+        self.assertEqual(model.box_test(ray, node).leaf_hits, [0])
+        bits = model.bits_from_float(8324.0)
+        self.assertEqual(model.box_test(Ray(ray.origin, ray.inverse, bits, bits), node).leaf_hits, [0])
+
+        # diff -132, base -132: E = 9, B = -4224, S = 8192, h = 2^-13
+        # near and far are 3.875 and -3.875, equal in magnitude only, so the child is missed
+        ray = Ray.from_floats((132.0, 0.5, 0.5), (1.0, INF, INF), -10.0, 10.0)
+        self.assertEqual(interval(ray, node, 0, 0), (3.875, -3.875))
+        self.assertEqual(model.box_test(ray, node).leaf_hits, [])
+
+    def test_entry_below_tmin(self):
+        # near -60.125 and -80.125; both entries are tmin -50, so the index decides
+        node = unit_node([(CHILD_INTERIOR, (100, 0, 0), (150, 1, 1), NODE_BASE + 64),
+                          (CHILD_INTERIOR, (80, 0, 0), (120, 1, 1), NODE_BASE + 128)])
+        ray = Ray.from_floats((160.0, 0.5, 0.5), (1.0, INF, INF), -50.0, 1000.0)
+        self.assertEqual(model.box_test(ray, node).order, [0, 1])
+        ray = Ray.from_floats((160.0, 0.5, 0.5), (1.0, INF, INF), -100.0, 1000.0)
+        self.assertEqual(model.box_test(ray, node).order, [1, 0])
+
 
 def full_box(kind, reference):
     return kind, (0, 0, 0), (255, 255, 255), reference
