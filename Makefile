@@ -10,6 +10,7 @@ all: cases
 # reference model and testbench cases
 cases:
 	python3 model/gen_cases.py
+	python3 model/plane_case.py
 
 test-model:
 	python3 tests/test_model.py
@@ -32,6 +33,7 @@ ci:
 ci-model:
 	python3 tests/test_model.py
 	python3 model/gen_cases.py
+	python3 model/plane_case.py
 	git diff --exit-code --stat -- tests/cases
 
 # Bench, coverage and mutants of each level, after the cases are written.

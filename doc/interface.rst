@@ -134,7 +134,8 @@ look at the valid and can fall without a transfer.
   and at most nine completions on their way to ``done_valid``.
 * While every slice has a free slot, successive rays go to slices 0, 1, 2 and 3 in
   turn, so their leaf requests use lanes 0, 0, 1 and 1. A slice without a free slot
-  is skipped. The first ray after a core reset goes to slice 0.
+  is skipped. The first ray after a core reset goes to slice 0. Within its slice a
+  ray takes the lowest-numbered free slot.
 * The leaf lanes are independent. Every leaf request of one ray leaves on the lane
   of its slice.
 * ``tmax_ready`` is high only while every slice has room in its update queue, and
@@ -195,7 +196,8 @@ Misses and fills:
 
 * At most one miss is outstanding for a line, from its transfer until its fill, and
   at most eight in all. Each bank holds one free miss entry in reserve, so fewer than
-  eight can be outstanding when the misses crowd into one bank.
+  eight can be outstanding when the misses crowd into one bank. While misses wait in
+  every bank and no fill returns, all eight entries are used.
 * Miss transfers leave in any order, whatever the order of the rays' requests.
 * Every miss must be answered by exactly one fill of the same line, in any order. A
   fill for a line without an outstanding miss is dropped.

@@ -1937,7 +1937,248 @@ module rtu_tb;
         $display("FIGURE %s %0d", names[i], figure[0][i][0]);
       end
     end
+
+    // box planes, scheduling and miss entries
+    planes_phase();
+    line_tree_phase();
     check_counters();
+  endtask
+
+  // Box planes: one node of each byte pattern in each bank, each the root of its own share of rays.
+  // Four copies of a ray go out in a row while every slice has free slots, so each slice tests every
+  // node, and a box byte read wrong on any path from a bank to a slice changes a leaf request.
+  task automatic planes_phase();
+    longint start;
+    int roots;
+    int share;
+    int expected;
+    logic [31:0] visits_start;
+    logic [31:0] visits_end;
+    start = cycle;
+    reg_write32(REG_CONTROL, 32'h1);
+    load_case("planes");
+    roots = int'(meta[5]);
+    share = ray_count / roots;
+    expected = 0;
+    for (int ray = 0; ray < ray_count; ray++) begin
+      expected += SLICES * int'(ray_visits[ray]);
+    end
+    u_l1.set_latency(10, 30);
+    u_triangle.latency_min = 2;
+    u_triangle.latency_max = 8;
+    answers_miss = 1;
+    in_flight_limit = SLOTS - SLICES;
+    reg_read32(REG_NODE_VISITS, visits_start);
+    for (int root = 0; root < roots; root++) begin
+      set_root(root_address + 32'(64 * root));
+      ray_list.delete();
+      for (int ray = root * share; ray < (root + 1) * share; ray++) begin
+        repeat (SLICES) ray_list.push_back(ray);
+      end
+      ray_cursor = 0;
+      ray_random = 0;
+      send_rays(SLICES * share);
+      drain(20000);
+    end
+    reg_read32(REG_NODE_VISITS, visits_end);
+    ray_list.delete();
+    answers_miss = 0;
+    in_flight_limit = SLICES * SLOTS;
+    $display("case planes: %0d roots, %0d rays to each slice, %0d node visits, %0d by the reference traversal, %0d cycles",
+             roots, ray_count, visits_end - visits_start, expected, cycle - start);
+    if (int'(visits_end - visits_start) < expected) begin
+      fail($sformatf("case planes: %0d node visits, fewer than the %0d of the reference traversal",
+                     visits_end - visits_start, expected));
+    end
+  endtask
+
+  // Line tree: rays are bounded on x alone (infinite inverse y and z). The root splits x into four
+  // ranges of 64 steps. Three of them split into four ranges of 16, each of those into three nodes of
+  // 3 steps and a leaf, and the fourth range is one node. Nodes at the bottom have no children. The
+  // 53 lines sit in one block, so each keeps its own place in the cache.
+  localparam int TREE_ROOT = 3584;
+  localparam int TREE_SECOND = TREE_ROOT + 1;
+  localparam int TREE_PARKING = TREE_ROOT + 4;
+  localparam int TREE_THIRD = TREE_ROOT + 5;
+  localparam int TREE_FOURTH = TREE_ROOT + 17;
+  localparam int THIRD_NODES = 12;
+  localparam int FOURTH_NODES = 36;
+  localparam int EMPTY_RAY = THIRD_NODES + FOURTH_NODES;
+  localparam int PARKING_RAY = EMPTY_RAY + 1;
+  localparam logic [31:0] TREE_LEAF = LEAF_BASE + 32'h0010_0000;
+
+  // IEEE single of a non-negative number of quarter steps
+  function automatic logic [31:0] quarters_bits(int quarters);
+    int top;
+    if (quarters == 0) begin
+      return 32'h0;
+    end
+    top = 0;
+    while ((quarters >> (top + 1)) != 0) begin
+      top++;
+    end
+    return {1'b0, 8'(125 + top), 23'(quarters << (23 - top))};
+  endfunction
+
+  function automatic logic [NODE_W-1:0] x_node(int origin);
+    logic [NODE_W-1:0] word;
+    word = '0;
+    word[31:0] = quarters_bits(4 * origin);
+    word[119:96] = {3{8'd127}};
+    return word;
+  endfunction
+
+  function automatic logic [NODE_W-1:0] x_child(logic [NODE_W-1:0] word, int child, logic [1:0] kind, int low, int high,
+                                                logic [31:0] reference);
+    word[128 + 48 * child +: 48] = {16'hffff, 8'(high), 16'h0000, 8'(low)};
+    word[320 + 32 * child +: 32] = reference;
+    word[448 + 2 * child +: 2] = kind;
+    return word;
+  endfunction
+
+  function automatic logic [RAY_W-1:0] x_ray(int origin_quarters, int length_quarters);
+    return {quarters_bits(length_quarters), 32'h0, {2{32'h7f80_0000}}, 32'h3f80_0000, 64'h0,
+            quarters_bits(origin_quarters)};
+  endfunction
+
+  function automatic int fourth_origin(int node);
+    return 64 * (node / 12) + 16 * ((node / 3) % 4) + 3 * (node % 3);
+  endfunction
+
+  // Rays 0 to 11 stop at a third-level node and request its leaf, rays 12 to 47 end at a
+  // fourth-level node, ray 48 hits nothing at the root and ray 49 ends at the parking node.
+  task automatic line_tree();
+    logic [NODE_W-1:0] word;
+    for (int i = 0; i < MAX_RAYS; i++) begin
+      ray_word[i] = '0;
+      ray_leaves[i] = '0;
+    end
+
+    word = x_node(0);
+    for (int k = 0; k < 3; k++) begin
+      word = x_child(word, k, CHILD_INTERIOR, 64 * k, 64 * k + 62, NODE_BASE + 32'(64 * (TREE_SECOND + k)));
+    end
+    u_l1.image[TREE_ROOT] = x_child(word, 3, CHILD_INTERIOR, 192, 254, NODE_BASE + 32'(64 * TREE_PARKING));
+    u_l1.image[TREE_PARKING] = x_node(192);
+    for (int k = 0; k < 3; k++) begin
+      word = x_node(64 * k);
+      for (int j = 0; j < 4; j++) begin
+        word = x_child(word, j, CHILD_INTERIOR, 16 * j, 16 * j + 14, NODE_BASE + 32'(64 * (TREE_THIRD + 4 * k + j)));
+      end
+      u_l1.image[TREE_SECOND + k] = word;
+    end
+    for (int node = 0; node < THIRD_NODES; node++) begin
+      word = x_node(16 * node);
+      for (int i = 0; i < 3; i++) begin
+        word = x_child(word, i, CHILD_INTERIOR, 3 * i, 3 * i + 2, NODE_BASE + 32'(64 * (TREE_FOURTH + 3 * node + i)));
+      end
+      u_l1.image[TREE_THIRD + node] = x_child(word, 3, CHILD_LEAF, 12, 14, TREE_LEAF + 32'(64 * node));
+      ray_word[node] = x_ray(4 * (16 * node + 12) + 2, 4);
+      ray_leaves[node] = {16'(node), 16'd1};
+      leaf_entry[node] = {32'(node), TREE_LEAF + 32'(64 * node), 32'h2, 32'h0};
+    end
+    for (int node = 0; node < FOURTH_NODES; node++) begin
+      u_l1.image[TREE_FOURTH + node] = x_node(fourth_origin(node));
+      ray_word[THIRD_NODES + node] = x_ray(4 * fourth_origin(node) + 2, 4);
+    end
+    ray_word[EMPTY_RAY] = x_ray(4 * 63 + 1, 2);
+    ray_word[PARKING_RAY] = x_ray(4 * 200 + 2, 4);
+    ray_count = PARKING_RAY + 1;
+    entry_count = THIRD_NODES;
+    case_name = "line tree";
+  endtask
+
+  task automatic line_tree_phase();
+    int misses_start;
+    longint march_start;
+    int parked;
+    int quiet;
+    int seen;
+    reg_write32(REG_CONTROL, 32'h1);
+    line_tree();
+    set_root(NODE_BASE + 32'(64 * TREE_ROOT));
+    u_l1.set_latency(20, 40);
+    u_triangle.latency_min = 2;
+    u_triangle.latency_max = 4;
+    answers_miss = 1;
+    in_flight_limit = SLICES * SLOTS;
+
+    // the first three levels into the cache, each line once, but not the parking node
+    misses_start = u_l1.misses;
+    use_rays(0, THIRD_NODES, 0);
+    send_rays(THIRD_NODES);
+    drain(5000);
+    if (u_l1.misses - misses_start != 1 + 3 + THIRD_NODES) begin
+      fail($sformatf("line tree: %0d misses for the %0d lines of the first three levels", u_l1.misses - misses_start,
+                     1 + 3 + THIRD_NODES));
+    end
+
+    // A lone runner in each slot of each slice. Every round parks one more ray per slice on the held
+    // fill of the parking node, and the intake as built takes the lowest free slot, so the runner
+    // moves up one slot a round. The slot just below it held a ray that hit nothing at the root and
+    // has completed. The runner's second and third requests are then the only ones of its slice, so
+    // round robin wraps to it.
+    u_l1.hold = 1;
+    parked = 0;
+    march_start = cycle;
+    for (int position = 1; position < SLOTS; position++) begin
+      ray_list.delete();
+      repeat (SLICES) ray_list.push_back(EMPTY_RAY);
+      repeat (SLICES) ray_list.push_back(0);
+      ray_cursor = 0;
+      send_rays(2 * SLICES);
+      wait_sent();
+      wait_in_flight(parked);
+      if (position < SLOTS - 1) begin
+        ray_list.delete();
+        repeat (SLICES) ray_list.push_back(PARKING_RAY);
+        ray_cursor = 0;
+        send_rays(SLICES);
+        wait_sent();
+        parked += SLICES;
+        wait_cycles(50);
+      end
+    end
+    ray_list.delete();
+    $display("line tree: lone runner in slots 1 to %0d of every slice in %0d cycles", SLOTS - 1, cycle - march_start);
+    if (u_l1.held.size() != 1) begin
+      fail($sformatf("line tree: %0d fills held for the parked rays, expected 1", u_l1.held.size()));
+    end
+    u_l1.hold = 0;
+    u_l1.release_held();
+    drain(30000);
+
+    // Every fourth-level line is wanted at once and no fill comes back. Each bank keeps one free entry
+    // in reserve for its own next miss, and every bank has more lines to fetch than there are
+    // entries, so all eight entries fill and the rest is retried.
+    misses_start = u_l1.misses;
+    u_l1.hold = 1;
+    use_rays(THIRD_NODES, FOURTH_NODES, 0);
+    send_rays(FOURTH_NODES);
+    wait_sent();
+    quiet = 0;
+    seen = u_l1.misses;
+    while (quiet < 200) begin
+      wait_cycles(1);
+      quiet++;
+      if (u_l1.misses != seen) begin
+        seen = u_l1.misses;
+        quiet = 0;
+      end
+    end
+    $display("line tree: %0d misses outstanding with %0d lines wanted and every fill held", u_l1.held.size(),
+             FOURTH_NODES);
+    if (u_l1.held.size() != MISS_ENTRIES) begin
+      fail($sformatf("line tree: %0d misses outstanding while every bank has lines to fetch, expected %0d",
+                     u_l1.held.size(), MISS_ENTRIES));
+    end
+    u_l1.hold = 0;
+    u_l1.release_held();
+    drain(30000);
+    if (u_l1.misses - misses_start != FOURTH_NODES) begin
+      fail($sformatf("line tree: %0d misses for %0d fourth-level lines", u_l1.misses - misses_start, FOURTH_NODES));
+    end
+    answers_miss = 0;
   endtask
 
   // Bank conflict trees: a root with one leaf over two chains of six nodes, each node with one leaf,
