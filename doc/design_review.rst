@@ -201,13 +201,16 @@ C8   rst_n drove the reset flops directly with no  medium    rst_n goes into a r
      constraints assume 350 ps there.                        missed timing by 222 ps on these paths.           reset_core, reset_reg and reset_both check the
                                                                                                                ports from the second edge of the reset, pass.
 
-C9   The node cache's half-line columns stood      high      Low halves in the north, high halves in the       Global route of the rebuilt cache: no overflow,
-     back to back in the middle, with their logic            south, each a 2 x 2 block of data SRAMs round a   M3 at 47%, M5 at 35%. Its detailed route had
-     in 27 um strips. Every bank's half-line had             32.3 um channel that all four face, so that the   1,379 violations left after eight passes, all in
-     to pass the other bank pair there to reach              pair merges run straight across the channel.      the channel beside the inner rows, the cut the
-     two of the four slices, and global route                Sized from a count of the bits at each cut.       review asked to count apart (*Closure pass*).
-     kept 627 gcells over capacity (M3 at 67%),              Reviewed as below.                                Open.
-     which left 3,515 router markers.
+C9   The node cache's half-line columns stood      high      Low halves in the north, high halves in the       Global route of the 32.3 um channel: no
+     back to back in the middle, with their logic            south, each a 2 x 2 block of data SRAMs round a   overflow, and 500 violations left after eleven
+     in 27 um strips. Every bank's half-line had             centre channel that all four face, so that the    detailed passes, all beside the inner rows.
+     to pass the other bank pair there to reach              pair merges run straight across the channel.      Global route of the 36.3 um channel: no
+     two of the four slices, and global route                Sized from a count of the bits at each cut.       overflow, M3 at 46.8%, M5 at 36.4% (Closure
+     kept 627 gcells over capacity (M3 at 67%),              Reviewed as below. With a 32.3 um channel the     pass, rebuild). Its detailed route and sign-off
+     which left 3,515 router markers.                        inner rows' stretch held nearly all its tracks    are open.
+                                                             and the detailed route did not finish, so the
+                                                             channel is now 36.3 um and the strips 8 um.
+
 
 C10  The slice withdraws its room for tmax         high      HEADROOM 10 in the slice's update unit, and the   make formal-room: bounded check to 40 cycles and
      updates when the queue, the hits on their               specification counts the five edges (tmax         a proof by induction that the queue never takes

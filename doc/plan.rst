@@ -554,12 +554,12 @@ Inside the cache, the eight data SRAMs (33.25 x 46.8 um each) stand in two block
 of four. The low halves of all four banks form the north block and the high halves
 the south block, so that every slice's low half-line is muxed in the north and its
 high half-line in the south. In each block the west column is mirrored (MY) and
-the east column drawn as is (R0), so the pins of all four SRAMs face a 32.3 um
+the east column drawn as is (R0), so the pins of all four SRAMs face a 36.3 um
 centre channel. Banks 0 and 1 form the outer row, 10 um from the core's edge, and
 banks 2 and 3 the inner row, 5.4 um further in. The kit's 64x256 SRAM has its pins
 on its west edge as drawn, so the west column is the mirrored one. The crossbar first merges banks 0
 and 1 and banks 2 and 3 of each half (``rtu_cache_half``), and those pairs now
-face each other across the channel at the same heights. The columns stand 10 um
+face each other across the channel at the same heights. The columns stand 8 um
 inside the core's west and east edges, which leaves strips there for the slices'
 port registers (rows down to 4 um wide are kept, since the stock 14 um minimum
 removed the strips' rows). The four tag SRAMs (14.63 x 6.0 um) sit in a 2 x 2
@@ -595,9 +595,16 @@ west column of a block, 157.7 um      4,300   550     13%    one slice's answers
 
 Between the rows, the free layers are M3 and M5 in the channel and the two strips
 (2,444 tracks) and M5 over the two SRAMs of the row (1,261 after the straps). The
-channel alone has 1,509 of them, so the pair merges and the fill of the inner row
-(1,280 bits) would fill 85% of it if they stayed there. They need not, because M5
-over the SRAMs is reached from the channel through M6. The tag SRAMs take 29.3 um
+channel alone has 1,696 of them, so the pair merges and the fill of the inner row
+(1,280 bits) fill 75% of it if they stay there. M5 over the SRAMs is reached from
+the channel through M6. The first build of this floorplan had 10 um strips and a
+32.3 um channel (1,509 tracks, 85%): global route put most of the passing lines in
+the channel, and the detailed router still had 500 violations there after eleven
+passes. Global route with a quarter of M3 and M5 held back on that stretch could
+not place them elsewhere (gcells up to 12 tracks over, all in the same stretch).
+With 6 um strips and a 40.3 um channel the channel was clear, but the answers'
+way along the strips beside the south block's inner row overflowed (832 gcells,
+up to 3 tracks). The strips are now 8 um wide. The tag SRAMs take 29.3 um
 of M3 at the centre line. Every cut of the table stays under the 70% that the plan
 allows, and the first global route of the cache on this floorplan (earlier margin,
 same floorplan) ended with no overflow, M3 at 47% and M5 at 35% of their

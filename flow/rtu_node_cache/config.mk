@@ -12,14 +12,18 @@ LEVEL_HEIGHT = $(CACHE_HEIGHT)
 export MAX_ROUTING_LAYER = M6
 export MACRO_PLACEMENT_TCL = $(SCRIPTS)/macros_cache.tcl
 # Data SRAMs in two 2 x 2 blocks, low halves north and high halves south,
-# each around a 32.3 um centre channel that both columns' pins face. The
-# strips outside the columns (10 um) hold the slices' port registers. The
+# each around a 36.3 um centre channel that both columns' pins face. The
+# strips outside the columns (8 um) hold the slices' port registers. The
 # cut count behind these sizes is in the specification (node-cache
-# floorplan).
-export CACHE_SRAM_STRIP = 10
+# floorplan). With 10 um strips and a 32.3 um channel, global route kept
+# the inner rows' stretch of the channel at nearly all of its M3 and M5
+# tracks, and the detailed router did not finish there. With 6 um strips
+# the answers' way along the strips beside the south block's inner row
+# overflowed instead (832 gcells, up to 3 tracks).
+export CACHE_SRAM_STRIP = 8
 export CACHE_SRAM_END_GAP = 10
 export CACHE_SRAM_ROW_GAP = 5.4
-# The strips beside the columns leave rows 7.8 um wide, which the stock
+# The strips beside the columns leave rows 5.8 um wide, which the stock
 # 14 um minimum removes, and the answer registers at the slices' pins then
 # found no place within the legalizer's reach.
 export TAP_ROW_MIN_WIDTH = 4
