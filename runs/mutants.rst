@@ -256,3 +256,24 @@ level               all modules   control logic                    run time
 
 The slice's control survivors were 90 and 97 (the restart search over the trail
 rows), 102 (the zero test of ``record_tmax``) and 109 (the scheduler's grant).
+
+Draws after the update-room and crossing changes
+------------------------------------------------
+
+The draws follow the RTL, so the slice's headroom change and the top's crossing
+registers drew new sets. A CI trial on commit 64c8740 caught 25 of 30 at the
+slice and at the top, below the bar. The testbench then gained a leaf-order check
+and the ``boxes`` case (commit be70bb6), and two phases of its ``latency`` run
+(commit 9a2d139):
+
+==================  ============  ============  ====================================
+level               before        after         caught by the new checks
+==================  ============  ============  ====================================
+``rtu_slice``       25 of 30      26 of 30      6 (``deep_parallel``, boxes case)
+``rtu_top``         25 of 30      29 of 30      2, 19, 20, 26 (``latency``)
+==================  ============  ============  ====================================
+
+Control stayed at 16 of 20 at the slice and rose to 17 of 20 at the top. The
+reasons why the slice's survivors 0, 21, 22 and 24 and the top's 29 cannot change
+any output are in the record of the rebuild (*Closure pass, rebuild*, Mutants of
+the new draws).

@@ -511,3 +511,63 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - -
      - 26,099 / 4,742
      - ``closure.rst``
+   * - slice, rebuild: current RTL (headroom 10) from synthesis, routed at six threads (commit be70bb6)
+     - rtu_slice
+     - GDS, ECO stage (sign-off not run)
+     - +24.9
+     - 0
+     - -5.5 (FF, 2 endpoints)
+     - 0
+     - 0
+     - 108,159 / 14,977
+     - ``closure_rebuild.rst``
+   * - cache, rebuild: inner-row channel holds back 45% of M3 and M5 (commit 19ccd33, then 64c8740)
+     - rtu_node_cache
+     - global route, stopped (did not settle)
+     - -
+     - -
+     - -
+     - 1,667 gcells after ten iterations
+     - -
+     - -
+     - ``closure_rebuild.rst``
+   * - cache, rebuild: the same with a fifth held back (uncommitted trial)
+     - rtu_node_cache
+     - global route, stopped (did not settle)
+     - -
+     - -
+     - -
+     - 286 gcells after ten iterations
+     - -
+     - -
+     - ``closure_rebuild.rst``
+   * - cache, rebuild: 6 um strips, 40.3 um channel (uncommitted trial)
+     - rtu_node_cache
+     - global route, stopped
+     - -273.5 (before repair)
+     - -22,903
+     - -
+     - 832
+     - -
+     - -
+     - ``closure_rebuild.rst``
+   * - cache, rebuild: 8 um strips, 36.3 um channel (commit b2554de)
+     - rtu_node_cache
+     - global route; detailed route started
+     - -47.7
+     - -996
+     - +4.6 (FF)
+     - 0
+     - -
+     - 37,642 / 5,956
+     - ``closure_rebuild.rst``
+   * - top, rebuild: registers on the crossings to slices 2 and 3 (commit d0acdc2), on the cache's views of its 10 um strips
+     - rtu_top
+     - global route
+     - -84.9
+     - -668
+     - -123.7 (FF, 301 endpoints)
+     - 32
+     - -
+     - 27,744 / 5,031
+     - ``closure_rebuild.rst``

@@ -14,47 +14,54 @@ hardened traversal slice `rtu_slice`, one hardened node cache `rtu_node_cache`
 
 **Status: not signed off.** The RTL is frozen at commit 067744b: from there on
 an RTL change needs a reason from a report, a review or a failing test, written
-in its commit. The RTL is complete at full size and passes its testbench, with
-mutants and coverage over their bars at every level. The closure pass
-(`runs/closure.rst`) rebuilt the slice from its clock tree and the node cache
-from synthesis on a new floorplan, and laid the top out on their new views as
-far as global route. Figures come from that pass unless a row names the third
-pass (`runs/third_pass.rst`, `runs/third_pass_checks.rst`).
+in its commit. Two such changes followed: the slice's room count for tmax updates
+(review row C10, decided by a formal check) and registers on the top's crossings
+to slices 2 and 3 (row C11). The RTL is complete at full size and passes its
+testbench. Every level was rebuilt from synthesis on that RTL
+(`runs/closure_rebuild.rst`), so the slice's earlier sign-off (SIGNOFF PASS,
+closure pass, `runs/closure.rst`) no longer covers the current RTL. Figures come
+from the rebuild unless a row names the closure or third pass
+(`runs/third_pass.rst`, `runs/third_pass_checks.rst`).
 
 Closed:
 
-- `rtu_slice`: **SIGNOFF PASS** in a full sign-off run with `--record` of the
-  closure pass (28 checks pass, setup +2.6 ps, hold +0.3 ps; build from commits
-  9783b97 to 4f14378, pending list of a0ea6cf). Its tree was built to the common mean
-  arrival (475.8 ps at SS routed) with the far register moved at the clock-tree
-  stage, so its ECO stage edited nothing.
-- Both partitions are built to one mean register arrival at SS (slice 475.1 ps,
-  cache 472.4 ps at their clock-tree stage).
-- CI: every step passes in about 19 to 22 minutes on a fresh clone (trials of
-  the closure pass, beside other runs).
+- The slice's update queue cannot overflow behind the top's room path
+  (`make formal-room`, proved by induction; the frozen headroom fails
+  `make formal-room-faults`).
+- `rtu_slice` routed on the current RTL: 0 router markers after six passes,
+  setup +24.9 ps, hold -0.6 ps (SS) and -5.5 ps (FF, 2 endpoints) in the flow's
+  extracted report. Its ECO stage and sign-off run were still going when this was
+  written.
+- Both partitions are built to one mean register arrival at SS (slice 477.6 ps,
+  cache 475.2 ps at their clock-tree stage).
+- Mutants: the new draws caught 25 of 30 at the slice and the top; with the
+  testbench's leaf-order check and its new cases the slice catches 26 and the top
+  29 (`runs/closure_rebuild.rst`).
 
 Open:
 
-- `rtu_node_cache`: rebuilt on a floorplan sized from a cut count (low halves
-  north, high halves south, each a 2 x 2 block round a centre channel). Global
-  route without overflow, setup -49.2 ps on flow-only margin paths and hold
-  -3.4 ps at global route. Its detailed route was still running at the end of
-  the pass (32,559 violations after the first pass, 1,379 after the eighth,
-  every marker in the centre channel beside the inner rows of SRAMs; 544 after
-  the tenth), so the cache has no routed database or sign-off run on this
-  floorplan. Its sign-off figures in
-  `signoff/pending` are those of the third pass.
-- `rtu_top`: laid out again on the new partition views with a new M8 and M9
-  grid and the detailed router held to M7. Global route left 11 gcells over on
-  M6 and setup -387.9 ps, hold -65.7 ps at FF, mostly on long crossings (miss
-  ready to the miss merge, done spines to the done merge, ray stage to slice 3,
-  update room, ray credits), which need registers on the way, an RTL change not
-  yet made. Not routed on this pass; its sign-off figures are those of the third
-  pass (SIGNOFF FAIL).
+- `rtu_node_cache`: its centre channel is now 36.3 um with 8 um strips, after the
+  32.3 um channel's detailed route did not finish (500 violations after eleven
+  passes, all beside the inner rows) and three further attempts were judged at
+  global route. Global route has no overflow, setup -47.7 ps (the north half's
+  answers to slice 3) and hold +4.6 ps. Its detailed route had not finished when
+  this was written, so the cache has no routed database or sign-off run on this
+  floorplan. Its sign-off figures in `signoff/pending` are those of the third
+  pass.
+- `rtu_top`: laid out to global route on the current RTL (on the cache's views of
+  its 10 um strips): setup -84.9 ps (23 endpoints, the scan inputs and outputs of
+  the functional mode, then the miss merge's count at -29.7 ps), hold -123.7 ps at
+  FF on 301 endpoints, 32 gcells over. The crossings of the closure pass are
+  gone. The input ports' registers are clocked about 40 to 190 ps after the mean
+  that their budgets count from, which repair cannot cover, so the top's clock
+  taps need to meet that mean. Not routed; its sign-off figures are those of the
+  third pass (SIGNOFF FAIL).
 - Flat timing and the crossing-skew check need the routed top and were not run
-  on this pass's partitions.
+  on this build.
 - The late change to bank selection is prepared as an ECO (`eco/`,
-  `runs/eco_bank_select.rst`) and has run to its incremental global route on
+  `runs/eco_bank_select.rst`). On the current RTL the workload with siblings four
+  lines apart makes 91.8% of peak before the change and 96.7% after it
+  (`make eco-bench`). The ECO stage has run to its incremental global route on
   the third-pass cache only.
 
 Each figure below names its run; `runs/runs.rst` lists the runs with their
@@ -65,9 +72,9 @@ commits, and `runs/` has their records.
 | target | required | measured | run |
 |---|---|---|---|
 | clock, setup at SS with 5% OCV and 30 ps, placed | WNS >= -50 ps (trial), >= 0 at sign-off | slice -5.1 ps, node cache -10.2 ps (placements of routing run 1, commit 1d9b7c7); top -7.5 ps (placement 11, commit a4864b7) | `runs/routing.rst`, `runs/placement.rst` |
-| clock after the tree and global route | WNS >= 0, hold >= 0 | closure pass: slice after its tree +14.7 ps setup, +10.0 ps hold, at global route +15.6 ps, +9.8 ps hold; node cache after its tree -81.2 ps (one flow-margin path), +10.1 ps hold, at global route -49.2 ps (flow-margin paths), -3.4 ps hold; top after its tree -37.6 ps, -83.7 ps hold, at global route -387.9 ps (408 endpoints), -65.7 ps hold at FF (`runs/closure.rst`). Third pass: slice after its tree +6.1 ps setup, +9.8 ps hold, at global route -7.8 ps (13 endpoints), +8.9 ps hold; node cache after its tree -87.4 ps (3 endpoints), +10.0 ps hold, at global route -168.2 ps, -45.0 ps hold; top run E after its tree -93.2 ps, -43.0 ps hold, at global route -206.6 ps (74 endpoints), -36.5 ps hold (183 endpoints at FF) | `runs/third_pass.rst` |
-| routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | closure pass: slice +2.6 ps setup, +0.5 ps hold (SS), -0.4 ps hold (FF, one input port), 0 markers (sign-off: +2.6 ps and +0.3 ps); node cache and top not routed on this pass (`runs/closure.rst`). Third pass: slice -1.8 ps setup (one endpoint, after its ECO), +1.4 ps hold, 0 markers; node cache -178.8 ps, -25.0 ps hold, 3,515 markers; top run E -313.2 ps, -25.8 ps hold, 296 markers; GDS for every level | `runs/third_pass.rst` |
-| bank-select margin (R12) | >= 120 ps | 164.6 ps worst (request line 3), fill 243.3 ps, cache placement of the closure pass (the flow's margin now covers line bits 0 to 3) | flow report `place_report.txt`, `runs/closure.rst` |
+| clock after the tree and global route | WNS >= 0, hold >= 0 | rebuild: slice after its tree -5.6 ps setup, +10.0 ps hold (FF), at global route +15.7 ps, +7.4 ps hold; node cache after its tree -8.9 ps, +10.0 ps hold, at global route -47.7 ps (38 endpoints, north answers to slice 3), +4.6 ps hold; top after its tree -7.0 ps, -84.7 ps hold, at global route -84.9 ps (23 endpoints), -123.7 ps hold at FF (301 endpoints) | `runs/closure_rebuild.rst` |
+| routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | rebuild: slice +24.9 ps setup, -0.6 ps hold (SS), -5.5 ps hold (FF, 2 endpoints), 0 markers after six passes; node cache and top not routed on this build. Closure pass: slice +2.6 ps and +0.3 ps at its sign-off. Third pass: node cache -178.8 ps, 3,515 markers; top -313.2 ps, 296 markers | `runs/closure_rebuild.rst`, `runs/closure.rst`, `runs/third_pass.rst` |
+| bank-select margin (R12) | >= 120 ps | 170.6 ps worst (request line 3), fill 267.2 ps, cache placement of the rebuild (the flow's margin covers line bits 0 to 3) | flow report `place_report.txt`, `runs/closure_rebuild.rst` |
 | sustained all-hit workload | >= 75% of peak | 96.4% of a peak of 2 visits/cycle (`BOX_LANES` = 2); re-requested steps count as visits | testbench run `workload`; `signoff --only bench` at every level passes |
 | ray to ray record / slice to east pins / hit to box tester | <= 5 / 4 / 7 cycles | 4 to slices 0 and 1, 5 to slices 2 and 3 / 3 (4 with contention) / 6 (7 after a wait), by register count; the testbench measures pin to pin only, one cycle more to slices 2 and 3 | design; testbench run `latency` |
 | cells per slice / node cache / top (estimates; the slice's limit 170,000 at two lanes) | about 85,000 / 19,000 / 10,000 | slice 84,580 synthesized without buffers and ties (sign-off size check, closure pass), 107,891 routed; cache 28,027 synthesized, 34,749 placed (closure pass); top 26,099 at global route (closure pass) | sign-off size check, flow reports |
@@ -79,12 +86,12 @@ commits, and `runs/` has their records.
 | flat timing, extracted, every mode and corner | WNS >= 0, hold >= 0 | func: setup -313.2 ps (SS), +11.6 ps (FF); hold -80.5 / -68.9 ps; scan_shift: setup met, hold -62.6 / -62.0 ps | `make flat-timing FLAT_SOURCE=signoff` on the sign-off runs of the third pass, `runs/third_pass_checks.rst` |
 | skew at partition crossings | < 30 ps | up to 204.1 ps at SS, 141.3 ps at FF (all ten crossings over); registers' mean arrival slices 653.7 to 686.4 ps, cache 802.7 ps, top 710.0 ps at SS | `make clock-check CLOCK_STAGE=6_final`, `runs/third_pass_checks.rst` |
 | control outputs known after reset | no X or Z | none unknown for 300 cycles after minimum resets | `make four-state` (Icarus), also on the routed netlists of the third pass |
-| mutants caught | 26 of 30, and 14 of 20 in control | slice 26 (16 of 20 in control), node cache 27 (20 of 20), top 28 (16 of 20) | CI trial run of commit 92def8e; `runs/mutants.rst` |
+| mutants caught | 26 of 30, and 14 of 20 in control | new draws after the RTL changes: slice 26 (16 of 20 in control), top 29 (17 of 20), each 25 before the testbench's new checks; node cache 27 of 30 (20 of 20), CI trial of commit 64c8740 | mutant runs named in `runs/closure_rebuild.rst`; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | lines / branches: top 98.93% / 96.90%, slice 98.01% / 94.85%, node cache 100% / 100% | `runs/coverage.rst` |
-| sign-off of the routed slice | SIGNOFF PASS | PASS: 28 checks pass (setup +2.6 ps, hold +0.3 ps, clocks, routing, DRC, LVS, IR drop, electrical, equivalence, gate-level bench, mutants, power 61.1 mW); the third of three full runs with `--record` (the first read FAIL on two stale pending rows, the second lost its routing check to the kernel's memory limit) | full runs with `--record` of the closure pass, `runs/closure.rst` |
+| sign-off of the routed slice | SIGNOFF PASS | not yet run on the current RTL; the closure pass's build of the earlier RTL gave PASS (28 checks, setup +2.6 ps, hold +0.3 ps, power 61.1 mW) | `runs/closure.rst` |
 | sign-off of the node cache | SIGNOFF PASS | OPEN: 20 checks pass (gatesim, equivalence, electrical scan-out buffers among them); open, each listed: routing and DRC (3,515 router markers, 142 DRC markers), LVS (232 shorts), slack (setup -76.5 ps at SS, hold -25.1 ps at FF), electrical (695.8 ps slew), clocks (port skew 67.2 ps), IR drop (1.396%) | sign-off run 2 of the third pass, with `--record`, `runs/third_pass.rst` |
 | sign-off of the top | SIGNOFF PASS | FAIL: 21 checks pass; failed drc (156 markers), clocks (clock slew 254.6 ps at TT, port skew 84.9 ps at FF), levels (the slice's run fails); open, each listed: routing (296 markers), IR drop (4.427% VSS, 3.952% VDD at the M9 bumps), LVS (17 shorts), slack (setup -313.2 ps at SS, hold -22.2 ps at FF), electrical (992.2 ps slew) | full run with `--record` of the third pass, `runs/third_pass_checks.rst` |
-| ECO (XOR bank select) | netlist equivalent, instances reported | prepared: RTL patch, ECO stage and its sign-off configuration; workload on the sibling layout 92.2% frozen, 96.9% patched; the ECO stage ran to its incremental global route on copies of the third-pass cache (spares used: 8 of 10) | `runs/eco_bank_select.rst` |
+| ECO (XOR bank select) | netlist equivalent, instances reported | prepared: RTL patch, ECO stage and its sign-off configuration; workload on the sibling layout 91.8% frozen, 96.7% patched (current RTL, `make eco-bench`); the ECO stage ran to its incremental global route on copies of the third-pass cache (spares used: 8 of 10) | `runs/eco_bank_select.rst` |
 
 Open items with their figures are listed in `signoff/pending`. Beyond those, the
 node cache's global route leaves 627 overflowing gcells in the bands beside its
