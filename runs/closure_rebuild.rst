@@ -146,6 +146,81 @@ infinite near key as above range in one lane, and a lane never produces plus
 infinity for a near key. Mutants 22 and 24 hold an SRAM's or a register
 file's read enable high, as in the earlier draws.
 
+Node cache: detailed route on the 36.3 um channel
+-------------------------------------------------
+
+The cache's detailed route (ten threads, no cap on its passes) ran after the
+slice's ECO session was stopped, and took 53 minutes:
+
+========  ==========  ==================================
+pass      violations  closure pass (32.3 um channel)
+========  ==========  ==================================
+0         23,792      32,559
+1         10,877      15,222
+2         10,528      6,160
+3         2,432       4,019
+4         974         3,037
+5         404         2,515
+6         184         1,687
+8         59          707
+10        10          544
+12        3           n/a
+14 to 63  2           n/a
+========  ==========  ==================================
+
+After pass 5, 394 of its 404 markers still lay in the channel beside the inner
+rows (269 north, 125 south), mostly on M2 and M3 (end-of-line keep-outs,
+spacing and shorts), and the router cleared them over the next eight passes.
+The two markers left are M4 spacing between the tag SRAMs of the centre band:
+``u_bank0_tag``'s ``rdata[0]`` pin wire against ``u_bank2_tag`` and
+``u_bank1_tag``'s against ``u_bank3_tag``, where the two rows of tags abut on the
+centre line. A gap between the tag rows would clear them; it needs the floorplan
+again, so it waits for the cache's sign-off run to show whether its DRC check
+sees them.
+
+The final stage (fill, GDS and the flow's extracted report) reads 37,642 cells
+at 50.6%, setup -130.3 ps at SS on 301 endpoints (TNS -12,239.6 ps) and hold
+-4.3 ps at FF on one endpoint. Every one of the worst setup endpoints is an
+answer register of the north half for slice 3 (``u_half_lo.g_slice[3].answer``),
+the one-cycle path from a north SRAM to a south slice's answer register that the
+review of row C9 asked to time. It read -47.7 ps at global route, and the routed
+wires of that crossing are longer. The picture is
+``rtu_node_cache_routed_rebuild.png`` (the flow's routing picture of the GDS,
+scaled to 900 px with ImageMagick's ``convert``).
+
+A far half-line does not cross the cache in one cycle at this outline. The hit
+takes 6 cycles against the limit of 7, but 7 when its answer waits for an intake
+write in the slice, so a register on the far halves' way (with the near halves
+held a cycle to match) would leave no room for that wait. Whether the limit
+allows it, or the floorplan must bring the far halves closer, is the next
+decision for the cache. Either is a change that needs a review row.
+
+Node cache: sign-off run of the rebuild
+---------------------------------------
+
+``signoff run signoff/rtu_node_cache.toml -j 12`` on this build (own output
+folder, without ``--record``, 12 minutes) read SIGNOFF FAIL with 21 checks
+passing. LVS, IR drop and DRC failed only because the pending list still held
+their third-pass rows ("nothing fails under the pending row"), so those rows
+are gone: the shorts, the drop over 1% and the DRC markers of the third pass no
+longer appear. Gatesim, equivalence, bench, coverage and mutants pass on the
+routed netlist. Open:
+
+==========  ===============================================================
+check       figure
+==========  ===============================================================
+routing     the 2 M4 spacing markers between the abutting tag SRAMs
+slack       setup -130.3 ps at SS (277 endpoints, the north half's answers
+            to slice 3), hold -4.3 ps at FF (4 endpoints, SRAM write data)
+clocks      port skew 67.0 ps at SS against 50 ps, 19 of 4,178 port
+            registers, worst ``u_miss.wake_gen`` (620.1 ps against a mean of
+            553.1 ps)
+electrical  slew over 320 ps on 90 pins at SS, worst 439 ps at a clock delay
+            buffer
+==========  ===============================================================
+
+The record check failed as well, since the run was not made with ``--record``.
+
 Slice
 -----
 
@@ -176,14 +251,17 @@ Memory
 
 The machine has 47 GB and no swap. With the slice's ECO route (33 GB) and the
 cache's detailed route at ten threads (23 GB in its first pass) side by side, free
-memory fell to zero, so a CI trial and the cache's route were stopped. The cache
-routes after the slice's ECO, at six threads.
+memory fell to zero, so a CI trial and the cache's route were stopped. The
+slice's ECO route was later stopped as well, in its second pass (2,313
+violations after its first, after two retries on DRT-1231), so that the cache
+could route alone at ten threads. The slice's ECO stage has to run again.
 
 Not run or open
 ---------------
 
 * The slice's sign-off run on the current RTL.
-* The node cache's detailed route, final stage and sign-off on the 8 um strips.
+* The node cache's open checks on the 8 um strips (above), and a sign-off run
+  with ``--record``.
 * The top on the cache's final views, its clock taps against the port budgets'
   mean, its detailed route and sign-off.
 * Flat timing and the crossing-skew check.

@@ -571,3 +571,13 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - -
      - 27,744 / 5,031
      - ``closure_rebuild.rst``
+   * - cache, rebuild: 8 um strips, detailed route at ten threads, fill and GDS (commit b2554de)
+     - rtu_node_cache
+     - GDS; sign-off run without ``--record`` (FAIL on stale pending rows; routing, slack, clocks, electrical open)
+     - -130.3
+     - -12,240
+     - -4.3 (FF, 1 endpoint)
+     - 0
+     - 2 router markers
+     - 37,642 / 5,956
+     - ``closure_rebuild.rst``

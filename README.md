@@ -43,11 +43,11 @@ Open:
 - `rtu_node_cache`: its centre channel is now 36.3 um with 8 um strips, after the
   32.3 um channel's detailed route did not finish (500 violations after eleven
   passes, all beside the inner rows) and three further attempts were judged at
-  global route. Global route has no overflow, setup -47.7 ps (the north half's
-  answers to slice 3) and hold +4.6 ps. Its detailed route had not finished when
-  this was written, so the cache has no routed database or sign-off run on this
-  floorplan. Its sign-off figures in `signoff/pending` are those of the third
-  pass.
+  global route. It routes to 2 markers in 53 minutes (M4 spacing where the tag
+  SRAMs abut), and its sign-off run (not recorded) passes 21 checks, LVS, IR drop
+  and DRC among them. Open: setup -130.3 ps at SS on the north half's answers to
+  slice 3 (a half-line does not cross the cache in a cycle), hold -4.3 ps at FF,
+  port skew 67.0 ps on 19 registers, slew on 90 pins, the 2 markers.
 - `rtu_top`: laid out to global route on the current RTL (on the cache's views of
   its 10 um strips): setup -84.9 ps (23 endpoints, the scan inputs and outputs of
   the functional mode, then the miss merge's count at -29.7 ps), hold -123.7 ps at
@@ -73,7 +73,7 @@ commits, and `runs/` has their records.
 |---|---|---|---|
 | clock, setup at SS with 5% OCV and 30 ps, placed | WNS >= -50 ps (trial), >= 0 at sign-off | slice -5.1 ps, node cache -10.2 ps (placements of routing run 1, commit 1d9b7c7); top -7.5 ps (placement 11, commit a4864b7) | `runs/routing.rst`, `runs/placement.rst` |
 | clock after the tree and global route | WNS >= 0, hold >= 0 | rebuild: slice after its tree -5.6 ps setup, +10.0 ps hold (FF), at global route +15.7 ps, +7.4 ps hold; node cache after its tree -8.9 ps, +10.0 ps hold, at global route -47.7 ps (38 endpoints, north answers to slice 3), +4.6 ps hold; top after its tree -7.0 ps, -84.7 ps hold, at global route -84.9 ps (23 endpoints), -123.7 ps hold at FF (301 endpoints) | `runs/closure_rebuild.rst` |
-| routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | rebuild: slice +24.9 ps setup, -0.6 ps hold (SS), -5.5 ps hold (FF, 2 endpoints), 0 markers after six passes; node cache and top not routed on this build. Closure pass: slice +2.6 ps and +0.3 ps at its sign-off. Third pass: node cache -178.8 ps, 3,515 markers; top -313.2 ps, 296 markers | `runs/closure_rebuild.rst`, `runs/closure.rst`, `runs/third_pass.rst` |
+| routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | rebuild: slice +24.9 ps setup, -0.6 ps hold (SS), -5.5 ps hold (FF, 2 endpoints), 0 markers after six passes; node cache -130.3 ps setup, -4.3 ps hold (FF), 2 markers; top not routed on this build. Closure pass: slice +2.6 ps and +0.3 ps at its sign-off. Third pass: node cache -178.8 ps, 3,515 markers; top -313.2 ps, 296 markers | `runs/closure_rebuild.rst`, `runs/closure.rst`, `runs/third_pass.rst` |
 | bank-select margin (R12) | >= 120 ps | 170.6 ps worst (request line 3), fill 267.2 ps, cache placement of the rebuild (the flow's margin covers line bits 0 to 3) | flow report `place_report.txt`, `runs/closure_rebuild.rst` |
 | sustained all-hit workload | >= 75% of peak | 96.4% of a peak of 2 visits/cycle (`BOX_LANES` = 2); re-requested steps count as visits | testbench run `workload`; `signoff --only bench` at every level passes |
 | ray to ray record / slice to east pins / hit to box tester | <= 5 / 4 / 7 cycles | 4 to slices 0 and 1, 5 to slices 2 and 3 / 3 (4 with contention) / 6 (7 after a wait), by register count; the testbench measures pin to pin only, one cycle more to slices 2 and 3 | design; testbench run `latency` |
@@ -89,7 +89,7 @@ commits, and `runs/` has their records.
 | mutants caught | 26 of 30, and 14 of 20 in control | new draws after the RTL changes: slice 26 (16 of 20 in control), top 29 (17 of 20), each 25 before the testbench's new checks; node cache 27 of 30 (20 of 20), CI trial of commit 64c8740 | mutant runs named in `runs/closure_rebuild.rst`; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | lines / branches: top 98.93% / 96.90%, slice 98.01% / 94.85%, node cache 100% / 100% | `runs/coverage.rst` |
 | sign-off of the routed slice | SIGNOFF PASS | not yet run on the current RTL; the closure pass's build of the earlier RTL gave PASS (28 checks, setup +2.6 ps, hold +0.3 ps, power 61.1 mW) | `runs/closure.rst` |
-| sign-off of the node cache | SIGNOFF PASS | OPEN: 20 checks pass (gatesim, equivalence, electrical scan-out buffers among them); open, each listed: routing and DRC (3,515 router markers, 142 DRC markers), LVS (232 shorts), slack (setup -76.5 ps at SS, hold -25.1 ps at FF), electrical (695.8 ps slew), clocks (port skew 67.2 ps), IR drop (1.396%) | sign-off run 2 of the third pass, with `--record`, `runs/third_pass.rst` |
+| sign-off of the node cache | SIGNOFF PASS | FAIL (run without `--record`): 21 checks pass (LVS, IR drop, DRC, gatesim, equivalence, bench, mutants among them); open: routing (2 markers), slack (setup -130.3 ps at SS, hold -4.3 ps at FF), clocks (port skew 67.0 ps), electrical (slew on 90 pins, worst 439 ps); the LVS, IR and DRC rows of the third pass were stale | sign-off run of the rebuild, `runs/closure_rebuild.rst` |
 | sign-off of the top | SIGNOFF PASS | FAIL: 21 checks pass; failed drc (156 markers), clocks (clock slew 254.6 ps at TT, port skew 84.9 ps at FF), levels (the slice's run fails); open, each listed: routing (296 markers), IR drop (4.427% VSS, 3.952% VDD at the M9 bumps), LVS (17 shorts), slack (setup -313.2 ps at SS, hold -22.2 ps at FF), electrical (992.2 ps slew) | full run with `--record` of the third pass, `runs/third_pass_checks.rst` |
 | ECO (XOR bank select) | netlist equivalent, instances reported | prepared: RTL patch, ECO stage and its sign-off configuration; workload on the sibling layout 91.8% frozen, 96.7% patched (current RTL, `make eco-bench`); the ECO stage ran to its incremental global route on copies of the third-pass cache (spares used: 8 of 10) | `runs/eco_bank_select.rst` |
 
