@@ -633,7 +633,25 @@ if {$edited} {
   # pins at once at times; every pin it has named so far is taken (the ECO
   # run of the third pass took only the last one each time, and so stopped
   # again on the first: g_slot[50].line[6]/SE after sum_2[0]/SI).
+  #
+  # The router repeats itself at a fixed thread count, so the pins that it
+  # named in earlier runs of this ECO on the same routed slice are taken
+  # before the first attempt: on the current routed slice it stopped on
+  # u_leaf_queue.g_entry[7].addr[26]/SE in the first attempt and on
+  # u_slots.g_slot[63].ray_id[7]/SE in the second, each after 13 to 21
+  # minutes at six threads. A listed pin that the netlist lacks is reported
+  # and left out.
   set again {}
+  foreach name {
+    {u_leaf_queue.g_entry\[7\].addr\[26\]$_DFF_P_/SE}
+    {u_slots.g_slot\[63\].ray_id\[7\]$_DFF_P_/SE}
+  } {
+    if {[llength [get_pins -quiet $name]]} {
+      lappend again $name
+    } else {
+      line "known stop pin not in the netlist: $name"
+    }
+  }
   for {set attempt 1} {1} {incr attempt} {
     foreach name $again {
       set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
