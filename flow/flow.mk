@@ -43,9 +43,24 @@ FLOW_AFTER_CTS = routing|final
 FLOW_AFTER_GRT = detailed route|final
 FLOW_AFTER_ROUTE = final
 
-# The partitions leave out the top's own files, as common.mk does.
-FLOW_TOP_RTL = $(wildcard $(FLOW_ROOT)/rtl/rtu_top*.sv $(FLOW_ROOT)/rtl/rtu_reg_*.sv)
-FLOW_RTL = $(sort $(filter-out $(if $(filter rtu_top,$*),,$(FLOW_TOP_RTL)),$(wildcard $(FLOW_ROOT)/rtl/*.sv)))
+# A partition's netlist stage counts the files of its own hierarchy only, so
+# that an edit to the other partition's RTL leaves it standing; make
+# rtl-lists checks that each list holds every module that its level
+# instantiates. The top counts every file.
+FLOW_RTL_rtu_slice := rtu_pkg rtu_slice rtu_slice_* rtu_box_* rtu_clock_gate rtu_regfile_64x64 rtu_sram_1rw_64x256
+FLOW_RTL_rtu_node_cache := rtu_pkg rtu_node_cache rtu_cache_* rtu_bank_select rtu_clock_gate rtu_sram_1rw_*
+flow_rtl_list = $(sort $(wildcard $(addprefix $(FLOW_ROOT)/rtl/,$(addsuffix .sv,$(FLOW_RTL_$(1))))))
+FLOW_RTL = $(if $(FLOW_RTL_$*),$(call flow_rtl_list,$*),$(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv)))
+
+# each partition's list against its hierarchy; the slice's list without its
+# clock-gate wrapper must fail
+.PHONY: rtl-lists rtl-lists-faults
+rtl-lists:
+	$(foreach level,$(FLOW_PARTITIONS),python3 $(FLOW_ROOT)/scripts/check_rtl_lists.py $(level) $(FLOW_ROOT)/rtl $(call flow_rtl_list,$(level)) &&) true
+rtl-lists-faults:
+	! python3 $(FLOW_ROOT)/scripts/check_rtl_lists.py rtu_slice $(FLOW_ROOT)/rtl \
+	  $(filter-out %/rtu_clock_gate.sv,$(call flow_rtl_list,rtu_slice))
+	@echo "rtl-lists faults: the slice's list without rtu_clock_gate was seen to fail"
 FLOW_SETTINGS = $(FLOW_ROOT)/flow/common.mk $(FLOW_ROOT)/flow/$*/config.mk
 FLOW_HOOK = $(foreach name,$(1),$(FLOW_ROOT)/flow/scripts/$(name).tcl)
 # Each level's floorplan counts its own pin, macro and grid scripts only.
@@ -57,7 +72,8 @@ FLOW_GLOBAL_HOOKS = $(call FLOW_HOOK,layer_rc port_registers global_place_post s
   $(if $(filter rtu_top,$*),global_place_pre_top global_place_top) \
   $(if $(filter rtu_node_cache,$*),global_place_cache spare_cells_cache))
 FLOW_PLACE_HOOKS = $(call FLOW_HOOK,layer_rc supplies report_place save_image)
-FLOW_CTS_HOOKS = $(call FLOW_HOOK,layer_rc cts timing_summary $(if $(filter rtu_top,$*),clock_trunk_top))
+FLOW_CTS_HOOKS = $(call FLOW_HOOK,layer_rc cts timing_summary $(if $(filter rtu_top,$*),clock_trunk_top) \
+  $(if $(filter rtu_node_cache,$*),clock_root_cache))
 FLOW_ROUTE_HOOKS = $(call FLOW_HOOK,layer_rc supplies report_route timing_summary \
   $(if $(filter $*,$(FLOW_OWN_GRT)),global_route)) \
   $(wildcard $(FLOW_ROOT)/flow/$*/global_route.tcl)

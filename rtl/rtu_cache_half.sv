@@ -2,10 +2,15 @@
 // It holds the fill data for the column, registers each bank's read, and muxes the
 // banks' half-lines into the answer register of every slice, so that only the
 // selected half-lines leave the column.
+// Each group of 64 answer bits takes its bank selects from a register of its own,
+// loaded from stage A as the lookup's stage-T slice register is: one register
+// with 512 loads across the column took 550 ps of buffers at SS in the routed
+// node cache and missed setup by 130 ps on the north banks' answers to slice 3.
 module rtu_cache_half
   import rtu_pkg::*;
 (
   input  logic clk,
+  input  logic rst_n,
   input  logic scan_en,
 
   // fill data
@@ -16,6 +21,7 @@ module rtu_cache_half
   // bank reads
   input  logic [BANKS-1:0] read_valid,
   input  logic [BANKS-1:0][NODE_W/2-1:0] read_data,
+  input  logic [BANKS-1:0][SLICES-1:0] a_slice,
   input  logic [BANKS-1:0][SLICES-1:0] t_slice,
   input  logic [BANKS-1:0] t_hit,
 
@@ -24,6 +30,8 @@ module rtu_cache_half
 );
 
   localparam int HALF_W = NODE_W / 2;
+  localparam int GROUPS = 4;
+  localparam int GROUP_W = HALF_W / GROUPS;
 
   logic fill_clk;
   logic [BANKS-1:0][HALF_W-1:0] bank_data;
@@ -72,13 +80,30 @@ module rtu_cache_half
 
     // Banks 0 and 1 stand in the north half of the column and banks 2 and 3
     // in the south half. Each pair is merged in its own half, so that only
-    // one half-line per slice crosses the center band.
-    logic [HALF_W-1:0] north_pair;
-    logic [HALF_W-1:0] south_pair;
+    // one half-line per slice crosses the center band. Every group has its own
+    // copy of the selects, which synthesis keeps apart.
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      logic [BANKS-1:0] group_select;
+      logic [GROUP_W-1:0] north_pair;
+      logic [GROUP_W-1:0] south_pair;
 
-    assign north_pair = ({HALF_W{select[0]}} & bank_data[0]) | ({HALF_W{select[1]}} & bank_data[1]);
-    assign south_pair = ({HALF_W{select[2]}} & bank_data[2]) | ({HALF_W{select[3]}} & bank_data[3]);
-    assign selected = north_pair | south_pair;
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          group_select <= '0;
+        end else begin
+          for (int b = 0; b < BANKS; b++) begin
+            group_select[b] <= a_slice[b][s];
+          end
+        end
+      end
+
+      assign north_pair = ({GROUP_W{group_select[0]}} & bank_data[0][g*GROUP_W +: GROUP_W])
+        | ({GROUP_W{group_select[1]}} & bank_data[1][g*GROUP_W +: GROUP_W]);
+      assign south_pair = ({GROUP_W{group_select[2]}} & bank_data[2][g*GROUP_W +: GROUP_W])
+        | ({GROUP_W{group_select[3]}} & bank_data[3][g*GROUP_W +: GROUP_W]);
+      assign selected[g*GROUP_W +: GROUP_W] = north_pair | south_pair;
+    end
 
     rtu_clock_gate u_gate (
       .clk(clk),

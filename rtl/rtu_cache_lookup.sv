@@ -27,6 +27,7 @@ module rtu_cache_lookup
   output logic [$clog2(SETS)-1:0] sram_addr,
   input  logic [TAG_W-1:0] sram_tag,
   output logic read_valid,
+  output logic [SLICES-1:0] a_slice_out,
 
   // pending misses
   input  logic [MISS_ENTRIES-1:0] entry_busy,
@@ -87,6 +88,7 @@ module rtu_cache_lookup
   end
 
   assign read_valid = |a_slice;
+  assign a_slice_out = a_slice;
   assign a_set = a_line[BANK_W +: SET_W];
 
   // valid bits

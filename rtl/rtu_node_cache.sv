@@ -76,6 +76,7 @@ module rtu_node_cache
   logic [TAG_ROW_W-1:0] tag_write_row;
 
   // stage T
+  logic [BANKS-1:0][SLICES-1:0] a_slice;
   logic [BANKS-1:0][SLICES-1:0] t_slice;
   logic [BANKS-1:0][SLOT_W-1:0] t_slot;
   logic [BANKS-1:0][LINE_W-1:0] t_line;
@@ -165,6 +166,7 @@ module rtu_node_cache
       .sram_addr(sram_addr[b]),
       .sram_tag(tag_row[b][TAG_W-1:0]),
       .read_valid(read_valid[b]),
+      .a_slice_out(a_slice[b]),
       .entry_busy(entry_busy),
       .entry_line(entry_line),
       .t_slice(t_slice[b]),
@@ -355,12 +357,14 @@ module rtu_node_cache
   // half-line datapaths, low halves in the west column and high halves in the east column
   rtu_cache_half u_half_lo (
     .clk(clk),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .fill_valid(fill_valid),
     .fill_data(fill_data[HALF_W-1:0]),
     .write_data(write_data_lo),
     .read_valid(read_valid),
     .read_data(read_data_lo),
+    .a_slice(a_slice),
     .t_slice(t_slice),
     .t_hit(t_hit),
     .rsp_data(rsp_data_lo)
@@ -368,12 +372,14 @@ module rtu_node_cache
 
   rtu_cache_half u_half_hi (
     .clk(clk),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .fill_valid(fill_valid),
     .fill_data(fill_data[NODE_W-1:HALF_W]),
     .write_data(write_data_hi),
     .read_valid(read_valid),
     .read_data(read_data_hi),
+    .a_slice(a_slice),
     .t_slice(t_slice),
     .t_hit(t_hit),
     .rsp_data(rsp_data_hi)

@@ -23,6 +23,10 @@ export MACRO_PLACEMENT_TCL = $(SCRIPTS)/macros_cache.tcl
 export CACHE_SRAM_STRIP = 8
 export CACHE_SRAM_END_GAP = 10
 export CACHE_SRAM_ROW_GAP = 5.4
+# The two rows of tag SRAMs stand apart by this gap (um): abutting, their
+# pins next to the shared edge left 2 M4 spacing markers after detailed
+# route (u_bank0_tag against u_bank2_tag, u_bank1_tag against u_bank3_tag).
+export CACHE_TAG_GAP = 1.08
 # The strips beside the columns leave rows 5.8 um wide, which the stock
 # 14 um minimum removes, and the answer registers at the slices' pins then
 # found no place within the legalizer's reach.
@@ -32,6 +36,12 @@ export PDN_TCL = $(SCRIPTS)/pdn_cache.tcl
 
 # placement
 export PLACE_DENSITY = 0.58
+# Repair of slew and capacitance keeps 20% below the limits: the routed
+# cache read up to 439 ps of slew against 320 ps on 90 pins at the slow
+# corner (select and enable nets of the half-line columns), where repair
+# at global route had left them within the limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # line address ports read by bank selection: line width, bank bits
 export BANK_PORTS = req_line fill_line
@@ -43,6 +53,8 @@ export PORT_REGISTERS_AT_PINS = 1
 export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/global_place_cache.tcl
 
 # clock tree
+# the stock tree, and a buffer at the clock pin for the wire to its root
+export CLOCK_TRUNK_TCL = $(SCRIPTS)/clock_root_cache.tcl
 # one mean register arrival at the slow corner for both partitions
 export CLOCK_INSERTION_TARGET = 470
 # Each SRAM clock pin gets a buffer fed from a net of the register tree,

@@ -60,10 +60,12 @@ foreach half {lo hi} {
   }
 }
 
-# tags: banks 0 and 1 above the center line, 2 and 3 below it
+# tags: banks 0 and 1 above the center line, 2 and 3 below it, the two
+# rows CACHE_TAG_GAP apart
 lassign [size_of [dict get $tags 0]] width height
+set tag_gap $::env(CACHE_TAG_GAP)
 foreach bank {0 1 2 3} {
-  set y [expr {$bank < 2 ? $center : $center - $height}]
+  set y [expr {$bank < 2 ? $center + $tag_gap / 2 : $center - $tag_gap / 2 - $height}]
   if {$bank % 2} {
     place_macro -macro_name [[dict get $tags $bank] getName] -location [list $middle $y] -orientation MY
   } else {
