@@ -23,11 +23,17 @@ if {!$found} {
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set x [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]
 set y [expr {min(max($pin_y, [$core yMin] + $row_height), [$core yMax] - 2 * $row_height)}]
-insert_buffer -buffer_cell $::env(CLOCK_TREE_BUFFER) -net [$pin_net getName] \
-  -buffer_name clock_pin_buffer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-set loads [lmap iterm [$pin_net getITerms] { [$iterm getInst] getName }]
-if {[llength $loads] != 1} {
-  utl::error FLW 9224 "The clock pin drives [llength $loads] cells after its buffer went in: $loads"
+set master [[ord::get_db] findMaster $::env(CLOCK_TREE_BUFFER)]
+set buffer [odb::dbInst_create $block $master clock_pin_buffer]
+set wire [odb::dbNet_create $block clock_pin_buffer_net]
+$wire setSigType CLOCK
+foreach iterm [$pin_net getITerms] {
+  $iterm disconnect
+  $iterm connect $wire
 }
-utl::info FLW 9225 [format "Clock pin buffer %s at (%.2f, %.2f) drives the wire to the tree's root." \
-  [lindex $loads 0] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+[$buffer findITerm A] connect $pin_net
+[$buffer findITerm Y] connect $wire
+$buffer setLocation $x $y
+$buffer setPlacementStatus PLACED
+utl::info FLW 9224 [format "Clock pin buffer at (%.2f, %.2f) drives the wire to the tree's root (%d loads)." \
+  [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [llength [$wire getITerms]]]
