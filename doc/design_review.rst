@@ -15,8 +15,9 @@ change of the node cache's floorplan after RTL freeze, reviewed once (below the
 table). Row C10 is a fault of the slice's room count for tmax updates, found by
 counting the edges of the room path after RTL freeze and decided by a formal
 check. Row C11 adds registers on the crossings to and from slices 2 and 3 after
-the top's global route of the closure pass, within the fixed latencies. Neither
-has been reviewed again.
+the top's global route of the closure pass, within the fixed latencies. Row C12
+copies the node cache's answer selects after its routed sign-off run. None of
+the three has been reviewed again.
 
 ===  ============================================  ========  ================================================  ================================================
 id   failing case, or reason                       severity  fix or change, or reason for none                 covered by
@@ -230,6 +231,15 @@ C11  Slices 2 and 3 take rays and give back slot   medium    A second ray regist
      to u_slice3's ray_data missed setup by 195.9            specification's table of the top's pipelines and
      ps and the credits of slices 2 and 3 to the             the testbench's latency run give the two
      intake's return count by 123.9 ps.                      latencies.
+
+C12  In the routed node cache one stage-T slice    medium    Each 64-bit group of a column has its own copy    Cache bench on the changed RTL, 15 of 15. Routed
+     register per bank and slice drove the                   of the selects (128 registers in all), loaded     timing of the rebuilt cache: open. Not reviewed
+     selects of 512 answer bits in both half-line            from stage A like the slice register, so no       again.
+     columns. Its buffer tree took 550 ps at SS,             latency changes. The copies carry a keep
+     and the north banks' half-lines to slice 3's            attribute so that synthesis does not merge them.
+     answer register missed setup by 130.3 ps
+     (301 endpoints), with up to 400 ps of slew
+     on the select pins.
 
 ===  ============================================  ========  ================================================  ================================================
 

@@ -563,7 +563,8 @@ face each other across the channel at the same heights. The columns stand 8 um
 inside the core's west and east edges, which leaves strips there for the slices'
 port registers (rows down to 4 um wide are kept, since the stock 14 um minimum
 removed the strips' rows). The four tag SRAMs (14.63 x 6.0 um) sit in a 2 x 2
-group 29.3 um wide on the centre line, in a band 97 um tall between the two blocks
+group 29.3 um wide on the centre line, its two rows 1.08 um apart (abutting, they
+left two M4 spacing markers by their pins), in a band 97 um tall between the two blocks
 that also holds the queues, the allocator, the lookups and the miss entries. Every
 SRAM keeps a 2.16 um halo.
 
@@ -715,6 +716,9 @@ buffer at the pin itself made the slice's tree faster, since it drove the wire t
 the root buffers better than the pin's driver). At the clock-tree stage of the
 closure pass the slice read 413.5 ps before and 475.1 ps after three BUFx12, the
 cache 433.0 ps before and 472.4 ps after two, and the routed slice 475.8 ps. The
+cache's clock pin stands 167 um south of its root buffers, and driven from the
+pin that wire reached 439 ps of slew at SS in the routed cache. So the cache has
+a buffer beside its clock pin, and its root delay buffers stand there too. The
 clock-tree step also moves any register hung more than 40 um from its clock
 driver to the nearest leaf.
 
@@ -940,6 +944,20 @@ each bank pair's half-lines in its own half of the node cache's column, which
 the cache's global route called for (congestion beside the inner data SRAMs).
 From here on a change to ``rtl/`` needs a reason from a report, a review or a
 failing test, and its commit states that reason.
+
+Three changes have been made since, each with its row in the design review:
+
+* The slice's update unit keeps a headroom of 10 entries for tmax updates instead
+  of 8, because the top can accept updates at five edges that the room count has
+  not seen (row C10).
+* Slices 2 and 3 get a second ray register beside their ray pins and a register
+  halfway on their slot credits, within the ray latency limit (row C11).
+* Every 64-bit group of a half-line column in the node cache takes its bank
+  selects from a register of its own, loaded from stage A as the lookup's
+  stage-T slice register is. One register per bank and slice drove 512 loads
+  across both columns, and its buffer tree made the north answers to slice 3
+  miss setup by 130.3 ps at SS in the routed cache (row C12). The latencies do
+  not change.
 
 What has been run
 -----------------

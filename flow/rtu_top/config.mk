@@ -64,6 +64,10 @@ export CLOCK_TRUNK_TCL = $(SCRIPTS)/clock_trunk_top.tcl
 export CLOCK_TRUNK_STEP = 150
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_STEP = 26
+# A register further than this from the tap beside its trunk buffer gets a
+# tap of its own nearer to it. Leaf lane 0's handshake registers, 55 to 63
+# um from their tap, otherwise hung 44 to 52 um from their leaf drivers.
+export CLOCK_TAP_REACH = 50
 export CLOCK_PARTITION_INSERTION = rtu_slice 475 rtu_node_cache 464
 export CLOCK_SRAM_ADVANCE = 460
 export CLOCK_SRAM_REACH = 3

@@ -249,6 +249,63 @@ foreach iterm $sinks {
     dict lappend members $nearest $iterm
   }
 }
+
+# Registers out of reach of their tap
+# The tree builder hangs a register far from the rest of its tap's
+# registers on a long leaf. The reset copies in the channel between the
+# slice rows stood 113 and 157 um from their leaf drivers, one of them
+# 45.5 ps late at FF, and leaf lane 0's handshake registers 44 to 52 um.
+# So registers further than CLOCK_TAP_REACH from their tap are gathered
+# into groups of that radius, and each group gets a tap of its own at its
+# middle, fed from the trunk beside the old tap and balanced like it.
+set tap_reach [expr {$::env(CLOCK_TAP_REACH) * $dbu}]
+foreach tap [dict keys $members] {
+  lassign [$tap getLocation] tap_x tap_y
+  set near {}
+  set far {}
+  foreach iterm [dict get $members $tap] {
+    lassign [lrange [$iterm getAvgXY] 1 2] x y
+    if {abs($x - $tap_x) + abs($y - $tap_y) > $tap_reach} {
+      lappend far $iterm
+    } else {
+      lappend near $iterm
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  if {[llength $near]} {
+    dict set members $tap $near
+  } else {
+    dict unset members $tap
+  }
+  while {[llength $far]} {
+    lassign [lrange [[lindex $far 0] getAvgXY] 1 2] seed_x seed_y
+    set group {}
+    set rest {}
+    foreach iterm $far {
+      lassign [lrange [$iterm getAvgXY] 1 2] x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $tap_reach} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set far $rest
+    set x [expr {[tcl::mathop::+ {*}[lmap iterm $group { lindex [$iterm getAvgXY] 1 }]] / double([llength $group]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap iterm $group { lindex [$iterm getAvgXY] 2 }]] / double([llength $group]) / $dbu}]
+    set local [clock_buffer $trunk_master [[$tap findITerm A] getNet] $x $y]
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect [output_net $local]
+    }
+    dict set members $local $group
+    lappend taps $local
+    utl::info FLW 9218 [format "Tap %s at %.1f %.1f um for %d registers beyond %.0f um of %s." [$local getName] \
+      $x $y [llength $group] $::env(CLOCK_TAP_REACH) [$tap getName]]
+  }
+}
+
 foreach tap $taps {
   if {![dict exists $members $tap]} {
     set net [output_net $tap]
@@ -397,7 +454,9 @@ utl::info FLW 9214 [format "Clock target %.1f ps at the slow corner, %d shared d
   $target $count $step_delay]
 
 # A few passes from below, since a buffer's delay depends on what it drives
-# and a surplus cannot be taken back. The last pass rounds.
+# and a surplus cannot be taken back. The last pass rounds, and it also
+# runs when an earlier pass adds nothing. Stopping there instead left the
+# taps and gates 791 to 817 ps against a target of 817.1 ps.
 for {set pass 0} {$pass < 4} {incr pass} {
   set added 0
   foreach {buffer arrival} $figures {
@@ -407,10 +466,11 @@ for {set pass 0} {$pass < 4} {incr pass} {
       incr added $count
     }
   }
-  if {!$added} {
-    break
+  if {$added} {
+    set figures [balance_figures]
+  } elseif {$pass < 2} {
+    set pass 2
   }
-  set figures [balance_figures]
 }
 
 # record of the balance, then the partition pins off the clock again
