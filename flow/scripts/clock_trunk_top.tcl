@@ -94,6 +94,49 @@ proc mean_arrival {pins} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
+# Input ports' registers on drivers of their own
+# Hold repair adds delay after a driver only while that driver's setup
+# slack allows it. At global route miss_ready's input buffer also fed the
+# miss merge's count logic (setup -26.7 ps), so the 125 to 161 ps of hold at
+# u_miss_merge/ready_q was never repaired. So each register that an input
+# port's net or its input buffer feeds among other loads gets a buffer of
+# its own beside it, whose setup slack is that register's.
+set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set split 0
+foreach bterm [$block getBTerms] {
+  set port_net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $port_net eq "NULL" || [$bterm getName] in {clk reg_clk scan_en}} {
+    continue
+  }
+  set nets [list $port_net]
+  foreach iterm [$port_net getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} {
+      lappend nets [[[$iterm getInst] findITerm Y] getNet]
+    }
+  }
+  foreach net $nets {
+    if {$net eq "NULL" || [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]] < 2} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "D" || ![[$inst getMaster] isSequential]} {
+        continue
+      }
+      set buffer [odb::dbInst_create $block $master port_hold_[incr split]]
+      set output [odb::dbNet_create $block port_hold_${split}_net]
+      $iterm disconnect
+      $iterm connect $output
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+  }
+}
+utl::info FLW 9219 "$split input-port registers moved to buffers of their own."
+
 # outline
 set south $::env(STRIP_SOUTH)
 set north [expr {$south + $::env(CACHE_HEIGHT)}]
