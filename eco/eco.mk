@@ -8,9 +8,9 @@ ECO_PATCHES := eco/bank_select.patch eco/sibling_layout.patch
 ECO_BASE ?= $(CURDIR)/build/flow/rtu_node_cache/results
 ECO_CORES ?= 4
 
-.PHONY: eco eco-src eco-cases eco-bench eco-synth eco-cache eco-cache-grt
+.PHONY: eco eco-src eco-cases eco-bench eco-synth eco-cache eco-cache-grt eco-cache-views
 
-eco: eco-bench eco-synth eco-cache
+eco: eco-bench eco-synth eco-cache eco-cache-views
 
 # copy of the sources, patched
 $(ECO_SRC)/patched: $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.py tb/*.sv macros/*.sv designs/rtu_node_cache.json)
@@ -93,6 +93,17 @@ $(ECO_CACHE)/results/6_final.gds: $(ECO_BASE)/6_final.odb flow/scripts/eco_cache
 	cp $(ECO_CACHE)/results/6_1_fill.sdc $(ECO_CACHE)/results/6_final.sdc
 	$(call eco_orfs,$(ECO_CACHE)) do-6_report do-gds
 eco-cache: $(ECO_CACHE)/results/6_final.gds
+
+# the ECO cache's LEF and Liberty for the top, one corner a session, as the
+# routed partitions' views are made
+$(ECO_CACHE)/results/rtu_node_cache_fast.lib: $(ECO_CACHE)/results/6_final.gds flow/scripts/abstract.tcl
+	$(call eco_orfs,$(ECO_CACHE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_slow CORNERS= CORNER=WC
+	$(call eco_orfs,$(ECO_CACHE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_typical CORNERS= CORNER=TC
+	$(call eco_orfs,$(ECO_CACHE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_fast CORNERS= CORNER=BC
+eco-cache-views: $(ECO_CACHE)/results/rtu_node_cache_fast.lib
 
 # the edits and global routing alone, without the detailed router
 eco-cache-grt:

@@ -11,14 +11,17 @@ early-%: FORCE
 signoff-%: FORCE
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES)
 
-# Every level from synthesis to GDS, the sign-off run of each level, and the
-# own checks on the routed levels. It takes hours and runs outside CI. Each
+# Every level from synthesis to GDS, the sign-off run of each level, the
+# late change on the routed node cache and the top with it, and the own
+# checks on the routed levels. It takes hours and runs outside CI. Each
 # step runs even after another has failed, and the target fails if any did.
 .PHONY: signoff
 signoff:
 	$(MAKE) final-rtu_top
 	status=0; \
 	for level in $(LEVELS); do $(MAKE) signoff-$$level || status=1; done; \
+	$(MAKE) eco || status=1; \
+	for level in rtu_node_cache_eco rtu_top_eco; do $(MAKE) signoff-$$level || status=1; done; \
 	for check in scan-shift four-state clock-check check-targets; do \
 	  $(MAKE) $$check CHECK_STAGE=final || status=1; \
 	done; \
