@@ -98,17 +98,21 @@ set_output_delay {*}$outside -min 0 $core_scan_outputs
 set_output_delay {*}$register_side -max 400 [get_ports {scan_out[21]}]
 set_output_delay {*}$register_side -min 0 [get_ports {scan_out[21]}]
 
-# The partitions' scan inputs (chains 0 to 19) cross the die without a
-# register and reach a flop only while scan enable is high. The flow leaves
-# scan enable free, so there their setup, which belongs to the shift mode, is
-# not timed at 1 GHz. Hold is still checked. Sign-off holds scan enable low in
-# this mode, which disables these paths without an exception.
+# The partitions' chains (0 to 19) cross the die without a register and are
+# gated with scan enable at both ends. The flow leaves scan enable free, so
+# there their setup, which belongs to the shift mode, is not timed at 1 GHz.
+# Hold is still checked. Sign-off holds scan enable low in this mode, which
+# holds the gates' outputs at 0 and disables these paths without an
+# exception.
 if {[info exists ::env(FLOW_SCAN_EN_FREE)]} {
   set partition_scan_inputs {}
+  set partition_scan_outputs {}
   for {set chain 0} {$chain < 20} {incr chain} {
     lappend partition_scan_inputs [get_ports "scan_in\[$chain\]"]
+    lappend partition_scan_outputs [get_ports "scan_out\[$chain\]"]
   }
   set_false_path -setup -from $partition_scan_inputs
+  set_false_path -setup -to $partition_scan_outputs
 }
 
 set_input_delay {*}$outside -max 400 [get_ports scan_en]

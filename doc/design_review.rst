@@ -16,8 +16,9 @@ table). Row C10 is a fault of the slice's room count for tmax updates, found by
 counting the edges of the room path after RTL freeze and decided by a formal
 check. Row C11 adds registers on the crossings to and from slices 2 and 3 after
 the top's global route of the closure pass, within the fixed latencies. Row C12
-copies the node cache's answer selects after its routed sign-off run. None of
-the three has been reviewed again.
+copies the node cache's answer selects after its routed sign-off run, and row
+C13 gates the partitions' scan chains at the top after the top's global route.
+None of the four has been reviewed again.
 
 ===  ============================================  ========  ================================================  ================================================
 id   failing case, or reason                       severity  fix or change, or reason for none                 covered by
@@ -240,6 +241,18 @@ C12  In the routed node cache one stage-T slice    medium    Each 64-bit group o
      answer register missed setup by 130.3 ps
      (301 endpoints), with up to 400 ps of slew
      on the select pins.
+
+C13  The partitions' timing views check a scan     medium    The top gates both ends of chains 0 to 19 with    Top bench on the changed RTL, 16 of 16. Trace of
+     input against the clock without the scan                scan_en (40 AND gates), so case analysis removes  the synthesized top with one gate's enable moved
+     enable, so the top's functional mode timed              the paths in functional mode without an           to reg_rst_n: chain 3 fails. Top global route on
+     the chains from the south scan pins into the            exception, and the scan outputs stay at 0 there.  this change: open. Not reviewed again.
+     north slices and from the slices' chain ends            The flow's own run, where scan_en is left free,
+     to the scan outputs. At the top's global                drops their setup as it does for the scan
+     route these read -108.2 ps (scan_in[11] to              inputs. The scan trace passes an AND gate whose
+     u_slice2's scan_in[3]) and -88.3 ps                     other input is scan_en through buffers.
+     (scan_out[11]), against the 400 ps that the
+     specification budgets for scan pins in
+     functional mode.
 
 ===  ============================================  ========  ================================================  ================================================
 

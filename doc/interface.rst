@@ -110,9 +110,11 @@ port               dir  width  clock        in reset   meaning
 ``scan_out``       out  22     both         undefined  chain outputs
 =================  ===  =====  ===========  =========  ======================================
 
-Chains 0 to 20 are on ``clk`` and chain 21 on ``reg_clk``. The flow stitches the
-chains into the netlist, so the RTL drives ``scan_out`` with 0 and ignores
-``scan_in``. After a write, ``reg_rdata`` holds the register's value from before the
+Chains 0 to 20 are on ``clk`` and chain 21 on ``reg_clk``. Chains 0 to 19 run
+through the partitions, and the top gates both of their ends with ``scan_en``, so
+``scan_out[19:0]`` is 0 while ``scan_en`` is low. The flow stitches chains 20 and 21
+into the top's netlist, so the RTL drives ``scan_out[21:20]`` with 0 and ignores
+``scan_in[21:20]``. After a write, ``reg_rdata`` holds the register's value from before the
 write.
 
 

@@ -945,7 +945,7 @@ the cache's global route called for (congestion beside the inner data SRAMs).
 From here on a change to ``rtl/`` needs a reason from a report, a review or a
 failing test, and its commit states that reason.
 
-Three changes have been made since, each with its row in the design review:
+Four changes have been made since, each with its row in the design review:
 
 * The slice's update unit keeps a headroom of 10 entries for tmax updates instead
   of 8, because the top can accept updates at five edges that the room count has
@@ -958,6 +958,12 @@ Three changes have been made since, each with its row in the design review:
   across both columns, and its buffer tree made the north answers to slice 3
   miss setup by 130.3 ps at SS in the routed cache (row C12). The latencies do
   not change.
+* The top gates both ends of the partitions' scan chains with ``scan_en``. The
+  partitions' timing views check a scan input without its enable, so in
+  functional mode the top's global route timed the south scan pins into the
+  north slices (-108.2 ps) and slice 2's chain end to ``scan_out[11]`` (-88.3
+  ps). With the gates, sign-off's case analysis on ``scan_en`` removes both
+  (row C13).
 
 What has been run
 -----------------

@@ -411,13 +411,24 @@ module rtu_top
   // top chains
   assign scan_out[21:20] = 2'b00;
 
+  // partition chains
+  // Both ends are held at 0 while scan enable is low. The partitions'
+  // timing views check a scan input without its enable, so functional mode
+  // timed the south scan pins into the north slices (-108.2 ps at the top's
+  // global route) and slice 2's chain end to scan_out[11] (-88.3 ps).
+  logic [19:0] chain_in;
+  logic [19:0] chain_out;
+
+  assign chain_in = scan_in[19:0] & {20{scan_en}};
+  assign scan_out[19:0] = chain_out & {20{scan_en}};
+
   // partitions
   rtu_node_cache u_node_cache (
     .clk(clk),
     .rst_n(cache_rst_n),
     .scan_en(scan_en),
-    .scan_in(scan_in[19:16]),
-    .scan_out(scan_out[19:16]),
+    .scan_in(chain_in[19:16]),
+    .scan_out(chain_out[19:16]),
     .req_valid(node_req_valid),
     .req_slot(node_req_slot),
     .req_line(node_req_line),
@@ -445,8 +456,8 @@ module rtu_top
     .clk(clk),
     .rst_n(slice_rst_n[0]),
     .scan_en(scan_en),
-    .scan_in(scan_in[3:0]),
-    .scan_out(scan_out[3:0]),
+    .scan_in(chain_in[3:0]),
+    .scan_out(chain_out[3:0]),
     .ray_valid(ray_valid[0]),
     .ray_id(ray_id[0]),
     .ray_data(ray_data[0]),
@@ -486,8 +497,8 @@ module rtu_top
     .clk(clk),
     .rst_n(slice_rst_n[1]),
     .scan_en(scan_en),
-    .scan_in(scan_in[7:4]),
-    .scan_out(scan_out[7:4]),
+    .scan_in(chain_in[7:4]),
+    .scan_out(chain_out[7:4]),
     .ray_valid(ray_valid[1]),
     .ray_id(ray_id[1]),
     .ray_data(ray_data[1]),
@@ -527,8 +538,8 @@ module rtu_top
     .clk(clk),
     .rst_n(slice_rst_n[2]),
     .scan_en(scan_en),
-    .scan_in(scan_in[11:8]),
-    .scan_out(scan_out[11:8]),
+    .scan_in(chain_in[11:8]),
+    .scan_out(chain_out[11:8]),
     .ray_valid(ray_valid[2]),
     .ray_id(ray_id[2]),
     .ray_data(ray_data[2]),
@@ -568,8 +579,8 @@ module rtu_top
     .clk(clk),
     .rst_n(slice_rst_n[3]),
     .scan_en(scan_en),
-    .scan_in(scan_in[15:12]),
-    .scan_out(scan_out[15:12]),
+    .scan_in(chain_in[15:12]),
+    .scan_out(chain_out[15:12]),
     .ray_valid(ray_valid[3]),
     .ray_id(ray_id[3]),
     .ray_data(ray_data[3]),

@@ -31,7 +31,37 @@ proc is_scan_flop {master} {
   return [string match SDF* $master]
 }
 
-# Everything that a net reaches through buffers and inverters: scan inputs of
+# The top gates the partitions' chains with scan enable at both ends, so an
+# AND gate whose other input is scan enable, through buffers alone, passes
+# the chain on as a buffer does while shifting.
+proc from_scan_enable {net} {
+  for {set depth 0} {$depth < 12 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_en"} {
+        return 1
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+proc scan_gate_output {inst pin} {
+  if {![regexp {^AND2x} [[$inst getMaster] getName]]} {
+    return NULL
+  }
+  set other [$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]]
+  if {![from_scan_enable [$other getNet]]} {
+    return NULL
+  }
+  return [[$inst findITerm Y] getNet]
+}
+
+# Everything that a net reaches through buffers, inverters and scan gates: scan inputs of
 # flops, chain inputs of partitions and scan output ports, each with the
 # inversions on the way.
 proc chain_stops {net} {
@@ -62,6 +92,8 @@ proc chain_stops {net} {
           lappend next [list [[$inst findITerm Y] getNet] $inverted]
         } elseif {[regexp {^(INV|CKINV)} $master]} {
           lappend next [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+        } elseif {[set gated [scan_gate_output $inst $pin]] ne "NULL"} {
+          lappend next [list $gated $inverted]
         }
       }
     }
