@@ -18,7 +18,8 @@ check. Row C11 adds registers on the crossings to and from slices 2 and 3 after
 the top's global route of the closure pass, within the fixed latencies. Row C12
 copies the node cache's answer selects after its routed sign-off run, and row
 C13 gates the partitions' scan chains at the top after the top's global route.
-None of the four has been reviewed again.
+Row C14 gives the node cache's miss event output a register of its own after
+the cache's clock-tree stage. None of the five has been reviewed again.
 
 ===  ============================================  ========  ================================================  ================================================
 id   failing case, or reason                       severity  fix or change, or reason for none                 covered by
@@ -253,6 +254,15 @@ C13  The partitions' timing views check a scan     medium    The top gates both 
      (scan_out[11]), against the 400 ps that the
      specification budgets for scan pins in
      functional mode.
+
+C14  The node cache's miss_event output came from  medium    miss_event has a register of its own, loaded as   Cache bench on the changed RTL: 15 of 15, visit
+     the miss_valid register, which placement                miss_valid is, with a keep attribute so that      rate 96.3%, mutants 27 of 30 (bench check
+     keeps beside the miss port on the north                 synthesis does not merge the two. The flow's      without the rest of sign-off). Routed timing:
+     edge, 314 um from the event pin on the south            port-register step places it at its pin. The      open. Not reviewed again.
+     edge. After the cache's clock tree the event            event's cycle does not change.
+     pin missed setup by 105.2 ps at SS, with 350
+     ps of the cycle left to it by the port
+     budget.
 
 ===  ============================================  ========  ================================================  ================================================
 

@@ -945,7 +945,7 @@ the cache's global route called for (congestion beside the inner data SRAMs).
 From here on a change to ``rtl/`` needs a reason from a report, a review or a
 failing test, and its commit states that reason.
 
-Four changes have been made since, each with its row in the design review:
+Five changes have been made since, each with its row in the design review:
 
 * The slice's update unit keeps a headroom of 10 entries for tmax updates instead
   of 8, because the top can accept updates at five edges that the room count has
@@ -964,6 +964,12 @@ Four changes have been made since, each with its row in the design review:
   north slices (-108.2 ps) and slice 2's chain end to ``scan_out[11]`` (-88.3
   ps). With the gates, sign-off's case analysis on ``scan_en`` removes both
   (row C13).
+* The node cache's ``miss_event`` output takes a register of its own, loaded
+  as ``miss_valid`` is. The miss port stands on the cache's north edge and the
+  event pin on its south edge beside the register port, and the one register
+  that drove both stood 314 um from the event pin, which misses setup by
+  105.2 ps at SS after the clock tree, with 350 ps of the cycle left to it by
+  the port budget (row C14). The event's cycle does not change.
 
 What has been run
 -----------------

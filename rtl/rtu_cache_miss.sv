@@ -212,6 +212,8 @@ module rtu_cache_miss
     end
   end
 
+  // kept, so that synthesis does not merge miss_event's register into it
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       miss_valid <= 1'b0;
@@ -232,7 +234,20 @@ module rtu_cache_miss
     end
   end
 
-  assign miss_event = miss_valid;
+  // The event output has a register of its own, loaded as miss_valid is. The
+  // miss port stands on the north edge and the event pin on the south edge
+  // beside the register port, and one register for both left 314 um of wire
+  // and 350 ps of budget to the event pin (setup -105.2 ps at SS after the
+  // clock tree). Both registers carry a keep attribute, since synthesis
+  // merges equal registers otherwise.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_event <= 1'b0;
+    end else begin
+      miss_event <= |sent;
+    end
+  end
 
   // wakes
   always_ff @(posedge clk) begin

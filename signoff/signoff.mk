@@ -8,8 +8,10 @@ bench-%: FORCE
 early-%: FORCE
 	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --early $(EARLY_$*) --out build/signoff/$*.early
 
+# SIGNOFF_FLAGS passes --record or --release; make signoff records its runs.
+SIGNOFF_FLAGS ?=
 signoff-%: FORCE
-	signoff run signoff/$*.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Every level from synthesis to GDS, the sign-off run of each level, the
 # late change on the routed node cache and the top with it, and the own
@@ -19,9 +21,9 @@ signoff-%: FORCE
 signoff:
 	$(MAKE) final-rtu_top
 	status=0; \
-	for level in $(LEVELS); do $(MAKE) signoff-$$level || status=1; done; \
+	for level in $(LEVELS); do $(MAKE) signoff-$$level SIGNOFF_FLAGS=--record || status=1; done; \
 	$(MAKE) eco || status=1; \
-	for level in rtu_node_cache_eco rtu_top_eco; do $(MAKE) signoff-$$level || status=1; done; \
+	for level in rtu_node_cache_eco rtu_top_eco; do $(MAKE) signoff-$$level SIGNOFF_FLAGS=--record || status=1; done; \
 	for check in scan-shift four-state clock-check check-targets; do \
 	  $(MAKE) $$check CHECK_STAGE=final || status=1; \
 	done; \
