@@ -89,7 +89,7 @@ FLOW_RESULTS = $(FLOW_BUILD)/$*/results
 .PHONY: FORCE
 FORCE:
 
-.PRECIOUS: $(addprefix $(FLOW_BUILD)/%/stamps/,netlist synth floorplan global place cts views grt route final abstract)
+.PRECIOUS: $(addprefix $(FLOW_BUILD)/%/stamps/,netlist synth floorplan global place cts views grt route repair final abstract)
 
 # synthesis: netlist, then the database with the constraints and any
 # flow-only margin of the level
@@ -130,8 +130,15 @@ $(FLOW_BUILD)/%/stamps/cts: $(FLOW_BUILD)/%/stamps/place FORCE
 
 # global route with repair, which fails on any overflow; the levels whose
 # overflow goes to the detailed router take the own script, which repairs
-# in one session and routes the repaired database afresh in the next
-FLOW_OWN_GRT := rtu_node_cache rtu_top
+# in one session and routes the repaired database afresh in the next.
+# The node cache's global route has had no overflow since its 36.3 um
+# channel, and the fresh route of the own script's second session undid its
+# repair: setup +5.8 ps and hold +10.1 ps at FF after repair, -16.7 ps and
+# -23.7 ps (44 endpoints) on the second route, where a register of slice
+# 1's queue was clocked 399.5 ps at FF against 300.1 ps at most after the
+# tree (commit 552ed2b). So the cache takes the stock stage, which reroutes
+# only the repaired nets.
+FLOW_OWN_GRT := rtu_top
 flow_grt = $(if $(filter $(1),$(FLOW_OWN_GRT)),run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/global_route.tcl \
   RUN_LOG_NAME_STEM=5_1_grt_repair GRT_SESSION=repair && \
   $(call flow_orfs,$(1)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/global_route.tcl \
@@ -142,10 +149,23 @@ $(FLOW_BUILD)/%/stamps/grt: $(FLOW_BUILD)/%/stamps/cts FORCE
 	  $(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_route.tcl \
 	    RUN_LOG_NAME_STEM=report_grt REPORT_STAGE=5_1_grt,$(FLOW_AFTER_GRT))
 
-# detailed route and antenna repair
+# detailed route and antenna repair; the router's database is kept apart
+# for the repair stage
 $(FLOW_BUILD)/%/stamps/route: $(FLOW_BUILD)/%/stamps/grt FORCE
 	$(call flow_stage,$@,$(filter-out FORCE,$^),\
-	  $(call flow_orfs,$*) do-5_2_route,$(FLOW_AFTER_ROUTE))
+	  $(call flow_orfs,$*) do-5_2_route && \
+	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_router.odb,$(FLOW_AFTER_ROUTE))
+
+# timing, slew and capacitance repair on the routed database with extracted
+# parasitics, and a detailed route of the touched nets (route_repair.tcl),
+# for the levels of FLOW_REPAIR_LEVELS; it writes 5_2_route.odb afresh from
+# the router's database each time it runs
+FLOW_REPAIR_LEVELS := rtu_slice rtu_node_cache
+$(FLOW_BUILD)/%/stamps/repair: $(FLOW_BUILD)/%/stamps/route FORCE
+	$(call flow_stage,$@,$(filter-out FORCE,$^) $(call FLOW_HOOK,layer_rc timing_summary route_repair),\
+	  $(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_repair.tcl \
+	    RUN_LOG_NAME_STEM=5_2_route_repair,$(FLOW_AFTER_ROUTE))
+$(foreach level,$(FLOW_REPAIR_LEVELS),$(eval $(FLOW_BUILD)/$(level)/stamps/final: $(FLOW_BUILD)/$(level)/stamps/repair))
 
 # filler cells, the final database, netlist, DEF and parasitics, and the GDS
 $(FLOW_BUILD)/%/stamps/final: $(FLOW_BUILD)/%/stamps/route FORCE
@@ -236,7 +256,7 @@ $(FLOW_BUILD)/rtu_top/stamps/partitions: $(FLOW_ROUTED_VIEWS) FORCE
 	cat $(FLOW_ROUTED_VIEWS) > $@.new && mv $@.new $@
 
 define flow_level
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) views-$(1) grt-$(1) route-$(1) final-$(1) abstract-$(1) image-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) cts-$(1) views-$(1) grt-$(1) route-$(1) repair-$(1) final-$(1) abstract-$(1) image-$(1)
 synth-$(1): $(FLOW_BUILD)/$(1)/stamps/synth
 floorplan-$(1): $(FLOW_BUILD)/$(1)/stamps/floorplan
 place-$(1): $(FLOW_BUILD)/$(1)/stamps/place
@@ -244,6 +264,7 @@ cts-$(1): $(FLOW_BUILD)/$(1)/stamps/cts
 views-$(1): $(FLOW_BUILD)/$(1)/stamps/views
 grt-$(1): $(FLOW_BUILD)/$(1)/stamps/grt
 route-$(1): $(FLOW_BUILD)/$(1)/stamps/route
+repair-$(1): $(FLOW_BUILD)/$(1)/stamps/repair
 final-$(1): $(FLOW_BUILD)/$(1)/stamps/final
 abstract-$(1): $(FLOW_BUILD)/$(1)/stamps/abstract
 image-$(1): $(FLOW_BUILD)/$(1)/reports/routed.png

@@ -1,0 +1,207 @@
+# Timing, slew and capacitance repair on the routed database, with the
+# parasitics that the final report extracts, and a detailed route of the
+# nets that the repair touched. It reads the router's database
+# (5_2_route_router.odb, which the route stage keeps) and writes
+# 5_2_route.odb, which fill and GDS take from there.
+#
+# Repair before routing works on estimates: the node cache's routed sign-off
+# run of the rebuild read hold -4.3 ps at FF and slew over the limit on 90
+# pins where repair at global route had left none, and the slice's routed
+# hold read -5.5 ps at FF on 2 endpoints. Every cell that existed before
+# stays where it is unless repair resized it; new and resized cells are
+# legalized, and every net whose pins changed or moved loses its wire and is
+# routed again, the rest of the layout untouched.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS)/timing_summary.tcl
+load_design 5_2_route_router.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set report [open $::env(REPORTS_DIR)/route_repair.txt w]
+proc line {text} {
+  puts $::report $text
+  puts $text
+}
+
+# extracted parasitics, read once for each corner
+proc extracted {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/$name.spef
+  }
+}
+define_process_corner -ext_model_index 0 X
+extracted route_repair_before
+line "before repair, with extracted parasitics:"
+foreach text [timing_summary] {
+  line "  $text"
+}
+set slew_before [sta::max_slew_violation_count]
+set cap_before [sta::max_capacitance_violation_count]
+line "  slew limit misses: $slew_before, capacitance limit misses: $cap_before"
+
+# connections, masters and places before repair
+proc snapshot {} {
+  set state [dict create]
+  foreach inst [$::block getInsts] {
+    dict set state inst [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+    lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+    dict set state net [$net getName] [lsort $pins]
+  }
+  return $state
+}
+set before [snapshot]
+
+global_route -start_incremental
+
+# slew and capacitance, then setup with the usual cells, then hold also
+# with the level's delay cells. Pin swaps, cloning and buffer removal stay
+# out, so that every edit is a new cell or a resized one.
+repair_design_helper
+set options [list -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose]
+append_env_var options SETUP_SLACK_MARGIN -setup_margin 1
+append_env_var options HOLD_SLACK_MARGIN -hold_margin 1
+repair_timing -setup {*}$options
+if {[env_var_exists_and_non_empty CLOCK_HOLD_DELAY_CELLS]} {
+  set delay_cells [get_lib_cells $::env(CLOCK_HOLD_DELAY_CELLS)]
+  unset_dont_use $delay_cells
+  repair_timing -hold {*}$options
+  set_dont_use $delay_cells
+} else {
+  repair_timing -hold {*}$options
+}
+
+# Cells that kept their master are held while the new and resized ones are
+# legalized.
+set added {}
+set resized {}
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before inst $name]} {
+    lappend added $inst
+  } elseif {[lindex [dict get $before inst $name] 0] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set removed 0
+dict for {name entry} [dict get $before inst] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+line [format "cells added %d, resized %d, removed %d" [llength $added] [llength $resized] $removed]
+
+# nets whose pins changed, and the nets of every cell that moved
+set edited {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set pins [lmap iterm [$net getITerms] { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+  lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+  if {![dict exists $before net $name] || [dict get $before net $name] ne [lsort $pins]} {
+    dict set edited $name $net
+  }
+}
+set moved 0
+foreach inst [concat $added $resized] {
+  if {[dict exists $before inst [$inst getName]]
+      && [lindex [dict get $before inst [$inst getName]] 1] ne [$inst getLocation]} {
+    incr moved
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set edited [$net getName] $net
+    }
+  }
+}
+line [format "resized cells moved by legalization: %d; nets routed again: %d" $moved [dict size $edited]]
+
+if {[dict size $edited]} {
+  dict for {name net} $edited {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set arguments {}
+  append_env_var arguments dbProcessNode -db_process_node 1
+  append_env_var arguments OR_SEED -or_seed 1
+  append_env_var arguments OR_K -or_k 1
+  append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+  # The router can stop on a pin without an access point (DRT-1231) on a
+  # net that was not edited. Each net that it names loses its wire as well,
+  # and the route runs again, at most four times in all.
+  set again {}
+  for {set attempt 1} {1} {incr attempt} {
+    foreach name $again {
+      set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        utl::info FLW 9305 "Wire of [$net getName] destroyed for the pin $name."
+      }
+    }
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$arguments} message]} {
+      break
+    }
+    set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+    set named {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
+      if {$pin ni $again && $pin ni $named} {
+        lappend named $pin
+      }
+    }
+    close $log
+    if {$attempt == 4 || ![string match *DRT-1231* $message] || ![llength $named]} {
+      utl::error FLW 9306 "Detailed route after repair stopped: $message"
+    }
+    lappend again {*}$named
+  }
+  if {[check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]} {
+    repair_antennas
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$arguments
+    check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 9307 "Repair after routing left nets unrouted."
+  }
+} else {
+  global_route -end_incremental
+  line "nothing to repair: the router's wires stand"
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+extracted route_repair_after
+line "after repair, with extracted parasitics:"
+foreach text [timing_summary] {
+  line "  $text"
+}
+line "  slew limit misses: [sta::max_slew_violation_count], capacitance limit misses: [sta::max_capacitance_violation_count]"
+close $report
