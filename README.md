@@ -141,7 +141,7 @@ Icarus Verilog and Python 3 with NumPy; `make model` also needs Debian's `rumur`
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | runs both Murphi models and their planted faults (outside CI) |
 | `make place-rtu_slice` (and the other levels) | synthesis, floorplan and placement |
-| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `final-LEVEL` | clock tree, global route (the slice's fails on overflow; the cache and the top repair on a first route and route afresh in a second session, leaving the overflow to the detailed router), detailed route, fill and GDS; the top's synthesis needs the partitions' clock-tree views, its final stage their routed layouts |
+| `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `repair-LEVEL`, `final-LEVEL` | clock tree, global route (the slice's and the cache's repair and reroute the repaired nets, and fail on overflow; the top's repairs on a first route and routes afresh in a second session, leaving the overflow to the detailed router), detailed route, repair after routing on extracted parasitics with the touched nets routed again (slice and cache), fill and GDS; the top's synthesis needs the partitions' clock-tree views, its final stage their routed layouts |
 | `make views-LEVEL` | a partition's LEF and one Liberty view per corner from its clock-tree database, each corner in a session of its own: the views the top is laid out on |
 | `make eco-rtu_slice` | the scripted ECO on the routed slice (scan-enable split, scan-out port buffers, named port registers and registers far from their clock driver moved or delayed, SRAM clock pins on leaf copies, RVT to LVT swaps on short setup paths with their nets routed again unless `ECO_SETUP_SWAP=0`; with `ECO_SCAN_ENABLE_AFRESH`, scan-enable nets routed afresh), which sign-off reads; with nothing to edit it neither places nor routes |
 | `make handoff` (`handoff-LEVEL`, `handoff-eco`) | the hand-off views of every level into `build/handoff`: GDS, LEF, Liberty per corner for the partitions, netlist, SPEF per corner and SDC per mode, with a manifest |
