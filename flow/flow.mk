@@ -164,7 +164,9 @@ FLOW_REPAIR_LEVELS := rtu_slice rtu_node_cache
 $(FLOW_BUILD)/%/stamps/repair: $(FLOW_BUILD)/%/stamps/route FORCE
 	$(call flow_stage,$@,$(filter-out FORCE,$^) $(call FLOW_HOOK,layer_rc timing_summary route_repair),\
 	  $(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_repair.tcl \
-	    RUN_LOG_NAME_STEM=5_2_route_repair,$(FLOW_AFTER_ROUTE))
+	    RUN_LOG_NAME_STEM=5_2_route_extract ROUTE_REPAIR_STEP=extract && \
+	  $(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_repair.tcl \
+	    RUN_LOG_NAME_STEM=5_2_route_repair ROUTE_REPAIR_STEP=repair,$(FLOW_AFTER_ROUTE))
 $(foreach level,$(FLOW_REPAIR_LEVELS),$(eval $(FLOW_BUILD)/$(level)/stamps/final: $(FLOW_BUILD)/$(level)/stamps/repair))
 
 # filler cells, the final database, netlist, DEF and parasitics, and the GDS

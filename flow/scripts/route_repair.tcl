@@ -4,6 +4,13 @@
 # (5_2_route_router.odb, which the route stage keeps) and writes
 # 5_2_route.odb, which fill and GDS take from there.
 #
+# It runs in two sessions (ROUTE_REPAIR_STEP): extract writes the routed
+# database's parasitics, and repair reads them. Extracted in the session
+# that then routes, the node cache's first pass of the detailed route read
+# 1,068,952 violations half way through (commit 12fd289), where the router
+# had left none: the extraction leaves the routed wires in a form that the
+# router does not take as they were.
+#
 # Repair before routing works on estimates: the node cache's routed sign-off
 # run of the rebuild read hold -4.3 ps at FF and slew over the limit on 90
 # pins where repair at global route had left none, and the slice's routed
@@ -18,6 +25,15 @@ load_design 5_2_route_router.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+define_process_corner -ext_model_index 0 X
+
+if {$::env(ROUTE_REPAIR_STEP) eq "extract"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/route_repair_before.spef
+  exit
+} elseif {$::env(ROUTE_REPAIR_STEP) ne "repair"} {
+  utl::error FLW 9308 "ROUTE_REPAIR_STEP is $::env(ROUTE_REPAIR_STEP), not extract or repair."
+}
 
 set report [open $::env(REPORTS_DIR)/route_repair.txt w]
 proc line {text} {
@@ -26,15 +42,12 @@ proc line {text} {
 }
 
 # extracted parasitics, read once for each corner
-proc extracted {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(OBJECTS_DIR)/$name.spef
+proc read_parasitics {name} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(OBJECTS_DIR)/$name.spef
   }
 }
-define_process_corner -ext_model_index 0 X
-extracted route_repair_before
+read_parasitics route_repair_before
 line "before repair, with extracted parasitics:"
 foreach text [timing_summary] {
   line "  $text"
@@ -198,7 +211,10 @@ if {[dict size $edited]} {
 }
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
 
-extracted route_repair_after
+# figures after repair, extracted once the database is written
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/route_repair_after.spef
+read_parasitics route_repair_after
 line "after repair, with extracted parasitics:"
 foreach text [timing_summary] {
   line "  $text"
