@@ -30,6 +30,8 @@ if {$session in {repair incremental}} {
   utl::error FLW 9320 "GRT_SESSION is $session, not repair, route or incremental."
 }
 source_step_tcl PRE GLOBAL_ROUTE
+# the flow's cell list, which load_design does not apply
+set_dont_use $::env(DONT_USE_CELLS)
 
 # route
 pin_access

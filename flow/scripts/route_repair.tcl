@@ -23,6 +23,11 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS)/timing_summary.tcl
 load_design 5_2_route_router.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
+# The flow's cell list, which load_design does not apply: without it the
+# cache's first repair here left 349 HB1xp67 delay cells in the layout, among
+# them the long-wire repeater wire23978 with 370.5 ps of delay and 839.7 ps of
+# slew, and setup read -255.5 ps after the repair against -36.6 ps before it.
+set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 define_process_corner -ext_model_index 0 X
