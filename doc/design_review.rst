@@ -234,14 +234,14 @@ C11  Slices 2 and 3 take rays and give back slot   medium    A second ray regist
      ps and the credits of slices 2 and 3 to the             the testbench's latency run give the two
      intake's return count by 123.9 ps.                      latencies.
 
-C12  In the routed node cache one stage-T slice    medium    Each 64-bit group of a column has its own copy    Cache bench on the changed RTL, 15 of 15. Routed
-     register per bank and slice drove the                   of the selects (128 registers in all), loaded     timing of the rebuilt cache: open. Not reviewed
-     selects of 512 answer bits in both half-line            from stage A like the slice register, so no       again.
-     columns. Its buffer tree took 550 ps at SS,             latency changes. The copies carry a keep
-     and the north banks' half-lines to slice 3's            attribute so that synthesis does not merge them.
-     answer register missed setup by 130.3 ps
-     (301 endpoints), with up to 400 ps of slew
-     on the select pins.
+C12  In the routed node cache one stage-T slice    medium    Each 64-bit group of a column has its own copy    Cache bench on the changed RTL, 15 of 15.
+     register per bank and slice drove the                   of the selects (128 registers in all), loaded     Closing build, routed cache before its repair
+     selects of 512 answer bits in both half-line            from stage A like the slice register, so no       after routing (extracted parasitics): the answer
+     columns. Its buffer tree took 550 ps at SS,             latency changes. The copies carry a keep          registers are not among the twelve worst setup
+     and the north banks' half-lines to slice 3's            attribute so that synthesis does not merge them.  endpoints, which start at -36.6 ps (rst_n into
+     answer register missed setup by 130.3 ps                                                                  the fill's free list); the copies' own loads
+     (301 endpoints), with up to 400 ps of slew                                                                from stage A read down to -30.5 ps. The repaired
+     on the select pins.                                                                                       cache's sign-off: open. Not reviewed again.
 
 C13  The partitions' timing views check a scan     medium    The top gates both ends of chains 0 to 19 with    Top bench on the changed RTL, 16 of 16. Trace of
      input against the clock without the scan                scan_en (40 AND gates), so case analysis removes  the synthesized top with one gate's enable moved
@@ -257,12 +257,12 @@ C13  The partitions' timing views check a scan     medium    The top gates both 
 
 C14  The node cache's miss_event output came from  medium    miss_event has a register of its own, loaded as   Cache bench on the changed RTL: 15 of 15, visit
      the miss_valid register, which placement                miss_valid is, with a keep attribute so that      rate 96.3%, mutants 27 of 30 (bench check
-     keeps beside the miss port on the north                 synthesis does not merge the two. The flow's      without the rest of sign-off). Routed timing:
-     edge, 314 um from the event pin on the south            port-register step places it at its pin. The      open. Not reviewed again.
-     edge. After the cache's clock tree the event            event's cycle does not change.
-     pin missed setup by 105.2 ps at SS, with 350
-     ps of the cycle left to it by the port
-     budget.
+     keeps beside the miss port on the north                 synthesis does not merge the two. The flow's      without the rest of sign-off). Closing build:
+     edge, 314 um from the event pin on the south            port-register step places it at its pin. The      setup after the clock tree +5.2 ps (-105.2 ps
+     edge. After the cache's clock tree the event            event's cycle does not change.                    with the one register); the event pin is not
+     pin missed setup by 105.2 ps at SS, with 350                                                              among the worst endpoints at global route or on
+     ps of the cycle left to it by the port                                                                    the routed cache's extracted parasitics. Not
+     budget.                                                                                                   reviewed again.
 
 ===  ============================================  ========  ================================================  ================================================
 

@@ -581,3 +581,33 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - 2 router markers
      - 37,642 / 5,956
      - ``closure_rebuild.rst``
+   * - slice, closing build: new machine, every stage again from committed files (commit 7aabe52)
+     - rtu_slice
+     - global route; detailed route ended by the out-of-memory killer
+     - +15.7
+     - 0
+     - +7.4 (FF)
+     - 0
+     - -
+     - 108,159 / 14,977
+     - ``closing_build.rst``
+   * - cache, closing build: own register for the miss event (commit 552ed2b), global route in one session (12fd289)
+     - rtu_node_cache
+     - global route; detailed route to 0 violations
+     - +4.6
+     - 0
+     - +6.2 (FF)
+     - 0
+     - -
+     - 39,171 / 5,909
+     - ``closing_build.rst``
+   * - top, closing build: trunk taps within 50 um (0cdca84), port registers on their own buffers (230212c), scan chains gated (7aabe52)
+     - rtu_top
+     - global route (second session run by hand)
+     - -29.5
+     - -310
+     - -45.4 (FF, 330 endpoints)
+     - 15
+     - -
+     - 28,625 / 5,125
+     - ``closing_build.rst``

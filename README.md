@@ -14,55 +14,69 @@ hardened traversal slice `rtu_slice`, one hardened node cache `rtu_node_cache`
 
 **Status: not signed off.** The RTL is frozen at commit 067744b: from there on
 an RTL change needs a reason from a report, a review or a failing test, written
-in its commit. Two such changes followed: the slice's room count for tmax updates
-(review row C10, decided by a formal check) and registers on the top's crossings
-to slices 2 and 3 (row C11). The RTL is complete at full size and passes its
-testbench. Every level was rebuilt from synthesis on that RTL
-(`runs/closure_rebuild.rst`), so the slice's earlier sign-off (SIGNOFF PASS,
-closure pass, `runs/closure.rst`) no longer covers the current RTL. Figures come
-from the rebuild unless a row names the closure or third pass
-(`runs/third_pass.rst`, `runs/third_pass_checks.rst`).
+in its commit. Five such changes followed, each with its review row: the
+slice's room count for tmax updates (C10, decided by a formal check),
+registers on the top's crossings to slices 2 and 3 (C11), per-group copies of
+the node cache's answer selects (C12), the top's gating of the partitions'
+scan chains with `scan_en` (C13) and a register of its own for the cache's
+miss event output (C14). The RTL is complete at full size and passes its
+testbench. The latest build, the closing build (`runs/closing_build.rst`), ran
+every level again from committed files on a new machine: the slice to its
+global route, the node cache through its detailed route and its repair after
+routing, the top to its global route. The slice's
+SIGNOFF PASS of the closure pass (`runs/closure.rst`) was on the RTL before
+the room change and no longer covers it. Figures come from the closing build
+unless a row names an earlier one (`runs/closure_rebuild.rst`,
+`runs/third_pass.rst`, `runs/third_pass_checks.rst`).
 
 Closed:
 
 - The slice's update queue cannot overflow behind the top's room path
   (`make formal-room`, proved by induction; the frozen headroom fails
   `make formal-room-faults`).
-- `rtu_slice` routed on the current RTL: 0 router markers after six passes,
-  setup +24.9 ps, hold -0.6 ps (SS) and -5.5 ps (FF, 2 endpoints) in the flow's
-  extracted report. Its ECO stage and sign-off run were still going when this was
-  written.
 - Both partitions are built to one mean register arrival at SS (slice 477.6 ps,
-  cache 475.2 ps at their clock-tree stage).
-- Mutants: the new draws caught 25 of 30 at the slice and the top; with the
-  testbench's leaf-order check and its new cases the slice catches 26 and the top
-  29 (`runs/closure_rebuild.rst`).
+  cache 475.2 ps at their clock-tree stage, closure rebuild).
+- The node cache's global route has no overflow, and now repairs and
+  reroutes only the repaired nets in one session: setup +4.6 ps, hold +6.2 ps
+  at FF, where the fresh second route of the two-session stage had undone the
+  repair (closing build).
+- CI passes on fresh clones with an empty HOME (29 to 32 minutes on a loaded
+  machine, closing build).
 
 Open:
 
-- `rtu_node_cache`: its centre channel is now 36.3 um with 8 um strips, after the
-  32.3 um channel's detailed route did not finish (500 violations after eleven
-  passes, all beside the inner rows) and three further attempts were judged at
-  global route. It routes to 2 markers in 53 minutes (M4 spacing where the tag
-  SRAMs abut), and its sign-off run (not recorded) passes 21 checks, LVS, IR drop
-  and DRC among them. Open: setup -130.3 ps at SS on the north half's answers to
-  slice 3 (a half-line does not cross the cache in a cycle), hold -4.3 ps at FF,
-  port skew 67.0 ps on 19 registers, slew on 90 pins, the 2 markers.
-- `rtu_top`: laid out to global route on the current RTL (on the cache's views of
-  its 10 um strips): setup -84.9 ps (23 endpoints, the scan inputs and outputs of
-  the functional mode, then the miss merge's count at -29.7 ps), hold -123.7 ps at
-  FF on 301 endpoints, 32 gcells over. The crossings of the closure pass are
-  gone. The input ports' registers are clocked about 40 to 190 ps after the mean
-  that their budgets count from, which repair cannot cover, so the top's clock
-  taps need to meet that mean. Not routed; its sign-off figures are those of the
-  third pass (SIGNOFF FAIL).
+- `rtu_node_cache`: routed in the closing build to 0 router violations; on its
+  extracted parasitics setup read -36.6 ps (232 endpoints, worst `rst_n` into
+  the fill's free list), hold -11.1 ps at FF (18) and 34 slew misses before the
+  repair stage, which added 550 cells, resized 53 and routed 1,137 nets again
+  to 0 violations. Hold was then met (+5.5 ps at FF), but setup read -255.5 ps
+  and slew missed on 197 pins: that session had not applied the flow's list of
+  cells not to use, and repair had put HB1xp67 delay cells on long wires. The
+  list is applied since commit 9e7a576; the stage has not run again, and the
+  cache's pending rows keep the closure rebuild's sign-off figures.
+- `rtu_slice`: routed on the current RTL in the closure rebuild (0 router
+  markers, setup +24.9 ps, hold -5.5 ps at FF on 2 endpoints); in the closing
+  build it reached its global route (setup +15.7 ps, hold +7.4 ps at FF), and
+  its detailed route, repair, ECO and sign-off run are still to be run.
+- `rtu_top`: global route of the closing build: setup -29.5 ps (45 endpoints,
+  slice 3's and slice 1's node response valid, a leaf-lane output register, a
+  ray relay gate enable, fill data), hold -45.4 ps at FF on 330 endpoints, 15
+  single-track gcells over on M6 at partition pins. The scan paths of the
+  functional mode are gone (C13). The north strip's fill registers are clocked
+  up to 137 ps after the arrival from which their input budget counts at FF,
+  while every tap meets the target within 13 ps at SS: the trunk is balanced
+  at SS only, and repair cannot
+  cover the difference at the fill inputs, which also miss setup by up to 18.3
+  ps. Not routed; its sign-off figures are those of the third pass (SIGNOFF
+  FAIL).
 - Flat timing and the crossing-skew check need the routed top and were not run
-  on this build.
+  on the current RTL.
 - The late change to bank selection is prepared as an ECO (`eco/`,
-  `runs/eco_bank_select.rst`). On the current RTL the workload with siblings four
-  lines apart makes 91.8% of peak before the change and 96.7% after it
-  (`make eco-bench`). The ECO stage has run to its incremental global route on
-  the third-pass cache only.
+  `runs/eco_bank_select.rst`), and `make signoff` runs it with the sign-off of
+  the ECO cache and of the top with it. On the current RTL the workload with
+  siblings four lines apart makes 91.8% of peak before the change and 96.7%
+  after it (`make eco-bench`). The ECO stage has run to its incremental global
+  route on the third-pass cache only; release 1.0 is not made.
 
 Each figure below names its run; `runs/runs.rst` lists the runs with their
 commits, and `runs/` has their records.
@@ -72,8 +86,8 @@ commits, and `runs/` has their records.
 | target | required | measured | run |
 |---|---|---|---|
 | clock, setup at SS with 5% OCV and 30 ps, placed | WNS >= -50 ps (trial), >= 0 at sign-off | slice -5.1 ps, node cache -10.2 ps (placements of routing run 1, commit 1d9b7c7); top -7.5 ps (placement 11, commit a4864b7) | `runs/routing.rst`, `runs/placement.rst` |
-| clock after the tree and global route | WNS >= 0, hold >= 0 | rebuild: slice after its tree -5.6 ps setup, +10.0 ps hold (FF), at global route +15.7 ps, +7.4 ps hold; node cache after its tree -8.9 ps, +10.0 ps hold, at global route -47.7 ps (38 endpoints, north answers to slice 3), +4.6 ps hold; top after its tree -7.0 ps, -84.7 ps hold, at global route -84.9 ps (23 endpoints), -123.7 ps hold at FF (301 endpoints) | `runs/closure_rebuild.rst` |
-| routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | rebuild: slice +24.9 ps setup, -0.6 ps hold (SS), -5.5 ps hold (FF, 2 endpoints), 0 markers after six passes; node cache -130.3 ps setup, -4.3 ps hold (FF), 2 markers; top not routed on this build. Closure pass: slice +2.6 ps and +0.3 ps at its sign-off. Third pass: node cache -178.8 ps, 3,515 markers; top -313.2 ps, 296 markers | `runs/closure_rebuild.rst`, `runs/closure.rst`, `runs/third_pass.rst` |
+| clock after the tree and global route | WNS >= 0, hold >= 0 | closing build: slice after its tree -5.6 ps setup, +10.0 ps hold (FF), at global route +15.7 ps, +7.4 ps hold; node cache after its tree +5.2 ps, +5.9 ps hold, at global route +4.6 ps, +6.2 ps hold; top after its tree -35.1 ps, -8.2 ps hold, at global route -29.5 ps (45 endpoints), -45.4 ps hold at FF (330 endpoints). Closure rebuild: slice after its tree -5.6 ps setup, +10.0 ps hold (FF), at global route +15.7 ps, +7.4 ps hold; node cache after its tree -8.9 ps, +10.0 ps hold, at global route -47.7 ps (38 endpoints, north answers to slice 3), +4.6 ps hold; top after its tree -7.0 ps, -84.7 ps hold, at global route -84.9 ps (23 endpoints), -123.7 ps hold at FF (301 endpoints) | `runs/closing_build.rst`, `runs/closure_rebuild.rst` |
+| routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | closing build: node cache 0 router violations, before its repair stage -36.6 ps setup, -11.1 ps hold (FF), 34 slew misses (the repair stage's extraction); slice and top not routed. Closure rebuild: slice +24.9 ps setup, -0.6 ps hold (SS), -5.5 ps hold (FF, 2 endpoints), 0 markers after six passes; node cache -130.3 ps setup, -4.3 ps hold (FF), 2 markers; top not routed on this build. Closure pass: slice +2.6 ps and +0.3 ps at its sign-off. Third pass: node cache -178.8 ps, 3,515 markers; top -313.2 ps, 296 markers | `runs/closing_build.rst`, `runs/closure_rebuild.rst`, `runs/closure.rst`, `runs/third_pass.rst` |
 | bank-select margin (R12) | >= 120 ps | 170.6 ps worst (request line 3), fill 267.2 ps, cache placement of the rebuild (the flow's margin covers line bits 0 to 3) | flow report `place_report.txt`, `runs/closure_rebuild.rst` |
 | sustained all-hit workload | >= 75% of peak | 96.4% of a peak of 2 visits/cycle (`BOX_LANES` = 2); re-requested steps count as visits | testbench run `workload`; `signoff --only bench` at every level passes |
 | ray to ray record / slice to east pins / hit to box tester | <= 5 / 4 / 7 cycles | 4 to slices 0 and 1, 5 to slices 2 and 3 / 3 (4 with contention) / 6 (7 after a wait), by register count; the testbench measures pin to pin only, one cycle more to slices 2 and 3 | design; testbench run `latency` |
@@ -86,7 +100,7 @@ commits, and `runs/` has their records.
 | flat timing, extracted, every mode and corner | WNS >= 0, hold >= 0 | func: setup -313.2 ps (SS), +11.6 ps (FF); hold -80.5 / -68.9 ps; scan_shift: setup met, hold -62.6 / -62.0 ps | `make flat-timing FLAT_SOURCE=signoff` on the sign-off runs of the third pass, `runs/third_pass_checks.rst` |
 | skew at partition crossings | < 30 ps | up to 204.1 ps at SS, 141.3 ps at FF (all ten crossings over); registers' mean arrival slices 653.7 to 686.4 ps, cache 802.7 ps, top 710.0 ps at SS | `make clock-check CLOCK_STAGE=6_final`, `runs/third_pass_checks.rst` |
 | control outputs known after reset | no X or Z | none unknown for 300 cycles after minimum resets | `make four-state` (Icarus), also on the routed netlists of the third pass |
-| mutants caught | 26 of 30, and 14 of 20 in control | new draws after the RTL changes: slice 26 (16 of 20 in control), top 29 (17 of 20), each 25 before the testbench's new checks; node cache 27 of 30 (20 of 20), CI trial of commit 64c8740 | mutant runs named in `runs/closure_rebuild.rst`; `runs/mutants.rst` |
+| mutants caught | 26 of 30, and 14 of 20 in control | new draws after the RTL changes: slice 26 (16 of 20 in control), top 29 (17 of 20), each 25 before the testbench's new checks; node cache 27 of 30 (20 of 20), CI trial of commit 64c8740; closing build, after the miss event change: node cache 27 of 30, top 29 of 30 (17 of 20) | mutant runs named in `runs/closure_rebuild.rst` and `runs/closing_build.rst`; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | lines / branches: top 98.93% / 96.90%, slice 98.01% / 94.85%, node cache 100% / 100% | `runs/coverage.rst` |
 | sign-off of the routed slice | SIGNOFF PASS | not yet run on the current RTL; the closure pass's build of the earlier RTL gave PASS (28 checks, setup +2.6 ps, hold +0.3 ps, power 61.1 mW) | `runs/closure.rst` |
 | sign-off of the node cache | SIGNOFF PASS | FAIL (run without `--record`): 21 checks pass (LVS, IR drop, DRC, gatesim, equivalence, bench, mutants among them); open: routing (2 markers), slack (setup -130.3 ps at SS, hold -4.3 ps at FF), clocks (port skew 67.0 ps), electrical (slew on 90 pins, worst 439 ps); the LVS, IR and DRC rows of the third pass were stale | sign-off run of the rebuild, `runs/closure_rebuild.rst` |
@@ -162,6 +176,7 @@ minutes while its steps ran one after another (commits 92def8e to 09f00a9). With
 the steps side by side it took 18:46 and 19:18 on two trials of the closure
 pass's settings (load 7 to 20 from other runs) and 22:13 on commit a0ea6cf
 beside the node cache's detailed route and the slice's sign-off run (load 11 to
-27). The slice's synthesis and global placement and the top's mutants now set
+27), and 31:09, 32:20 and 29:21 on commits 7aabe52, aae2e60 and feb12fa
+beside one to three flow runs of the closing build. The slice's synthesis and global placement and the top's mutants now set
 the time. The own scripts of `scripts/checks.mk` and the flow beyond
 global placement run outside CI.
