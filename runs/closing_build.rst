@@ -116,7 +116,21 @@ apply the list (commit 9e7a576, which also covers the own global route; the
 top's global route of this build holds no such cell, only the HB4xp67 that
 its hold repair may use). The repair stage has not run again since.
 
-Fill and GDS ran on that repaired database. Its picture,
+Fill and GDS ran on that repaired database, and a sign-off run with
+``--record`` read it (started by a watcher on the final stage; its figures are
+those of this faulty repair). Among its checks, routing passed with no marker,
+so the pending row of the rebuild's 2 markers was removed; clocks passed
+(clock slew and port skew), so the rebuild's port-skew row went too; LVS,
+equivalence, crossings, parasitics, corners, macros, power, coverage and the
+bench passed; slack stayed open at setup
+-255.5 ps (SS) and hold -4.6 ps at FF (``scan_in[2]`` into
+``u_miss.wake_valid``, 17 endpoints), electrical at 197 slew and 21
+capacitance misses at SS. DRC, IR drop, gate-level simulation, mutants and
+goals passed too. Verdict: SIGNOFF FAIL, 24 checks passing, routing and clocks
+failing only on their stale pending rows (removed after the run), slack and
+electrical open; its 23 figures are in ``signoff.csv``.
+
+The layout's picture,
 ``rtu_node_cache_routed_closing.png``, comes from that GDS
 (``flow/scripts/save_routed_image.py`` in KLayout, scaled to 900 px with
 ImageMagick's ``convert``): the eight data SRAMs in four corner blocks of two
@@ -205,6 +219,8 @@ What was not run or not checked
 -------------------------------
 
 - The slice's detailed route, repair, ECO and sign-off on this build.
+- The node cache's repair stage with the cell list applied, and a recorded
+  sign-off run of the cache on this build.
 - The top's detailed route, final stage and sign-off, flat timing and the
   clock check at partition crossings (they need the routed top).
 - The late change's ECO on this build's cache (``make eco``) and the sign-off

@@ -52,8 +52,11 @@ Open:
   to 0 violations. Hold was then met (+5.5 ps at FF), but setup read -255.5 ps
   and slew missed on 197 pins: that session had not applied the flow's list of
   cells not to use, and repair had put HB1xp67 delay cells on long wires. The
-  list is applied since commit 9e7a576; the stage has not run again, and the
-  cache's pending rows keep the closure rebuild's sign-off figures.
+  list is applied since commit 9e7a576, and the stage has not run again. A
+  sign-off run with `--record` on that repaired layout passed routing (no
+  marker), clocks (clock slew and port skew, whose rows were removed), LVS,
+  equivalence and the bench; slack (-255.5 ps setup, -4.6 ps hold at FF) and
+  electrical stay open with those figures in `signoff/pending`.
 - `rtu_slice`: routed on the current RTL in the closure rebuild (0 router
   markers, setup +24.9 ps, hold -5.5 ps at FF on 2 endpoints); in the closing
   build it reached its global route (setup +15.7 ps, hold +7.4 ps at FF), and
@@ -103,7 +106,7 @@ commits, and `runs/` has their records.
 | mutants caught | 26 of 30, and 14 of 20 in control | new draws after the RTL changes: slice 26 (16 of 20 in control), top 29 (17 of 20), each 25 before the testbench's new checks; node cache 27 of 30 (20 of 20), CI trial of commit 64c8740; closing build, after the miss event change: node cache 27 of 30, top 29 of 30 (17 of 20) | mutant runs named in `runs/closure_rebuild.rst` and `runs/closing_build.rst`; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | lines / branches: top 98.93% / 96.90%, slice 98.01% / 94.85%, node cache 100% / 100% | `runs/coverage.rst` |
 | sign-off of the routed slice | SIGNOFF PASS | not yet run on the current RTL; the closure pass's build of the earlier RTL gave PASS (28 checks, setup +2.6 ps, hold +0.3 ps, power 61.1 mW) | `runs/closure.rst` |
-| sign-off of the node cache | SIGNOFF PASS | FAIL (run without `--record`): 21 checks pass (LVS, IR drop, DRC, gatesim, equivalence, bench, mutants among them); open: routing (2 markers), slack (setup -130.3 ps at SS, hold -4.3 ps at FF), clocks (port skew 67.0 ps), electrical (slew on 90 pins, worst 439 ps); the LVS, IR and DRC rows of the third pass were stale | sign-off run of the rebuild, `runs/closure_rebuild.rst` |
+| sign-off of the node cache | SIGNOFF PASS | closing build, with `--record`, on the layout of its first repair after routing (HB1xp67 repeaters, see above): routing (0 markers), clocks, LVS, equivalence, crossings, power, coverage and bench pass; open: slack (setup -255.5 ps at SS, hold -4.6 ps at FF), electrical (197 slew, 21 capacitance misses); verdict SIGNOFF FAIL, 24 checks passing (DRC and IR drop among them), routing and clocks failing only on their stale pending rows, which were then removed. Closure rebuild (run without `--record`): FAIL, 21 checks pass; open then: routing (2 markers), slack (-130.3 ps, -4.3 ps), clocks (port skew 67.0 ps), electrical (90 pins) | `runs/closing_build.rst`, `runs/closure_rebuild.rst` |
 | sign-off of the top | SIGNOFF PASS | FAIL: 21 checks pass; failed drc (156 markers), clocks (clock slew 254.6 ps at TT, port skew 84.9 ps at FF), levels (the slice's run fails); open, each listed: routing (296 markers), IR drop (4.427% VSS, 3.952% VDD at the M9 bumps), LVS (17 shorts), slack (setup -313.2 ps at SS, hold -22.2 ps at FF), electrical (992.2 ps slew) | full run with `--record` of the third pass, `runs/third_pass_checks.rst` |
 | ECO (XOR bank select) | netlist equivalent, instances reported | prepared: RTL patch, ECO stage and its sign-off configuration; workload on the sibling layout 91.8% frozen, 96.7% patched (current RTL, `make eco-bench`); the ECO stage ran to its incremental global route on copies of the third-pass cache (spares used: 8 of 10) | `runs/eco_bank_select.rst` |
 
