@@ -27,8 +27,10 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # Partition budgets count from the registers' mean clock arrival. An input
-# gets 250 ps of driver and 100 ps of channel, an output leaves 650 ps to
-# the receiver.
+# gets 250 ps of driver and 100 ps of channel (350 ps). An output gets
+# 1000 - 30 - 250 = 720 ps, so that after the 30 ps uncertainty its driver
+# has its 250 ps share; the channel's 100 ps and the receiver's 650 ps lie
+# outside.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -36,19 +38,19 @@ set outside [at_mean_arrival clk]
 set request_inputs [get_ports {req_valid* req_slot* req_line*}]
 set_input_delay {*}$outside -max 350 $request_inputs
 set_input_delay {*}$outside -min 0 $request_inputs
-set_output_delay {*}$outside -max 650 [get_ports req_credit*]
+set_output_delay {*}$outside -max 720 [get_ports req_credit*]
 set_output_delay {*}$outside -min 0 [get_ports req_credit*]
 
 # slice answers and wakes
 set answer_outputs [get_ports {rsp_* wake_*}]
-set_output_delay {*}$outside -max 650 $answer_outputs
+set_output_delay {*}$outside -max 720 $answer_outputs
 set_output_delay {*}$outside -min 0 $answer_outputs
 
 # misses and fills
 set_input_delay {*}$outside -max 350 [get_ports miss_credit]
 set_input_delay {*}$outside -min 0 [get_ports miss_credit]
 set miss_outputs [get_ports {miss_valid miss_line*}]
-set_output_delay {*}$outside -max 650 $miss_outputs
+set_output_delay {*}$outside -max 720 $miss_outputs
 set_output_delay {*}$outside -min 0 $miss_outputs
 set fill_inputs [get_ports {fill_valid fill_line* fill_data*}]
 set_input_delay {*}$outside -max 350 $fill_inputs
@@ -58,12 +60,12 @@ set_input_delay {*}$outside -min 0 $fill_inputs
 set control_inputs [get_ports {rst_n invalidate}]
 set_input_delay {*}$outside -max 350 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
-set_output_delay {*}$outside -max 650 [get_ports miss_event]
+set_output_delay {*}$outside -max 720 [get_ports miss_event]
 set_output_delay {*}$outside -min 0 [get_ports miss_event]
 
 # scan
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$outside -max 350 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 650 [get_ports scan_out*]
+set_output_delay {*}$outside -max 720 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -137,10 +137,11 @@ Partitions
 A crossing between two partitions, or between a partition and a top strip, has one
 ``clk`` period. Its 1,000 ps are shared as 250 ps for the driver, 100 ps for the
 channel and 650 ps for the receiver (*Fairmont-RTU design specification*, section
-Partition port budgets). So every partition input has an input delay of 350 ps and
-every output an output delay of 650 ps. Note that an output's 350 ps at the driver
-contain the 100 ps of channel that the partition cannot see, so a partition must
-show at least 70 ps of slack to its outputs.
+Partition port budgets). So every partition input has an input delay of 350 ps,
+the driver's and the channel's shares, and every output an output delay of
+1000 - 30 - 250 = 720 ps, which leaves the driver its 250 ps after the 30 ps setup
+uncertainty. A crossing whose two sides meet their delays takes at most 250 + 100 +
+620 ps, and the 30 ps uncertainty fills the period.
 
 ``rtu_slice``:
 
@@ -148,22 +149,22 @@ show at least 70 ps of slack to its outputs.
 ports                                                     dir  reference         budget (ps)
 ========================================================  ===  ================  ===========
 ``node_rsp_*``, ``wake_*``, ``node_req_credit``           in   ``clk``           350
-``node_req_valid``, ``node_req_slot``,                    out  ``clk``           650
+``node_req_valid``, ``node_req_slot``,                    out  ``clk``           720
 ``node_req_line``
 ``ray_valid``, ``ray_id``, ``ray_data``                   in   ``clk``           350
-``ray_credit``                                            out  ``clk``           650
+``ray_credit``                                            out  ``clk``           720
 ``leaf_credit``                                           in   ``clk``           350
-``leaf_valid``, ``leaf_ray_id``, ``leaf_addr``,           out  ``clk``           650
+``leaf_valid``, ``leaf_ray_id``, ``leaf_addr``,           out  ``clk``           720
 ``leaf_tmax``
 ``update_valid``, ``update_ray_id``, ``update_hit``,      in   ``clk``           350
 ``update_tmax``
-``update_room``                                           out  ``clk``           650
+``update_room``                                           out  ``clk``           720
 ``done_credit``                                           in   ``clk``           350
-``done_valid``, ``done_ray_id``                           out  ``clk``           650
+``done_valid``, ``done_ray_id``                           out  ``clk``           720
 ``rst_n``, ``root_line``                                  in   ``clk``           350
-``visit_event``, ``depth_error``                          out  ``clk``           650
+``visit_event``, ``depth_error``                          out  ``clk``           720
 ``scan_en``, ``scan_in``                                  in   ``clk``           350
-``scan_out``                                              out  ``clk``           650
+``scan_out``                                              out  ``clk``           720
 every port in ``scan_shift``                              all  ``clk`` at 10 ns  3,000
 ========================================================  ===  ================  ===========
 
@@ -173,15 +174,15 @@ every port in ``scan_shift``                              all  ``clk`` at 10 ns 
 ports                                                     dir  reference         budget (ps)
 ========================================================  ===  ================  ===========
 ``req_valid``, ``req_slot``, ``req_line``                 in   ``clk``           350
-``req_credit``                                            out  ``clk``           650
-``rsp_*``, ``wake_*``                                     out  ``clk``           650
+``req_credit``                                            out  ``clk``           720
+``rsp_*``, ``wake_*``                                     out  ``clk``           720
 ``miss_credit``                                           in   ``clk``           350
-``miss_valid``, ``miss_line``                             out  ``clk``           650
+``miss_valid``, ``miss_line``                             out  ``clk``           720
 ``fill_valid``, ``fill_line``, ``fill_data``              in   ``clk``           350
 ``rst_n``, ``invalidate``                                 in   ``clk``           350
-``miss_event``                                            out  ``clk``           650
+``miss_event``                                            out  ``clk``           720
 ``scan_en``, ``scan_in``                                  in   ``clk``           350
-``scan_out``                                              out  ``clk``           650
+``scan_out``                                              out  ``clk``           720
 every port in ``scan_shift``                              all  ``clk`` at 10 ns  3,000
 ========================================================  ===  ================  ===========
 

@@ -761,16 +761,18 @@ registers, which is the reference that the top's clock balancing holds to 30 ps.
 level, mode           ports               max delay    min delay    meaning
 ====================  ==================  ===========  ===========  ===================
 both, ``func``        every input         350 ps       0 ps         driver and channel
-both, ``func``        every output        650 ps       0 ps         receiver
+both, ``func``        every output        720 ps       0 ps         uncertainty, channel
+                                                                        and receiver
 both, ``scan_shift``  every port          3,000 ps     0 ps         shift at 10 ns
 ====================  ==================  ===========  ===========  ===================
 
-The two ``func`` delays add up to the period, so both sides of a crossing agree. An
-output's 350 ps left at the driver contains the 100 ps of channel that the partition
-cannot see, so the placed partition must show at least 1000 - 30 - 650 - 250 = 70 ps
-of slack to its outputs. The minimum delays of 0 ps assume that data may change right
-at the clock edge outside, and hold until the top's flat timing gives real minimum
-arrivals.
+An input's 350 ps are the driver's and the channel's shares, and leave the receiver
+1000 - 350 - 30 = 620 ps to its flop after the 30 ps uncertainty. An output's 720 ps
+are 1000 - 30 - 250, so a partition that meets them leaves its driver at most its
+250 ps. A crossing whose two sides meet their delays takes at most 250 + 100 + 620 =
+970 ps, which with the 30 ps uncertainty is the period. The minimum delays of 0 ps
+assume that data may change right at the clock edge outside, and hold until the
+top's flat timing gives real minimum arrivals.
 
 The cache's request and fill lines pass ``rtu_bank_select`` before their first
 register. To keep the 120 ps of setup margin for the late change, the path from

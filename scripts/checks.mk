@@ -174,6 +174,20 @@ flat-timing-$(1)-$(2): $(foreach level,$(CHECK_LEVELS),$(call flat_netlist,$(lev
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_session,$(mode),$(corner)))))
 
+# The same inputs with 2,000 ps of setup and hold uncertainty must fail on
+# both worst slacks (func at SS).
+.PHONY: flat-timing-faults
+flat-timing-faults: $(foreach level,$(CHECK_LEVELS),$(call flat_netlist,$(level)) $(call flat_spef,$(level),SS))
+	mkdir -p $(FLAT_DIR)/faults
+	! MODE=func CORNER=SS LIBS='$(call corner_libs,SS) $(MACRO_LIBS)' \
+	  NETLISTS='$(foreach level,$(CHECK_LEVELS),$(call flat_netlist,$(level)))' \
+	  PARASITICS='$(foreach level,$(CHECK_LEVELS),$(foreach instance,$(call flat_instances,$(level)),$(instance) $(call flat_spef,$(level),SS)))' \
+	  CLOCKS=$(FLAT_CLOCKS) REPORT=$(FLAT_DIR)/faults/func_SS.rpt EXTRA_SDC=tests/cases/flat_timing/uncertainty.sdc \
+	  sta -no_init -exit -threads 1 scripts/flat_timing.tcl > $(FLAT_DIR)/faults/func_SS.log 2>&1
+	grep -q '^FAIL flat func SS: setup WNS .* is negative' $(FLAT_DIR)/faults/func_SS.log
+	grep -q '^FAIL flat func SS: hold WNS .* is negative' $(FLAT_DIR)/faults/func_SS.log
+	@echo "flat-timing faults: 2,000 ps of uncertainty was seen to fail setup and hold"
+
 flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
 	cat $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(mode)_$(corner).rpt)) > $(FLAT_DIR)/summary.rpt
 	cat $(FLAT_DIR)/summary.rpt

@@ -1,6 +1,8 @@
 # Flat timing of rtu_top with its partitions, one mode and corner a session
 # sta -no_init -exit scripts/flat_timing.tcl, with MODE, CORNER, LIBS, NETLISTS,
-# PARASITICS ({instance file} pairs, "." for the top), CLOCKS and REPORT
+# PARASITICS ({instance file} pairs, "." for the top), CLOCKS, REPORT and an
+# optional EXTRA_SDC. It fails on a negative setup or hold WNS, on a crossing
+# over 30 ps of skew and on missing parasitics or pins.
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
@@ -36,6 +38,11 @@ if {$::env(CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
 read_sdc constraints/rtu_top.$mode.sdc
+# A further SDC, read after the mode's own; the fault run gives one that
+# adds setup and hold uncertainty, so that both checks must fail.
+if {[info exists ::env(EXTRA_SDC)] && $::env(EXTRA_SDC) ne ""} {
+  read_sdc $::env(EXTRA_SDC)
+}
 
 # The top's SDC has no SRAMs of its own. Inside the partitions their views are
 # typical only, so they take 10% as in the partitions' own constraints.
@@ -70,11 +77,22 @@ set hold_tns [sta::total_negative_slack_cmd min]
 note [format "flat %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps (clocks %s)" \
   $mode $corner [expr {$setup_wns * 1e12}] [expr {$setup_tns * 1e12}] \
   [expr {$hold_wns * 1e12}] [expr {$hold_tns * 1e12}] $::env(CLOCKS)]
-foreach check {max min} {
+# Either check fails on a negative worst slack, and on a design without a
+# constrained path for it.
+set slack_failures 0
+foreach check {max min} wns [list $setup_wns $hold_wns] {
   set worst [lindex [find_timing_paths -path_delay $check -group_path_count 1 -sort_by_slack] 0]
-  if {$worst ne ""} {
-    note [format "  worst %s path from %s to %s" [check_name $check] \
-      [get_full_name [launch_pin $worst]] [get_full_name [$worst pin]]]
+  if {$worst eq ""} {
+    note [format "FAIL flat %s %s: no constrained %s path" $mode $corner [check_name $check]]
+    incr slack_failures
+    continue
+  }
+  note [format "  worst %s path from %s to %s" [check_name $check] \
+    [get_full_name [launch_pin $worst]] [get_full_name [$worst pin]]]
+  if {$wns < 0} {
+    note [format "FAIL flat %s %s: %s WNS %.1f ps is negative" $mode $corner [check_name $check] \
+      [expr {$wns * 1e12}]]
+    incr slack_failures
   }
 }
 
@@ -138,8 +156,9 @@ foreach instance {u_slice0 u_slice1 u_slice2 u_slice3 u_node_cache} {
 }
 close $report
 
-if {$skew_failures} {
-  puts "flat timing $mode $corner: $skew_failures crossings over $skew_limit ps of skew or without pins"
+if {$slack_failures || $skew_failures} {
+  puts "flat timing $mode $corner: $slack_failures negative or missing worst slacks,\
+    $skew_failures crossings over $skew_limit ps of skew or without pins"
   exit 1
 }
 puts "flat timing $mode $corner: done"

@@ -20,7 +20,7 @@ sdc = ["constraints/rtu_slice.scan_shift.sdc"]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.35]
-output_ns = [0.0, 0.65]
+output_ns = [0.0, 0.72]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 

@@ -28,4 +28,5 @@ signoff:
 	  $(MAKE) $$check CHECK_STAGE=final || status=1; \
 	done; \
 	$(MAKE) flat-timing FLAT_SOURCE=signoff || status=1; \
+	$(MAKE) flat-timing-faults FLAT_SOURCE=signoff || status=1; \
 	exit $$status
