@@ -2,7 +2,9 @@
 // A fill is matched against the pending misses as it arrives and registered with its
 // bank, and the allocator keeps off that bank in the next cycle. In that cycle the
 // matched entry is freed and, unless it has gone stale, the line is written into the
-// bank. A fill that matches nothing is dropped.
+// bank. A fill for a place that another line holds for its woken rays is not taken:
+// its entry stays pending and its miss is sent again. A fill that matches nothing is
+// dropped.
 module rtu_cache_fill
   import rtu_pkg::*;
 (
@@ -18,11 +20,14 @@ module rtu_cache_fill
   input  logic [MISS_ENTRIES-1:0] entry_busy,
   input  logic [MISS_ENTRIES-1:0][LINE_W-1:0] entry_line,
   input  logic [MISS_ENTRIES-1:0] entry_stale,
+  input  logic [MISS_ENTRIES-1:0] entry_place,
 
   // registered fill
   output logic [BANKS-1:0] bank_held,
   output logic [BANKS-1:0] write,
   output logic [MISS_ENTRIES-1:0] free,
+  output logic [MISS_ENTRIES-1:0] stored,
+  output logic [MISS_ENTRIES-1:0] resend,
   output logic [$clog2(SETS)-1:0] set,
   output logic [TAG_W-1:0] tag
 );
@@ -30,7 +35,12 @@ module rtu_cache_fill
   localparam int BANK_W = $clog2(BANKS);
   localparam int SET_W = $clog2(SETS);
 
+  localparam int PLACE_W = BANK_W + SET_W;
+
   logic [MISS_ENTRIES-1:0] match;
+  logic [MISS_ENTRIES-1:0] other_line;
+  logic [MISS_ENTRIES-1:0] place_taken;
+  logic blocked;
 
   // A fill can only match the entry whose miss request it answers, which was busy long
   // before the fill arrived, so the match is taken at the pins to keep the line compare
@@ -42,13 +52,27 @@ module rtu_cache_fill
     end
   end
 
+  // Lines share a place exactly when their low bits are equal, whatever the bank
+  // function. The fill written now holds its place from the next edge, so it
+  // counts as holding already.
+  always_comb begin
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      other_line[e] = entry_line[e][PLACE_W-1:0] == fill_line[PLACE_W-1:0]
+                   && entry_line[e][LINE_W-1:PLACE_W] != fill_line[LINE_W-1:PLACE_W];
+    end
+    place_taken = entry_place | stored;
+    blocked = |(other_line & place_taken) && |(match & ~entry_stale);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_held <= '0;
       free <= '0;
+      resend <= '0;
     end else begin
       bank_held <= {BANKS{fill_valid}} & (BANKS'(1) << fill_bank);
-      free <= match;
+      free <= blocked ? '0 : match;
+      resend <= blocked ? match : '0;
     end
   end
 
@@ -60,6 +84,7 @@ module rtu_cache_fill
   end
 
   // A stale entry is freed and wakes its rays, but its line is not written.
-  assign write = {BANKS{|(free & ~entry_stale)}} & bank_held;
+  assign stored = free & ~entry_stale;
+  assign write = {BANKS{|stored}} & bank_held;
 
 endmodule

@@ -5,7 +5,8 @@
 // the entry that the other one takes. Each bank holds one free entry in reserve, so a
 // miss takes its entry without a search, and the reserve is refilled at the next edge.
 // New entries go to the L1 one per cycle against credits, and every entry that a fill
-// frees is announced by a wake.
+// frees is announced by a wake. A freed entry is held until its woken rays have read
+// their line again, and an entry whose fill could not be stored is sent again.
 module rtu_cache_miss
   import rtu_pkg::*;
 (
@@ -20,8 +21,10 @@ module rtu_cache_miss
   input  logic [BANKS-1:0][MISS_ENTRIES-1:0] t_match,
   input  logic [BANKS-1:0] t_follows,
 
-  // entries freed by the fill
+  // entries freed by the fill, sent again, or held for their woken rays
   input  logic [MISS_ENTRIES-1:0] fill_free,
+  input  logic [MISS_ENTRIES-1:0] fill_resend,
+  input  logic [MISS_ENTRIES-1:0] entry_held,
 
   // entry table
   output logic [MISS_ENTRIES-1:0] entry_busy,
@@ -135,7 +138,7 @@ module rtu_cache_miss
   always_comb begin
     logic [MISS_ENTRIES-1:0] spare;
     logic [ENTRY_W:0] below;
-    spare = ~entry_busy;
+    spare = ~entry_busy & ~entry_held;
     for (int b = 0; b < BANKS; b++) begin
       spare = spare & ~({MISS_ENTRIES{reserve_valid[b]}} & reserve[b]);
     end
@@ -177,7 +180,7 @@ module rtu_cache_miss
       entry_busy <= (entry_busy & ~fill_free) | allocated;
       entry_gen <= entry_gen ^ fill_free;
       entry_stale <= ~allocated & (entry_stale | {MISS_ENTRIES{invalidate}});
-      unsent <= (unsent & ~sent) | allocated;
+      unsent <= (unsent & ~sent) | allocated | fill_resend;
       for (int b = 0; b < BANKS; b++) begin
         reserve_valid[b] <= |refill[b];
         taken[b] <= |fresh[b];

@@ -2,7 +2,8 @@
 // Each slice's requests are banked on entry and queued, the allocator grants at most one
 // request per bank and per slice each cycle, and a hit answer leaves four edges after
 // the slice's request register. Misses go north through eight miss entries, and a fill
-// writes its bank and wakes the rays parked on its entry.
+// writes its bank and wakes the rays parked on its entry. The line then keeps its place
+// until each of those rays has read it.
 module rtu_node_cache
   import rtu_pkg::*;
 (
@@ -90,6 +91,8 @@ module rtu_node_cache
   logic [BANKS-1:0] fill_held;
   logic [BANKS-1:0] fill_write;
   logic [MISS_ENTRIES-1:0] fill_free;
+  logic [MISS_ENTRIES-1:0] fill_stored;
+  logic [MISS_ENTRIES-1:0] fill_resend;
   logic [SET_W-1:0] fill_set;
   logic [TAG_W-1:0] fill_tag;
   logic [HALF_W-1:0] write_data_lo;
@@ -99,6 +102,8 @@ module rtu_node_cache
   logic [MISS_ENTRIES-1:0] entry_busy;
   logic [MISS_ENTRIES-1:0][LINE_W-1:0] entry_line;
   logic [MISS_ENTRIES-1:0] entry_stale;
+  logic [MISS_ENTRIES-1:0] entry_held;
+  logic [MISS_ENTRIES-1:0] entry_place;
   logic [BANKS-1:0][1:0] answer_status;
   logic [BANKS-1:0][ENTRY_W-1:0] answer_entry;
   logic [BANKS-1:0] answer_gen;
@@ -305,9 +310,12 @@ module rtu_node_cache
     .entry_busy(entry_busy),
     .entry_line(entry_line),
     .entry_stale(entry_stale),
+    .entry_place(entry_place),
     .bank_held(fill_held),
     .write(fill_write),
     .free(fill_free),
+    .stored(fill_stored),
+    .resend(fill_resend),
     .set(fill_set),
     .tag(fill_tag)
   );
@@ -323,6 +331,8 @@ module rtu_node_cache
     .t_match(t_match),
     .t_follows(t_follows),
     .fill_free(fill_free),
+    .fill_resend(fill_resend),
+    .entry_held(entry_held),
     .entry_busy(entry_busy),
     .entry_line(entry_line),
     .entry_stale(entry_stale),
@@ -336,6 +346,20 @@ module rtu_node_cache
     .wake_valid(wake_valid),
     .wake_entry(wake_entry),
     .wake_gen(wake_gen)
+  );
+
+  // lines held for their woken rays
+  rtu_cache_hold u_hold (
+    .clk(clk),
+    .rst_n(rst_n),
+    .t_slice(t_slice),
+    .t_slot(t_slot),
+    .answer_status(answer_status),
+    .answer_entry(answer_entry),
+    .fill_free(fill_free),
+    .fill_stored(fill_stored),
+    .entry_held(entry_held),
+    .entry_place(entry_place)
   );
 
   // answers
