@@ -38,9 +38,8 @@ module rtu_cache_fill
   localparam int PLACE_W = BANK_W + SET_W;
 
   logic [MISS_ENTRIES-1:0] match;
-  logic [MISS_ENTRIES-1:0] other_line;
   logic [MISS_ENTRIES-1:0] place_taken;
-  logic blocked;
+  logic [MISS_ENTRIES-1:0] blocked;
 
   // A fill can only match the entry whose miss request it answers, which was busy long
   // before the fill arrived, so the match is taken at the pins to keep the line compare
@@ -53,15 +52,20 @@ module rtu_cache_fill
   end
 
   // Lines share a place exactly when their low bits are equal, whatever the bank
-  // function. The fill written now holds its place from the next edge, so it
-  // counts as holding already.
+  // function. A matched entry's line is the fill's, so whether the fill's place is
+  // held by another line is known from the entry table before the fill arrives,
+  // which keeps a second line compare off the fill pins. The fill written now
+  // holds its place from the next edge, so it counts as holding already.
   always_comb begin
-    for (int e = 0; e < MISS_ENTRIES; e++) begin
-      other_line[e] = entry_line[e][PLACE_W-1:0] == fill_line[PLACE_W-1:0]
-                   && entry_line[e][LINE_W-1:PLACE_W] != fill_line[LINE_W-1:PLACE_W];
-    end
     place_taken = entry_place | stored;
-    blocked = |(other_line & place_taken) && |(match & ~entry_stale);
+    for (int e = 0; e < MISS_ENTRIES; e++) begin
+      logic [MISS_ENTRIES-1:0] other;
+      for (int h = 0; h < MISS_ENTRIES; h++) begin
+        other[h] = entry_line[h][PLACE_W-1:0] == entry_line[e][PLACE_W-1:0]
+                && entry_line[h][LINE_W-1:PLACE_W] != entry_line[e][LINE_W-1:PLACE_W];
+      end
+      blocked[e] = !entry_stale[e] && |(other & place_taken);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -71,8 +75,8 @@ module rtu_cache_fill
       resend <= '0;
     end else begin
       bank_held <= {BANKS{fill_valid}} & (BANKS'(1) << fill_bank);
-      free <= blocked ? '0 : match;
-      resend <= blocked ? match : '0;
+      free <= match & ~blocked;
+      resend <= match & blocked;
     end
   end
 
