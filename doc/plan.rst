@@ -379,6 +379,36 @@ registered for every slice, which releases every slot parked on that pair. A fil
 entry is dropped. Taking the match a cycle before the write is safe because no
 entry can change its line in between, which the pipeline model asserts.
 
+A woken ray asks for its line again, and its request is compared six edges after the
+wake at the earliest. If a fill of another line of the same place were stored in
+between, the ray would miss and park again, and with the L1 at a steady latency the
+same order of fills can repeat for ever (ten rays over 19 nodes of one place
+stopped with the L1 at 6 cycles). So a filled line keeps its place until every ray
+that its fill woke has read it:
+
+* Every miss answer is recorded for its slot (four slices of 64 slots, each with a
+  valid bit and the entry), and counted on its entry. The slot's next answer,
+  whatever its status, is its reread, and it clears the record and takes one off
+  that entry's count. This runs on copies of the answers registered one edge after
+  the answer register.
+* A fill leaves its entry held. A held entry is not busy, so nothing joins it and
+  no fill matches it, and it is not handed out as a new entry until its count is
+  zero. A stored fill also holds its place (line bits [7:0]) until then.
+* A fill whose place is held by an entry with another line is blocked, with the
+  fill written in the same cycle counted as holding already. It writes nothing,
+  frees nothing and wakes nothing, and its entry is marked unsent, so its miss goes
+  north again. Its rays stay parked until a later fill of the line is stored.
+
+So a ray woken by a stored fill hits at its next request unless an invalidate or a
+core reset comes first. A hold lasts from the fill until the last woken ray's
+reread, that is eight edges or more, and an entry stays out of use for that long
+after its fill, which the workload run does not feel (96.3% of the peak visit rate
+on commit 9af3878, as before). A fill is blocked only during a hold, and a hold
+only follows a stored fill whose rays then read their line. Once no new rays arrive
+the holds therefore end, every blocked line is stored on a later fill, and every
+ray completes. While new rays keep arriving, an L1 that returned one line only ever
+during holds of other lines of its place could still keep that line out.
+
 An invalidate clears every valid bit and marks every busy entry stale. A stale
 entry's fill writes nothing and only frees the entry and wakes its rays, which then
 miss and fetch the line anew. An entry allocated on the invalidate edge is not
@@ -801,9 +831,16 @@ the checks catch it.
 The message model lets answers, wakes and fills travel independently, with the
 timing facts below as its only ordering. The pipeline model steps the cache cycle
 by cycle as built: queue window, grant and stage A, compare and stage T, decision
-and answer register, slice input, the fill register with its match taken at the
-fill pins, its write, the wake register, the slice's response buffer, with the allocator kept off the fill's bank
-and no other stall or bypass than those described above.
+and answer register, slice input, the fill register with its match and its block
+taken at the fill pins, its write, the wake register, the slice's response buffer,
+with the allocator kept off the fill's bank and no other stall or bypass than those
+described above. It also carries the hold of filled lines: the record of every miss
+answer and the count of each entry, kept from the copies of the answers one edge
+after the answer register, held entries and places, the reserve entry refilled from
+entries that are neither busy nor held, and the miss register sending unsent
+entries round robin, blocked ones among them. The message model has no hold, since
+whether a woken ray still finds its line depends on when its request meets the next
+fill, and only the pipeline model has that timing.
 
 Checks: one miss entry per line, every busy entry has its fill due, a valid line
 was fetched after the last invalidate or reset, a hit for a request that entered
@@ -816,20 +853,41 @@ one bank on one edge, an answer that outlives its entry's next generation, and i
 the pipeline a park answer that arrives after its wake. Covers make sure that the
 races are reached (an unreached cover fails the run).
 
+The pipeline model checks the hold as well:
+
+* A ray woken by a stored fill finds its line at its next compare. An invalidate
+  clears the valid bits, so it takes this check off every ray that it finds woken
+  or on its way to be woken.
+* A parked ray is counted on its entry, and an entry's count equals the number of
+  slots recorded on it.
+* A held place keeps its line, that is, the set holds no other valid line.
+* From every state every held entry can still be released.
+
+Its covers reach a fill blocked by a held place, that miss sent north again and the
+line's later fill stored, a new miss answered retry while an entry is held, and a
+woken ray reading its line. Every run also holds the states after the register port
+has issued its last invalidate or core reset, so the reread check covers a cache
+without them as well.
+
 Results
 ~~~~~~~
 
 ==================  ==================  =======  ===========  ======
 model               miss entries        states   rules fired  time
 ==================  ==================  =======  ===========  ======
-message model       2                   189,916  965,545      3 s
+message model       2                   189,916  965,545      4 s
 message model       1                   22,671   112,581      <1 s
-pipeline model      2                   29,612   161,789      12 s
-pipeline model      1                   9,307    54,520       4 s
+pipeline model      2                   344,517  1,954,589    211 s
+pipeline model      1                   22,859   137,378      11 s
 ==================  ==================  =======  ===========  ======
 
-All four runs pass (Rumur 2025.02.02, one thread). The whole ``make model`` target,
-with the thirteen fault runs, takes 77 s, and every fault stops on its check.
+All four runs pass (``make model`` with Rumur 2025.02.02, one thread, on the RTL of
+commit 9af3878). The whole target, with the fifteen fault runs, takes 5 min 41 s, and
+every fault stops on its check. About half of the pipeline model's time goes to its
+liveness checks. With one entry no fill can be blocked, because the held entry is
+the only one and no other line can take it meanwhile. That run therefore leaves out
+the three covers of blocked fills, since Rumur checks liveness only in a run whose
+covers are all reached.
 
 Rules found
 ~~~~~~~~~~~
@@ -854,8 +912,22 @@ The design follows each of these, and each one has a fault run:
 * The allocator keeps off the fill's bank for the write edge.
 * Miss and retry answers never wait in the slice's response buffer. A park answer
   held there by a run of intake writes can outlive its entry's next generation.
+  The entry hold below covers this too, because an entry is not handed out again
+  before the slot's next answer. The pipeline model with only this rule off passes
+  (601,509 states, 354 s, over the time limit and not part of ``make model``), so
+  its fault run switches the hold and the reread check off as well.
 * The minimum core reset outlasts every fill of a miss sent before it. Otherwise an
   old fill matches a new entry for the same line and sets it valid with old data.
+* A stored fill holds its place until every ray that it woke has been answered
+  again, and a fill of another line for that place is blocked, with the fill
+  written in the same cycle counted as holding already. Without it, a ray woken by
+  the fill of A is compared after the fill of B and misses.
+* A freed entry is held, and not handed out as a new entry, until its count is
+  zero. Handed out earlier, it takes another line while it still holds its place,
+  and the place then keeps the wrong line.
+* A blocked fill marks its entry unsent, so that its miss goes north again.
+  Otherwise the entry stays busy with nothing on its way to free it, and its rays
+  stay parked.
 
 Timing facts that the message model assumes and the pipeline model confirms: an
 answer reaches its slot three edges after stage T, long before its entry can fill
@@ -865,16 +937,24 @@ its wake, so the generation bit never decides anything there (the pipeline model
 passes without it). It is kept, because the message model, whose orders are free,
 fails without it.
 
-A woken ray can lose its line to a fill of another line in the same set before it
-reads it again. The wake leaves on the fill's edge F and the ray's new request is
-compared at F + 6 at the earliest, and any such fill in between evicts the line.
-The ray then misses and parks again, so nothing is lost and nothing stale is read,
-and every parked ray can still be woken from every state. The models do not show
-that a given ray eventually reads its line, because their fills are untimed: two
-rays that evict each other's lines forever form a cycle of the model. Each round of
-that cycle needs the L1 to return a line before the other ray's request is
-compared, so it needs matching delays every time. We take no measure against it,
-and the testbench counts the rereads that miss.
+With the hold, a ray woken by a stored fill finds its line at its next request in
+every order and timing of fills that the pipeline model allows, unless an
+invalidate or a core reset comes first. A blocked fill leaves its rays parked on a
+busy entry whose miss goes north again, and a place is held only until the last ray
+that its fill woke has been answered. So each ray that a stored fill wakes is
+answered a hit on its next request, and a woken ray no longer loses its line to the
+fill of another line of its place. The message model has no hold, and its reread fault shows that without one a woken ray can lose its
+line to a fill of another line of its place.
+
+Rumur's liveness check asks whether, from every state reached, some path leads to a
+state with the property. It finds a ray that can never be woken again or an entry
+that can never be released, for example a count that never returns to zero (seen
+on a copy of the pipeline model whose count is never taken off). It cannot show
+that a parked ray is woken on every path, because Rumur has no fairness. The
+model's slices may hold a woken ray back and its L1 may return fills in one order
+for ever, and such a cycle of states is no error to it. That every ray reads its
+line in the end therefore rests on the reread check together with slices and an L1
+that go on answering, and is not checked by itself.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -899,14 +979,16 @@ pipeline: join a closing entry      Slice 1 takes entry 0 for A (E5). Slice 0's 
                                     granted at E8 as the fill loads. Its compare matches entry 0,
                                     the fill writes at E9 and frees it, and the decision joins entry
                                     0 with its new generation. Slice 0 takes the wake at E11 and
-                                    parks at E12 on a free entry.
+                                    parks at E12 on an entry that is no longer busy.
 pipeline: no follow bypass          Slices 1 and 0 ask for A at E1 and E2. Slice 1 takes entry 0 at
                                     E5, slice 0's compare did not see it, and slice 0 takes entry 1
                                     for A at E6.
-pipeline: park answer buffered      Slice 1's park answer for entry 0 generation 0 is held by intake
-                                    writes from E7. A fills at E9, and slice 0 takes entry 0 again
-                                    for B at E10. When B's fill writes at E14 the held answer still
-                                    names generation 0.
+pipeline: park answer buffered      With the hold off. Slices 1 and 0 take entries 0 and 1 for A and
+                                    B at E5 and E6, and slice 1's park answer is held by intake
+                                    writes from E7. A and B fill at E9 and E10. Slice 0's new request
+                                    for B follows an invalidate at E15 and takes entry 0 at E17.
+                                    When B's fill writes at E21 the held answer still names
+                                    generation 0.
 pipeline: stale bit read at load    The invalidate and the fill register load fall on E8. The fill
                                     writes at E9 with the stale bit read before E8 and sets valid.
 pipeline: fill beats invalidate     The fill register loads at E8, and the invalidate falls on the
@@ -916,9 +998,18 @@ pipeline: short reset               A is at the L1 at E7, core reset from E8 to 
                                     again and given entry 0 at E14 as the old fill loads. The
                                     fill's match taken at the pins found no entry, and at its write
                                     entry 0 holds A.
-both: reread loses its line         Slice 1 misses A (entry 0), slice 0 misses B (entry 1). A writes
+both: reread without a hold         Slice 1 misses A (entry 0), slice 0 misses B (entry 1). A writes
                                     at E9 and slice 1 takes the wake at E11. B's fill writes at E13,
                                     and slice 1's new request is compared at E15 and misses.
+pipeline: held entry handed out     Slices 1 and 0 take entries 0 and 1 for A and B at E5 and E6,
+                                    and an invalidate at E6 makes entry 0 stale. B writes at E10 and
+                                    holds its place for slice 0. The stale fill of A frees entry 0
+                                    at E11 and wakes slice 1, whose new request misses, and at E18
+                                    it is given entry 1 while that place still keeps B.
+pipeline: blocked fill not resent   Slices 1 and 0 take entries 0 and 1 for A and B at E5 and E6. A
+                                    writes at E9, and B's fill reaches the pins in that cycle and is
+                                    blocked. From E10 entry 1 is busy with no miss or fill of B on
+                                    its way.
 ==================================  ================================================================
 
 The testbench's misses_invalidate, intake_burst and reset_core runs drive these
@@ -930,12 +1021,16 @@ What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 One ray slot per slice, so no queue reordering, no choice within the queue window
-and no full response buffer in the pipeline model. One bank and one set, so no
-bank selection, no late change and no grant spacing for ``BOX_LANES`` = 2. One or
-two miss entries instead of eight. No back-pressure on the miss register. An
-untimed L1 that answers in any order. Node data reduced to an age flag. The register
-port and its synchronizers (an invalidate is a pulse on a ``clk`` edge), the
-register-port reset, leaf requests and tmax updates.
+and no full response buffer in the pipeline model. The slice drops a hit answer
+that still finds the ray-record port taken at the edge after it arrived, and the ray
+asks again. The pipeline model keeps such an answer in the buffer instead, so its
+reread check does not cover the request that follows a drop. One bank and one set, so no
+bank selection, no late change, one reserve entry instead of one per bank and no
+grant spacing for ``BOX_LANES`` = 2. One or two miss entries instead of eight. No
+back-pressure on the miss register. An untimed L1 that answers in any order. Node
+data reduced to an age flag. The register port and its synchronizers (an invalidate
+is a pulse on a ``clk`` edge), the register-port reset, leaf requests and tmax
+updates.
 
 
 RTL freeze

@@ -15,10 +15,13 @@ const
   INVALIDATE_BEATS_FILL: true;
   PARK_SKIPS_BUFFER: true;
   RESET_OUTLASTS_FILLS: true;
+  HOLD_PLACE: true;
+  HOLD_ENTRY: true;
+  RESEND_BLOCKED: true;
 
-  -- forward-progress question: a woken ray must find its line
+  -- forward progress: a ray woken by a stored fill must find its line
   SOFTWARE_EVENTS: true;
-  REREAD_MUST_HIT: false;
+  REREAD_MUST_HIT: true;
 
 type
   slice_t: 0..SLICE_COUNT-1;
@@ -27,6 +30,7 @@ type
   generation_t: 0..1;
   choice_t: 0..2;
   event_t: 0..3;
+  count_t: 0..SLICE_COUNT;
 
   slot_state_t: enum {IDLE, SEND, WAIT, PARKED};
 
@@ -77,10 +81,12 @@ type
     entry: entry_t;
   end;
 
+  -- stored: the fill was written and no invalidate has come since
   wake_t: record
     valid: boolean;
     entry: entry_t;
     generation: generation_t;
+    stored: boolean;
   end;
 
   fill_t: record
@@ -90,6 +96,7 @@ type
     matched: boolean;
     entry: entry_t;
     stale: boolean;
+    blocked: boolean;
   end;
 
   north_t: record
@@ -98,11 +105,21 @@ type
     fresh: boolean;
   end;
 
+  -- resent: model only, for the covers
   miss_entry_t: record
     busy: boolean;
     line: line_t;
     stale: boolean;
     generation: generation_t;
+    unsent: boolean;
+    held: boolean;
+    place: boolean;
+    resent: boolean;
+  end;
+
+  miss_record_t: record
+    valid: boolean;
+    entry: entry_t;
   end;
 
 var
@@ -127,6 +144,13 @@ var
   set_line: line_t;
   set_fresh: boolean;
   entry: array [entry_t] of miss_entry_t;
+  reserve_valid: boolean;
+  reserve: entry_t;
+  send_from: entry_t;
+
+  -- miss answers by slot and parked rays by entry
+  miss_record: array [slice_t] of miss_record_t;
+  count: array [entry_t] of count_t;
 
   -- north: miss register, L1 and fill register
   north: north_t;
@@ -159,6 +183,7 @@ begin
   w.valid := false;
   undefine w.entry;
   undefine w.generation;
+  w.stored := false;
 end;
 
 procedure ClearLookup(var l: lookup_t);
@@ -195,6 +220,7 @@ begin
   f.matched := false;
   undefine f.entry;
   undefine f.stale;
+  f.blocked := false;
 end;
 
 procedure ClearNorth(var n: north_t);
@@ -218,6 +244,16 @@ begin
   entry[e].busy := false;
   undefine entry[e].line;
   entry[e].stale := false;
+  entry[e].unsent := false;
+  entry[e].held := false;
+  entry[e].place := false;
+  entry[e].resent := false;
+end;
+
+procedure ClearRecord(s: slice_t);
+begin
+  miss_record[s].valid := false;
+  undefine miss_record[s].entry;
 end;
 
 procedure ClearSet();
@@ -240,6 +276,7 @@ begin
     ClearWake(wake_in[s]);
     ClearRequest(queue[s]);
     ClearAnswer(output[s]);
+    ClearRecord(s);
   end;
   ClearLookup(lookup);
   ClearCompare(compare);
@@ -249,7 +286,11 @@ begin
   for e: entry_t do
     ClearEntry(e);
     entry[e].generation := 0;
+    count[e] := 0;
   end;
+  reserve_valid := false;
+  undefine reserve;
+  send_from := 0;
   ClearNorth(north);
   ClearFill(fill);
 end;
@@ -282,14 +323,31 @@ begin
   return ENTRY_COUNT;
 end;
 
-function FreeEntry(): 0..ENTRY_COUNT;
+function Records(e: entry_t): count_t;
+var
+  n: count_t;
 begin
-  for e: entry_t do
-    if !entry[e].busy then
-      return e;
+  n := 0;
+  for s: slice_t do
+    if miss_record[s].valid then
+      if miss_record[s].entry = e then
+        n := n + 1;
+      endif;
     endif;
   end;
-  return ENTRY_COUNT;
+  return n;
+end;
+
+function PlaceHeld(l: line_t): boolean;
+begin
+  for e: entry_t do
+    if entry[e].place then
+      if entry[e].line != l then
+        return true;
+      endif;
+    endif;
+  end;
+  return false;
 end;
 
 function Names(a: answer_t; e: entry_t; g: generation_t): boolean;
@@ -349,7 +407,7 @@ begin
       if GENERATION_BIT then
         assert slot[s].generation = w.generation "wake of an older generation reaches a parked slot";
       endif;
-      Resend(s, true);
+      Resend(s, w.stored);
     endif;
   endif;
 end;
@@ -370,7 +428,7 @@ begin
       assert woken_generation[s][a.entry] != a.generation "park answer arrives after its wake";
     endif;
     if GENERATION_BIT & woken_generation[s][a.entry] = a.generation then
-      Resend(s, true);
+      Resend(s, false);
     else
       slot[s].state := PARKED;
       slot[s].entry := a.entry;
@@ -436,7 +494,13 @@ var
   decision: answer_t;
   fill_entry: 0..ENTRY_COUNT;
   fill_stale: boolean;
+  fill_blocked: boolean;
   sram_written: boolean;
+  release: array [entry_t] of boolean;
+  need: boolean;
+  next_reserve_valid: boolean;
+  next_reserve: entry_t;
+  sent: 0..ENTRY_COUNT;
   found: 0..ENTRY_COUNT;
   l: line_t;
   s: slice_t;
@@ -478,9 +542,16 @@ begin
     return;
   endif;
 
-  -- fill write: both SRAMs, tag, valid flop, entry freed and wake sent
+  -- held entries whose woken rays have all read again
+  for e: entry_t do
+    release[e] := entry[e].held & count[e] = 0;
+  end;
+
+  -- fill write: both SRAMs, tag, valid flop, entry freed and wake sent,
+  -- or nothing at all for a fill blocked at the pins
   ClearWake(next_wake);
   sram_written := false;
+  fill_blocked := false;
   if fill.valid then
     if MATCH_AT_LOAD then
       if fill.matched then
@@ -503,15 +574,22 @@ begin
     else
       fill_entry := ENTRY_COUNT;
     endif;
-    cover "fill of a stale entry" fill_entry != ENTRY_COUNT & fill_stale;
+    cover "fill of a stale entry" fill_entry != ENTRY_COUNT & fill_stale & !fill.blocked;
     if fill_entry != ENTRY_COUNT then
-      assert !AnswerNames(fill_entry, 1 - entry[fill_entry].generation) "an answer outlives its entry's next generation";
-      if !fill_stale then
-        sram_written := true;
+      if fill.blocked then
+        cover "fill blocked by a held place" true;
+        fill_blocked := true;
+      else
+        assert !AnswerNames(fill_entry, 1 - entry[fill_entry].generation) "an answer outlives its entry's next generation";
+        if !fill_stale then
+          cover "resent miss filled and stored" entry[fill_entry].resent;
+          sram_written := true;
+        endif;
+        next_wake.valid := true;
+        next_wake.entry := fill_entry;
+        next_wake.generation := entry[fill_entry].generation;
+        next_wake.stored := !fill_stale;
       endif;
-      next_wake.valid := true;
-      next_wake.entry := fill_entry;
-      next_wake.generation := entry[fill_entry].generation;
     endif;
   endif;
   assert !(sram_written & grant != 0) "fill write and tag read in one bank on one edge";
@@ -519,6 +597,7 @@ begin
   -- miss decision on stage T, written with the answer register
   ClearAnswer(decision);
   ClearAllocation(next_allocation);
+  need := false;
   if compare.valid then
     decision.valid := true;
     if compare.hit then
@@ -536,8 +615,11 @@ begin
         cover "request follows an allocation for its line" true;
         found := allocation.entry;
       else
-        found := FreeEntry();
-        if found != ENTRY_COUNT then
+        need := true;
+        cover "held entry refuses a new miss"
+          !reserve_valid & exists e: entry_t do entry[e].held end;
+        if reserve_valid then
+          found := reserve;
           next_allocation.valid := true;
           next_allocation.entry := found;
         endif;
@@ -552,6 +634,21 @@ begin
     endif;
   endif;
 
+  -- reserve refill from the entries neither busy, held nor the reserve
+  if !reserve_valid | need then
+    next_reserve_valid := false;
+    for e: entry_t do
+      if !next_reserve_valid & !entry[e].busy & !(HOLD_ENTRY & entry[e].held)
+         & !(reserve_valid & reserve = e) then
+        next_reserve_valid := true;
+        next_reserve := e;
+      endif;
+    end;
+  else
+    next_reserve_valid := true;
+    next_reserve := reserve;
+  endif;
+
   -- compare: tag, valid flop and miss match, registered as stage T
   ClearCompare(next_compare);
   if lookup.valid then
@@ -562,6 +659,7 @@ begin
     if REREAD_MUST_HIT & lookup.woken then
       assert Holds(l) "woken ray lost its line before rereading it";
     endif;
+    cover "woken ray reads its line" lookup.woken & Holds(l);
     next_compare.hit := Holds(l);
     if Holds(l) then
       assert lookup.old_ok | set_fresh "hit on a line fetched before the request's invalidate";
@@ -596,7 +694,7 @@ begin
     endif;
   end;
 
-  -- miss register, one entry per cycle, and L1 acceptance
+  -- miss register, round robin over unsent entries, and L1 acceptance
   if north.valid then
     if !l1_pending[north.line] then
       l1_fresh[north.line] := north.fresh;
@@ -604,13 +702,25 @@ begin
     l1_pending[north.line] := true;
   endif;
   ClearNorth(next_north);
-  if allocation.valid then
+  sent := ENTRY_COUNT;
+  for e: entry_t do
+    if sent = ENTRY_COUNT & entry[e].unsent & e >= send_from then
+      sent := e;
+    endif;
+  end;
+  for e: entry_t do
+    if sent = ENTRY_COUNT & entry[e].unsent then
+      sent := e;
+    endif;
+  end;
+  if sent != ENTRY_COUNT then
+    cover "blocked miss sent north again" entry[sent].resent;
     next_north.valid := true;
-    next_north.line := entry[allocation.entry].line;
+    next_north.line := entry[sent].line;
     next_north.fresh := true;
   endif;
 
-  -- fill register
+  -- fill register, with its match and block taken at the pins
   ClearFill(next_fill);
   if arrival != 0 then
     next_fill.valid := true;
@@ -618,12 +728,20 @@ begin
     next_fill.fresh := l1_fresh[arrival - 1];
     l1_pending[arrival - 1] := false;
     undefine l1_fresh[arrival - 1];
-    if MATCH_AT_LOAD | !STALE_READ_AT_WRITE then
-      found := MatchingEntry(next_fill.line);
-      if found != ENTRY_COUNT then
+    found := MatchingEntry(next_fill.line);
+    if found != ENTRY_COUNT then
+      if MATCH_AT_LOAD | !STALE_READ_AT_WRITE then
         next_fill.matched := true;
         next_fill.entry := found;
         next_fill.stale := entry[found].stale;
+      endif;
+      -- The fill written now holds its place from this edge on, so it counts already.
+      if HOLD_PLACE & !entry[found].stale then
+        if PlaceHeld(next_fill.line) then
+          next_fill.blocked := true;
+        elsif sram_written then
+          next_fill.blocked := fill.line != next_fill.line;
+        endif;
       endif;
     endif;
   endif;
@@ -683,21 +801,63 @@ begin
     endif;
   end;
 
+  -- reread bookkeeping on the answer copies: the slot's next answer counts off
+  for x: slice_t do
+    if output[x].valid then
+      if miss_record[x].valid then
+        count[miss_record[x].entry] := count[miss_record[x].entry] - 1;
+      endif;
+      if output[x].kind = MISS then
+        miss_record[x].valid := true;
+        miss_record[x].entry := output[x].entry;
+        count[output[x].entry] := count[output[x].entry] + 1;
+      else
+        ClearRecord(x);
+      endif;
+    endif;
+  end;
+
   -- table writes of this edge
+  for e: entry_t do
+    if release[e] then
+      entry[e].held := false;
+      entry[e].place := false;
+      if !entry[e].busy then
+        undefine entry[e].line;
+      endif;
+    endif;
+  end;
+  if sent != ENTRY_COUNT then
+    entry[sent].unsent := false;
+    send_from := (sent + 1) % ENTRY_COUNT;
+  endif;
+  if fill_blocked then
+    entry[fill_entry].unsent := RESEND_BLOCKED;
+    entry[fill_entry].resent := true;
+  endif;
   if next_wake.valid then
     if sram_written then
       set_line := fill.line;
       set_fresh := fill.fresh;
       set_valid := true;
     endif;
-    entry[next_wake.entry].generation := 1 - entry[next_wake.entry].generation;
-    ClearEntry(next_wake.entry);
+    found := next_wake.entry;
+    entry[found].generation := 1 - entry[found].generation;
+    entry[found].busy := false;
+    entry[found].stale := false;
+    entry[found].resent := false;
+    entry[found].held := true;
+    entry[found].place := HOLD_PLACE & sram_written;
+    if !entry[found].place then
+      undefine entry[found].line;
+    endif;
   endif;
 
   cover "invalidate and fill write on one edge" invalidate & sram_written;
   cover "invalidate with a miss pending" invalidate & exists e: entry_t do entry[e].busy end;
 
   -- An entry allocated on the invalidate edge sends its miss after it, so it is not stale.
+  -- Rays woken before the invalidate may miss on their reread, so they lose the check.
   if invalidate then
     if !sram_written | INVALIDATE_BEATS_FILL then
       ClearSet();
@@ -720,6 +880,14 @@ begin
     if next_fill.valid then
       next_fill.fresh := false;
     endif;
+    for x: slice_t do
+      slot[x].woken := false;
+      request[x].woken := false;
+      queue[x].woken := false;
+      wake_in[x].stored := false;
+    end;
+    next_lookup.woken := false;
+    next_wake.stored := false;
   endif;
 
   if next_allocation.valid then
@@ -727,6 +895,13 @@ begin
     entry[found].busy := true;
     entry[found].line := compare.line;
     entry[found].stale := false;
+    entry[found].unsent := true;
+  endif;
+  reserve_valid := next_reserve_valid;
+  if next_reserve_valid then
+    reserve := next_reserve;
+  else
+    undefine reserve;
   endif;
 
   lookup := next_lookup;
@@ -752,13 +927,43 @@ invariant "one miss entry per line"
 invariant "a valid line was fetched after the last invalidate or reset"
   !set_valid | set_fresh;
 
+invariant "every busy entry has its fill due"
+  forall e: entry_t do
+    !entry[e].busy
+    | entry[e].unsent
+    | (north.valid & north.line = entry[e].line)
+    | l1_pending[entry[e].line]
+    | (fill.valid & fill.line = entry[e].line)
+  end;
+
 -- forward progress
 invariant "a parked ray has its wake due"
   forall s: slice_t do
     slot[s].state != PARKED | WakeDue(s)
   end;
 
+invariant "a parked ray is counted on its entry"
+  forall s: slice_t do
+    slot[s].state != PARKED
+    | (miss_record[s].valid & miss_record[s].entry = slot[s].entry)
+  end;
+
+invariant "an entry's count is its number of recorded slots"
+  forall e: entry_t do
+    count[e] = Records(e)
+  end;
+
+invariant "a held place keeps its line"
+  forall e: entry_t do
+    !entry[e].place | !set_valid | set_line = entry[e].line
+  end;
+
 ruleset s: slice_t do
   liveness "a parked ray is woken"
     slot[s].state != PARKED;
+end;
+
+ruleset e: entry_t do
+  liveness "a held entry is released"
+    !entry[e].held;
 end;

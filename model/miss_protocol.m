@@ -12,7 +12,7 @@ const
   STALE_FILL_WRITES_NOTHING: true;
   RESET_OUTLASTS_FILLS: true;
 
-  -- forward-progress question: a woken ray must find its line
+  -- No hold here, so a woken ray can lose its line before its reread.
   SOFTWARE_EVENTS: true;
   REREAD_MUST_HIT: false;
 
