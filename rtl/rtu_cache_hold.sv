@@ -38,6 +38,8 @@ module rtu_cache_hold
   logic [SLICES-1:0][ENTRY_W-1:0] slice_entry;
   logic [SLICES-1:0] old_valid;
   logic [SLICES-1:0][ENTRY_W-1:0] old_entry;
+  logic [SLICES-1:0][MISS_ENTRIES-1:0] counted;
+  logic [SLICES-1:0][MISS_ENTRIES-1:0] counted_off;
 
   logic [SLICES-1:0][SLOTS-1:0] record_valid;
   logic [ENTRY_W-1:0] record_entry [SLICES][SLOTS];
@@ -103,6 +105,23 @@ module rtu_cache_hold
   end
 
   // parked rays per entry
+  // The count takes the records' changes a cycle later, off the record read. A
+  // held entry gets no more answers, and its rays' rereads come long after its
+  // fill, so the delay only holds places a cycle longer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      counted <= '0;
+      counted_off <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int e = 0; e < MISS_ENTRIES; e++) begin
+          counted[s][e] <= slice_valid[s] && slice_miss[s] && slice_entry[s] == ENTRY_W'(e);
+          counted_off[s][e] <= old_valid[s] && old_entry[s] == ENTRY_W'(e);
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int e = 0; e < MISS_ENTRIES; e++) begin
@@ -113,8 +132,7 @@ module rtu_cache_hold
         logic [COUNT_W-1:0] next;
         next = count[e];
         for (int s = 0; s < SLICES; s++) begin
-          next = next + COUNT_W'(slice_valid[s] && slice_miss[s] && slice_entry[s] == ENTRY_W'(e))
-                      - COUNT_W'(old_valid[s] && old_entry[s] == ENTRY_W'(e));
+          next = next + COUNT_W'(counted[s][e]) - COUNT_W'(counted_off[s][e]);
         end
         count[e] <= next;
       end
