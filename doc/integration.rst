@@ -254,6 +254,9 @@ L1
   ``fill_valid`` high for one cycle each. They cannot be held off.
 * ``miss_ready`` may be held low for any time. At most eight misses are
   outstanding.
+* A line can be requested again right after its fill, with no eviction between,
+  when the fill found its place held by another line (*Fairmont-RTU interface*,
+  section The node cache at the ports). The second miss is answered like any other.
 * Node data must be current when the L1 reads it for a miss. The unit does not
   snoop, so software invalidates the node cache after changing the tree.
 
@@ -263,8 +266,8 @@ Triangle unit
 * It must answer every leaf request with exactly one tmax update, on the lane
   that carried the request, in any order and after any delay. An update without a
   hit still has to be sent, because it is the leaf's completion.
-* ``tmax_ready`` can stay low for long stretches, for example while a slice's
-  update queue is full and throughout a core reset.
+* ``tmax_ready`` is low throughout a core reset and while a slice's update queue is
+  full. *Fairmont-RTU interface*, section Transfers, bounds how long.
 * Across a core reset of the unit alone, the triangle unit is either reset with it,
   or it returns or discards every leaf request that it accepted before the reset
   before the dispatcher reuses any ray ID that was in flight at the reset. An old

@@ -115,7 +115,7 @@ through the partitions, and the top gates both of their ends with ``scan_en``, s
 ``scan_out[19:0]`` is 0 while ``scan_en`` is low. The flow stitches chains 20 and 21
 into the top's netlist, so the RTL drives ``scan_out[21:20]`` with 0 and ignores
 ``scan_in[21:20]``. After a write, ``reg_rdata`` holds the register's value from before the
-write.
+write's last performance (see Resets for a write performed twice).
 
 
 Transfers
@@ -128,12 +128,15 @@ of the sender on the inputs, although the unit looks only at the edges where bot
 high. The unit's own readies (``ray_in_ready``, ``tmax_ready``) are flops that do not
 look at the valid and can fall without a transfer.
 
-* ``ray_in_ready`` reserves a free slot one cycle ahead. It stays high for
-  back-to-back transfers while free slots remain, and it is low while every slot is
-  busy or reserved. A slot is freed when its completion leaves its slice, which comes
-  before the completion's transfer, by any number of cycles while ``done_ready`` is
-  low. Counted at the pins, up to 265 rays can therefore be in flight, the 256 slots
-  and at most nine completions on their way to ``done_valid``.
+* ``ray_in_ready`` reserves a free slot one cycle ahead. A ray is in flight from its
+  transfer to its completion's transfer. While rays transfer at consecutive edges,
+  ``ray_in_ready`` stays high as long as fewer than 256 rays are in flight after each
+  transfer. A reservation that finds no ray is returned two edges later, so a ray
+  offered while fewer than 256 rays are in flight transfers at the latest at the
+  third edge at which it is offered. A slot is freed when its completion leaves its
+  slice, which comes before the completion's transfer, by any number of cycles while
+  ``done_ready`` is low. Up to 265 rays can therefore be in flight, the 256 slots and
+  at most nine completions on their way to ``done_valid``.
 * While every slice has a free slot, successive rays go to slices 0, 1, 2 and 3 in
   turn, so their leaf requests use lanes 0, 0, 1 and 1. A slice without a free slot
   is skipped. The first ray after a core reset goes to slice 0. Within its slice a
@@ -141,7 +144,10 @@ look at the valid and can fall without a transfer.
 * The leaf lanes are independent. Every leaf request of one ray leaves on the lane
   of its slice.
 * ``tmax_ready`` is high only while every slice has room in its update queue, and
-  both bits are the same. The unit finds a ray by ``tmax_ray_id`` alone and accepts
+  both bits are the same. Outside a core reset, it is high again at most 70 cycles
+  after it falls when no ray is transferred meanwhile. Rays transferred meanwhile can
+  keep it low longer, because their intake writes take the slice's ray-record port
+  first. The unit finds a ray by ``tmax_ray_id`` alone and accepts
   an update on either lane. *Fairmont-RTU integration notes* still ask the triangle
   unit to answer on the lane of the request.
 * ``fill_valid`` has no ready. Every cycle with ``fill_valid`` high is one fill, and
@@ -169,8 +175,8 @@ Ordering and counts
 Rays and completions:
 
 * Every accepted ray produces exactly one completion, unless a core reset comes
-  first. Completions leave in any order, and a ray accepted later can complete
-  first.
+  first. This holds for every legal order and delay of fills. Completions leave in
+  any order, and a ray accepted later can complete first.
 * A ray's completion leaves only after the unit has accepted the tmax update of
   every leaf request that the ray sent, and has applied every one with the hit bit.
 
@@ -187,22 +193,28 @@ Leaf requests and tmax updates:
   leave tmax unchanged. An update without ``tmax_hit`` only closes its leaf request.
 * ``leaf_tmax`` is the ray's tmax in force when its node was read. It equals the
   ray's first tmax or the value of one of its earlier updates with ``tmax_hit``, and
-  it never rises from one of the ray's leaf requests to the next. Updates that are
-  still on their way need not be in it.
+  it never rises from one of the ray's leaf requests to the next. How soon an
+  accepted update shows in ``leaf_tmax`` is free, because a leaf request can wait at
+  its lane for any time after its node was read.
 * The leaves requested for a ray lie within those that the reference traversal
-  requests when tmax is never lowered, and include every leaf whose box the ray
-  enters at or before its closest hit. A leaf child of a node is requested at most
-  once per ray.
+  requests when tmax is never lowered, and include every leaf that the reference
+  traversal requests with tmax fixed at the ray's final value. A leaf child of a node
+  is requested at most once per ray.
 
 Misses and fills:
 
-* At most one miss is outstanding for a line, from its transfer until its fill, and
-  at most eight in all. Each bank holds one free miss entry in reserve, so fewer than
-  eight can be outstanding when the misses crowd into one bank. While misses wait in
-  every bank and no fill returns, all eight entries are used.
+* A miss is pending from the cycle the unit allocates it, which comes before its
+  transfer, until its fill. At most one miss is outstanding for a line, from its
+  transfer until its fill, and at most eight in all. Each bank holds one free miss
+  entry in reserve, so fewer than eight can be outstanding when the misses crowd into
+  one bank. While misses wait in every bank and no fill returns, all eight entries
+  are used.
 * Miss transfers leave in any order, whatever the order of the rays' requests.
 * Every miss must be answered by exactly one fill of the same line, in any order. A
-  fill for a line without an outstanding miss is dropped.
+  fill for a line without a pending miss is dropped.
+* A miss that is sent again because its fill found its place held (see The node
+  cache at the ports) is a miss like any other. It is transferred, needs a fill of
+  its own and counts in CACHE_MISSES.
 
 
 The node cache at the ports
@@ -211,16 +223,25 @@ The node cache at the ports
 The cache is direct mapped with 256 lines of 64 bytes. A line's place in it is given
 by its line-address bits [7:0], and the tag is bits [25:8]. Two lines evict each
 other exactly when their bits [7:0] are equal. A bench can track which lines are
-held, with these rules:
+present, with these rules:
 
 * A line is stored at the second edge after its fill at the pins, unless its miss
-  was stale (see Collisions). From then on it is held.
-* It is evicted when another line with the same bits [7:0] is stored, by an
-  INVALIDATE write and by a core reset. A stale fill, and a fill without an
-  outstanding miss, evict nothing.
-* The unit sends a miss for a line only when a request found it not held. So between
-  the stored fill of a line and a later miss transfer of it, one of the three
-  evictions has happened.
+  was stale (see Collisions) or another line holds its place. From then on it is
+  present.
+* A stored line holds its place until every ray that its fill woke has requested it
+  again. Without an INVALIDATE or a core reset, every such ray reads the line at its
+  next request. An INVALIDATE does not end the hold, and a core reset does.
+* A fill of another line for a held place, unless its miss is stale, is not stored
+  and wakes no ray. Its miss is sent north again, so the same line is
+  transferred as a miss a second time with no eviction between, and its rays go on
+  after the fill of that second miss. The ports do not show when the woken rays ask
+  again, so a bench learns that a fill was not stored from this second miss.
+* A present line is evicted when another line with the same bits [7:0] is stored, by
+  an INVALIDATE write and by a core reset. A stale fill, a fill for a held place and
+  a fill without a pending miss evict nothing.
+* The unit sends a miss for a line only when a request found it not present, or again
+  for a fill that found its place held. So between the stored fill of a line and a
+  later miss transfer of it, one of the three evictions has happened.
 
 Within a place, the bank is chosen by ``rtu_bank_select`` and the index in the bank
 is bits [7:2]. The frozen design takes the bank from bits [1:0]. The late change will
@@ -252,12 +273,15 @@ cache request to the box tester, on a hit       7          6, or 7 when the answ
 The testbench's latency run measures these pin-to-pin latencies on single rays in an
 idle unit (L1 latency 30 cycles, triangle unit 5 cycles), sending each kind of ray to
 every slice in turn, and checks that two passes agree. They include the traversal
-itself, so they describe the design as built and are not limits. A ray sent to slice
-2 or 3 takes one cycle more from its transfer than one sent to slice 0 or 1.
+itself, so they describe the design as built and are not limits. Each figure counts
+the cycles from the input's transfer (for a fill, the edge that samples
+``fill_valid`` high) to the edge at which the output's valid rises. The output's
+transfer follows at the next edge with its ready high. A ray sent to slice 2 or 3
+takes one cycle more from its transfer than one sent to slice 0 or 1.
 
 =================================================  ===========================
-from, to                                           cycles (slices 0 and 1 / 2
-                                                   and 3)
+from, to                                           cycles to the output's valid
+                                                   (slices 0 and 1 / 2 and 3)
 =================================================  ===========================
 ray transfer to its ``miss_line`` transfer         12 / 13
 ray transfer to its leaf request, on a hit         33 / 34
@@ -333,7 +357,7 @@ The core takes ``rst_n`` into a register first. With E the first edge that sampl
 * Fills at E and up to R-1 are dropped. Whatever fills came before or during the
   reset, the cache is empty after it, so the L1 must not answer a miss from before
   the reset after R (*Fairmont-RTU integration notes*, L1).
-* ``ray_in_ready`` can rise after R+1, so the first ray can transfer at R+2. A ray
+* ``ray_in_ready`` rises after R+1, so the first ray can transfer at R+2. A ray
   offered at R+1 waits. ``tmax_ready`` rises after R+3.
 
 A register access that meets a core reset is completed once, as Collisions gives. A
@@ -343,10 +367,11 @@ it within 9 ``reg_clk`` edges of R, the first being the edge after R.
 ``reg_rst_n`` lowers ``reg_ack`` at the first ``reg_clk`` edge that samples it low,
 and abandons a transfer in flight without ``reg_ack``. The core may or may not have
 performed that access. If ``reg_req`` is still high when the reset ends, the access
-is started again and performed, perhaps a second time, and acknowledged once. Every
-register access is harmless to repeat. An access started right after the reset is
-sampled at the next edge and waits only until the core has dropped its acknowledge of
-an access that the reset cut.
+is started again and performed, perhaps a second time, and acknowledged once.
+``reg_ack`` then rises at most 6 ``reg_clk`` edges after the first edge that samples
+``reg_rst_n`` high. Every register access is harmless to repeat. An access started
+right after the reset is sampled at the next edge and keeps the 6-edge bound of
+Transfers, counted from that edge.
 
 Both resets together leave the unit idle and the port ready for a new access once
 both have ended.
@@ -370,7 +395,7 @@ two rays, in one slice or two, ask for one line        One miss transfer while i
 request meets the fill of its line                     A request that read the tag before the fill wrote
                                                        it is answered retry inside the unit and hits on
                                                        its next try, unless the line has been evicted
-                                                       again. No second miss for the line.
+                                                       again. The request adds no miss for the line.
 request meets the fill of another line of its place    A lookup before the fill's write hits the old
                                                        line, one after it misses. Either way the ray
                                                        reads a line that the L1 returned.
@@ -382,7 +407,9 @@ new bank function of the late change                   Other requests meet in a 
                                                        The node cache at the ports).
 every miss entry busy, or the bank's reserve taken     The request is retried inside the unit until an
                                                        entry is free. Timing only.
-fill for a line without an outstanding miss            Dropped. The bank is held for one cycle.
+fill of another line into a held place                 Not stored, and its miss is sent again (see The
+                                                       node cache at the ports).
+fill for a line without a pending miss                 Dropped. The bank is held for one cycle.
 fill during ``rst_n``                                  Dropped.
 =====================================================  ====================================================
 
@@ -460,7 +487,7 @@ INVALIDATE write against rays in flight                Each node that such a ray
 INVALIDATE write against a pending miss                The miss turns stale. Its fill still lets its
                                                        rays go on but stores nothing, and they miss
                                                        again.
-INVALIDATE and a fill's write at one edge              The line is written but not held.
+INVALIDATE and a fill's write at one edge              The line is written but not present.
 ROOT write against rays in flight                      Not allowed. A ray that restarts after it goes to
                                                        the new root.
 DEPTH_OVERFLOW clear meets a new depth error           The bit stays set.
@@ -468,9 +495,10 @@ counter read meets its event                           The value of the cycle of
 =====================================================  ====================================================
 
 An INVALIDATE takes effect at one ``clk`` edge between the rise of ``reg_req`` and the
-rise of ``reg_ack`` of its write, and a miss is pending from the cycle the unit
-allocates it, which comes before its transfer. A bench that tracks held lines should
-therefore forget every line when the INVALIDATE write starts, and count no fill as
-stored whose miss was transferred before the write's ``reg_ack``. While ``miss_ready``
-holds misses back, up to eight misses transferred after ``reg_ack`` can be stale as
-well.
+rise of ``reg_ack`` of its write, and a miss is pending before its transfer (see
+Misses and fills). A bench that tracks present lines should therefore forget every
+line when the INVALIDATE write starts, and count no fill as stored whose miss was
+transferred before the write's ``reg_ack``. Misses leave the entries round robin, so
+stale misses can come among fresh ones after ``reg_ack``, but all of them are among
+the first 11 miss transfers after it: the three in the north port's queue and one
+turn over the eight entries.
