@@ -390,7 +390,7 @@ that its fill woke has read it:
   valid bit and the entry), and counted on its entry. The slot's next answer,
   whatever its status, is its reread, and it clears the record and takes one off
   that entry's count. This runs on copies of the answers registered one edge after
-  the answer register.
+  the answer register, and the counts take each record change one edge later.
 * A fill leaves its entry held. A held entry is not busy, so nothing joins it and
   no fill matches it, and it is not handed out as a new entry until its count is
   zero. A stored fill also holds its place (line bits [7:0]) until then.
@@ -836,7 +836,7 @@ taken at the fill pins, its write, the wake register, the slice's response buffe
 with the allocator kept off the fill's bank and no other stall or bypass than those
 described above. It also carries the hold of filled lines: the record of every miss
 answer and the count of each entry, kept from the copies of the answers one edge
-after the answer register, held entries and places, the reserve entry refilled from
+after the answer register with the counts one edge behind the records, held entries and places, the reserve entry refilled from
 entries that are neither busy nor held, and the miss register sending unsent
 entries round robin, blocked ones among them. The message model has no hold, since
 whether a woken ray still finds its line depends on when its request meets the next
@@ -877,12 +877,12 @@ model               miss entries        states   rules fired  time
 ==================  ==================  =======  ===========  ======
 message model       2                   189,916  965,545      4 s
 message model       1                   22,671   112,581      <1 s
-pipeline model      2                   344,517  1,954,589    211 s
-pipeline model      1                   22,859   137,378      11 s
+pipeline model      2                   433,445  2,587,965    276 s
+pipeline model      1                   26,427   163,210      13 s
 ==================  ==================  =======  ===========  ======
 
 All four runs pass (``make model`` with Rumur 2025.02.02, one thread, on the RTL of
-commit 9af3878). The whole target, with the fifteen fault runs, takes 5 min 41 s, and
+commit 473ba6f). The whole target, with the fifteen fault runs, takes 6 min 47 s, and
 every fault stops on its check. About half of the pipeline model's time goes to its
 liveness checks. With one entry no fill can be blocked, because the held entry is
 the only one and no other line can take it meanwhile. That run therefore leaves out

@@ -151,6 +151,8 @@ var
   -- miss answers by slot and parked rays by entry
   miss_record: array [slice_t] of miss_record_t;
   count: array [entry_t] of count_t;
+  counted: array [entry_t] of count_t;
+  counted_off: array [entry_t] of count_t;
 
   -- north: miss register, L1 and fill register
   north: north_t;
@@ -287,6 +289,8 @@ begin
     ClearEntry(e);
     entry[e].generation := 0;
     count[e] := 0;
+    counted[e] := 0;
+    counted_off[e] := 0;
   end;
   reserve_valid := false;
   undefine reserve;
@@ -801,16 +805,23 @@ begin
     endif;
   end;
 
+  -- the counts take the record changes of the edge before
+  for e: entry_t do
+    count[e] := count[e] + counted[e] - counted_off[e];
+    counted[e] := 0;
+    counted_off[e] := 0;
+  end;
+
   -- reread bookkeeping on the answer copies: the slot's next answer counts off
   for x: slice_t do
     if output[x].valid then
       if miss_record[x].valid then
-        count[miss_record[x].entry] := count[miss_record[x].entry] - 1;
+        counted_off[miss_record[x].entry] := counted_off[miss_record[x].entry] + 1;
       endif;
       if output[x].kind = MISS then
         miss_record[x].valid := true;
         miss_record[x].entry := output[x].entry;
-        count[output[x].entry] := count[output[x].entry] + 1;
+        counted[output[x].entry] := counted[output[x].entry] + 1;
       else
         ClearRecord(x);
       endif;
@@ -950,7 +961,7 @@ invariant "a parked ray is counted on its entry"
 
 invariant "an entry's count is its number of recorded slots"
   forall e: entry_t do
-    count[e] = Records(e)
+    count[e] + counted[e] - counted_off[e] = Records(e)
   end;
 
 invariant "a held place keeps its line"
