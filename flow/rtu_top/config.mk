@@ -61,14 +61,18 @@ export SCAN_CHAIN_CLOCKS = clk reg_clk
 # budgets at the slow corner, from their clock tree runs.
 export CLOCK_SRAM_MASTERS = rtu_slice rtu_node_cache
 export CLOCK_TRUNK_TCL = $(SCRIPTS)/clock_trunk_top.tcl
-export CLOCK_TRUNK_STEP = 150
+# A trunk buffer every 60 um keeps each stop's wire short, so that the trunk's
+# delay is mostly buffer delay and scales from SS to FF as the tap delays do.
+# At 150 um the north strip's long wire-bound branch was balanced at SS and
+# clocked 137 ps after its budget's reference at FF.
+export CLOCK_TRUNK_STEP = 60
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_DELAY_STEP = 26
 # A register further than this from the tap beside its trunk buffer gets a
 # tap of its own nearer to it. Leaf lane 0's handshake registers, 55 to 63
 # um from their tap, otherwise hung 44 to 52 um from their leaf drivers.
 export CLOCK_TAP_REACH = 50
-export CLOCK_PARTITION_INSERTION = rtu_slice 475 rtu_node_cache 464
+export CLOCK_PARTITION_INSERTION = rtu_slice 460 rtu_node_cache 464
 export CLOCK_SRAM_ADVANCE = 460
 export CLOCK_SRAM_REACH = 3
 # The tap delays are stacked BUFx4, which speed up more from SS to FF than
