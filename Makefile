@@ -11,6 +11,7 @@ all: cases
 cases:
 	python3 model/gen_cases.py
 	python3 model/plane_case.py
+	python3 model/place_case.py
 
 test-model:
 	python3 tests/test_model.py
@@ -34,6 +35,7 @@ ci-model:
 	python3 tests/test_model.py
 	python3 model/gen_cases.py
 	python3 model/plane_case.py
+	python3 model/place_case.py
 	git diff --exit-code --stat -- tests/cases
 
 # Bench, coverage and mutants of each level, after the cases are written.

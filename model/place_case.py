@@ -138,8 +138,8 @@ def write_case(name):
     if len({line % PLACES for line in lines}) != places:
         problems.append(f"the lines use {len({line % PLACES for line in lines})} places, expected {places}")
     if problems:
-        for line in problems:
-            print(f"{name}: {line}", file=sys.stderr)
+        for problem in problems:
+            print(f"{name}: {problem}", file=sys.stderr)
         raise SystemExit(f"{name}: the model check fails, no case written")
 
     entries, index_words = case_entries(analysis)

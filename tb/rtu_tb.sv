@@ -2434,11 +2434,76 @@ module rtu_tb;
     check_counters();
   endtask
 
+  // Shared places: every node line of a case sits in one cache place, or in sixteen, and the L1
+  // answers each miss after a fixed delay. Each phase starts from a core reset, the rays go in
+  // back to back, every answer is a miss, and then nothing more comes in. A woken ray that loses
+  // its line to the next fill of its place before it reads it again misses and parks again, and
+  // with a fixed latency the same order of fills can repeat for ever. Each ray must therefore
+  // complete within 1,000 cycles plus 10 per node visit of the reference traversal, counted from
+  // the last acceptance. That is about twice the slowest phase of each case, with either bank
+  // function, while rays caught in the loop make no leaf request for thousands of cycles.
+  localparam int PLACE_LATENCIES [4] = '{2, 6, 12, 16};
+  localparam int PLACE_BOUND_BASE = 1000;
+  localparam int PLACE_BOUND_VISIT = 10;
+
+  task automatic place_phase(input int latency);
+    longint start;
+    int misses_start;
+    int resent_start;
+    int leaves_start;
+    int visits;
+    int bound;
+    core_reset(CORE_RESET_CYCLES, 0);
+    set_root(root_address);
+    u_l1.set_latency(latency, latency);
+    u_triangle.latency_min = 4;
+    u_triangle.latency_max = 4;
+    answers_miss = 1;
+    intake_percent = 100;
+    in_flight_limit = SLICES * SLOTS;
+    use_rays(0, ray_count, 0);
+    visits = 0;
+    for (int ray = 0; ray < ray_count; ray++) begin
+      visits += int'(ray_visits[ray]);
+    end
+    bound = PLACE_BOUND_BASE + PLACE_BOUND_VISIT * visits;
+    misses_start = u_l1.misses;
+    resent_start = u_l1.resent;
+    leaves_start = leaf_requests;
+    send_rays(ray_count);
+    wait_sent();
+    start = last_accept_edge;
+    while (in_flight > 0 && cycle < start + bound) begin
+      wait_cycles(1);
+    end
+
+    if (in_flight > 0) begin
+      fail($sformatf("case %s, L1 at %0d cycles: %0d of %0d rays not completed %0d cycles after the last was taken, %0d misses (%0d resent), the last leaf request %0d cycles after it",
+                     case_name, latency, in_flight, ray_count, bound, u_l1.misses - misses_start,
+                     u_l1.resent - resent_start, last_leaf_transfer - start));
+    end else begin
+      $display("case %s, L1 at %0d cycles: %0d rays (%0d visits) completed %0d cycles after the last was taken, %0d leaf requests, %0d misses (%0d resent)",
+               case_name, latency, ray_count, visits, last_done_edge + 1 - start, leaf_requests - leaves_start,
+               u_l1.misses - misses_start, u_l1.resent - resent_start);
+      drain(1000);
+      check_counters();
+    end
+    answers_miss = 0;
+  endtask
+
+  task automatic run_shared_places(input string name);
+    load_case(name);
+    foreach (PLACE_LATENCIES[i]) begin
+      place_phase(PLACE_LATENCIES[i]);
+    end
+  endtask
+
   task automatic finish_run();
     int total;
     total = errors + u_l1.errors + u_regs.errors;
-    $display("%s: %0d rays sent, %0d completed, %0d lost to core resets, %0d leaf requests (%0d hits), %0d updates, %0d misses, %0d fills",
-             test_name, dispatched, completions, lost_to_reset, leaf_requests, leaf_hits, updates, u_l1.misses, u_l1.fills);
+    $display("%s: %0d rays sent, %0d completed, %0d lost to core resets, %0d leaf requests (%0d hits), %0d updates, %0d misses (%0d resent), %0d fills",
+             test_name, dispatched, completions, lost_to_reset, leaf_requests, leaf_hits, updates, u_l1.misses, u_l1.resent,
+             u_l1.fills);
     if (u_regs.acknowledges != u_regs.requests - u_regs.abandoned) begin
       fail($sformatf("%0d register acknowledges for %0d requests, %0d of them cut by a register reset",
                      u_regs.acknowledges, u_regs.requests, u_regs.abandoned));
@@ -2553,6 +2618,8 @@ module rtu_tb;
       "deep_parallel": run_deep_parallel();
       "latency": run_latency();
       "bank_conflicts": run_bank_conflicts();
+      "one_place": run_shared_places("one_place");
+      "sixteen_places": run_shared_places("sixteen_places");
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

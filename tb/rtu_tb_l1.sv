@@ -19,7 +19,8 @@ module rtu_tb_l1
 
   localparam int LINES = 4096;
   localparam logic [LINE_W-1:0] BASE_LINE = 26'h100_0000;
-  localparam int INDEXES = 64;
+  localparam int PLACES = 256;
+  localparam int PLACE_DEPTH = MISS_ENTRIES + 1;
   localparam int FILL_SETTLE = 4;
   localparam int LATENCY_LIMIT = 400;
 
@@ -66,11 +67,15 @@ module rtu_tb_l1
   logic shown_ready;
   logic [LINE_W-1:0] shown_line;
 
-  // Last line filled at each index and still valid. A fill into an index retires the line held
-  // for it in every bank, so the record stays conservative whichever bits select the bank.
-  bit resident_valid [INDEXES];
-  logic [LINE_W-1:0] resident_line [INDEXES];
-  longint resident_edge [INDEXES];
+  // Lines filled into each place (bits [7:0]) since the last core reset, oldest first, with the
+  // edge of their fill, or -1 once an INVALIDATE took them out. The last is the line that the
+  // bench holds there. A fill for a place whose line still has rays to read it is neither stored
+  // nor an eviction, and its miss is sent again, which the bench sees only at that second miss.
+  // The lines below the last therefore stay in the list until their own miss. Each of them above
+  // the line really stored waits for a resent miss in a miss entry, so a list one longer than the
+  // entries loses nothing by dropping its oldest line.
+  logic [LINE_W-1:0] place_line [PLACES][$];
+  longint place_edge [PLACES][$];
   bit invalidating;
 
   // counts
@@ -78,6 +83,7 @@ module rtu_tb_l1
   int misses;
   int misses_since_reset;
   int fills;
+  int resent;
   longint last_miss_shown;
   longint last_fill_edge;
 
@@ -94,11 +100,6 @@ module rtu_tb_l1
     flip_mask = 32'h8000_0000;
     second_line = BASE_LINE ^ 26'h3ff_f000;
     second_offset = 32'(second_line - BASE_LINE) << 6;
-    for (int i = 0; i < INDEXES; i++) begin
-      resident_valid[i] = 0;
-      resident_line[i] = '0;
-      resident_edge[i] = 0;
-    end
     invalidating = 0;
     alias_root = 0;
     root_index = 0;
@@ -116,6 +117,7 @@ module rtu_tb_l1
     misses = 0;
     misses_since_reset = 0;
     fills = 0;
+    resent = 0;
     last_miss_shown = 0;
     last_fill_edge = 0;
     miss_ready = 0;
@@ -178,20 +180,75 @@ module rtu_tb_l1
   endfunction
 
   function automatic void forget_resident();
-    for (int i = 0; i < INDEXES; i++) begin
-      resident_valid[i] = 0;
+    for (int i = 0; i < PLACES; i++) begin
+      place_line[i].delete();
+      place_edge[i].delete();
+    end
+  endfunction
+
+  function automatic void drop_line(int place, logic [LINE_W-1:0] line);
+    for (int i = place_line[place].size() - 1; i >= 0; i--) begin
+      if (place_line[place][i] == line) begin
+        place_line[place].delete(i);
+        place_edge[place].delete(i);
+      end
+    end
+  endfunction
+
+  // stored fill, as far as the bench can tell
+  function automatic void take_fill(logic [LINE_W-1:0] line, longint landed);
+    int place = int'(line[7:0]);
+    drop_line(place, line);
+    place_line[place].push_back(line);
+    place_edge[place].push_back(landed);
+    if (place_line[place].size() > PLACE_DEPTH) begin
+      void'(place_line[place].pop_front());
+      void'(place_edge[place].pop_front());
+    end
+  endfunction
+
+  // A miss for the line held in its place is legal only as the resent miss of a fill that met
+  // another line there. That fill was not stored, so the line below is held again. A miss for a
+  // line below the last, or for one that an INVALIDATE took out, only drops it from the list.
+  function automatic void take_miss(logic [LINE_W-1:0] line, longint shown);
+    int place = int'(line[7:0]);
+    int last = place_line[place].size() - 1;
+    if (last < 0) begin
+      return;
+    end
+    if (place_line[place][last] != line || place_edge[place][last] < 0) begin
+      drop_line(place, line);
+    end else if (place_edge[place][last] + FILL_SETTLE < shown) begin
+      if (last == 0) begin
+        fail($sformatf("miss for line 0x%07h, filled at cycle %0d and held in the cache since", line,
+                       place_edge[place][last]));
+      end else begin
+        void'(place_line[place].pop_back());
+        void'(place_edge[place].pop_back());
+        resent++;
+      end
+    end
+  endfunction
+
+  // An INVALIDATE leaves the lines of the lists in their places but no longer present, since it
+  // ends no hold. A fill for such a place can still be refused and sent again.
+  function automatic void take_out_resident();
+    for (int i = 0; i < PLACES; i++) begin
+      foreach (place_edge[i][j]) begin
+        place_edge[i][j] = -1;
+      end
     end
   endfunction
 
   // Fills that land while an invalidate is on its way through the register port may or may not be
   // kept, and fills of misses pending at it are stale, so none of them counts as resident.
   function automatic void invalidate_begin();
-    forget_resident();
+    take_out_resident();
     invalidating = 1;
   endfunction
 
   function automatic void invalidate_end();
-    forget_resident();
+    take_out_resident();
     foreach (waiting[i]) begin
       waiting[i].stale = 1;
     end
@@ -279,9 +336,7 @@ module rtu_tb_l1
         fill_data = entry.captured ? entry.data : node_word(entry.line);
         fill_edge[int'(entry.line)] = cycle + 1;
         if (!in_reset && !invalidating && !entry.stale) begin
-          resident_valid[int'(entry.line[7:2])] = 1;
-          resident_line[int'(entry.line[7:2])] = entry.line;
-          resident_edge[int'(entry.line[7:2])] = cycle + 1;
+          take_fill(entry.line, cycle + 1);
         end
         if (entry.captured) begin
           stale_fill_edge[int'(entry.line)] = cycle + 1;
@@ -322,10 +377,8 @@ module rtu_tb_l1
           fail($sformatf("miss for line 0x%07h outside node memory", miss_line));
         end else if (fill_edge.exists(int'(miss_line)) && (fill_edge[int'(miss_line)] == 0 || fill_edge[int'(miss_line)] >= shown_edge)) begin
           fail($sformatf("second miss for pending line 0x%07h", miss_line));
-        end else if (resident_valid[int'(miss_line[7:2])] && resident_line[int'(miss_line[7:2])] == miss_line
-                     && resident_edge[int'(miss_line[7:2])] + FILL_SETTLE < shown_edge) begin
-          fail($sformatf("miss for line 0x%07h, filled at cycle %0d and held in the cache since", miss_line,
-                         resident_edge[int'(miss_line[7:2])]));
+        end else begin
+          take_miss(miss_line, shown_edge);
         end
         fill_edge[int'(miss_line)] = 0;
         miss_edge[int'(miss_line)] = cycle + 1;
