@@ -19,7 +19,9 @@ the top's global route of the closure pass, within the fixed latencies. Row C12
 copies the node cache's answer selects after its routed sign-off run, and row
 C13 gates the partitions' scan chains at the top after the top's global route.
 Row C14 gives the node cache's miss event output a register of its own after
-the cache's clock-tree stage. None of the five has been reviewed again.
+the cache's clock-tree stage, and row C15 mends a livelock of rays that share a
+cache place, found by a testbench input with a fixed L1 latency. None of the six
+has been reviewed again.
 
 ===  ============================================  ========  ================================================  ================================================
 id   failing case, or reason                       severity  fix or change, or reason for none                 covered by
@@ -263,6 +265,17 @@ C14  The node cache's miss_event output came from  medium    miss_event has a re
      pin missed setup by 105.2 ps at SS, with 350                                                              among the worst endpoints at global route or on
      ps of the cycle left to it by the port                                                                    the routed cache's extracted parasitics. Not
      budget.                                                                                                   reviewed again.
+
+C15  Rays that share a cache place livelock. A     high      Every miss answer is recorded for its slot and    Testbench runs one_place and sixteen_places (L1
+     woken ray's reread is compared six edges                counted on its entry, and the slot's next answer  fixed at 2, 6, 12 and 16 cycles): stuck rays on
+     after the wake at the earliest, a fill of               counts it off. A filled entry is held until its   the frozen design, every ray completed on commit
+     another line of its place stored in between             count is zero, and a stored fill holds its place  473ba6f with and without the late change; the
+     evicts the line, the ray parks again, and               meanwhile. A fill for a place held by another     twelve design runs and bank_conflicts pass. make
+     with the L1 at a fixed latency the same                 line is not stored, and its miss is sent again.   model: the pipeline model checks that a ray
+     order of fills repeats for ever (one place,             The record read and the count's adder take a      woken by a stored fill hits at its next compare,
+     L1 at 2 or 6 cycles: 8 of 10 rays stuck;                cycle each.                                       and its fault runs with the place hold, the
+     sixteen places: up to 30 of 128).                                                                         entry hold or the resend off stop. Not reviewed
+                                                                                                               again.
 
 ===  ============================================  ========  ================================================  ================================================
 
