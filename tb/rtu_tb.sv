@@ -1940,6 +1940,7 @@ module rtu_tb;
 
     // box planes, scheduling and miss entries
     planes_phase();
+    crowd_phase();
     line_tree_phase();
     check_counters();
   endtask
@@ -1990,6 +1991,128 @@ module rtu_tb;
       fail($sformatf("case planes: %0d node visits, fewer than the %0d of the reference traversal",
                      visits_end - visits_start, expected));
     end
+  endtask
+
+  // Crowd tree: a root over two inner nodes, each over four empty target nodes, with target t in
+  // bank 3 - t % 4. The root and inner nodes sit in banks 0, 1 and 2. Every line has line[3:2] at
+  // zero, so the banks stay the same under the late change. A ray to a target ends at its node,
+  // and the warm-up ray visits the root and both inner nodes but no target.
+  localparam int CROWD_ROOT = 3072;
+  localparam int CROWD_TARGETS = 8;
+  localparam int CROWD_RAYS = 160;
+  localparam int WARM_RAY = CROWD_TARGETS;
+
+  function automatic int crowd_line(int target);
+    return CROWD_ROOT + 16 * (1 + target / BANKS) + BANKS - 1 - target % BANKS;
+  endfunction
+
+  function automatic int crowd_origin(int target);
+    return (target < BANKS) ? 16 * target : 192 + 16 * (target - BANKS);
+  endfunction
+
+  task automatic crowd_tree();
+    logic [NODE_W-1:0] word;
+    for (int i = 0; i < MAX_RAYS; i++) begin
+      ray_word[i] = '0;
+      ray_leaves[i] = '0;
+    end
+    word = x_node(0);
+    word = x_child(word, 0, CHILD_INTERIOR, 0, 126, NODE_BASE + 32'(64 * (CROWD_ROOT + 1)));
+    u_l1.image[CROWD_ROOT] = x_child(word, 1, CHILD_INTERIOR, 128, 254, NODE_BASE + 32'(64 * (CROWD_ROOT + 2)));
+    for (int half = 0; half < 2; half++) begin
+      word = x_node(128 * half);
+      for (int j = 0; j < BANKS; j++) begin
+        word = x_child(word, j, CHILD_INTERIOR, 64 * half + 16 * j, 64 * half + 16 * j + 14,
+                       NODE_BASE + 32'(64 * crowd_line(BANKS * half + j)));
+      end
+      u_l1.image[CROWD_ROOT + 1 + half] = word;
+    end
+    for (int target = 0; target < CROWD_TARGETS; target++) begin
+      u_l1.image[crowd_line(target)] = x_node(crowd_origin(target));
+      ray_word[target] = x_ray(4 * crowd_origin(target) + 2, 4);
+    end
+    ray_word[WARM_RAY] = x_ray(4 * 100, 4 * 40);
+    ray_count = WARM_RAY + 1;
+    entry_count = 0;
+    case_name = "crowd";
+    entries_ordered = 0;
+  endtask
+
+  task automatic send_one(input int ray, input int count);
+    ray_list.delete();
+    ray_list.push_back(ray);
+    ray_cursor = 0;
+    send_rays(count);
+  endtask
+
+  task automatic wait_held(input int count);
+    int waited = 0;
+    while (u_l1.held.size() < count && waited < 500) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (u_l1.held.size() != count) begin
+      fail($sformatf("crowd: %0d misses outstanding, expected %0d", u_l1.held.size(), count));
+    end
+  endtask
+
+  // Crowd: 160 rays parked on one miss entry, and over the rounds on each of the eight. Round k
+  // holds the misses of targets 0 to k - 1, which take the banks in turn from bank 3 down, and then
+  // sends the crowd back to back to target k, so that its miss comes behind k held ones. In the
+  // unit as built that gives the crowd a different entry in every round. Its fill is held until
+  // every ray of the crowd has made its two visits on the way, and then every ray must complete.
+  // An entry whose count of parked rays went wrong stays held, which the line tree's check of
+  // eight misses outstanding then finds.
+  task automatic crowd_phase();
+    logic [31:0] visits_start;
+    logic [31:0] visits;
+    longint crowd_miss;
+    longint gathered;
+    int waited;
+    core_reset(CORE_RESET_CYCLES, 0);
+    crowd_tree();
+    set_root(NODE_BASE + 32'(64 * CROWD_ROOT));
+    u_l1.set_latency(20, 40);
+    in_flight_limit = SLICES * SLOTS;
+    for (int target = 0; target < CROWD_TARGETS; target++) begin
+      u_l1.hold_line[int'(NODE_BASE >> 6) + crowd_line(target)] = 1;
+    end
+
+    for (int round = 0; round < CROWD_TARGETS; round++) begin
+      reg_write32(REG_CONTROL, 32'h1);
+      send_one(WARM_RAY, 1);
+      drain(2000);
+      reg_read32(REG_NODE_VISITS, visits_start);
+      for (int target = 0; target < round; target++) begin
+        send_one(target, 1);
+        wait_held(target + 1);
+      end
+
+      // crowd, with the held misses answered once its miss is out
+      send_one(round, CROWD_RAYS);
+      wait_held(round + 1);
+      crowd_miss = u_l1.last_miss_shown;
+      repeat (round) u_l1.release_first();
+      wait_sent();
+      waited = 0;
+      visits = visits_start;
+      while (int'(visits - visits_start) < 3 * round + 2 * CROWD_RAYS && waited < 100) begin
+        reg_read32(REG_NODE_VISITS, visits);
+        waited++;
+      end
+      if (int'(visits - visits_start) < 3 * round + 2 * CROWD_RAYS) begin
+        fail($sformatf("crowd round %0d: %0d node visits before the crowd's fill, expected %0d", round,
+                       visits - visits_start, 3 * round + 2 * CROWD_RAYS));
+      end
+      wait_cycles(20);
+      gathered = cycle;
+      u_l1.release_held();
+      drain(5000);
+      $display("crowd round %0d: %0d rays parked behind %0d held misses, fill held %0d cycles, completed %0d cycles later",
+               round, CROWD_RAYS, round, gathered - crowd_miss, cycle - gathered);
+    end
+    u_l1.hold_line.delete();
+    ray_list.delete();
   endtask
 
   // Line tree: rays are bounded on x alone (infinite inverse y and z). The root splits x into four
@@ -2150,33 +2273,43 @@ module rtu_tb;
 
     // Every fourth-level line is wanted at once and no fill comes back. Each bank keeps one free entry
     // in reserve for its own next miss, and every bank has more lines to fetch than there are
-    // entries, so all eight entries fill and the rest is retried.
-    misses_start = u_l1.misses;
-    u_l1.hold = 1;
-    use_rays(THIRD_NODES, FOURTH_NODES, 0);
-    send_rays(FOURTH_NODES);
-    wait_sent();
-    quiet = 0;
-    seen = u_l1.misses;
-    while (quiet < 200) begin
-      wait_cycles(1);
-      quiet++;
-      if (u_l1.misses != seen) begin
-        seen = u_l1.misses;
-        quiet = 0;
+    // entries, so all eight entries fill and the rest is retried. The second pass starts from an
+    // empty cache after the first has filled every entry. An entry whose count of parked rays went
+    // wrong can be freed early and only stays held after its next fill.
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass > 0) begin
+        reg_write32(REG_CONTROL, 32'h1);
+        use_rays(0, THIRD_NODES, 0);
+        send_rays(THIRD_NODES);
+        drain(5000);
       end
-    end
-    $display("line tree: %0d misses outstanding with %0d lines wanted and every fill held", u_l1.held.size(),
-             FOURTH_NODES);
-    if (u_l1.held.size() != MISS_ENTRIES) begin
-      fail($sformatf("line tree: %0d misses outstanding while every bank has lines to fetch, expected %0d",
-                     u_l1.held.size(), MISS_ENTRIES));
-    end
-    u_l1.hold = 0;
-    u_l1.release_held();
-    drain(30000);
-    if (u_l1.misses - misses_start != FOURTH_NODES) begin
-      fail($sformatf("line tree: %0d misses for %0d fourth-level lines", u_l1.misses - misses_start, FOURTH_NODES));
+      misses_start = u_l1.misses;
+      u_l1.hold = 1;
+      use_rays(THIRD_NODES, FOURTH_NODES, 0);
+      send_rays(FOURTH_NODES);
+      wait_sent();
+      quiet = 0;
+      seen = u_l1.misses;
+      while (quiet < 200) begin
+        wait_cycles(1);
+        quiet++;
+        if (u_l1.misses != seen) begin
+          seen = u_l1.misses;
+          quiet = 0;
+        end
+      end
+      $display("line tree: %0d misses outstanding with %0d lines wanted and every fill held", u_l1.held.size(),
+               FOURTH_NODES);
+      if (u_l1.held.size() != MISS_ENTRIES) begin
+        fail($sformatf("line tree: %0d misses outstanding while every bank has lines to fetch, expected %0d",
+                       u_l1.held.size(), MISS_ENTRIES));
+      end
+      u_l1.hold = 0;
+      u_l1.release_held();
+      drain(30000);
+      if (u_l1.misses - misses_start != FOURTH_NODES) begin
+        fail($sformatf("line tree: %0d misses for %0d fourth-level lines", u_l1.misses - misses_start, FOURTH_NODES));
+      end
     end
     answers_miss = 0;
   endtask

@@ -45,6 +45,7 @@ module rtu_tb_l1
   logic [31:0] second_offset;
   bit ready_high;
   bit hold;
+  bit hold_line [int];
   bit flip_leaves;
   logic [31:0] flip_mask;
   bit alias_root;
@@ -387,10 +388,10 @@ module rtu_tb_l1
         end
         entry.line = miss_line;
         entry.due = cycle + 1 + latency_min + $urandom_range(latency_max - latency_min);
-        entry.captured = hold;
+        entry.captured = hold || hold_line.exists(int'(miss_line));
         entry.stale = 0;
         entry.data = line_known(miss_line) ? node_word(miss_line) : '0;
-        if (hold) begin
+        if (hold || hold_line.exists(int'(miss_line))) begin
           held.push_back(entry);
         end else begin
           waiting.push_back(entry);
