@@ -87,7 +87,11 @@ global_route -start_incremental
 repair_design_helper
 set options [list -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose]
 append_env_var options SETUP_SLACK_MARGIN -setup_margin 1
-append_env_var options HOLD_SLACK_MARGIN -hold_margin 1
+# Hold aims at 5 ps here, against the flow's 10 ps. With 10 ps the slice's
+# repair put in 371 hold buffers where one endpoint missed hold by 1.7 ps,
+# and the detailed route of their 739 nets stood at 2,073 violations after
+# 75 minutes. Flat timing has read hold 4 to 6 ps worse than a block alone.
+lappend options -hold_margin 5
 repair_timing -setup {*}$options
 if {[env_var_exists_and_non_empty CLOCK_HOLD_DELAY_CELLS]} {
   set delay_cells [get_lib_cells $::env(CLOCK_HOLD_DELAY_CELLS)]
