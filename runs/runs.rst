@@ -611,3 +611,33 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - -
      - 28,625 / 5,125
      - ``closing_build.rst``
+   * - slice, hold build: output delays of 720 ps (8eb9539)
+     - rtu_slice
+     - detailed route; repair stage stopped in its route
+     - +21.0 (extracted)
+     - 0
+     - -1.7 (FF, 1 endpoint)
+     - 0
+     - 0 violations
+     - 107,565 / 14,940 at global route
+     - ``hold_build.rst``
+   * - node cache, hold build: hold of filled lines (473ba6f)
+     - rtu_node_cache
+     - global route
+     - -15.6
+     - -25.7
+     - +9.4 (FF)
+     - 0
+     - -
+     - 43,247 / 6,631 placed
+     - ``hold_build.rst``
+   * - top, hold build: trunk buffer every 60 um (fedf065), on the partitions' clock-tree views of this build
+     - rtu_top
+     - global route
+     - -84.7
+     - -1,103
+     - -13.4 (FF, 157 endpoints)
+     - 29
+     - -
+     - 28,303 / 5,141
+     - ``hold_build.rst``

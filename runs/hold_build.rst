@@ -1,0 +1,224 @@
+Hold build
+==========
+
+The machine was new again and its build folder empty, so every level was built
+again from committed files, after three changes: partition outputs now have 720
+ps of output delay (commit 8eb9539), the node cache holds a filled line for the
+rays that its fill woke (row C15, commits 9af3878, 2c92edc and 473ba6f), and the
+top's clock trunk has a buffer every 60 um (commit fedf065). The slice was built
+from commit 8eb9539 (its RTL has not changed since), the node cache from commit
+473ba6f and the top from commit fedf065. Figures are at SS unless a corner is
+named, and come from the flow's own reports and logs. Thread counts are those of
+the flow's runs (``FLOW_CORES``), with up to three runs side by side.
+
+Stage times
+-----------
+
+==============================  ================  ================  ================
+stage (wall time)               rtu_slice         rtu_node_cache    rtu_top
+==============================  ================  ================  ================
+synthesis (Yosys)               3 min 11 s        56 s              23 s
+global placement                6 min 5 s         4 min 52 s        3 min 6 s
+global route                    17 min 23 s       12 min 4 s        see below
+detailed route                  1 h 34 min (10    see below         not run
+                                threads, peak
+                                35.1 GB)
+==============================  ================  ================  ================
+
+Output budgets
+--------------
+
+With 650 ps of output delay a partition met its constraints with 320 ps at its
+driver, where the specification's budget gives it 250 ps, and nothing held the
+70 ps that the difference stands for. The delay is now 1000 - 30 - 250 = 720 ps in
+both partitions' ``func`` constraints and sign-off configurations. Both partitions
+met it at placement (worst slack to outputs: slice +5.9 ps, cache +1.9 ps). The
+cache's global route left two output paths short, ``scan_out[3]`` (-15.6 ps, from
+the chain's last flop ``u_response.rsp_valid[3]``) and ``rsp_valid[3]`` (-2.4 ps).
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` now fails on a negative setup or hold WNS in any mode
+and corner, and on a check without a constrained path. Before, it failed only on
+crossing skew, so the third pass's flat run (setup -313.2 ps, hold -80.5 ps)
+would have passed with its skews mended. Its fault run, ``make
+flat-timing-faults``, reads a further SDC with 2,000 ps of setup and hold
+uncertainty and must see both checks fail. It ran on this build's placed levels,
+with the partitions' clock-tree views as their timing views (``make
+flat-timing-faults FLAT_SOURCE=place 'final_results=build/flow/$(1)/views'``):
+
+::
+
+  flat func SS: setup WNS -2012.0 ps TNS -211058577.4 ps, hold WNS -1981.1 ps TNS -316489749.8 ps (clocks ideal)
+  FAIL flat func SS: setup WNS -2012.0 ps is negative
+  FAIL flat func SS: hold WNS -1981.1 ps is negative
+  flat-timing faults: 2,000 ps of uncertainty was seen to fail setup and hold
+
+The flat run itself needs the routed top and did not run. The third pass's flat
+figures stand in ``signoff/pending`` under ``flat_timing``.
+
+Hold of filled lines (row C15)
+------------------------------
+
+Rays whose node lines share a cache place could stop for good. A woken ray asks
+for its line again and is compared six edges after the wake at the earliest, and
+a fill of another line of its place stored in between evicted the line, so the ray
+missed and parked again. With the L1 at a fixed latency the same order of fills
+came round every time. The cache now records every miss answer for its slot and
+counts it on its entry, and the slot's next answer counts it off. A filled entry
+stays held, taking no new miss, until its count is zero, and a stored fill holds
+its place meanwhile. A fill for a place held by another line is not stored, and
+its miss goes north again.
+
+The testbench's runs ``one_place`` (16 nodes in one place, 10 rays) and
+``sixteen_places`` (256 nodes, 128 rays) fix the L1 at 2, 6, 12 and 16 cycles.
+Each phase starts from a core reset, every answer is a miss, and nothing comes in
+after the rays. Every ray must complete within 1,000 cycles plus 10 per reference
+visit after the last acceptance (1,420 and 11,670 cycles). Cycles from the last
+acceptance to the last completion, or the rays still in flight at the bound:
+
+=================================  ==============  ==============  =======  =======
+run, design                        L1 2 cycles     L1 6 cycles     12       16
+=================================  ==============  ==============  =======  =======
+one place, frozen (8eb9539)        8 of 10 stuck   8 of 10 stuck   662      794
+one place, 473ba6f                 545             540             689      642
+sixteen places, frozen             23 stuck        17 stuck        4,481    5,137
+sixteen places, frozen, late       30 stuck        5,197           5,237    4,562
+change
+sixteen places, 473ba6f            5,267           5,090           5,519    6,052
+sixteen places, 473ba6f, late      5,235           5,398           6,207    5,953
+change
+=================================  ==============  ==============  =======  =======
+
+With the mend, up to 478 misses of a phase were sent again (sixteen places at 2
+cycles). These trees do not stop the frozen design at 12 and 16 cycles. The
+bench's node memory holds 16 lines per place, fewer than the failing case of the
+report that led to the change needed. The twelve design runs and
+``bank_conflicts`` pass on commit 473ba6f, with the late change and on the frozen
+design, and the top's bench check (``signoff run --only lock,design,bench``)
+passed 16 of 16. The L1 model now tracks present lines per place. A miss for a
+line that it holds is legal only as the resent miss of a fill that met another
+line in its place, which makes it more lenient than before in places that hold a
+list of lines. With the late change, ``intake_burst`` failed on commit 9af3878
+("no leaf request seen from the rays of the freed slice") and passes on 473ba6f;
+that was not followed further.
+
+``make model`` on commit 473ba6f passes its four runs (pipeline model 433,445
+states in 276 s) and each of its fifteen faults stops on its check, three of
+them new: the place hold off ("woken ray lost its line", 15 steps), the entry
+hold off ("a held place keeps its line", 18) and the resend off ("every busy
+entry has its fill due", 10). Rumur has no fairness, so the model shows that a
+woken ray finds its line and that every held entry can still be released, but
+not that every ray progresses on every path. A hit answer that the slice drops
+because its ray-record port stays taken by intake writes is not modelled, and its
+ray's next request is not counted, so it can lose its line again. That needs new
+rays coming in.
+
+The first layout of the change showed two paths of its own, each mended in the
+RTL without a change of behaviour:
+
+====================================  ==================  ==================  ==================
+node cache, clock-tree stage          9af3878             2c92edc             473ba6f
+====================================  ==================  ==================  ==================
+setup WNS after repair                -53.2 ps (16)       -3.2 ps (2)         +5.2 ps
+worst path                            ``fill_line[16]``   ``u_hold.answer_    -
+                                      to ``u_fill.        slot[20]`` to
+                                      resend[3]``         ``count[1][32]``
+hold WNS after repair (FF)            +10.0 ps            +10.0 ps            +10.0 ps
+====================================  ==================  ==================  ==================
+
+On 9af3878 the fill compared its line against every holding entry at its pins, on
+top of the compare that finds its own entry. Since the matched entry's line is the
+fill's line, commit 2c92edc compares the entries' lines with each other instead,
+before the fill comes. On 2c92edc the record read and the count's adder shared a
+cycle, and commit 473ba6f registers the record changes first. That lengthens a
+hold by one cycle, and the pipeline model was brought to it. The hold adds about
+1,100 flops (four slices of 64 slot records and the counts), and the cache
+placed 43,247 cells at 52.4% utilization.
+
+Top clock trunk at 60 um
+------------------------
+
+In the closing build the top's trunk met its slow-corner target within 13 ps at
+every tap, but its north branch was mostly wire, which does not speed up from SS
+to FF as the tap delays do, and the north strip's fill registers were clocked 137
+ps after their budget's reference at FF. With a trunk buffer every 60 um in place
+of 150 um the trunk is mostly buffer delay. The top was laid out on the
+partitions' clock-tree views of this build (insertion 460.2 ps for the slice and
+463.9 ps for the cache at SS).
+
+==========================================  ==================  ==================
+top (commit fedf065 against 7aabe52)        closing build       this build
+==========================================  ==================  ==================
+trunk target at SS                          817.1 ps            848.4 ps
+clock tree: setup WNS                       -35.1 ps            -2.2 ps (1)
+clock tree: hold WNS at FF                  -8.2 ps             -12.4 ps (25)
+global route: setup WNS                     -29.5 ps (45)       -84.7 ps (147)
+global route: hold WNS at FF                -45.4 ps (330)      -13.4 ps (157)
+global route: overflow                      15 gcells           29 gcells
+==========================================  ==================  ==================
+
+Hold at FF improved as intended. Setup at global route is worse: the worst
+endpoint is slice 2's ``wake_valid`` pin (-84.7 ps), where the cache's view gives
+876.8 ps from its clock pin to its output, its own insertion delay included, and
+the top's three buffers to slice 2 take 340 ps against the channel's 100 ps, since
+one wake output feeds all four slices.
+Then come the relay registers of slice 3's rays (-60.7 ps), the update stages'
+clock-gate enables (-25.6 ps), the fill data registers in the north strip (-24.4
+ps) and slice 0's ``root_line`` (-20.7 ps). The global route took 1 h 45 min, most
+of it in a repair that stayed at -11.7 ps on ``u_miss_merge/out_data[10]`` for
+about 500 iterations. The top was not routed in this build.
+
+Slice
+-----
+
+The slice's RTL is that of the closure rebuild, and only its output delays
+changed. It met them at every stage before detailed routing:
+
+==========================================  ==================  ==================
+rtu_slice (commit 8eb9539)                  setup WNS           hold WNS at FF
+==========================================  ==================  ==================
+placement (90,762 cells, 52.0%)             +2.0 ps             -
+clock tree, after repair                    +15.4 ps            +10.0 ps
+global route (107,565 cells)                +2.3 ps             +9.8 ps
+detailed route, extracted                   +21.0 ps            -1.7 ps (1)
+==========================================  ==================  ==================
+
+The detailed route at ten threads ended with 0 violations after its seventh
+iteration, in 1 h 34 min with a peak of 35.1 GB. On its extracted parasitics 74
+pins missed the slew limit. The repair stage after routing then put in 371 hold
+buffers (with the flow's 10 ps hold margin, 378 endpoints fell short of it, while
+only one missed hold) and two slew buffers, and routed 739 nets again. Its
+detailed route went slowly: 1,470 violations after its first pass and 1,036 after
+its second, then a pin without an access point (DRT-1231, a scan input in the box
+tester) made the script free that net and start again, and the second attempt
+stood at 2,073 after two passes. It was stopped there, after 1 h 15 min in the
+stage, to give the machine to the cache's detailed route, so the slice has no
+repair, final, ECO or sign-off run in this build. A smaller hold margin in the
+repair stage, where hold is already met but for 1.7 ps, would add far fewer
+buffers; it was not tried.
+
+CI trial
+--------
+
+A trial of the CI command on a fresh clone of commit 8c8f664 with an empty HOME
+passed in 38 min 1 s, beside the node cache's detailed route at twelve threads
+(load 19 to 27 on 15 cores). Its mutant checks:
+
+==============  ==================  ==================  ========================
+level           caught (all)        control             by the design's bench
+==============  ==================  ==================  ========================
+rtu_slice       26 of 30            18 of 20            -
+rtu_node_cache  27 of 30            19 of 20            25 of 30 (83.3%)
+rtu_top         26 of 30            17 of 20            26 of 30 (86.7%)
+==============  ==================  ==================  ========================
+
+Before the latency run's crowd phase (commit 8c8f664) the node cache's check
+caught 25 of 30, and bits 6 and 7 of the new entry counts survived: no run
+parked 64 or more rays on one entry. The crowd phase parks 160 rays on each of
+the eight entries in turn and checks afterwards that eight misses can be
+outstanding, which a lost count bit breaks. The node cache's survivors are now
+the miss register's send mask, a queue backlog bit and the lookup's miss match
+of bank 1. By the design's own bench alone, which is what binds at a release,
+the node cache catches 25 of 30, under the 85% that a release needs.

@@ -14,71 +14,69 @@ hardened traversal slice `rtu_slice`, one hardened node cache `rtu_node_cache`
 
 **Status: not signed off.** The RTL is frozen at commit 067744b: from there on
 an RTL change needs a reason from a report, a review or a failing test, written
-in its commit. Five such changes followed, each with its review row: the
+in its commit. Six such changes followed, each with its review row: the
 slice's room count for tmax updates (C10, decided by a formal check),
 registers on the top's crossings to slices 2 and 3 (C11), per-group copies of
 the node cache's answer selects (C12), the top's gating of the partitions'
-scan chains with `scan_en` (C13) and a register of its own for the cache's
-miss event output (C14). The RTL is complete at full size and passes its
-testbench. The latest build, the closing build (`runs/closing_build.rst`), ran
-every level again from committed files on a new machine: the slice to its
-global route, the node cache through its detailed route and its repair after
-routing, the top to its global route. The slice's
-SIGNOFF PASS of the closure pass (`runs/closure.rst`) was on the RTL before
-the room change and no longer covers it. Figures come from the closing build
-unless a row names an earlier one (`runs/closure_rebuild.rst`,
+scan chains with `scan_en` (C13), a register of its own for the cache's
+miss event output (C14) and the node cache's hold of a filled line until the
+rays that its fill woke have read it (C15, a livelock of rays that share a
+cache place). The RTL is complete at full size and passes its testbench. The
+latest build, the hold build (`runs/hold_build.rst`), ran every level again
+from committed files on a new machine, with the hold and with 720 ps of output
+delay at the partitions: the slice through its detailed route, the node cache
+to its detailed route, the top to its global route. No level has a sign-off
+run on the current RTL. Figures come from the hold build unless a row names an
+earlier one (`runs/closing_build.rst`, `runs/closure_rebuild.rst`,
 `runs/third_pass.rst`, `runs/third_pass_checks.rst`).
 
 Closed:
 
+- Every accepted ray completes when rays share cache places, for the fixed
+  L1 latencies that stopped the frozen design (testbench runs `one_place`
+  and `sixteen_places` at 2, 6, 12 and 16 cycles, with and without the late
+  change), and the pipeline model checks that a ray woken by a stored fill
+  finds its line (`make model`, with three new fault runs).
+- Partition outputs have 720 ps of output delay, which leaves each driver its
+  250 ps (`constraints/`, the sign-off configurations).
+- Flat timing fails on a negative setup or hold WNS in any mode and corner
+  (`scripts/flat_timing.tcl`), and `make flat-timing-faults` sees it fail on
+  2,000 ps of uncertainty.
 - The slice's update queue cannot overflow behind the top's room path
   (`make formal-room`, proved by induction; the frozen headroom fails
   `make formal-room-faults`).
-- Both partitions are built to one mean register arrival at SS (slice 477.6 ps,
-  cache 475.2 ps at their clock-tree stage, closure rebuild).
-- The node cache's global route has no overflow, and now repairs and
-  reroutes only the repaired nets in one session: setup +4.6 ps, hold +6.2 ps
-  at FF, where the fresh second route of the two-session stage had undone the
-  repair (closing build).
-- CI passes on fresh clones with an empty HOME (29 to 32 minutes on a loaded
-  machine, closing build).
+- Both partitions are built to one mean register arrival at SS (slice 460.2 ps,
+  cache 463.9 ps at their clock-tree stage).
+- CI passes on a fresh clone with an empty HOME (38 minutes on commit 8c8f664,
+  beside the node cache's detailed route).
 
 Open:
 
-- `rtu_node_cache`: routed in the closing build to 0 router violations; on its
-  extracted parasitics setup read -36.6 ps (232 endpoints, worst `rst_n` into
-  the fill's free list), hold -11.1 ps at FF (18) and 34 slew misses before the
-  repair stage, which added 550 cells, resized 53 and routed 1,137 nets again
-  to 0 violations. Hold was then met (+5.5 ps at FF), but setup read -255.5 ps
-  and slew missed on 197 pins: that session had not applied the flow's list of
-  cells not to use, and repair had put HB1xp67 delay cells on long wires. The
-  list is applied since commit 9e7a576, and the stage has not run again. A
-  sign-off run with `--record` on that repaired layout passed routing (no
-  marker), clocks (clock slew and port skew, whose rows were removed), LVS,
-  equivalence and the bench; slack (-255.5 ps setup, -4.6 ps hold at FF) and
-  electrical stay open with those figures in `signoff/pending`.
-- `rtu_slice`: routed on the current RTL in the closure rebuild (0 router
-  markers, setup +24.9 ps, hold -5.5 ps at FF on 2 endpoints); in the closing
-  build it reached its global route (setup +15.7 ps, hold +7.4 ps at FF), and
-  its detailed route, repair, ECO and sign-off run are still to be run.
-- `rtu_top`: global route of the closing build: setup -29.5 ps (45 endpoints,
-  slice 3's and slice 1's node response valid, a leaf-lane output register, a
-  ray relay gate enable, fill data), hold -45.4 ps at FF on 330 endpoints, 15
-  single-track gcells over on M6 at partition pins. The scan paths of the
-  functional mode are gone (C13). The north strip's fill registers are clocked
-  up to 137 ps after the arrival from which their input budget counts at FF,
-  while every tap meets the target within 13 ps at SS: the trunk is balanced
-  at SS only, and repair cannot
-  cover the difference at the fill inputs, which also miss setup by up to 18.3
-  ps. Not routed; its sign-off figures are those of the third pass (SIGNOFF
-  FAIL).
+- `rtu_node_cache`: the hold's first layout reached global route at -15.6 ps
+  setup on two output paths against the 720 ps output delay (`scan_out[3]` and
+  `rsp_valid[3]`), hold +9.4 ps at FF, no overflow; its detailed route, repair,
+  sign-off run and the late change's ECO on it are open. The closing build's
+  sign-off figures were on the RTL before the hold.
+- `rtu_slice`: routed to 0 violations (setup +21.0 ps, hold -1.7 ps at FF on
+  one endpoint, 74 slew misses on extracted parasitics). Its repair stage after
+  routing added 371 hold buffers against the flow's 10 ps margin, and their
+  detailed route had not converged (2,073 violations) when it was stopped. So
+  its repair, ECO and sign-off run on the current RTL are open. The closure
+  pass's SIGNOFF PASS was on the RTL before the room change (C10).
+- `rtu_top`: global route with the 60 um trunk: hold -13.4 ps at FF on 157
+  endpoints (was -45.4 ps on 330), setup -84.7 ps on 147 endpoints, worst the
+  cache's `wake_valid` into slice 2 (340 ps of top wiring, since one wake
+  output feeds all four slices), then slice 3's ray relay (-60.7 ps), 29
+  gcells over. Not routed; its sign-off figures are those of the third pass
+  (SIGNOFF FAIL).
 - Flat timing and the crossing-skew check need the routed top and were not run
-  on the current RTL.
+  on the current RTL. The third pass's flat figures stand in `signoff/pending`
+  under `flat_timing`.
 - The late change to bank selection is prepared as an ECO (`eco/`,
   `runs/eco_bank_select.rst`), and `make signoff` runs it with the sign-off of
-  the ECO cache and of the top with it. On the current RTL the workload with
-  siblings four lines apart makes 91.8% of peak before the change and 96.7%
-  after it (`make eco-bench`). The ECO stage has run to its incremental global
+  the ECO cache and of the top with it. On the RTL before the hold (C15) the
+  workload with siblings four lines apart made 91.8% of peak before the change
+  and 96.7% after it (`make eco-bench`), not run again since. The ECO stage has run to its incremental global
   route on the third-pass cache only; release 1.0 is not made.
 
 Each figure below names its run; `runs/runs.rst` lists the runs with their
@@ -89,12 +87,12 @@ commits, and `runs/` has their records.
 | target | required | measured | run |
 |---|---|---|---|
 | clock, setup at SS with 5% OCV and 30 ps, placed | WNS >= -50 ps (trial), >= 0 at sign-off | slice -5.1 ps, node cache -10.2 ps (placements of routing run 1, commit 1d9b7c7); top -7.5 ps (placement 11, commit a4864b7) | `runs/routing.rst`, `runs/placement.rst` |
-| clock after the tree and global route | WNS >= 0, hold >= 0 | closing build: slice after its tree -5.6 ps setup, +10.0 ps hold (FF), at global route +15.7 ps, +7.4 ps hold; node cache after its tree +5.2 ps, +5.9 ps hold, at global route +4.6 ps, +6.2 ps hold; top after its tree -35.1 ps, -8.2 ps hold, at global route -29.5 ps (45 endpoints), -45.4 ps hold at FF (330 endpoints). Closure rebuild: slice after its tree -5.6 ps setup, +10.0 ps hold (FF), at global route +15.7 ps, +7.4 ps hold; node cache after its tree -8.9 ps, +10.0 ps hold, at global route -47.7 ps (38 endpoints, north answers to slice 3), +4.6 ps hold; top after its tree -7.0 ps, -84.7 ps hold, at global route -84.9 ps (23 endpoints), -123.7 ps hold at FF (301 endpoints) | `runs/closing_build.rst`, `runs/closure_rebuild.rst` |
-| routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | closing build: node cache 0 router violations, before its repair stage -36.6 ps setup, -11.1 ps hold (FF), 34 slew misses (the repair stage's extraction); slice and top not routed. Closure rebuild: slice +24.9 ps setup, -0.6 ps hold (SS), -5.5 ps hold (FF, 2 endpoints), 0 markers after six passes; node cache -130.3 ps setup, -4.3 ps hold (FF), 2 markers; top not routed on this build. Closure pass: slice +2.6 ps and +0.3 ps at its sign-off. Third pass: node cache -178.8 ps, 3,515 markers; top -313.2 ps, 296 markers | `runs/closing_build.rst`, `runs/closure_rebuild.rst`, `runs/closure.rst`, `runs/third_pass.rst` |
+| clock after the tree and global route | WNS >= 0, hold >= 0 | hold build: slice after its tree +15.4 ps setup, +10.0 ps hold (FF), at global route +2.3 ps, +9.8 ps hold; node cache after its tree +5.2 ps, +10.0 ps hold, at global route -15.6 ps (2 endpoints, `scan_out[3]` and `rsp_valid[3]` against the 720 ps output delay), +9.4 ps hold; top after its tree -2.2 ps, -12.4 ps hold at FF (25 endpoints), at global route -84.7 ps (147 endpoints), -13.4 ps hold at FF (157 endpoints). Closing build: top at global route -29.5 ps (45 endpoints), -45.4 ps hold at FF (330 endpoints) | `runs/hold_build.rst`, `runs/closing_build.rst` |
+| routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | hold build: slice 0 router violations, +21.0 ps setup, -1.7 ps hold at FF (1 endpoint), 74 slew misses; node cache not routed yet (global route -15.6 ps); top not routed. Closing build (RTL before C15): node cache 0 router violations, before its repair stage -36.6 ps setup, -11.1 ps hold (FF), 34 slew misses (the repair stage's extraction); slice and top not routed. Closure rebuild: slice +24.9 ps setup, -0.6 ps hold (SS), -5.5 ps hold (FF, 2 endpoints), 0 markers after six passes; node cache -130.3 ps setup, -4.3 ps hold (FF), 2 markers; top not routed on this build. Closure pass: slice +2.6 ps and +0.3 ps at its sign-off. Third pass: node cache -178.8 ps, 3,515 markers; top -313.2 ps, 296 markers | `runs/hold_build.rst`, `runs/closing_build.rst`, `runs/closure_rebuild.rst`, `runs/closure.rst`, `runs/third_pass.rst` |
 | bank-select margin (R12) | >= 120 ps | 170.6 ps worst (request line 3), fill 267.2 ps, cache placement of the rebuild (the flow's margin covers line bits 0 to 3) | flow report `place_report.txt`, `runs/closure_rebuild.rst` |
-| sustained all-hit workload | >= 75% of peak | 96.4% of a peak of 2 visits/cycle (`BOX_LANES` = 2); re-requested steps count as visits | testbench run `workload`; `signoff --only bench` at every level passes |
+| sustained all-hit workload | >= 75% of peak | 96.3% of a peak of 2 visits/cycle (`BOX_LANES` = 2) with the hold (C15), as before it; re-requested steps count as visits | testbench run `workload` in the node cache's bench check of the hold build (commit aa65543) |
 | ray to ray record / slice to east pins / hit to box tester | <= 5 / 4 / 7 cycles | 4 to slices 0 and 1, 5 to slices 2 and 3 / 3 (4 with contention) / 6 (7 after a wait), by register count; the testbench measures pin to pin only, one cycle more to slices 2 and 3 | design; testbench run `latency` |
-| cells per slice / node cache / top (estimates; the slice's limit 170,000 at two lanes) | about 85,000 / 19,000 / 10,000 | slice 84,580 synthesized without buffers and ties (sign-off size check, closure pass), 107,891 routed; cache 28,027 synthesized, 34,749 placed (closure pass); top 26,099 at global route (closure pass) | sign-off size check, flow reports |
+| cells per slice / node cache / top (estimates; the slice's limit 170,000 at two lanes) | about 85,000 / 19,000 / 10,000 | hold build: slice 90,762 placed, 107,565 at global route; cache 43,247 placed (the hold's slot records and counts added about 1,100 flops); top 28,303 at global route. Earlier: slice 84,580 synthesized without buffers and ties (sign-off size check, closure pass), 107,891 routed; cache 28,027 synthesized, 34,749 placed (closure pass); top 26,099 at global route (closure pass) | sign-off size check, flow reports |
 | die area (goal) | slice <= 31,100, cache <= 38,500, top <= 221,000 um2 | 31,085 / 38,401 / 220,843 um2 | sign-off run of the slice (closure pass); outlines in `flow/common.mk` |
 | utilization at floorplan | slice 52%, cache 46% | slice 51.3%, cache 46.4% at 120.96 um (a trial at 128.256 um read 43.7% and was reverted) | `make check-targets` (floorplan check) |
 | outline | 1.6 : 1, channels <= 12 um | 594.432 x 371.52 um (1.6000), strips 35.04 / 19.008 / 21.312 um (south, north, west and east); channels 11.904 and 11.880 um beside the cache, 12.000 um between slices | `make check-targets` on the placements of this pass |
@@ -103,10 +101,10 @@ commits, and `runs/` has their records.
 | flat timing, extracted, every mode and corner | WNS >= 0, hold >= 0 | func: setup -313.2 ps (SS), +11.6 ps (FF); hold -80.5 / -68.9 ps; scan_shift: setup met, hold -62.6 / -62.0 ps | `make flat-timing FLAT_SOURCE=signoff` on the sign-off runs of the third pass, `runs/third_pass_checks.rst` |
 | skew at partition crossings | < 30 ps | up to 204.1 ps at SS, 141.3 ps at FF (all ten crossings over); registers' mean arrival slices 653.7 to 686.4 ps, cache 802.7 ps, top 710.0 ps at SS | `make clock-check CLOCK_STAGE=6_final`, `runs/third_pass_checks.rst` |
 | control outputs known after reset | no X or Z | none unknown for 300 cycles after minimum resets | `make four-state` (Icarus), also on the routed netlists of the third pass |
-| mutants caught | 26 of 30, and 14 of 20 in control | new draws after the RTL changes: slice 26 (16 of 20 in control), top 29 (17 of 20), each 25 before the testbench's new checks; node cache 27 of 30 (20 of 20), CI trial of commit 64c8740; closing build, after the miss event change: node cache 27 of 30, top 29 of 30 (17 of 20) | mutant runs named in `runs/closure_rebuild.rst` and `runs/closing_build.rst`; `runs/mutants.rst` |
+| mutants caught | 26 of 30, and 14 of 20 in control | hold build: node cache 25 of 30 on commit aa65543 (bits 6 and 7 of the new entry counts survived), 27 of 30 (19 of 20 in control) after the latency run's crowd phase, 25 of 30 by the design's own bench alone, which binds at a release; slice 26 of 30 (18 of 20), top 26 of 30 (17 of 20), CI trial of commit 8c8f664. Earlier: new draws after the RTL changes: slice 26 (16 of 20 in control), top 29 (17 of 20), each 25 before the testbench's new checks; node cache 27 of 30 (20 of 20), CI trial of commit 64c8740; closing build, after the miss event change: node cache 27 of 30, top 29 of 30 (17 of 20) | `runs/hold_build.rst`, mutant runs named in `runs/closure_rebuild.rst` and `runs/closing_build.rst`; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | lines / branches: top 98.93% / 96.90%, slice 98.01% / 94.85%, node cache 100% / 100% | `runs/coverage.rst` |
-| sign-off of the routed slice | SIGNOFF PASS | not yet run on the current RTL; the closure pass's build of the earlier RTL gave PASS (28 checks, setup +2.6 ps, hold +0.3 ps, power 61.1 mW) | `runs/closure.rst` |
-| sign-off of the node cache | SIGNOFF PASS | closing build, with `--record`, on the layout of its first repair after routing (HB1xp67 repeaters, see above): routing (0 markers), clocks, LVS, equivalence, crossings, power, coverage and bench pass; open: slack (setup -255.5 ps at SS, hold -4.6 ps at FF), electrical (197 slew, 21 capacitance misses); verdict SIGNOFF FAIL, 24 checks passing (DRC and IR drop among them), routing and clocks failing only on their stale pending rows, which were then removed. Closure rebuild (run without `--record`): FAIL, 21 checks pass; open then: routing (2 markers), slack (-130.3 ps, -4.3 ps), clocks (port skew 67.0 ps), electrical (90 pins) | `runs/closing_build.rst`, `runs/closure_rebuild.rst` |
+| sign-off of the routed slice | SIGNOFF PASS | not yet run on the current RTL (the hold build stopped in its repair stage after routing); the closure pass's build of the earlier RTL gave PASS (28 checks, setup +2.6 ps, hold +0.3 ps, power 61.1 mW) | `runs/closure.rst` |
+| sign-off of the node cache | SIGNOFF PASS | not run on the current RTL (C15). Closing build, with `--record`, on the layout of its first repair after routing (HB1xp67 repeaters, see above): routing (0 markers), clocks, LVS, equivalence, crossings, power, coverage and bench pass; open: slack (setup -255.5 ps at SS, hold -4.6 ps at FF), electrical (197 slew, 21 capacitance misses); verdict SIGNOFF FAIL, 24 checks passing (DRC and IR drop among them), routing and clocks failing only on their stale pending rows, which were then removed. Closure rebuild (run without `--record`): FAIL, 21 checks pass; open then: routing (2 markers), slack (-130.3 ps, -4.3 ps), clocks (port skew 67.0 ps), electrical (90 pins) | `runs/closing_build.rst`, `runs/closure_rebuild.rst` |
 | sign-off of the top | SIGNOFF PASS | FAIL: 21 checks pass; failed drc (156 markers), clocks (clock slew 254.6 ps at TT, port skew 84.9 ps at FF), levels (the slice's run fails); open, each listed: routing (296 markers), IR drop (4.427% VSS, 3.952% VDD at the M9 bumps), LVS (17 shorts), slack (setup -313.2 ps at SS, hold -22.2 ps at FF), electrical (992.2 ps slew) | full run with `--record` of the third pass, `runs/third_pass_checks.rst` |
 | ECO (XOR bank select) | netlist equivalent, instances reported | prepared: RTL patch, ECO stage and its sign-off configuration; workload on the sibling layout 91.8% frozen, 96.7% patched (current RTL, `make eco-bench`); the ECO stage ran to its incremental global route on copies of the third-pass cache (spares used: 8 of 10) | `runs/eco_bank_select.rst` |
 
@@ -136,7 +134,7 @@ since the netlist could not otherwise be read.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtu_pkg.sv` holds `BOX_LANES` |
 | `macros/` | behavioral models of the SRAM macros |
-| `tb/` | self-checking top-level testbench (twelve runs) |
+| `tb/` | self-checking top-level testbench (twelve runs in the design's bench, and `bank_conflicts`, `one_place` and `sixteen_places` as extra benches in the sign-off configurations) |
 | `model/` | Python reference model, case generator, Murphi protocol models |
 | `tests/` | the model's unit tests, generated cases in `tests/cases/` |
 | `constraints/` | SDC per level and mode (`func`, `scan_shift`) |
@@ -169,8 +167,8 @@ Icarus Verilog and Python 3 with NumPy; `make model` also needs Debian's `rumur`
 | `make signoff-LEVEL` | the full `signoff run` of one level |
 | `make formal-room` (`formal-room-faults`) | SymbiYosys check that a slice's tmax-update queue never overflows behind the top's room path (bounded to 40 cycles and proved by induction); the faults target runs it with the earlier headroom of 8, which must fail |
 | `make scan-shift`, `make four-state` | scan shift simulation of every chain of every level, four-state reset simulation; `CHECK_STAGE=final` takes the routed netlists |
-| `make flat-timing`, `make clock-check`, `make check-targets` | flat timing over the hierarchy in both modes at SS and FF, clock insertion and skew at partition crossings, utilization, channels, SLVT and outline |
-| `make scan-shift-faults` (and `four-state-faults`, `check-targets-faults`, `check-clock-faults`, `views-match-faults`) | each own check on a bad input, which must fail |
+| `make flat-timing`, `make clock-check`, `make check-targets` | flat timing over the hierarchy in both modes at SS and FF (fails on a negative setup or hold WNS), clock insertion and skew at partition crossings, utilization, channels, SLVT and outline |
+| `make scan-shift-faults` (and `four-state-faults`, `check-targets-faults`, `check-clock-faults`, `views-match-faults`, `flat-timing-faults`) | each own check on a bad input, which must fail |
 
 `build/` holds every result and is never committed.
 
@@ -180,6 +178,9 @@ the steps side by side it took 18:46 and 19:18 on two trials of the closure
 pass's settings (load 7 to 20 from other runs) and 22:13 on commit a0ea6cf
 beside the node cache's detailed route and the slice's sign-off run (load 11 to
 27), and 31:09, 32:20 and 29:21 on commits 7aabe52, aae2e60 and feb12fa
-beside one to three flow runs of the closing build. The slice's synthesis and global placement and the top's mutants now set
-the time. The own scripts of `scripts/checks.mk` and the flow beyond
+beside one to three flow runs of the closing build, and 38:01 on commit 8c8f664
+beside the node cache's detailed route at twelve threads (hold build). The
+bench, coverage and mutant checks of each level now set the time (30 to 38
+minutes each on that trial), since the latency run's crowd phase and the
+shared-place runs lengthen every mutant's bench. The own scripts of `scripts/checks.mk` and the flow beyond
 global placement run outside CI.
