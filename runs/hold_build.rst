@@ -222,3 +222,32 @@ outstanding, which a lost count bit breaks. The node cache's survivors are now
 the miss register's send mask, a queue backlog bit and the lookup's miss match
 of bank 1. By the design's own bench alone, which is what binds at a release,
 the node cache catches 25 of 30, under the 85% that a release needs.
+
+Node cache, routed
+------------------
+
+The cache's detailed route at twelve threads ended with 0 violations after its
+eleventh iteration, in 59 min with a peak of 25.4 GB (35 violations were left
+after the sixth). On its extracted parasitics:
+
+==========================================  ==================  ==================
+rtu_node_cache (commit 473ba6f)             setup WNS           hold WNS at FF
+==========================================  ==================  ==================
+placement (43,247 cells, 52.4%)             +1.9 ps             -
+clock tree, after repair                    +5.2 ps             +10.0 ps
+global route                                -15.6 ps (2)        +9.4 ps
+detailed route, extracted                   -40.0 ps (61)       +1.4 ps
+==========================================  ==================  ==================
+
+28 pins missed the slew limit. The repair stage after routing, the first with
+its 5 ps hold margin (commit 0fe917b), put in 433 buffers on 346 nets for slew at
+the flow's limit, resized 57 cells and split 3 loads for setup, which stopped at
+-14.8 ps on bank 0's SRAM address (2 endpoints, estimated parasitics), and put
+in 5 hold buffers. It routed 928 nets again.
+
+.. image:: rtu_node_cache_placed_hold.png
+   :width: 300
+   :alt: rtu_node_cache placed in the hold build: the data SRAMs in two columns at the sides, the tag SRAMs in the middle, the queues, miss, fill and hold logic around them
+
+*The node cache placed in the hold build (the flow's placement picture, colored
+by top-level instance, scaled to 900 px with ImageMagick's ``convert``).*
