@@ -52,11 +52,14 @@ Closed:
 
 Open:
 
-- `rtu_node_cache`: the hold's first layout reached global route at -15.6 ps
-  setup on two output paths against the 720 ps output delay (`scan_out[3]` and
-  `rsp_valid[3]`), hold +9.4 ps at FF, no overflow; its detailed route, repair,
-  sign-off run and the late change's ECO on it are open. The closing build's
-  sign-off figures were on the RTL before the hold.
+- `rtu_node_cache`: the hold's first layout was routed to 0 violations
+  (extracted: setup -40.0 ps on 61 endpoints, hold +1.4 ps at FF, 28 slew
+  misses; global route -15.6 ps on two output paths against the 720 ps output
+  delay). Its repair stage after routing buffered 346 nets for slew at the
+  level's 20% margin, and the detailed route of the 928 touched nets started
+  at 14,034 violations. Its final stage, sign-off run and the late change's
+  ECO on it are open. The closing build's sign-off figures were on the RTL
+  before the hold.
 - `rtu_slice`: routed to 0 violations (setup +21.0 ps, hold -1.7 ps at FF on
   one endpoint, 74 slew misses on extracted parasitics). Its repair stage after
   routing added 371 hold buffers against the flow's 10 ps margin, and their
@@ -88,7 +91,7 @@ commits, and `runs/` has their records.
 |---|---|---|---|
 | clock, setup at SS with 5% OCV and 30 ps, placed | WNS >= -50 ps (trial), >= 0 at sign-off | slice -5.1 ps, node cache -10.2 ps (placements of routing run 1, commit 1d9b7c7); top -7.5 ps (placement 11, commit a4864b7) | `runs/routing.rst`, `runs/placement.rst` |
 | clock after the tree and global route | WNS >= 0, hold >= 0 | hold build: slice after its tree +15.4 ps setup, +10.0 ps hold (FF), at global route +2.3 ps, +9.8 ps hold; node cache after its tree +5.2 ps, +10.0 ps hold, at global route -15.6 ps (2 endpoints, `scan_out[3]` and `rsp_valid[3]` against the 720 ps output delay), +9.4 ps hold; top after its tree -2.2 ps, -12.4 ps hold at FF (25 endpoints), at global route -84.7 ps (147 endpoints), -13.4 ps hold at FF (157 endpoints). Closing build: top at global route -29.5 ps (45 endpoints), -45.4 ps hold at FF (330 endpoints) | `runs/hold_build.rst`, `runs/closing_build.rst` |
-| routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | hold build: slice 0 router violations, +21.0 ps setup, -1.7 ps hold at FF (1 endpoint), 74 slew misses; node cache not routed yet (global route -15.6 ps); top not routed. Closing build (RTL before C15): node cache 0 router violations, before its repair stage -36.6 ps setup, -11.1 ps hold (FF), 34 slew misses (the repair stage's extraction); slice and top not routed. Closure rebuild: slice +24.9 ps setup, -0.6 ps hold (SS), -5.5 ps hold (FF, 2 endpoints), 0 markers after six passes; node cache -130.3 ps setup, -4.3 ps hold (FF), 2 markers; top not routed on this build. Closure pass: slice +2.6 ps and +0.3 ps at its sign-off. Third pass: node cache -178.8 ps, 3,515 markers; top -313.2 ps, 296 markers | `runs/hold_build.rst`, `runs/closing_build.rst`, `runs/closure_rebuild.rst`, `runs/closure.rst`, `runs/third_pass.rst` |
+| routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | hold build: slice 0 router violations, +21.0 ps setup, -1.7 ps hold at FF (1 endpoint), 74 slew misses; node cache 0 router violations, -40.0 ps setup (61 endpoints), +1.4 ps hold at FF, 28 slew misses before its repair stage; top not routed. Closing build (RTL before C15): node cache 0 router violations, before its repair stage -36.6 ps setup, -11.1 ps hold (FF), 34 slew misses (the repair stage's extraction); slice and top not routed. Closure rebuild: slice +24.9 ps setup, -0.6 ps hold (SS), -5.5 ps hold (FF, 2 endpoints), 0 markers after six passes; node cache -130.3 ps setup, -4.3 ps hold (FF), 2 markers; top not routed on this build. Closure pass: slice +2.6 ps and +0.3 ps at its sign-off. Third pass: node cache -178.8 ps, 3,515 markers; top -313.2 ps, 296 markers | `runs/hold_build.rst`, `runs/closing_build.rst`, `runs/closure_rebuild.rst`, `runs/closure.rst`, `runs/third_pass.rst` |
 | bank-select margin (R12) | >= 120 ps | 170.6 ps worst (request line 3), fill 267.2 ps, cache placement of the rebuild (the flow's margin covers line bits 0 to 3) | flow report `place_report.txt`, `runs/closure_rebuild.rst` |
 | sustained all-hit workload | >= 75% of peak | 96.3% of a peak of 2 visits/cycle (`BOX_LANES` = 2) with the hold (C15), as before it; re-requested steps count as visits | testbench run `workload` in the node cache's bench check of the hold build (commit aa65543) |
 | ray to ray record / slice to east pins / hit to box tester | <= 5 / 4 / 7 cycles | 4 to slices 0 and 1, 5 to slices 2 and 3 / 3 (4 with contention) / 6 (7 after a wait), by register count; the testbench measures pin to pin only, one cycle more to slices 2 and 3 | design; testbench run `latency` |
