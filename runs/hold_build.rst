@@ -251,3 +251,25 @@ in 5 hold buffers. It routed 928 nets again.
 
 *The node cache placed in the hold build (the flow's placement picture, colored
 by top-level instance, scaled to 900 px with ImageMagick's ``convert``).*
+
+The repair's detailed route did not converge. Its first attempt stopped at once
+on a pin without an access point (DRT-1231, a scan enable in the high half-line
+column), its second after two passes (14,034 and 5,654 violations) on another
+(a scan input in the low column), and the script freed those nets and began a
+third, which read 14,792, 6,410 and 6,082 violations and then stayed between
+5,453 and 5,428 from its fifth pass to its twenty-eighth. It was stopped there,
+after 46 minutes in the stage, so the cache has no final, ECO or sign-off run in
+this build. The many edits come from the level's 20% slew and capacitance
+margins, which the repair applied as it does before routing: 346 nets were
+buffered where 28 pins missed the slew limit. The repair now works to the limits
+themselves (commit RR_COMMIT), which has not run yet.
+
+Not run in this build
+---------------------
+
+- Any sign-off run, the slice's and the cache's final stages and ECOs, the late
+  change's ECO on the cache, the hand-off views and release 1.0.
+- The top's detailed route, flat timing on extracted parasitics and the
+  crossing-skew check.
+- ``make eco-bench`` on the RTL with the hold; its figures (91.8% and 96.7%) are
+  from the RTL before it.

@@ -84,7 +84,11 @@ global_route -start_incremental
 # slew and capacitance, then setup with the usual cells, then hold also
 # with the level's delay cells. Pin swaps, cloning and buffer removal stay
 # out, so that every edit is a new cell or a resized one.
-repair_design_helper
+# Slew and capacitance at their limits, without the level's placement
+# margins. With the cache's 20% margins the hold build's repair here buffered
+# 346 nets (433 buffers) where 28 pins missed the limit, and the detailed
+# route of the 928 touched nets read 14,034 violations after its first pass.
+repair_design -verbose
 set options [list -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose]
 append_env_var options SETUP_SLACK_MARGIN -setup_margin 1
 # Hold aims at 5 ps here, against the flow's 10 ps. With 10 ps the slice's
