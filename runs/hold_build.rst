@@ -262,7 +262,7 @@ after 46 minutes in the stage, so the cache has no final, ECO or sign-off run in
 this build. The many edits come from the level's 20% slew and capacitance
 margins, which the repair applied as it does before routing: 346 nets were
 buffered where 28 pins missed the slew limit. The repair now works to the limits
-themselves (commit RR_COMMIT), which has not run yet.
+themselves (commit e846fbe), which has not run yet.
 
 Not run in this build
 ---------------------
