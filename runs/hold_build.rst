@@ -196,8 +196,9 @@ tester) made the script free that net and start again, and the second attempt
 stood at 2,073 after two passes. It was stopped there, after 1 h 15 min in the
 stage, to give the machine to the cache's detailed route, so the slice has no
 repair, final, ECO or sign-off run in this build. A smaller hold margin in the
-repair stage, where hold is already met but for 1.7 ps, would add far fewer
-buffers; it was not tried.
+repair stage, where hold is already met but for 1.7 ps, adds far fewer
+buffers: since commit 0fe917b the stage aims at 5 ps, and the cache's repair
+below put in 5 hold buffers with it. The slice's repair has not run again.
 
 CI trial
 --------

@@ -56,15 +56,17 @@ Open:
   (extracted: setup -40.0 ps on 61 endpoints, hold +1.4 ps at FF, 28 slew
   misses; global route -15.6 ps on two output paths against the 720 ps output
   delay). Its repair stage after routing buffered 346 nets for slew at the
-  level's 20% margin, and the detailed route of the 928 touched nets started
-  at 14,034 violations. Its final stage, sign-off run and the late change's
-  ECO on it are open. The closing build's sign-off figures were on the RTL
+  level's 20% margin, and the detailed route of the 928 touched nets did not
+  converge (5,428 violations when it was stopped). The repair now works to the
+  limits themselves (commit e846fbe), not run yet. Its final stage, sign-off
+  run and the late change's ECO on it are open. The closing build's sign-off figures were on the RTL
   before the hold.
 - `rtu_slice`: routed to 0 violations (setup +21.0 ps, hold -1.7 ps at FF on
   one endpoint, 74 slew misses on extracted parasitics). Its repair stage after
   routing added 371 hold buffers against the flow's 10 ps margin, and their
   detailed route had not converged (2,073 violations) when it was stopped. So
-  its repair, ECO and sign-off run on the current RTL are open. The closure
+  its repair, ECO and sign-off run on the current RTL are open. The repair
+  stage now aims at 5 ps of hold (commit 0fe917b). The closure
   pass's SIGNOFF PASS was on the RTL before the room change (C10).
 - `rtu_top`: global route with the 60 um trunk: hold -13.4 ps at FF on 157
   endpoints (was -45.4 ps on 330), setup -84.7 ps on 147 endpoints, worst the
