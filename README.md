@@ -24,8 +24,8 @@ rays that its fill woke have read it (C15, a livelock of rays that share a
 cache place). The RTL is complete at full size and passes its testbench. The
 latest build, the hold build (`runs/hold_build.rst`), ran every level again
 from committed files on a new machine, with the hold and with 720 ps of output
-delay at the partitions: the slice through its detailed route, the node cache
-to its detailed route, the top to its global route. No level has a sign-off
+delay at the partitions: the slice and the node cache through their detailed routes, the top to its
+global route. No level has a sign-off
 run on the current RTL. Figures come from the hold build unless a row names an
 earlier one (`runs/closing_build.rst`, `runs/closure_rebuild.rst`,
 `runs/third_pass.rst`, `runs/third_pass_checks.rst`).
@@ -74,6 +74,9 @@ Open:
   output feeds all four slices), then slice 3's ray relay (-60.7 ps), 29
   gcells over. Not routed; its sign-off figures are those of the third pass
   (SIGNOFF FAIL).
+- The node cache's mutant check catches 27 of 30 with its extra benches, but
+  25 of 30 (83.3%) by the design's own bench alone, which is what binds at a
+  release and needs 85% (CI trial of commit 8c8f664).
 - Flat timing and the crossing-skew check need the routed top and were not run
   on the current RTL. The third pass's flat figures stand in `signoff/pending`
   under `flat_timing`.
