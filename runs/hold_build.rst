@@ -203,8 +203,9 @@ below put in 5 hold buffers with it. The slice's repair has not run again.
 CI trial
 --------
 
-A trial of the CI command on a fresh clone of commit 8c8f664 with an empty HOME
-passed in 38 min 1 s, beside the node cache's detailed route at twelve threads
+A trial of the CI command on a fresh clone of commit 40f32b7 with an empty HOME
+passed in 16 min 55 s on an otherwise idle machine. An earlier trial, of commit
+8c8f664, passed in 38 min 1 s beside the node cache's detailed route at twelve threads
 (load 19 to 27 on 15 cores). Its mutant checks:
 
 ==============  ==================  ==================  ========================

@@ -47,8 +47,9 @@ Closed:
   `make formal-room-faults`).
 - Both partitions are built to one mean register arrival at SS (slice 460.2 ps,
   cache 463.9 ps at their clock-tree stage).
-- CI passes on a fresh clone with an empty HOME (38 minutes on commit 8c8f664,
-  beside the node cache's detailed route).
+- CI passes on a fresh clone with an empty HOME (16:55 on commit 40f32b7 on an
+  otherwise idle machine, 38:01 on commit 8c8f664 beside the node cache's
+  detailed route).
 
 Open:
 
@@ -187,7 +188,8 @@ pass's settings (load 7 to 20 from other runs) and 22:13 on commit a0ea6cf
 beside the node cache's detailed route and the slice's sign-off run (load 11 to
 27), and 31:09, 32:20 and 29:21 on commits 7aabe52, aae2e60 and feb12fa
 beside one to three flow runs of the closing build, and 38:01 on commit 8c8f664
-beside the node cache's detailed route at twelve threads (hold build). The
+beside the node cache's detailed route at twelve threads, and 16:55 on commit
+40f32b7 with nothing else running (hold build). The
 bench, coverage and mutant checks of each level now set the time (30 to 38
 minutes each on that trial), since the latency run's crowd phase and the
 shared-place runs lengthen every mutant's bench. The own scripts of `scripts/checks.mk` and the flow beyond
