@@ -27,7 +27,7 @@ include eco/eco.mk
 # A plain `make ci` runs its steps side by side through a sub-make with its
 # own job count.
 ci:
-	$(MAKE) -j 8 --output-sync=recurse ci-model ci-function ci-slice-place ci-early ci-floorplan formal-room formal-room-faults rtl-lists rtl-lists-faults
+	$(MAKE) -j 8 --output-sync=recurse ci-model ci-function ci-slice-place ci-early ci-floorplan formal-room formal-room-faults rtl-lists rtl-lists-faults route-markers-faults
 	@echo "CI: every step passed"
 
 # the model's tests, and the committed cases equal to freshly generated ones

@@ -157,12 +157,12 @@ $(FLOW_BUILD)/%/stamps/route: $(FLOW_BUILD)/%/stamps/grt FORCE
 	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_router.odb,$(FLOW_AFTER_ROUTE))
 
 # timing, slew and capacitance repair on the routed database with extracted
-# parasitics, and a detailed route of the touched nets (route_repair.tcl),
+# parasitics, and a new detailed route once anything changed (route_repair.tcl),
 # for the levels of FLOW_REPAIR_LEVELS; it writes 5_2_route.odb afresh from
 # the router's database each time it runs
 FLOW_REPAIR_LEVELS := rtu_slice rtu_node_cache
 $(FLOW_BUILD)/%/stamps/repair: $(FLOW_BUILD)/%/stamps/route FORCE
-	$(call flow_stage,$@,$(filter-out FORCE,$^) $(call FLOW_HOOK,layer_rc timing_summary route_repair),\
+	$(call flow_stage,$@,$(filter-out FORCE,$^) $(call FLOW_HOOK,layer_rc timing_summary route_repair route_markers),\
 	  $(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_repair.tcl \
 	    RUN_LOG_NAME_STEM=5_2_route_extract ROUTE_REPAIR_STEP=extract && \
 	  $(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_repair.tcl \

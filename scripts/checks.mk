@@ -260,3 +260,15 @@ views-match-faults: build/flow/rtu_node_cache/stamps/views
 	! scripts/check_views_match.sh build/flow/rtu_node_cache/views/rtu_node_cache.lef $(VIEWS_FAULT_DIR)/moved_pin.lef 2> $(VIEWS_FAULT_DIR)/moved_pin.log
 	grep -q '^views-match: FAIL' $(VIEWS_FAULT_DIR)/moved_pin.log
 	@echo "views match faults: the moved pin was seen to fail"
+
+# The repair stage's marker count: a clean report passes, and a report with
+# two markers, a garbled report and a missing one must fail.
+ROUTE_MARKER_CASES := tests/cases/route_markers
+route_markers_check = REPORT=$(1) openroad -exit -no_init -threads 1 flow/scripts/route_markers_check.tcl
+.PHONY: route-markers-faults
+route-markers-faults:
+	$(call route_markers_check,$(ROUTE_MARKER_CASES)/clean.rpt)
+	! $(call route_markers_check,$(ROUTE_MARKER_CASES)/two_markers.rpt)
+	! $(call route_markers_check,$(ROUTE_MARKER_CASES)/garbled.rpt)
+	! $(call route_markers_check,$(ROUTE_MARKER_CASES)/missing.rpt)
+	@echo "route-markers faults: two markers, a garbled and a missing report were seen to fail"

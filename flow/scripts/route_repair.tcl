@@ -1,8 +1,7 @@
 # Timing, slew and capacitance repair on the routed database, with the
-# parasitics that the final report extracts, and a detailed route of the
-# nets that the repair touched. It reads the router's database
-# (5_2_route_router.odb, which the route stage keeps) and writes
-# 5_2_route.odb, which fill and GDS take from there.
+# parasitics that the final report extracts, and a new detailed route. It
+# reads the router's database (5_2_route_router.odb, which the route stage
+# keeps) and writes 5_2_route.odb, which fill and GDS take from there.
 #
 # It runs in two sessions (ROUTE_REPAIR_STEP): extract writes the routed
 # database's parasitics, and repair reads them. Extracted in the session
@@ -15,12 +14,12 @@
 # run of the rebuild read hold -4.3 ps at FF and slew over the limit on 90
 # pins where repair at global route had left none, and the slice's routed
 # hold read -5.5 ps at FF on 2 endpoints. Every cell that existed before
-# stays where it is unless repair resized it; new and resized cells are
-# legalized, and every net whose pins changed or moved loses its wire and is
-# routed again, the rest of the layout untouched.
+# stays where it is unless repair resized it, and new and resized cells are
+# legalized. The detailed route then starts afresh (see below).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS)/timing_summary.tcl
+source $::env(SCRIPTS)/route_markers.tcl
 load_design 5_2_route_router.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 # The flow's cell list, which load_design does not apply: without it the
@@ -161,11 +160,21 @@ foreach inst [concat $added $resized] {
     }
   }
 }
-line [format "resized cells moved by legalization: %d; nets routed again: %d" $moved [dict size $edited]]
+line [format "resized cells moved by legalization: %d; nets edited: %d" $moved [dict size $edited]]
 
+# With the other nets' wires left in place, the router did not converge here.
+# In the hold build's second repair of the slice, 25 edited nets went back to
+# the router, whose first pass left 1,037 violations and its last, the 64th,
+# 993: spacing of the clock tree's nets, under their double-spacing rule, to
+# the supply rails on M1 and M2, at access points that the route stage had
+# not used. The router also stopped twice on a scan input with no access
+# point (DRT-1231) whose cell and neighbours were the route stage's. So
+# when anything was edited, every net loses its wire and the router starts
+# again from the guides, as in the route stage, with the edited nets'
+# guides new.
 if {[dict size $edited]} {
-  dict for {name net} $edited {
-    if {[$net getWire] ne "NULL"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
@@ -179,47 +188,21 @@ if {[dict size $edited]} {
   append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-  # The router can stop on a pin without an access point (DRT-1231) on a
-  # net that was not edited. Each net that it names loses its wire as well,
-  # and the route runs again, at most four times in all.
-  set again {}
-  for {set attempt 1} {1} {incr attempt} {
-    foreach name $again {
-      set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        utl::info FLW 9305 "Wire of [$net getName] destroyed for the pin $name."
-      }
-    }
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$arguments} message]} {
-      break
-    }
-    set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
-    set named {}
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
-      if {$pin ni $again && $pin ni $named} {
-        lappend named $pin
-      }
-    }
-    close $log
-    if {$attempt == 4 || ![string match *DRT-1231* $message] || ![llength $named]} {
-      utl::error FLW 9306 "Detailed route after repair stopped: $message"
-    }
-    lappend again {*}$named
-  }
+  set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+  detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$arguments
   if {[check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]} {
     repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$arguments
+    detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$arguments
     check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
   }
   if {![design_is_routed]} {
     utl::error FLW 9307 "Repair after routing left nets unrouted."
   }
+  set markers [route_markers $drc_report]
+  line "router markers after repair: $markers"
 } else {
   global_route -end_incremental
+  set markers 0
   line "nothing to repair: the router's wires stand"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
@@ -234,3 +217,8 @@ foreach text [timing_summary] {
 }
 line "  slew limit misses: [sta::max_slew_violation_count], capacitance limit misses: [sta::max_capacitance_violation_count]"
 close $report
+
+# The database stays for inspection, but the stage fails on any marker.
+if {$markers} {
+  utl::error FLW 9309 "The detailed route after repair left $markers markers ($drc_report)."
+}
