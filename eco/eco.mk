@@ -85,7 +85,7 @@ $(ECO_CACHE)/synth/results/1_2_yosys.v: $(ECO_SRC)/patched
 eco-synth: $(ECO_CACHE)/synth/results/1_2_yosys.v
 
 # the ECO stage on the routed cache, then the final report, netlist and GDS
-$(ECO_CACHE)/results/6_final.gds: $(ECO_BASE)/6_final.odb flow/scripts/eco_cache.tcl
+$(ECO_CACHE)/results/6_final.gds: $(ECO_BASE)/6_final.odb flow/scripts/eco_cache.tcl flow/scripts/route_markers.tcl
 	rm -rf $(ECO_CACHE)/results $(ECO_CACHE)/reports
 	$(call eco_orfs,$(ECO_CACHE)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_cache.tcl \
 	  RUN_LOG_NAME_STEM=6_eco ECO_BASE=$(ECO_BASE)

@@ -215,7 +215,7 @@ FLOW_ECO_ABSTRACT := $(foreach level,$(FLOW_ECO_LEVELS),$(FLOW_BUILD)/$(level)/e
 .PRECIOUS: $(FLOW_ECO_FINAL) $(FLOW_ECO_ABSTRACT)
 
 $(FLOW_ECO_FINAL): $(FLOW_BUILD)/%/eco/stamps/final: $(FLOW_BUILD)/%/stamps/final FORCE
-	$(call flow_stage,$@,$(filter-out FORCE,$^) $(FLOW_FINAL_HOOKS) $(call FLOW_HOOK,$(FLOW_ECO_SCRIPT_$*)),\
+	$(call flow_stage,$@,$(filter-out FORCE,$^) $(FLOW_FINAL_HOOKS) $(call FLOW_HOOK,$(FLOW_ECO_SCRIPT_$*) route_markers),\
 	  $(flow_eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(FLOW_ECO_SCRIPT_$*).tcl \
 	    RUN_LOG_NAME_STEM=6_eco ECO_BASE=$(FLOW_RESULTS) && \
 	  cp $(FLOW_ECO)/results/6_1_fill.sdc $(FLOW_ECO)/results/6_final.sdc && \

@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS)/timing_summary.tcl
+source $::env(SCRIPTS)/route_markers.tcl
 
 # routed database, both corners
 set base $::env(ECO_BASE)
@@ -354,7 +355,7 @@ dict for {name entry} $before_cells {
   }
 }
 
-# routing of the edited nets
+# global routing of the edited nets
 set edited_nets [lsort -unique $edited_nets]
 foreach net $edited_nets {
   if {[$net getWire] ne "NULL"} {
@@ -363,11 +364,11 @@ foreach net $edited_nets {
 }
 global_route -end_incremental
 
-line [format "changes: cells added %d, removed %d, resized %d, moved %d; nets rerouted %d" \
+line [format "changes: cells added %d, removed %d, resized %d, moved %d; nets edited %d" \
   [dict get $counts added] [dict get $counts removed] [dict get $counts resized] [dict get $counts moved] \
   [llength $edited_nets]]
 line "spares taken: [join [lmap inst $spares_taken { $inst getName }] " "]"
-line "nets rerouted: [join [lmap net $edited_nets { plain [$net getName] }] " "]"
+line "nets edited: [join [lmap net $edited_nets { plain [$net getName] }] " "]"
 
 # With ECO_DETAILED_ROUTE = 0 the stage ends here, with the edited and
 # globally routed database, so that the edits can be checked without the
@@ -381,6 +382,16 @@ if {[env_var_equals ECO_DETAILED_ROUTE 0]} {
   exit
 }
 
+# Every net loses its wire and the router starts from the guides, the edited
+# nets' guides new. Given only the edited nets, the router stopped on pins
+# without access point (DRT-1231) on nets that were not edited, and in the
+# repair stage after routing of the hold build it left 993 markers after 64
+# passes (see route_repair.tcl).
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 set arguments {}
 append_env_var arguments dbProcessNode -db_process_node 1
 append_env_var arguments OR_SEED -or_seed 1
@@ -390,46 +401,20 @@ append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that was not edited, since it works over the whole die. Every pin that it
-# has named loses its net's wire, and the route runs again, at most four
-# times in all.
-set again {}
-for {set attempt 1} {1} {incr attempt} {
-  foreach name $again {
-    set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      utl::info FLW 9405 "Wire of [$net getName] destroyed for the pin $name."
-    }
-  }
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$arguments} message]} {
-    break
-  }
-  set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
-  set named {}
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
-    if {$pin ni $again && $pin ni $named} {
-      lappend named $pin
-    }
-  }
-  close $log
-  if {$attempt == 4 || ![string match *DRT-1231* $message] || ![llength $named]} {
-    utl::error FLW 9406 "Detailed route stopped: $message"
-  }
-  lappend again {*}$named
-}
-line [format "detailed route: %d attempts, %d pins of untouched nets routed again" $attempt [llength $again]]
+set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$arguments
 if {[check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]} {
   repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$arguments
+  detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$arguments
   check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 }
 if {![design_is_routed]} {
   utl::error FLW 9407 "The ECO left nets unrouted."
+}
+set markers [route_markers $drc_report]
+line "router markers after the ECO: $markers"
+if {$markers} {
+  utl::error FLW 9408 "The detailed route of the ECO left $markers markers ($drc_report)."
 }
 
 # fill and supplies

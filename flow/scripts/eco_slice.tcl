@@ -4,6 +4,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS)/timing_summary.tcl
+source $::env(SCRIPTS)/route_markers.tcl
 
 # routed database, both corners
 # These are the reads of the flow's load_design, which only takes files
@@ -610,9 +611,14 @@ if {$edited} {
       [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
 
-  # routing of the edited nets
-  foreach net [lsort -unique $edited_nets] {
-    if {[$net getWire] ne "NULL"} {
+  # routing
+  # Every net loses its wire and the router starts from the guides, the
+  # edited nets' guides new. Given only the edited nets, the router stopped
+  # on scan pins without access point (DRT-1231) in this ECO's runs of the
+  # third pass, and in the repair stage after routing of the hold build it
+  # left 993 markers after 64 passes (see route_repair.tcl).
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
@@ -626,65 +632,19 @@ if {$edited} {
   append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-  # The router can still stop on a pin without an access point (DRT-1231) on
-  # a net that was not edited. Each such net loses its wire as well, and the
-  # route runs again, at most four times in all. The router names several
-  # pins at once at times; every pin it has named so far is taken (the ECO
-  # run of the third pass took only the last one each time, and so stopped
-  # again on the first: g_slot[50].line[6]/SE after sum_2[0]/SI).
-  #
-  # The router repeats itself at a fixed thread count, so the pins that it
-  # named in earlier runs of this ECO on the same routed slice are taken
-  # before the first attempt: on the current routed slice it stopped on
-  # u_leaf_queue.g_entry[7].addr[26]/SE in the first attempt and on
-  # u_slots.g_slot[63].ray_id[7]/SE in the second, each after 13 to 21
-  # minutes at six threads. A listed pin that the netlist lacks is reported
-  # and left out.
-  set again {}
-  foreach name {
-    {u_leaf_queue.g_entry\[7\].addr\[26\]$_DFF_P_/SE}
-    {u_slots.g_slot\[63\].ray_id\[7\]$_DFF_P_/SE}
-  } {
-    if {[llength [get_pins -quiet $name]]} {
-      lappend again $name
-    } else {
-      line "known stop pin not in the netlist: $name"
-    }
-  }
-  for {set attempt 1} {1} {incr attempt} {
-    foreach name $again {
-      set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        utl::info FLW 9302 "Wire of [$net getName] destroyed for the pin $name."
-      }
-    }
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$arguments} message]} {
-      break
-    }
-    set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
-    set named {}
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
-      if {$pin ni $again && $pin ni $named} {
-        lappend named $pin
-      }
-    }
-    close $log
-    if {$attempt == 4 || ![string match *DRT-1231* $message] || ![llength $named]} {
-      utl::error FLW 9303 "Detailed route stopped: $message"
-    }
-    lappend again {*}$named
-  }
+  set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+  detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$arguments
   if {[check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log]} {
     repair_antennas
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$arguments
+    detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$arguments
     check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
   }
   if {![design_is_routed]} {
     utl::error FLW 9301 "The ECO left nets unrouted."
+  }
+  set markers [route_markers $drc_report]
+  if {$markers} {
+    utl::error FLW 9304 "The detailed route of the ECO left $markers markers ($drc_report)."
   }
 } else {
   global_route -end_incremental
