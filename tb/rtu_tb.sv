@@ -1157,6 +1157,9 @@ module rtu_tb;
     use_image(1);
     send_rays(256);
     drain(30000);
+
+    // both images at once, in one bank
+    halves_phase();
     check_counters();
   endtask
 
@@ -1440,6 +1443,11 @@ module rtu_tb;
     send_rays(80);
     drain(30000);
     check_counters();
+
+    // a place held for the rays that its fill woke, then one shared place with the L1 at 6 cycles
+    place_hold_phase();
+    load_case("one_place");
+    place_phase(6);
   endtask
 
   task automatic run_reset_core();
@@ -1942,6 +1950,7 @@ module rtu_tb;
     planes_phase();
     crowd_phase();
     line_tree_phase();
+    one_bank_phase();
     check_counters();
   endtask
 
@@ -2052,7 +2061,7 @@ module rtu_tb;
       waited++;
     end
     if (u_l1.held.size() != count) begin
-      fail($sformatf("crowd: %0d misses outstanding, expected %0d", u_l1.held.size(), count));
+      fail($sformatf("%s: %0d misses outstanding, expected %0d", case_name, u_l1.held.size(), count));
     end
   endtask
 
@@ -2312,6 +2321,226 @@ module rtu_tb;
       end
     end
     answers_miss = 0;
+  endtask
+
+  // Place hold: lines X and Y share place 5 in bank 1. One ray misses X and HOLD_RAYS more ask for
+  // it while its fill is held back, and a ray for Y misses too. Then X fills and Y one cycle later.
+  // Every ray that asked for X meanwhile waits for that fill, so X keeps its place until they have
+  // all read it, the fill of Y goes north again and X is not missed again. Every fourth ray after
+  // the first ends at the root, so that the first ray's slice holds no other ray for X.
+  localparam int HOLD_ROOT = 3328;
+  localparam int HOLD_X = HOLD_ROOT + 5;
+  localparam int HOLD_Y = HOLD_X - 256;
+  localparam int HOLD_RAYS = 72;
+
+  task automatic hold_tree();
+    logic [NODE_W-1:0] word;
+    for (int i = 0; i < MAX_RAYS; i++) begin
+      ray_word[i] = '0;
+      ray_leaves[i] = '0;
+    end
+    word = x_child(x_node(0), 0, CHILD_INTERIOR, 0, 62, NODE_BASE + 32'(64 * HOLD_X));
+    u_l1.image[HOLD_ROOT] = x_child(word, 1, CHILD_INTERIOR, 64, 126, NODE_BASE + 32'(64 * HOLD_Y));
+    u_l1.image[HOLD_X] = x_node(0);
+    u_l1.image[HOLD_Y] = x_node(64);
+    ray_word[0] = x_ray(4 * 30 + 2, 4);
+    ray_word[1] = x_ray(4 * 90 + 2, 4);
+    ray_word[2] = x_ray(4 * 200 + 2, 4);
+    ray_count = 3;
+    entry_count = 0;
+    case_name = "place hold";
+    entries_ordered = 0;
+  endtask
+
+  task automatic place_hold_phase();
+    logic [LINE_W-1:0] line_x;
+    logic [31:0] visits_start;
+    logic [31:0] visits;
+    longint x_miss;
+    int resent_start;
+    int waited;
+    core_reset(CORE_RESET_CYCLES, 0);
+    hold_tree();
+    set_root(NODE_BASE + 32'(64 * HOLD_ROOT));
+    line_x = LINE_W'((NODE_BASE >> 6) + HOLD_X);
+    u_l1.set_latency(20, 20);
+    in_flight_limit = SLICES * SLOTS;
+    u_l1.hold_line[int'(line_x)] = 1;
+    u_l1.hold_line[int'((NODE_BASE >> 6) + HOLD_Y)] = 1;
+
+    // one miss for X, then the other rays for X ask for it after their root visits
+    send_one(0, 1);
+    wait_held(1);
+    reg_read32(REG_NODE_VISITS, visits_start);
+    ray_list.delete();
+    repeat (HOLD_RAYS / 3) begin
+      repeat (3) ray_list.push_back(0);
+      ray_list.push_back(2);
+    end
+    ray_cursor = 0;
+    send_rays(ray_list.size());
+    wait_sent();
+    waited = 0;
+    visits = visits_start;
+    while (int'(visits - visits_start) < ray_list.size() && waited < 100) begin
+      reg_read32(REG_NODE_VISITS, visits);
+      waited++;
+    end
+    wait_cycles(40);
+    send_one(1, 1);
+    wait_held(2);
+    x_miss = u_l1.miss_edge[int'(line_x)];
+    resent_start = u_l1.resent;
+
+    // X fills, then Y at the next edge
+    u_l1.hold_line.delete();
+    u_l1.release_held();
+    drain(5000);
+    ray_list.delete();
+    $display("place hold: %0d rays on the fill of X, the fill of Y sent again %0d times", HOLD_RAYS + 1,
+             u_l1.resent - resent_start);
+    if (u_l1.miss_edge[int'(line_x)] != x_miss) begin
+      fail($sformatf("place hold: line 0x%07h missed again at cycle %0d, while rays that waited for its fill had still to read it",
+                     line_x, u_l1.miss_edge[int'(line_x)]));
+    end
+    if (u_l1.resent == resent_start) begin
+      fail("place hold: the fill of Y for the place that X holds was not sent again");
+    end
+  endtask
+
+  // Both halves of the address space in one bank: a chain of HALF_NODES nodes, each with one child
+  // over the whole range, alternately in the node memory and in its copy at second_line. Every node
+  // is in bank 0 and in a place of its own. References in the copy are stored less second_offset,
+  // since the L1 adds it back. With every line in the cache the rays' requests queue up in every
+  // slice, and a line address bit lost on the way shows as a miss.
+  localparam int HALF_BASE = 3584;
+  localparam int HALF_NODES = 12;
+  localparam int HALF_RAYS = 64;
+
+  function automatic logic [31:0] half_address(int node);
+    return NODE_BASE + 32'(64 * (HALF_BASE + 16 * node)) + ((node % 2 == 1) ? u_l1.second_offset : 32'h0);
+  endfunction
+
+  task automatic halves_tree();
+    logic [NODE_W-1:0] word;
+    logic [31:0] reference;
+    for (int i = 0; i < MAX_RAYS; i++) begin
+      ray_word[i] = '0;
+      ray_leaves[i] = '0;
+    end
+    for (int node = 0; node < HALF_NODES; node++) begin
+      word = x_node(0);
+      if (node < HALF_NODES - 1) begin
+        reference = half_address(node + 1) - ((node % 2 == 1) ? u_l1.second_offset : 32'h0);
+        word = x_child(word, 0, CHILD_INTERIOR, 0, 254, reference);
+      end
+      u_l1.image[HALF_BASE + 16 * node] = word;
+    end
+    ray_word[0] = x_ray(4 * 100 + 2, 4);
+    ray_count = 1;
+    entry_count = 0;
+    case_name = "two halves";
+    entries_ordered = 0;
+  endtask
+
+  task automatic halves_phase();
+    logic [31:0] visits_start;
+    logic [31:0] visits_end;
+    int misses_start;
+    reg_write32(REG_CONTROL, 32'h1);
+    halves_tree();
+    set_root(half_address(0));
+    u_l1.set_latency(20, 40);
+    in_flight_limit = SLICES * SLOTS;
+    send_one(0, 1);
+    drain(2000);
+
+    misses_start = u_l1.misses;
+    reg_read32(REG_NODE_VISITS, visits_start);
+    send_one(0, HALF_RAYS);
+    drain(10000);
+    reg_read32(REG_NODE_VISITS, visits_end);
+    ray_list.delete();
+    $display("two halves: %0d rays, %0d node visits, %0d misses", HALF_RAYS, visits_end - visits_start,
+             u_l1.misses - misses_start);
+    if (u_l1.misses != misses_start) begin
+      fail($sformatf("two halves: %0d misses with every line in the cache", u_l1.misses - misses_start));
+    end
+    if (int'(visits_end - visits_start) != HALF_RAYS * HALF_NODES) begin
+      fail($sformatf("two halves: %0d node visits, expected %0d", visits_end - visits_start, HALF_RAYS * HALF_NODES));
+    end
+  endtask
+
+  // One bank crowded: eight rays miss eight lines of bank 0 at once, every fill held back. The
+  // root is in bank 1 and the inner nodes in banks 2 and 3. The three other banks keep their
+  // reserve entries, so exactly five misses go out. The wanted lines are 16 apart, so that their
+  // low four bits are zero and they stay in bank 0 where bank selection folds in index bits too.
+  localparam int CROWDED_ROOT = 3841;
+  localparam int CROWDED_LINES = 3856;
+
+  task automatic one_bank_tree();
+    logic [NODE_W-1:0] word;
+    for (int i = 0; i < MAX_RAYS; i++) begin
+      ray_word[i] = '0;
+      ray_leaves[i] = '0;
+    end
+    word = x_node(0);
+    word = x_child(word, 0, CHILD_INTERIOR, 0, 126, NODE_BASE + 32'(64 * (CROWDED_ROOT + 1)));
+    u_l1.image[CROWDED_ROOT] = x_child(word, 1, CHILD_INTERIOR, 128, 254, NODE_BASE + 32'(64 * (CROWDED_ROOT + 2)));
+    for (int half = 0; half < 2; half++) begin
+      word = x_node(128 * half);
+      for (int j = 0; j < BANKS; j++) begin
+        word = x_child(word, j, CHILD_INTERIOR, 64 * half + 16 * j, 64 * half + 16 * j + 14,
+                       NODE_BASE + 32'(64 * (CROWDED_LINES + 16 * (BANKS * half + j))));
+      end
+      u_l1.image[CROWDED_ROOT + 1 + half] = word;
+    end
+    for (int target = 0; target < CROWD_TARGETS; target++) begin
+      u_l1.image[CROWDED_LINES + 16 * target] = x_node(crowd_origin(target));
+      ray_word[target] = x_ray(4 * crowd_origin(target) + 2, 4);
+    end
+    ray_word[WARM_RAY] = x_ray(4 * 100, 4 * 40);
+    ray_count = WARM_RAY + 1;
+    entry_count = 0;
+    case_name = "one bank";
+    entries_ordered = 0;
+  endtask
+
+  task automatic one_bank_phase();
+    int quiet;
+    int seen;
+    reg_write32(REG_CONTROL, 32'h1);
+    one_bank_tree();
+    set_root(NODE_BASE + 32'(64 * CROWDED_ROOT));
+    u_l1.set_latency(20, 40);
+    in_flight_limit = SLICES * SLOTS;
+    send_one(WARM_RAY, 1);
+    drain(2000);
+    ray_list.delete();
+
+    u_l1.hold = 1;
+    use_rays(0, CROWD_TARGETS, 0);
+    send_rays(CROWD_TARGETS);
+    wait_sent();
+    quiet = 0;
+    seen = u_l1.misses;
+    while (quiet < 200) begin
+      wait_cycles(1);
+      quiet++;
+      if (u_l1.misses != seen) begin
+        seen = u_l1.misses;
+        quiet = 0;
+      end
+    end
+    $display("one bank: %0d misses outstanding with %0d lines of bank 0 wanted and every fill held", u_l1.held.size(),
+             CROWD_TARGETS);
+    if (u_l1.held.size() != MISS_ENTRIES - (BANKS - 1)) begin
+      fail($sformatf("one bank: %0d misses outstanding while three banks keep their reserves, expected %0d",
+                     u_l1.held.size(), MISS_ENTRIES - (BANKS - 1)));
+    end
+    u_l1.hold = 0;
+    u_l1.release_held();
+    drain(5000);
   endtask
 
   // Bank conflict trees: a root with one leaf over two chains of six nodes, each node with one leaf,
