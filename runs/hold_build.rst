@@ -266,6 +266,71 @@ margins, which the repair applied as it does before routing: 346 nets were
 buffered where 28 pins missed the slew limit. The repair now works to the limits
 themselves (commit e846fbe), which has not run yet.
 
+Node cache mutants by the design's own bench
+--------------------------------------------
+
+Three runs of the design's own twelve gained phases that look only at the
+ports (commit e02978a). ``misses_invalidate`` holds a place for the 73 rays
+that its fill woke and checks that a fill of another line of the same place is
+sent again while the held line is never missed again, then runs one shared
+place with the L1 at 6 cycles. ``id_reuse`` runs a warm twelve-node chain that
+alternates between the node memory and its copy, with no miss and exactly 768
+visits. ``latency`` has eight rays miss eight lines of bank 0 with every fill
+held, so that exactly five misses go out while the other banks keep their
+reserve entries. Those lines are 16 apart, so that they stay in bank 0 with
+the late change's bank selection too; on the first draft they did not, and the
+latency run failed on the patched RTL (7 misses out).
+
+A sign-off run of the bench, coverage and mutants with the design's twelve
+runs alone caught 29 of 30 and 20 of 20 in control (25 of 30 and 19 of 20
+before), with coverage at 404 of 404 lines and 97 of 97 branches. The survivor,
+``u_miss.send_mask[3]`` stuck at 0, delays one miss entry's transfer, which the
+interface's free order of misses hides; a phase with an INVALIDATE after 4 to 16
+misses and the L1 at 1 to 6 cycles did not catch it and was dropped. The twelve
+runs took 47 s together beside a detailed route at twelve threads (39 s before
+the new phases, also under load), over the 40 s that keeps gatesim and mutants
+quick. Weaknesses: the place-hold and one-bank phases each cover one entry and
+one bank, and the L1 model still takes every miss after an INVALIDATE's write as
+fresh, where the interface allows stale ones up to the eleventh transfer.
+
+Repair after routing, second round
+----------------------------------
+
+The slice's repair stage ran again with its two changes (commits 0fe917b and
+e846fbe), on the same routed database. On the extracted parasitics 11 endpoints
+fell short of the 5 ps hold margin at FF, and one scan-enable net (``net12118``,
+a BUFx6f driving 82 scan-enable pins) carried all 74 slew misses, up to 427 ps
+against 320 ps. The repair added 11 hold buffers and 2 slew buffers and edited 25
+nets, and on its extraction after routing every figure was met:
+
+==========================================  ==========  ==========  ==========
+rtu_slice (commit 8eb9539), extracted       setup WNS   hold at FF  slew misses
+==========================================  ==========  ==========  ==========
+detailed route                              +21.0 ps    -1.7 ps     74
+after repair                                +21.3 ps    +5.2 ps     0
+==========================================  ==========  ==========  ==========
+
+The router, given the 25 nets with every other wire in place, did not finish:
+1,037 violations after its first pass, a stop on a scan input without access
+point (DRT-1231, ``u_box_tester/u_boxes.stages[218]``, whose neighbours were all
+there at the route stage), and after the script's second attempt 993 violations
+from its fifth pass to its 64th. The report lists nothing but spacing of
+clock-tree nets, under their double-spacing rule, to the supply rails on M1 and
+M2 (for example ``clknet_0_u_slots.g_slot[59].id_clk`` to VSS on M2). The stage
+still wrote its stamp, since it checked only that every net was routed. Now every
+net loses its wire once anything was edited and the router starts again from the
+guides, as in the route stage, and the stage fails on any marker in the router's
+report (commit fbe072a; ``make route-markers-faults`` sees the count fail on two
+markers, a garbled and a missing report, and it failed on this run's report). The
+ECO stages of both partitions route the same way since commit a4ddad1.
+
+Run again with that change, the same repair (13 cells, 25 nets) went to a
+detailed route of every net at twelve threads: 34,023 violations after its first
+pass, 4,434 after its second and 0 after its seventh, in 1 h 33 min with a peak of
+37.3 GB, much as the route stage itself. On its extraction the slice met every
+figure, setup +19.7 ps, hold +5.4 ps at FF and +19.0 ps at SS, with no slew or
+capacitance miss.
+
 Not run in this build
 ---------------------
 

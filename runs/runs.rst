@@ -641,3 +641,13 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - -
      - 28,303 / 5,141
      - ``hold_build.rst``
+   * - slice, hold build: repair after routing and a new detailed route of every net (fbe072a)
+     - rtu_slice
+     - repair stage after routing; final
+     - +19.7 (extracted)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0 markers
+     - 13 cells added by the repair
+     - ``hold_build.rst``
