@@ -211,7 +211,7 @@ passed in 16 min 55 s on an otherwise idle machine. An earlier trial, of commit
 ==============  ==================  ==================  ========================
 level           caught (all)        control             by the design's bench
 ==============  ==================  ==================  ========================
-rtu_slice       26 of 30            18 of 20            -
+rtu_slice       26 of 30            16 of 20            -
 rtu_node_cache  27 of 30            19 of 20            25 of 30 (83.3%)
 rtu_top         26 of 30            17 of 20            26 of 30 (86.7%)
 ==============  ==================  ==================  ========================

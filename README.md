@@ -117,7 +117,7 @@ commits, and `runs/` has their records.
 | flat timing, extracted, every mode and corner | WNS >= 0, hold >= 0 | func: setup -313.2 ps (SS), +11.6 ps (FF); hold -80.5 / -68.9 ps; scan_shift: setup met, hold -62.6 / -62.0 ps | `make flat-timing FLAT_SOURCE=signoff` on the sign-off runs of the third pass, `runs/third_pass_checks.rst` |
 | skew at partition crossings | < 30 ps | up to 204.1 ps at SS, 141.3 ps at FF (all ten crossings over); registers' mean arrival slices 653.7 to 686.4 ps, cache 802.7 ps, top 710.0 ps at SS | `make clock-check CLOCK_STAGE=6_final`, `runs/third_pass_checks.rst` |
 | control outputs known after reset | no X or Z | none unknown for 300 cycles after minimum resets | `make four-state` (Icarus), also on the routed netlists of the third pass |
-| mutants caught | 26 of 30, and 14 of 20 in control | node cache by the design's own bench alone 29 of 30, 20 of 20 in control (commit e02978a, the testbench's new phases; sign-off run of the bench, coverage and mutants with the design's twelve runs only); hold build: node cache 25 of 30 on commit aa65543 (bits 6 and 7 of the new entry counts survived), 27 of 30 (19 of 20 in control) after the latency run's crowd phase, 25 of 30 by the design's own bench alone, which binds at a release; slice 26 of 30 (18 of 20), top 26 of 30 (17 of 20), CI trial of commit 8c8f664. Earlier: new draws after the RTL changes: slice 26 (16 of 20 in control), top 29 (17 of 20), each 25 before the testbench's new checks; node cache 27 of 30 (20 of 20), CI trial of commit 64c8740; closing build, after the miss event change: node cache 27 of 30, top 29 of 30 (17 of 20) | `runs/hold_build.rst`, mutant runs named in `runs/closure_rebuild.rst` and `runs/closing_build.rst`; `runs/mutants.rst` |
+| mutants caught | 26 of 30, and 14 of 20 in control | node cache by the design's own bench alone 29 of 30, 20 of 20 in control (commit e02978a, the testbench's new phases; sign-off run of the bench, coverage and mutants with the design's twelve runs only); hold build: node cache 25 of 30 on commit aa65543 (bits 6 and 7 of the new entry counts survived), 27 of 30 (19 of 20 in control) after the latency run's crowd phase, 25 of 30 by the design's own bench alone, which binds at a release; slice 26 of 30 (16 of 20), top 26 of 30 (17 of 20), CI trial of commit 8c8f664; slice again 26 of 30 (16 of 20) with the new phases (commit e02978a). Earlier: new draws after the RTL changes: slice 26 (16 of 20 in control), top 29 (17 of 20), each 25 before the testbench's new checks; node cache 27 of 30 (20 of 20), CI trial of commit 64c8740; closing build, after the miss event change: node cache 27 of 30, top 29 of 30 (17 of 20) | `runs/hold_build.rst`, mutant runs named in `runs/closure_rebuild.rst` and `runs/closing_build.rst`; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | lines / branches: top 98.93% / 96.90%, slice 98.01% / 94.85%, node cache 100% / 100% | `runs/coverage.rst` |
 | sign-off of the routed slice | SIGNOFF PASS | not yet run on the current RTL (the hold build stopped in its repair stage after routing); the closure pass's build of the earlier RTL gave PASS (28 checks, setup +2.6 ps, hold +0.3 ps, power 61.1 mW) | `runs/closure.rst` |
 | sign-off of the node cache | SIGNOFF PASS | not run on the current RTL (C15). Closing build, with `--record`, on the layout of its first repair after routing (HB1xp67 repeaters, see above): routing (0 markers), clocks, LVS, equivalence, crossings, power, coverage and bench pass; open: slack (setup -255.5 ps at SS, hold -4.6 ps at FF), electrical (197 slew, 21 capacitance misses); verdict SIGNOFF FAIL, 24 checks passing (DRC and IR drop among them), routing and clocks failing only on their stale pending rows, which were then removed. Closure rebuild (run without `--record`): FAIL, 21 checks pass; open then: routing (2 markers), slack (-130.3 ps, -4.3 ps), clocks (port skew 67.0 ps), electrical (90 pins) | `runs/closing_build.rst`, `runs/closure_rebuild.rst` |
