@@ -163,7 +163,14 @@ Hold at FF improved as intended. Setup at global route is worse: the worst
 endpoint is slice 2's ``wake_valid`` pin (-84.7 ps), where the cache's view gives
 876.8 ps from its clock pin to its output, its own insertion delay included, and
 the top's three buffers to slice 2 take 340 ps against the channel's 100 ps, since
-one wake output feeds all four slices.
+one wake output feeds all four slices. The cache's pin stands on its south edge
+at (295.6, 35.2) um, while slices 0 and 2 take their wake at (224.7, 202.8) and
+(369.7, 202.8) um, at their south corners, so the wire to slice 2 runs about
+74 um east and 168 um north (read from the global-route database). Slices 1 and
+3 take theirs at y = 38.0 um, next to the cache's pin. Neither a pin on the
+cache's side edges nor the slices as placed brings all four within the channel's
+budget: that needs a wake output for each pair of slices, or slices 1 and 3
+mirrored so that their pins face those of slices 0 and 2. Neither was tried.
 Then come the relay registers of slice 3's rays (-60.7 ps), the update stages'
 clock-gate enables (-25.6 ps), the fill data registers in the north strip (-24.4
 ps) and slice 0's ``root_line`` (-20.7 ps). The global route took 1 h 45 min, most
@@ -240,6 +247,18 @@ clock tree, after repair                    +5.2 ps             +10.0 ps
 global route                                -15.6 ps (2)        +9.4 ps
 detailed route, extracted                   -40.0 ps (61)       +1.4 ps
 ==========================================  ==================  ==================
+
+The 61 setup misses are SRAM address and enable paths (worst bank 1's
+``addr_in[5]``, -40.0 ps, from ``g_slice[2].u_queue.want[3]``), paths from the
+input port ``fill_line[2]``, whose port drives a single load 124 um away, and
+reset paths from ``rst_n``. The address paths are launched late: the routed
+cache's register clock pins, grouped by leaf net, arrive between 527 and 626 ps
+at SS, and the queues' launching registers sit on leaves at 573 to 626 ps, while
+the SRAM is captured at 412.9 ps (with its derate); the last net to the SRAM
+pin (52 fF, two loads) takes 113.5 ps. The spread of the leaves is the tree's,
+and only a new clock tree mends it; repair after routing can only shorten the
+logic and wires. (Read in a session of its own on the router's database and
+its extraction.)
 
 28 pins missed the slew limit. The repair stage after routing, the first with
 its 5 ps hold margin (commit 0fe917b), put in 433 buffers on 346 nets for slew at
