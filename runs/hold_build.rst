@@ -350,11 +350,46 @@ pass, 4,434 after its second and 0 after its seventh, in 1 h 33 min with a peak 
 figure, setup +19.7 ps, hold +5.4 ps at FF and +19.0 ps at SS, with no slew or
 capacitance miss.
 
+The slice's ECO stage then ran on the final database (commit a4ddad1). Seven
+registers that stood 40 to 60 um from the drivers of their clock nets moved to
+nearer leaves of their own trees (two more were left where they stood), which
+edited 14 nets and added no cell. The detailed route of every net took 1 h 24 min
+at twelve threads (peak 37.6 GB) and ended with 0 markers. On its extraction
+setup read +18.9 ps, hold +12.0 ps at SS and +5.0 ps at FF; the moved registers'
+clock pins arrive within 9 ps of the mean at SS (436.1 ps).
+
+A full sign-off run with ``--record`` on the ECO's database (``-j 8``, 36 min,
+beside a CI trial) passed 27 checks and failed one:
+
+.. code-block:: text
+
+   FAIL  clocks       9 of 10 items passed, 1700 s
+           fail port_skew/func/SS/clk: 0.053811 ns (at most 0.05), u_step.depth_error$_SDFF_PN0_/CLK at 0.3823, mean 0.4361; 1 of 3330 port registers over
+   SIGNOFF FAIL rtu_slice (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Slack (setup +18.9 ps, hold +4.95 ps), routing, DRC, LVS, IR drop, electrical,
+equivalence, gate-level bench and mutants passed, with power 59.4 mW and a cell
+area of 14,942 um2 (``runs/signoff.csv``). The one register over the port skew
+bar is clocked by the tree 53.8 ps before the mean. The ECO's list of port
+registers names it now, so that the next ECO moves it to a leaf near the mean
+or delays its clock pin; that ECO and another sign-off run are open
+(``signoff/pending``, ``rtu_slice:clocks``).
+
+.. image:: rtu_slice_routed_hold.png
+   :width: 300
+   :alt: rtu_slice routed after its repair stage and ECO in the hold build: the ray-record SRAM at the east edge, the stack and trail register files in the middle column
+
+*The slice after its ECO in the hold build (the flow's final routing picture,
+scaled to 900 px with ImageMagick's* ``convert``\ *).*
+
 Not run in this build
 ---------------------
 
-- Any sign-off run, the slice's and the cache's final stages and ECOs, the late
-  change's ECO on the cache, the hand-off views and release 1.0.
+- The node cache's repair stage with the new route, its final stage and
+  sign-off run, the late change's ECO on the cache, the hand-off views and
+  release 1.0.
+- The slice's second ECO with ``u_step.depth_error`` in its list, and its
+  sign-off run.
 - The top's detailed route, flat timing on extracted parasitics and the
   crossing-skew check.
 - ``make eco-bench`` on the RTL with the hold; its figures (91.8% and 96.7%) are

@@ -651,3 +651,13 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - 0 markers
      - 13 cells added by the repair
      - ``hold_build.rst``
+   * - slice, hold build: ECO (a4ddad1) and sign-off run with ``--record``
+     - rtu_slice
+     - ECO, sign-off (FAIL on clocks only)
+     - +18.9 (sign-off)
+     - 0
+     - +4.95 (sign-off)
+     - 0
+     - 0 markers
+     - 14,942 um2 (sign-off)
+     - ``hold_build.rst``

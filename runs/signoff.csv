@@ -22,26 +22,29 @@ rtu_node_cache,setup_slack_ns,-0.255466
 rtu_node_cache,synth_cells,28826
 rtu_node_cache,timed_endpoints,36542
 rtu_node_cache,wire_length_um,789876
-rtu_slice,bench_cycles,12315
+rtu_slice,bench_cycles,13980
 rtu_slice,bench_latency_fill_to_done,35
 rtu_slice,bench_latency_fill_to_leaf,34
-rtu_slice,bench_latency_ray_to_done,34
-rtu_slice,bench_latency_ray_to_leaf,33
-rtu_slice,bench_latency_ray_to_miss,12
+rtu_slice,bench_latency_ray_to_done_far,35
+rtu_slice,bench_latency_ray_to_done_near,34
+rtu_slice,bench_latency_ray_to_leaf_far,34
+rtu_slice,bench_latency_ray_to_leaf_near,33
+rtu_slice,bench_latency_ray_to_miss_far,13
+rtu_slice,bench_latency_ray_to_miss_near,12
 rtu_slice,bench_latency_update_to_done,14
-rtu_slice,bench_visit_rate_pct,96.4
-rtu_slice,cell_area_um2,14952.3
+rtu_slice,bench_visit_rate_pct,96.3
+rtu_slice,cell_area_um2,14941.9
 rtu_slice,core_area_um2,30275.3
 rtu_slice,die_area_um2,31084.8
 rtu_slice,excepted_endpoints,0
 rtu_slice,exceptions,2
-rtu_slice,hold_slack_ns,0.000262
+rtu_slice,hold_slack_ns,0.00495
 rtu_slice,period_ns,1
-rtu_slice,power_mw,61.1295
-rtu_slice,setup_slack_ns,0.002618
-rtu_slice,synth_cells,90796
+rtu_slice,power_mw,59.3926
+rtu_slice,setup_slack_ns,0.018929
+rtu_slice,synth_cells,92261
 rtu_slice,timed_endpoints,69620
-rtu_slice,wire_length_um,607281
+rtu_slice,wire_length_um,604238
 rtu_top,bench_cycles,12315
 rtu_top,bench_latency_fill_to_done,35
 rtu_top,bench_latency_fill_to_leaf,34

@@ -183,8 +183,10 @@ foreach port $unbuffered {
 # it keeps its clock gate. An early register without such a leaf within
 # reach takes delay buffers on its clock pin instead; a late one stays
 # where it is, with a line in the report, and the clocks check judges it
-# again. The one named below sits on the gated data clock of the intake,
-# whose leaves all arrive about 79 ps before the mean.
+# again. write_data[243] sits on the gated data clock of the intake, whose
+# leaves all arrive about 79 ps before the mean. depth_error read 382.3 ps
+# at SS against a mean of 436.1 ps, 53.8 ps early against the 50 ps of the
+# clocks check (signoff run of the hold build's slice, after this ECO).
 #
 # A register whose clock pin stands farther than far_limit from the driver
 # of its clock net moves the same way, whatever its arrival: the wire to it
@@ -195,6 +197,7 @@ foreach port $unbuffered {
 # stands more than 24 um from its clock driver.
 set port_register_names {
   u_intake.write_data[243]$_DFF_P_
+  u_step.depth_error$_SDFF_PN0_
 }
 set window 20.0
 set reach [expr {30 * $dbu}]

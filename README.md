@@ -8,9 +8,9 @@ the L1. It is built for ASAP7 at 1.0 GHz as a hierarchy: four copies of the
 hardened traversal slice `rtu_slice`, one hardened node cache `rtu_node_cache`
 (28 SRAM macros in all), and the top `rtu_top`.
 
-<img src="runs/rtu_slice_routed.png" width="420" alt="rtu_slice after detailed routing on M2 to M6 in the closure pass: the ray-record SRAM at the east edge facing the cache, the stack and trail register files in the middle">
+<img src="runs/rtu_slice_routed_hold.png" width="420" alt="rtu_slice routed after its repair stage and ECO in the hold build: the ray-record SRAM at the east edge facing the cache, the stack and trail register files in the middle">
 
-*`rtu_slice` after detailed routing, signed off (closure pass; the flow's final routing picture, scaled to 900 px with ImageMagick's `convert`).*
+*`rtu_slice` routed after its repair stage and ECO in the hold build; its sign-off run fails only on one register's port skew (the flow's final routing picture, scaled to 900 px with ImageMagick's `convert`).*
 
 **Status: not signed off.** The RTL is frozen at commit 067744b: from there on
 an RTL change needs a reason from a report, a review or a failing test, written
@@ -25,8 +25,10 @@ cache place). The RTL is complete at full size and passes its testbench. The
 latest build, the hold build (`runs/hold_build.rst`), ran every level again
 from committed files on a new machine, with the hold and with 720 ps of output
 delay at the partitions: the slice through its repair stage after routing,
-the node cache through its detailed route, the top to its global route. No level has a sign-off
-run on the current RTL. Figures come from the hold build unless a row names an
+the node cache through its detailed route, the top to its global route. The
+slice's sign-off run on the current RTL passed 27 checks and failed clocks, by
+one register clocked 53.8 ps early against a port skew bar of 50 ps; the
+other levels have no sign-off run on it. Figures come from the hold build unless a row names an
 earlier one (`runs/closing_build.rst`, `runs/closure_rebuild.rst`,
 `runs/third_pass.rst`, `runs/third_pass_checks.rst`).
 
@@ -47,9 +49,15 @@ Closed:
   `make formal-room-faults`).
 - Both partitions are built to one mean register arrival at SS (slice 460.2 ps,
   cache 463.9 ps at their clock-tree stage).
+- The repair stage after routing and both ECO stages route every net afresh
+  once anything was edited, and fail on any router marker (`make
+  route-markers-faults` sees the count fail on two markers, a garbled and a
+  missing report); on the slice each ended with 0 markers.
+- The node cache's mutants by the design's own bench: 29 of 30, 20 of 20 in
+  control (commit e02978a), above the release bar of 85%.
 - CI passes on a fresh clone with an empty HOME (16:55 on commit 40f32b7 on an
   otherwise idle machine, 38:01 on commit 8c8f664 beside the node cache's
-  detailed route).
+  detailed route, 25:58 on commit 7a918e1 beside the slice's sign-off run).
 
 Open:
 
@@ -65,26 +73,25 @@ Open:
   the SRAM's clock, with 113 ps on the last net (52 fF, two loads). Its final
   stage, sign-off run and the late change's ECO on it are open. The closing
   build's sign-off figures were on the RTL before the hold.
-- `rtu_slice`: routed to 0 violations (setup +21.0 ps, hold -1.7 ps at FF on
-  one endpoint, 74 slew misses on one scan-enable net, extracted). Its repair
-  stage after routing, at a 5 ps hold margin and the slew limit itself, added
-  13 cells, and a new detailed route of every net ended with 0 markers; on its
-  extraction setup +19.7 ps, hold +5.4 ps at FF, no slew or capacitance miss
-  (commit fbe072a, `runs/hold_build.rst`). Its ECO stage moves registers that
-  stand far from their clock drivers and routes every net again (commit
-  a4ddad1); that run and the sign-off run on the current RTL are open. The
-  closure pass's SIGNOFF PASS was on the RTL before the room change (C10).
+- `rtu_slice`: routed, repaired after routing (13 cells, then a new detailed
+  route of every net, commit fbe072a) and carried through its ECO (seven
+  registers moved to leaves nearer their clock drivers, every net routed again,
+  commit a4ddad1), each to 0 markers. Its sign-off run with `--record` passed
+  27 checks (setup +18.9 ps, hold +4.95 ps, power 59.4 mW, routing, DRC, LVS,
+  IR drop, mutants) and failed clocks: port skew 53.8 ps at SS against 50 ps,
+  at `u_step.depth_error` alone. The ECO's list of port registers now names it;
+  the ECO and the sign-off run have to be made again (`signoff/pending`,
+  `runs/hold_build.rst`). The closure pass's SIGNOFF PASS was on the RTL before
+  the room change (C10).
 - `rtu_top`: global route with the 60 um trunk: hold -13.4 ps at FF on 157
   endpoints (was -45.4 ps on 330), setup -84.7 ps on 147 endpoints, worst the
   cache's `wake_valid` into slice 2 (340 ps of top wiring, since one wake
   output feeds all four slices), then slice 3's ray relay (-60.7 ps), 29
   gcells over. Not routed; its sign-off figures are those of the third pass
   (SIGNOFF FAIL).
-- The node cache's mutants by the design's own bench alone, which is what
-  binds at a release: 29 of 30 and 20 of 20 in control since the testbench's
-  new phases (commit e02978a; 25 of 30 before). The twelve runs then took 47 s
-  together on a machine loaded with a detailed route, over the 40 s that keeps
-  gatesim and mutants quick (39 s before the new phases).
+- The design's twelve testbench runs took 42 to 47 s together on a loaded
+  machine with the new phases (39 s before them), over the 40 s that keeps
+  gatesim and mutants quick.
 - Flat timing and the crossing-skew check need the routed top and were not run
   on the current RTL. The third pass's flat figures stand in `signoff/pending`
   under `flat_timing`.
@@ -104,7 +111,7 @@ commits, and `runs/` has their records.
 |---|---|---|---|
 | clock, setup at SS with 5% OCV and 30 ps, placed | WNS >= -50 ps (trial), >= 0 at sign-off | slice -5.1 ps, node cache -10.2 ps (placements of routing run 1, commit 1d9b7c7); top -7.5 ps (placement 11, commit a4864b7) | `runs/routing.rst`, `runs/placement.rst` |
 | clock after the tree and global route | WNS >= 0, hold >= 0 | hold build: slice after its tree +15.4 ps setup, +10.0 ps hold (FF), at global route +2.3 ps, +9.8 ps hold; node cache after its tree +5.2 ps, +10.0 ps hold, at global route -15.6 ps (2 endpoints, `scan_out[3]` and `rsp_valid[3]` against the 720 ps output delay), +9.4 ps hold; top after its tree -2.2 ps, -12.4 ps hold at FF (25 endpoints), at global route -84.7 ps (147 endpoints), -13.4 ps hold at FF (157 endpoints). Closing build: top at global route -29.5 ps (45 endpoints), -45.4 ps hold at FF (330 endpoints) | `runs/hold_build.rst`, `runs/closing_build.rst` |
-| routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | hold build: slice 0 router violations, +21.0 ps setup, -1.7 ps hold at FF (1 endpoint), 74 slew misses, and after its repair stage 0 markers, +19.7 ps setup, +5.4 ps hold at FF, no slew miss; node cache 0 router violations, -40.0 ps setup (61 endpoints), +1.4 ps hold at FF, 28 slew misses before its repair stage; top not routed. Closing build (RTL before C15): node cache 0 router violations, before its repair stage -36.6 ps setup, -11.1 ps hold (FF), 34 slew misses (the repair stage's extraction); slice and top not routed. Closure rebuild: slice +24.9 ps setup, -0.6 ps hold (SS), -5.5 ps hold (FF, 2 endpoints), 0 markers after six passes; node cache -130.3 ps setup, -4.3 ps hold (FF), 2 markers; top not routed on this build. Closure pass: slice +2.6 ps and +0.3 ps at its sign-off. Third pass: node cache -178.8 ps, 3,515 markers; top -313.2 ps, 296 markers | `runs/hold_build.rst`, `runs/closing_build.rst`, `runs/closure_rebuild.rst`, `runs/closure.rst`, `runs/third_pass.rst` |
+| routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | hold build: slice 0 router violations, +21.0 ps setup, -1.7 ps hold at FF (1 endpoint), 74 slew misses, and after its repair stage 0 markers, +19.7 ps setup, +5.4 ps hold at FF, no slew miss, and after its ECO +18.9 ps, +5.0 ps at FF; node cache 0 router violations, -40.0 ps setup (61 endpoints), +1.4 ps hold at FF, 28 slew misses before its repair stage; top not routed. Closing build (RTL before C15): node cache 0 router violations, before its repair stage -36.6 ps setup, -11.1 ps hold (FF), 34 slew misses (the repair stage's extraction); slice and top not routed. Closure rebuild: slice +24.9 ps setup, -0.6 ps hold (SS), -5.5 ps hold (FF, 2 endpoints), 0 markers after six passes; node cache -130.3 ps setup, -4.3 ps hold (FF), 2 markers; top not routed on this build. Closure pass: slice +2.6 ps and +0.3 ps at its sign-off. Third pass: node cache -178.8 ps, 3,515 markers; top -313.2 ps, 296 markers | `runs/hold_build.rst`, `runs/closing_build.rst`, `runs/closure_rebuild.rst`, `runs/closure.rst`, `runs/third_pass.rst` |
 | bank-select margin (R12) | >= 120 ps | 170.6 ps worst (request line 3), fill 267.2 ps, cache placement of the rebuild (the flow's margin covers line bits 0 to 3) | flow report `place_report.txt`, `runs/closure_rebuild.rst` |
 | sustained all-hit workload | >= 75% of peak | 96.3% of a peak of 2 visits/cycle (`BOX_LANES` = 2) with the hold (C15), as before it; re-requested steps count as visits | testbench run `workload` in the node cache's bench check of the hold build (commit aa65543) |
 | ray to ray record / slice to east pins / hit to box tester | <= 5 / 4 / 7 cycles | 4 to slices 0 and 1, 5 to slices 2 and 3 / 3 (4 with contention) / 6 (7 after a wait), by register count; the testbench measures pin to pin only, one cycle more to slices 2 and 3 | design; testbench run `latency` |
@@ -117,9 +124,9 @@ commits, and `runs/` has their records.
 | flat timing, extracted, every mode and corner | WNS >= 0, hold >= 0 | func: setup -313.2 ps (SS), +11.6 ps (FF); hold -80.5 / -68.9 ps; scan_shift: setup met, hold -62.6 / -62.0 ps | `make flat-timing FLAT_SOURCE=signoff` on the sign-off runs of the third pass, `runs/third_pass_checks.rst` |
 | skew at partition crossings | < 30 ps | up to 204.1 ps at SS, 141.3 ps at FF (all ten crossings over); registers' mean arrival slices 653.7 to 686.4 ps, cache 802.7 ps, top 710.0 ps at SS | `make clock-check CLOCK_STAGE=6_final`, `runs/third_pass_checks.rst` |
 | control outputs known after reset | no X or Z | none unknown for 300 cycles after minimum resets | `make four-state` (Icarus), also on the routed netlists of the third pass |
-| mutants caught | 26 of 30, and 14 of 20 in control | node cache by the design's own bench alone 29 of 30, 20 of 20 in control (commit e02978a, the testbench's new phases; sign-off run of the bench, coverage and mutants with the design's twelve runs only); hold build: node cache 25 of 30 on commit aa65543 (bits 6 and 7 of the new entry counts survived), 27 of 30 (19 of 20 in control) after the latency run's crowd phase, 25 of 30 by the design's own bench alone, which binds at a release; slice 26 of 30 (16 of 20), top 26 of 30 (17 of 20), CI trial of commit 8c8f664; slice again 26 of 30 (16 of 20) with the new phases (commit e02978a). Earlier: new draws after the RTL changes: slice 26 (16 of 20 in control), top 29 (17 of 20), each 25 before the testbench's new checks; node cache 27 of 30 (20 of 20), CI trial of commit 64c8740; closing build, after the miss event change: node cache 27 of 30, top 29 of 30 (17 of 20) | `runs/hold_build.rst`, mutant runs named in `runs/closure_rebuild.rst` and `runs/closing_build.rst`; `runs/mutants.rst` |
+| mutants caught | 26 of 30, and 14 of 20 in control | node cache by the design's own bench alone 29 of 30, 20 of 20 in control (commit e02978a, the testbench's new phases; sign-off run of the bench, coverage and mutants with the design's twelve runs only); hold build: node cache 25 of 30 on commit aa65543 (bits 6 and 7 of the new entry counts survived), 27 of 30 (19 of 20 in control) after the latency run's crowd phase, 25 of 30 by the design's own bench alone, which binds at a release; slice 26 of 30 (16 of 20), top 26 of 30 (17 of 20), CI trial of commit 8c8f664; slice again 26 of 30 (16 of 20) and top 27 of 30 (17 of 20, 90.0% by its own bench) with the new phases (commit e02978a, runs of the bench, coverage and mutants and the CI trial of commit 7a918e1). Earlier: new draws after the RTL changes: slice 26 (16 of 20 in control), top 29 (17 of 20), each 25 before the testbench's new checks; node cache 27 of 30 (20 of 20), CI trial of commit 64c8740; closing build, after the miss event change: node cache 27 of 30, top 29 of 30 (17 of 20) | `runs/hold_build.rst`, mutant runs named in `runs/closure_rebuild.rst` and `runs/closing_build.rst`; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | lines / branches: top 98.93% / 96.90%, slice 98.01% / 94.85%, node cache 100% / 100% | `runs/coverage.rst` |
-| sign-off of the routed slice | SIGNOFF PASS | not yet run on the current RTL (the hold build stopped in its repair stage after routing); the closure pass's build of the earlier RTL gave PASS (28 checks, setup +2.6 ps, hold +0.3 ps, power 61.1 mW) | `runs/closure.rst` |
+| sign-off of the routed slice | SIGNOFF PASS | hold build, after its repair stage and ECO: SIGNOFF FAIL, 27 checks pass (setup +18.9 ps, hold +4.95 ps, power 59.4 mW), clocks fail on one port register clocked 53.8 ps early at SS (bar 50 ps); the closure pass's build of the earlier RTL gave PASS (28 checks, setup +2.6 ps, hold +0.3 ps, power 61.1 mW) | `runs/hold_build.rst`, `runs/closure.rst` |
 | sign-off of the node cache | SIGNOFF PASS | not run on the current RTL (C15). Closing build, with `--record`, on the layout of its first repair after routing (HB1xp67 repeaters, see above): routing (0 markers), clocks, LVS, equivalence, crossings, power, coverage and bench pass; open: slack (setup -255.5 ps at SS, hold -4.6 ps at FF), electrical (197 slew, 21 capacitance misses); verdict SIGNOFF FAIL, 24 checks passing (DRC and IR drop among them), routing and clocks failing only on their stale pending rows, which were then removed. Closure rebuild (run without `--record`): FAIL, 21 checks pass; open then: routing (2 markers), slack (-130.3 ps, -4.3 ps), clocks (port skew 67.0 ps), electrical (90 pins) | `runs/closing_build.rst`, `runs/closure_rebuild.rst` |
 | sign-off of the top | SIGNOFF PASS | FAIL: 21 checks pass; failed drc (156 markers), clocks (clock slew 254.6 ps at TT, port skew 84.9 ps at FF), levels (the slice's run fails); open, each listed: routing (296 markers), IR drop (4.427% VSS, 3.952% VDD at the M9 bumps), LVS (17 shorts), slack (setup -313.2 ps at SS, hold -22.2 ps at FF), electrical (992.2 ps slew) | full run with `--record` of the third pass, `runs/third_pass_checks.rst` |
 | ECO (XOR bank select) | netlist equivalent, instances reported | prepared: RTL patch, ECO stage and its sign-off configuration; workload on the sibling layout 91.8% frozen, 96.7% patched (current RTL, `make eco-bench`); the ECO stage ran to its incremental global route on copies of the third-pass cache (spares used: 8 of 10) | `runs/eco_bank_select.rst` |
