@@ -57,7 +57,8 @@ Closed:
   control (commit e02978a), above the release bar of 85%.
 - CI passes on a fresh clone with an empty HOME (16:55 on commit 40f32b7 on an
   otherwise idle machine, 38:01 on commit 8c8f664 beside the node cache's
-  detailed route, 25:58 on commit 7a918e1 beside the slice's sign-off run).
+  detailed route, 25:58 on commit 7a918e1 beside the slice's sign-off run,
+  33:44 on commit f037199 beside the node cache's repair stage).
 
 Open:
 
