@@ -20,8 +20,10 @@ copies the node cache's answer selects after its routed sign-off run, and row
 C13 gates the partitions' scan chains at the top after the top's global route.
 Row C14 gives the node cache's miss event output a register of its own after
 the cache's clock-tree stage, and row C15 mends a livelock of rays that share a
-cache place, found by a testbench input with a fixed L1 latency. None of the six
-has been reviewed again.
+cache place, found by a testbench input with a fixed L1 latency. Row C16 keeps a
+line whose fill was turned away from being passed by other lines of its place,
+found by a testbench input in which new rays kept coming. None of the seven has
+been reviewed again.
 
 ===  ============================================  ========  ================================================  ================================================
 id   failing case, or reason                       severity  fix or change, or reason for none                 covered by
@@ -276,6 +278,16 @@ C15  Rays that share a cache place livelock. A     high      Every miss answer i
      L1 at 2 or 6 cycles: 8 of 10 rays stuck;                cycle each.                                       and its fault runs with the place hold, the
      sixteen places: up to 30 of 128).                                                                         entry hold or the resend off stop. Not reviewed
                                                                                                                again.
+
+C16  A ray whose line always meets a hold of its   high      A line whose fill is turned away waits for its    Testbench run held_place (rays one in 8 or 32,
+     cache place stays parked while other rays               place, and the waiting lines of a place are       L1 at 20, 6 and 40 cycles): ray B completed 148
+     come. A fill for a place held by another                stored in the order in which they were first      to 199 cycles after its transfer against a bound
+     line was turned away and its miss sent                  turned away. While a line waits, fills of the     of 2,000, and the run fails on the previous fill
+     again, and nothing kept other lines from                other lines of its place are turned away too,     stage, with and without the late change.
+     taking new holds meanwhile, so an L1 that               unless they waited before it. An 8x8 age matrix   one_place, sixteen_places, misses_invalidate and
+     returned B only during holds of A or C kept             holds the order, loaded from the resend register  workload (96.3%) unchanged. make model: the
+     ray B parked (506 fills of B in 20,000                  one edge after the refusal. Stale entries never   pipeline model's order check, and its fault run
+     cycles).                                                wait.                                             with the order off stops. Not reviewed again.
 
 ===  ============================================  ========  ================================================  ================================================
 

@@ -254,9 +254,13 @@ L1
   ``fill_valid`` high for one cycle each. They cannot be held off.
 * ``miss_ready`` may be held low for any time. At most eight misses are
   outstanding.
-* A line can be requested again right after its fill, with no eviction between,
-  when the fill found its place held by another line (*Fairmont-RTU interface*,
-  section The node cache at the ports). The second miss is answered like any other.
+* A line can be requested again after its fill, with no eviction between, when the
+  unit turned that fill away because another line held its place or waited for it
+  first (*Fairmont-RTU interface*, section The node cache at the ports). While other
+  lines of that place are being stored, one line can be requested in this way more
+  than once. How often depends on how long the place stays held and how fast the L1
+  answers. Each such request is a normal miss transfer and must be answered like any
+  other, with a fill of its own within the 400 cycles.
 * Node data must be current when the L1 reads it for a miss. The unit does not
   snoop, so software invalidates the node cache after changing the tree.
 

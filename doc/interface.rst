@@ -212,8 +212,8 @@ Misses and fills:
 * Miss transfers leave in any order, whatever the order of the rays' requests.
 * Every miss must be answered by exactly one fill of the same line, in any order. A
   fill for a line without a pending miss is dropped.
-* A miss that is sent again because its fill found its place held (see The node
-  cache at the ports) is a miss like any other. It is transferred, needs a fill of
+* A miss that is sent again because its fill was turned away (see The node cache
+  at the ports) is a miss like any other. It is transferred, needs a fill of
   its own and counts in CACHE_MISSES.
 
 
@@ -226,22 +226,33 @@ other exactly when their bits [7:0] are equal. A bench can track which lines are
 present, with these rules:
 
 * A line is stored at the second edge after its fill at the pins, unless its miss
-  was stale (see Collisions) or another line holds its place. From then on it is
+  was stale (see Collisions) or the fill is turned away (below). From then on it is
   present.
 * A stored line holds its place until every ray that its fill woke has requested it
   again. Without an INVALIDATE or a core reset, every such ray reads the line at its
   next request. An INVALIDATE does not end the hold, and a core reset does.
-* A fill of another line for a held place, unless its miss is stale, is not stored
-  and wakes no ray. Its miss is sent north again, so the same line is
-  transferred as a miss a second time with no eviction between, and its rays go on
-  after the fill of that second miss. The ports do not show when the woken rays ask
-  again, so a bench learns that a fill was not stored from this second miss.
+* A fill is turned away when another line holds its place. It is not stored and
+  wakes no ray, and its miss is sent north again, so the same line is transferred
+  as a miss once more with no eviction between. From then on the line waits for its
+  place.
+* While lines of a place wait, only the one that was turned away first can be
+  stored there, and after it the next in the order of their first refusal. A fill
+  of any other line of that place is turned away as well, its miss is sent again,
+  and its line waits behind the others.
+* A waiting line is stored by the first of its fills that arrives after the lines
+  ahead of it have been stored and the place's hold has ended, and that fill wakes
+  its rays. Until then every one of its fills is turned away, and a line can
+  therefore be transferred as a miss several times before it is stored.
+* A fill whose miss is stale is never turned away, and a line whose miss has gone
+  stale keeps no other line waiting, even if it was waiting itself.
+* The ports do not show when woken rays ask again, so a bench learns that a fill was
+  turned away from the miss of its line that follows it.
 * A present line is evicted when another line with the same bits [7:0] is stored, by
-  an INVALIDATE write and by a core reset. A stale fill, a fill for a held place and
-  a fill without a pending miss evict nothing.
+  an INVALIDATE write and by a core reset. A stale fill, a fill that is turned away
+  and a fill without a pending miss evict nothing.
 * The unit sends a miss for a line only when a request found it not present, or again
-  for a fill that found its place held. So between the stored fill of a line and a
-  later miss transfer of it, one of the three evictions has happened.
+  for a fill that was turned away. So between the stored fill of a line and a later
+  miss transfer of it, one of the three evictions has happened.
 
 Within a place, the bank is chosen by ``rtu_bank_select`` and the index in the bank
 is bits [7:2]. The frozen design takes the bank from bits [1:0]. The late change will
@@ -407,8 +418,11 @@ new bank function of the late change                   Other requests meet in a 
                                                        The node cache at the ports).
 every miss entry busy, or the bank's reserve taken     The request is retried inside the unit until an
                                                        entry is free. Timing only.
-fill of another line into a held place                 Not stored, and its miss is sent again (see The
+fill of another line into a held place                 Turned away, and its miss is sent again (see The
                                                        node cache at the ports).
+fill while other lines of its place wait               Turned away and its miss sent again, unless its
+                                                       line was turned away before theirs and the place
+                                                       is not held (see The node cache at the ports).
 fill for a line without a pending miss                 Dropped. The bank is held for one cycle.
 fill during ``rst_n``                                  Dropped.
 =====================================================  ====================================================

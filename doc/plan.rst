@@ -394,20 +394,44 @@ that its fill woke has read it:
 * A fill leaves its entry held. A held entry is not busy, so nothing joins it and
   no fill matches it, and it is not handed out as a new entry until its count is
   zero. A stored fill also holds its place (line bits [7:0]) until then.
-* A fill whose place is held by an entry with another line is blocked, with the
-  fill written in the same cycle counted as holding already. It writes nothing,
-  frees nothing and wakes nothing, and its entry is marked unsent, so its miss goes
-  north again. Its rays stay parked until a later fill of the line is stored.
+* A fill is blocked when its place is held by an entry with another line, with the
+  fill written in the same cycle counted as holding already, or when another line
+  of its place waits ahead of it (below). A blocked fill writes nothing, frees
+  nothing and wakes nothing, and its entry is marked unsent, so its miss goes north
+  again.
 
 So a ray woken by a stored fill hits at its next request unless an invalidate or a
 core reset comes first. A hold lasts from the fill until the last woken ray's
 reread, that is eight edges or more, and an entry stays out of use for that long
 after its fill, which the workload run does not feel (96.3% of the peak visit rate
-on commit 9af3878, as before). A fill is blocked only during a hold, and a hold
-only follows a stored fill whose rays then read their line. Once no new rays arrive
-the holds therefore end, every blocked line is stored on a later fill, and every
-ray completes. While new rays keep arriving, an L1 that returned one line only ever
-during holds of other lines of its place could still keep that line out.
+on commit 9af3878).
+
+An entry whose fill is blocked starts to wait for its place, and it waits until a
+fill of its line is taken. Waiting entries are ordered by their first refusal in an
+8x8 age matrix in ``rtu_cache_fill``, where ``older[e][h]`` set means that entry h
+began to wait before entry e. When entry e begins to wait, its row takes the waiting
+bits of that cycle and its column is cleared, because a reused entry must not keep
+an old age. An entry that is not waiting gives way to every waiting entry of its
+place, and a waiting entry gives way to those of its place that began to wait before
+it. A stale entry is never blocked, because it stores nothing, and a stale waiting
+entry keeps no other entry waiting. Like the hold, the block is computed from
+registers before the fill arrives, which keeps a second line compare off the fill
+pins.
+
+Once a line waits, the only lines of its place that can be stored before it are
+those that began to wait before it, at most seven since there are eight miss
+entries. The line at the front of the order is blocked only while its place is held,
+and no new hold of the place can start meanwhile. The holds that exist end with the
+rereads of their woken rays, and the front line is then stored by its next fill.
+Because each blocked fill has sent its miss north again, a waiting line always has a
+miss pending. The lines ahead of a waiting line are therefore stored in turn, and it
+is stored by the first of its fills that arrives after they have been stored and the
+place's hold has ended. Its rays are then woken and hit as above. Lines of other
+places are not affected. Every parked ray thus goes on after a fill of its line
+reaches the cache, whatever fills and rays come meanwhile, and since the L1 answers
+each miss within 400 cycles (*Fairmont-RTU integration notes*, section L1), every
+accepted ray completes for every legal order and delay of fills. What the protocol
+models check of this is given in Protocol models.
 
 An invalidate clears every valid bit and marks every busy entry stale. A stale
 entry's fill writes nothing and only frees the entry and wakes its rays, which then
@@ -829,16 +853,20 @@ and runs them, and then runs each fault below on a copy of the model to show tha
 the checks catch it.
 
 The message model lets answers, wakes and fills travel independently, with the
-timing facts below as its only ordering. The pipeline model steps the cache cycle
-by cycle as built: queue window, grant and stage A, compare and stage T, decision
-and answer register, slice input, the fill register with its match and its block
-taken at the fill pins, its write, the wake register, the slice's response buffer,
-with the allocator kept off the fill's bank and no other stall or bypass than those
+timing facts below as its only ordering. The pipeline model steps the cache cycle by
+cycle as built: queue window, grant and stage A, compare and stage T, decision and
+answer register, slice input, the fill register with its match and its block taken
+at the fill pins, its write, the wake register, the slice's response buffer, with
+the allocator kept off the fill's bank and no other stall or bypass than those
 described above. It also carries the hold of filled lines: the record of every miss
 answer and the count of each entry, kept from the copies of the answers one edge
-after the answer register with the counts one edge behind the records, held entries and places, the reserve entry refilled from
-entries that are neither busy nor held, and the miss register sending unsent
-entries round robin, blocked ones among them. The message model has no hold, since
+after the answer register with the counts one edge behind the records, held entries
+and places, the reserve entry refilled from entries that are neither busy nor held,
+the miss register sending unsent entries round robin, blocked ones among them, and
+the entries that wait for their place with the order in which they began to wait. As
+in the RTL, the waiting bits and ages are loaded from the resend and free registers,
+one edge after the fill register. The model keeps an age only while both of its
+entries wait, because the block reads no other. The message model has no hold, since
 whether a woken ray still finds its line depends on when its request meets the next
 fill, and only the pipeline model has that timing.
 
@@ -853,7 +881,7 @@ one bank on one edge, an answer that outlives its entry's next generation, and i
 the pipeline a park answer that arrives after its wake. Covers make sure that the
 races are reached (an unreached cover fails the run).
 
-The pipeline model checks the hold as well:
+The pipeline model checks the hold and the waiting lines as well:
 
 * A ray woken by a stored fill finds its line at its next compare. An invalidate
   clears the valid bits, so it takes this check off every ray that it finds woken
@@ -861,13 +889,23 @@ The pipeline model checks the hold as well:
 * A parked ray is counted on its entry, and an entry's count equals the number of
   slots recorded on it.
 * A held place keeps its line, that is, the set holds no other valid line.
-* From every state every held entry can still be released.
+* A line whose fill was turned away is passed only by lines of its place that began
+  to wait before it, and by each of them at most once. The model keeps its own
+  record of refusals for this check, apart from the design's waiting bits. It takes
+  a refusal on the edge that loads the resend register, because the block counts
+  the line from that edge on, and it leaves stale entries out, because they never
+  store. With the model's two lines, A is stored while B waits at most once, and
+  only if A began to wait first.
+* From every state every held entry can still be released, and every line that was
+  turned away can still be filled.
 
 Its covers reach a fill blocked by a held place, that miss sent north again and the
-line's later fill stored, a new miss answered retry while an entry is held, and a
-woken ray reading its line. Every run also holds the states after the register port
-has issued its last invalidate or core reset, so the reread check covers a cache
-without them as well.
+line's later fill stored, a fill blocked only by a waiting line, a line turned away
+while another line of its place waits, a waiting line stored while a later one waits
+behind it, a fill that passes a stale waiting line, a new miss answered retry while
+an entry is held, and a woken ray reading its line. Every run also holds the states
+after the register port has issued its last invalidate or core reset, so the reread
+check covers a cache without them as well.
 
 Results
 ~~~~~~~
@@ -877,17 +915,21 @@ model               miss entries        states   rules fired  time
 ==================  ==================  =======  ===========  ======
 message model       2                   189,916  965,545      4 s
 message model       1                   22,671   112,581      <1 s
-pipeline model      2                   433,445  2,587,965    276 s
-pipeline model      1                   26,427   163,210      13 s
+pipeline model      2                   433,301  2,583,437    304 s
+pipeline model      1                   26,427   163,210      15 s
 ==================  ==================  =======  ===========  ======
 
 All four runs pass (``make model`` with Rumur 2025.02.02, one thread, on the RTL of
-commit 473ba6f). The whole target, with the fifteen fault runs, takes 6 min 47 s, and
-every fault stops on its check. About half of the pipeline model's time goes to its
-liveness checks. With one entry no fill can be blocked, because the held entry is
-the only one and no other line can take it meanwhile. That run therefore leaves out
-the three covers of blocked fills, since Rumur checks liveness only in a run whose
-covers are all reached.
+commit COMMIT_RTL29). The whole target, with the sixteen fault runs, takes
+8 min 40 s, and every fault stops on its check. The times were taken on a loaded
+machine, with a load average of about 14 on 15 CPUs. About half of the pipeline
+model's time goes to its liveness checks. The waiting lines leave the state count
+almost as it was (433,445 states without them). The two-entry pipeline run takes
+304 s, over the five-minute limit for a model run, and the model has not been cut
+down. With one entry no fill can be blocked, because the held entry is the only one
+and no other line can take it meanwhile. That run therefore leaves out the seven
+covers of blocked fills and waiting lines, since Rumur checks liveness only in a run
+whose covers are all reached.
 
 Rules found
 ~~~~~~~~~~~
@@ -928,6 +970,17 @@ The design follows each of these, and each one has a fault run:
 * A blocked fill marks its entry unsent, so that its miss goes north again.
   Otherwise the entry stays busy with nothing on its way to free it, and its rays
   stay parked.
+* A line whose fill is blocked waits for its place, and the waiting lines of a place
+  are stored in the order in which they began to wait. A fill is also blocked when
+  another line of its place waits ahead of it, which is any waiting line if its own
+  line does not wait, and otherwise a line that began to wait before it. The waiting
+  bits and ages are loaded one edge after the resend register, so a line refused on
+  the edge before counts as waiting and as younger than every other. Stale entries
+  are never blocked and keep nobody waiting, and a line stops waiting when its fill
+  is taken. Without the rule another line of the place can take a new hold while the
+  blocked line waits, and an L1 that returns the blocked line only during such holds
+  keeps its rays parked. With two lines the model shows the first step of this, a
+  line stored again while the other line waits.
 
 Timing facts that the message model assumes and the pipeline model confirms: an
 answer reaches its slot three edges after stage T, long before its entry can fill
@@ -947,14 +1000,19 @@ fill of another line of its place. The message model has no hold, and its reread
 line to a fill of another line of its place.
 
 Rumur's liveness check asks whether, from every state reached, some path leads to a
-state with the property. It finds a ray that can never be woken again or an entry
-that can never be released, for example a count that never returns to zero (seen
-on a copy of the pipeline model whose count is never taken off). It cannot show
+state with the property. It finds a ray that can never be woken again, an entry
+that can never be released or a line that can never be filled. Examples are a count
+that never returns to zero (seen on a copy of the pipeline model whose count is
+never taken off) and a waiting line whose own fills are blocked (seen on a copy
+whose block also counts the filling entry's own waiting bit). It cannot show
 that a parked ray is woken on every path, because Rumur has no fairness. The
 model's slices may hold a woken ray back and its L1 may return fills in one order
 for ever, and such a cycle of states is no error to it. That every ray reads its
 line in the end therefore rests on the reread check together with slices and an L1
-that go on answering, and is not checked by itself.
+that go on answering, and is not checked by itself. The check on waiting lines is a
+safety check and needs no fairness. Once a line is turned away, no line of its place
+that began to wait after it, or not at all, is stored before it, so only the holds
+that existed and the lines that waited before it can keep it out.
 
 Counterexamples
 ~~~~~~~~~~~~~~~
@@ -1010,6 +1068,13 @@ pipeline: blocked fill not resent   Slices 1 and 0 take entries 0 and 1 for A an
                                     writes at E9, and B's fill reaches the pins in that cycle and is
                                     blocked. From E10 entry 1 is busy with no miss or fill of B on
                                     its way.
+pipeline: no waiting lines          Slice 1 takes entry 0 for A at E5, and A writes at E9 and holds
+                                    its place. Slice 0 takes entry 1 for B at E15, the edge of an
+                                    invalidate, so the entry is not stale. Slice 1's reread is
+                                    compared on that edge ahead of the invalidate and hits. At E19
+                                    B's fill is registered, blocked by A's hold, which ends on that
+                                    edge, and slice 1's next ray asks for A. A misses, takes entry 0
+                                    at E23 and writes at E27 ahead of B.
 ==================================  ================================================================
 
 The testbench's misses_invalidate, intake_burst and reset_core runs drive these
@@ -1031,6 +1096,11 @@ back-pressure on the miss register. An untimed L1 that answers in any order. Nod
 data reduced to an age flag. The register port and its synchronizers (an invalidate
 is a pulse on a ``clk`` edge), the register-port reset, leaf requests and tmax
 updates.
+
+A fill blocked by the resend register alone, that is, by a line refused on the edge
+before and not yet waiting, takes more miss entries or lines than the pipeline model
+has. On a copy of the model a cover of it is never reached, and a copy without that
+term in the block passes with the same 433,301 states, so the models do not check it.
 
 
 RTL freeze

@@ -18,6 +18,7 @@ const
   HOLD_PLACE: true;
   HOLD_ENTRY: true;
   RESEND_BLOCKED: true;
+  WAIT_FOR_PLACE: true;
 
   -- forward progress: a ray woken by a stored fill must find its line
   SOFTWARE_EVENTS: true;
@@ -105,7 +106,8 @@ type
     fresh: boolean;
   end;
 
-  -- resent: model only, for the covers
+  -- resent, turned_away and passes: model only, for the covers and the order check
+  -- passes: lines of the place that may still be stored before this one
   miss_entry_t: record
     busy: boolean;
     line: line_t;
@@ -114,7 +116,10 @@ type
     unsent: boolean;
     held: boolean;
     place: boolean;
+    waiting: boolean;
     resent: boolean;
+    turned_away: boolean;
+    passes: 0..ENTRY_COUNT-1;
   end;
 
   miss_record_t: record
@@ -144,6 +149,7 @@ var
   set_line: line_t;
   set_fresh: boolean;
   entry: array [entry_t] of miss_entry_t;
+  older: array [entry_t] of array [entry_t] of boolean;
   reserve_valid: boolean;
   reserve: entry_t;
   send_from: entry_t;
@@ -249,7 +255,10 @@ begin
   entry[e].unsent := false;
   entry[e].held := false;
   entry[e].place := false;
+  entry[e].waiting := false;
   entry[e].resent := false;
+  entry[e].turned_away := false;
+  undefine entry[e].passes;
 end;
 
 procedure ClearRecord(s: slice_t);
@@ -287,6 +296,9 @@ begin
   ClearSet();
   for e: entry_t do
     ClearEntry(e);
+    for h: entry_t do
+      undefine older[e][h];
+    end;
     entry[e].generation := 0;
     count[e] := 0;
     counted[e] := 0;
@@ -352,6 +364,98 @@ begin
     endif;
   end;
   return false;
+end;
+
+-- A waiting line gives way to the lines of its place that waited before it, and a
+-- line that is not waiting gives way to all of them. The waiting bits are loaded one
+-- edge after the resend register, so the line in the resend register counts as
+-- waiting and as younger than every other. Stale entries keep nobody waiting.
+function WaitingAhead(e: entry_t; l: line_t; resend_entry: 0..ENTRY_COUNT): boolean;
+begin
+  for h: entry_t do
+    if entry[h].waiting | h = resend_entry then
+      if !entry[h].stale & entry[h].line != l then
+        if !entry[e].waiting then
+          return true;
+        endif;
+        if entry[h].waiting & older[e][h] then
+          return true;
+        endif;
+      endif;
+    endif;
+  end;
+  return false;
+end;
+
+function StaleWaiting(e: entry_t; l: line_t): boolean;
+begin
+  if entry[e].stale then
+    return false;
+  endif;
+  return exists h: entry_t do entry[h].waiting & entry[h].stale & entry[h].line != l end;
+end;
+
+-- The order check keeps its own record of refusals, apart from the design's waiting
+-- bits. It records a refusal on the edge that loads the resend register, one edge
+-- before the waiting bit, because the block counts the line from that edge on.
+procedure RecordRefusal(f: entry_t; refused: boolean);
+var
+  ahead: 0..ENTRY_COUNT;
+begin
+  if refused & !entry[f].turned_away then
+    ahead := 0;
+    for h: entry_t do
+      if entry[h].turned_away & !entry[h].stale then
+        if entry[h].line != entry[f].line then
+          ahead := ahead + 1;
+        endif;
+      endif;
+    end;
+    cover "line turned away behind a waiting line" ahead > 0;
+    entry[f].turned_away := true;
+    entry[f].passes := ahead;
+  elsif !refused then
+    entry[f].turned_away := false;
+    undefine entry[f].passes;
+  endif;
+end;
+
+-- waiting lines, in order of their first refusal, from the resend register
+-- Ages are kept only between two waiting entries, the only pairs that the block reads.
+procedure StartWaiting(f: entry_t);
+begin
+  if !entry[f].waiting then
+    for h: entry_t do
+      if entry[h].waiting then
+        older[f][h] := true;
+        older[h][f] := false;
+      endif;
+    end;
+    entry[f].waiting := true;
+  endif;
+end;
+
+procedure StopWaiting(f: entry_t);
+begin
+  entry[f].waiting := false;
+  for h: entry_t do
+    undefine older[f][h];
+    undefine older[h][f];
+  end;
+end;
+
+-- A stored fill uses up one turn of every line of its place that waits behind it.
+procedure CountPass(l: line_t);
+begin
+  for h: entry_t do
+    if entry[h].turned_away & !entry[h].stale then
+      if entry[h].line != l then
+        assert entry[h].passes > 0 "a waiting line is passed only by lines that waited before it";
+        cover "waiting line stored ahead of a later one" true;
+        entry[h].passes := entry[h].passes - 1;
+      endif;
+    endif;
+  end;
 end;
 
 function Names(a: answer_t; e: entry_t; g: generation_t): boolean;
@@ -499,6 +603,9 @@ var
   fill_entry: 0..ENTRY_COUNT;
   fill_stale: boolean;
   fill_blocked: boolean;
+  resend_entry: 0..ENTRY_COUNT;
+  held: boolean;
+  behind: boolean;
   sram_written: boolean;
   release: array [entry_t] of boolean;
   need: boolean;
@@ -556,6 +663,7 @@ begin
   ClearWake(next_wake);
   sram_written := false;
   fill_blocked := false;
+  resend_entry := ENTRY_COUNT;
   if fill.valid then
     if MATCH_AT_LOAD then
       if fill.matched then
@@ -583,11 +691,13 @@ begin
       if fill.blocked then
         cover "fill blocked by a held place" true;
         fill_blocked := true;
+        resend_entry := fill_entry;
       else
         assert !AnswerNames(fill_entry, 1 - entry[fill_entry].generation) "an answer outlives its entry's next generation";
         if !fill_stale then
           cover "resent miss filled and stored" entry[fill_entry].resent;
           sram_written := true;
+          CountPass(fill.line);
         endif;
         next_wake.valid := true;
         next_wake.entry := fill_entry;
@@ -740,13 +850,14 @@ begin
         next_fill.stale := entry[found].stale;
       endif;
       -- The fill written now holds its place from this edge on, so it counts already.
-      if HOLD_PLACE & !entry[found].stale then
-        if PlaceHeld(next_fill.line) then
-          next_fill.blocked := true;
-        elsif sram_written then
-          next_fill.blocked := fill.line != next_fill.line;
-        endif;
+      if !entry[found].stale then
+        held := HOLD_PLACE & (PlaceHeld(next_fill.line) | (sram_written & fill.line != next_fill.line));
+        behind := WAIT_FOR_PLACE & WaitingAhead(found, next_fill.line, resend_entry);
+        next_fill.blocked := held | behind;
+        cover "fill blocked by a waiting line" behind & !held;
       endif;
+      cover "fill passes a stale waiting line" !next_fill.blocked & StaleWaiting(found, next_fill.line);
+      RecordRefusal(found, next_fill.blocked);
     endif;
   endif;
 
@@ -845,6 +956,9 @@ begin
   if fill_blocked then
     entry[fill_entry].unsent := RESEND_BLOCKED;
     entry[fill_entry].resent := true;
+    if WAIT_FOR_PLACE then
+      StartWaiting(fill_entry);
+    endif;
   endif;
   if next_wake.valid then
     if sram_written then
@@ -857,6 +971,7 @@ begin
     entry[found].busy := false;
     entry[found].stale := false;
     entry[found].resent := false;
+    StopWaiting(found);
     entry[found].held := true;
     entry[found].place := HOLD_PLACE & sram_written;
     if !entry[found].place then
@@ -878,6 +993,7 @@ begin
     for e: entry_t do
       if entry[e].busy then
         entry[e].stale := true;
+        undefine entry[e].passes;
       endif;
     end;
     for x: line_t do
@@ -977,4 +1093,9 @@ end;
 ruleset e: entry_t do
   liveness "a held entry is released"
     !entry[e].held;
+end;
+
+ruleset e: entry_t do
+  liveness "a waiting line can still be filled"
+    !entry[e].turned_away;
 end;

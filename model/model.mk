@@ -53,7 +53,7 @@ model-check: model-tools
 	$(call model_pass,miss_protocol,miss_protocol,)
 	$(call model_pass,miss_protocol,miss_protocol_one_entry,ENTRY_COUNT=1)
 	$(call model_pass,cache_pipeline,cache_pipeline,)
-	$(call model_pass,cache_pipeline,cache_pipeline_one_entry,ENTRY_COUNT=1,blocked\|resent)
+	$(call model_pass,cache_pipeline,cache_pipeline_one_entry,ENTRY_COUNT=1,blocked\|resent\|waiting)
 
 # Each design rule switched off once. The message model has no hold, so its reread
 # fault stands for a cache without one. Park answers in the slice's buffer are harmless
@@ -74,3 +74,4 @@ model-faults: model-tools
 	$(call model_fault,cache_pipeline,pipeline_no_place_hold,HOLD_PLACE=false,woken ray lost its line)
 	$(call model_fault,cache_pipeline,pipeline_held_entry_reused,HOLD_ENTRY=false,a held place keeps its line)
 	$(call model_fault,cache_pipeline,pipeline_no_resend,RESEND_BLOCKED=false,every busy entry has its fill due)
+	$(call model_fault,cache_pipeline,pipeline_no_waiting,WAIT_FOR_PLACE=false,a waiting line is passed only)

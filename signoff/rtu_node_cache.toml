@@ -62,11 +62,12 @@ files = ["rtl/rtu_top.sv", "rtl/rtu_top_*.sv", "rtl/rtu_reg_*.sv", "rtl/rtu_sync
 plusargs = ["+test=bank_conflicts +seed=1"]
 timescale = "1ns/1ps"
 
-# rays whose node lines share one cache place or sixteen
+# rays whose node lines share one cache place or sixteen, and a line whose fills
+# keep meeting holds of its place while other rays come
 [[extra_bench]]
 top = "rtu_tb"
 files = ["rtl/rtu_top.sv", "rtl/rtu_top_*.sv", "rtl/rtu_reg_*.sv", "rtl/rtu_sync2.sv", "rtl/rtu_slice.sv",
   "rtl/rtu_slice_*.sv", "rtl/rtu_box_*.sv", "rtl/rtu_regfile_64x64.sv", "tb/rtu_tb_l1.sv",
   "tb/rtu_tb_triangle.sv", "tb/rtu_tb_regs.sv", "tb/rtu_tb.sv"]
-plusargs = ["+test=one_place", "+test=sixteen_places"]
+plusargs = ["+test=one_place", "+test=sixteen_places", "+test=held_place"]
 timescale = "1ns/1ps"

@@ -94,5 +94,5 @@ files = ["build/eco/src/rtl/rtu_top.sv", "build/eco/src/rtl/rtu_top_*.sv", "buil
   "build/eco/src/rtl/rtu_sync2.sv", "build/eco/src/rtl/rtu_slice.sv", "build/eco/src/rtl/rtu_slice_*.sv",
   "build/eco/src/rtl/rtu_box_*.sv", "build/eco/src/rtl/rtu_regfile_64x64.sv", "build/eco/src/tb/rtu_tb_l1.sv",
   "build/eco/src/tb/rtu_tb_triangle.sv", "build/eco/src/tb/rtu_tb_regs.sv", "build/eco/src/tb/rtu_tb.sv"]
-plusargs = ["+test=one_place", "+test=sixteen_places"]
+plusargs = ["+test=one_place", "+test=sixteen_places", "+test=held_place"]
 timescale = "1ns/1ps"

@@ -258,5 +258,5 @@ sources.VSS = [
 [[extra_bench]]
 top = "rtu_tb"
 files = ["tb/rtu_tb_l1.sv", "tb/rtu_tb_triangle.sv", "tb/rtu_tb_regs.sv", "tb/rtu_tb.sv"]
-plusargs = ["+test=one_place", "+test=sixteen_places"]
+plusargs = ["+test=one_place", "+test=sixteen_places", "+test=held_place"]
 timescale = "1ns/1ps"

@@ -112,6 +112,8 @@ module rtu_tb;
   bit dispatch_enable;
   int rays_left;
   int in_flight_limit;
+  // When set, a ray is offered in a cycle with probability 1 / intake_one_in instead.
+  int intake_one_in;
   int id_limit;
   bit reuse_at_once;
   int intake_percent;
@@ -457,7 +459,8 @@ module rtu_tb;
       ray_in_valid = 0;
     end
     if (!presenting && dispatch_enable && rays_left > 0 && in_flight < in_flight_limit
-        && free_ids.size() > 0 && $urandom_range(99) < intake_percent) begin
+        && free_ids.size() > 0 && ((intake_one_in == 0 && $urandom_range(99) < intake_percent)
+                                   || (intake_one_in > 0 && $urandom_range(intake_one_in - 1) == 0))) begin
       id = free_ids.pop_front();
       if (ray_list.size() > 0 && ray_random) begin
         presented_ray = ray_list[$urandom_range(ray_list.size() - 1)];
@@ -2860,6 +2863,133 @@ module rtu_tb;
     end
   endtask
 
+  // Held place: lines A, B and C of the held_place case share one place under the root. Ray 0
+  // needs B, and after it rays for A and C come in turn, one in HELD_ONE_IN cycles on average.
+  // The L1 answers the root, A and C after a fixed latency, but B only one cycle after the next
+  // fill of A or C, and at most HELD_LIMIT cycles after B's miss. A fill of B that only ever
+  // lands in the hold of A or C would keep ray B parked for as long as their rays come.
+  //
+  // Each miss of B is answered within HELD_LIMIT cycles plus one per fill queued ahead, and a
+  // refused fill's miss goes north again a few cycles later, so one round of miss, fill and
+  // resent miss fits in 400 cycles, the L1's limit. Ray B is turned away at most for the hold
+  // that it meets first and for the other lines of its place that were turned away before it
+  // (A and C), and is then stored by its next fill. With one round for the root and one for
+  // B's first fill that makes five rounds, so ray B must complete within HELD_BOUND cycles of
+  // its transfer. Rays for A and C go on coming until HELD_FLOW, past the bound, since the
+  // holds end once they stop. Then every ray must complete.
+  localparam int HELD_LIMIT = 370;
+  localparam int HELD_BOUND = 5 * 400;
+  localparam int HELD_FLOW = HELD_BOUND + 200;
+  localparam int HELD_PHASES = 3;
+  localparam int HELD_ONE_IN [HELD_PHASES] = '{8, 32, 32};
+  localparam int HELD_LATENCY [HELD_PHASES] = '{20, 6, 40};
+
+  // lines of A, B and C from the node base, as in the case
+  localparam logic [LINE_W-1:0] HELD_LINE_A = 'h100;
+  localparam logic [LINE_W-1:0] HELD_LINE_B = 'h200;
+  localparam logic [LINE_W-1:0] HELD_LINE_C = 'h300;
+
+  task automatic held_phase(input int one_in, input int latency);
+    logic [LINE_W-1:0] base;
+    longint start;
+    longint finished;
+    longint late;
+    int held_id;
+    int misses_start;
+    int resent_start;
+    int fills_start;
+    int completions_start;
+    fork
+      core_reset(CORE_RESET_CYCLES, 0);
+      reg_reset(REG_RESET_CYCLES);
+    join
+    set_root(root_address);
+    base = LINE_W'(NODE_BASE >> 6);
+
+    // The L1 model counts its latency from the edge after the miss transfer.
+    u_l1.set_latency(latency - 1, latency - 1);
+    u_l1.set_follow(base + HELD_LINE_B, HELD_LIMIT);
+    u_l1.lead_line[int'(base + HELD_LINE_A)] = 1;
+    u_l1.lead_line[int'(base + HELD_LINE_C)] = 1;
+    u_triangle.latency_min = 4;
+    u_triangle.latency_max = 4;
+    answers_miss = 1;
+    in_flight_limit = SLICES * SLOTS;
+    misses_start = u_l1.misses;
+    resent_start = u_l1.resent;
+    fills_start = u_l1.follow_fills;
+    completions_start = completions;
+
+    // ray B first, then A and C in turn
+    intake_percent = 100;
+    send_one(0, 1);
+    wait_sent();
+    start = last_accept_edge;
+    held_id = -1;
+    for (int id = 0; id < RAY_IDS; id++) begin
+      if (busy[id] && ray_of[id] == 0) begin
+        held_id = id;
+      end
+    end
+    if (held_id < 0) begin
+      fail("held place: ray B not in flight after its transfer");
+      finish_run();
+    end
+    ray_list.delete();
+    for (int ray = 1; ray < ray_count; ray++) begin
+      ray_list.push_back(ray);
+    end
+    ray_cursor = 0;
+    intake_one_in = one_in;
+    send_rays(1 << 30);
+
+    finished = 0;
+    while (cycle < start + HELD_FLOW) begin
+      wait_cycles(1);
+      if (finished == 0 && !busy[held_id]) begin
+        finished = cycle;
+      end
+    end
+    rays_left = 0;
+    if (last_accept_edge < start + HELD_BOUND) begin
+      fail($sformatf("held place: the last ray was taken %0d cycles after ray B, before the bound of %0d",
+                     last_accept_edge - start, HELD_BOUND));
+    end
+    if (finished == 0 || finished > start + HELD_BOUND) begin
+      fail($sformatf("held place, rays one in %0d, L1 at %0d cycles: ray B not completed within %0d cycles of its transfer while rays for A and C kept coming, B filled %0d times, %0d misses (%0d resent)",
+                     one_in, latency, HELD_BOUND, u_l1.follow_fills - fills_start, u_l1.misses - misses_start,
+                     u_l1.resent - resent_start));
+    end
+    late = 0;
+    fork
+      drain(HELD_BOUND);
+      begin
+        while (finished == 0 && busy[held_id]) begin
+          wait_cycles(1);
+        end
+        late = finished == 0 ? cycle : 0;
+      end
+    join
+    if (late != 0) begin
+      $display("held place: ray B completed %0d cycles after the rays stopped", late - (start + HELD_FLOW));
+    end
+    $display("held place, rays one in %0d, L1 at %0d cycles: ray B completed %0d cycles after its transfer (bound %0d), B filled %0d times, %0d rays completed, %0d misses (%0d resent)",
+             one_in, latency, (finished != 0 ? finished : late) - start, HELD_BOUND, u_l1.follow_fills - fills_start,
+             completions - completions_start, u_l1.misses - misses_start, u_l1.resent - resent_start);
+    check_counters();
+    intake_one_in = 0;
+    answers_miss = 0;
+    u_l1.stop_follow();
+    ray_list.delete();
+  endtask
+
+  task automatic run_held_place();
+    load_case("held_place");
+    for (int phase = 0; phase < HELD_PHASES; phase++) begin
+      held_phase(HELD_ONE_IN[phase], HELD_LATENCY[phase]);
+    end
+  endtask
+
   task automatic finish_run();
     int total;
     total = errors + u_l1.errors + u_regs.errors;
@@ -2916,6 +3046,7 @@ module rtu_tb;
     rays_left = 0;
     in_flight_limit = SLICES * SLOTS;
     intake_percent = 100;
+    intake_one_in = 0;
     forms_new = 1;
     presenting = 0;
     presented_ray = 0;
@@ -2982,6 +3113,7 @@ module rtu_tb;
       "bank_conflicts": run_bank_conflicts();
       "one_place": run_shared_places("one_place");
       "sixteen_places": run_shared_places("sixteen_places");
+      "held_place": run_held_place();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

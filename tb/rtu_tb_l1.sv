@@ -29,6 +29,7 @@ module rtu_tb_l1
     longint due;
     bit captured;
     bit stale;
+    bit follows;
     logic [NODE_W-1:0] data;
   } fill_t;
 
@@ -50,6 +51,13 @@ module rtu_tb_l1
   logic [31:0] flip_mask;
   bit alias_root;
   int root_index;
+
+  // Follow mode: a miss of follow_line is answered one cycle after the next fill of a line in
+  // lead_line, or follow_limit cycles after the miss transfer if no such fill comes first.
+  bit follow;
+  logic [LINE_W-1:0] follow_line;
+  bit lead_line [int];
+  int follow_limit;
 
   // state
   fill_t waiting [$];
@@ -85,6 +93,7 @@ module rtu_tb_l1
   int misses_since_reset;
   int fills;
   int resent;
+  int follow_fills;
   longint last_miss_shown;
   longint last_fill_edge;
 
@@ -104,6 +113,9 @@ module rtu_tb_l1
     invalidating = 0;
     alias_root = 0;
     root_index = 0;
+    follow = 0;
+    follow_line = '0;
+    follow_limit = 0;
     stray_request = 0;
     stray_line = '0;
     stray_data = '0;
@@ -119,6 +131,7 @@ module rtu_tb_l1
     misses_since_reset = 0;
     fills = 0;
     resent = 0;
+    follow_fills = 0;
     last_miss_shown = 0;
     last_fill_edge = 0;
     miss_ready = 0;
@@ -178,6 +191,20 @@ module rtu_tb_l1
     end
     latency_min = low;
     latency_max = high;
+  endfunction
+
+  function automatic void set_follow(logic [LINE_W-1:0] line, int limit);
+    if (limit < 1 || limit + MISS_ENTRIES > LATENCY_LIMIT) begin
+      fail($sformatf("follow limit %0d outside the integration limit", limit));
+    end
+    follow = 1;
+    follow_line = line;
+    follow_limit = limit;
+  endfunction
+
+  function automatic void stop_follow();
+    follow = 0;
+    lead_line.delete();
   endfunction
 
   function automatic void forget_resident();
@@ -344,6 +371,16 @@ module rtu_tb_l1
         end
         last_fill_edge = cycle + 1;
         fills++;
+        if (follow && entry.line == follow_line) begin
+          follow_fills++;
+        end
+        if (follow && lead_line.exists(int'(entry.line))) begin
+          foreach (waiting[i]) begin
+            if (waiting[i].follows && waiting[i].due > cycle + 1) begin
+              waiting[i].due = cycle + 1;
+            end
+          end
+        end
       end
     end
   end
@@ -390,6 +427,10 @@ module rtu_tb_l1
         entry.due = cycle + 1 + latency_min + $urandom_range(latency_max - latency_min);
         entry.captured = hold || hold_line.exists(int'(miss_line));
         entry.stale = 0;
+        entry.follows = follow && miss_line == follow_line;
+        if (entry.follows) begin
+          entry.due = cycle + follow_limit;
+        end
         entry.data = line_known(miss_line) ? node_word(miss_line) : '0;
         if (hold || hold_line.exists(int'(miss_line))) begin
           held.push_back(entry);
