@@ -920,7 +920,7 @@ pipeline model      1                   26,427   163,210      15 s
 ==================  ==================  =======  ===========  ======
 
 All four runs pass (``make model`` with Rumur 2025.02.02, one thread, on the RTL of
-commit COMMIT_RTL29). The whole target, with the sixteen fault runs, takes
+commit 7c0c855). The whole target, with the sixteen fault runs, takes
 8 min 40 s, and every fault stops on its check. The times were taken on a loaded
 machine, with a load average of about 14 on 15 CPUs. About half of the pipeline
 model's time goes to its liveness checks. The waiting lines leave the state count
