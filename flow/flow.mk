@@ -162,7 +162,7 @@ $(FLOW_BUILD)/%/stamps/route: $(FLOW_BUILD)/%/stamps/grt FORCE
 # the router's database each time it runs
 FLOW_REPAIR_LEVELS := rtu_slice rtu_node_cache
 $(FLOW_BUILD)/%/stamps/repair: $(FLOW_BUILD)/%/stamps/route FORCE
-	$(call flow_stage,$@,$(filter-out FORCE,$^) $(call FLOW_HOOK,layer_rc timing_summary route_repair route_markers),\
+	$(call flow_stage,$@,$(filter-out FORCE,$^) $(call FLOW_HOOK,layer_rc timing_summary route_repair route_markers sram_clock_retap),\
 	  $(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_repair.tcl \
 	    RUN_LOG_NAME_STEM=5_2_route_extract ROUTE_REPAIR_STEP=extract && \
 	  $(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/route_repair.tcl \

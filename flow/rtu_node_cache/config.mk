@@ -74,6 +74,16 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/rtu_node_cache/global_route.tcl
 # Global route may end with overflow, so that its congestion map can be
 # read, but detailed routing starts only from a global route without any.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# detailed route
+# After routing, an SRAM whose inputs miss setup by 15 ps gets buffers ahead
+# of its clock buffer, each counted at 25 ps at SS (24 ps measured on the
+# hold build's cache), while its hold at FF stays above -10 ps for the hold
+# repair that follows (sram_clock_retap.tcl).
+export ROUTE_REPAIR_SRAM_SETUP = 15
+export ROUTE_REPAIR_SRAM_STAGE = 25
+export ROUTE_REPAIR_SRAM_HOLD = -10
+
 # final
 # Nets named as instances take a suffix before fill (the slice's ECO does the
 # same for the slice).

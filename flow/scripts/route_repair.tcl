@@ -80,6 +80,11 @@ set before [snapshot]
 
 global_route -start_incremental
 
+# SRAM clocks later where their inputs miss setup
+if {[env_var_exists_and_non_empty ROUTE_REPAIR_SRAM_SETUP]} {
+  source $::env(SCRIPTS)/sram_clock_retap.tcl
+}
+
 # slew and capacitance, then setup with the usual cells, then hold also
 # with the level's delay cells. Pin swaps, cloning and buffer removal stay
 # out, so that every edit is a new cell or a resized one.
