@@ -1,0 +1,96 @@
+Order build
+===========
+
+The node cache was laid out again on row C16 (commit 7c0c855), which stores the
+lines turned away from a held place in the order of their first refusal. The
+slice's RTL did not change, and its hold-build layout went through its ECO and a
+sign-off run again. The top was not run. Figures are at SS unless a corner is
+named, and come from the flow's own reports and logs.
+
+The fill order
+--------------
+
+A fill whose place was held by another line was turned away and its miss sent
+again, and nothing kept other lines of the place from taking new holds
+meanwhile. With rays for lines A and C coming one in eight cycles and the L1
+returning line B one cycle after each fill of A or C, the frozen fill stage
+turned every fill of B away and ray B stayed parked for as long as the other
+rays came. In the new run ``held_place`` (tests/cases/held_place, written by
+``model/held_case.py``) ray B must complete within 2,000 cycles of its transfer
+while the rays for A and C go on to 2,200 cycles.
+
+================================  ==============================  ==============================
+held_place, seed 1                fill stage before C16           commit 7c0c855
+================================  ==============================  ==============================
+rays one in 8, L1 at 20 cycles    B not done by 2,000 (57 fills   B done at 169 cycles (2 fills),
+                                  of B), done 2,683 cycles after  283 rays completed
+                                  its transfer once rays stopped
+rays one in 32, L1 at 6 cycles    not done (43 fills of B)        148 cycles (2 fills)
+rays one in 32, L1 at 40 cycles   not done (25 fills of B)        199 cycles (2 fills)
+================================  ==============================  ==============================
+
+The late change's patched copy gives the same figures, since every line of the
+case lies in bank 0 under both bank functions. Seeds 2 and 3 pass on the new
+fill stage (B at 132 to 269 cycles) and fail on the old one. ``one_place``,
+``sixteen_places``, ``misses_invalidate`` and ``workload`` (96.3% of peak) give
+the same lines as before the change. In ``make model`` the pipeline model
+carries the order and checks that a waiting line is passed only by lines that
+waited before it. Its new fault run, with the order off, stops on that check
+after 27 steps, and the whole target took 8 min 40 s on a machine with a load
+of about 14 on 15 CPUs, the two-entry pipeline run 304 s of it, just over the
+five minutes that a model may take.
+
+The first version of the change loaded the waiting bits and the 8x8 age matrix
+from the match at the fill pins. After the cache's clock tree that missed setup
+by 44.2 ps at SS on ``u_fill.older[*]/D`` (70 endpoints after repair), the fill
+line compare driving 64 register enables. They now load from the resend and
+free registers one edge later, and the line refused on that edge counts as
+waiting and youngest in the block. That version passed the same runs with the
+same figures.
+
+Node cache
+----------
+
+===============================  ==================  ==================
+rtu_node_cache (commit 7c0c855)  setup WNS           hold WNS at FF
+===============================  ==================  ==================
+clock tree, after repair         +5.1 ps             +10.0 ps
+global route (0 overflow)        -7.8 ps (18)        +10.0 ps
+===============================  ==================  ==================
+
+Global route took 16 min 28 s at three threads beside the slice's ECO, with
+46,447 cells and 53.7% utilization.
+
+SRAM clocks after routing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the hold build's routed cache, read per SRAM on its extracted parasitics,
+the SRAMs that missed setup on their inputs were those clocked early:
+
+=======================  ===========  ==============  ===============  ================
+SRAM                     clock (SS)   setup inputs    setup outputs    hold inputs (FF)
+=======================  ===========  ==============  ===============  ================
+u_bank0_data_lo          462.5 ps     -30.2 ps        +755.7 ps        +34.5 ps
+u_bank1_data_lo          467.6 ps     -40.0 ps        +759.5 ps        +22.1 ps
+u_bank2_data_lo          482.5 ps     -7.0 ps         +711.9 ps        +60.6 ps
+u_bank3_data_lo          588.9 ps     +13.8 ps        +616.6 ps        +1.4 ps
+=======================  ===========  ==============  ===============  ================
+
+The register leaves arrived at 527 to 626 ps. A trial that moved an SRAM's clock
+buffer onto a later net of the tree within 60 um found none for the first two
+(the nets near them were either as early or 80 to 120 ps later), so the repair
+stage now puts buffers ahead of such an SRAM's clock buffer instead
+(``sram_clock_retap.tcl``, commit 4679c2d). Placement estimates on that
+database put two buffers at 47.6 ps at SS and 25.6 ps at FF, so each counts
+25 ps, and hold at FF may fall to -10 ps for the hold repair that follows. On
+that database it chose two, two and one buffers.
+
+Slice
+-----
+
+The slice's ECO ran again with ``u_step.depth_error`` among the port registers
+(commit f037199). It moved from its early branch (381.9 ps against a mean of
+436.5 ps) to a leaf at 430.1 ps, with a hold buffer ahead of its scan input, and
+the detailed route of every net ended with 0 markers. Extracted: setup +18.4 ps,
+hold +12.6 ps at SS and +5.3 ps at FF. The stage took 2 h 4 min at twelve
+threads beside the cache's placement and global route.

@@ -14,14 +14,15 @@ hardened traversal slice `rtu_slice`, one hardened node cache `rtu_node_cache`
 
 **Status: not signed off.** The RTL is frozen at commit 067744b: from there on
 an RTL change needs a reason from a report, a review or a failing test, written
-in its commit. Six such changes followed, each with its review row: the
+in its commit. Seven such changes followed, each with its review row: the
 slice's room count for tmax updates (C10, decided by a formal check),
 registers on the top's crossings to slices 2 and 3 (C11), per-group copies of
 the node cache's answer selects (C12), the top's gating of the partitions'
 scan chains with `scan_en` (C13), a register of its own for the cache's
-miss event output (C14) and the node cache's hold of a filled line until the
+miss event output (C14), the node cache's hold of a filled line until the
 rays that its fill woke have read it (C15, a livelock of rays that share a
-cache place). The RTL is complete at full size and passes its testbench. The
+cache place) and the order in which lines turned away from a held place are
+stored (C16, commit 7c0c855, a ray kept parked while other rays came). The RTL is complete at full size and passes its testbench. The
 latest build, the hold build (`runs/hold_build.rst`), ran every level again
 from committed files on a new machine, with the hold and with 720 ps of output
 delay at the partitions: the slice through its repair stage after routing,
@@ -39,6 +40,15 @@ Closed:
   and `sixteen_places` at 2, 6, 12 and 16 cycles, with and without the late
   change), and the pipeline model checks that a ray woken by a stored fill
   finds its line (`make model`, with three new fault runs).
+- A parked ray goes on after a fill of its line reaches the unit while other
+  rays keep coming: lines turned away from a held place are stored in the
+  order of their first refusal (C16). Testbench run `held_place` (rays one in
+  8 or 32, the L1 at 20, 6 and 40 cycles, the line's fills landing in holds of
+  the other lines of its place): the ray completed 148 to 199 cycles after its
+  transfer against a bound of 2,000 on commit 7c0c855, with and without the late
+  change, and the run fails on the fill stage before it. The pipeline model
+  checks that a waiting line is passed only by lines that waited before it, and
+  its fault run with the order off stops (`make model`).
 - Partition outputs have 720 ps of output delay, which leaves each driver its
   250 ps (`constraints/`, the sign-off configurations).
 - Flat timing fails on a negative setup or hold WNS in any mode and corner
@@ -158,7 +168,7 @@ since the netlist could not otherwise be read.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtu_pkg.sv` holds `BOX_LANES` |
 | `macros/` | behavioral models of the SRAM macros |
-| `tb/` | self-checking top-level testbench (twelve runs in the design's bench, and `bank_conflicts`, `one_place` and `sixteen_places` as extra benches in the sign-off configurations) |
+| `tb/` | self-checking top-level testbench (twelve runs in the design's bench, and `bank_conflicts`, `one_place`, `sixteen_places` and `held_place` as extra benches in the sign-off configurations) |
 | `model/` | Python reference model, case generator, Murphi protocol models |
 | `tests/` | the model's unit tests, generated cases in `tests/cases/` |
 | `constraints/` | SDC per level and mode (`func`, `scan_shift`) |
