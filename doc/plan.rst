@@ -1077,10 +1077,10 @@ pipeline: no waiting lines          Slice 1 takes entry 0 for A at E5, and A wri
                                     at E23 and writes at E27 ahead of B.
 ==================================  ================================================================
 
-The testbench's misses_invalidate, intake_burst and reset_core runs drive these
-races at full size (an invalidate or a core reset between a miss and its fill,
-intake into a slice while its answers stream), but do not replay the traces edge by
-edge.
+The testbench's misses_invalidate, intake_burst, reset_core and held_place runs
+drive these races at full size (an invalidate or a core reset between a miss and
+its fill, intake into a slice while its answers stream, a line's fills landing in
+holds of other lines of its place), but do not replay the traces edge by edge.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
