@@ -94,3 +94,28 @@ The slice's ECO ran again with ``u_step.depth_error`` among the port registers
 the detailed route of every net ended with 0 markers. Extracted: setup +18.4 ps,
 hold +12.6 ps at SS and +5.3 ps at FF. The stage took 2 h 4 min at twelve
 threads beside the cache's placement and global route.
+
+The first sign-off run with ``--record`` on it (``SIGNOFF_CORES=4``, 65 min
+beside the node cache's detailed route) passed every check but clocks, which
+failed only because nothing failed under the pending row ``rtu_slice:clocks``
+any more: port skew 31.3 ps at SS (was 53.8 ps), 0 of 3,330 port registers
+over. With that row removed, the second run (``SIGNOFF_CORES=6``, 48 min) gave
+SIGNOFF PASS.
+
+=========================  ==========================  ==========================
+rtu_slice sign-off         first ECO (hold build)      second ECO
+=========================  ==========================  ==========================
+verdict                    FAIL, 27 pass (clocks)      PASS, 28 pass
+setup WNS                  +18.9 ps                    +18.4 ps
+hold WNS                   +4.95 ps                    +5.34 ps
+port skew at SS            53.8 ps                     31.3 ps
+clock slew at TT           passed                      41.8 ps
+power (workload, TT)       59.4 mW                     59.4 mW
+IR drop VDD / VSS          passed                      0.74% / 0.67%
+mutants                    26 of 30, 16 of 20          26 of 30, 16 of 20
+lines / branches           passed                      99.0% / 98.7%
+=========================  ==========================  ==========================
+
+The slice's repair stage script gained the SRAM hook of the node cache (commit
+4679c2d), which the slice does not set, so a rebuild from committed files runs
+the slice's repair stage and ECO again.

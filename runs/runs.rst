@@ -661,3 +661,23 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - 0 markers
      - 14,942 um2 (sign-off)
      - ``hold_build.rst``
+   * - slice, order build: second ECO (f037199) and sign-off run with ``--record``
+     - rtu_slice
+     - ECO, sign-off (PASS)
+     - +18.4 (sign-off)
+     - 0
+     - +5.34 (sign-off)
+     - 0
+     - 0 markers
+     - 14,942 um2 (sign-off)
+     - ``order_build.rst``
+   * - node cache, order build: fill order (7c0c855)
+     - rtu_node_cache
+     - global route
+     - -7.8
+     - -90.4
+     - +10.0 (FF)
+     - 0
+     - -
+     - 46,447 cells
+     - ``order_build.rst``

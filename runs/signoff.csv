@@ -38,13 +38,13 @@ rtu_slice,core_area_um2,30275.3
 rtu_slice,die_area_um2,31084.8
 rtu_slice,excepted_endpoints,0
 rtu_slice,exceptions,2
-rtu_slice,hold_slack_ns,0.00495
+rtu_slice,hold_slack_ns,0.00534
 rtu_slice,period_ns,1
-rtu_slice,power_mw,59.3926
-rtu_slice,setup_slack_ns,0.018929
+rtu_slice,power_mw,59.3914
+rtu_slice,setup_slack_ns,0.018351
 rtu_slice,synth_cells,92261
 rtu_slice,timed_endpoints,69620
-rtu_slice,wire_length_um,604238
+rtu_slice,wire_length_um,604323
 rtu_top,bench_cycles,12315
 rtu_top,bench_latency_fill_to_done,35
 rtu_top,bench_latency_fill_to_leaf,34

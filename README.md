@@ -10,7 +10,7 @@ hardened traversal slice `rtu_slice`, one hardened node cache `rtu_node_cache`
 
 <img src="runs/rtu_slice_routed_hold.png" width="420" alt="rtu_slice routed after its repair stage and ECO in the hold build: the ray-record SRAM at the east edge facing the cache, the stack and trail register files in the middle">
 
-*`rtu_slice` routed after its repair stage and ECO in the hold build; its sign-off run fails only on one register's port skew (the flow's final routing picture, scaled to 900 px with ImageMagick's `convert`).*
+*`rtu_slice` routed after its repair stage and ECO in the hold build, signed off on the current RTL (the flow's final routing picture of its first ECO, scaled to 900 px with ImageMagick's `convert`; the second ECO moved one register).*
 
 **Status: not signed off.** The RTL is frozen at commit 067744b: from there on
 an RTL change needs a reason from a report, a review or a failing test, written
@@ -27,14 +27,20 @@ latest build, the hold build (`runs/hold_build.rst`), ran every level again
 from committed files on a new machine, with the hold and with 720 ps of output
 delay at the partitions: the slice through its repair stage after routing,
 the node cache through its detailed route, the top to its global route. The
-slice's sign-off run on the current RTL passed 27 checks and failed clocks, by
-one register clocked 53.8 ps early against a port skew bar of 50 ps; the
-other levels have no sign-off run on it. Figures come from the hold build unless a row names an
+slice's sign-off run with `--record` on the current RTL gives SIGNOFF PASS
+(28 checks, `runs/order_build.rst`); the node cache was laid out again on C16
+(the order build) and the other levels have no sign-off run on the current RTL. Figures come from the hold build unless a row names an
 earlier one (`runs/closing_build.rst`, `runs/closure_rebuild.rst`,
 `runs/third_pass.rst`, `runs/third_pass_checks.rst`).
 
 Closed:
 
+- `rtu_slice`: SIGNOFF PASS with `--record` on the hold build's layout after
+  its second ECO, which moved the early port register `u_step.depth_error`
+  to a leaf near the mean (28 checks; setup +18.4 ps, hold +5.3 ps, port skew
+  31.3 ps at SS, power 59.4 mW, IR drop 0.74%, mutants 26 of 30 and 16 of 20
+  in control, lines 99.0% and branches 98.7%; run on commit ec57c49 with the
+  slice's pending row removed, which the record's commit lands).
 - Every accepted ray completes when rays share cache places, for the fixed
   L1 latencies that stopped the frozen design (testbench runs `one_place`
   and `sixteen_places` at 2, 6, 12 and 16 cycles, with and without the late
@@ -84,16 +90,6 @@ Open:
   the SRAM's clock, with 113 ps on the last net (52 fF, two loads). Its final
   stage, sign-off run and the late change's ECO on it are open. The closing
   build's sign-off figures were on the RTL before the hold.
-- `rtu_slice`: routed, repaired after routing (13 cells, then a new detailed
-  route of every net, commit fbe072a) and carried through its ECO (seven
-  registers moved to leaves nearer their clock drivers, every net routed again,
-  commit a4ddad1), each to 0 markers. Its sign-off run with `--record` passed
-  27 checks (setup +18.9 ps, hold +4.95 ps, power 59.4 mW, routing, DRC, LVS,
-  IR drop, mutants) and failed clocks: port skew 53.8 ps at SS against 50 ps,
-  at `u_step.depth_error` alone. The ECO's list of port registers now names it;
-  the ECO and the sign-off run have to be made again (`signoff/pending`,
-  `runs/hold_build.rst`). The closure pass's SIGNOFF PASS was on the RTL before
-  the room change (C10).
 - `rtu_top`: global route with the 60 um trunk: hold -13.4 ps at FF on 157
   endpoints (was -45.4 ps on 330), setup -84.7 ps on 147 endpoints, worst the
   cache's `wake_valid` into slice 2 (340 ps of top wiring, since one wake
@@ -137,7 +133,7 @@ commits, and `runs/` has their records.
 | control outputs known after reset | no X or Z | none unknown for 300 cycles after minimum resets | `make four-state` (Icarus), also on the routed netlists of the third pass |
 | mutants caught | 26 of 30, and 14 of 20 in control | node cache by the design's own bench alone 29 of 30, 20 of 20 in control (commit e02978a, the testbench's new phases; sign-off run of the bench, coverage and mutants with the design's twelve runs only); hold build: node cache 25 of 30 on commit aa65543 (bits 6 and 7 of the new entry counts survived), 27 of 30 (19 of 20 in control) after the latency run's crowd phase, 25 of 30 by the design's own bench alone, which binds at a release; slice 26 of 30 (16 of 20), top 26 of 30 (17 of 20), CI trial of commit 8c8f664; slice again 26 of 30 (16 of 20) and top 27 of 30 (17 of 20, 90.0% by its own bench) with the new phases (commit e02978a, runs of the bench, coverage and mutants and the CI trial of commit 7a918e1). Earlier: new draws after the RTL changes: slice 26 (16 of 20 in control), top 29 (17 of 20), each 25 before the testbench's new checks; node cache 27 of 30 (20 of 20), CI trial of commit 64c8740; closing build, after the miss event change: node cache 27 of 30, top 29 of 30 (17 of 20) | `runs/hold_build.rst`, mutant runs named in `runs/closure_rebuild.rst` and `runs/closing_build.rst`; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | lines / branches: top 98.93% / 96.90%, slice 98.01% / 94.85%, node cache 100% / 100% | `runs/coverage.rst` |
-| sign-off of the routed slice | SIGNOFF PASS | hold build, after its repair stage and ECO: SIGNOFF FAIL, 27 checks pass (setup +18.9 ps, hold +4.95 ps, power 59.4 mW), clocks fail on one port register clocked 53.8 ps early at SS (bar 50 ps); the closure pass's build of the earlier RTL gave PASS (28 checks, setup +2.6 ps, hold +0.3 ps, power 61.1 mW) | `runs/hold_build.rst`, `runs/closure.rst` |
+| sign-off of the routed slice | SIGNOFF PASS | SIGNOFF PASS on the current RTL: hold build after its repair stage and second ECO, 28 checks (setup +18.4 ps, hold +5.3 ps, port skew 31.3 ps at SS, power 59.4 mW); the first ECO's run failed clocks on one port register clocked 53.8 ps early (bar 50 ps) | `runs/order_build.rst`, `runs/hold_build.rst` |
 | sign-off of the node cache | SIGNOFF PASS | not run on the current RTL (C15). Closing build, with `--record`, on the layout of its first repair after routing (HB1xp67 repeaters, see above): routing (0 markers), clocks, LVS, equivalence, crossings, power, coverage and bench pass; open: slack (setup -255.5 ps at SS, hold -4.6 ps at FF), electrical (197 slew, 21 capacitance misses); verdict SIGNOFF FAIL, 24 checks passing (DRC and IR drop among them), routing and clocks failing only on their stale pending rows, which were then removed. Closure rebuild (run without `--record`): FAIL, 21 checks pass; open then: routing (2 markers), slack (-130.3 ps, -4.3 ps), clocks (port skew 67.0 ps), electrical (90 pins) | `runs/closing_build.rst`, `runs/closure_rebuild.rst` |
 | sign-off of the top | SIGNOFF PASS | FAIL: 21 checks pass; failed drc (156 markers), clocks (clock slew 254.6 ps at TT, port skew 84.9 ps at FF), levels (the slice's run fails); open, each listed: routing (296 markers), IR drop (4.427% VSS, 3.952% VDD at the M9 bumps), LVS (17 shorts), slack (setup -313.2 ps at SS, hold -22.2 ps at FF), electrical (992.2 ps slew) | full run with `--record` of the third pass, `runs/third_pass_checks.rst` |
 | ECO (XOR bank select) | netlist equivalent, instances reported | prepared: RTL patch, ECO stage and its sign-off configuration; workload on the sibling layout 91.8% frozen, 96.7% patched (current RTL, `make eco-bench`); the ECO stage ran to its incremental global route on copies of the third-pass cache (spares used: 8 of 10) | `runs/eco_bank_select.rst` |
