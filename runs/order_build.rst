@@ -58,8 +58,28 @@ clock tree, after repair         +5.1 ps             +10.0 ps
 global route (0 overflow)        -7.8 ps (18)        +10.0 ps
 ===============================  ==================  ==================
 
+===============================  ==================  ==================
+rtu_node_cache (commit 7c0c855)  setup WNS           hold WNS at FF
+===============================  ==================  ==================
+detailed route, extracted        -39.5 ps (72)       +4.1 ps
+repair stage, extracted          -65.2 ps (14)       +5.6 ps
+===============================  ==================  ==================
+
 Global route took 16 min 28 s at three threads beside the slice's ECO, with
-46,447 cells and 53.7% utilization.
+46,447 cells and 53.7% utilization. The detailed route at twelve threads ended
+with 0 violations in 1 h 35 min (peak 25.7 GB) beside the slice's sign-off run,
+and left 26 slew misses. The repair stage (commit 4679c2d) put clock buffers
+ahead of six SRAMs (below), resized 136 cells and added 43 in all, and routed
+every net again to 0 markers in 1 h 44 min at ten threads. Its extraction read
+setup -65.2 ps on 14 endpoints (TNS -294.2 ps, was -923.0 ps), hold +5.6 ps at
+FF and 3 slew misses. The final stage took 7 min.
+
+.. image:: rtu_node_cache_routed_order.png
+   :width: 300
+   :alt: rtu_node_cache routed in the order build: the data SRAMs in the four corners, the tag SRAMs in the middle column, the answer wires across the core
+
+*The node cache routed in the order build (the flow's final routing picture,
+scaled to 900 px with ImageMagick's ``convert``).*
 
 SRAM clocks after routing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -84,6 +104,33 @@ stage now puts buffers ahead of such an SRAM's clock buffer instead
 database put two buffers at 47.6 ps at SS and 25.6 ps at FF, so each counts
 25 ps, and hold at FF may fall to -10 ps for the hold repair that follows. On
 that database it chose two, two and one buffers.
+
+On the order build's routed cache it put one or two buffers ahead of six SRAMs:
+
+=======================  ===========  ==============  ===============  ================  =======
+SRAM (before repair)     clock (SS)   setup inputs    setup outputs    hold inputs (FF)  buffers
+=======================  ===========  ==============  ===============  ================  =======
+u_bank0_data_lo          474.8 ps     -14.3 ps        +745.4 ps        +44.7 ps          1
+u_bank1_data_lo          457.5 ps     -39.5 ps        +764.4 ps        +37.7 ps          2
+u_bank2_data_hi          536.9 ps     -14.8 ps        +643.5 ps        +23.6 ps          1
+u_bank2_data_lo          565.6 ps     -4.5 ps         +629.1 ps        +26.5 ps          1
+u_bank2_tag              531.2 ps     -16.8 ps        +376.1 ps        +23.9 ps          1
+u_bank3_data_hi          538.8 ps     -12.3 ps        +660.3 ps        +40.7 ps          1
+=======================  ===========  ==============  ===============  ================  =======
+
+It did not mend the worst of them. After the new detailed route of every net,
+``u_bank1_data_lo`` was clocked at 439.5 ps, 18 ps earlier than before its two
+buffers: its tap, ``clknet_leaf_1_clk`` on a branch of its own from the clock
+root, now arrives some 78 ps earlier, because the route from the guides laid
+that branch's wires otherwise. Its address from ``g_slice[2].u_queue.credit``
+(launched at 517.1 ps) misses by 65.2 ps, 268 ps of it in the last three cells
+and wires, among them a repair repeater (BUFx2, 141.9 ps into 31.5 fF). The
+other misses are the fill pins' match into ``u_fill.free`` and ``u_fill.resend``
+(-25.7 ps from ``fill_line[1]``), as in the hold build, whose routed cache
+missed on the fill line inputs as well. Buffers chosen on one route and timed on another cannot hold the
+SRAM clocks to a few ps, so the next attempt belongs in the clock-tree stage,
+where the SRAM taps are chosen. This was the first attempt at the cache's
+routed setup on this RTL.
 
 Slice
 -----

@@ -681,3 +681,13 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - -
      - 46,447 cells
      - ``order_build.rst``
+   * - node cache, order build: repair stage with SRAM clock buffers (4679c2d)
+     - rtu_node_cache
+     - detailed route; repair stage after routing; final
+     - -65.2 (extracted, was -39.5)
+     - -294.2
+     - +5.6 (FF)
+     - 0
+     - 0 markers
+     - 43 cells added by the repair
+     - ``order_build.rst``

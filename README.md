@@ -78,18 +78,17 @@ Closed:
 
 Open:
 
-- `rtu_node_cache`: the hold's first layout was routed to 0 violations
-  (extracted: setup -40.0 ps on 61 endpoints, hold +1.4 ps at FF, 28 slew
-  misses; global route -15.6 ps on two output paths against the 720 ps output
-  delay). Its repair stage after routing buffered 346 nets for slew at the
-  level's 20% margin, and the detailed route of the 928 touched nets did not
-  converge (5,428 violations when it was stopped). The repair now works to the
-  limits themselves (commit e846fbe) and routes every net afresh (commit
-  fbe072a), as it did on the slice, but has not run on the cache. Its worst
-  paths are bank 1's SRAM address (-40.0 ps), launched 160 to 210 ps after
-  the SRAM's clock, with 113 ps on the last net (52 fF, two loads). Its final
-  stage, sign-off run and the late change's ECO on it are open. The closing
-  build's sign-off figures were on the RTL before the hold.
+- `rtu_node_cache`: laid out again on C16 (the order build, commit 7c0c855):
+  clock tree +5.1 ps setup and +10.0 ps hold at FF, global route -7.8 ps (18
+  endpoints) with no overflow, detailed route 0 violations (extracted -39.5 ps
+  on 72 endpoints, hold +4.1 ps at FF, 26 slew misses). The repair stage put
+  clock buffers ahead of six early SRAMs (commit 4679c2d) and routed every net
+  again to 0 markers: setup -65.2 ps on 14 endpoints (TNS -294.2 ps, was
+  -923.0 ps), hold +5.6 ps at FF, 3 slew misses. The worst path is bank 1's
+  low SRAM address, whose clock came out earlier after the new route, then the
+  fill pins' match (-25.7 ps); the SRAM taps are to be mended at the clock
+  tree (`runs/order_build.rst`). Its sign-off run, the late change's ECO on it
+  and hand-off views are open.
 - `rtu_top`: global route with the 60 um trunk: hold -13.4 ps at FF on 157
   endpoints (was -45.4 ps on 330), setup -84.7 ps on 147 endpoints, worst the
   cache's `wake_valid` into slice 2 (340 ps of top wiring, since one wake
@@ -117,8 +116,8 @@ commits, and `runs/` has their records.
 | target | required | measured | run |
 |---|---|---|---|
 | clock, setup at SS with 5% OCV and 30 ps, placed | WNS >= -50 ps (trial), >= 0 at sign-off | slice -5.1 ps, node cache -10.2 ps (placements of routing run 1, commit 1d9b7c7); top -7.5 ps (placement 11, commit a4864b7) | `runs/routing.rst`, `runs/placement.rst` |
-| clock after the tree and global route | WNS >= 0, hold >= 0 | hold build: slice after its tree +15.4 ps setup, +10.0 ps hold (FF), at global route +2.3 ps, +9.8 ps hold; node cache after its tree +5.2 ps, +10.0 ps hold, at global route -15.6 ps (2 endpoints, `scan_out[3]` and `rsp_valid[3]` against the 720 ps output delay), +9.4 ps hold; top after its tree -2.2 ps, -12.4 ps hold at FF (25 endpoints), at global route -84.7 ps (147 endpoints), -13.4 ps hold at FF (157 endpoints). Closing build: top at global route -29.5 ps (45 endpoints), -45.4 ps hold at FF (330 endpoints) | `runs/hold_build.rst`, `runs/closing_build.rst` |
-| routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | hold build: slice 0 router violations, +21.0 ps setup, -1.7 ps hold at FF (1 endpoint), 74 slew misses, and after its repair stage 0 markers, +19.7 ps setup, +5.4 ps hold at FF, no slew miss, and after its ECO +18.9 ps, +5.0 ps at FF; node cache 0 router violations, -40.0 ps setup (61 endpoints), +1.4 ps hold at FF, 28 slew misses before its repair stage; top not routed. Closing build (RTL before C15): node cache 0 router violations, before its repair stage -36.6 ps setup, -11.1 ps hold (FF), 34 slew misses (the repair stage's extraction); slice and top not routed. Closure rebuild: slice +24.9 ps setup, -0.6 ps hold (SS), -5.5 ps hold (FF, 2 endpoints), 0 markers after six passes; node cache -130.3 ps setup, -4.3 ps hold (FF), 2 markers; top not routed on this build. Closure pass: slice +2.6 ps and +0.3 ps at its sign-off. Third pass: node cache -178.8 ps, 3,515 markers; top -313.2 ps, 296 markers | `runs/hold_build.rst`, `runs/closing_build.rst`, `runs/closure_rebuild.rst`, `runs/closure.rst`, `runs/third_pass.rst` |
+| clock after the tree and global route | WNS >= 0, hold >= 0 | order build (C16): node cache after its tree +5.1 ps, +10.0 ps hold (FF), at global route -7.8 ps (18 endpoints), +10.0 ps hold. Hold build: slice after its tree +15.4 ps setup, +10.0 ps hold (FF), at global route +2.3 ps, +9.8 ps hold; node cache after its tree +5.2 ps, +10.0 ps hold, at global route -15.6 ps (2 endpoints, `scan_out[3]` and `rsp_valid[3]` against the 720 ps output delay), +9.4 ps hold; top after its tree -2.2 ps, -12.4 ps hold at FF (25 endpoints), at global route -84.7 ps (147 endpoints), -13.4 ps hold at FF (157 endpoints). Closing build: top at global route -29.5 ps (45 endpoints), -45.4 ps hold at FF (330 endpoints) | `runs/order_build.rst`, `runs/hold_build.rst`, `runs/closing_build.rst` |
+| routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | order build (C16): node cache 0 router violations, -39.5 ps setup (72 endpoints), +4.1 ps hold at FF, 26 slew misses, and after its repair stage 0 markers, -65.2 ps (14 endpoints), +5.6 ps hold at FF, 3 slew misses. Hold build: slice 0 router violations, +21.0 ps setup, -1.7 ps hold at FF (1 endpoint), 74 slew misses, and after its repair stage 0 markers, +19.7 ps setup, +5.4 ps hold at FF, no slew miss, and after its ECO +18.9 ps, +5.0 ps at FF; node cache 0 router violations, -40.0 ps setup (61 endpoints), +1.4 ps hold at FF, 28 slew misses before its repair stage; top not routed. Closing build (RTL before C15): node cache 0 router violations, before its repair stage -36.6 ps setup, -11.1 ps hold (FF), 34 slew misses (the repair stage's extraction); slice and top not routed. Closure rebuild: slice +24.9 ps setup, -0.6 ps hold (SS), -5.5 ps hold (FF, 2 endpoints), 0 markers after six passes; node cache -130.3 ps setup, -4.3 ps hold (FF), 2 markers; top not routed on this build. Closure pass: slice +2.6 ps and +0.3 ps at its sign-off. Third pass: node cache -178.8 ps, 3,515 markers; top -313.2 ps, 296 markers | `runs/hold_build.rst`, `runs/closing_build.rst`, `runs/closure_rebuild.rst`, `runs/closure.rst`, `runs/third_pass.rst` |
 | bank-select margin (R12) | >= 120 ps | 170.6 ps worst (request line 3), fill 267.2 ps, cache placement of the rebuild (the flow's margin covers line bits 0 to 3) | flow report `place_report.txt`, `runs/closure_rebuild.rst` |
 | sustained all-hit workload | >= 75% of peak | 96.3% of a peak of 2 visits/cycle (`BOX_LANES` = 2) with the hold (C15), as before it; re-requested steps count as visits | testbench run `workload` in the node cache's bench check of the hold build (commit aa65543) |
 | ray to ray record / slice to east pins / hit to box tester | <= 5 / 4 / 7 cycles | 4 to slices 0 and 1, 5 to slices 2 and 3 / 3 (4 with contention) / 6 (7 after a wait), by register count; the testbench measures pin to pin only, one cycle more to slices 2 and 3 | design; testbench run `latency` |
