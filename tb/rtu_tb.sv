@@ -2983,11 +2983,188 @@ module rtu_tb;
     ray_list.delete();
   endtask
 
+  // Stale waiting line: as in the held phase, B's first fill lands in a hold of A or C and B
+  // waits. Its resent miss is then held at the L1 and an invalidate makes B's entry stale. A stale
+  // line is never stored, so it must keep no line of its place waiting: rays for A and C go on
+  // coming for STALE_FLOW cycles and every one of them must complete before STALE_HOLD, while
+  // B's fill is still held. Then B's fill is let go and ray B must complete as well.
+  localparam int STALE_FLOW = 600;
+  localparam int STALE_HOLD = 1000;
+
+  task automatic stale_phase();
+    logic [LINE_W-1:0] line_b;
+    longint waited;
+    longint start;
+    int held_id;
+    int misses_start;
+    int resent_start;
+    int fills_start;
+    fork
+      core_reset(CORE_RESET_CYCLES, 0);
+      reg_reset(REG_RESET_CYCLES);
+    join
+    set_root(root_address);
+    line_b = LINE_W'(NODE_BASE >> 6) + HELD_LINE_B;
+    u_l1.set_latency(19, 19);
+    u_l1.set_follow(line_b, HELD_LIMIT);
+    u_l1.lead_line[int'(LINE_W'(NODE_BASE >> 6) + HELD_LINE_A)] = 1;
+    u_l1.lead_line[int'(LINE_W'(NODE_BASE >> 6) + HELD_LINE_C)] = 1;
+    u_triangle.latency_min = 4;
+    u_triangle.latency_max = 4;
+    answers_miss = 1;
+    in_flight_limit = SLICES * SLOTS;
+    intake_percent = 100;
+    fills_start = u_l1.follow_fills;
+    send_one(0, 1);
+    wait_sent();
+    held_id = -1;
+    for (int id = 0; id < RAY_IDS; id++) begin
+      if (busy[id] && ray_of[id] == 0) begin
+        held_id = id;
+      end
+    end
+    ray_list.delete();
+    for (int ray = 1; ray < ray_count; ray++) begin
+      ray_list.push_back(ray);
+    end
+    ray_cursor = 0;
+    intake_one_in = 8;
+    send_rays(1 << 30);
+
+    // hold B's miss once its first fill has gone
+    waited = 0;
+    while (u_l1.follow_fills == fills_start && waited < 2 * HELD_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+    end
+    u_l1.hold_line[int'(line_b)] = 1;
+    while (u_l1.held.size() == 0 && waited < 4 * HELD_LIMIT) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (held_id < 0 || u_l1.held.size() == 0) begin
+      fail("stale waiting line: B's first fill was not turned away");
+      rays_left = 0;
+      u_l1.hold_line.delete();
+      u_l1.release_held();
+    end else begin
+      reg_write32(REG_CONTROL, 32'h1);
+      start = cycle;
+      misses_start = u_l1.misses;
+      resent_start = u_l1.resent;
+      while (cycle < start + STALE_FLOW) begin
+        wait_cycles(1);
+      end
+      rays_left = 0;
+      while (in_flight > 1 && cycle < start + STALE_HOLD) begin
+        wait_cycles(1);
+      end
+      if (in_flight > 1 || !busy[held_id]) begin
+        fail($sformatf("stale waiting line: %0d rays for A and C not completed %0d cycles after the invalidate while B's fill was held, %0d misses (%0d resent)",
+                       in_flight - int'(busy[held_id]), STALE_HOLD, u_l1.misses - misses_start, u_l1.resent - resent_start));
+      end else begin
+        $display("stale waiting line: rays for A and C completed %0d cycles after the invalidate while B's fill was held, %0d misses (%0d resent)",
+                 last_done_edge + 1 - start, u_l1.misses - misses_start, u_l1.resent - resent_start);
+      end
+      u_l1.hold_line.delete();
+      u_l1.release_held();
+    end
+    drain(HELD_BOUND);
+    check_counters();
+    intake_one_in = 0;
+    answers_miss = 0;
+    u_l1.stop_follow();
+    ray_list.delete();
+  endtask
+
+  // Churn: the 16 nodes of the one_place case share one place. Rays of the case come in random
+  // order, one in CHURN_ONE_IN cycles on average with at most CHURN_RAYS in flight, and the L1
+  // answers every miss after 1 to CHURN_LATENCY cycles. Many lines of the place then wait at once,
+  // and their miss entries are freed and taken again while others still wait. An entry reused
+  // with an old age can leave two waiting lines each giving way to the other, and their rays
+  // never complete. Every ray must complete within CHURN_BOUND cycles of its transfer, over
+  // twice the slowest ray seen (1,830 cycles with seed 1).
+  localparam int CHURN_FLOW = 2000;
+  localparam int CHURN_ONE_IN = 4;
+  localparam int CHURN_RAYS = 16;
+  localparam int CHURN_LATENCY = 60;
+  localparam int CHURN_BOUND = 5000;
+
+  task automatic churn_phase();
+    longint since [RAY_IDS];
+    longint slowest;
+    longint start;
+    int misses_start;
+    int resent_start;
+    int completions_start;
+    bit reported;
+    fork
+      core_reset(CORE_RESET_CYCLES, 0);
+      reg_reset(REG_RESET_CYCLES);
+    join
+    set_root(root_address);
+    u_l1.set_latency(1, CHURN_LATENCY);
+    u_triangle.latency_min = 4;
+    u_triangle.latency_max = 4;
+    answers_miss = 0;
+    in_flight_limit = CHURN_RAYS;
+    misses_start = u_l1.misses;
+    resent_start = u_l1.resent;
+    completions_start = completions;
+    foreach (since[id]) begin
+      since[id] = 0;
+    end
+
+    // rays in random order for the flow, each watched from its transfer
+    ray_list.delete();
+    use_rays(0, ray_count, 1);
+    intake_one_in = CHURN_ONE_IN;
+    send_rays(1 << 30);
+    start = cycle;
+    slowest = 0;
+    reported = 0;
+    while (cycle < start + CHURN_FLOW || in_flight > 0) begin
+      wait_cycles(1);
+      if (cycle >= start + CHURN_FLOW) begin
+        rays_left = 0;
+      end
+      for (int id = 0; id < RAY_IDS; id++) begin
+        if (!busy[id]) begin
+          since[id] = 0;
+        end else if (since[id] == 0) begin
+          since[id] = cycle;
+        end else if (cycle - since[id] > slowest) begin
+          slowest = cycle - since[id];
+        end
+      end
+      if (slowest > CHURN_BOUND) begin
+        fail($sformatf("churn on one place, L1 at 1 to %0d cycles: a ray not completed within %0d cycles of its transfer, %0d in flight, %0d misses (%0d resent)",
+                       CHURN_LATENCY, CHURN_BOUND, in_flight, u_l1.misses - misses_start, u_l1.resent - resent_start));
+        reported = 1;
+        break;
+      end
+    end
+    rays_left = 0;
+    if (!reported) begin
+      $display("churn on one place, L1 at 1 to %0d cycles: %0d rays completed, the slowest in %0d cycles (bound %0d), %0d misses (%0d resent)",
+               CHURN_LATENCY, completions - completions_start, slowest, CHURN_BOUND, u_l1.misses - misses_start,
+               u_l1.resent - resent_start);
+      drain(CHURN_BOUND);
+      check_counters();
+    end
+    intake_one_in = 0;
+    in_flight_limit = SLICES * SLOTS;
+    ray_list.delete();
+  endtask
+
   task automatic run_held_place();
     load_case("held_place");
     for (int phase = 0; phase < HELD_PHASES; phase++) begin
       held_phase(HELD_ONE_IN[phase], HELD_LATENCY[phase]);
     end
+    stale_phase();
+    load_case("one_place");
+    churn_phase();
   endtask
 
   task automatic finish_run();
