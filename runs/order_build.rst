@@ -166,3 +166,20 @@ lines / branches           passed                      99.0% / 98.7%
 The slice's repair stage script gained the SRAM hook of the node cache (commit
 4679c2d), which the slice does not set, so a rebuild from committed files runs
 the slice's repair stage and ECO again.
+
+Node cache sign-off
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off run with ``--record`` on the routed cache (``SIGNOFF_CORES=10``,
+30 min) ended SIGNOFF OPEN with 26 checks passing. Open, each under its pending
+row: slack (setup -65.2 ps at SS on 2 of 18,738 endpoints, the SRAM address
+above) and electrical (slew 337.9 ps against 320 ps at
+``u_half_hi.g_slice[3].answer[197]`` D, 3 pins). Passing among others: hold
++5.58 ps, clocks (port skew 39.8 ps at SS, clock slew 30.6 ps at TT), routing,
+DRC, LVS, equivalence, IR drop 0.84% (VSS), power 71.9 mW on the workload at TT,
+coverage 100% of lines and branches, gatesim, and mutants 27 of 30 and 19 of 20
+in control. The three survivors are in the fill order: entry 3's age column
+never cleared, entry 4's cleared on every refusal, and one entry pair's stale
+gate stuck open. The two phases added to ``held_place`` (commit 98090f3) fail on
+versions of the last two made by hand for every entry, but not on these, which
+act on one entry or pair.

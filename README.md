@@ -87,17 +87,28 @@ Open:
   -923.0 ps), hold +5.6 ps at FF, 3 slew misses. The worst path is bank 1's
   low SRAM address, whose clock came out earlier after the new route, then the
   fill pins' match (-25.7 ps); the SRAM taps are to be mended at the clock
-  tree (`runs/order_build.rst`). Its sign-off run, the late change's ECO on it
-  and hand-off views are open.
+  tree (`runs/order_build.rst`). Its sign-off run with `--record` is OPEN on
+  slack (setup -65.2 ps at SS on 2 of 18,738 endpoints) and electrical (slew
+  337.9 ps against 320 ps on 3 pins), both listed in `signoff/pending`, with
+  26 checks passing (hold +5.6 ps, clocks, routing, DRC, LVS, IR drop 0.84%,
+  power 71.9 mW, mutants, gatesim). The late change's ECO on it and hand-off
+  views are open.
 - `rtu_top`: global route with the 60 um trunk: hold -13.4 ps at FF on 157
   endpoints (was -45.4 ps on 330), setup -84.7 ps on 147 endpoints, worst the
   cache's `wake_valid` into slice 2 (340 ps of top wiring, since one wake
   output feeds all four slices), then slice 3's ray relay (-60.7 ps), 29
   gcells over. Not routed; its sign-off figures are those of the third pass
   (SIGNOFF FAIL).
-- The design's twelve testbench runs took 42 to 47 s together on a loaded
-  machine with the new phases (39 s before them), over the 40 s that keeps
-  gatesim and mutants quick.
+- The design's twelve testbench runs took 44 s (slice), 49 s (node cache) and
+  54 s (top) together in the CI trial of commit b036ee7 on a loaded machine,
+  over the 40 s that keeps gatesim and mutants quick.
+- Fill-order mutants that no run catches (node cache sign-off run of the order
+  build): entry 3's age column never cleared, entry 4's cleared on every
+  refusal, and a stale waiting line keeping one other entry waiting. The
+  phases of commit 98090f3 fail on hand-made versions that act on every entry
+  (the stale gate dropped, entry 4's column never cleared), but not on these
+  single-entry ones; entries 1 to 3 are the reserves of banks 1 to 3, and the
+  shared-place cases use bank 0 only.
 - Flat timing and the crossing-skew check need the routed top and were not run
   on the current RTL. The third pass's flat figures stand in `signoff/pending`
   under `flat_timing`.
@@ -130,10 +141,10 @@ commits, and `runs/` has their records.
 | flat timing, extracted, every mode and corner | WNS >= 0, hold >= 0 | func: setup -313.2 ps (SS), +11.6 ps (FF); hold -80.5 / -68.9 ps; scan_shift: setup met, hold -62.6 / -62.0 ps | `make flat-timing FLAT_SOURCE=signoff` on the sign-off runs of the third pass, `runs/third_pass_checks.rst` |
 | skew at partition crossings | < 30 ps | up to 204.1 ps at SS, 141.3 ps at FF (all ten crossings over); registers' mean arrival slices 653.7 to 686.4 ps, cache 802.7 ps, top 710.0 ps at SS | `make clock-check CLOCK_STAGE=6_final`, `runs/third_pass_checks.rst` |
 | control outputs known after reset | no X or Z | none unknown for 300 cycles after minimum resets | `make four-state` (Icarus), also on the routed netlists of the third pass |
-| mutants caught | 26 of 30, and 14 of 20 in control | node cache by the design's own bench alone 29 of 30, 20 of 20 in control (commit e02978a, the testbench's new phases; sign-off run of the bench, coverage and mutants with the design's twelve runs only); hold build: node cache 25 of 30 on commit aa65543 (bits 6 and 7 of the new entry counts survived), 27 of 30 (19 of 20 in control) after the latency run's crowd phase, 25 of 30 by the design's own bench alone, which binds at a release; slice 26 of 30 (16 of 20), top 26 of 30 (17 of 20), CI trial of commit 8c8f664; slice again 26 of 30 (16 of 20) and top 27 of 30 (17 of 20, 90.0% by its own bench) with the new phases (commit e02978a, runs of the bench, coverage and mutants and the CI trial of commit 7a918e1). Earlier: new draws after the RTL changes: slice 26 (16 of 20 in control), top 29 (17 of 20), each 25 before the testbench's new checks; node cache 27 of 30 (20 of 20), CI trial of commit 64c8740; closing build, after the miss event change: node cache 27 of 30, top 29 of 30 (17 of 20) | `runs/hold_build.rst`, mutant runs named in `runs/closure_rebuild.rst` and `runs/closing_build.rst`; `runs/mutants.rst` |
+| mutants caught | 26 of 30, and 14 of 20 in control | CI trial of commit b036ee7, with `held_place` among the node cache's extra benches: node cache 27 of 30 and 19 of 20 in control, and the same in its sign-off run of the order build with the two phases of commit 98090f3 (the three survivors are in the fill order, C16, each on one entry pair or one entry, see Open), slice 26 of 30 (16 of 20), top 28 of 30 (17 of 20). Before: node cache by the design's own bench alone 29 of 30, 20 of 20 in control (commit e02978a, the testbench's new phases; sign-off run of the bench, coverage and mutants with the design's twelve runs only); hold build: node cache 25 of 30 on commit aa65543 (bits 6 and 7 of the new entry counts survived), 27 of 30 (19 of 20 in control) after the latency run's crowd phase, 25 of 30 by the design's own bench alone, which binds at a release; slice 26 of 30 (16 of 20), top 26 of 30 (17 of 20), CI trial of commit 8c8f664; slice again 26 of 30 (16 of 20) and top 27 of 30 (17 of 20, 90.0% by its own bench) with the new phases (commit e02978a, runs of the bench, coverage and mutants and the CI trial of commit 7a918e1). Earlier: new draws after the RTL changes: slice 26 (16 of 20 in control), top 29 (17 of 20), each 25 before the testbench's new checks; node cache 27 of 30 (20 of 20), CI trial of commit 64c8740; closing build, after the miss event change: node cache 27 of 30, top 29 of 30 (17 of 20) | `runs/hold_build.rst`, mutant runs named in `runs/closure_rebuild.rst` and `runs/closing_build.rst`; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | lines / branches: top 98.93% / 96.90%, slice 98.01% / 94.85%, node cache 100% / 100% | `runs/coverage.rst` |
 | sign-off of the routed slice | SIGNOFF PASS | SIGNOFF PASS on the current RTL: hold build after its repair stage and second ECO, 28 checks (setup +18.4 ps, hold +5.3 ps, port skew 31.3 ps at SS, power 59.4 mW); the first ECO's run failed clocks on one port register clocked 53.8 ps early (bar 50 ps) | `runs/order_build.rst`, `runs/hold_build.rst` |
-| sign-off of the node cache | SIGNOFF PASS | not run on the current RTL (C15). Closing build, with `--record`, on the layout of its first repair after routing (HB1xp67 repeaters, see above): routing (0 markers), clocks, LVS, equivalence, crossings, power, coverage and bench pass; open: slack (setup -255.5 ps at SS, hold -4.6 ps at FF), electrical (197 slew, 21 capacitance misses); verdict SIGNOFF FAIL, 24 checks passing (DRC and IR drop among them), routing and clocks failing only on their stale pending rows, which were then removed. Closure rebuild (run without `--record`): FAIL, 21 checks pass; open then: routing (2 markers), slack (-130.3 ps, -4.3 ps), clocks (port skew 67.0 ps), electrical (90 pins) | `runs/closing_build.rst`, `runs/closure_rebuild.rst` |
+| sign-off of the node cache | SIGNOFF PASS | order build (C16), with `--record`: SIGNOFF OPEN, 26 checks pass (hold +5.6 ps, port skew 39.8 ps at SS, clock slew 30.6 ps, IR drop 0.84%, power 71.9 mW, coverage 100% / 100%, mutants 27 of 30 and 19 of 20), open and listed: slack (setup -65.2 ps at SS, 2 endpoints), electrical (3 slew misses, worst 337.9 ps). Closing build, with `--record`, on the layout of its first repair after routing (HB1xp67 repeaters, see above): routing (0 markers), clocks, LVS, equivalence, crossings, power, coverage and bench pass; open: slack (setup -255.5 ps at SS, hold -4.6 ps at FF), electrical (197 slew, 21 capacitance misses); verdict SIGNOFF FAIL, 24 checks passing (DRC and IR drop among them), routing and clocks failing only on their stale pending rows, which were then removed. Closure rebuild (run without `--record`): FAIL, 21 checks pass; open then: routing (2 markers), slack (-130.3 ps, -4.3 ps), clocks (port skew 67.0 ps), electrical (90 pins) | `runs/closing_build.rst`, `runs/closure_rebuild.rst` |
 | sign-off of the top | SIGNOFF PASS | FAIL: 21 checks pass; failed drc (156 markers), clocks (clock slew 254.6 ps at TT, port skew 84.9 ps at FF), levels (the slice's run fails); open, each listed: routing (296 markers), IR drop (4.427% VSS, 3.952% VDD at the M9 bumps), LVS (17 shorts), slack (setup -313.2 ps at SS, hold -22.2 ps at FF), electrical (992.2 ps slew) | full run with `--record` of the third pass, `runs/third_pass_checks.rst` |
 | ECO (XOR bank select) | netlist equivalent, instances reported | prepared: RTL patch, ECO stage and its sign-off configuration; workload on the sibling layout 91.8% frozen, 96.7% patched (current RTL, `make eco-bench`); the ECO stage ran to its incremental global route on copies of the third-pass cache (spares used: 8 of 10) | `runs/eco_bank_select.rst` |
 
