@@ -181,5 +181,5 @@ coverage 100% of lines and branches, gatesim, and mutants 27 of 30 and 19 of 20
 in control. The three survivors are in the fill order: entry 3's age column
 never cleared, entry 4's cleared on every refusal, and one entry pair's stale
 gate stuck open. The two phases added to ``held_place`` (commit 98090f3) fail on
-versions of the last two made by hand for every entry, but not on these, which
-act on one entry or pair.
+mutants made by hand (the stale gate removed for every entry, and entry 4's
+column never cleared), but not on these three.
