@@ -74,7 +74,9 @@ Closed:
 - CI passes on a fresh clone with an empty HOME (16:55 on commit 40f32b7 on an
   otherwise idle machine, 38:01 on commit 8c8f664 beside the node cache's
   detailed route, 25:58 on commit 7a918e1 beside the slice's sign-off run,
-  33:44 on commit f037199 beside the node cache's repair stage).
+  33:44 on commit f037199 beside the node cache's repair stage, 36:48 on
+  commit b036ee7 beside the node cache's repair route and the slice's sign-off
+  run, 38:05 on commit 98090f3 beside the node cache's sign-off run).
 
 Open:
 
