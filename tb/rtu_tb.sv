@@ -3157,6 +3157,266 @@ module rtu_tb;
     ray_list.delete();
   endtask
 
+  // Waiting order: a root over three inner nodes, each over four empty nodes. Lines P0 to P7,
+  // below the first two inner nodes, share place 0x03, and lines Q0 to Q3, below the third,
+  // share place 0x01. The root and inner nodes have places of their own in bank 3, P0 to P7 sit
+  // in bank 3 and Q0 to Q3 in bank 1 with either bank function. Each phase starts from a core
+  // reset and a warm-up ray through two inner nodes. The unit as built then hands bank 3's misses
+  // entries 4, 3, 5, 6 and 7 in that order while none is freed, bank 1's first miss takes entry 1,
+  // and a freed entry goes out again before any higher one. The L1 holds every fill of the
+  // twelve lines until the phase lets it go, so the bench chooses which fill meets a hold and in
+  // which order lines are turned away. A line counts as turned away when its miss comes again
+  // within ORDER_TURN cycles of the release, and as stored when its ray completes within
+  // ORDER_DONE.
+  localparam int ORDER_ROOT = 'h013;
+  localparam int ORDER_INNER = 'h023;
+  localparam int ORDER_LINES = 12;
+  localparam int ORDER_LATENCY = 10;
+  localparam int ORDER_TURN = 60;
+  localparam int ORDER_DONE = 200;
+
+  function automatic int order_index(int line);
+    return (line < 8) ? 'h100 * (line + 1) + 'h03 : 'h100 * (line - 7) + 'h01;
+  endfunction
+
+  function automatic int order_origin(int line);
+    return 64 * (line / 4) + 16 * (line % 4);
+  endfunction
+
+  function automatic logic [LINE_W-1:0] order_line(int line);
+    return LINE_W'(NODE_BASE >> 6) + LINE_W'(order_index(line));
+  endfunction
+
+  function automatic string order_name(int line);
+    return (line < 8) ? $sformatf("P%0d", line) : $sformatf("Q%0d", line - 8);
+  endfunction
+
+  function automatic bit ray_busy(int ray);
+    for (int id = 0; id < RAY_IDS; id++) begin
+      if (busy[id] && ray_of[id] == ray) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Ray n ends at line n (P0 to P7, then Q0 to Q3), and rays 12 to 14 pass between the children
+  // of an inner node.
+  task automatic order_tree();
+    logic [NODE_W-1:0] word;
+    for (int i = 0; i < NODE_LINES; i++) begin
+      u_l1.image[i] = '0;
+    end
+    for (int i = 0; i < MAX_RAYS; i++) begin
+      ray_word[i] = '0;
+      ray_leaves[i] = '0;
+    end
+
+    word = x_node(0);
+    for (int inner = 0; inner < 3; inner++) begin
+      word = x_child(word, inner, CHILD_INTERIOR, 64 * inner, 64 * inner + 62,
+                     NODE_BASE + 32'(64 * (ORDER_INNER + 16 * inner)));
+    end
+    u_l1.image[ORDER_ROOT] = word;
+    for (int inner = 0; inner < 3; inner++) begin
+      word = x_node(64 * inner);
+      for (int k = 0; k < 4; k++) begin
+        word = x_child(word, k, CHILD_INTERIOR, 16 * k, 16 * k + 14, NODE_BASE + 32'(64 * order_index(4 * inner + k)));
+      end
+      u_l1.image[ORDER_INNER + 16 * inner] = word;
+      ray_word[ORDER_LINES + inner] = x_ray(4 * (64 * inner + 15) + 1, 2);
+    end
+    for (int line = 0; line < ORDER_LINES; line++) begin
+      u_l1.image[order_index(line)] = x_node(order_origin(line));
+      ray_word[line] = x_ray(4 * order_origin(line) + 2, 4);
+    end
+    ray_count = ORDER_LINES + 3;
+    entry_count = 0;
+    entries_ordered = 0;
+    root_address = NODE_BASE + 32'(64 * ORDER_ROOT);
+    case_name = "waiting order";
+  endtask
+
+  task automatic order_start(input int second_inner);
+    fork
+      core_reset(CORE_RESET_CYCLES, 0);
+      reg_reset(REG_RESET_CYCLES);
+    join
+    order_tree();
+    set_root(root_address);
+    u_l1.set_latency(ORDER_LATENCY, ORDER_LATENCY);
+    u_triangle.latency_min = 4;
+    u_triangle.latency_max = 4;
+    answers_miss = 0;
+    intake_percent = 100;
+    intake_one_in = 0;
+    in_flight_limit = SLICES * SLOTS;
+    send_one(ORDER_LINES, 1);
+    drain(1000);
+    send_one(ORDER_LINES + second_inner, 1);
+    drain(1000);
+    for (int line = 0; line < ORDER_LINES; line++) begin
+      u_l1.hold_line[int'(order_line(line))] = 1;
+    end
+  endtask
+
+  // one ray to a line, and its miss
+  task automatic order_send(input int line);
+    longint since;
+    since = cycle;
+    send_one(line, 1);
+    wait_sent();
+    while (u_l1.miss_after(order_line(line), since) == 0 && cycle < since + ORDER_DONE) begin
+      wait_cycles(1);
+    end
+    if (u_l1.miss_after(order_line(line), since) == 0) begin
+      fail($sformatf("waiting order: no miss for %s within %0d cycles of its ray", order_name(line), ORDER_DONE));
+    end
+  endtask
+
+  task automatic order_release(input int line);
+    if (!u_l1.release_line(order_line(line))) begin
+      fail($sformatf("waiting order: no fill of %s held at the L1", order_name(line)));
+    end
+  endtask
+
+  task automatic order_turned(input int line, input longint since, input string reason);
+    while (u_l1.miss_after(order_line(line), since) == 0 && cycle < since + ORDER_TURN) begin
+      wait_cycles(1);
+    end
+    if (u_l1.miss_after(order_line(line), since) == 0) begin
+      fail($sformatf("waiting order: the fill of %s was not turned away, although %s", order_name(line), reason));
+    end
+  endtask
+
+  task automatic order_stored(input int line, input longint since, input string reason);
+    while (ray_busy(line) && cycle < since + ORDER_DONE) begin
+      wait_cycles(1);
+    end
+    if (ray_busy(line)) begin
+      fail($sformatf("waiting order: the ray to %s not completed %0d cycles after its fill, although %s",
+                     order_name(line), ORDER_DONE, reason));
+    end
+  endtask
+
+  // The held fills go one by one, so that the L1 checks each one against its latency limit.
+  task automatic order_end(input string name, input longint start);
+    u_l1.hold_line.delete();
+    for (int line = 0; line < ORDER_LINES; line++) begin
+      void'(u_l1.release_line(order_line(line)));
+    end
+    drain(2000);
+    $display("waiting order, %s: %0d cycles from the warm-up to the last completion", name, last_done_edge + 1 - start);
+    check_counters();
+  endtask
+
+  // A line turned away twice keeps its place. P2 is stored and P3 meets its hold, then P0 (entry
+  // 4) and P1 (entry 3) wait behind P3 in that order. P0's next fill meets P3 ahead of it and is
+  // turned away again. Once P3 is stored and its hold has ended, P1 must still give way to P0.
+  task automatic order_again_phase();
+    longint start;
+    longint since;
+    order_start(1);
+    start = cycle;
+    for (int line = 0; line < 4; line++) begin
+      order_send(line);
+    end
+
+    since = cycle;
+    order_release(2);
+    order_release(3);
+    order_turned(3, since, "P2 was stored a cycle before");
+    order_stored(2, since, "its place was free");
+    since = cycle;
+    order_release(0);
+    order_turned(0, since, "P3 waits");
+    since = cycle;
+    order_release(1);
+    order_turned(1, since, "P3 and P0 wait");
+    since = cycle;
+    order_release(0);
+    order_turned(0, since, "P3 waits ahead of it");
+    since = cycle;
+    order_release(3);
+    order_stored(3, since, "it waits first and the hold of P2 has ended");
+
+    since = cycle;
+    order_release(1);
+    order_turned(1, since, "P0 was turned away first and still waits");
+    since = cycle;
+    order_release(0);
+    order_stored(0, since, "it waits first");
+    since = cycle;
+    order_release(1);
+    order_stored(1, since, "every line ahead of it is stored");
+    order_end("a line turned away twice", start);
+  endtask
+
+  // An entry used again starts at the back. P1 (entry 3) meets the hold of P0, and Q0 (entry 1)
+  // meets the hold of Q1 while P1 waits. P1 is stored and its entry freed, and after one more miss
+  // in bank 1 (Q2, whose fill stays held) Q3 takes entry 3. Q3 is turned away behind Q0, and Q0,
+  // first in the order of its place, must be stored by its next fill.
+  task automatic order_reuse_phase();
+    longint start;
+    longint since;
+    order_start(2);
+    start = cycle;
+    order_send(0);
+    order_send(1);
+    since = cycle;
+    order_release(0);
+    order_release(1);
+    order_turned(1, since, "P0 was stored a cycle before");
+    order_stored(0, since, "its place was free");
+
+    order_send(8);
+    order_send(9);
+    since = cycle;
+    order_release(9);
+    order_release(8);
+    order_turned(8, since, "Q1 was stored a cycle before");
+    order_stored(9, since, "its place was free");
+    since = cycle;
+    order_release(1);
+    order_stored(1, since, "it waits first and the hold of P0 has ended");
+
+    order_send(10);
+    order_send(11);
+    since = cycle;
+    order_release(11);
+    order_turned(11, since, "Q0 waits");
+    since = cycle;
+    order_release(8);
+    order_stored(8, since, "it waits first and the hold of Q1 has ended");
+    order_end("an entry used again", start);
+  endtask
+
+  // Stale waiting line in the last entry. Five misses hold entries 3 to 7, and P4, in entry 7,
+  // meets the hold of P2 and waits. P2's entry is freed, an INVALIDATE makes every busy entry
+  // stale, and P0's stale fill sends its ray back for a new miss, which takes P2's old entry 5.
+  // That fill must be stored while P4's fill is still held.
+  task automatic order_stale_phase();
+    longint start;
+    longint since;
+    order_start(1);
+    start = cycle;
+    for (int line = 0; line < 5; line++) begin
+      order_send(line);
+    end
+
+    since = cycle;
+    order_release(2);
+    order_release(4);
+    order_turned(4, since, "P2 was stored a cycle before");
+    order_stored(2, since, "its place was free");
+    reg_write32(REG_CONTROL, 32'h1);
+    u_l1.hold_line.delete(int'(order_line(0)));
+    since = cycle;
+    order_release(0);
+    order_stored(0, since, "the line that waits in its place is stale");
+    order_end("a stale waiting line", start);
+  endtask
+
   task automatic run_held_place();
     load_case("held_place");
     for (int phase = 0; phase < HELD_PHASES; phase++) begin
@@ -3165,6 +3425,9 @@ module rtu_tb;
     stale_phase();
     load_case("one_place");
     churn_phase();
+    order_again_phase();
+    order_reuse_phase();
+    order_stale_phase();
   endtask
 
   task automatic finish_run();

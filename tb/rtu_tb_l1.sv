@@ -304,6 +304,24 @@ module rtu_tb_l1
     end
   endfunction
 
+  // held fill of one line, sent at the next cycle unless an earlier one is due
+  function automatic bit release_line(logic [LINE_W-1:0] line);
+    fill_t entry;
+    for (int i = 0; i < held.size(); i++) begin
+      if (held[i].line == line) begin
+        entry = held[i];
+        held.delete(i);
+        entry.due = cycle + 1;
+        waiting.push_back(entry);
+        if (entry.due + MISS_ENTRIES > miss_edge[int'(line)] + LATENCY_LIMIT) begin
+          fail($sformatf("fill of line 0x%07h held past the integration limit", line));
+        end
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic void send_stray(logic [LINE_W-1:0] line, logic [NODE_W-1:0] data);
     stray_request = 1;
     stray_line = line;
