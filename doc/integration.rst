@@ -319,7 +319,7 @@ Hand-off views
 --------------
 
 ``make handoff`` collects the views of every level under ``build/handoff/LEVEL``
-from the level's final database, the slice's from its ECO database when that
+from the level's final database, a partition's from its ECO database when that
 exists. A step runs again only when the content of one of its inputs changes, and
 it fails when an input is missing. ``build/handoff/MANIFEST.txt`` lists every file
 with its size, its SHA-256, its database and how it was made.
@@ -328,10 +328,10 @@ with its size, its SHA-256, its database and how it was made.
 view         files                                how they are made
 ===========  ===================================  ===============================================
 GDS          ``LEVEL.gds``                        copied from the flow's final stage. The top's
-                                                  GDS contains the partitions' layouts, the
-                                                  slice's from its ECO. The kit has no layout for
-                                                  the register file, so every SRAM stays an
-                                                  empty cell.
+                                                  GDS contains the partitions' layouts, each
+                                                  from its ECO. The kit has no layout for the
+                                                  register file, so every SRAM stays an empty
+                                                  cell.
 LEF          ``LEVEL.lef``                        a partition's copied from the flow's abstract
                                                   stage, the top's written from its database by
                                                   ``flow/scripts/handoff_lef.tcl``, each with
@@ -399,18 +399,13 @@ derated by 10%, and are estimates.
 ==============  ============================================================  ================================
 level           limitation                                                    run
 ==============  ============================================================  ================================
-``rtu_slice``   setup -1.8 ps at SS on one path, ``node_rsp_status[1]`` to    full sign-off run, third pass
-                the ray SRAM's address
-``rtu_slice``   clock slew 93.5 ps at TT against 60 ps on 5 register clock    full sign-off run, third pass
-                pins (worst ``u_step.depth_error``)
-``rtu_slice``   the ECO for both misses has not finished its route, so the    slice ECO runs, third pass
-                views are those of the ECO database without edits
-cache           3,515 router markers in the bands beside the inner banks,     detailed route and sign-off
-                and 142 DRC markers and 232 LVS shorts from the same route    run 2, third pass
-cache           setup -76.5 ps at SS, hold -25.1 ps at FF                     sign-off run 2, third pass
-cache           slew up to 695.8 ps at SS on 215 pins                         sign-off run 2, third pass
-cache           port skew 67.2 ps against 50 ps, clock slew 82.4 ps at TT     sign-off run 2, third pass
-cache           IR drop 1.396% (VDD) against 1%                               sign-off run 2, third pass
+cache           setup -36.5 ps at SS on one path, slice 0's queue credit to   sign-off run of the node cache
+                bank 1's low data SRAM address                                after its timing ECO
+cache           slew up to 332.7 ps at SS against 320 ps on 3 answer          sign-off run of the node cache
+                register inputs                                               after its timing ECO
+top             not routed on the current RTL: the detailed route stood at    closing ECO build
+                36 to 38 violations in the south-east leaf lanes when it
+                was stopped, so the rows below are the third pass's
 top             setup -313.2 ps at SS on the long crossings round the         full sign-off run of the top,
                 cache, hold -22.2 ps at FF at input ports                     third pass
 top             slew up to 992.2 ps at SS on 328 pins                         full sign-off run of the top,

@@ -5,7 +5,7 @@ ECO_BUILD := $(CURDIR)/build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_CACHE := $(ECO_BUILD)/rtu_node_cache
 ECO_PATCHES := eco/bank_select.patch eco/sibling_layout.patch
-ECO_BASE ?= $(CURDIR)/build/flow/rtu_node_cache/results
+ECO_BASE ?= $(CURDIR)/build/flow/rtu_node_cache/eco/results
 ECO_CORES ?= 4
 
 .PHONY: eco eco-src eco-cases eco-bench eco-synth eco-cache eco-cache-grt eco-cache-views

@@ -77,10 +77,12 @@ FLOW_CTS_HOOKS = $(call FLOW_HOOK,layer_rc cts timing_summary $(if $(filter rtu_
 FLOW_ROUTE_HOOKS = $(call FLOW_HOOK,layer_rc supplies report_route timing_summary \
   $(if $(filter $*,$(FLOW_OWN_GRT)),global_route)) \
   $(wildcard $(FLOW_ROOT)/flow/$*/global_route.tcl)
-# The levels without an ECO stage rename nets that carry an instance's name
-# before fill (net_names); the slice's ECO does it there.
+# The levels whose final stage is not followed by the ECO that renames them
+# rename nets that carry an instance's name before fill (net_names); the
+# slice's ECO does it there.
+FLOW_ECO_NAMES := rtu_slice
 FLOW_FINAL_HOOKS = $(call FLOW_HOOK,layer_rc supplies report_route timing_summary \
-  $(if $(filter $*,$(FLOW_ECO_LEVELS)),,net_names))
+  $(if $(filter $*,$(FLOW_ECO_NAMES)),,net_names))
 FLOW_SDC = $(FLOW_ROOT)/constraints/$*.func.sdc
 FLOW_MARGIN = $(wildcard $(FLOW_ROOT)/flow/$*/margin.sdc)
 FLOW_STAMPS = $(FLOW_BUILD)/$*/stamps
@@ -152,7 +154,7 @@ $(FLOW_BUILD)/%/stamps/grt: $(FLOW_BUILD)/%/stamps/cts FORCE
 # detailed route and antenna repair; the router's database is kept apart
 # for the repair stage
 $(FLOW_BUILD)/%/stamps/route: $(FLOW_BUILD)/%/stamps/grt FORCE
-	$(call flow_stage,$@,$(filter-out FORCE,$^),\
+	$(call flow_stage,$@,$(filter-out FORCE,$^) $(wildcard $(FLOW_ROOT)/flow/$*/detail_route.tcl),\
 	  $(call flow_orfs,$*) do-5_2_route && \
 	  cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_2_route_router.odb,$(FLOW_AFTER_ROUTE))
 
@@ -174,7 +176,7 @@ $(FLOW_BUILD)/%/stamps/final: $(FLOW_BUILD)/%/stamps/route FORCE
 	$(call flow_stage,$@,$(filter-out FORCE,$^) $(FLOW_FINAL_HOOKS),\
 	  $(call flow_orfs,$*) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
 	  $(call flow_orfs,$*) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_route.tcl \
-	    RUN_LOG_NAME_STEM=report_final REPORT_STAGE=6_final,)
+	    RUN_LOG_NAME_STEM=report_final REPORT_STAGE=6_final,eco)
 
 # partition views for the top: LEF and Liberty from the routed block, one
 # session a corner
@@ -200,9 +202,12 @@ $(FLOW_BUILD)/%/stamps/views: $(FLOW_BUILD)/%/stamps/cts FORCE
 
 # ECO on a routed level in a variant folder of its own, with the level's
 # own script (FLOW_ECO_SCRIPT_LEVEL) and incremental routing, then the
-# final report and GDS
-FLOW_ECO_LEVELS := rtu_slice
+# final report and GDS. The synthesized netlist goes along, for the late
+# change's ECO on the node cache. A settings section "# eco" counts for
+# this stage only.
+FLOW_ECO_LEVELS := rtu_slice rtu_node_cache
 FLOW_ECO_SCRIPT_rtu_slice := eco_slice
+FLOW_ECO_SCRIPT_rtu_node_cache := eco_cache_timing
 ECO_SLICE = $(FLOW_BUILD)/rtu_slice/eco
 FLOW_ECO = $(FLOW_BUILD)/$*/eco
 flow_eco = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -219,6 +224,7 @@ $(FLOW_ECO_FINAL): $(FLOW_BUILD)/%/eco/stamps/final: $(FLOW_BUILD)/%/stamps/fina
 	  $(flow_eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(FLOW_ECO_SCRIPT_$*).tcl \
 	    RUN_LOG_NAME_STEM=6_eco ECO_BASE=$(FLOW_RESULTS) && \
 	  cp $(FLOW_ECO)/results/6_1_fill.sdc $(FLOW_ECO)/results/6_final.sdc && \
+	  cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_ECO)/results/1_2_yosys.v && \
 	  $(flow_eco) do-6_report do-gds && \
 	  $(flow_eco) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/report_route.tcl \
 	    RUN_LOG_NAME_STEM=report_final REPORT_STAGE=6_final,)
@@ -244,13 +250,14 @@ $(FLOW_BUILD)/%/reports/routed.png: $(FLOW_BUILD)/%/stamps/final FORCE
 	  -rd image=$@
 
 # The top is laid out on the partitions' clock-tree views and takes their
-# routed layouts at its final stage, the slice's from its ECO, once their
-# routed LEF is seen to equal the one it was laid out on.
+# routed layouts at its final stage, each from its ECO, once their routed
+# LEF is seen to equal the one it was laid out on.
+ECO_CACHE_LAYOUT = $(FLOW_BUILD)/rtu_node_cache/eco
 FLOW_VIEWS_ROUTED_rtu_slice = $(ECO_SLICE)/results
-FLOW_VIEWS_ROUTED_rtu_node_cache = $(FLOW_BUILD)/rtu_node_cache/results
+FLOW_VIEWS_ROUTED_rtu_node_cache = $(ECO_CACHE_LAYOUT)/results
 $(FLOW_BUILD)/rtu_top/stamps/synth: $(foreach block,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(block)/stamps/views)
 $(FLOW_BUILD)/rtu_top/stamps/final: $(FLOW_BUILD)/rtu_top/stamps/partitions
-FLOW_ROUTED_VIEWS := $(ECO_SLICE)/stamps/abstract $(FLOW_BUILD)/rtu_node_cache/stamps/abstract
+FLOW_ROUTED_VIEWS := $(ECO_SLICE)/stamps/abstract $(ECO_CACHE_LAYOUT)/stamps/abstract
 $(FLOW_BUILD)/rtu_top/stamps/partitions: $(FLOW_ROUTED_VIEWS) FORCE
 	@mkdir -p $(dir $@)
 	scripts/check_views_match.sh $(FLOW_BUILD)/rtu_slice/views/rtu_slice.lef $(FLOW_VIEWS_ROUTED_rtu_slice)/rtu_slice.lef

@@ -4,12 +4,13 @@ HANDOFF := build/handoff
 HANDOFF_WORK := build/handoff_work
 HANDOFF_KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# The database of each folder, with the flow's results beside it. The slice
-# hands off its ECO database once that exists, as sign-off reads it. The
-# node cache's ECO has a target of its own, handoff-eco.
+# The database of each folder, with the flow's results beside it. Each
+# partition hands off its ECO database once that exists, as sign-off reads
+# it. The late change's ECO of the node cache has a target of its own,
+# handoff-eco.
 HANDOFF_FOLDERS := rtu_slice rtu_node_cache rtu_top
 HANDOFF_FROM_rtu_slice ?= $(if $(wildcard build/flow/rtu_slice/eco/results/6_final.odb),build/flow/rtu_slice/eco/results,build/flow/rtu_slice/results)
-HANDOFF_FROM_rtu_node_cache ?= build/flow/rtu_node_cache/results
+HANDOFF_FROM_rtu_node_cache ?= $(if $(wildcard build/flow/rtu_node_cache/eco/results/6_final.odb),build/flow/rtu_node_cache/eco/results,build/flow/rtu_node_cache/results)
 HANDOFF_FROM_rtu_top ?= build/flow/rtu_top/results
 HANDOFF_FROM_rtu_node_cache_eco ?= build/eco/rtu_node_cache/results
 

@@ -691,3 +691,24 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - 0 markers
      - 43 cells added by the repair
      - ``order_build.rst``
+   * - top, closing ECO build: current partitions' clock-tree views
+     - rtu_top
+     - global route; detailed route stopped after 27 passes
+     - -29.1
+     - -276.5
+     - -5.4 (FF)
+     - 22 gcells
+     - 38 violations (router, stopped)
+     - 28,140 cells
+     - ``closing_eco.rst``
+   * - node cache, timing ECO: sizing with 30 ps and slew 5% below the limit, route of every net (seed 2)
+     - rtu_node_cache
+     - ECO, final
+     - -36.5 (extracted)
+     - -36.5
+     - +7.5 (FF)
+     - 0
+     - 0 markers
+     - 27 cells added, 73 resized
+     - ``closing_eco.rst``
+

@@ -10,18 +10,18 @@ rtu_node_cache,bench_latency_ray_to_miss_far,13
 rtu_node_cache,bench_latency_ray_to_miss_near,12
 rtu_node_cache,bench_latency_update_to_done,14
 rtu_node_cache,bench_visit_rate_pct,96.3
-rtu_node_cache,cell_area_um2,7101.64
+rtu_node_cache,cell_area_um2,7104.64
 rtu_node_cache,core_area_um2,37432.7
 rtu_node_cache,die_area_um2,38401.4
 rtu_node_cache,excepted_endpoints,0
 rtu_node_cache,exceptions,2
-rtu_node_cache,hold_slack_ns,0.005579
+rtu_node_cache,hold_slack_ns,0.007483
 rtu_node_cache,period_ns,1
-rtu_node_cache,power_mw,71.8704
-rtu_node_cache,setup_slack_ns,-0.065197
+rtu_node_cache,power_mw,71.8685
+rtu_node_cache,setup_slack_ns,-0.036459
 rtu_node_cache,synth_cells,36622
 rtu_node_cache,timed_endpoints,41758
-rtu_node_cache,wire_length_um,835637
+rtu_node_cache,wire_length_um,835695
 rtu_slice,bench_cycles,13980
 rtu_slice,bench_latency_fill_to_done,35
 rtu_slice,bench_latency_fill_to_leaf,34

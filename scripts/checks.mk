@@ -10,8 +10,8 @@ VT_FLAVORS := R L SL
 # place: netlists written from 3_place.odb; final: the flow's 6_final.v
 CHECK_STAGE ?= place
 CHECK_DB_STAGE := $(if $(filter final,$(CHECK_STAGE)),6_final,3_place)
-# The slice's final database and views are those of its ECO, which sign-off reads.
-final_results = build/flow/$(1)/$(if $(filter rtu_slice,$(1)),eco/)results
+# A partition's final database and views are those of its ECO, which sign-off reads.
+final_results = build/flow/$(1)/$(if $(filter rtu_slice rtu_node_cache,$(1)),eco/)results
 stage_results = $(if $(filter 6_final,$(2)),$(call final_results,$(1)),build/flow/$(1)/results)
 check_db = $(call stage_results,$(1),$(CHECK_DB_STAGE))/$(CHECK_DB_STAGE).odb
 check_netlist = $(if $(filter final,$(CHECK_STAGE)),$(call final_results,$(1))/6_final.v,$(CHECKS)/netlists/$(1).place.v)

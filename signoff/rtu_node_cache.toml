@@ -3,8 +3,8 @@ design = "designs/rtu_node_cache.json"
 
 [files]
 synth = "build/flow/rtu_node_cache/results/1_2_yosys.v"
-odb = "build/flow/rtu_node_cache/results/6_final.odb"
-gds = "build/flow/rtu_node_cache/results/6_final.gds"
+odb = "build/flow/rtu_node_cache/eco/results/6_final.odb"
+gds = "build/flow/rtu_node_cache/eco/results/6_final.gds"
 
 # modes
 [[mode]]

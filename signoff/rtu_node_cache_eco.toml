@@ -14,7 +14,7 @@ gds = "build/eco/rtu_node_cache/results/6_final.gds"
 # order and the clock tree stay, and no cell of the routed database moves,
 # the SRAMs among them.
 [frozen]
-start = "build/flow/rtu_node_cache/results/6_final.odb"
+start = "build/flow/rtu_node_cache/eco/results/6_final.odb"
 keep = ["outline", "pins", "pin_order", "ports", "placement", "clock_tree"]
 except = ["FILLER_*"]
 reason = "fill is taken out around the new and reconnected cells and placed again once they are legal, so its cells are new"

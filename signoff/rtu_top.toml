@@ -1,11 +1,11 @@
 include = "signoff/rtu_top.limits.toml"
 design = "design.json"
 
-# The partitions' views, the slice's from its ECO database; an early check
+# The partitions' views, each from its ECO database; an early check
 # may point these at views of an earlier stage.
 [vars]
 slice_views = "build/flow/rtu_slice/eco/results"
-cache_views = "build/flow/rtu_node_cache/results"
+cache_views = "build/flow/rtu_node_cache/eco/results"
 
 [files]
 synth = "build/flow/rtu_top/results/1_2_yosys.v"
@@ -43,7 +43,7 @@ lib = { slow = "$slice_views/rtu_slice_slow.lib", typical = "$slice_views/rtu_sl
 [[macro]]
 name = "rtu_node_cache"
 lef = "$cache_views/rtu_node_cache.lef"
-gds = "build/flow/rtu_node_cache/results/6_final.gds"
+gds = "build/flow/rtu_node_cache/eco/results/6_final.gds"
 lib = { slow = "$cache_views/rtu_node_cache_slow.lib", typical = "$cache_views/rtu_node_cache_typical.lib", fast = "$cache_views/rtu_node_cache_fast.lib" }
 
 # scan

@@ -88,3 +88,19 @@ export ROUTE_REPAIR_SRAM_HOLD = -10
 # Nets named as instances take a suffix before fill (the slice's ECO does the
 # same for the slice).
 export PRE_FILLCELL_TCL = $(SCRIPTS)/net_names.tcl
+
+# eco
+# The timing ECO on the routed cache (eco_cache_timing.tcl): an SRAM whose
+# inputs miss setup by 15 ps gets buffers behind its clock buffer, each
+# counted at 20 ps at SS (21.8 ps read for such a buffer on the order build's
+# routed cache), while the hold of its inputs at FF stays at 10 ps or more.
+export ECO_SRAM_SETUP = 15
+export ECO_SRAM_STAGE = 20
+export ECO_SRAM_HOLD = 10
+# Setup is repaired by sizing to 30 ps above zero and slew to 5% below its
+# limit, for the new route of every net.
+export ECO_SLEW_MARGIN = 5
+export ECO_SETUP_MARGIN = 30
+# With the router's default order of nets the route left one marker after
+# its 64 passes; seed 2 orders them otherwise.
+export ECO_ROUTE_SEED = 2

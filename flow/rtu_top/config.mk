@@ -5,10 +5,10 @@ include $(dir $(DESIGN_CONFIG))../common.mk
 # The top is laid out on views of the partitions' clock-tree databases
 # (BLOCK_VIEWS, written by each partition's views stage), so that it routes
 # while they do; its final stage takes their routed layouts (BLOCK_RESULTS,
-# the slice's from its ECO) once their routed LEF equals the one laid out
-# on. Sign-off times the top on the routed views.
+# each from its ECO) once their routed LEF equals the one laid out on.
+# Sign-off times the top on the routed views.
 BLOCK_VIEWS = $(PROJECT_DIR)/build/flow/$(1)/views
-BLOCK_RESULTS = $(PROJECT_DIR)/build/flow/$(1)/$(if $(filter rtu_slice,$(1)),eco/)results
+BLOCK_RESULTS = $(PROJECT_DIR)/build/flow/$(1)/eco/results
 export SYNTH_BLACKBOXES = rtu_slice rtu_node_cache
 export ADDITIONAL_LEFS = $(foreach block,$(SYNTH_BLACKBOXES),$(call BLOCK_VIEWS,$(block))/$(block).lef)
 
@@ -93,11 +93,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # Global route may use M8 with no capacity (see its script), and the
 # detailed router takes its top layer from there: it put 234 um of leaf
 # lane wiring on M8 in the south-east corner, which broke M8's spacing and
-# length rules. So the detailed router stops at M7.
-export DETAILED_ROUTE_ARGS = -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1 -drc_report_iter_step 5
+# length rules. So the detailed router stops at M7, set by
+# set_routing_layers ahead of it, since it no longer takes layer options.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/rtu_top/detail_route.tcl
+export DETAILED_ROUTE_ARGS = -verbose 1 -drc_report_iter_step 5
 
 # final
-# The GDS takes the partitions' own layouts, the slice's from its ECO.
+# The GDS takes the partitions' own layouts, each from its ECO.
 # Nets named as instances take a suffix before fill.
 export PRE_FILLCELL_TCL = $(SCRIPTS)/net_names.tcl
 export ADDITIONAL_GDS = $(foreach block,$(SYNTH_BLACKBOXES),$(call BLOCK_RESULTS,$(block))/6_final.gds)

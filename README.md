@@ -23,14 +23,15 @@ miss event output (C14), the node cache's hold of a filled line until the
 rays that its fill woke have read it (C15, a livelock of rays that share a
 cache place) and the order in which lines turned away from a held place are
 stored (C16, commit 7c0c855, a ray kept parked while other rays came). The RTL is complete at full size and passes its testbench. The
-latest build, the hold build (`runs/hold_build.rst`), ran every level again
-from committed files on a new machine, with the hold and with 720 ps of output
-delay at the partitions: the slice through its repair stage after routing,
-the node cache through its detailed route, the top to its global route. The
 slice's sign-off run with `--record` on the current RTL gives SIGNOFF PASS
-(28 checks, `runs/order_build.rst`); the node cache was laid out again on C16
-(the order build) and the other levels have no sign-off run on the current RTL. Figures come from the hold build unless a row names an
-earlier one (`runs/closing_build.rst`, `runs/closure_rebuild.rst`,
+(28 checks, `runs/order_build.rst`). The node cache was laid out again on C16
+(the order build) and went through a timing ECO on its routed database; its
+sign-off run is open on one setup path and three slew misses
+(`runs/closing_eco.rst`). The top was laid out again on the current partitions
+to its global route, and its detailed route was stopped at 38 violations, so it
+has no routed database, sign-off run or flat timing on the current RTL. Figures
+come from the hold build (`runs/hold_build.rst`) unless a row names another
+one (`runs/closing_build.rst`, `runs/closure_rebuild.rst`,
 `runs/third_pass.rst`, `runs/third_pass_checks.rst`).
 
 Closed:
@@ -55,6 +56,12 @@ Closed:
   change, and the run fails on the fill stage before it. The pipeline model
   checks that a waiting line is passed only by lines that waited before it, and
   its fault run with the order off stops (`make model`).
+- The three fill-order mutants that survived every bench (one entry pair of
+  the age matrix each) fail `held_place`'s new waiting-order phases, which use
+  lines in banks 1 and 3 (commit 020705d): node cache mutants 29 of 30 and 20
+  of 20 in control, with `held_place` among its extra benches (sign-off run
+  `--only lock,design,bench,coverage,mutants` on that testbench; lines and
+  branches 100%). Mutant 13 (`u_miss.send_mask[3]` stuck at 0) survives.
 - Partition outputs have 720 ps of output delay, which leaves each driver its
   250 ps (`constraints/`, the sign-off configurations).
 - Flat timing fails on a negative setup or hold WNS in any mode and corner
@@ -82,35 +89,35 @@ Open:
 
 - `rtu_node_cache`: laid out again on C16 (the order build, commit 7c0c855):
   clock tree +5.1 ps setup and +10.0 ps hold at FF, global route -7.8 ps (18
-  endpoints) with no overflow, detailed route 0 violations (extracted -39.5 ps
-  on 72 endpoints, hold +4.1 ps at FF, 26 slew misses). The repair stage put
-  clock buffers ahead of six early SRAMs (commit 4679c2d) and routed every net
-  again to 0 markers: setup -65.2 ps on 14 endpoints (TNS -294.2 ps, was
-  -923.0 ps), hold +5.6 ps at FF, 3 slew misses. The worst path is bank 1's
-  low SRAM address, whose clock came out earlier after the new route, then the
-  fill pins' match (-25.7 ps); the SRAM taps are to be mended at the clock
-  tree (`runs/order_build.rst`). Its sign-off run with `--record` is OPEN on
-  slack (setup -65.2 ps at SS on 2 of 18,738 endpoints) and electrical (slew
-  337.9 ps against 320 ps on 3 pins), both listed in `signoff/pending`, with
-  26 checks passing (hold +5.6 ps, clocks, routing, DRC, LVS, IR drop 0.84%,
-  power 71.9 mW, mutants, gatesim). The late change's ECO on it and hand-off
-  views are open.
-- `rtu_top`: global route with the 60 um trunk: hold -13.4 ps at FF on 157
-  endpoints (was -45.4 ps on 330), setup -84.7 ps on 147 endpoints, worst the
-  cache's `wake_valid` into slice 2 (340 ps of top wiring, since one wake
-  output feeds all four slices), then slice 3's ray relay (-60.7 ps), 29
-  gcells over. Not routed; its sign-off figures are those of the third pass
-  (SIGNOFF FAIL).
+  endpoints) with no overflow, detailed route 0 violations, and after the
+  repair stage -65.2 ps (2 endpoints by the committed constraints), hold +5.6
+  ps at FF, 3 slew misses. The repair stage's buffers had been judged on nets
+  without parasitics, and bank 1's low SRAM address lost 25.7 ps to them. The
+  timing ECO (`make eco-rtu_node_cache`) repaired slew 5% below the limit and
+  setup by sizing alone, predicted +30.5 ps, and routed every net to 0 markers:
+  setup -36.5 ps on that one endpoint, hold +7.5 ps at FF, 3 slew misses. A
+  first route with the same sizing and 4 slew buffers in place of 27 read +24.3
+  ps but left one router marker, so that path's long wires move it by about 60
+  ps between routes
+  (`runs/closing_eco.rst`). Routing only the edited nets stopped on scan-enable
+  pins (DRT-1231). Its sign-off run with `--record` on the ECO database is OPEN on slack (setup -36.5 ps at SS on 1 of 18,738 endpoints) and electrical (slew up to 332.7 ps on 3 answer register inputs, other pins than before), both listed in `signoff/pending`, with 26 checks passing (hold +7.5 ps at FF, port skew 40.5 ps at SS, clock slew 30.2 ps at TT, routing, DRC, LVS, IR drop 0.84%, power 71.9 mW, lines and branches 100%, mutants 29 of 30 and 20 of 20 in control). The late change's ECO on it and hand-off views are
+  open.
+- `rtu_top`: laid out again on the current partitions' clock-tree views: after
+  its tree +5.0 ps setup, -7.5 ps hold at FF (19 endpoints); at global route
+  -29.1 ps (47 endpoints, worst slice 0's `root_line[12]` from the register
+  block), -5.4 ps hold at FF (14 endpoints), 22 gcells over. The cache's new
+  view took the wake crossing off the failing list. The detailed route stood at
+  36 to 38 violations from its 19th pass to its 27th, most in the south-east
+  leaf lanes, and was stopped after 2 h 39 min, so the top has no routed
+  database on the current RTL; its sign-off figures are those of the third
+  pass (SIGNOFF FAIL).
 - The design's twelve testbench runs took 44 s (slice), 49 s (node cache) and
   54 s (top) together in the CI trial of commit b036ee7 on a loaded machine,
   over the 40 s that keeps gatesim and mutants quick.
-- Fill-order mutants that no run catches (node cache sign-off run of the order
-  build): entry 3's age column never cleared, entry 4's cleared on every
-  refusal, and a stale waiting line keeping one other entry waiting. The
-  phases of commit 98090f3 fail on hand-made versions that act on every entry
-  (the stale gate dropped, entry 4's column never cleared), but not on these
-  single-entry ones; entries 1 to 3 are the reserves of banks 1 to 3, and the
-  shared-place cases use bank 0 only.
+- `held_place`'s stale phase holds one fill about 1,000 cycles, past the
+  400 cycles within which the integration notes let the L1 answer a miss
+  (found by reading the testbench; the new waiting-order phases check their
+  holds against that limit).
 - Flat timing and the crossing-skew check need the routed top and were not run
   on the current RTL. The third pass's flat figures stand in `signoff/pending`
   under `flat_timing`.
@@ -129,8 +136,8 @@ commits, and `runs/` has their records.
 | target | required | measured | run |
 |---|---|---|---|
 | clock, setup at SS with 5% OCV and 30 ps, placed | WNS >= -50 ps (trial), >= 0 at sign-off | slice -5.1 ps, node cache -10.2 ps (placements of routing run 1, commit 1d9b7c7); top -7.5 ps (placement 11, commit a4864b7) | `runs/routing.rst`, `runs/placement.rst` |
-| clock after the tree and global route | WNS >= 0, hold >= 0 | order build (C16): node cache after its tree +5.1 ps, +10.0 ps hold (FF), at global route -7.8 ps (18 endpoints), +10.0 ps hold. Hold build: slice after its tree +15.4 ps setup, +10.0 ps hold (FF), at global route +2.3 ps, +9.8 ps hold; node cache after its tree +5.2 ps, +10.0 ps hold, at global route -15.6 ps (2 endpoints, `scan_out[3]` and `rsp_valid[3]` against the 720 ps output delay), +9.4 ps hold; top after its tree -2.2 ps, -12.4 ps hold at FF (25 endpoints), at global route -84.7 ps (147 endpoints), -13.4 ps hold at FF (157 endpoints). Closing build: top at global route -29.5 ps (45 endpoints), -45.4 ps hold at FF (330 endpoints) | `runs/order_build.rst`, `runs/hold_build.rst`, `runs/closing_build.rst` |
-| routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | order build (C16): node cache 0 router violations, -39.5 ps setup (72 endpoints), +4.1 ps hold at FF, 26 slew misses, and after its repair stage 0 markers, -65.2 ps (14 endpoints), +5.6 ps hold at FF, 3 slew misses. Hold build: slice 0 router violations, +21.0 ps setup, -1.7 ps hold at FF (1 endpoint), 74 slew misses, and after its repair stage 0 markers, +19.7 ps setup, +5.4 ps hold at FF, no slew miss, and after its ECO +18.9 ps, +5.0 ps at FF; node cache 0 router violations, -40.0 ps setup (61 endpoints), +1.4 ps hold at FF, 28 slew misses before its repair stage; top not routed. Closing build (RTL before C15): node cache 0 router violations, before its repair stage -36.6 ps setup, -11.1 ps hold (FF), 34 slew misses (the repair stage's extraction); slice and top not routed. Closure rebuild: slice +24.9 ps setup, -0.6 ps hold (SS), -5.5 ps hold (FF, 2 endpoints), 0 markers after six passes; node cache -130.3 ps setup, -4.3 ps hold (FF), 2 markers; top not routed on this build. Closure pass: slice +2.6 ps and +0.3 ps at its sign-off. Third pass: node cache -178.8 ps, 3,515 markers; top -313.2 ps, 296 markers | `runs/hold_build.rst`, `runs/closing_build.rst`, `runs/closure_rebuild.rst`, `runs/closure.rst`, `runs/third_pass.rst` |
+| clock after the tree and global route | WNS >= 0, hold >= 0 | closing ECO build: top after its tree +5.0 ps, -7.5 ps hold at FF (19 endpoints), at global route -29.1 ps (47 endpoints), -5.4 ps hold at FF (14 endpoints). Order build (C16): node cache after its tree +5.1 ps, +10.0 ps hold (FF), at global route -7.8 ps (18 endpoints), +10.0 ps hold. Hold build: slice after its tree +15.4 ps setup, +10.0 ps hold (FF), at global route +2.3 ps, +9.8 ps hold; node cache after its tree +5.2 ps, +10.0 ps hold, at global route -15.6 ps (2 endpoints, `scan_out[3]` and `rsp_valid[3]` against the 720 ps output delay), +9.4 ps hold; top after its tree -2.2 ps, -12.4 ps hold at FF (25 endpoints), at global route -84.7 ps (147 endpoints), -13.4 ps hold at FF (157 endpoints). Closing build: top at global route -29.5 ps (45 endpoints), -45.4 ps hold at FF (330 endpoints) | `runs/closing_eco.rst`, `runs/order_build.rst`, `runs/hold_build.rst`, `runs/closing_build.rst` |
+| routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | closing ECO: node cache after its timing ECO 0 markers, -36.5 ps setup (1 endpoint by the committed constraints), +7.5 ps hold at FF, 3 slew misses; the top's detailed route stopped at 38 violations. Order build (C16): node cache 0 router violations, -39.5 ps setup (72 endpoints), +4.1 ps hold at FF, 26 slew misses, and after its repair stage 0 markers, -65.2 ps (14 endpoints), +5.6 ps hold at FF, 3 slew misses. Hold build: slice 0 router violations, +21.0 ps setup, -1.7 ps hold at FF (1 endpoint), 74 slew misses, and after its repair stage 0 markers, +19.7 ps setup, +5.4 ps hold at FF, no slew miss, and after its ECO +18.9 ps, +5.0 ps at FF; node cache 0 router violations, -40.0 ps setup (61 endpoints), +1.4 ps hold at FF, 28 slew misses before its repair stage; top not routed. Closing build (RTL before C15): node cache 0 router violations, before its repair stage -36.6 ps setup, -11.1 ps hold (FF), 34 slew misses (the repair stage's extraction); slice and top not routed. Closure rebuild: slice +24.9 ps setup, -0.6 ps hold (SS), -5.5 ps hold (FF, 2 endpoints), 0 markers after six passes; node cache -130.3 ps setup, -4.3 ps hold (FF), 2 markers; top not routed on this build. Closure pass: slice +2.6 ps and +0.3 ps at its sign-off. Third pass: node cache -178.8 ps, 3,515 markers; top -313.2 ps, 296 markers | `runs/closing_eco.rst`, `runs/hold_build.rst`, `runs/closing_build.rst`, `runs/closure_rebuild.rst`, `runs/closure.rst`, `runs/third_pass.rst` |
 | bank-select margin (R12) | >= 120 ps | 170.6 ps worst (request line 3), fill 267.2 ps, cache placement of the rebuild (the flow's margin covers line bits 0 to 3) | flow report `place_report.txt`, `runs/closure_rebuild.rst` |
 | sustained all-hit workload | >= 75% of peak | 96.3% of a peak of 2 visits/cycle (`BOX_LANES` = 2) with the hold (C15), as before it; re-requested steps count as visits | testbench run `workload` in the node cache's bench check of the hold build (commit aa65543) |
 | ray to ray record / slice to east pins / hit to box tester | <= 5 / 4 / 7 cycles | 4 to slices 0 and 1, 5 to slices 2 and 3 / 3 (4 with contention) / 6 (7 after a wait), by register count; the testbench measures pin to pin only, one cycle more to slices 2 and 3 | design; testbench run `latency` |
@@ -143,10 +150,10 @@ commits, and `runs/` has their records.
 | flat timing, extracted, every mode and corner | WNS >= 0, hold >= 0 | func: setup -313.2 ps (SS), +11.6 ps (FF); hold -80.5 / -68.9 ps; scan_shift: setup met, hold -62.6 / -62.0 ps | `make flat-timing FLAT_SOURCE=signoff` on the sign-off runs of the third pass, `runs/third_pass_checks.rst` |
 | skew at partition crossings | < 30 ps | up to 204.1 ps at SS, 141.3 ps at FF (all ten crossings over); registers' mean arrival slices 653.7 to 686.4 ps, cache 802.7 ps, top 710.0 ps at SS | `make clock-check CLOCK_STAGE=6_final`, `runs/third_pass_checks.rst` |
 | control outputs known after reset | no X or Z | none unknown for 300 cycles after minimum resets | `make four-state` (Icarus), also on the routed netlists of the third pass |
-| mutants caught | 26 of 30, and 14 of 20 in control | CI trial of commit b036ee7, with `held_place` among the node cache's extra benches: node cache 27 of 30 and 19 of 20 in control, and the same in its sign-off run of the order build with the two phases of commit 98090f3 (the three survivors are in the fill order, C16, each on one entry pair or one entry, see Open), slice 26 of 30 (16 of 20), top 28 of 30 (17 of 20). Before: node cache by the design's own bench alone 29 of 30, 20 of 20 in control (commit e02978a, the testbench's new phases; sign-off run of the bench, coverage and mutants with the design's twelve runs only); hold build: node cache 25 of 30 on commit aa65543 (bits 6 and 7 of the new entry counts survived), 27 of 30 (19 of 20 in control) after the latency run's crowd phase, 25 of 30 by the design's own bench alone, which binds at a release; slice 26 of 30 (16 of 20), top 26 of 30 (17 of 20), CI trial of commit 8c8f664; slice again 26 of 30 (16 of 20) and top 27 of 30 (17 of 20, 90.0% by its own bench) with the new phases (commit e02978a, runs of the bench, coverage and mutants and the CI trial of commit 7a918e1). Earlier: new draws after the RTL changes: slice 26 (16 of 20 in control), top 29 (17 of 20), each 25 before the testbench's new checks; node cache 27 of 30 (20 of 20), CI trial of commit 64c8740; closing build, after the miss event change: node cache 27 of 30, top 29 of 30 (17 of 20) | `runs/hold_build.rst`, mutant runs named in `runs/closure_rebuild.rst` and `runs/closing_build.rst`; `runs/mutants.rst` |
+| mutants caught | 26 of 30, and 14 of 20 in control | testbench of commit 020705d: node cache 29 of 30 and 20 of 20 in control (sign-off run `--only lock,design,bench,coverage,mutants`; the same in the node cache's sign-off run after its timing ECO). Before: CI trial of commit b036ee7, with `held_place` among the node cache's extra benches: node cache 27 of 30 and 19 of 20 in control, and the same in its sign-off run of the order build with the two phases of commit 98090f3 (the three survivors are in the fill order, C16, each on one entry pair or one entry, see Open), slice 26 of 30 (16 of 20), top 28 of 30 (17 of 20). Before: node cache by the design's own bench alone 29 of 30, 20 of 20 in control (commit e02978a, the testbench's new phases; sign-off run of the bench, coverage and mutants with the design's twelve runs only); hold build: node cache 25 of 30 on commit aa65543 (bits 6 and 7 of the new entry counts survived), 27 of 30 (19 of 20 in control) after the latency run's crowd phase, 25 of 30 by the design's own bench alone, which binds at a release; slice 26 of 30 (16 of 20), top 26 of 30 (17 of 20), CI trial of commit 8c8f664; slice again 26 of 30 (16 of 20) and top 27 of 30 (17 of 20, 90.0% by its own bench) with the new phases (commit e02978a, runs of the bench, coverage and mutants and the CI trial of commit 7a918e1). Earlier: new draws after the RTL changes: slice 26 (16 of 20 in control), top 29 (17 of 20), each 25 before the testbench's new checks; node cache 27 of 30 (20 of 20), CI trial of commit 64c8740; closing build, after the miss event change: node cache 27 of 30, top 29 of 30 (17 of 20) | `runs/hold_build.rst`, mutant runs named in `runs/closure_rebuild.rst` and `runs/closing_build.rst`; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | lines / branches: top 98.93% / 96.90%, slice 98.01% / 94.85%, node cache 100% / 100% | `runs/coverage.rst` |
 | sign-off of the routed slice | SIGNOFF PASS | SIGNOFF PASS on the current RTL: hold build after its repair stage and second ECO, 28 checks (setup +18.4 ps, hold +5.3 ps, port skew 31.3 ps at SS, power 59.4 mW); the first ECO's run failed clocks on one port register clocked 53.8 ps early (bar 50 ps) | `runs/order_build.rst`, `runs/hold_build.rst` |
-| sign-off of the node cache | SIGNOFF PASS | order build (C16), with `--record`: SIGNOFF OPEN, 26 checks pass (hold +5.6 ps, port skew 39.8 ps at SS, clock slew 30.6 ps, IR drop 0.84%, power 71.9 mW, coverage 100% / 100%, mutants 27 of 30 and 19 of 20), open and listed: slack (setup -65.2 ps at SS, 2 endpoints), electrical (3 slew misses, worst 337.9 ps). Closing build, with `--record`, on the layout of its first repair after routing (HB1xp67 repeaters, see above): routing (0 markers), clocks, LVS, equivalence, crossings, power, coverage and bench pass; open: slack (setup -255.5 ps at SS, hold -4.6 ps at FF), electrical (197 slew, 21 capacitance misses); verdict SIGNOFF FAIL, 24 checks passing (DRC and IR drop among them), routing and clocks failing only on their stale pending rows, which were then removed. Closure rebuild (run without `--record`): FAIL, 21 checks pass; open then: routing (2 markers), slack (-130.3 ps, -4.3 ps), clocks (port skew 67.0 ps), electrical (90 pins) | `runs/closing_build.rst`, `runs/closure_rebuild.rst` |
+| sign-off of the node cache | SIGNOFF PASS | after its timing ECO, with `--record`: SIGNOFF OPEN, 26 checks pass (hold +7.5 ps at FF, port skew 40.5 ps at SS, IR drop 0.84%, power 71.9 mW, mutants 29 of 30 and 20 of 20), open and listed: slack (setup -36.5 ps at SS, 1 endpoint), electrical (3 slew misses, worst 332.7 ps). Order build (C16) after its repair stage, with `--record`: SIGNOFF OPEN, 26 checks pass (hold +5.6 ps, port skew 39.8 ps at SS, clock slew 30.6 ps, IR drop 0.84%, power 71.9 mW, coverage 100% / 100%, mutants 27 of 30 and 19 of 20), open and listed: slack (setup -65.2 ps at SS, 2 endpoints), electrical (3 slew misses, worst 337.9 ps). Closing build, with `--record`, on the layout of its first repair after routing (HB1xp67 repeaters, see above): routing (0 markers), clocks, LVS, equivalence, crossings, power, coverage and bench pass; open: slack (setup -255.5 ps at SS, hold -4.6 ps at FF), electrical (197 slew, 21 capacitance misses); verdict SIGNOFF FAIL, 24 checks passing (DRC and IR drop among them), routing and clocks failing only on their stale pending rows, which were then removed. Closure rebuild (run without `--record`): FAIL, 21 checks pass; open then: routing (2 markers), slack (-130.3 ps, -4.3 ps), clocks (port skew 67.0 ps), electrical (90 pins) | `runs/closing_eco.rst`, `runs/order_build.rst`, `runs/closing_build.rst`, `runs/closure_rebuild.rst` |
 | sign-off of the top | SIGNOFF PASS | FAIL: 21 checks pass; failed drc (156 markers), clocks (clock slew 254.6 ps at TT, port skew 84.9 ps at FF), levels (the slice's run fails); open, each listed: routing (296 markers), IR drop (4.427% VSS, 3.952% VDD at the M9 bumps), LVS (17 shorts), slack (setup -313.2 ps at SS, hold -22.2 ps at FF), electrical (992.2 ps slew) | full run with `--record` of the third pass, `runs/third_pass_checks.rst` |
 | ECO (XOR bank select) | netlist equivalent, instances reported | prepared: RTL patch, ECO stage and its sign-off configuration; workload on the sibling layout 91.8% frozen, 96.7% patched (current RTL, `make eco-bench`); the ECO stage ran to its incremental global route on copies of the third-pass cache (spares used: 8 of 10) | `runs/eco_bank_select.rst` |
 
@@ -200,11 +207,12 @@ Icarus Verilog and Python 3 with NumPy; `make model` also needs Debian's `rumur`
 | `make place-rtu_slice` (and the other levels) | synthesis, floorplan and placement |
 | `make cts-LEVEL`, `grt-LEVEL`, `route-LEVEL`, `repair-LEVEL`, `final-LEVEL` | clock tree, global route (the slice's and the cache's repair and reroute the repaired nets, and fail on overflow; the top's repairs on a first route and routes afresh in a second session, leaving the overflow to the detailed router), detailed route, repair after routing on extracted parasitics with the touched nets routed again (slice and cache), fill and GDS; the top's synthesis needs the partitions' clock-tree views, its final stage their routed layouts |
 | `make views-LEVEL` | a partition's LEF and one Liberty view per corner from its clock-tree database, each corner in a session of its own: the views the top is laid out on |
+| `make eco-rtu_node_cache` | the timing ECO on the routed node cache, which sign-off reads: slew repair 5% below the limit, setup repair by sizing alone with 30 ps of margin, hold repair, and a route of every net (`runs/closing_eco.rst`) |
 | `make eco-rtu_slice` | the scripted ECO on the routed slice (scan-enable split, scan-out port buffers, named port registers and registers far from their clock driver moved or delayed, SRAM clock pins on leaf copies, RVT to LVT swaps on short setup paths with their nets routed again unless `ECO_SETUP_SWAP=0`; with `ECO_SCAN_ENABLE_AFRESH`, scan-enable nets routed afresh), which sign-off reads; with nothing to edit it neither places nor routes |
 | `make handoff` (`handoff-LEVEL`, `handoff-eco`) | the hand-off views of every level into `build/handoff`: GDS, LEF, Liberty per corner for the partitions, netlist, SPEF per corner and SDC per mode, with a manifest |
 | `make eco-bench`, `eco-synth`, `eco-cache-grt`, `eco-cache` | the late change to bank selection: workload before and after on a patched copy, the patched synthesis, and the ECO on the routed node cache (to its incremental global route, or through detailed route, fill and GDS) |
 | `make signoff` | every level to GDS, the `signoff run` of each level, and the own checks on the routed levels (hours, outside CI) |
-| `make abstract-LEVEL` | a partition's LEF and one Liberty view per corner from its routed database (the slice's from its ECO, `abstract-eco-rtu_slice`), each written in a session of its own; sign-off times the top on these, and the top's final stage runs only once their LEF equals the clock-tree views' (`scripts/check_views_match.sh`) |
+| `make abstract-LEVEL` | a partition's LEF and one Liberty view per corner from its routed database (each partition's from its ECO, `abstract-eco-rtu_slice` and `abstract-eco-rtu_node_cache`), each written in a session of its own; sign-off times the top on these, and the top's final stage runs only once their LEF equals the clock-tree views' (`scripts/check_views_match.sh`) |
 | `make bench-LEVEL` | `signoff run` on the bench and mutants of one level |
 | `make signoff-LEVEL` | the full `signoff run` of one level |
 | `make formal-room` (`formal-room-faults`) | SymbiYosys check that a slice's tmax-update queue never overflows behind the top's room path (bounded to 40 cycles and proved by induction); the faults target runs it with the earlier headroom of 8, which must fail |
