@@ -83,7 +83,8 @@ Closed:
   detailed route, 25:58 on commit 7a918e1 beside the slice's sign-off run,
   33:44 on commit f037199 beside the node cache's repair stage, 36:48 on
   commit b036ee7 beside the node cache's repair route and the slice's sign-off
-  run, 38:05 on commit 98090f3 beside the node cache's sign-off run).
+  run, 38:05 on commit 98090f3 beside the node cache's sign-off run, 28:43 on
+  commit 300fa9b beside the node cache's ECO route).
 
 Open:
 
