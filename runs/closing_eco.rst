@@ -63,6 +63,7 @@ rtu_node_cache, extracted           setup WNS           hold WNS at FF      slew
 final, before the ECO               -65.2 ps (2)        +5.6 ps             3
 route with one marker (seed 1)      +24.3 ps            +6.9 ps             2
 ECO, kept (seed 2)                  -36.5 ps (1)        +7.5 ps             3
+ECO, sizing to 50 ps, slew 12%      -70.6 ps (1)        +7.5 ps             2
 ==================================  ==================  ==================  ==================
 
 Repair predicted +30.5 ps on the routed parasitics before the new route. The
@@ -76,6 +77,16 @@ its route, before the last route. The flow's final report, which adds the
 margin on the bank bits, also reads 12 endpoints of the fill order's
 ``free`` and ``resend`` registers at up to -30.8 ps behind that margin, which
 sign-off does not hold.
+
+A third run sized setup to 50 ps (predicted +45.2 ps, bank 1's low SRAM
+address the limit) and repaired slew 12% below the limit (122 buffers on 104
+nets, 318 cells resized, 865 nets edited), and routed every net to 0 markers
+in 14 passes. Bank 1's SRAM address then passed, but
+``u_half_lo.g_slice[3].answer[226]`` read -70.6 ps from its group select, and
+two slew misses were left. Buffers that repair places on nets without
+parasitics are judged on zero wire here too, so the slew margin bought new
+setup misses. That run's database was not kept: the build holds the seed-2
+ECO, which sign-off read, and the settings are that run's.
 
 Sign-off (``signoff run signoff/rtu_node_cache.toml -j 12 --record`` on the
 ECO database, about 16 min): **SIGNOFF OPEN**, 26 checks pass. Slack and electrical

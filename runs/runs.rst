@@ -711,4 +711,14 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - 0 markers
      - 27 cells added, 73 resized
      - ``closing_eco.rst``
+   * - node cache, timing ECO: sizing with 50 ps and slew 12% below the limit (not kept)
+     - rtu_node_cache
+     - ECO, final
+     - -70.6 (extracted)
+     - -70.6
+     - +7.5 (FF)
+     - 0
+     - 0 markers
+     - 122 cells added, 318 resized
+     - ``closing_eco.rst``
 

@@ -100,8 +100,13 @@ Open:
   first route with the same sizing and 4 slew buffers in place of 27 read +24.3
   ps but left one router marker, so that path's long wires move it by about 60
   ps between routes
-  (`runs/closing_eco.rst`). Routing only the edited nets stopped on scan-enable
-  pins (DRT-1231). Its sign-off run with `--record` on the ECO database is OPEN on slack (setup -36.5 ps at SS on 1 of 18,738 endpoints) and electrical (slew up to 332.7 ps on 3 answer register inputs, other pins than before), both listed in `signoff/pending`, with 26 checks passing (hold +7.5 ps at FF, port skew 40.5 ps at SS, clock slew 30.2 ps at TT, routing, DRC, LVS, IR drop 0.84%, power 71.9 mW, lines and branches 100%, mutants 29 of 30 and 20 of 20 in control). The late change's ECO on it and hand-off views are
+  (`runs/closing_eco.rst`). A third run, sizing to 50 ps with slew 12% below
+  the limit, read -70.6 ps at an answer register behind one of its 122 new slew
+  buffers. Routing only the edited nets stopped on scan-enable pins
+  (DRT-1231). After three attempts the best figure stands at -36.5 ps: buffers
+  placed after routing are judged on zero wire, and sizing alone is undone by
+  the route of every net, so the path needs its driver nearer the SRAM before
+  the last route. Its sign-off run with `--record` on the ECO database is OPEN on slack (setup -36.5 ps at SS on 1 of 18,738 endpoints) and electrical (slew up to 332.7 ps on 3 answer register inputs, other pins than before), both listed in `signoff/pending`, with 26 checks passing (hold +7.5 ps at FF, port skew 40.5 ps at SS, clock slew 30.2 ps at TT, routing, DRC, LVS, IR drop 0.84%, power 71.9 mW, lines and branches 100%, mutants 29 of 30 and 20 of 20 in control). The late change's ECO on it and hand-off views are
   open.
 - `rtu_top`: laid out again on the current partitions' clock-tree views: after
   its tree +5.0 ps setup, -7.5 ps hold at FF (19 endpoints); at global route
