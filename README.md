@@ -72,10 +72,11 @@ Closed:
   `make formal-room-faults`).
 - Both partitions are built to one mean register arrival at SS (slice 460.2 ps,
   cache 463.9 ps at their clock-tree stage).
-- The repair stage after routing and both ECO stages route every net afresh
+- The repair stage after routing and the ECO stages route every net afresh
   once anything was edited, and fail on any router marker (`make
   route-markers-faults` sees the count fail on two markers, a garbled and a
-  missing report); on the slice each ended with 0 markers.
+  missing report); on the slice each ended with 0 markers, and the node
+  cache's timing ECO stopped on the one marker of its first full route.
 - The node cache's mutants by the design's own bench: 29 of 30, 20 of 20 in
   control (commit e02978a), above the release bar of 85%.
 - CI passes on a fresh clone with an empty HOME (16:55 on commit 40f32b7 on an
