@@ -34,15 +34,15 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# slice requests
-set request_inputs [get_ports {req_valid* req_slot* req_line*}]
+# slice requests and drop reports
+set request_inputs [get_ports {req_valid* req_slot* req_line* rsp_drop*}]
 set_input_delay {*}$outside -max 350 $request_inputs
 set_input_delay {*}$outside -min 0 $request_inputs
 set_output_delay {*}$outside -max 720 [get_ports req_credit*]
 set_output_delay {*}$outside -min 0 [get_ports req_credit*]
 
 # slice answers and wakes
-set answer_outputs [get_ports {rsp_* wake_*}]
+set answer_outputs [get_ports {rsp_valid* rsp_status* rsp_slot* rsp_entry* rsp_gen* rsp_data* wake_*}]
 set_output_delay {*}$outside -max 720 $answer_outputs
 set_output_delay {*}$outside -min 0 $answer_outputs
 

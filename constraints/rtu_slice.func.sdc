@@ -35,10 +35,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # cache port
-set cache_inputs [get_ports {node_req_credit node_rsp_* wake_*}]
+set cache_inputs [get_ports {node_req_credit node_rsp_valid node_rsp_status* node_rsp_slot* node_rsp_entry* node_rsp_gen node_rsp_data* wake_*}]
 set_input_delay {*}$outside -max 350 $cache_inputs
 set_input_delay {*}$outside -min 0 $cache_inputs
-set cache_outputs [get_ports {node_req_valid node_req_slot* node_req_line*}]
+set cache_outputs [get_ports {node_req_valid node_req_slot* node_req_line* node_rsp_drop}]
 set_output_delay {*}$outside -max 720 $cache_outputs
 set_output_delay {*}$outside -min 0 $cache_outputs
 

@@ -228,9 +228,13 @@ present, with these rules:
 * A line is stored at the second edge after its fill at the pins, unless its miss
   was stale (see Collisions) or the fill is turned away (below). From then on it is
   present.
-* A stored line holds its place until every ray that its fill woke has requested it
-  again. Without an INVALIDATE or a core reset, every such ray reads the line at its
-  next request. An INVALIDATE does not end the hold, and a core reset does.
+* A stored line holds its place until every ray that its fill woke has read it. A
+  woken ray has read the line once its slice has taken the answer to its request.
+  An answer that the slice drops, because its ray-record port stays taken, does not
+  count, and the ray's next request reads the line again. Without an INVALIDATE or
+  a core reset, every such ray reads the line at the first of its requests whose
+  answer its slice takes. An INVALIDATE does not end the hold, and a core reset
+  does.
 * A fill is turned away when another line holds its place. It is not stored and
   wakes no ray, and its miss is sent north again, so the same line is transferred
   as a miss once more with no eviction between. From then on the line waits for its

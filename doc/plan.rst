@@ -240,7 +240,10 @@ The single port of the 64x256 SRAM has three users:
   holds the port, the answer waits in a one-entry buffer and gets exactly one more
   edge. If the port is still taken then, the answer is dropped, its slot asks for
   the same node again, and the answer arriving in that cycle takes the buffer. The
-  slice also skips one issue for every intake so that the buffer drains.
+  slice also skips one issue for every intake so that the buffer drains. The drop
+  register that makes the slot ask again is also the slice's output
+  ``node_rsp_drop``, so the cache learns of every dropped answer two edges after
+  the answer reached the slice (see Misses, fills and wakes).
 * A tmax update with the hit bit takes a read and a write of the ray record,
   because the SRAM has no write mask. These use cycles that neither an intake nor
   an answer uses. While updates wait, the scheduler skips up to two issues in every
@@ -387,10 +390,19 @@ stopped with the L1 at 6 cycles). So a filled line keeps its place until every r
 that its fill woke has read it:
 
 * Every miss answer is recorded for its slot (four slices of 64 slots, each with a
-  valid bit and the entry), and counted on its entry. The slot's next answer,
-  whatever its status, is its reread, and it clears the record and takes one off
-  that entry's count. This runs on copies of the answers registered one edge after
-  the answer register, and the counts take each record change one edge later.
+  valid bit and the entry), and counted on its entry. The slot's next answer is its
+  reread. A reread answered miss or retry clears the record and takes one off that
+  entry's count at once. This runs on copies of the answers registered at the
+  answer register's edge, and the counts take each record change one edge later.
+* A reread answered hit counts only once its slice has taken it. The slice reports
+  a drop on ``node_rsp_drop`` with a fixed delay, and the cache registers the
+  report at its pins, three edges after the copy of the answer. The reread waits
+  that long in a three-stage delay with its slot and entry. If its slice took it,
+  the record is cleared and the entry counted off. If the slice dropped it, the
+  record and the count stay, and the slot's next request, which asks for the same
+  node, is its reread once more. A slot's next answer after a reread comes well
+  after the report, because a taken answer goes through the box tester first and a
+  dropped one through the scheduler and the cache pipeline again.
 * A fill leaves its entry held. A held entry is not busy, so nothing joins it and
   no fill matches it, and it is not handed out as a new entry until its count is
   zero. A stored fill also holds its place (line bits [7:0]) until then.
@@ -400,11 +412,11 @@ that its fill woke has read it:
   nothing and wakes nothing, and its entry is marked unsent, so its miss goes north
   again.
 
-So a ray woken by a stored fill hits at its next request unless an invalidate or a
-core reset comes first. A hold lasts from the fill until the last woken ray's
-reread, that is eight edges or more, and an entry stays out of use for that long
-after its fill, which the workload run does not feel (96.3% of the peak visit rate
-on commit 9af3878).
+So a ray woken by a stored fill hits at each of its requests until its slice takes
+one of the answers, unless an invalidate or a core reset comes first. A hold lasts
+from the fill until three edges after the last woken ray's taken reread, that is
+eleven edges or more, and an entry stays out of use for that long after its fill.
+The report does not touch the hit path, so the hit latency is the same as before.
 
 An entry whose fill is blocked starts to wait for its place, and it waits until a
 fill of its line is taken. Waiting entries are ordered by their first refusal in an

@@ -3,7 +3,8 @@
 // request per bank and per slice each cycle, and a hit answer leaves four edges after
 // the slice's request register. Misses go north through eight miss entries, and a fill
 // writes its bank and wakes the rays parked on its entry. The line then keeps its place
-// until each of those rays has read it.
+// until each of those rays has read it, and an answer that its slice dropped does not
+// count as read.
 module rtu_node_cache
   import rtu_pkg::*;
 (
@@ -26,6 +27,7 @@ module rtu_node_cache
   output logic [SLICES*ENTRY_W-1:0] rsp_entry,
   output logic [SLICES-1:0] rsp_gen,
   output logic [SLICES*NODE_W-1:0] rsp_data,
+  input  logic [SLICES-1:0] rsp_drop,
 
   // miss wakes, to every slice
   output logic wake_valid,
@@ -356,6 +358,7 @@ module rtu_node_cache
     .t_slot(t_slot),
     .answer_status(answer_status),
     .answer_entry(answer_entry),
+    .rsp_drop(rsp_drop),
     .fill_free(fill_free),
     .fill_stored(fill_stored),
     .entry_held(entry_held),

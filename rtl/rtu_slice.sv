@@ -29,6 +29,7 @@ module rtu_slice
   input  logic [ENTRY_W-1:0] node_rsp_entry,
   input  logic node_rsp_gen,
   input  logic [NODE_W-1:0] node_rsp_data,
+  output logic node_rsp_drop,
 
   // miss wakes
   input  logic wake_valid,
@@ -278,6 +279,9 @@ module rtu_slice
     .resend_valid(resend_valid),
     .resend_slot(resend_slot)
   );
+
+  // The cache keeps a woken ray's line until its reread is taken here.
+  assign node_rsp_drop = resend_valid;
 
   // ray records and tmax
   rtu_sram_1rw_64x256 u_ray_ram (

@@ -77,6 +77,7 @@ module rtu_top
   logic [SLICES*SLOT_W-1:0] node_rsp_slot;
   logic [SLICES*ENTRY_W-1:0] node_rsp_entry;
   logic [SLICES-1:0] node_rsp_gen;
+  logic [SLICES-1:0] node_rsp_drop;
   logic [SLICES*NODE_W-1:0] node_rsp_data;
   logic wake_valid;
   logic [ENTRY_W-1:0] wake_entry;
@@ -439,6 +440,7 @@ module rtu_top
     .rsp_entry(node_rsp_entry),
     .rsp_gen(node_rsp_gen),
     .rsp_data(node_rsp_data),
+    .rsp_drop(node_rsp_drop),
     .wake_valid(wake_valid),
     .wake_entry(wake_entry),
     .wake_gen(wake_gen),
@@ -473,6 +475,7 @@ module rtu_top
     .node_rsp_entry(node_rsp_entry[0*ENTRY_W +: ENTRY_W]),
     .node_rsp_gen(node_rsp_gen[0]),
     .node_rsp_data(node_rsp_data[0*NODE_W +: NODE_W]),
+    .node_rsp_drop(node_rsp_drop[0]),
     .wake_valid(wake_valid),
     .wake_entry(wake_entry),
     .wake_gen(wake_gen),
@@ -514,6 +517,7 @@ module rtu_top
     .node_rsp_entry(node_rsp_entry[1*ENTRY_W +: ENTRY_W]),
     .node_rsp_gen(node_rsp_gen[1]),
     .node_rsp_data(node_rsp_data[1*NODE_W +: NODE_W]),
+    .node_rsp_drop(node_rsp_drop[1]),
     .wake_valid(wake_valid),
     .wake_entry(wake_entry),
     .wake_gen(wake_gen),
@@ -555,6 +559,7 @@ module rtu_top
     .node_rsp_entry(node_rsp_entry[2*ENTRY_W +: ENTRY_W]),
     .node_rsp_gen(node_rsp_gen[2]),
     .node_rsp_data(node_rsp_data[2*NODE_W +: NODE_W]),
+    .node_rsp_drop(node_rsp_drop[2]),
     .wake_valid(wake_valid),
     .wake_entry(wake_entry),
     .wake_gen(wake_gen),
@@ -596,6 +601,7 @@ module rtu_top
     .node_rsp_entry(node_rsp_entry[3*ENTRY_W +: ENTRY_W]),
     .node_rsp_gen(node_rsp_gen[3]),
     .node_rsp_data(node_rsp_data[3*NODE_W +: NODE_W]),
+    .node_rsp_drop(node_rsp_drop[3]),
     .wake_valid(wake_valid),
     .wake_entry(wake_entry),
     .wake_gen(wake_gen),

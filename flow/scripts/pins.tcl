@@ -9,7 +9,7 @@ set ::track_pitch 0.048
 
 # cache port groups in edge order, as named in the node cache; a slice names
 # them node_GROUP
-set ::cache_port_groups {req_valid req_slot req_line req_credit rsp_valid rsp_status rsp_slot rsp_entry rsp_gen rsp_data}
+set ::cache_port_groups {req_valid req_slot req_line req_credit rsp_valid rsp_status rsp_slot rsp_entry rsp_gen rsp_data rsp_drop}
 
 proc on_track {position} {
   return [expr {$::track_offset + round(($position - $::track_offset) / $::track_pitch) * $::track_pitch}]
