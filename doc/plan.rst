@@ -868,11 +868,16 @@ The message model lets answers, wakes and fills travel independently, with the
 timing facts below as its only ordering. The pipeline model steps the cache cycle by
 cycle as built: queue window, grant and stage A, compare and stage T, decision and
 answer register, slice input, the fill register with its match and its block taken
-at the fill pins, its write, the wake register, the slice's response buffer, with
-the allocator kept off the fill's bank and no other stall or bypass than those
-described above. It also carries the hold of filled lines: the record of every miss
-answer and the count of each entry, kept from the copies of the answers one edge
-after the answer register with the counts one edge behind the records, held entries
+at the fill pins, its write, the wake register and the slice's response buffer. The
+allocator is kept off the fill's bank, and there is no other stall or bypass than
+those described above. A hit that finds the ray-record port taken waits one edge in
+the buffer, and if the port is taken again it is dropped and its slot asks for the
+node again. The model's slice acts on the edge that feeds the box tester, one edge
+after the port has chosen, so a drop falls on the edge on which the cache registers
+the slice's drop report. The model also carries the hold of filled lines: the record
+of every miss answer and the count of each entry, kept from the copies of the
+answers one edge after the answer register with the counts one edge behind the
+records, the reread hits that wait three edges for their drop reports, held entries
 and places, the reserve entry refilled from entries that are neither busy nor held,
 the miss register sending unsent entries round robin, blocked ones among them, and
 the entries that wait for their place with the order in which they began to wait. As
@@ -890,12 +895,16 @@ every parked ray can still be woken. A message that a state does not expect is a
 error: an answer for a slot that is not waiting, a wake that repeats a generation,
 a wake of an older generation for a parked slot, a fill write and a tag read in
 one bank on one edge, an answer that outlives its entry's next generation, and in
-the pipeline a park answer that arrives after its wake. Covers make sure that the
-races are reached (an unreached cover fails the run).
+the pipeline a park answer that arrives after its wake, a reread hit judged on a
+record that is not its own, and a new answer for a slot whose reread hit still
+waits for its drop report. Covers make sure that the races are reached (an
+unreached cover fails the run).
 
 The pipeline model checks the hold and the waiting lines as well:
 
-* A ray woken by a stored fill finds its line at its next compare. An invalidate
+* A ray woken by a stored fill finds its line at its next compare. A ray whose
+  reread hit is dropped stays woken, so the check also applies to the request that
+  asks again, and to every later one until the slice takes the hit. An invalidate
   clears the valid bits, so it takes this check off every ray that it finds woken
   or on its way to be woken.
 * A parked ray is counted on its entry, and an entry's count equals the number of
@@ -915,33 +924,44 @@ Its covers reach a fill blocked by a held place, that miss sent north again and 
 line's later fill stored, a fill blocked only by a waiting line, a line turned away
 while another line of its place waits, a waiting line stored while a later one waits
 behind it, a fill that passes a stale waiting line, a new miss answered retry while
-an entry is held, and a woken ray reading its line. Every run also holds the states
-after the register port has issued its last invalidate or core reset, so the reread
-check covers a cache without them as well.
+an entry is held, a woken ray reading its line, and a dropped reread that is asked
+for again and then read. Every run also holds the states after the register port has
+issued its last invalidate or core reset, so the reread check covers a cache without
+them as well.
 
 Results
 ~~~~~~~
 
-==================  ==================  =======  ===========  ======
-model               miss entries        states   rules fired  time
-==================  ==================  =======  ===========  ======
-message model       2                   189,916  965,545      4 s
-message model       1                   22,671   112,581      <1 s
-pipeline model      2                   433,301  2,583,437    304 s
-pipeline model      1                   26,427   163,210      15 s
-==================  ==================  =======  ===========  ======
+==================  ==================  =========  ===========  ======
+model               miss entries        states     rules fired  time
+==================  ==================  =========  ===========  ======
+message model       2                   189,916    965,545      3 s
+message model       1                   22,671     112,581      1 s
+pipeline model      2                   1,052,645  6,196,237    704 s
+pipeline model      1                   48,507     286,514      27 s
+==================  ==================  =========  ===========  ======
 
 All four runs pass (``make model`` with Rumur 2025.02.02, one thread, on the RTL of
-commit 7c0c855). The whole target, with the sixteen fault runs, takes
-8 min 40 s, and every fault stops on its check. The times were taken on a loaded
-machine, with a load average of about 14 on 15 CPUs. About half of the pipeline
-model's time goes to its liveness checks. The waiting lines leave the state count
-almost as it was (433,445 states without them). The two-entry pipeline run takes
-304 s, over the five-minute limit for a model run, and the model has not been cut
-down. With one entry no fill can be blocked, because the held entry is the only one
-and no other line can take it meanwhile. That run therefore leaves out the seven
-covers of blocked fills and waiting lines, since Rumur checks liveness only in a run
-whose covers are all reached.
+commit cb5d949). The whole target, with the seventeen fault runs, takes 16 min 31 s,
+and every fault stops on its check. The times were taken with a load average of
+about 4 on 15 CPUs. About half of the two-entry pipeline run's time goes to its
+liveness checks.
+
+The drop report more than doubles the pipeline model, which had 433,301 states
+before it (323 s on the same machine). Most of the growth comes from the reread
+hits' wait, because a hold now lasts three edges longer and each reread hit is
+tracked through those edges. A one-entry copy with the wait, whose buffer keeps a
+hit while the port is taken instead of dropping it, has 46,603 states, against
+26,427 before and 48,507 now. The verifiers are now generated with unpacked states
+(``--pack-state off``), and the slice's port choice is offered only where it changes
+something. Together these took the two-entry run from 972 s to 704 s. That run is
+still well over the five-minute limit for a model run, and the model has not been
+cut down.
+
+With one entry no fill can be blocked, because the held entry is the only one and no
+other line can take it meanwhile. That run therefore leaves out the seven covers of
+blocked fills and waiting lines, since Rumur checks liveness only in a run whose
+covers are all reached.
 
 Rules found
 ~~~~~~~~~~~
@@ -968,8 +988,12 @@ The design follows each of these, and each one has a fault run:
   held there by a run of intake writes can outlive its entry's next generation.
   The entry hold below covers this too, because an entry is not handed out again
   before the slot's next answer. The pipeline model with only this rule off passes
-  (601,509 states, 354 s, over the time limit and not part of ``make model``), so
-  its fault run switches the hold and the reread check off as well.
+  (1,568,069 states, 1,465 s with packed states, over the time limit and not part
+  of ``make model``), so its fault run switches the hold and the reread check off
+  as well. The model keeps a park answer in the buffer for as long as the port is
+  taken, because with the one extra edge that a hit gets it cannot outlive its
+  entry. A copy of the fault run that drops it like a hit explores all its
+  2,744,709 states without that error.
 * The minimum core reset outlasts every fill of a miss sent before it. Otherwise an
   old fill matches a new entry for the same line and sets it valid with old data.
 * A stored fill holds its place until every ray that it woke has been answered
@@ -993,23 +1017,35 @@ The design follows each of these, and each one has a fault run:
   blocked line waits, and an L1 that returns the blocked line only during such holds
   keeps its rays parked. With two lines the model shows the first step of this, a
   line stored again while the other line waits.
+* A reread hit is counted off only once its slice has taken it. The slice reports
+  every answer that its port drops, and the hold judges a reread hit against that
+  report three edges after its answer copy. A dropped reread keeps its record, so
+  its entry and its place stay held and the request that asks again hits. Counted
+  off on the answer, the hold can end before the ray asks again, and a fill of
+  another line of the place is then stored ahead of that request. Copies of the
+  model that judge the hit one edge early or one edge late stop on the reread check
+  as well.
 
 Timing facts that the message model assumes and the pipeline model confirms: an
 answer reaches its slot three edges after stage T, long before its entry can fill
 again, and the slices take a wake two edges after the fill, before any answer of a
-later compare in that bank. In the cache as built every park answer arrives before
-its wake, so the generation bit never decides anything there (the pipeline model
-passes without it). It is kept, because the message model, whose orders are free,
-fails without it.
+later compare in that bank. The pipeline model also confirms that a slot's next
+answer after a reread hit comes after that hit has met its drop report, so the
+report always judges the reread's own record. In the cache as built every park
+answer arrives before its wake, so the generation bit never decides anything there
+(the pipeline model passes without it). It is kept, because the message model, whose
+orders are free, fails without it.
 
-With the hold, a ray woken by a stored fill finds its line at its next request in
-every order and timing of fills that the pipeline model allows, unless an
-invalidate or a core reset comes first. A blocked fill leaves its rays parked on a
-busy entry whose miss goes north again, and a place is held only until the last ray
-that its fill woke has been answered. So each ray that a stored fill wakes is
-answered a hit on its next request, and a woken ray no longer loses its line to the
-fill of another line of its place. The message model has no hold, and its reread fault shows that without one a woken ray can lose its
-line to a fill of another line of its place.
+With the hold, a ray woken by a stored fill finds its line at its next request, and
+at every request after a drop of its reread, in every order and timing of fills and
+port drops that the pipeline model allows, unless an invalidate or a core reset
+comes first. A blocked fill leaves its rays parked on a busy entry whose miss goes
+north again, and a place is held only until the slice has taken the reread of the
+last ray that its fill woke. So each ray that a stored fill wakes is answered a hit
+on its next request and on each one that follows a drop, and a woken ray no longer
+loses its line to the fill of another line of its place. The message model has no
+hold, and its reread fault shows that without one a woken ray can lose its line to a
+fill of another line of its place.
 
 Rumur's liveness check asks whether, from every state reached, some path leads to a
 state with the property. It finds a ray that can never be woken again, an entry
@@ -1081,12 +1117,20 @@ pipeline: blocked fill not resent   Slices 1 and 0 take entries 0 and 1 for A an
                                     blocked. From E10 entry 1 is busy with no miss or fill of B on
                                     its way.
 pipeline: no waiting lines          Slice 1 takes entry 0 for A at E5, and A writes at E9 and holds
-                                    its place. Slice 0 takes entry 1 for B at E15, the edge of an
-                                    invalidate, so the entry is not stale. Slice 1's reread is
-                                    compared on that edge ahead of the invalidate and hits. At E19
-                                    B's fill is registered, blocked by A's hold, which ends on that
-                                    edge, and slice 1's next ray asks for A. A misses, takes entry 0
+                                    its place. An invalidate falls on E14, as slice 1's reread is
+                                    granted and slice 0's request for B is compared. B takes entry 1
+                                    at E15, after the invalidate, so the entry is not stale. The
+                                    reread misses and is answered retry at E16, since no entry is
+                                    free. At E19 B's fill is registered, blocked by A's hold, which
+                                    ends on that edge, and slice 1 asks for A again. A takes entry 0
                                     at E23 and writes at E27 ahead of B.
+pipeline: dropped reread counted    Slice 1 takes entry 0 for A at E5, A writes at E9 and slice 1
+                                    takes the wake at E11. Its reread is answered a hit at E16, and
+                                    slice 0 takes entry 1 for B at E17. Intake writes hold slice 1's
+                                    port at E18 and E19, so the hit is dropped at E19, the edge on
+                                    which the hold of A ends, because the reread was counted off on
+                                    its answer. B's fill is registered at E20 and writes at E21, and
+                                    slice 1's request that asks again is compared at E23 and misses.
 ==================================  ================================================================
 
 The testbench's misses_invalidate, intake_burst, reset_core and held_place runs
@@ -1098,21 +1142,30 @@ What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 One ray slot per slice, so no queue reordering, no choice within the queue window
-and no full response buffer in the pipeline model. The slice drops a hit answer
-that still finds the ray-record port taken at the edge after it arrived, and the ray
-asks again. The pipeline model keeps such an answer in the buffer instead, so its
-reread check does not cover the request that follows a drop. One bank and one set, so no
-bank selection, no late change, one reserve entry instead of one per bank and no
-grant spacing for ``BOX_LANES`` = 2. One or two miss entries instead of eight. No
-back-pressure on the miss register. An untimed L1 that answers in any order. Node
-data reduced to an age flag. The register port and its synchronizers (an invalidate
-is a pulse on a ``clk`` edge), the register-port reset, leaf requests and tmax
-updates.
+and no full response buffer in the pipeline model. Its slice drops a hit that finds
+the ray-record port taken at the edge it arrives and at the next one, as the slice
+does, but with one slot no other answer arrives to take the buffer meanwhile. The
+port's choice is free on every edge and stands for intake writes in any pattern. One
+bank and one set, so no bank selection, no late change, one reserve entry instead of
+one per bank and no grant spacing for ``BOX_LANES`` = 2. One or two miss entries
+instead of eight. No back-pressure on the miss register. An untimed L1 that answers
+in any order. Node data reduced to an age flag. The register port and its
+synchronizers (an invalidate is a pulse on a ``clk`` edge), the register-port reset,
+leaf requests and tmax updates.
+
+A traversal step that is dropped because the leaf queue is full also makes its slot
+ask for the same node again. That request comes long after the slice took the
+reread, when the hold has ended, so a fill of another line of the place may have
+replaced the line, and the ray then misses and parks again. The hold does not cover
+this request, and the models, which have no leaf queue, do not check it. A ray's
+progress under east back-pressure therefore also rests on the order of fills. This
+follows from the RTL and has not been run.
 
 A fill blocked by the resend register alone, that is, by a line refused on the edge
 before and not yet waiting, takes more miss entries or lines than the pipeline model
-has. On a copy of the model a cover of it is never reached, and a copy without that
-term in the block passes with the same 433,301 states, so the models do not check it.
+has. On a copy of the model from before the drop report a cover of it was never
+reached, and a copy of the present model without that term in the block passes with
+the same 1,052,645 states, so the models do not check it.
 
 
 RTL freeze

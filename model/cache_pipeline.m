@@ -5,6 +5,9 @@ const
   LINE_COUNT: 2;
   ENTRY_COUNT: 2;
 
+  -- edges from the hold's answer copies to the slice's drop report
+  REPORT_DELAY: 3;
+
   -- design rules, each one a known fault when false
   GENERATION_BIT: true;
   FOLLOW_BYPASS: true;
@@ -19,6 +22,7 @@ const
   HOLD_ENTRY: true;
   RESEND_BLOCKED: true;
   WAIT_FOR_PLACE: true;
+  REREAD_WAITS_FOR_DROP: true;
 
   -- forward progress: a ray woken by a stored fill must find its line
   SOFTWARE_EVENTS: true;
@@ -32,15 +36,18 @@ type
   choice_t: 0..2;
   event_t: 0..3;
   count_t: 0..SLICE_COUNT;
+  stage_t: 0..REPORT_DELAY-1;
 
   slot_state_t: enum {IDLE, SEND, WAIT, PARKED};
 
+  -- dropped: model only, for the cover of a reread asked again after a drop
   slot_t: record
     state: slot_state_t;
     line: line_t;
     entry: entry_t;
     generation: generation_t;
     woken: boolean;
+    dropped: boolean;
   end;
 
   request_t: record
@@ -135,6 +142,7 @@ var
   response: array [slice_t] of answer_t;
   buffer: array [slice_t] of answer_t;
   wake_in: array [slice_t] of wake_t;
+  drop_report: array [slice_t] of boolean;
 
   -- cache pipeline
   queue: array [slice_t] of request_t;
@@ -154,8 +162,10 @@ var
   reserve: entry_t;
   send_from: entry_t;
 
-  -- miss answers by slot and parked rays by entry
+  -- miss answers by slot, reread hits waiting for their drop reports, and parked
+  -- rays by entry
   miss_record: array [slice_t] of miss_record_t;
+  pending: array [slice_t] of array [stage_t] of miss_record_t;
   count: array [entry_t] of count_t;
   counted: array [entry_t] of count_t;
   counted_off: array [entry_t] of count_t;
@@ -245,6 +255,7 @@ begin
   undefine slot[s].entry;
   undefine slot[s].generation;
   slot[s].woken := false;
+  slot[s].dropped := false;
 end;
 
 procedure ClearEntry(e: entry_t);
@@ -288,6 +299,11 @@ begin
     ClearRequest(queue[s]);
     ClearAnswer(output[s]);
     ClearRecord(s);
+    drop_report[s] := false;
+    for i: stage_t do
+      pending[s][i].valid := false;
+      undefine pending[s][i].entry;
+    end;
   end;
   ClearLookup(lookup);
   ClearCompare(compare);
@@ -503,6 +519,18 @@ begin
   return WakeIs(wake_out, e, g) | WakeIs(wake_in[s], e, g);
 end;
 
+-- The port matters to a hit, and to a park answer only with PARK_SKIPS_BUFFER off.
+function PortMatters(s: slice_t): boolean;
+begin
+  if buffer[s].valid then
+    return true;
+  endif;
+  if response[s].valid then
+    return response[s].kind = HIT | !PARK_SKIPS_BUFFER;
+  endif;
+  return false;
+end;
+
 -- slice takes a wake
 procedure TakeWake(s: slice_t; w: wake_t);
 begin
@@ -524,6 +552,8 @@ end;
 procedure TakeAnswer(s: slice_t; a: answer_t);
 begin
   assert slot[s].state = WAIT "answer for a slot that is not waiting";
+  cover "dropped reread asked again and read" a.kind = HIT & slot[s].dropped;
+  slot[s].dropped := false;
   switch a.kind
   case HIT:
     ClearSlot(s);
@@ -547,6 +577,14 @@ begin
   endswitch;
 end;
 
+-- slice drops a hit answer, and the slot asks for the node again
+procedure DropAnswer(s: slice_t);
+begin
+  assert slot[s].state = WAIT "answer for a slot that is not waiting";
+  Resend(s, slot[s].woken);
+  slot[s].dropped := slot[s].woken;
+end;
+
 
 startstate "reset done"
 begin
@@ -564,7 +602,8 @@ end;
 -- unit and the L1 may do in that cycle:
 --   start[s]  slot idle: 0 no ray, 1 or 2 a ray asks for line 0 or 1
 --             slot waiting to send: 1 the slice issues it this cycle
---   hold[s]   an intake write takes the ray-record port this cycle
+--   hold[s]   an intake write takes the ray-record port this cycle, and a hit that
+--             finds it taken twice is dropped
 --   grant     0 no grant, 1 or 2 the allocator grants slice 0 or 1
 --   arrival   0 no fill, 1 or 2 the L1 returns line 0 or 1
 --   event     0 none, 1 invalidate, 2 core reset edge (assert or release), 3 software goes quiet
@@ -574,8 +613,8 @@ rule "clock edge"
   -- only choices that change something
   (start0 = 0 | (!core_reset & (slot[0].state = IDLE | (slot[0].state = SEND & start0 = 1))))
   & (start1 = 0 | (!core_reset & (slot[1].state = IDLE | (slot[1].state = SEND & start1 = 1))))
-  & (!hold0 | ((response[0].valid | buffer[0].valid) & !core_reset))
-  & (!hold1 | ((response[1].valid | buffer[1].valid) & !core_reset))
+  & (!hold0 | (!core_reset & PortMatters(0)))
+  & (!hold1 | (!core_reset & PortMatters(1)))
   -- allocator, one bank
   & (grant = 0
      | (!core_reset & queue[grant - 1].valid & (!ALLOCATOR_YIELDS_TO_FILL | !fill.valid)))
@@ -616,6 +655,7 @@ var
   l: line_t;
   s: slice_t;
   taken: answer_t;
+  dropped: array [slice_t] of boolean;
 begin
   start[0] := start0;
   start[1] := start1;
@@ -862,11 +902,17 @@ begin
   endif;
 
   -- slices: wake, then answer, response buffer, request register
+  -- A hit gets one more edge in the buffer. A park answer, which reaches the buffer
+  -- only with PARK_SKIPS_BUFFER off, stays there while the port is taken.
   for x: slice_t do
     ClearAnswer(taken);
+    dropped[x] := false;
     if buffer[x].valid then
       if !hold[x] then
         taken := buffer[x];
+        ClearAnswer(buffer[x]);
+      elsif buffer[x].kind = HIT then
+        dropped[x] := true;
         ClearAnswer(buffer[x]);
       endif;
     elsif response[x].valid then
@@ -883,6 +929,8 @@ begin
     endif;
     if taken.valid then
       TakeAnswer(x, taken);
+    elsif dropped[x] then
+      DropAnswer(x);
     endif;
 
     response[x] := output[x];
@@ -924,19 +972,46 @@ begin
   end;
 
   -- reread bookkeeping on the answer copies: the slot's next answer counts off
+  -- A reread hit is judged against its drop report REPORT_DELAY edges later, and a
+  -- dropped one keeps its record, so its count and its place stay held.
   for x: slice_t do
+    if pending[x][REPORT_DELAY - 1].valid & !drop_report[x] then
+      assert miss_record[x].valid & miss_record[x].entry = pending[x][REPORT_DELAY - 1].entry
+        "a reread hit is judged on its own record";
+      counted_off[miss_record[x].entry] := counted_off[miss_record[x].entry] + 1;
+      ClearRecord(x);
+    endif;
     if output[x].valid then
-      if miss_record[x].valid then
-        counted_off[miss_record[x].entry] := counted_off[miss_record[x].entry] + 1;
-      endif;
-      if output[x].kind = MISS then
-        miss_record[x].valid := true;
-        miss_record[x].entry := output[x].entry;
-        counted[output[x].entry] := counted[output[x].entry] + 1;
+      assert forall i: stage_t do !pending[x][i].valid end
+        "a slot is answered again before its reread hit is judged";
+    endif;
+
+    for i := REPORT_DELAY - 1 to 1 by -1 do
+      pending[x][i] := pending[x][i - 1];
+    end;
+    pending[x][0].valid := false;
+    undefine pending[x][0].entry;
+
+    if output[x].valid then
+      if REREAD_WAITS_FOR_DROP & miss_record[x].valid & output[x].kind = HIT then
+        pending[x][0] := miss_record[x];
       else
-        ClearRecord(x);
+        if miss_record[x].valid then
+          counted_off[miss_record[x].entry] := counted_off[miss_record[x].entry] + 1;
+        endif;
+        if output[x].kind = MISS then
+          miss_record[x].valid := true;
+          miss_record[x].entry := output[x].entry;
+          counted[output[x].entry] := counted[output[x].entry] + 1;
+        else
+          ClearRecord(x);
+        endif;
       endif;
     endif;
+
+    -- The model's slice acts on the edge that feeds the box tester, one edge after
+    -- the port has chosen, so its drop falls on the edge that registers the report.
+    drop_report[x] := dropped[x];
   end;
 
   -- table writes of this edge
@@ -1009,6 +1084,7 @@ begin
     endif;
     for x: slice_t do
       slot[x].woken := false;
+      slot[x].dropped := false;
       request[x].woken := false;
       queue[x].woken := false;
       wake_in[x].stored := false;

@@ -3,7 +3,8 @@
 MODEL_DIR ?= model
 MODEL_BUILD ?= build/model
 RUMUR ?= rumur
-RUMUR_FLAGS ?= --threads 1 --deadlock-detection stuttering
+# Unpacked states cost memory that the models can spare and save about a fifth of the run time.
+RUMUR_FLAGS ?= --threads 1 --deadlock-detection stuttering --pack-state off
 MODEL_CC ?= cc -O2 -mcx16
 MODEL_TIMEOUT ?= 900
 
@@ -75,3 +76,4 @@ model-faults: model-tools
 	$(call model_fault,cache_pipeline,pipeline_held_entry_reused,HOLD_ENTRY=false,a held place keeps its line)
 	$(call model_fault,cache_pipeline,pipeline_no_resend,RESEND_BLOCKED=false,every busy entry has its fill due)
 	$(call model_fault,cache_pipeline,pipeline_no_waiting,WAIT_FOR_PLACE=false,a waiting line is passed only)
+	$(call model_fault,cache_pipeline,pipeline_dropped_reread,REREAD_WAITS_FOR_DROP=false,woken ray lost its line)
