@@ -13,6 +13,7 @@ cases:
 	python3 model/plane_case.py
 	python3 model/place_case.py
 	python3 model/held_case.py
+	python3 model/reread_case.py
 
 test-model:
 	python3 tests/test_model.py
@@ -38,6 +39,7 @@ ci-model:
 	python3 model/plane_case.py
 	python3 model/place_case.py
 	python3 model/held_case.py
+	python3 model/reread_case.py
 	git diff --exit-code --stat -- tests/cases
 
 # Bench, coverage and mutants of each level, after the cases are written.

@@ -1133,10 +1133,12 @@ pipeline: dropped reread counted    Slice 1 takes entry 0 for A at E5, A writes 
                                     slice 1's request that asks again is compared at E23 and misses.
 ==================================  ================================================================
 
-The testbench's misses_invalidate, intake_burst, reset_core and held_place runs
-drive these races at full size (an invalidate or a core reset between a miss and
-its fill, intake into a slice while its answers stream, a line's fills landing in
-holds of other lines of its place), but do not replay the traces edge by edge.
+The testbench's misses_invalidate, intake_burst, reset_core, held_place and
+dropped_reread runs drive these races at full size (an invalidate or a core reset
+between a miss and its fill, intake into a slice while its answers stream, a line's
+fills landing in holds of other lines of its place, a woken ray's reread dropped
+while intake writes hold its slice's port), but do not replay the traces edge by
+edge.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~

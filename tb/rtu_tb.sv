@@ -375,6 +375,7 @@ module rtu_tb;
     string case_files [4] = '{"meta.hex", "rays.hex", "rayleaf.hex", "visits.hex"};
     bit used [logic [31:0]];
     logic [31:0] mask;
+    bit listed;
     folder = {case_root, "/", name};
     foreach (meta[i]) begin
       meta[i] = '0;
@@ -400,8 +401,20 @@ module rtu_tb;
     root_address = meta[0];
     ray_count = int'(meta[2]);
     entry_count = int'(meta[3]);
-    if (meta[4] != NODE_BASE || ray_count < 1 || ray_count > MAX_RAYS || entry_count > MAX_ENTRIES
-        || meta[1] > NODE_LINES || root_address < NODE_BASE || root_address >= NODE_BASE + 64 * NODE_LINES) begin
+
+    // A node base of 0 marks a case whose lines.hex gives the line address of each node.
+    listed = meta[4] == 0;
+    if (listed) begin
+      handle = $fopen({folder, "/lines.hex"}, "r");
+      if (handle == 0) begin
+        fail({"case file missing: ", folder, "/lines.hex"});
+        finish_run();
+      end
+      $fclose(handle);
+    end
+    if ((!listed && meta[4] != NODE_BASE) || ray_count < 1 || ray_count > MAX_RAYS || entry_count > MAX_ENTRIES
+        || meta[1] > NODE_LINES
+        || (!listed && (root_address < NODE_BASE || root_address >= NODE_BASE + 64 * NODE_LINES))) begin
       fail($sformatf("case %s: meta %h %h %h %h %h out of the bench's range", name, meta[0], meta[1], meta[2], meta[3], meta[4]));
       finish_run();
     end
@@ -411,7 +424,15 @@ module rtu_tb;
     if (entry_count > 0) begin
       $readmemh({folder, "/leaves.hex"}, leaf_entry);
     end
-    u_l1.load({folder, "/nodes.hex"});
+    if (listed) begin
+      u_l1.load_listed({folder, "/lines.hex"}, {folder, "/nodes.hex"}, int'(meta[1]));
+      if (!u_l1.line_known(LINE_W'(root_address >> 6))) begin
+        fail($sformatf("case %s: root 0x%08h is not among the listed lines", name, root_address));
+        finish_run();
+      end
+    end else begin
+      u_l1.load({folder, "/nodes.hex"});
+    end
     u_l1.root_index = int'((root_address - NODE_BASE) >> 6);
 
     for (int ray = 0; ray < ray_count; ray++) begin
@@ -3430,6 +3451,193 @@ module rtu_tb;
     order_stale_phase();
   endtask
 
+  // Dropped reread: lines A and B of the dropped_reread case share place 0x00 under the root.
+  // Ray Q reads every leaf below S and then asks for A again and again, because its leaf
+  // answers are withheld and its step on A would pass 63 unanswered requests. Q and 191
+  // fillers, whose answers are withheld as well, take every slot of slices 0 to 2, so ray R,
+  // which needs B, and every later ray go to slice 3. At each fill of B the bench offers a
+  // burst of rays that miss the root box, one per edge, and their intake writes take slice 3's
+  // ray-record port when R's reread of B comes back. The slice drops that answer and R asks
+  // again. If B's hold ended with the dropped answer, the next fill of A evicts B first, R
+  // misses again, and with fixed L1 latencies the same order comes back at every fill of B.
+  //
+  // R's miss of B follows its root visit, within 100 cycles of its transfer. With the L1 at
+  // most 13 cycles for B, one round of B's miss, fill and resent miss fits in 40 cycles. B's
+  // fill is turned away at most for the hold of A that it meets first and for A waiting ahead
+  // of it, so B is stored by its third fill, 120 cycles on. The stored fill wakes R, which must
+  // read B at the next request that its slice takes. A burst holds the port for at most 16
+  // edges, and a dropped answer is asked for again within one 26-cycle loop, so R reads B
+  // within 60 cycles of the fill. Its leaf request, the triangle unit's 4 cycles and the
+  // update to the completion add 60 more, which makes 340 cycles. Ray R must complete within
+  // DROPPED_BOUND cycles of its transfer, about twice that. Bursts stay armed until
+  // DROPPED_FLOW, past the bound, although once R has read B nothing asks for B again and
+  // they stop by themselves. Then the withheld answers go out and every ray must complete.
+  localparam int DROPPED_SETTLE = 1500;
+  localparam int DROPPED_BOUND = 700;
+  localparam int DROPPED_FLOW = DROPPED_BOUND + 200;
+  localparam int DROPPED_LATENCY = 5;
+  localparam int DROPPED_PHASES = 4;
+  localparam int DROPPED_BURST [DROPPED_PHASES] = '{12, 16, 12, 16};
+  localparam int DROPPED_DELAY [DROPPED_PHASES] = '{4, 5, 1, 1};
+  localparam int DROPPED_LATENCY_A [DROPPED_PHASES] = '{2, 1, 1, 2};
+  localparam int DROPPED_LATENCY_B [DROPPED_PHASES] = '{8, 13, 3, 8};
+
+  // rays and lines of the case
+  localparam int DROPPED_RAY_Q = 0;
+  localparam int DROPPED_RAY_FILLER = 1;
+  localparam int DROPPED_RAY_R = 2;
+  localparam int DROPPED_RAY_BURST = 3;
+  localparam int DROPPED_Q_LEAVES = 60;
+  localparam logic [LINE_W-1:0] DROPPED_LINE_A = 'h30000;
+  localparam logic [LINE_W-1:0] DROPPED_LINE_B = 'h31000;
+
+  task automatic dropped_phase(input int burst, input int delay, input int latency_a, input int latency_b);
+    longint start;
+    longint finished;
+    longint late;
+    longint burst_at;
+    int first;
+    int q_id;
+    int r_id;
+    int withheld;
+    int fills_b;
+    int bursts;
+    int misses_start;
+    int resent_start;
+    int completions_start;
+    fork
+      core_reset(CORE_RESET_CYCLES, 0);
+      reg_reset(REG_RESET_CYCLES);
+    join
+    set_root(root_address);
+
+    // The L1 model counts its latency from the edge after the miss transfer.
+    u_l1.set_latency(DROPPED_LATENCY - 1, DROPPED_LATENCY - 1);
+    u_l1.line_latency.delete();
+    u_triangle.latency_min = 4;
+    u_triangle.latency_max = 4;
+    answers_miss = 1;
+    intake_percent = 100;
+    intake_one_in = 0;
+    ray_random = 0;
+    in_flight_limit = SLICES * SLOTS;
+    misses_start = u_l1.misses;
+    resent_start = u_l1.resent;
+    completions_start = completions;
+
+    // Q and 255 fillers, and the answers of slices 0 to 2 withheld
+    ray_list.delete();
+    ray_list.push_back(DROPPED_RAY_Q);
+    for (int ray = 1; ray < SLICES * SLOTS; ray++) begin
+      ray_list.push_back(DROPPED_RAY_FILLER);
+    end
+    ray_cursor = 0;
+    first = dispatched;
+    start = cycle;
+    send_rays(SLICES * SLOTS);
+    while (cycle < start + DROPPED_SETTLE) begin
+      wait_cycles(1);
+      for (int id = 0; id < RAY_IDS; id++) begin
+        if (busy[id] && order_of[id] - first < SLICES * SLOTS && (order_of[id] - first) % SLICES != SLICES - 1) begin
+          u_triangle.hold_id[id] = 1;
+        end
+      end
+    end
+    withheld = u_triangle.hold_id.size();
+    q_id = -1;
+    for (int id = 0; id < RAY_IDS; id++) begin
+      if (busy[id] && order_of[id] == first) begin
+        q_id = id;
+      end
+    end
+    if (q_id < 0 || withheld != (SLICES - 1) * SLOTS || in_flight != withheld || leaves_of[q_id] != DROPPED_Q_LEAVES
+        || updates_of[q_id] != 0) begin
+      fail($sformatf("dropped reread: %0d cycles after ray Q, %0d rays in flight and %0d withheld, expected Q and 191 fillers in slices 0 to 2 with Q at %0d unanswered leaf requests (%0d)",
+                     DROPPED_SETTLE, in_flight, withheld, DROPPED_Q_LEAVES, q_id < 0 ? -1 : leaves_of[q_id] - updates_of[q_id]));
+    end
+
+    // A and B on their own latencies, then ray R
+    u_l1.set_line_latency(DROPPED_LINE_A, latency_a - 1);
+    u_l1.set_line_latency(DROPPED_LINE_B, latency_b - 1);
+    send_one(DROPPED_RAY_R, 1);
+    wait_sent();
+    start = last_accept_edge;
+    r_id = -1;
+    for (int id = 0; id < RAY_IDS; id++) begin
+      if (busy[id] && order_of[id] == first + SLICES * SLOTS) begin
+        r_id = id;
+      end
+    end
+    if (r_id < 0) begin
+      fail("dropped reread: ray R not in flight after its transfer");
+      finish_run();
+    end
+
+    // a burst at each fill of B while slice 3 has room for it
+    finished = 0;
+    burst_at = -1;
+    fills_b = 0;
+    bursts = 0;
+    while (cycle < start + DROPPED_FLOW) begin
+      wait_cycles(1);
+      if (fill_valid && fill_line == DROPPED_LINE_B) begin
+        fills_b++;
+        if (SLOTS - (in_flight - withheld) >= burst) begin
+          burst_at = cycle + delay;
+        end
+      end
+      if (cycle == burst_at) begin
+        send_one(DROPPED_RAY_BURST, burst);
+        bursts++;
+      end
+      if (finished == 0 && !busy[r_id]) begin
+        finished = cycle;
+      end
+    end
+    rays_left = 0;
+    if (bursts == 0) begin
+      fail("dropped reread: no burst came at a fill of B");
+    end
+    if (finished == 0 || finished > start + DROPPED_BOUND) begin
+      fail($sformatf("dropped reread, bursts of %0d rays %0d cycles after each fill of B, A at %0d and B at %0d cycles: ray R not completed within %0d cycles of its transfer, B filled %0d times, %0d bursts, %0d rays completed, %0d misses (%0d resent)",
+                     burst, delay, latency_a, latency_b, DROPPED_BOUND, fills_b, bursts, completions - completions_start,
+                     u_l1.misses - misses_start, u_l1.resent - resent_start));
+    end
+
+    // withheld answers out, then every ray
+    late = 0;
+    u_triangle.release_all();
+    fork
+      drain(DROPPED_FLOW);
+      begin
+        while (finished == 0 && busy[r_id]) begin
+          wait_cycles(1);
+        end
+        late = finished == 0 ? cycle : 0;
+      end
+    join
+    if (late != 0) begin
+      $display("dropped reread: ray R completed %0d cycles after the bursts stopped", late - (start + DROPPED_FLOW));
+    end
+    if (lane_of[r_id] != 1) begin
+      fail($sformatf("dropped reread: ray R sent its leaf request on lane %0d, not on the lane of slice 3", lane_of[r_id]));
+    end
+    $display("dropped reread, bursts of %0d rays %0d cycles after each fill of B, A at %0d and B at %0d cycles: ray R completed %0d cycles after its transfer (bound %0d), B filled %0d times, %0d bursts, %0d rays completed, %0d misses (%0d resent)",
+             burst, delay, latency_a, latency_b, (finished != 0 ? finished : late) - start, DROPPED_BOUND, fills_b, bursts,
+             completions - completions_start, u_l1.misses - misses_start, u_l1.resent - resent_start);
+    check_counters();
+    u_l1.line_latency.delete();
+    answers_miss = 0;
+    ray_list.delete();
+  endtask
+
+  task automatic run_dropped_reread();
+    load_case("dropped_reread");
+    for (int phase = 0; phase < DROPPED_PHASES; phase++) begin
+      dropped_phase(DROPPED_BURST[phase], DROPPED_DELAY[phase], DROPPED_LATENCY_A[phase], DROPPED_LATENCY_B[phase]);
+    end
+  endtask
+
   task automatic finish_run();
     int total;
     total = errors + u_l1.errors + u_regs.errors;
@@ -3554,6 +3762,7 @@ module rtu_tb;
       "one_place": run_shared_places("one_place");
       "sixteen_places": run_shared_places("sixteen_places");
       "held_place": run_held_place();
+      "dropped_reread": run_dropped_reread();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -35,10 +35,17 @@ module rtu_tb_l1
 
   logic [NODE_W-1:0] image [0:LINES-1];
 
+  // A case that lists its line addresses keeps its nodes in image in the order of its list.
+  bit listed;
+  logic [31:0] listed_line [0:LINES-1];
+  int line_index [int];
+
   // settings
   int latency_min;
   int latency_max;
   int ready_percent;
+  // lines answered after their own latency, counted as latency_min
+  int line_latency [int];
 
   // The copy at second_line differs from the image in every tag bit that the image holds constant.
   // Its interior references are moved with it and its leaf references carry flip_mask.
@@ -101,6 +108,7 @@ module rtu_tb_l1
     for (int i = 0; i < LINES; i++) begin
       image[i] = '0;
     end
+    listed = 0;
     latency_min = 20;
     latency_max = 40;
     ready_percent = 100;
@@ -149,10 +157,27 @@ module rtu_tb_l1
     for (int i = 0; i < LINES; i++) begin
       image[i] = '0;
     end
+    listed = 0;
+    line_index.delete();
     $readmemh(path, image);
   endtask
 
+  task automatic load_listed(input string lines_path, input string nodes_path, input int count);
+    load(nodes_path);
+    for (int i = 0; i < LINES; i++) begin
+      listed_line[i] = '0;
+    end
+    $readmemh(lines_path, listed_line);
+    for (int i = 0; i < count; i++) begin
+      line_index[int'(listed_line[i])] = i;
+    end
+    listed = 1;
+  endtask
+
   function automatic bit line_known(logic [LINE_W-1:0] line);
+    if (listed) begin
+      return line_index.exists(int'(line));
+    end
     if (alias_root && line == '0) begin
       return 1;
     end
@@ -164,6 +189,9 @@ module rtu_tb_l1
     logic [NODE_W-1:0] word;
     int index;
     bit second;
+    if (listed) begin
+      return line_index.exists(int'(line)) ? image[line_index[int'(line)]] : '0;
+    end
     second = line >= second_line && line < second_line + LINES;
     if (alias_root && line == '0) begin
       index = root_index;
@@ -191,6 +219,13 @@ module rtu_tb_l1
     end
     latency_min = low;
     latency_max = high;
+  endfunction
+
+  function automatic void set_line_latency(logic [LINE_W-1:0] line, int latency);
+    if (latency < 0 || latency + MISS_ENTRIES > LATENCY_LIMIT) begin
+      fail($sformatf("fill latency %0d of line 0x%07h outside the integration limit", latency, line));
+    end
+    line_latency[int'(line)] = latency;
   endfunction
 
   function automatic void set_follow(logic [LINE_W-1:0] line, int limit);
@@ -442,7 +477,11 @@ module rtu_tb_l1
           fail($sformatf("%0d misses outstanding, more than the miss entries", pending_lines()));
         end
         entry.line = miss_line;
-        entry.due = cycle + 1 + latency_min + $urandom_range(latency_max - latency_min);
+        if (line_latency.exists(int'(miss_line))) begin
+          entry.due = cycle + 1 + line_latency[int'(miss_line)];
+        end else begin
+          entry.due = cycle + 1 + latency_min + $urandom_range(latency_max - latency_min);
+        end
         entry.captured = hold || hold_line.exists(int'(miss_line));
         entry.stale = 0;
         entry.follows = follow && miss_line == follow_line;

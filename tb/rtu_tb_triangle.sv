@@ -33,6 +33,8 @@ module rtu_tb_triangle
   bit [1:0] ready_low;
   bit ready_high;
   bit hold_new;
+  // rays whose answers are held as with hold_new
+  bit hold_id [int];
 
   // state
   answer_t pending [2][$];
@@ -70,7 +72,7 @@ module rtu_tb_triangle
     entry.hit = hit;
     entry.value = value;
     entry.due = cycle + latency_min + $urandom_range(latency_max - latency_min);
-    entry.held = hold_new;
+    entry.held = hold_new || hold_id.exists(id);
     pending[lane].push_back(entry);
   endfunction
 
@@ -86,6 +88,7 @@ module rtu_tb_triangle
   endfunction
 
   function automatic void release_all();
+    hold_id.delete();
     for (int lane = 0; lane < 2; lane++) begin
       foreach (pending[lane][i]) begin
         if (pending[lane][i].held) begin
