@@ -22,8 +22,10 @@ Row C14 gives the node cache's miss event output a register of its own after
 the cache's clock-tree stage, and row C15 mends a livelock of rays that share a
 cache place, found by a testbench input with a fixed L1 latency. Row C16 keeps a
 line whose fill was turned away from being passed by other lines of its place,
-found by a testbench input in which new rays kept coming. None of the seven has
-been reviewed again.
+found by a testbench input in which new rays kept coming. Row C17 ends a hold
+only on a reread that the slice has taken, found by a testbench input in which
+intake bursts kept a slice's ray-record port busy. None of the eight has been
+reviewed again.
 
 ===  ============================================  ========  ================================================  ================================================
 id   failing case, or reason                       severity  fix or change, or reason for none                 covered by
@@ -288,6 +290,18 @@ C16  A ray whose line always meets a hold of its   high      A line whose fill i
      returned B only during holds of A or C kept             holds the order, loaded from the resend register  workload (96.3%) unchanged. make model: the
      ray B parked (506 fills of B in 20,000                  one edge after the refusal. Stale entries never   pipeline model's order check, and its fault run
      cycles).                                                wait.                                             with the order off stops. Not reviewed again.
+
+C17  A woken ray whose reread its slice drops can  high      The slice reports each answer that its port       Testbench run dropped_reread (bursts of 12 or 16
+     stay parked while rays keep coming. The hold            drops on node_rsp_drop (its resend register),     rays into slice 3 after each fill of B, four
+     of a place ended on the reread answer even              and the cache keeps a reread hit in a three-      phases): ray R completed 127 to 152 cycles after
+     when the slice's port dropped it (intake                stage delay until the report is registered. A     its transfer against a bound of 700 on commit
+     writes at the answer's edge and the next),              taken reread clears its record and counts off     cb5d949, with and without the late change, and
+     so the ray asked again after the hold had               its entry, a dropped one keeps both, so the       stayed parked in every phase on the RTL before
+     ended and met the next fill of another line             resent request is a reread again and hits the     it. Cache bench: the twelve runs, one_place and
+     of its place (bursts of 12 rays into slice 3            held line. Hit path, latencies and bank           held_place pass (workload 96.4%). make model:
+     after each fill of B: B filled 261 times in             selection do not change.                          the pipeline model drops reread hits, and its
+     15,000 cycles, ray R never completed).                                                                    fault run with the old count-off stops. Not
+                                                                                                               reviewed again.
 
 ===  ============================================  ========  ================================================  ================================================
 

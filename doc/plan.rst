@@ -417,6 +417,11 @@ one of the answers, unless an invalidate or a core reset comes first. A hold las
 from the fill until three edges after the last woken ray's taken reread, that is
 eleven edges or more, and an entry stays out of use for that long after its fill.
 The report does not touch the hit path, so the hit latency is the same as before.
+A traversal step that the slice drops for a full leaf queue is not reported, since
+its ray has read the line. A report there would hold the place for as long as the
+triangle unit leaves that ray's leaf requests unanswered, which the integration
+notes allow without limit, and every other line of the place would be turned away
+meanwhile.
 
 An entry whose fill is blocked starts to wait for its place, and it waits until a
 fill of its line is taken. Waiting entries are ordered by their first refusal in an

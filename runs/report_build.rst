@@ -1,0 +1,84 @@
+Report build
+============
+
+Row C17 (commit cb5d949) makes the slice report every answer that its ray-record
+port drops, and the node cache ends the hold of a filled line only on a reread
+that the slice has taken. The change touches all three levels (a new slice output,
+a new cache input and the top's wire between them), so every level was laid out
+again from synthesis on it, in an empty build folder. Figures are at SS unless a
+corner is named, and come from the flow's own reports and logs.
+
+The dropped reread
+------------------
+
+A woken ray's reread was counted off its entry when the cache answered it. When
+intake writes held the slice's ray-record port at the answer's edge and the next,
+the slice dropped the answer and the slot asked again, but the hold had already
+ended, so the next fill of another line of the place was stored and evicted the
+line. With bursts of intake into slice 3 after every fill of line B, and line A
+of the same place asked for again and again by a ray whose leaf requests were never
+answered, ray R on line B stayed parked for as long as the bursts went on.
+
+The slice's drop register (``resend_valid``) is now also its output
+``node_rsp_drop``. The cache registers the report at its pins three edges after
+its copy of the answer and holds each reread hit in a three-stage delay until
+then. A taken reread clears its record and counts off its entry, and a dropped one
+keeps both, so the resent request is a reread again and hits the held line.
+
+The new testbench run ``dropped_reread`` (tests/cases/dropped_reread, written by
+``model/reread_case.py``) plays that input in four phases, each with its own burst
+size, burst start and L1 latencies for A and B. Ray R must complete within 700
+cycles of its transfer while the bursts go on to 900 cycles, and then every ray
+must complete. Run from the bench built by the node cache's bench check
+(``signoff run --only lock,design,bench``), seed 1:
+
+==============================================  ================================  ================================
+phase (burst, start after B's fill, A, B)       RTL before C17 (commit 3fa328a)   commit cb5d949
+==============================================  ================================  ================================
+12 rays, 4 cycles, A at 2, B at 8 cycles        R not done by 700 (16 fills       R done at 135 cycles (1 fill)
+                                                of B), done 81 cycles after
+                                                the bursts stopped
+16 rays, 5 cycles, A at 1, B at 13 cycles       not done (12 fills of B)          152 cycles (1 fill)
+12 rays, 1 cycle, A at 1, B at 3 cycles         not done (18 fills of B)          127 cycles (1 fill)
+16 rays, 1 cycle, A at 2, B at 8 cycles         not done (13 fills of B)          145 cycles (1 fill)
+==============================================  ================================  ================================
+
+The run took 3.9 s. On commit cb5d949 the node cache's bench check passed its
+twelve runs (workload 96.4% of peak, 96.3% before), and ``one_place`` and
+``held_place`` pass from the same bench.
+
+In ``make model`` the pipeline model's slice drops a hit that finds the port taken
+twice, the report reaches the cache three edges after the answer copy, and a
+reread hit counts off only when no report comes. Its new fault run, counting off at
+the answer as before, stops on the reread check after 23 steps. The two-entry
+pipeline run grew from 433,301 states (323 s) to 1,052,645 states (704 s), over the
+five minutes that a model run may take, and the whole target took 16 min 31 s.
+
+A traversal step dropped for a full leaf queue is not reported (see the
+specification, Misses, fills and wakes), so a ray's progress under east
+back-pressure still rests on the order of fills. No run covers that case.
+
+Layout
+------
+
+The partitions' clock trees came to a mean register arrival of 477.2 ps (slice)
+and 461.9 ps (cache) at SS, since each root buffer adds about 22 ps. The top's
+tree balances each partition's clock pin to its own figure
+(``CLOCK_PARTITION_INSERTION``, which now carries these two).
+
+==========================  ===================  ===================  ===================
+stage                       rtu_slice            rtu_node_cache       rtu_top
+==========================  ===================  ===================  ===================
+placement, setup            -2.3 ps (3)          -3.4 ps (2)          +13.2 ps
+cells placed                90,650               44,584               21,069
+clock tree, setup / hold    +5.4 ps / +10.0 ps   +6.6 ps / +10.0 ps
+global route, setup         +6.5 ps              +6.6 ps
+global route, hold at FF    +9.4 ps              +8.6 ps
+global route overflow       0                    0
+cells at global route       107,857              47,959
+==========================  ===================  ===================  ===================
+
+The slice's worst endpoint after its global-route repair is the new output
+``node_rsp_drop`` (+5.4 ps against the 20 ps margin of that repair). The cache's
+placement missed by 3.4 ps on ``u_bank1_data_lo`` address pins, the path that
+limits its routed setup (see the closing ECO's record).

@@ -14,34 +14,41 @@ hardened traversal slice `rtu_slice`, one hardened node cache `rtu_node_cache`
 
 **Status: not signed off.** The RTL is frozen at commit 067744b: from there on
 an RTL change needs a reason from a report, a review or a failing test, written
-in its commit. Seven such changes followed, each with its review row: the
+in its commit. Eight such changes followed, each with its review row: the
 slice's room count for tmax updates (C10, decided by a formal check),
 registers on the top's crossings to slices 2 and 3 (C11), per-group copies of
 the node cache's answer selects (C12), the top's gating of the partitions'
 scan chains with `scan_en` (C13), a register of its own for the cache's
 miss event output (C14), the node cache's hold of a filled line until the
 rays that its fill woke have read it (C15, a livelock of rays that share a
-cache place) and the order in which lines turned away from a held place are
-stored (C16, commit 7c0c855, a ray kept parked while other rays came). The RTL is complete at full size and passes its testbench. The
-slice's sign-off run with `--record` on the current RTL gives SIGNOFF PASS
-(28 checks, `runs/order_build.rst`). The node cache was laid out again on C16
-(the order build) and went through a timing ECO on its routed database; its
-sign-off run is open on one setup path and three slew misses
-(`runs/closing_eco.rst`). The top was laid out again on the current partitions
-to its global route, and its detailed route was stopped at 38 violations, so it
-has no routed database, sign-off run or flat timing on the current RTL. Figures
-come from the hold build (`runs/hold_build.rst`) unless a row names another
-one (`runs/closing_build.rst`, `runs/closure_rebuild.rst`,
-`runs/third_pass.rst`, `runs/third_pass_checks.rst`).
+cache place), the order in which lines turned away from a held place are
+stored (C16, commit 7c0c855, a ray kept parked while other rays came) and the
+end of a hold only on a reread that its slice has taken (C17, commit cb5d949,
+a ray kept parked while intake bursts held its slice's ray-record port). The
+RTL is complete at full size and passes its testbench. C17 adds a port to the
+slice and to the node cache, so every level is being laid out again from
+synthesis on it (the report build, `runs/report_build.rst`): the slice and the
+node cache to their global routes with no overflow and positive setup and
+hold, the top from their clock-tree views. No level has a routed database or a
+sign-off run on the current RTL yet. The sign-off runs of earlier builds
+(slice SIGNOFF PASS on the hold build, `runs/order_build.rst`; node cache
+SIGNOFF OPEN after its timing ECO, `runs/closing_eco.rst`) were made on RTL
+before C17 and stand as history. Figures come from the hold build
+(`runs/hold_build.rst`) unless a row names another one
+(`runs/report_build.rst`, `runs/closing_eco.rst`, `runs/closing_build.rst`,
+`runs/closure_rebuild.rst`, `runs/third_pass.rst`,
+`runs/third_pass_checks.rst`).
 
 Closed:
 
-- `rtu_slice`: SIGNOFF PASS with `--record` on the hold build's layout after
-  its second ECO, which moved the early port register `u_step.depth_error`
-  to a leaf near the mean (28 checks; setup +18.4 ps, hold +5.3 ps, port skew
-  31.3 ps at SS, power 59.4 mW, IR drop 0.74%, mutants 26 of 30 and 16 of 20
-  in control, lines 99.0% and branches 98.7%; run on commit ec57c49 with the
-  slice's pending row removed, which the record's commit lands).
+- A woken ray goes on with its line when its slice drops the reread answer
+  (C17): testbench run `dropped_reread` (intake bursts of 12 or 16 rays into
+  slice 3 after every fill of line B, line A of the same place asked for
+  again and again): ray R completed 127 to 152 cycles after its transfer
+  against a bound of 700 on commit cb5d949, and stayed parked in all four
+  phases on the RTL before it (`runs/report_build.rst`). The pipeline model
+  drops reread hits and checks that the resent request reads the line, and
+  its fault run with the old count-off stops (`make model`).
 - Every accepted ray completes when rays share cache places, for the fixed
   L1 latencies that stopped the frozen design (testbench runs `one_place`
   and `sixteen_places` at 2, 6, 12 and 16 cycles, with and without the late
@@ -70,8 +77,10 @@ Closed:
 - The slice's update queue cannot overflow behind the top's room path
   (`make formal-room`, proved by induction; the frozen headroom fails
   `make formal-room-faults`).
-- Both partitions are built to one mean register arrival at SS (slice 460.2 ps,
-  cache 463.9 ps at their clock-tree stage).
+- Both partitions are built to one mean register arrival at SS within the
+  22 ps step of a root buffer (report build: slice 477.2 ps, cache 461.9 ps at
+  their clock-tree stage), and the top balances each partition's clock pin to
+  its own figure.
 - The repair stage after routing and the ECO stages route every net afresh
   once anything was edited, and fail on any router marker (`make
   route-markers-faults` sees the count fail on two markers, a garbled and a
@@ -89,7 +98,18 @@ Closed:
 
 Open:
 
-- `rtu_node_cache`: laid out again on C16 (the order build, commit 7c0c855):
+- `rtu_slice`: laid out again on C17 to its global route (+6.5 ps setup,
+  +9.4 ps hold at FF, no overflow; `runs/report_build.rst`). Its last sign-off,
+  SIGNOFF PASS with `--record` (28 checks; setup +18.4 ps, hold +5.3 ps, port
+  skew 31.3 ps at SS, power 59.4 mW, IR drop 0.74%, mutants 26 of 30 and 16 of
+  20 in control), was made on the hold build's layout, RTL before C17
+  (commit ec57c49); detailed route, repair, ECO and sign-off on the current
+  RTL are open.
+- `rtu_node_cache`: laid out again on C17 to its global route (+6.6 ps setup,
+  +8.6 ps hold at FF, no overflow; `runs/report_build.rst`); its detailed
+  route, repair stage, timing ECO and sign-off on the current RTL are open. The
+  figures that follow are those of the order build, on RTL before C17. Laid
+  out on C16 (the order build, commit 7c0c855):
   clock tree +5.1 ps setup and +10.0 ps hold at FF, global route -7.8 ps (18
   endpoints) with no overflow, detailed route 0 violations, and after the
   repair stage -65.2 ps (2 endpoints by the committed constraints), hold +5.6
