@@ -43,6 +43,16 @@ phase (burst, start after B's fill, A, B)       RTL before C17 (commit 3fa328a) 
 16 rays, 1 cycle, A at 2, B at 8 cycles         not done (13 fills of B)          145 cycles (1 fill)
 ==============================================  ================================  ================================
 
+The bench takes a fill's cycle at the pins one edge earlier than the cycle by
+which the fault was first described (B filled at 48 after R's transfer, not 49),
+so a burst "from the fill" is the bench's offset of 1. On the RTL before C17 a
+sweep of bursts of 12 or 16 rays at offsets 0 to 6 with the three pairs of L1
+latencies failed at every offset from 1 to 6 and passed at 0, where R's reread is
+not dropped, and on commit cb5d949 the same sweep passed everywhere (R at 126 to
+153 cycles). The run cannot see a dropped answer at the pins, so a later change
+of intake or issue timing could move R's reread clear of the bursts and the run
+would pass without a drop. Its only guard is that at least one burst came.
+
 The run took 3.9 s. On commit cb5d949 the node cache's bench check passed its
 twelve runs (workload 96.4% of peak, 96.3% before), and ``one_place`` and
 ``held_place`` pass from the same bench.

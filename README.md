@@ -141,6 +141,12 @@ Open:
 - The design's twelve testbench runs took 44 s (slice), 49 s (node cache) and
   54 s (top) together in the CI trial of commit b036ee7 on a loaded machine,
   over the 40 s that keeps gatesim and mutants quick.
+- `dropped_reread` cannot see a dropped answer at the pins: a later change of
+  intake or issue timing could move ray R's reread clear of the bursts and the
+  run would pass without a drop (its only guard is that a burst came). A
+  traversal step dropped for a full leaf queue is not reported to the cache,
+  so a ray's progress under east back-pressure still rests on the order of
+  fills; no run covers that case (found by reading the RTL).
 - `held_place`'s stale phase holds one fill about 1,000 cycles, past the
   400 cycles within which the integration notes let the L1 answer a miss
   (found by reading the testbench; the new waiting-order phases check their
