@@ -68,6 +68,28 @@ A traversal step dropped for a full leaf queue is not reported (see the
 specification, Misses, fills and wakes), so a ray's progress under east
 back-pressure still rests on the order of fills. No run covers that case.
 
+Bench, coverage and mutants
+---------------------------
+
+The CI trial of commit 99382ce (fresh clone, empty HOME, 36 min 33 s beside the
+node cache's detailed route and the top's global route) passed every step. Its
+bench, coverage and mutant checks:
+
+==============  ==================  ==================  ==================
+level           lines / branches    mutants             in control
+==============  ==================  ==================  ==================
+rtu_slice       99.00% / 98.71%     26 of 30            16 of 20
+rtu_node_cache  100% / 100%         28 of 30 (+2 eq.)   20 of 20
+rtu_top         99.52% / 99.28%     28 of 30            16 of 20 (+1 eq.)
+==============  ==================  ==================  ==================
+
+The node cache's survivors are mutant 13 (``u_miss.send_mask[3]`` stuck at 0, as
+before) and mutant 25, new with C17: the term that takes bank 2's hit answers to
+slice 2 as reread hits (``rtu_cache_hold``, ``slice_hit``) stuck at 0, read from
+the mutated netlist. With it a reread of that pair counts off at once, as before
+C17. ``dropped_reread`` drops rereads only in slice 3 on a line of bank 0, so it
+cannot see this pair, and a run with dropped rereads in other pairs is open.
+
 Layout
 ------
 
