@@ -110,6 +110,28 @@ global route overflow       0                    0
 cells at global route       107,857              47,959
 ==========================  ===================  ===================  ===================
 
+The top was synthesized on the partitions' clock-tree views of this build. After
+its tree it read +5.0 ps setup and -15.2 ps hold at FF: the north miss registers
+``u_miss_merge/out_data[*]`` take ``miss_ready`` through one NOR2 of fanout 27
+and are clocked at 525.2 ps at FF against the input's reference of 458.7 ps.
+Its global route's repair session (four threads) read on the first route:
+
+==============================  ====================  ====================
+rtu_top, first global route     setup WNS (SS)        hold WNS (FF)
+==============================  ====================  ====================
+before repair                   -69.1 ps (306)        -15.1 ps (27)
+after repair                    +5.1 ps               -15.1 ps (276)
+==============================  ====================  ====================
+
+The hold repair took 80 minutes and never moved the worst endpoint
+(``u_miss_merge/out_data[8]``, -15.148 ps from its first iteration to its last).
+After the three repairs (design, setup, then hold) the hold miss covered 276
+endpoints (TNS -2,216 ps, against 27 and -214.9 ps before them); which of them
+spread it was not read.
+The fix belongs in the tree, which must clock these registers nearer the mean.
+The second session, which routes afresh, was still running when this record was
+written.
+
 The slice's worst endpoint after its global-route repair is the new output
 ``node_rsp_drop`` (+5.4 ps against the 20 ps margin of that repair). The cache's
 placement missed by 3.4 ps on ``u_bank1_data_lo`` address pins, the path that

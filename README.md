@@ -130,15 +130,18 @@ Open:
   the route of every net, so the path needs its driver nearer the SRAM before
   the last route. Its sign-off run with `--record` on the ECO database is OPEN on slack (setup -36.5 ps at SS on 1 of 18,738 endpoints) and electrical (slew up to 332.7 ps on 3 answer register inputs, other pins than before), both listed in `signoff/pending`, with 26 checks passing (hold +7.5 ps at FF, port skew 40.5 ps at SS, clock slew 30.2 ps at TT, routing, DRC, LVS, IR drop 0.84%, power 71.9 mW, lines and branches 100%, mutants 29 of 30 and 20 of 20 in control). The late change's ECO on it and hand-off views are
   open.
-- `rtu_top`: laid out again on the current partitions' clock-tree views: after
-  its tree +5.0 ps setup, -7.5 ps hold at FF (19 endpoints); at global route
-  -29.1 ps (47 endpoints, worst slice 0's `root_line[12]` from the register
-  block), -5.4 ps hold at FF (14 endpoints), 22 gcells over. The cache's new
-  view took the wake crossing off the failing list. The detailed route stood at
-  36 to 38 violations from its 19th pass to its 27th, most in the south-east
-  leaf lanes, and was stopped after 2 h 39 min, so the top has no routed
-  database on the current RTL; its sign-off figures are those of the third
-  pass (SIGNOFF FAIL).
+- `rtu_top`: laid out again on C17 from the report build's partition views
+  (`runs/report_build.rst`): placement +13.2 ps; after its tree +5.0 ps setup
+  and -15.2 ps hold at FF, on the north miss registers `u_miss_merge/out_data`
+  from `miss_ready`, which the tree clocks 66 ps after the mean at FF. Its global
+  route's repair session read -69.1 ps setup (306 endpoints) and -15.1 ps hold
+  at FF before repair, and +5.1 ps and -15.1 ps (276 endpoints) after it, the
+  hold repair taking 80 minutes without moving the worst endpoint. The second
+  session of the global route was still running when these figures were
+  committed. The top has no routed database, sign-off run or flat timing on the
+  current RTL. The closing ECO build (RTL before C17) had reached a detailed
+  route stopped at 38 violations, most in the south-east leaf lanes, and its
+  sign-off figures are those of the third pass (SIGNOFF FAIL).
 - The design's twelve testbench runs took 44 s (slice), 49 s (node cache) and
   54 s (top) together in the CI trial of commit b036ee7 on a loaded machine,
   over the 40 s that keeps gatesim and mutants quick.
