@@ -722,3 +722,33 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - 122 cells added, 318 resized
      - ``closing_eco.rst``
 
+   * - slice, report build (C17, commit cb5d949)
+     - rtu_slice
+     - global route
+     - +6.5
+     - 0.0
+     - +9.4 (FF)
+     - 0
+     - -
+     - 107,857 cells
+     - ``report_build.rst``
+   * - node cache, report build (C17, commit cb5d949)
+     - rtu_node_cache
+     - global route
+     - +6.6
+     - 0.0
+     - +8.6 (FF)
+     - 0
+     - -
+     - 47,959 cells
+     - ``report_build.rst``
+   * - top, report build (C17): partitions' clock-tree views of that build
+     - rtu_top
+     - first global route with its repair
+     - +5.1
+     - 0.0
+     - -15.1 (FF)
+     - -
+     - -
+     - 21,069 cells placed
+     - ``report_build.rst``
