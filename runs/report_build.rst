@@ -103,11 +103,12 @@ stage                       rtu_slice            rtu_node_cache       rtu_top
 ==========================  ===================  ===================  ===================
 placement, setup            -2.3 ps (3)          -3.4 ps (2)          +13.2 ps
 cells placed                90,650               44,584               21,069
-clock tree, setup / hold    +5.4 ps / +10.0 ps   +6.6 ps / +10.0 ps
-global route, setup         +6.5 ps              +6.6 ps
-global route, hold at FF    +9.4 ps              +8.6 ps
-global route overflow       0                    0
-cells at global route       107,857              47,959
+clock tree, setup / hold    +5.4 ps / +10.0 ps   +6.6 ps / +10.0 ps   +5.0 ps / -15.2 ps
+global route, setup         +6.5 ps              +6.6 ps              -80.3 ps (8)
+global route, hold at FF    +9.4 ps              +8.6 ps              -16.8 ps (270)
+global route overflow       0                    0                    15 gcells
+cells at global route       107,857              47,959               28,295
+detailed route              running              0 violations
 ==========================  ===================  ===================  ===================
 
 The top was synthesized on the partitions' clock-tree views of this build. After
@@ -129,8 +130,17 @@ After the three repairs (design, setup, then hold) the hold miss covered 276
 endpoints (TNS -2,216 ps, against 27 and -214.9 ps before them); which of them
 spread it was not read.
 The fix belongs in the tree, which must clock these registers nearer the mean.
-The second session, which routes afresh, was still running when this record was
-written.
+The second session routes afresh on the repaired netlist, leaving the overflow to
+the detailed router. It read setup -80.3 ps on 8 endpoints (TNS -241.3 ps, worst
+``g_slice[3].u_ray_stage/out_data[253]`` to the far ray relay of slice 3, the
+register that C11 put halfway on that crossing) and hold -16.8 ps at FF on 270
+endpoints (worst ``fill_data[336]`` into its north pin register), with 15 gcells
+over capacity and 28,295 cells. The whole stage took 2 h 36 min at four threads.
+
+The node cache's detailed route (eight threads) ended with 0 violations after
+3 h 15 min (peak 24.8 GB), beside the top's global route and the CI trial. Its
+extracted timing is read by the repair stage that follows, which has not run.
+The slice's detailed route was started after it.
 
 The slice's worst endpoint after its global-route repair is the new output
 ``node_rsp_drop`` (+5.4 ps against the 20 ps margin of that repair). The cache's

@@ -734,21 +734,21 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - ``report_build.rst``
    * - node cache, report build (C17, commit cb5d949)
      - rtu_node_cache
-     - global route
+     - global route; detailed route
      - +6.6
      - 0.0
      - +8.6 (FF)
      - 0
-     - -
+     - 0 violations (router)
      - 47,959 cells
      - ``report_build.rst``
    * - top, report build (C17): partitions' clock-tree views of that build
      - rtu_top
-     - first global route with its repair
-     - +5.1
-     - 0.0
-     - -15.1 (FF)
+     - global route (second session)
+     - -80.3
+     - -241.3
+     - -16.8 (FF)
+     - 15 gcells
      - -
-     - -
-     - 21,069 cells placed
+     - 28,295 cells
      - ``report_build.rst``

@@ -100,15 +100,17 @@ Closed:
 Open:
 
 - `rtu_slice`: laid out again on C17 to its global route (+6.5 ps setup,
-  +9.4 ps hold at FF, no overflow; `runs/report_build.rst`). Its last sign-off,
+  +9.4 ps hold at FF, no overflow; `runs/report_build.rst`), its detailed
+  route started after the node cache's. Its last sign-off,
   SIGNOFF PASS with `--record` (28 checks; setup +18.4 ps, hold +5.3 ps, port
   skew 31.3 ps at SS, power 59.4 mW, IR drop 0.74%, mutants 26 of 30 and 16 of
   20 in control), was made on the hold build's layout, RTL before C17
   (commit ec57c49); detailed route, repair, ECO and sign-off on the current
   RTL are open.
-- `rtu_node_cache`: laid out again on C17 to its global route (+6.6 ps setup,
-  +8.6 ps hold at FF, no overflow; `runs/report_build.rst`); its detailed
-  route, repair stage, timing ECO and sign-off on the current RTL are open. The
+- `rtu_node_cache`: laid out again on C17: global route +6.6 ps setup, +8.6
+  ps hold at FF, no overflow, detailed route 0 violations
+  (`runs/report_build.rst`); its repair stage, timing ECO and sign-off on the
+  current RTL are open. The
   figures that follow are those of the order build, on RTL before C17. Laid
   out on C16 (the order build, commit 7c0c855):
   clock tree +5.1 ps setup and +10.0 ps hold at FF, global route -7.8 ps (18
@@ -137,8 +139,9 @@ Open:
   route's repair session read -69.1 ps setup (306 endpoints) and -15.1 ps hold
   at FF before repair, and +5.1 ps and -15.1 ps (276 endpoints) after it, the
   hold repair taking 80 minutes without moving the worst endpoint. The second
-  session of the global route was still running when these figures were
-  committed. The top has no routed database, sign-off run or flat timing on the
+  session, which routes afresh, read -80.3 ps setup (8 endpoints, slice 3's
+  far ray relay), -16.8 ps hold at FF (270 endpoints, the north fill pin
+  registers) and 15 gcells over. The top has no routed database, sign-off run or flat timing on the
   current RTL. The closing ECO build (RTL before C17) had reached a detailed
   route stopped at 38 violations, most in the south-east leaf lanes, and its
   sign-off figures are those of the third pass (SIGNOFF FAIL).
@@ -178,12 +181,12 @@ commits, and `runs/` has their records.
 | target | required | measured | run |
 |---|---|---|---|
 | clock, setup at SS with 5% OCV and 30 ps, placed | WNS >= -50 ps (trial), >= 0 at sign-off | slice -5.1 ps, node cache -10.2 ps (placements of routing run 1, commit 1d9b7c7); top -7.5 ps (placement 11, commit a4864b7) | `runs/routing.rst`, `runs/placement.rst` |
-| clock after the tree and global route | WNS >= 0, hold >= 0 | closing ECO build: top after its tree +5.0 ps, -7.5 ps hold at FF (19 endpoints), at global route -29.1 ps (47 endpoints), -5.4 ps hold at FF (14 endpoints). Order build (C16): node cache after its tree +5.1 ps, +10.0 ps hold (FF), at global route -7.8 ps (18 endpoints), +10.0 ps hold. Hold build: slice after its tree +15.4 ps setup, +10.0 ps hold (FF), at global route +2.3 ps, +9.8 ps hold; node cache after its tree +5.2 ps, +10.0 ps hold, at global route -15.6 ps (2 endpoints, `scan_out[3]` and `rsp_valid[3]` against the 720 ps output delay), +9.4 ps hold; top after its tree -2.2 ps, -12.4 ps hold at FF (25 endpoints), at global route -84.7 ps (147 endpoints), -13.4 ps hold at FF (157 endpoints). Closing build: top at global route -29.5 ps (45 endpoints), -45.4 ps hold at FF (330 endpoints) | `runs/closing_eco.rst`, `runs/order_build.rst`, `runs/hold_build.rst`, `runs/closing_build.rst` |
-| routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | closing ECO: node cache after its timing ECO 0 markers, -36.5 ps setup (1 endpoint by the committed constraints), +7.5 ps hold at FF, 3 slew misses; the top's detailed route stopped at 38 violations. Order build (C16): node cache 0 router violations, -39.5 ps setup (72 endpoints), +4.1 ps hold at FF, 26 slew misses, and after its repair stage 0 markers, -65.2 ps (14 endpoints), +5.6 ps hold at FF, 3 slew misses. Hold build: slice 0 router violations, +21.0 ps setup, -1.7 ps hold at FF (1 endpoint), 74 slew misses, and after its repair stage 0 markers, +19.7 ps setup, +5.4 ps hold at FF, no slew miss, and after its ECO +18.9 ps, +5.0 ps at FF; node cache 0 router violations, -40.0 ps setup (61 endpoints), +1.4 ps hold at FF, 28 slew misses before its repair stage; top not routed. Closing build (RTL before C15): node cache 0 router violations, before its repair stage -36.6 ps setup, -11.1 ps hold (FF), 34 slew misses (the repair stage's extraction); slice and top not routed. Closure rebuild: slice +24.9 ps setup, -0.6 ps hold (SS), -5.5 ps hold (FF, 2 endpoints), 0 markers after six passes; node cache -130.3 ps setup, -4.3 ps hold (FF), 2 markers; top not routed on this build. Closure pass: slice +2.6 ps and +0.3 ps at its sign-off. Third pass: node cache -178.8 ps, 3,515 markers; top -313.2 ps, 296 markers | `runs/closing_eco.rst`, `runs/hold_build.rst`, `runs/closing_build.rst`, `runs/closure_rebuild.rst`, `runs/closure.rst`, `runs/third_pass.rst` |
+| clock after the tree and global route | WNS >= 0, hold >= 0 | report build (C17): slice after its tree +5.4 ps, +10.0 ps hold (FF), at global route +6.5 ps, +9.4 ps hold; node cache after its tree +6.6 ps, +10.0 ps hold, at global route +6.6 ps, +8.6 ps hold; top after its tree +5.0 ps, -15.2 ps hold at FF, at global route -80.3 ps (8 endpoints), -16.8 ps hold at FF (270 endpoints), 15 gcells over. Closing ECO build: top after its tree +5.0 ps, -7.5 ps hold at FF (19 endpoints), at global route -29.1 ps (47 endpoints), -5.4 ps hold at FF (14 endpoints). Order build (C16): node cache after its tree +5.1 ps, +10.0 ps hold (FF), at global route -7.8 ps (18 endpoints), +10.0 ps hold. Hold build: slice after its tree +15.4 ps setup, +10.0 ps hold (FF), at global route +2.3 ps, +9.8 ps hold; node cache after its tree +5.2 ps, +10.0 ps hold, at global route -15.6 ps (2 endpoints, `scan_out[3]` and `rsp_valid[3]` against the 720 ps output delay), +9.4 ps hold; top after its tree -2.2 ps, -12.4 ps hold at FF (25 endpoints), at global route -84.7 ps (147 endpoints), -13.4 ps hold at FF (157 endpoints). Closing build: top at global route -29.5 ps (45 endpoints), -45.4 ps hold at FF (330 endpoints) | `runs/report_build.rst`, `runs/closing_eco.rst`, `runs/order_build.rst`, `runs/hold_build.rst`, `runs/closing_build.rst` |
+| routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | report build (C17): node cache detailed route 0 violations (extraction not yet read), slice routing. closing ECO: node cache after its timing ECO 0 markers, -36.5 ps setup (1 endpoint by the committed constraints), +7.5 ps hold at FF, 3 slew misses; the top's detailed route stopped at 38 violations. Order build (C16): node cache 0 router violations, -39.5 ps setup (72 endpoints), +4.1 ps hold at FF, 26 slew misses, and after its repair stage 0 markers, -65.2 ps (14 endpoints), +5.6 ps hold at FF, 3 slew misses. Hold build: slice 0 router violations, +21.0 ps setup, -1.7 ps hold at FF (1 endpoint), 74 slew misses, and after its repair stage 0 markers, +19.7 ps setup, +5.4 ps hold at FF, no slew miss, and after its ECO +18.9 ps, +5.0 ps at FF; node cache 0 router violations, -40.0 ps setup (61 endpoints), +1.4 ps hold at FF, 28 slew misses before its repair stage; top not routed. Closing build (RTL before C15): node cache 0 router violations, before its repair stage -36.6 ps setup, -11.1 ps hold (FF), 34 slew misses (the repair stage's extraction); slice and top not routed. Closure rebuild: slice +24.9 ps setup, -0.6 ps hold (SS), -5.5 ps hold (FF, 2 endpoints), 0 markers after six passes; node cache -130.3 ps setup, -4.3 ps hold (FF), 2 markers; top not routed on this build. Closure pass: slice +2.6 ps and +0.3 ps at its sign-off. Third pass: node cache -178.8 ps, 3,515 markers; top -313.2 ps, 296 markers | `runs/closing_eco.rst`, `runs/hold_build.rst`, `runs/closing_build.rst`, `runs/closure_rebuild.rst`, `runs/closure.rst`, `runs/third_pass.rst` |
 | bank-select margin (R12) | >= 120 ps | 170.6 ps worst (request line 3), fill 267.2 ps, cache placement of the rebuild (the flow's margin covers line bits 0 to 3) | flow report `place_report.txt`, `runs/closure_rebuild.rst` |
 | sustained all-hit workload | >= 75% of peak | 96.3% of a peak of 2 visits/cycle (`BOX_LANES` = 2) with the hold (C15), as before it; re-requested steps count as visits | testbench run `workload` in the node cache's bench check of the hold build (commit aa65543) |
 | ray to ray record / slice to east pins / hit to box tester | <= 5 / 4 / 7 cycles | 4 to slices 0 and 1, 5 to slices 2 and 3 / 3 (4 with contention) / 6 (7 after a wait), by register count; the testbench measures pin to pin only, one cycle more to slices 2 and 3 | design; testbench run `latency` |
-| cells per slice / node cache / top (estimates; the slice's limit 170,000 at two lanes) | about 85,000 / 19,000 / 10,000 | hold build: slice 90,762 placed, 107,565 at global route; cache 43,247 placed (the hold's slot records and counts added about 1,100 flops); top 28,303 at global route. Earlier: slice 84,580 synthesized without buffers and ties (sign-off size check, closure pass), 107,891 routed; cache 28,027 synthesized, 34,749 placed (closure pass); top 26,099 at global route (closure pass) | sign-off size check, flow reports |
+| cells per slice / node cache / top (estimates; the slice's limit 170,000 at two lanes) | about 85,000 / 19,000 / 10,000 | report build (C17): slice 90,650 placed, 107,857 at global route; cache 44,584 placed, 47,959 at global route; top 28,295 at global route. Hold build: slice 90,762 placed, 107,565 at global route; cache 43,247 placed (the hold's slot records and counts added about 1,100 flops); top 28,303 at global route. Earlier: slice 84,580 synthesized without buffers and ties (sign-off size check, closure pass), 107,891 routed; cache 28,027 synthesized, 34,749 placed (closure pass); top 26,099 at global route (closure pass) | sign-off size check, flow reports |
 | die area (goal) | slice <= 31,100, cache <= 38,500, top <= 221,000 um2 | 31,085 / 38,401 / 220,843 um2 | sign-off run of the slice (closure pass); outlines in `flow/common.mk` |
 | utilization at floorplan | slice 52%, cache 46% | slice 51.3%, cache 46.4% at 120.96 um (a trial at 128.256 um read 43.7% and was reverted) | `make check-targets` (floorplan check) |
 | outline | 1.6 : 1, channels <= 12 um | 594.432 x 371.52 um (1.6000), strips 35.04 / 19.008 / 21.312 um (south, north, west and east); channels 11.904 and 11.880 um beside the cache, 12.000 um between slices | `make check-targets` on the placements of this pass |
