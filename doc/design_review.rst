@@ -292,15 +292,19 @@ C16  A ray whose line always meets a hold of its   high      A line whose fill i
      cycles).                                                wait.                                             with the order off stops. Not reviewed again.
 
 C17  A woken ray whose reread its slice drops can  high      The slice reports each answer that its port       Testbench run dropped_reread (bursts of 12 or 16
-     stay parked while rays keep coming. The hold            drops on node_rsp_drop (its resend register),     rays into slice 3 after each fill of B, four
-     of a place ended on the reread answer even              and the cache keeps a reread hit in a three-      phases): ray R completed 127 to 152 cycles after
-     when the slice's port dropped it (intake                stage delay until the report is registered. A     its transfer against a bound of 700 on commit
-     writes at the answer's edge and the next),              taken reread clears its record and counts off     cb5d949, with and without the late change, and
-     so the ray asked again after the hold had               its entry, a dropped one keeps both, so the       stayed parked in every phase on the RTL before
-     ended and met the next fill of another line             resent request is a reread again and hits the     it. Cache bench: the twelve runs, one_place and
-     of its place (bursts of 12 rays into slice 3            held line. Hit path, latencies and bank           held_place pass (workload 96.4%). make model:
-     after each fill of B: B filled 261 times in             selection do not change.                          the pipeline model drops reread hits, and its
-     15,000 cycles, ray R never completed).                                                                    fault run with the old count-off stops. Not
+     stay parked while rays keep coming. The hold            drops on node_rsp_drop (its resend register),     rays after each fill of B, with ray R in every
+     of a place ended on the reread answer even              and the cache keeps a reread hit in a three-      slice and line B in every bank, sixteen pairs):
+     when the slice's port dropped it (intake                stage delay until the report is registered. A     R completed 152 to 196 cycles after its transfer
+     writes at the answer's edge and the next),              taken reread clears its record and counts off     against a bound of 700 on commit cb5d949 (152 to
+     so the ray asked again after the hold had               its entry, a dropped one keeps both, so the       203 with the late change), and stayed parked in
+     ended and met the next fill of another line             resent request is a reread again and hits the     every pair on the RTL before it, with and
+     of its place (bursts of 12 rays into slice 3            held line. Hit path, latencies and bank           without the late change. A copy with the hold's
+     after each fill of B: B filled 261 times in             selection do not change.                          reread-hit term cut for one bank and slice fails
+     15,000 cycles, ray R never completed).                                                                    in that pair alone, for each of the sixteen.
+                                                                                                               Cache bench: the twelve runs, one_place and
+                                                                                                               held_place pass (workload 96.4%). make model:
+                                                                                                               the pipeline model drops reread hits, and its
+                                                                                                               fault run with the old count-off stops. Not
                                                                                                                reviewed again.
 
 ===  ============================================  ========  ================================================  ================================================

@@ -1142,8 +1142,8 @@ The testbench's misses_invalidate, intake_burst, reset_core, held_place and
 dropped_reread runs drive these races at full size (an invalidate or a core reset
 between a miss and its fill, intake into a slice while its answers stream, a line's
 fills landing in holds of other lines of its place, a woken ray's reread dropped
-while intake writes hold its slice's port), but do not replay the traces edge by
-edge.
+while intake writes hold its slice's port, in every slice and bank), but do not
+replay the traces edge by edge.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,4 +1,4 @@
-"""Write the dropped_reread case in tests/cases/ from the model: two lines of one place under a root, beside a deep subtree."""
+"""Write the dropped_reread case in tests/cases/ from the model: four pairs of lines, each pair in a place of its own, under a root beside a deep subtree."""
 
 import os
 import sys
@@ -13,12 +13,17 @@ from gen_cases import case_entries
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 NAME = "dropped_reread"
 
-# Line addresses, not counted from the node base. A and B share place 0x00, and no
-# other line has bits [7:0] equal to 0x00.
+# Line addresses, not counted from the node base. Pair k (lines A and B) sits in
+# place 0x04 + k, and no other line has those bits [7:0]. The places differ in bits
+# [1:0], so the pairs take the four banks before the late change, and since bits
+# [3:2] are 01 they take four banks after it too (1, 0, 3 and 2).
+PAIRS = 4
 ROOT_LINE = 0x2F011
+GROUP_A = 0x2F012
+GROUP_B = 0x2F013
 LINE_S = 0x40020
-LINE_A = 0x30000
-LINE_B = 0x31000
+LINES_A = [0x30004 + pair for pair in range(PAIRS)]
+LINES_B = [0x31004 + pair for pair in range(PAIRS)]
 INNER = {0x40021: range(0x40022, 0x40026), 0x40026: range(0x40027, 0x4002B),
          0x4002B: range(0x4002C, 0x40030), 0x40030: range(0x40031, 0x40034)}
 
@@ -27,15 +32,25 @@ def box(x_low, x_high, y_low, y_high, z_low, z_high):
     return ([Fraction(x_low), Fraction(y_low), Fraction(z_low)], [Fraction(x_high), Fraction(y_high), Fraction(z_high)])
 
 
+# Pair k takes the quarter k / 4 to (k + 1) / 4 in z, and the two halves of B in
+# that quarter split it again.
+QUARTER = Fraction(1, PAIRS)
 BOX_ROOT = box(0, 8, 0, 1, 0, 1)
 BOX_S = box(0, 1, 0, Fraction(2, 5), 0, 1)
-BOX_A = box(0, 1, Fraction(1, 2), 1, 0, 1)
-BOX_B = box(2, 3, 0, 1, 0, 1)
+BOX_GROUP_A = box(0, 1, Fraction(1, 2), 1, 0, 1)
+BOX_GROUP_B = box(2, 3, 0, 1, 0, 1)
 BOX_LEAF = box(6, 7, 0, 1, 0, 1)
-HALVES_B = [box(2, 3, 0, 1, 0, Fraction(1, 2)), box(2, 3, 0, 1, Fraction(1, 2), 1)]
+BOXES_A = [box(0, 1, Fraction(1, 2), 1, pair * QUARTER, (pair + 1) * QUARTER) for pair in range(PAIRS)]
+BOXES_B = [box(2, 3, 0, 1, pair * QUARTER, (pair + 1) * QUARTER) for pair in range(PAIRS)]
+HALVES_B = [[box(2, 3, 0, 1, pair * QUARTER, (pair + Fraction(1, 2)) * QUARTER),
+             box(2, 3, 0, 1, (pair + Fraction(1, 2)) * QUARTER, (pair + 1) * QUARTER)] for pair in range(PAIRS)]
 
-# Q, a filler, R and a burst ray, all along +y
-RAYS = [("Q", 0.5, 0.5), ("filler", 6.5, 0.5), ("R", 2.5, 0.25), ("burst", 10.0, 0.5)]
+# Q0 to Q3, a filler, R0 to R3 and a burst ray, all along +y. Qk and Rk pass the
+# middle of quarter k, and Rk the middle of the first half of Bk.
+RAYS = ([(f"Q{pair}", 0.5, float((pair + Fraction(1, 2)) * QUARTER)) for pair in range(PAIRS)]
+        + [("filler", 6.5, 0.5)]
+        + [(f"R{pair}", 2.5, float((pair + Fraction(1, 4)) * QUARTER)) for pair in range(PAIRS)]
+        + [("burst", 10.0, 0.5)])
 INVERSE = (1000.0, 1.0, 1000.0)
 
 
@@ -75,12 +90,22 @@ def build_tree():
     by_line[LINE_S] = make_node(inner)
     below_s = list(leaves)
 
-    by_line[LINE_A] = make_node([leaf(BOX_A) for _ in range(4)])
-    by_line[LINE_B] = make_node([leaf(half) for half in HALVES_B])
+    # the pairs, A below one group node and B below the other
+    leaves_a = []
+    first_b = []
+    for pair in range(PAIRS):
+        start = len(leaves)
+        by_line[LINES_A[pair]] = make_node([leaf(BOXES_A[pair]) for _ in range(4)])
+        leaves_a.append(leaves[start:])
+    for pair in range(PAIRS):
+        first_b.append(model.LEAF_BASE + 16 * len(leaves))
+        by_line[LINES_B[pair]] = make_node([leaf(half) for half in HALVES_B[pair]])
+    by_line[GROUP_A] = make_node([(model.CHILD_INTERIOR, BOXES_A[pair], LINES_A[pair] << 6) for pair in range(PAIRS)])
+    by_line[GROUP_B] = make_node([(model.CHILD_INTERIOR, BOXES_B[pair], LINES_B[pair] << 6) for pair in range(PAIRS)])
     root_leaf = leaf(BOX_LEAF)
     by_line[ROOT_LINE] = make_node([(model.CHILD_INTERIOR, BOX_S, LINE_S << 6),
-                                    (model.CHILD_INTERIOR, BOX_A, LINE_A << 6),
-                                    (model.CHILD_INTERIOR, BOX_B, LINE_B << 6), root_leaf], BOX_ROOT)
+                                    (model.CHILD_INTERIOR, BOX_GROUP_A, GROUP_A << 6),
+                                    (model.CHILD_INTERIOR, BOX_GROUP_B, GROUP_B << 6), root_leaf], BOX_ROOT)
 
     tree = scenes.Tree()
     tree.by_line = by_line
@@ -88,7 +113,7 @@ def build_tree():
     tree.node_count = len(tree.nodes)
     tree.root_address = ROOT_LINE << 6
     tree.leaf_addresses = leaves
-    return tree, below_s, leaves[len(below_s):len(below_s) + 4], leaves[len(below_s) + 4], root_leaf[2]
+    return tree, below_s, leaves_a, first_b, root_leaf[2]
 
 
 def main():
@@ -98,21 +123,32 @@ def main():
     analysis = scenes.analyze(scene)
     problems = analysis.problems()
 
-    # Q takes every leaf below S and then those of A, the others one leaf or none
-    expected = {"Q": None, "filler": [root_leaf], "R": [first_b], "burst": []}
+    # Qk takes every leaf below S and then those of Ak, the others one leaf or none
+    expected = {"filler": [root_leaf], "burst": []}
+    expected.update({f"R{pair}": [first_b[pair]] for pair in range(PAIRS)})
+    lines_expected = {f"R{pair}": {ROOT_LINE, GROUP_B, LINES_B[pair]} for pair in range(PAIRS)}
+    pair_lines = set(LINES_A + LINES_B)
     for (name, _, _), record in zip(RAYS, analysis.records):
         requests = [address for address, _ in record.open_trace.requests]
-        if name == "Q":
-            if sorted(requests[:len(below_s)]) != below_s or requests[len(below_s):] != leaves_a:
-                problems.append(f"ray Q requests {len(requests)} leaves, not the {len(below_s)} below S and then A's four")
+        lines_read = {line for line, _ in record.open_trace.path}
+        if name.startswith("Q"):
+            pair = int(name[1:])
+            if sorted(requests[:len(below_s)]) != below_s or requests[len(below_s):] != leaves_a[pair]:
+                problems.append(f"ray {name} requests {len(requests)} leaves, not the {len(below_s)} below S and then "
+                                f"the four of A{pair}")
+            if lines_read & pair_lines != {LINES_A[pair]}:
+                problems.append(f"ray {name} reads {sorted(hex(line) for line in lines_read & pair_lines)} of the pairs, "
+                                f"not A{pair} alone")
         elif requests != expected[name]:
             problems.append(f"ray {name} requests {[hex(address) for address in requests]}, "
                             f"expected {[hex(address) for address in expected[name]]}")
-    lines_read = {name: {line for line, _ in record.open_trace.path} for (name, _, _), record in zip(RAYS, analysis.records)}
-    if LINE_B in lines_read["Q"] or LINE_A not in lines_read["Q"] or lines_read["R"] != {ROOT_LINE, LINE_B}:
-        problems.append("rays Q and R do not read A and B as the case needs")
-    if sorted(line for line in tree.by_line if line % 256 == 0) != [LINE_A, LINE_B]:
-        problems.append("lines other than A and B in place 0x00")
+        if name in lines_expected and lines_read != lines_expected[name]:
+            problems.append(f"ray {name} reads {sorted(hex(line) for line in lines_read)}, not the root, B's group and B")
+    for pair in range(PAIRS):
+        place = LINES_A[pair] % 256
+        if LINES_B[pair] % 256 != place or sorted(line for line in tree.by_line if line % 256 == place) != [
+                LINES_A[pair], LINES_B[pair]]:
+            problems.append(f"place 0x{place:02x} does not hold A{pair} and B{pair} alone")
     if problems:
         for problem in problems:
             print(f"{NAME}: {problem}", file=sys.stderr)
@@ -131,7 +167,7 @@ def main():
     write_hex(os.path.join(folder, "lines.hex"), f"{NAME} case, line address of each node in nodes.hex", lines, 8)
     write_hex(os.path.join(folder, "nodes.hex"), f"{NAME} case, nodes in the order of lines.hex",
               [tree.by_line[line].encode() for line in lines], 128)
-    write_hex(os.path.join(folder, "rays.hex"), f"{NAME} case, ray words (Q, filler, R, burst)",
+    write_hex(os.path.join(folder, "rays.hex"), f"{NAME} case, ray words ({', '.join(name for name, _, _ in RAYS)})",
               [ray.encode() for ray in rays], 64)
     write_hex(os.path.join(folder, "rayleaf.hex"), f"{NAME} case, first leaf entry and count per ray",
               index_words, 8)

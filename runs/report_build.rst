@@ -90,6 +90,88 @@ the mutated netlist. With it a reread of that pair counts off at once, as before
 C17. ``dropped_reread`` drops rereads only in slice 3 on a line of bank 0, so it
 cannot see this pair, and a run with dropped rereads in other pairs is open.
 
+Dropped rereads in every slice and bank
+---------------------------------------
+
+The hold has a reread-hit term for every pair of bank and slice, so a mutant like 25
+can fall on any of the sixteen pairs, and ``dropped_reread`` now drops a reread in
+each of them. The case, still written by ``model/reread_case.py``, holds four pairs
+of lines A and B. Pair k sits in place 0x04 + k (lines 0x30004 + k and 0x31004 + k),
+so the pairs lie in banks 0 to 3, and since bits [3:2] of these places are 01, the
+late change puts them in banks 1, 0, 3 and 2. Two group nodes under the root lead to
+the four A lines and the four B lines, and each pair has rays Qk and Rk of its own.
+
+The run sets up each slice in turn. After a core reset the intake deals the first
+256 rays to slices 0 to 3 in turn, and the rays of the other three slices (Q0 to Q3
+and 188 fillers) have their leaf answers withheld. R0 to R3 then go into the slice
+under test one after another, each with bursts at the fills of its own line B until
+it completes. Each of the four timing variants comes once in every slice and once in
+every bank. Intake writes reach slices 0 and 1 a cycle sooner than slices 2 and 3,
+so the bursts there start a cycle later. In a first build without that shift, the
+four pairs of slices 0 and 1 with bursts one cycle after the fill passed on the RTL
+before C17, so their rereads were not dropped.
+
+The bound of 700 cycles stands. R's first miss of B now comes after its visits of
+the root and of B's group node, 65 to 67 cycles after its transfer, or 84 and 85 for
+R0, whose group node misses once per setup. Since nothing may evict B before R has
+read it, a pair also fails when B is filled more than three times before R
+completes, the count that the bound's derivation allows. On commit cb5d949 B was
+filled once in every pair.
+
+Every run here has seed 1, on benches built by the node cache's bench check, and the
+late change is ``eco/bank_select.patch`` applied to a copy. C17 columns give R's
+cycles from its transfer to its completion. On the RTL before C17 (rtl/ of commit
+3fa328a) R was not done within 700 cycles in any pair, with the fills of B given,
+and it completed 43 to 107 cycles after the bursts stopped.
+
+=====  =====  ==========  ==================  ===  =========  ==========  ============
+slice  place  bank, late  burst, start, A, B  C17  C17, late  before C17  before, late
+=====  =====  ==========  ==================  ===  =========  ==========  ============
+0      0x04   0, 1        16, 6, 1, 13        196  203        11 fills    10 fills
+0      0x05   1, 0        12, 5, 2, 8         162  160        14 fills    15 fills
+0      0x06   2, 3        12, 2, 1, 3         152  152        18 fills    18 fills
+0      0x07   3, 2        16, 2, 2, 8         168  168        13 fills    12 fills
+1      0x04   0, 1        16, 2, 2, 8         187  194        13 fills    12 fills
+1      0x05   1, 0        12, 2, 1, 3         159  152        16 fills    18 fills
+1      0x06   2, 3        12, 5, 2, 8         160  160        15 fills    15 fills
+1      0x07   3, 2        16, 6, 1, 13        184  177        11 fills    11 fills
+2      0x04   0, 1        12, 1, 1, 3         172  179        17 fills    15 fills
+2      0x05   1, 0        16, 1, 2, 8         176  169        12 fills    13 fills
+2      0x06   2, 3        16, 5, 1, 13        180  180        11 fills    11 fills
+2      0x07   3, 2        12, 4, 2, 8         161  161        15 fills    15 fills
+3      0x04   0, 1        12, 4, 2, 8         180  183        15 fills    14 fills
+3      0x05   1, 0        16, 5, 1, 13        187  178        11 fills    11 fills
+3      0x06   2, 3        16, 1, 2, 8         176  176        12 fills    13 fills
+3      0x07   3, 2        12, 1, 1, 3         153  155        18 fills    18 fills
+=====  =====  ==========  ==================  ===  =========  ==========  ============
+
+To see the mutant caught, we cut the term by hand in copies of the current RTL. With
+bank 2's answers to slice 2 left out (``& !(b == 2 && s == 2)`` added to the term),
+the run fails in one pair, slice 2 with place 0x06, where R was not done within 700
+cycles and B was filled 11 times. The other fifteen pairs pass. A second copy took
+the cut pair and the bank function from plusargs, so that one build served all 32
+cases, and each of the sixteen cuts failed in its own pair alone, with and without
+the late change. Two of them, bank 0 to slice 2 and bank 3 to slice 3 before the
+late change, fail only on the count of fills (4 and 6 fills, R done at 301 and 382
+cycles). They passed before that check was added. The same copy with the withheld
+slices moved by one fails the setup check in every slice and the lane check in
+slices 1 and 3. The mutant check itself has not been run again.
+
+The run now takes 17,550 cycles against 14,930 for the four phases before, and 2.6
+to 5.0 s against 3.0 to 3.7 s on the same loaded machine. On the same bench the node
+cache's bench check passes its twelve runs (workload 96.4%), and ``one_place``,
+``sixteen_places``, ``held_place`` and ``bank_conflicts`` pass, with and without the
+late change.
+
+With the late change the bench check fails ``misses_invalidate``::
+
+    BENCH FAIL: line 0x1000029, filled after an invalidate, was used without a new miss (cycle 20801, misses_invalidate)
+
+The testbench of commit c6fcf3e fails the same way on that copy, and the RTL before
+C17 with the late change passes it, so the failure comes with C17 and the late
+change together. It has not been diagnosed. ``dropped_reread`` still cannot see a
+drop at the pins.
+
 Layout
 ------
 

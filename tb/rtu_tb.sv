@@ -3451,60 +3451,66 @@ module rtu_tb;
     order_stale_phase();
   endtask
 
-  // Dropped reread: lines A and B of the dropped_reread case share place 0x00 under the root.
-  // Ray Q reads every leaf below S and then asks for A again and again, because its leaf
-  // answers are withheld and its step on A would pass 63 unanswered requests. Q and 191
-  // fillers, whose answers are withheld as well, take every slot of slices 0 to 2, so ray R,
-  // which needs B, and every later ray go to slice 3. At each fill of B the bench offers a
-  // burst of rays that miss the root box, one per edge, and their intake writes take slice 3's
-  // ray-record port when R's reread of B comes back. The slice drops that answer and R asks
-  // again. If B's hold ended with the dropped answer, the next fill of A evicts B first, R
-  // misses again, and with fixed L1 latencies the same order comes back at every fill of B.
+  // Dropped reread: the dropped_reread case has four pairs of lines A and B, pair k in place
+  // 0x04 + k, so its lines lie in bank k before the late change and in bank k XOR 1 after it.
+  // Ray Qk reads every leaf below S and then asks for Ak again and again, because its leaf
+  // answers are withheld and its step on Ak would pass 63 unanswered requests. The four Q rays
+  // and 188 fillers, whose answers are withheld as well, take every slot of the three slices
+  // other than the one under test, so ray Rk, which needs Bk, and every later ray go to that
+  // slice. At each fill of Bk the bench offers a burst of rays that miss the root box, one per
+  // edge, and their intake writes take the slice's ray-record port when Rk's reread of Bk comes
+  // back. The slice drops that answer and Rk asks again. If Bk's hold ended with the dropped
+  // answer, the next fill of Ak evicts Bk first, Rk misses again, and with fixed L1 latencies
+  // the same order comes back at every fill of Bk. Each slice is set up once, and R0 to R3 then
+  // go one after the other, so that the run drops rereads in all sixteen pairs of slice and
+  // bank.
   //
-  // R's miss of B follows its root visit, within 100 cycles of its transfer. With the L1 at
-  // most 13 cycles for B, one round of B's miss, fill and resent miss fits in 40 cycles. B's
-  // fill is turned away at most for the hold of A that it meets first and for A waiting ahead
-  // of it, so B is stored by its third fill, 120 cycles on. The stored fill wakes R, which must
-  // read B at the next request that its slice takes. A burst holds the port for at most 16
-  // edges, and a dropped answer is asked for again within one 26-cycle loop, so R reads B
-  // within 60 cycles of the fill. Its leaf request, the triangle unit's 4 cycles and the
-  // update to the completion add 60 more, which makes 340 cycles. Ray R must complete within
-  // DROPPED_BOUND cycles of its transfer, about twice that. Bursts stay armed until
-  // DROPPED_FLOW, past the bound, although once R has read B nothing asks for B again and
-  // they stop by themselves. Then the withheld answers go out and every ray must complete.
+  // Rk's miss of Bk follows its visits of the root and of B's group node (a miss for R0 only),
+  // within 100 cycles of its transfer. With the L1 at most 13 cycles for Bk, one round of Bk's miss,
+  // fill and resent miss fits in 40 cycles. Bk's fill is turned away at most for the hold of Ak that
+  // it meets first and for Ak waiting ahead of it, so Bk is stored by its third fill, 120 cycles on.
+  // Nothing evicts Bk before Rk has read it, so Bk is filled at most DROPPED_FILLS times. The stored
+  // fill wakes Rk, which must read Bk at the next request that its slice takes. A burst holds the
+  // port for at most 16 edges, and a dropped answer is asked for again within one 26-cycle loop, so
+  // Rk reads Bk within 60 cycles of the fill. Its leaf request, the triangle unit's 4 cycles and the
+  // update to the completion add 60 more, which makes 340 cycles. Ray Rk must complete within
+  // DROPPED_BOUND cycles of its transfer, about twice that, while bursts stay armed. Once Rk has
+  // read Bk nothing asks for Bk again, so the bursts end with its completion, or at DROPPED_FLOW
+  // when it is late. After the four pairs the withheld answers go out and every ray must complete.
   localparam int DROPPED_SETTLE = 1500;
   localparam int DROPPED_BOUND = 700;
   localparam int DROPPED_FLOW = DROPPED_BOUND + 200;
+  localparam int DROPPED_FILLS = 3;
+  localparam int DROPPED_REST = 200;
   localparam int DROPPED_LATENCY = 5;
-  localparam int DROPPED_PHASES = 4;
-  localparam int DROPPED_BURST [DROPPED_PHASES] = '{12, 16, 12, 16};
-  localparam int DROPPED_DELAY [DROPPED_PHASES] = '{4, 5, 1, 1};
-  localparam int DROPPED_LATENCY_A [DROPPED_PHASES] = '{2, 1, 1, 2};
-  localparam int DROPPED_LATENCY_B [DROPPED_PHASES] = '{8, 13, 3, 8};
+  localparam int DROPPED_PAIRS = 4;
+  localparam int DROPPED_VARIANTS = 4;
+  localparam int DROPPED_BURST [DROPPED_VARIANTS] = '{12, 16, 12, 16};
+  localparam int DROPPED_DELAY [DROPPED_VARIANTS] = '{4, 5, 1, 1};
+  localparam int DROPPED_LATENCY_A [DROPPED_VARIANTS] = '{2, 1, 1, 2};
+  localparam int DROPPED_LATENCY_B [DROPPED_VARIANTS] = '{8, 13, 3, 8};
+
+  // timing variant by slice (row) and pair (column), each variant once in every row and column
+  localparam int DROPPED_VARIANT [SLICES][DROPPED_PAIRS] = '{'{1, 0, 2, 3}, '{3, 2, 0, 1}, '{2, 3, 1, 0}, '{0, 1, 3, 2}};
 
   // rays and lines of the case
   localparam int DROPPED_RAY_Q = 0;
-  localparam int DROPPED_RAY_FILLER = 1;
-  localparam int DROPPED_RAY_R = 2;
-  localparam int DROPPED_RAY_BURST = 3;
+  localparam int DROPPED_RAY_FILLER = 4;
+  localparam int DROPPED_RAY_R = 5;
+  localparam int DROPPED_RAY_BURST = 9;
   localparam int DROPPED_Q_LEAVES = 60;
-  localparam logic [LINE_W-1:0] DROPPED_LINE_A = 'h30000;
-  localparam logic [LINE_W-1:0] DROPPED_LINE_B = 'h31000;
+  localparam logic [LINE_W-1:0] DROPPED_LINE_A = 'h30004;
+  localparam logic [LINE_W-1:0] DROPPED_LINE_B = 'h31004;
 
-  task automatic dropped_phase(input int burst, input int delay, input int latency_a, input int latency_b);
+  int dropped_first;
+  int dropped_withheld;
+
+  // Q0 to Q3 and 252 fillers, and the answers of every slice but one withheld
+  task automatic dropped_setup(input int slice);
     longint start;
-    longint finished;
-    longint late;
-    longint burst_at;
-    int first;
-    int q_id;
-    int r_id;
-    int withheld;
-    int fills_b;
-    int bursts;
-    int misses_start;
-    int resent_start;
-    int completions_start;
+    int pair;
+    int q_id [DROPPED_PAIRS];
+    bit wrong;
     fork
       core_reset(CORE_RESET_CYCLES, 0);
       reg_reset(REG_RESET_CYCLES);
@@ -3521,68 +3527,119 @@ module rtu_tb;
     intake_one_in = 0;
     ray_random = 0;
     in_flight_limit = SLICES * SLOTS;
-    misses_start = u_l1.misses;
-    resent_start = u_l1.resent;
-    completions_start = completions;
 
-    // Q and 255 fillers, and the answers of slices 0 to 2 withheld
+    // Intake deals rays to the slices in turn from slice 0 after a core reset, so ray n of
+    // the setup goes to slice n mod 4.
     ray_list.delete();
-    ray_list.push_back(DROPPED_RAY_Q);
-    for (int ray = 1; ray < SLICES * SLOTS; ray++) begin
-      ray_list.push_back(DROPPED_RAY_FILLER);
+    pair = 0;
+    for (int order = 0; order < SLICES * SLOTS; order++) begin
+      if (order % SLICES != slice && pair < DROPPED_PAIRS) begin
+        ray_list.push_back(DROPPED_RAY_Q + pair);
+        pair++;
+      end else begin
+        ray_list.push_back(DROPPED_RAY_FILLER);
+      end
     end
     ray_cursor = 0;
-    first = dispatched;
+    dropped_first = dispatched;
     start = cycle;
     send_rays(SLICES * SLOTS);
     while (cycle < start + DROPPED_SETTLE) begin
       wait_cycles(1);
       for (int id = 0; id < RAY_IDS; id++) begin
-        if (busy[id] && order_of[id] - first < SLICES * SLOTS && (order_of[id] - first) % SLICES != SLICES - 1) begin
+        if (busy[id] && order_of[id] - dropped_first < SLICES * SLOTS && (order_of[id] - dropped_first) % SLICES != slice) begin
           u_triangle.hold_id[id] = 1;
         end
       end
     end
-    withheld = u_triangle.hold_id.size();
-    q_id = -1;
-    for (int id = 0; id < RAY_IDS; id++) begin
-      if (busy[id] && order_of[id] == first) begin
-        q_id = id;
+    dropped_withheld = u_triangle.hold_id.size();
+
+    wrong = dropped_withheld != (SLICES - 1) * SLOTS || in_flight != dropped_withheld;
+    for (pair = 0; pair < DROPPED_PAIRS; pair++) begin
+      q_id[pair] = -1;
+      for (int id = 0; id < RAY_IDS; id++) begin
+        if (busy[id] && order_of[id] - dropped_first < SLICES * SLOTS && ray_of[id] == DROPPED_RAY_Q + pair) begin
+          q_id[pair] = id;
+        end
+      end
+      if (q_id[pair] < 0 || leaves_of[q_id[pair]] != DROPPED_Q_LEAVES || updates_of[q_id[pair]] != 0) begin
+        wrong = 1;
       end
     end
-    if (q_id < 0 || withheld != (SLICES - 1) * SLOTS || in_flight != withheld || leaves_of[q_id] != DROPPED_Q_LEAVES
-        || updates_of[q_id] != 0) begin
-      fail($sformatf("dropped reread: %0d cycles after ray Q, %0d rays in flight and %0d withheld, expected Q and 191 fillers in slices 0 to 2 with Q at %0d unanswered leaf requests (%0d)",
-                     DROPPED_SETTLE, in_flight, withheld, DROPPED_Q_LEAVES, q_id < 0 ? -1 : leaves_of[q_id] - updates_of[q_id]));
+    if (wrong) begin
+      fail($sformatf("dropped reread, slice %0d: %0d cycles after the first ray, %0d rays in flight and %0d withheld, expected Q0 to Q3 and 188 fillers in the other slices with each Q at %0d unanswered leaf requests (%0d, %0d, %0d, %0d)",
+                     slice, DROPPED_SETTLE, in_flight, dropped_withheld, DROPPED_Q_LEAVES,
+                     q_id[0] < 0 ? -1 : leaves_of[q_id[0]] - updates_of[q_id[0]],
+                     q_id[1] < 0 ? -1 : leaves_of[q_id[1]] - updates_of[q_id[1]],
+                     q_id[2] < 0 ? -1 : leaves_of[q_id[2]] - updates_of[q_id[2]],
+                     q_id[3] < 0 ? -1 : leaves_of[q_id[3]] - updates_of[q_id[3]]));
     end
+  endtask
+
+  // ray Rk on line Bk, with a burst at each fill of Bk while the slice has room for it
+  task automatic dropped_pair(input int slice, input int pair);
+    int variant;
+    int burst;
+    int delay;
+    logic [LINE_W-1:0] line_a;
+    logic [LINE_W-1:0] line_b;
+    longint start;
+    longint finished;
+    longint burst_at;
+    longint first_miss;
+    int r_order;
+    int r_id;
+    int fills_b;
+    int bursts;
+    int misses_start;
+    int resent_start;
+    int completions_start;
+    string name;
+    variant = DROPPED_VARIANT[slice][pair];
+    burst = DROPPED_BURST[variant];
+
+    // Intake writes reach slices 0 and 1 a cycle sooner than slices 2 and 3, so their bursts
+    // start a cycle later to take the port at the same edges around the reread.
+    delay = DROPPED_DELAY[variant] + (slice < 2 ? 1 : 0);
+    line_a = DROPPED_LINE_A + LINE_W'(pair);
+    line_b = DROPPED_LINE_B + LINE_W'(pair);
+    name = $sformatf("dropped reread, slice %0d, pair %0d (place 0x%02h), bursts of %0d rays %0d cycles after each fill of B, A at %0d and B at %0d cycles",
+                     slice, pair, line_b[7:0], burst, delay, DROPPED_LATENCY_A[variant], DROPPED_LATENCY_B[variant]);
+    misses_start = u_l1.misses;
+    resent_start = u_l1.resent;
+    completions_start = completions;
 
     // A and B on their own latencies, then ray R
-    u_l1.set_line_latency(DROPPED_LINE_A, latency_a - 1);
-    u_l1.set_line_latency(DROPPED_LINE_B, latency_b - 1);
-    send_one(DROPPED_RAY_R, 1);
+    u_l1.set_line_latency(line_a, DROPPED_LATENCY_A[variant] - 1);
+    u_l1.set_line_latency(line_b, DROPPED_LATENCY_B[variant] - 1);
+    r_order = dispatched;
+    send_one(DROPPED_RAY_R + pair, 1);
     wait_sent();
     start = last_accept_edge;
     r_id = -1;
     for (int id = 0; id < RAY_IDS; id++) begin
-      if (busy[id] && order_of[id] == first + SLICES * SLOTS) begin
+      if (busy[id] && order_of[id] == r_order) begin
         r_id = id;
       end
     end
     if (r_id < 0) begin
-      fail("dropped reread: ray R not in flight after its transfer");
+      fail($sformatf("%s: ray R not in flight after its transfer", name));
       finish_run();
     end
 
-    // a burst at each fill of B while slice 3 has room for it
     finished = 0;
     burst_at = -1;
     fills_b = 0;
     bursts = 0;
-    while (cycle < start + DROPPED_FLOW) begin
+    first_miss = 0;
+    while (finished == 0 && cycle < start + DROPPED_FLOW) begin
       wait_cycles(1);
-      if (fill_valid && fill_line == DROPPED_LINE_B) begin
+      if (first_miss == 0) begin
+        first_miss = u_l1.miss_after(line_b, start);
+      end
+      if (fill_valid && fill_line == line_b) begin
         fills_b++;
-        if (SLOTS - (in_flight - withheld) >= burst) begin
+        if (SLOTS - (in_flight - dropped_withheld) >= burst) begin
           burst_at = cycle + delay;
         end
       end
@@ -3590,51 +3647,55 @@ module rtu_tb;
         send_one(DROPPED_RAY_BURST, burst);
         bursts++;
       end
-      if (finished == 0 && !busy[r_id]) begin
+      if (!busy[r_id]) begin
         finished = cycle;
       end
     end
     rays_left = 0;
     if (bursts == 0) begin
-      fail("dropped reread: no burst came at a fill of B");
+      fail($sformatf("%s: no burst came at a fill of B", name));
     end
     if (finished == 0 || finished > start + DROPPED_BOUND) begin
-      fail($sformatf("dropped reread, bursts of %0d rays %0d cycles after each fill of B, A at %0d and B at %0d cycles: ray R not completed within %0d cycles of its transfer, B filled %0d times, %0d bursts, %0d rays completed, %0d misses (%0d resent)",
-                     burst, delay, latency_a, latency_b, DROPPED_BOUND, fills_b, bursts, completions - completions_start,
-                     u_l1.misses - misses_start, u_l1.resent - resent_start));
+      fail($sformatf("%s: ray R not completed within %0d cycles of its transfer, B filled %0d times, %0d bursts, %0d rays completed, %0d misses (%0d resent)",
+                     name, DROPPED_BOUND, fills_b, bursts, completions - completions_start, u_l1.misses - misses_start,
+                     u_l1.resent - resent_start));
+    end else if (fills_b > DROPPED_FILLS) begin
+      fail($sformatf("%s: B filled %0d times before ray R completed, more than %0d", name, fills_b, DROPPED_FILLS));
     end
 
-    // withheld answers out, then every ray
-    late = 0;
-    u_triangle.release_all();
-    fork
-      drain(DROPPED_FLOW);
-      begin
-        while (finished == 0 && busy[r_id]) begin
-          wait_cycles(1);
-        end
-        late = finished == 0 ? cycle : 0;
-      end
-    join
-    if (late != 0) begin
-      $display("dropped reread: ray R completed %0d cycles after the bursts stopped", late - (start + DROPPED_FLOW));
+    // a late ray without bursts
+    while (busy[r_id] && cycle < start + 2 * DROPPED_FLOW) begin
+      wait_cycles(1);
     end
-    if (lane_of[r_id] != 1) begin
-      fail($sformatf("dropped reread: ray R sent its leaf request on lane %0d, not on the lane of slice 3", lane_of[r_id]));
+    if (finished == 0 && !busy[r_id]) begin
+      $display("%s: ray R completed %0d cycles after the bursts stopped", name, cycle - (start + DROPPED_FLOW));
+    end else if (finished == 0) begin
+      fail($sformatf("%s: ray R not completed %0d cycles after the bursts stopped", name, DROPPED_FLOW));
     end
-    $display("dropped reread, bursts of %0d rays %0d cycles after each fill of B, A at %0d and B at %0d cycles: ray R completed %0d cycles after its transfer (bound %0d), B filled %0d times, %0d bursts, %0d rays completed, %0d misses (%0d resent)",
-             burst, delay, latency_a, latency_b, (finished != 0 ? finished : late) - start, DROPPED_BOUND, fills_b, bursts,
+    if (lane_of[r_id] != slice / 2) begin
+      fail($sformatf("%s: ray R sent its leaf request on lane %0d, not on the lane of slice %0d", name, lane_of[r_id], slice));
+    end
+    $display("%s: ray R completed %0d cycles after its transfer (bound %0d), its first miss of B at %0d, B filled %0d times, %0d bursts, %0d rays completed, %0d misses (%0d resent)",
+             name, (finished != 0 ? finished : cycle) - start, DROPPED_BOUND, first_miss != 0 ? first_miss - start : -1, fills_b, bursts,
              completions - completions_start, u_l1.misses - misses_start, u_l1.resent - resent_start);
-    check_counters();
-    u_l1.line_latency.delete();
-    answers_miss = 0;
-    ray_list.delete();
+    wait_cycles(DROPPED_REST);
   endtask
 
   task automatic run_dropped_reread();
     load_case("dropped_reread");
-    for (int phase = 0; phase < DROPPED_PHASES; phase++) begin
-      dropped_phase(DROPPED_BURST[phase], DROPPED_DELAY[phase], DROPPED_LATENCY_A[phase], DROPPED_LATENCY_B[phase]);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      dropped_setup(slice);
+      for (int pair = 0; pair < DROPPED_PAIRS; pair++) begin
+        dropped_pair(slice, pair);
+      end
+
+      // withheld answers out, then every ray
+      u_triangle.release_all();
+      drain(DROPPED_FLOW);
+      check_counters();
+      u_l1.line_latency.delete();
+      answers_miss = 0;
+      ray_list.delete();
     end
   endtask
 

@@ -42,13 +42,14 @@ before C17 and stand as history. Figures come from the hold build
 Closed:
 
 - A woken ray goes on with its line when its slice drops the reread answer
-  (C17): testbench run `dropped_reread` (intake bursts of 12 or 16 rays into
-  slice 3 after every fill of line B, line A of the same place asked for
-  again and again): ray R completed 127 to 152 cycles after its transfer
-  against a bound of 700 on commit cb5d949, and stayed parked in all four
-  phases on the RTL before it (`runs/report_build.rst`). The pipeline model
-  drops reread hits and checks that the resent request reads the line, and
-  its fault run with the old count-off stops (`make model`).
+  (C17): testbench run `dropped_reread` (intake bursts of 12 or 16 rays after
+  every fill of line B, line A of the same place asked for again and again,
+  with ray R in every slice and B in every bank, sixteen pairs): ray R
+  completed 152 to 196 cycles after its transfer against a bound of 700 on
+  commit cb5d949 (152 to 203 with the late change), and stayed parked in all
+  sixteen pairs on the RTL before it (`runs/report_build.rst`). The pipeline
+  model drops reread hits and checks that the resent request reads the line,
+  and its fault run with the old count-off stops (`make model`).
 - Every accepted ray completes when rays share cache places, for the fixed
   L1 latencies that stopped the frozen design (testbench runs `one_place`
   and `sixteen_places` at 2, 6, 12 and 16 cycles, with and without the late
@@ -148,14 +149,23 @@ Open:
 - The design's twelve testbench runs took 44 s (slice), 49 s (node cache) and
   54 s (top) together in the CI trial of commit b036ee7 on a loaded machine,
   over the 40 s that keeps gatesim and mutants quick.
-- Node cache mutant 25 survives: the hold's term that takes bank 2's hit
-  answers to slice 2 as reread hits, stuck at 0, so such a reread counts off at
-  once as before C17. `dropped_reread` drops rereads only in slice 3 on a line
-  of bank 0, so it cannot see the other pairs of bank and slice (CI trial of
-  commit 99382ce). A better test, with dropped rereads in other pairs, is open.
+- Node cache mutant 25 (the hold's term that takes bank 2's hit answers to
+  slice 2 as reread hits, stuck at 0) survived the CI trial of commit 99382ce.
+  `dropped_reread` now drops rereads in all sixteen pairs of slice and bank,
+  and copies of the RTL with that term cut by hand for one pair fail the run
+  in that pair alone, for every pair, with and without the late change. The
+  mutant check has not been run again, so the mutant stays listed until it
+  has.
+- With the late change applied to the current RTL, `misses_invalidate`
+  fails (seed 1: line 0x1000029, filled after an invalidate, was used without
+  a new miss), with the current testbench and with that of commit c6fcf3e.
+  The RTL before C17 with the late change passes it. Not diagnosed
+  (`runs/report_build.rst`).
 - `dropped_reread` cannot see a dropped answer at the pins: a later change of
   intake or issue timing could move ray R's reread clear of the bursts and the
-  run would pass without a drop (its only guard is that a burst came). A
+  run would pass without a drop. Its guards are that a burst came and that B
+  is filled at most three times in every pair. That every pair drops a reread
+  was shown once, by the RTL before C17, which fails in all sixteen. A
   traversal step dropped for a full leaf queue is not reported to the cache,
   so a ray's progress under east back-pressure still rests on the order of
   fills; no run covers that case (found by reading the RTL).
