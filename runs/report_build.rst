@@ -190,7 +190,7 @@ global route, setup         +6.5 ps              +6.6 ps              -80.3 ps (
 global route, hold at FF    +9.4 ps              +8.6 ps              -16.8 ps (270)
 global route overflow       0                    0                    15 gcells
 cells at global route       107,857              47,959               28,295
-detailed route              running              0 violations
+detailed route              stopped in pass 2    0 violations
 ==========================  ===================  ===================  ===================
 
 The top was synthesized on the partitions' clock-tree views of this build. After
@@ -222,7 +222,10 @@ over capacity and 28,295 cells. The whole stage took 2 h 36 min at four threads.
 The node cache's detailed route (eight threads) ended with 0 violations after
 3 h 15 min (peak 24.8 GB), beside the top's global route and the CI trial. Its
 extracted timing is read by the repair stage that follows, which has not run.
-The slice's detailed route was started after it.
+The slice's detailed route (ten threads) was started after it, read 34,357
+violations after its first pass (45 min, peak 31.1 GB; 34,023 in the hold build)
+and was stopped in its second pass, because it could not end within the time
+left to the run, so the slice has no routed database in this build.
 
 The slice's worst endpoint after its global-route repair is the new output
 ``node_rsp_drop`` (+5.4 ps against the 20 ps margin of that repair). The cache's
