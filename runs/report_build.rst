@@ -155,7 +155,10 @@ the late change. Two of them, bank 0 to slice 2 and bank 3 to slice 3 before the
 late change, fail only on the count of fills (4 and 6 fills, R done at 301 and 382
 cycles). They passed before that check was added. The same copy with the withheld
 slices moved by one fails the setup check in every slice and the lane check in
-slices 1 and 3. The mutant check itself has not been run again.
+slices 1 and 3. The CI trial of commit c9ab7e7 (52 min 51 s) ran the mutant
+check on it: node cache 29 of 30 (2 more proved equivalent) and 20 of 20 in
+control, with mutant 25 caught and mutant 13 the only survivor; slice and top as
+in the trial of commit 99382ce.
 
 The run now takes 17,550 cycles against 14,930 for the four phases before, and 2.6
 to 5.0 s against 3.0 to 3.7 s on the same loaded machine. On the same bench the node

@@ -47,7 +47,10 @@ Closed:
   with ray R in every slice and B in every bank, sixteen pairs): ray R
   completed 152 to 196 cycles after its transfer against a bound of 700 on
   commit cb5d949 (152 to 203 with the late change), and stayed parked in all
-  sixteen pairs on the RTL before it (`runs/report_build.rst`). The pipeline
+  sixteen pairs on the RTL before it (`runs/report_build.rst`). Node cache
+  mutant 25 (the hold's reread-hit term for bank 2 and slice 2 stuck at 0),
+  which survived the four-phase run, is caught by it (CI trial of commit
+  c9ab7e7: node cache 29 of 30, 20 of 20 in control). The pipeline
   model drops reread hits and checks that the resent request reads the line,
   and its fault run with the old count-off stops (`make model`).
 - Every accepted ray completes when rays share cache places, for the fixed
@@ -89,7 +92,8 @@ Closed:
   cache's timing ECO stopped on the one marker of its first full route.
 - The node cache's mutants by the design's own bench: 29 of 30, 20 of 20 in
   control (commit e02978a), above the release bar of 85%.
-- CI passes on a fresh clone with an empty HOME (36:33 on commit 99382ce
+- CI passes on a fresh clone with an empty HOME (52:51 on commit c9ab7e7
+  beside the slice's detailed route and a bench build; 36:33 on commit 99382ce
   beside the node cache's detailed route and the top's global route; 16:55 on commit 40f32b7 on an
   otherwise idle machine, 38:01 on commit 8c8f664 beside the node cache's
   detailed route, 25:58 on commit 7a918e1 beside the slice's sign-off run,
@@ -150,13 +154,6 @@ Open:
 - The design's twelve testbench runs took 44 s (slice), 49 s (node cache) and
   54 s (top) together in the CI trial of commit b036ee7 on a loaded machine,
   over the 40 s that keeps gatesim and mutants quick.
-- Node cache mutant 25 (the hold's term that takes bank 2's hit answers to
-  slice 2 as reread hits, stuck at 0) survived the CI trial of commit 99382ce.
-  `dropped_reread` now drops rereads in all sixteen pairs of slice and bank,
-  and copies of the RTL with that term cut by hand for one pair fail the run
-  in that pair alone, for every pair, with and without the late change. The
-  mutant check has not been run again, so the mutant stays listed until it
-  has.
 - With the late change applied to the current RTL, `misses_invalidate`
   fails (seed 1: line 0x1000029, filled after an invalidate, was used without
   a new miss), with the current testbench and with that of commit c6fcf3e.
@@ -206,7 +203,7 @@ commits, and `runs/` has their records.
 | flat timing, extracted, every mode and corner | WNS >= 0, hold >= 0 | func: setup -313.2 ps (SS), +11.6 ps (FF); hold -80.5 / -68.9 ps; scan_shift: setup met, hold -62.6 / -62.0 ps | `make flat-timing FLAT_SOURCE=signoff` on the sign-off runs of the third pass, `runs/third_pass_checks.rst` |
 | skew at partition crossings | < 30 ps | up to 204.1 ps at SS, 141.3 ps at FF (all ten crossings over); registers' mean arrival slices 653.7 to 686.4 ps, cache 802.7 ps, top 710.0 ps at SS | `make clock-check CLOCK_STAGE=6_final`, `runs/third_pass_checks.rst` |
 | control outputs known after reset | no X or Z | none unknown for 300 cycles after minimum resets | `make four-state` (Icarus), also on the routed netlists of the third pass |
-| mutants caught | 26 of 30, and 14 of 20 in control | CI trial of commit 99382ce (C17, `dropped_reread` among the extra benches): node cache 28 of 30 (2 more proved equivalent) and 20 of 20 in control, survivors 13 (`u_miss.send_mask[3]` stuck at 0) and 25 (the hold's reread-hit term for bank 2 and slice 2 stuck at 0, see Open); slice 26 of 30 (16 of 20); top 28 of 30 (16 of 20). Before: testbench of commit 020705d: node cache 29 of 30 and 20 of 20 in control (sign-off run `--only lock,design,bench,coverage,mutants`; the same in the node cache's sign-off run after its timing ECO). Before: CI trial of commit b036ee7, with `held_place` among the node cache's extra benches: node cache 27 of 30 and 19 of 20 in control, and the same in its sign-off run of the order build with the two phases of commit 98090f3 (the three survivors are in the fill order, C16, each on one entry pair or one entry, see Open), slice 26 of 30 (16 of 20), top 28 of 30 (17 of 20). Before: node cache by the design's own bench alone 29 of 30, 20 of 20 in control (commit e02978a, the testbench's new phases; sign-off run of the bench, coverage and mutants with the design's twelve runs only); hold build: node cache 25 of 30 on commit aa65543 (bits 6 and 7 of the new entry counts survived), 27 of 30 (19 of 20 in control) after the latency run's crowd phase, 25 of 30 by the design's own bench alone, which binds at a release; slice 26 of 30 (16 of 20), top 26 of 30 (17 of 20), CI trial of commit 8c8f664; slice again 26 of 30 (16 of 20) and top 27 of 30 (17 of 20, 90.0% by its own bench) with the new phases (commit e02978a, runs of the bench, coverage and mutants and the CI trial of commit 7a918e1). Earlier: new draws after the RTL changes: slice 26 (16 of 20 in control), top 29 (17 of 20), each 25 before the testbench's new checks; node cache 27 of 30 (20 of 20), CI trial of commit 64c8740; closing build, after the miss event change: node cache 27 of 30, top 29 of 30 (17 of 20) | `runs/hold_build.rst`, mutant runs named in `runs/closure_rebuild.rst` and `runs/closing_build.rst`; `runs/mutants.rst` |
+| mutants caught | 26 of 30, and 14 of 20 in control | CI trial of commit c9ab7e7 (C17, `dropped_reread` over sixteen pairs of slice and bank among the extra benches): node cache 29 of 30 (2 more proved equivalent) and 20 of 20 in control, survivor 13 (`u_miss.send_mask[3]` stuck at 0); slice 26 of 30 (16 of 20); top 28 of 30 (16 of 20). CI trial of commit 99382ce (the four-phase run): node cache 28 of 30, mutant 25 (the hold's reread-hit term for bank 2 and slice 2 stuck at 0) surviving as well. Before: testbench of commit 020705d: node cache 29 of 30 and 20 of 20 in control (sign-off run `--only lock,design,bench,coverage,mutants`; the same in the node cache's sign-off run after its timing ECO). Before: CI trial of commit b036ee7, with `held_place` among the node cache's extra benches: node cache 27 of 30 and 19 of 20 in control, and the same in its sign-off run of the order build with the two phases of commit 98090f3 (the three survivors are in the fill order, C16, each on one entry pair or one entry, see Open), slice 26 of 30 (16 of 20), top 28 of 30 (17 of 20). Before: node cache by the design's own bench alone 29 of 30, 20 of 20 in control (commit e02978a, the testbench's new phases; sign-off run of the bench, coverage and mutants with the design's twelve runs only); hold build: node cache 25 of 30 on commit aa65543 (bits 6 and 7 of the new entry counts survived), 27 of 30 (19 of 20 in control) after the latency run's crowd phase, 25 of 30 by the design's own bench alone, which binds at a release; slice 26 of 30 (16 of 20), top 26 of 30 (17 of 20), CI trial of commit 8c8f664; slice again 26 of 30 (16 of 20) and top 27 of 30 (17 of 20, 90.0% by its own bench) with the new phases (commit e02978a, runs of the bench, coverage and mutants and the CI trial of commit 7a918e1). Earlier: new draws after the RTL changes: slice 26 (16 of 20 in control), top 29 (17 of 20), each 25 before the testbench's new checks; node cache 27 of 30 (20 of 20), CI trial of commit 64c8740; closing build, after the miss event change: node cache 27 of 30, top 29 of 30 (17 of 20) | `runs/hold_build.rst`, mutant runs named in `runs/closure_rebuild.rst` and `runs/closing_build.rst`; `runs/mutants.rst` |
 | coverage | 90% of lines and branches | lines / branches, CI trial of commit 99382ce: top 99.52% / 99.28%, slice 99.00% / 98.71%, node cache 100% / 100%. Earlier: top 98.93% / 96.90%, slice 98.01% / 94.85% | `runs/coverage.rst`, `runs/report_build.rst` |
 | sign-off of the routed slice | SIGNOFF PASS | SIGNOFF PASS on the current RTL: hold build after its repair stage and second ECO, 28 checks (setup +18.4 ps, hold +5.3 ps, port skew 31.3 ps at SS, power 59.4 mW); the first ECO's run failed clocks on one port register clocked 53.8 ps early (bar 50 ps) | `runs/order_build.rst`, `runs/hold_build.rst` |
 | sign-off of the node cache | SIGNOFF PASS | after its timing ECO, with `--record`: SIGNOFF OPEN, 26 checks pass (hold +7.5 ps at FF, port skew 40.5 ps at SS, IR drop 0.84%, power 71.9 mW, mutants 29 of 30 and 20 of 20), open and listed: slack (setup -36.5 ps at SS, 1 endpoint), electrical (3 slew misses, worst 332.7 ps). Order build (C16) after its repair stage, with `--record`: SIGNOFF OPEN, 26 checks pass (hold +5.6 ps, port skew 39.8 ps at SS, clock slew 30.6 ps, IR drop 0.84%, power 71.9 mW, coverage 100% / 100%, mutants 27 of 30 and 19 of 20), open and listed: slack (setup -65.2 ps at SS, 2 endpoints), electrical (3 slew misses, worst 337.9 ps). Closing build, with `--record`, on the layout of its first repair after routing (HB1xp67 repeaters, see above): routing (0 markers), clocks, LVS, equivalence, crossings, power, coverage and bench pass; open: slack (setup -255.5 ps at SS, hold -4.6 ps at FF), electrical (197 slew, 21 capacitance misses); verdict SIGNOFF FAIL, 24 checks passing (DRC and IR drop among them), routing and clocks failing only on their stale pending rows, which were then removed. Closure rebuild (run without `--record`): FAIL, 21 checks pass; open then: routing (2 markers), slack (-130.3 ps, -4.3 ps), clocks (port skew 67.0 ps), electrical (90 pins) | `runs/closing_eco.rst`, `runs/order_build.rst`, `runs/closing_build.rst`, `runs/closure_rebuild.rst` |
