@@ -172,8 +172,19 @@ With the late change the bench check fails ``misses_invalidate``::
 
 The testbench of commit c6fcf3e fails the same way on that copy, and the RTL before
 C17 with the late change passes it, so the failure comes with C17 and the late
-change together. It has not been diagnosed. ``dropped_reread`` still cannot see a
-drop at the pins.
+change together. A traced copy (prints at the cache's pins, commit c9ab7e7 with the
+late change, seed 1) shows what happens. The invalidate reaches the cache at cycle
+20171 with eight misses pending, and the stale fill of line 0x1000029 comes at
+20206 and wakes its ray (slice 3, slot 3). From 20221 on, every request of that
+ray is answered retry, every eight cycles, for at least 770 cycles, while other
+rays' misses take the entries as they free (565 retry, 155 miss and 114 hit
+answers in that window). No entry is held during it, so the hold is not what
+keeps the line out. The bench therefore sees no new miss of the line within its
+600 cycles. The change of timing that C17 brings with the late change's bank
+function lets the retried request lose every allocation, and nothing in the
+allocator makes a retried request win in the end. The cause inside the miss
+entries' allocation (reserve per bank, free list) has not been found.
+``dropped_reread`` still cannot see a drop at the pins.
 
 Layout
 ------

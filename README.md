@@ -157,8 +157,12 @@ Open:
 - With the late change applied to the current RTL, `misses_invalidate`
   fails (seed 1: line 0x1000029, filled after an invalidate, was used without
   a new miss), with the current testbench and with that of commit c6fcf3e.
-  The RTL before C17 with the late change passes it. Not diagnosed
-  (`runs/report_build.rst`).
+  The RTL before C17 with the late change passes it. A traced copy shows the
+  woken ray's request answered retry every eight cycles for at least 770
+  cycles after the stale fill, while other rays' misses take every entry that
+  frees and no entry is held, so the miss never gets an entry; nothing in the
+  allocator makes a retried request win in the end. The cause inside the
+  allocation has not been found (`runs/report_build.rst`).
 - `dropped_reread` cannot see a dropped answer at the pins: a later change of
   intake or issue timing could move ray R's reread clear of the bursts and the
   run would pass without a drop. Its guards are that a burst came and that B
