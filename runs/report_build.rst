@@ -180,9 +180,9 @@ ray is answered retry, every eight cycles, for at least 770 cycles, while other
 rays' misses take the entries as they free (565 retry, 155 miss and 114 hit
 answers in that window). No entry is held during it, so the hold is not what
 keeps the line out. The bench therefore sees no new miss of the line within its
-600 cycles. The change of timing that C17 brings with the late change's bank
-function lets the retried request lose every allocation, and nothing in the
-allocator makes a retried request win in the end. The cause inside the miss
+600 cycles. In this run, with C17 and the late change's bank function together,
+the retried request loses every allocation, and nothing in the allocator makes a
+retried request win in the end. The cause inside the miss
 entries' allocation (reserve per bank, free list) has not been found.
 ``dropped_reread`` still cannot see a drop at the pins.
 
