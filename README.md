@@ -25,12 +25,16 @@ cache place), the order in which lines turned away from a held place are
 stored (C16, commit 7c0c855, a ray kept parked while other rays came) and the
 end of a hold only on a reread that its slice has taken (C17, commit cb5d949,
 a ray kept parked while intake bursts held its slice's ray-record port). The
-RTL is complete at full size and passes its testbench. C17 adds a port to the
+RTL is complete at full size and passes its testbench; with the late change
+applied, `misses_invalidate` fails on it (see Open). C17 adds a port to the
 slice and to the node cache, so every level is being laid out again from
 synthesis on it (the report build, `runs/report_build.rst`): the slice and the
 node cache to their global routes with no overflow and positive setup and
-hold, the top from their clock-tree views. No level has a routed database or a
-sign-off run on the current RTL yet. The sign-off runs of earlier builds
+hold, the node cache's detailed route with 0 violations, and the top to its
+global route from their clock-tree views (-80.3 ps, hold -16.8 ps at FF). The
+build folder of this run is not kept between machines, so a later run starts
+again from `make`. No level has a repaired or signed-off database on the
+current RTL yet. The sign-off runs of earlier builds
 (slice SIGNOFF PASS on the hold build, `runs/order_build.rst`; node cache
 SIGNOFF OPEN after its timing ECO, `runs/closing_eco.rst`) were made on RTL
 before C17 and stand as history. Figures come from the hold build
