@@ -31,10 +31,8 @@ slice and to the node cache, so every level is being laid out again from
 synthesis on it (the report build, `runs/report_build.rst`): the slice and the
 node cache to their global routes with no overflow and positive setup and
 hold, the node cache's detailed route with 0 violations, and the top to its
-global route from their clock-tree views (-80.3 ps, hold -16.8 ps at FF). The
-build folder of this run is not kept between machines, so a later run starts
-again from `make`. No level has a repaired or signed-off database on the
-current RTL yet. The sign-off runs of earlier builds
+global route from their clock-tree views (-80.3 ps, hold -16.8 ps at FF). No
+level has a repaired or signed-off database on the current RTL yet. The sign-off runs of earlier builds
 (slice SIGNOFF PASS on the hold build, `runs/order_build.rst`; node cache
 SIGNOFF OPEN after its timing ECO, `runs/closing_eco.rst`) were made on RTL
 before C17 and stand as history. Figures come from the hold build
