@@ -3699,6 +3699,157 @@ module rtu_tb;
     end
   endtask
 
+  // Bank reserve: the three grids of a bank_reserve case fill banks 0 to 2, and N1 and N2, read
+  // by ray R alone, sit alone in bank 3. Grid rays are offered at every edge, so their misses take
+  // the entries of banks 0 to 2 as fast as fills free them. R comes among them RESERVE_START
+  // cycles into the phase. Its miss of N1 takes bank 3's reserve, and its miss of N2 is then
+  // answered retry until a spare entry refills that reserve. A refill that serves the lower banks
+  // first keeps R parked for as long as the grid rays come.
+  //
+  // Under this load R sends its miss of N1 within 400 cycles of its transfer. A round of miss,
+  // fill, wake and the woken ray's next request takes at most the L1's 100 cycles, 8 for the
+  // misses queued ahead and about 200 for the wake and the reread in a crowded slice, so 300
+  // cycles. Bank 3 lacks its reserve from R's miss of N1 on and, with spare entries dealt in
+  // turn, gets one at the latest at the fourth dealt after that. Grid misses take a spare entry
+  // every dozen cycles or so, which adds about 50 cycles before R's request for N2 takes the
+  // reserve. N2's round, the leaf request, the triangle unit's 4 cycles and the completion add
+  // one more round, which makes about 1,050 cycles. R must complete within RESERVE_BOUND cycles
+  // of its transfer, a quarter more for queueing that this leaves out. The grid rays go on until
+  // RESERVE_FLOW, then every ray must complete.
+  localparam int RESERVE_START = 3000;
+  localparam int RESERVE_BOUND = 1300;
+  localparam int RESERVE_FLOW = RESERVE_BOUND + 300;
+  localparam int RESERVE_DRAIN = 8000;
+  localparam int RESERVE_PHASES = 3;
+
+  // case and L1 latency of each phase
+  localparam string RESERVE_CASE [RESERVE_PHASES] = '{"sixteen_places", "eight_places", "thirty_two_places"};
+  localparam int RESERVE_LATENCY_MIN [RESERVE_PHASES] = '{60, 40, 20};
+  localparam int RESERVE_LATENCY_MAX [RESERVE_PHASES] = '{60, 40, 100};
+  localparam logic [LINE_W-1:0] RESERVE_LINE_N1 = 'h30003;
+  localparam logic [LINE_W-1:0] RESERVE_LINE_N2 = 'h30013;
+
+  task automatic reserve_phase(input int phase);
+    string name;
+    longint start;
+    longint finished;
+    longint late;
+    longint miss_n1;
+    longint miss_n2;
+    int waited;
+    int r_ray;
+    int r_id;
+    int misses_start;
+    int completions_start;
+    int completions_flow;
+    int misses_flow;
+    load_case({"bank_reserve/", RESERVE_CASE[phase]});
+    name = $sformatf("bank reserve, %s, L1 at %0d to %0d cycles", RESERVE_CASE[phase], RESERVE_LATENCY_MIN[phase],
+                     RESERVE_LATENCY_MAX[phase]);
+    fork
+      core_reset(CORE_RESET_CYCLES, 0);
+      reg_reset(REG_RESET_CYCLES);
+    join
+    set_root(root_address);
+
+    // The L1 model counts its latency from the edge after the miss transfer.
+    u_l1.set_latency(RESERVE_LATENCY_MIN[phase] - 1, RESERVE_LATENCY_MAX[phase] - 1);
+    u_l1.line_latency.delete();
+    u_triangle.latency_min = 4;
+    u_triangle.latency_max = 4;
+    settle_ports();
+    answers_miss = 1;
+    intake_percent = 100;
+    intake_one_in = 0;
+    in_flight_limit = SLICES * SLOTS;
+    misses_start = u_l1.misses;
+    completions_start = completions;
+
+    // grid rays at every edge, the last ray of the case is R
+    r_ray = ray_count - 1;
+    ray_list.delete();
+    use_rays(0, r_ray, 1);
+    send_rays(1 << 30);
+    wait_cycles(RESERVE_START);
+
+    // R offered once among them
+    ray_list.push_back(r_ray);
+    ray_cursor = 0;
+    r_id = -1;
+    waited = 0;
+    while (r_id < 0 || !busy[r_id]) begin
+      wait_cycles(1);
+      waited++;
+      if (r_id < 0 && presenting && presented_ray == r_ray) begin
+        r_id = int'(ray_in_id);
+        ray_list.delete();
+      end
+      if (waited > 30000) begin
+        fail($sformatf("%s: ray R not taken after %0d cycles", name, waited));
+        finish_run();
+      end
+    end
+    start = last_accept_edge;
+
+    finished = 0;
+    miss_n1 = 0;
+    miss_n2 = 0;
+    while (cycle < start + RESERVE_FLOW) begin
+      wait_cycles(1);
+      if (miss_n1 == 0) begin
+        miss_n1 = u_l1.miss_after(RESERVE_LINE_N1, start);
+      end
+      if (miss_n2 == 0) begin
+        miss_n2 = u_l1.miss_after(RESERVE_LINE_N2, start);
+      end
+      if (finished == 0 && !busy[r_id]) begin
+        finished = cycle;
+      end
+    end
+    rays_left = 0;
+    completions_flow = completions - completions_start;
+    misses_flow = u_l1.misses - misses_start;
+    if (last_accept_edge < start + RESERVE_BOUND) begin
+      fail($sformatf("%s: the last grid ray was taken %0d cycles after ray R, before the bound of %0d", name,
+                     last_accept_edge - start, RESERVE_BOUND));
+    end
+    if (finished == 0 || finished > start + RESERVE_BOUND) begin
+      fail($sformatf("%s: ray R not completed within %0d cycles of its transfer while grid rays kept coming, its miss of N1 at %0d cycles and of N2 at %0d (0: none), %0d rays completed, %0d misses",
+                     name, RESERVE_BOUND, miss_n1 != 0 ? miss_n1 - start : 0, miss_n2 != 0 ? miss_n2 - start : 0,
+                     completions_flow, misses_flow));
+    end
+
+    // every ray out, and a late R shown
+    late = 0;
+    fork
+      drain(RESERVE_DRAIN);
+      begin
+        while (finished == 0 && busy[r_id]) begin
+          wait_cycles(1);
+          if (miss_n2 == 0) begin
+            miss_n2 = u_l1.miss_after(RESERVE_LINE_N2, start);
+          end
+        end
+        late = finished == 0 ? cycle : 0;
+      end
+    join
+    if (late != 0) begin
+      $display("%s: ray R completed %0d cycles after the grid rays stopped, its miss of N2 at %0d cycles", name,
+               late - (start + RESERVE_FLOW), miss_n2 != 0 ? miss_n2 - start : 0);
+    end
+    $display("%s: ray R completed %0d cycles after its transfer (bound %0d), its miss of N1 at %0d cycles and of N2 at %0d, %0d rays completed and %0d misses until the grid rays stopped",
+             name, (finished != 0 ? finished : late) - start, RESERVE_BOUND, miss_n1 != 0 ? miss_n1 - start : 0,
+             miss_n2 != 0 ? miss_n2 - start : 0, completions_flow, misses_flow);
+    check_counters();
+    answers_miss = 0;
+  endtask
+
+  task automatic run_bank_reserve();
+    for (int phase = 0; phase < RESERVE_PHASES; phase++) begin
+      reserve_phase(phase);
+    end
+  endtask
+
   task automatic finish_run();
     int total;
     total = errors + u_l1.errors + u_regs.errors;
@@ -3824,6 +3975,7 @@ module rtu_tb;
       "sixteen_places": run_shared_places("sixteen_places");
       "held_place": run_held_place();
       "dropped_reread": run_dropped_reread();
+      "bank_reserve": run_bank_reserve();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();

@@ -242,7 +242,7 @@ since the netlist could not otherwise be read.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtu_pkg.sv` holds `BOX_LANES` |
 | `macros/` | behavioral models of the SRAM macros |
-| `tb/` | self-checking top-level testbench (twelve runs in the design's bench, and `bank_conflicts`, `one_place`, `sixteen_places`, `held_place` and `dropped_reread` as extra benches in the sign-off configurations) |
+| `tb/` | self-checking top-level testbench (twelve runs in the design's bench, and `bank_conflicts`, `one_place`, `sixteen_places`, `held_place`, `dropped_reread` and `bank_reserve` as extra benches in the sign-off configurations) |
 | `model/` | Python reference model, case generator, Murphi protocol models |
 | `tests/` | the model's unit tests, generated cases in `tests/cases/` |
 | `constraints/` | SDC per level and mode (`func`, `scan_shift`) |
