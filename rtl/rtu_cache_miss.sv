@@ -68,6 +68,9 @@ module rtu_cache_miss
   logic [MISS_ENTRIES-1:0][LINE_W-1:0] fresh_line;
   logic [BANKS*MISS_ENTRIES-1:0] nth_spare;
   logic [BANKS-1:0][MISS_ENTRIES-1:0] refill;
+  logic [BANKS-1:0] served;
+  logic [$clog2(BANKS)-1:0] refill_first;
+  logic [$clog2(BANKS)-1:0] refill_next;
   logic [MISS_ENTRIES-1:0] send_above;
   logic [MISS_ENTRIES-1:0] sent;
   logic [LINE_W-1:0] sent_line;
@@ -134,7 +137,7 @@ module rtu_cache_miss
     end
   end
 
-  // reserve refill, spare entries handed out in bank order
+  // spare entries, numbered
   always_comb begin
     logic [MISS_ENTRIES-1:0] spare;
     logic [ENTRY_W:0] below;
@@ -156,14 +159,40 @@ module rtu_cache_miss
     end
   end
 
+  // Spare entries go to the banks that lack a reserve in turn, starting after
+  // the bank served last. Handed out in bank order, they let banks 0 to 2 keep
+  // bank 3 without a reserve for as long as their misses take every entry that
+  // frees.
   always_comb begin
+    logic [BANKS-1:0] lacking;
+    logic [BANKS-1:0][$clog2(BANKS)-1:0] position;
     logic [$clog2(BANKS)-1:0] rank;
-    logic lacking;
-    rank = '0;
+    logic [$clog2(BANKS)-1:0] last_position;
+    logic [MISS_ENTRIES-1:0] offered;
     for (int b = 0; b < BANKS; b++) begin
-      lacking = !reserve_valid[b] || need[b];
-      refill[b] = lacking ? nth_spare[rank*MISS_ENTRIES +: MISS_ENTRIES] : reserve[b];
-      rank = rank + lacking;
+      lacking[b] = !reserve_valid[b] || need[b];
+      position[b] = $clog2(BANKS)'(b) - refill_first;
+    end
+    served = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      rank = '0;
+      for (int c = 0; c < BANKS; c++) begin
+        if (lacking[c] && position[c] < position[b]) begin
+          rank = rank + 1'b1;
+        end
+      end
+      offered = nth_spare[rank*MISS_ENTRIES +: MISS_ENTRIES];
+      refill[b] = lacking[b] ? offered : reserve[b];
+      served[b] = lacking[b] && |offered;
+    end
+
+    refill_next = refill_first;
+    last_position = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (served[b] && position[b] >= last_position) begin
+        refill_next = $clog2(BANKS)'(b) + 1'b1;
+        last_position = position[b];
+      end
     end
   end
 
@@ -175,12 +204,14 @@ module rtu_cache_miss
       entry_stale <= '0;
       unsent <= '0;
       reserve_valid <= '0;
+      refill_first <= '0;
       taken <= '0;
     end else begin
       entry_busy <= (entry_busy & ~fill_free) | allocated;
       entry_gen <= entry_gen ^ fill_free;
       entry_stale <= ~allocated & (entry_stale | {MISS_ENTRIES{invalidate}});
       unsent <= (unsent & ~sent) | allocated | fill_resend;
+      refill_first <= refill_next;
       for (int b = 0; b < BANKS; b++) begin
         reserve_valid[b] <= |refill[b];
         taken[b] <= |fresh[b];
