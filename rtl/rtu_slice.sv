@@ -114,12 +114,14 @@ module rtu_slice
   logic field_fresh;
   logic [5:0] field_count;
   logic row_read;
+  logic step_row_read;
   logic [SLOT_W-1:0] row_read_addr;
+  logic [SLOT_W-1:0] step_row_addr;
   logic [63:0] stack_row0;
   logic [63:0] stack_row1;
   logic [63:0] trail_row;
   logic step_valid;
-  logic step_commit;
+  logic step_stash;
   logic step_end;
   logic [SLOT_W-1:0] step_slot;
   logic [LINE_W-1:0] step_line;
@@ -140,11 +142,28 @@ module rtu_slice
 
   // leaf queue
   logic [3:0] leaf_free;
+  logic step_enqueue;
+  logic [2:0] step_leaf_count;
+  logic [RAY_ID_W-1:0] step_leaf_ray_id;
+  logic [31:0] step_leaf_tmax;
+  logic [4*ADDR_W-1:0] step_leaf_addr;
   logic leaf_enqueue;
   logic [2:0] leaf_count;
   logic [RAY_ID_W-1:0] leaf_enqueue_ray_id;
   logic [31:0] leaf_enqueue_tmax;
   logic [4*ADDR_W-1:0] leaf_enqueue_addr;
+
+  // stashed leaf requests
+  logic [SLOTS-1:0] stash_ready;
+  logic [SLOT_W-1:0] pick_slot;
+  logic [2:0] pick_count;
+  logic stash_row_read;
+  logic flush_valid;
+  logic [SLOT_W-1:0] flush_slot;
+  logic [2:0] flush_count;
+  logic [RAY_ID_W-1:0] flush_ray_id;
+  logic [31:0] flush_tmax;
+  logic leaf_blocked;
 
   // tmax updates
   logic [SLOTS-1:0] busy_slots;
@@ -209,7 +228,7 @@ module rtu_slice
     .field_fresh(field_fresh),
     .field_count(field_count),
     .step_valid(step_valid),
-    .step_commit(step_commit),
+    .step_stash(step_stash),
     .step_end(step_end),
     .step_slot(step_slot),
     .step_line(step_line),
@@ -218,6 +237,15 @@ module rtu_slice
     .step_stack_pointer(step_stack_pointer),
     .step_stack_depth(step_stack_depth),
     .step_leaves(step_leaves),
+    .step_tmax(step_leaf_tmax),
+    .stash_ready(stash_ready),
+    .pick_slot(pick_slot),
+    .pick_count(pick_count),
+    .flush_valid(flush_valid),
+    .flush_slot(flush_slot),
+    .flush_count(flush_count),
+    .flush_ray_id(flush_ray_id),
+    .flush_tmax(flush_tmax),
     .release_valid(release_valid),
     .release_slot(release_slot),
     .busy_slots(busy_slots),
@@ -368,13 +396,13 @@ module rtu_slice
     .field_stack_depth(field_stack_depth),
     .field_fresh(field_fresh),
     .field_count(field_count),
-    .row_read(row_read),
-    .row_read_addr(row_read_addr),
+    .row_read(step_row_read),
+    .row_read_addr(step_row_addr),
     .stack_row0(stack_row0),
     .stack_row1(stack_row1),
     .trail_row(trail_row),
     .step_valid(step_valid),
-    .step_commit(step_commit),
+    .step_stash(step_stash),
     .step_end(step_end),
     .step_slot(step_slot),
     .step_line(step_line),
@@ -393,16 +421,43 @@ module rtu_slice
     .trail_write(trail_write),
     .trail_wdata(trail_wdata),
     .leaf_free(leaf_free),
-    .leaf_enqueue(leaf_enqueue),
-    .leaf_count(leaf_count),
-    .leaf_ray_id(leaf_enqueue_ray_id),
-    .leaf_tmax(leaf_enqueue_tmax),
-    .leaf_addr(leaf_enqueue_addr),
+    .leaf_blocked(leaf_blocked),
+    .leaf_enqueue(step_enqueue),
+    .leaf_count(step_leaf_count),
+    .leaf_ray_id(step_leaf_ray_id),
+    .leaf_tmax(step_leaf_tmax),
+    .leaf_addr(step_leaf_addr),
     .visit_event(visit_event),
     .depth_error(depth_error)
   );
 
+  // stashed leaf requests, sent when the queue has room
+  rtu_slice_stash u_stash (
+    .clk(clk),
+    .rst_n(rst_n),
+    .stash_ready(stash_ready),
+    .pick_slot(pick_slot),
+    .pick_count(pick_count),
+    .box_valid(box_valid),
+    .row_read(stash_row_read),
+    .leaf_free(leaf_free),
+    .flush_valid(flush_valid),
+    .flush_slot(flush_slot),
+    .leaf_blocked(leaf_blocked)
+  );
+
+  // The stash reads the rows only at edges at which the step does not.
+  assign row_read = step_row_read || stash_row_read;
+  assign row_read_addr = step_row_read ? step_row_addr : pick_slot;
+
   // leaf requests
+  // The step does not enqueue while a stash is sent.
+  assign leaf_enqueue = step_enqueue || flush_valid;
+  assign leaf_count = flush_valid ? flush_count : step_leaf_count;
+  assign leaf_enqueue_ray_id = flush_valid ? flush_ray_id : step_leaf_ray_id;
+  assign leaf_enqueue_tmax = flush_valid ? flush_tmax : step_leaf_tmax;
+  assign leaf_enqueue_addr = flush_valid ? {stack_row1, stack_row0} : step_leaf_addr;
+
   rtu_slice_leaf_queue u_leaf_queue (
     .clk(clk),
     .rst_n(rst_n),

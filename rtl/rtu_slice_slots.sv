@@ -2,9 +2,11 @@
 // issue, an answer or its drop, a wake, a traversal step, a completion) names
 // its slot, and a slot has at most one node in flight, so at most one event
 // touches a slot at any edge and the next state is a plain merge. Leaf counts go
-// up with each step's leaf requests and down with each leaf's update. A slot
-// whose traversal has ended and whose count is zero sends its completion on
-// credit and is freed as the completion leaves.
+// up with each step's leaf requests and down with each leaf's update. A step
+// whose leaf requests were stashed leaves its slot stashed until they are sent,
+// and only then does the slot ask for its next node or end. A slot whose
+// traversal has ended and whose count is zero sends its completion on credit and
+// is freed as the completion leaves.
 module rtu_slice_slots
   import rtu_pkg::*;
 (
@@ -53,7 +55,7 @@ module rtu_slice_slots
 
   // traversal step
   input  logic step_valid,
-  input  logic step_commit,
+  input  logic step_stash,
   input  logic step_end,
   input  logic [SLOT_W-1:0] step_slot,
   input  logic [LINE_W-1:0] step_line,
@@ -62,6 +64,17 @@ module rtu_slice_slots
   input  logic [1:0] step_stack_pointer,
   input  logic [2:0] step_stack_depth,
   input  logic [2:0] step_leaves,
+  input  logic [31:0] step_tmax,
+
+  // stashed leaf requests
+  output logic [SLOTS-1:0] stash_ready,
+  input  logic [SLOT_W-1:0] pick_slot,
+  output logic [2:0] pick_count,
+  input  logic flush_valid,
+  input  logic [SLOT_W-1:0] flush_slot,
+  output logic [2:0] flush_count,
+  output logic [RAY_ID_W-1:0] flush_ray_id,
+  output logic [31:0] flush_tmax,
 
   // leaf updates taken
   input  logic [2:0] release_valid,
@@ -83,6 +96,7 @@ module rtu_slice_slots
   localparam logic [2:0] ISSUED = 3'd2;
   localparam logic [2:0] PARKED = 3'd3;
   localparam logic [2:0] ENDED = 3'd4;
+  localparam logic [2:0] STASHED = 3'd5;
 
   logic [5:0] slot_count [SLOTS];
   logic [RAY_ID_W-1:0] slot_ray_id [SLOTS];
@@ -93,6 +107,8 @@ module rtu_slice_slots
   logic [2:0] slot_stack_depth [SLOTS];
   logic [SLOTS-1:0] slot_fresh;
   logic [SLOTS-1:0] finished;
+  logic [2:0] slot_stashed_count [SLOTS];
+  logic [31:0] slot_stashed_tmax [SLOTS];
 
   logic wake_valid_q;
   logic [ENTRY_W-1:0] wake_entry_q;
@@ -103,7 +119,7 @@ module rtu_slice_slots
 
   logic pick;
   logic pick_valid;
-  logic [SLOT_W-1:0] pick_slot;
+  logic [SLOT_W-1:0] done_slot;
   logic [SLOT_W-1:0] first_finished;
   logic any_finished;
   logic [1:0] done_credits;
@@ -145,6 +161,11 @@ module rtu_slice_slots
     logic step_hit;
     logic wake_hit;
     logic free_hit;
+    logic flush_hit;
+    logic stash_clk;
+    logic [2:0] stashed_count;
+    logic [31:0] stashed_tmax;
+    logic stashed_end;
     logic [1:0] released;
     logic [2:0] added;
     logic path_write;
@@ -168,7 +189,8 @@ module rtu_slice_slots
     assign resend_hit = resend_valid && resend_slot == SLOT_W'(s);
     assign step_hit = step_valid && step_slot == SLOT_W'(s);
     assign wake_hit = wake_valid_q && state == PARKED && park_entry == wake_entry_q && park_gen == wake_gen_q;
-    assign free_hit = pick_valid && pick_slot == SLOT_W'(s);
+    assign free_hit = pick_valid && done_slot == SLOT_W'(s);
+    assign flush_hit = flush_valid && flush_slot == SLOT_W'(s);
 
     // state
     always_ff @(posedge clk) begin
@@ -183,7 +205,9 @@ module rtu_slice_slots
       end else if (resend_hit) begin
         state <= READY;
       end else if (step_hit) begin
-        state <= (step_commit && step_end) ? ENDED : READY;
+        state <= step_stash ? STASHED : step_end ? ENDED : READY;
+      end else if (flush_hit) begin
+        state <= stashed_end ? ENDED : READY;
       end else if (wake_hit) begin
         state <= READY;
       end else if (free_hit) begin
@@ -198,8 +222,23 @@ module rtu_slice_slots
       end
     end
 
+    // stashed leaf requests
+    rtu_clock_gate u_stash_gate (
+      .clk(clk),
+      .enable(step_hit && step_stash),
+      .scan_en(scan_en),
+      .gated_clk(stash_clk)
+    );
+
+    always_ff @(posedge stash_clk) begin
+      stashed_count <= step_leaves;
+      stashed_tmax <= step_tmax;
+      stashed_end <= step_end;
+    end
+
     // outstanding leaves
-    assign added = (step_hit && step_commit) ? step_leaves : 3'd0;
+    // Stashed requests count from the edge at which they enter the queue.
+    assign added = (step_hit && !step_stash) ? step_leaves : flush_hit ? stashed_count : 3'd0;
     assign released = 2'(release_valid[0] && release_slot[0 +: SLOT_W] == SLOT_W'(s))
                     + 2'(release_valid[1] && release_slot[SLOT_W +: SLOT_W] == SLOT_W'(s))
                     + 2'(release_valid[2] && release_slot[2*SLOT_W +: SLOT_W] == SLOT_W'(s));
@@ -213,7 +252,7 @@ module rtu_slice_slots
     end
 
     // traversal position
-    assign path_write = intake_hit || (step_hit && step_commit);
+    assign path_write = intake_hit || step_hit;
 
     rtu_clock_gate u_path_gate (
       .clk(clk),
@@ -264,6 +303,9 @@ module rtu_slice_slots
     assign ready_slots[s] = state == READY;
     assign busy_slots[s] = state != FREE;
     assign finished[s] = state == ENDED && count == 6'd0 && !free_hit;
+    assign stash_ready[s] = state == STASHED && 7'(count) + 7'(stashed_count) <= 7'd63;
+    assign slot_stashed_count[s] = stashed_count;
+    assign slot_stashed_tmax[s] = stashed_tmax;
     assign slot_ray_ids[s*RAY_ID_W +: RAY_ID_W] = ray_id;
   end
 
@@ -276,6 +318,10 @@ module rtu_slice_slots
   assign field_stack_depth = slot_stack_depth[field_slot];
   assign field_fresh = slot_fresh[field_slot];
   assign field_count = slot_count[field_slot];
+  assign pick_count = slot_stashed_count[pick_slot];
+  assign flush_count = slot_stashed_count[flush_slot];
+  assign flush_ray_id = slot_ray_id[flush_slot];
+  assign flush_tmax = slot_stashed_tmax[flush_slot];
 
   // completion pick
   // The picked slot stays ended until its completion leaves at the next edge, so
@@ -307,10 +353,10 @@ module rtu_slice_slots
   // completion register
   always_ff @(posedge clk) begin
     if (pick) begin
-      pick_slot <= first_finished;
+      done_slot <= first_finished;
     end
     if (pick_valid) begin
-      done_ray_id <= slot_ray_id[pick_slot];
+      done_ray_id <= slot_ray_id[done_slot];
     end
   end
 

@@ -2,11 +2,12 @@
 // stack and trail rows and its slot fields, so that the box tester carries only
 // the slot and tmax. Stage 1 reads the trail at the node's level and decides
 // between entering a child, popping the short stack, restarting at the root and
-// ending, and lines up the leaf hits. Stage 2 drops the step when its leaf
-// requests do not fit the leaf queue or the slot's leaf count, so that the slot
-// asks for the node again, and otherwise writes the slot, the stack and trail
-// rows and the leaf queue. A slot's rows are read long after its previous step
-// wrote them, because the node request, the cache and the box test lie between.
+// ending, and lines up the leaf hits. Stage 2 writes the slot, the stack and
+// trail rows and the leaf queue. Leaf requests that do not fit the queue or the
+// slot's leaf count are stashed in the slot's stack rows instead, and the stack
+// is given up, so the ray goes on from its trail. A slot's rows are read long
+// after its previous step wrote them, because the node request, the cache and
+// the box test lie between.
 module rtu_slice_step
   import rtu_pkg::*;
 (
@@ -38,7 +39,7 @@ module rtu_slice_step
 
   // slot update
   output logic step_valid,
-  output logic step_commit,
+  output logic step_stash,
   output logic step_end,
   output logic [SLOT_W-1:0] step_slot,
   output logic [LINE_W-1:0] step_line,
@@ -69,6 +70,7 @@ module rtu_slice_step
 
   // leaf queue
   input  logic [3:0] leaf_free,
+  input  logic leaf_blocked,
   output logic leaf_enqueue,
   output logic [2:0] leaf_count,
   output logic [RAY_ID_W-1:0] leaf_ray_id,
@@ -156,8 +158,7 @@ module rtu_slice_step
   logic s1_clk;
 
   // second stage
-  logic drop;
-  logic commit;
+  logic stash;
   logic [1:0] slot_offset [4];
   logic [3:0] stack_word_write;
   logic [31:0] stack_word [4];
@@ -357,13 +358,12 @@ module rtu_slice_step
     s1_depth_error <= at_limit && s0_interior_count != 3'd0;
   end
 
-  // drop when the leaf requests do not fit
-  assign drop = !s1_count_ok || 4'(s1_leaf_count) > leaf_free;
-  assign commit = s1_valid && !drop;
+  // stash when the leaf requests do not fit
+  assign stash = s1_leaf_count != 3'd0 && (!s1_count_ok || 4'(s1_leaf_count) > leaf_free || leaf_blocked);
 
   // slot update
   assign step_valid = s1_valid;
-  assign step_commit = commit;
+  assign step_stash = stash;
   assign step_end = !s1_enter && !s1_pop && !s1_restart;
   assign step_slot = s1_slot;
   assign step_leaves = s1_leaf_count;
@@ -375,16 +375,19 @@ module rtu_slice_step
       step_level = s1_level + LEVEL_W'(1);
       step_stack_pointer = s1_stack_pointer + s1_push_count;
       step_stack_depth = (s1_stack_depth + 3'(s1_push_count) > 3'd4) ? 3'd4 : s1_stack_depth + 3'(s1_push_count);
+      if (stash) begin
+        step_stack_depth = 3'd0;
+      end
     end else if (s1_pop) begin
       step_line = s1_pop_line;
       step_level = s1_pop_level;
       step_stack_pointer = s1_stack_pointer - 2'd1;
-      step_stack_depth = s1_stack_depth - 3'd1;
+      step_stack_depth = stash ? 3'd0 : s1_stack_depth - 3'd1;
     end else begin
       step_line = root_line;
       step_level = '0;
       step_stack_pointer = s1_stack_pointer;
-      step_stack_depth = s1_stack_depth;
+      step_stack_depth = stash ? 3'd0 : s1_stack_depth;
     end
   end
 
@@ -399,15 +402,14 @@ module rtu_slice_step
                             s1_child_ref[ADDR_W*s1_push_child[2*slot_offset[w] +: 2] + 6 +: LINE_W]};
   end
 
+  // A stash writes the four leaf addresses over both rows.
   assign row_addr = s1_slot;
-  // The masks come from registers alone, and only the two enables wait for the
-  // drop decision, which already drives every slot.
-  assign stack_write0 = commit && (stack_word_write[0] || stack_word_write[1]);
-  assign stack_wdata0 = {stack_word[1], stack_word[0]};
-  assign stack_wmask0 = {{32{stack_word_write[1]}}, {32{stack_word_write[0]}}};
-  assign stack_write1 = commit && (stack_word_write[2] || stack_word_write[3]);
-  assign stack_wdata1 = {stack_word[3], stack_word[2]};
-  assign stack_wmask1 = {{32{stack_word_write[3]}}, {32{stack_word_write[2]}}};
+  assign stack_write0 = s1_valid && (stash || stack_word_write[0] || stack_word_write[1]);
+  assign stack_wdata0 = stash ? leaf_addr[63:0] : {stack_word[1], stack_word[0]};
+  assign stack_wmask0 = stash ? '1 : {{32{stack_word_write[1]}}, {32{stack_word_write[0]}}};
+  assign stack_write1 = s1_valid && (stash || stack_word_write[2] || stack_word_write[3]);
+  assign stack_wdata1 = stash ? leaf_addr[127:64] : {stack_word[3], stack_word[2]};
+  assign stack_wmask1 = stash ? '1 : {{32{stack_word_write[3]}}, {32{stack_word_write[2]}}};
 
   // trail row
   // The parent of a popped node gets one more child taken, in the done form
@@ -437,11 +439,11 @@ module rtu_slice_step
     end
   end
 
-  assign trail_write = commit && !step_end;
+  assign trail_write = s1_valid && !step_end;
   assign trail_wdata = {(64 - TRAIL_W)'(0), next_trail};
 
   // leaf requests
-  assign leaf_enqueue = commit && s1_leaf_count != 3'd0;
+  assign leaf_enqueue = s1_valid && s1_leaf_count != 3'd0 && !stash;
   assign leaf_count = s1_leaf_count;
   assign leaf_ray_id = s1_ray_id;
   assign leaf_tmax = s1_tmax;
@@ -455,7 +457,7 @@ module rtu_slice_step
     if (!rst_n) begin
       depth_error <= 1'b0;
     end else begin
-      depth_error <= commit && s1_depth_error;
+      depth_error <= s1_valid && s1_depth_error;
     end
   end
 
