@@ -1297,8 +1297,23 @@ module rtu_tb;
     check_counters();
   endtask
 
+  // A slice is freed below by the lane of its rays' leaf requests, so the held
+  // phase lasts until every ray in flight has sent one. A ray that sends its first
+  // late, after 300 quiet cycles, would leave its slice's lane unknown.
+  localparam int INTAKE_HELD_LIMIT = 20000;
+
+  function automatic bit every_ray_has_lane();
+    for (int id = 0; id < RAY_IDS; id++) begin
+      if (busy[id] && lane_of[id] < 0) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   task automatic run_intake_burst();
     longint burst_start;
+    longint held_start;
     int start;
     int lane_start [2];
     int released;
@@ -1319,7 +1334,12 @@ module rtu_tb;
     start = dispatched;
     send_rays(SLICES * SLOTS);
     wait_sent();
-    while (cycle < last_leaf_transfer + 300) begin
+    held_start = cycle;
+    while (cycle < last_leaf_transfer + 300 || !every_ray_has_lane()) begin
+      if (cycle - held_start > INTAKE_HELD_LIMIT) begin
+        fail($sformatf("a ray in flight sent no leaf request within %0d cycles", INTAKE_HELD_LIMIT));
+        break;
+      end
       wait_cycles(1);
     end
     if (in_flight != SLICES * SLOTS) begin
