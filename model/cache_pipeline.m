@@ -23,6 +23,7 @@ const
   RESEND_BLOCKED: true;
   WAIT_FOR_PLACE: true;
   REREAD_WAITS_FOR_DROP: true;
+  STEP_KEEPS_ANSWER: true;
 
   -- forward progress: a ray woken by a stored fill must find its line
   SOFTWARE_EVENTS: true;
@@ -549,14 +550,20 @@ begin
 end;
 
 -- slice takes an answer
-procedure TakeAnswer(s: slice_t; a: answer_t);
+-- With STEP_KEEPS_ANSWER false the slice may drop the step of a hit that it has
+-- taken, and the slot asks for the node again after the hold has been counted off.
+procedure TakeAnswer(s: slice_t; a: answer_t; step_dropped: boolean);
 begin
   assert slot[s].state = WAIT "answer for a slot that is not waiting";
   cover "dropped reread asked again and read" a.kind = HIT & slot[s].dropped;
   slot[s].dropped := false;
   switch a.kind
   case HIT:
-    ClearSlot(s);
+    if !STEP_KEEPS_ANSWER & step_dropped then
+      Resend(s, slot[s].woken);
+    else
+      ClearSlot(s);
+    endif;
   case RETRY:
     Resend(s, slot[s].woken);
   case MISS:
@@ -602,6 +609,8 @@ end;
 -- unit and the L1 may do in that cycle:
 --   start[s]  slot idle: 0 no ray, 1 or 2 a ray asks for line 0 or 1
 --             slot waiting to send: 1 the slice issues it this cycle
+--             slot waiting for an answer: 2 the slice drops the step of a hit that
+--             it takes (only with STEP_KEEPS_ANSWER false)
 --   hold[s]   an intake write takes the ray-record port this cycle, and a hit that
 --             finds it taken twice is dropped
 --   grant     0 no grant, 1 or 2 the allocator grants slice 0 or 1
@@ -611,8 +620,10 @@ ruleset start0: choice_t; start1: choice_t; hold0: boolean; hold1: boolean;
         grant: choice_t; arrival: choice_t; event: event_t do
 rule "clock edge"
   -- only choices that change something
-  (start0 = 0 | (!core_reset & (slot[0].state = IDLE | (slot[0].state = SEND & start0 = 1))))
-  & (start1 = 0 | (!core_reset & (slot[1].state = IDLE | (slot[1].state = SEND & start1 = 1))))
+  (start0 = 0 | (!core_reset & (slot[0].state = IDLE | (slot[0].state = SEND & start0 = 1)
+                                 | (!STEP_KEEPS_ANSWER & slot[0].state = WAIT & start0 = 2))))
+  & (start1 = 0 | (!core_reset & (slot[1].state = IDLE | (slot[1].state = SEND & start1 = 1)
+                                 | (!STEP_KEEPS_ANSWER & slot[1].state = WAIT & start1 = 2))))
   & (!hold0 | (!core_reset & PortMatters(0)))
   & (!hold1 | (!core_reset & PortMatters(1)))
   -- allocator, one bank
@@ -928,7 +939,7 @@ begin
       TakeWake(x, wake_in[x]);
     endif;
     if taken.valid then
-      TakeAnswer(x, taken);
+      TakeAnswer(x, taken, start[x] = 2);
     elsif dropped[x] then
       DropAnswer(x);
     endif;

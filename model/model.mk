@@ -77,3 +77,4 @@ model-faults: model-tools
 	$(call model_fault,cache_pipeline,pipeline_no_resend,RESEND_BLOCKED=false,every busy entry has its fill due)
 	$(call model_fault,cache_pipeline,pipeline_no_waiting,WAIT_FOR_PLACE=false,a waiting line is passed only)
 	$(call model_fault,cache_pipeline,pipeline_dropped_reread,REREAD_WAITS_FOR_DROP=false,woken ray lost its line)
+	$(call model_fault,cache_pipeline,pipeline_dropped_step,STEP_KEEPS_ANSWER=false,woken ray lost its line)
