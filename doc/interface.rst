@@ -335,13 +335,14 @@ No register uses ``reg_wdata[5:1]``, and CONTROL and STATUS use bit 0 alone.
 RAYS_DONE counts a completion at the edge after its transfer. CACHE_MISSES counts a
 miss as it enters the north port's queue, which holds three, so while ``miss_ready``
 holds misses back it can be up to three ahead of the miss transfers. Both are exact
-once the ports have been idle for a few cycles. NODE_VISITS counts every box test,
-and a step that is dropped and repeated counts again. A step is dropped when its leaf
-requests do not fit the slice's eight-entry leaf queue or would take the ray past 63
-unanswered requests. While no update lowers tmax, NODE_VISITS is at least the
-reference traversal's count of visits, and equal to it while no step is dropped, for
-example with at most two rays in flight and the leaf lanes open. Updates that lower
-tmax can bring it below that count.
+once the ports have been idle for a few cycles. NODE_VISITS counts every box test.
+A step whose leaf requests do not fit the slice's eight-entry leaf queue, or would
+take the ray past 63 unanswered requests, holds them back until there is room, and
+its ray gives up its short stack, so it later restarts from the root and visits
+some nodes again. While no update lowers tmax, NODE_VISITS is at least the
+reference traversal's count of visits, and equal to it while no step holds its
+requests back, for example with at most two rays in flight and the leaf lanes open.
+Updates that lower tmax can bring it below that count.
 
 ROOT is read by a ray when it is accepted and again at every restart. It may
 therefore be written only while no ray is in flight, and a ray accepted after the
@@ -462,10 +463,10 @@ held off only stops the traffic behind it. Nothing is lost or repeated at the pi
 =====================================================  ====================================================
 case                                                   outcome
 =====================================================  ====================================================
-``leaf_ready`` low on a lane                           The lane's slices fill their leaf queues. Their
-                                                       steps with leaf hits are dropped and repeated, so
-                                                       NODE_VISITS keeps rising, while rays whose steps
-                                                       have no leaf hits go on.
+``leaf_ready`` low on a lane                           The lane's slices fill their leaf queues. A ray
+                                                       whose step has leaf hits then waits with its
+                                                       requests until its slice's queue has room, while
+                                                       rays whose steps have no leaf hits go on.
 ``done_ready`` low                                     Up to nine completions wait on their way to the
                                                        pins, their slots already free. Further completed
                                                        rays keep their slots, and ``ray_in_ready`` falls

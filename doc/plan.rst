@@ -266,13 +266,28 @@ are stress cases and are not held to the budget.
 Leaf queue, updates and completion
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The leaf queue has eight entries, and a step may write up to four leaf requests. A
-step that cannot place all of them, or whose slot's leaf count would pass 63, is
-dropped and the slot asks for the same node again. East back-pressure therefore
-holds a ray's progress without losing work, and the traversal step never stalls
-after an answer. Note that issue does not stop: the slot keeps asking for the same
-node, so node requests, box tests and NODE_VISITS go on while no leaf leaves (the
-backpressure test held both lanes for 2,000 cycles and saw 2,324 dropped steps).
+The leaf queue has eight entries, and a step may write up to four leaf requests.
+Every step is written. When the queue cannot place all of a step's requests, or
+the slot's leaf count would pass 63, the requests are stashed instead: the four
+leaf addresses are written over the slot's two stack rows, the step's tmax, count
+and end flag go to registers of the slot, and the slot waits in its stashed state.
+The ray's short stack is given up (depth 0), so the ray later goes on from its
+trail by a restart. ``rtu_slice_stash`` picks stashed slots in turn, from the slot
+after the last one sent, among those whose count plus the stashed requests stays
+within 63. Once the queue has room for the picked slot's requests, it reads the
+rows at an edge at which the step does not read them and enqueues them at the
+next edge. The slot's count then goes up by the stashed requests, and the slot
+asks for its next node, or ends. While a slot is picked or sent, every step with
+leaf requests stashes as well, so that the room that frees goes to the stash and
+the two never enqueue at the same edge.
+
+East back-pressure therefore holds a ray's progress without losing work, the
+traversal step never stalls after an answer, and a ray never asks again for a
+node that its slice has read. A slot with stashed requests issues nothing, so a
+held lane stops node requests as its slots stash. The stash needs an edge without
+a box-test result in its slice. One comes in every three edges at least, because
+a slice is granted at most once every two cycles and an answer waits at most one
+edge in the response buffer.
 
 Both update lanes are broadcast to every slice. Each slice matches the ray ID
 against its busy slots. An update without the hit bit releases one leaf at once. A
@@ -365,7 +380,10 @@ decision is made in the next one and written with the answer register at edge 4:
 
 One free entry is held in reserve for each bank, so that misses to one bank cannot
 take every entry and lock the others out. Near full occupancy a miss can therefore
-be answered retry while a reserve sits idle for another bank. Allocated entries
+be answered retry while a reserve sits idle for another bank. Spare entries refill
+the reserves of the banks that lack one in turn, starting after the bank served
+last, so a bank whose reserve is taken gets a new one once entries free, whatever
+the other banks ask for. Allocated entries
 are sent north round robin, one per cycle against the two credits of the miss
 register, with ``miss_valid`` rising at edge 5 at the earliest.
 
@@ -417,11 +435,11 @@ one of the answers, unless an invalidate or a core reset comes first. A hold las
 from the fill until three edges after the last woken ray's taken reread, that is
 eleven edges or more, and an entry stays out of use for that long after its fill.
 The report does not touch the hit path, so the hit latency is the same as before.
-A traversal step that the slice drops for a full leaf queue is not reported, since
-its ray has read the line. A report there would hold the place for as long as the
-triangle unit leaves that ray's leaf requests unanswered, which the integration
-notes allow without limit, and every other line of the place would be turned away
-meanwhile.
+A ray whose answer its slice has taken never needs the line again for that step,
+because the step is always written and leaf requests that do not fit are stashed
+(Leaf queue, updates and completion). The hold therefore never waits on a leaf
+lane, which the integration notes allow the triangle unit to hold off without
+limit.
 
 An entry whose fill is blocked starts to wait for its place, and it waits until a
 fill of its line is taken. Waiting entries are ordered by their first refusal in an
@@ -1160,13 +1178,11 @@ in any order. Node data reduced to an age flag. The register port and its
 synchronizers (an invalidate is a pulse on a ``clk`` edge), the register-port reset,
 leaf requests and tmax updates.
 
-A traversal step that is dropped because the leaf queue is full also makes its slot
-ask for the same node again. That request comes long after the slice took the
-reread, when the hold has ended, so a fill of another line of the place may have
-replaced the line, and the ray then misses and parks again. The hold does not cover
-this request, and the models, which have no leaf queue, do not check it. A ray's
-progress under east back-pressure therefore also rests on the order of fills. This
-follows from the RTL and has not been run.
+The models have no leaf queue. They rest on the slice never asking again for a
+node whose answer it has taken, which the stash provides, and a fault run in which
+the slice may drop the step of a taken hit (``STEP_KEEPS_ANSWER`` false) stops on
+the woken ray losing its line. The stash itself, the reserve refill order and the
+traversal restart after a stash are checked by the testbench only.
 
 A fill blocked by the resend register alone, that is, by a line refused on the edge
 before and not yet waiting, takes more miss entries or lines than the pipeline model
