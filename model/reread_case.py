@@ -1,4 +1,4 @@
-"""Write the dropped_reread case in tests/cases/ from the model: four pairs of lines, each pair in a place of its own, under a root beside a deep subtree."""
+"""Write the dropped_reread case in tests/cases/ from the model: four pairs of lines, each pair in a place of its own, under two group nodes."""
 
 import os
 import sys
@@ -21,11 +21,8 @@ PAIRS = 4
 ROOT_LINE = 0x2F011
 GROUP_A = 0x2F012
 GROUP_B = 0x2F013
-LINE_S = 0x40020
 LINES_A = [0x30004 + pair for pair in range(PAIRS)]
 LINES_B = [0x31004 + pair for pair in range(PAIRS)]
-INNER = {0x40021: range(0x40022, 0x40026), 0x40026: range(0x40027, 0x4002B),
-         0x4002B: range(0x4002C, 0x40030), 0x40030: range(0x40031, 0x40034)}
 
 
 def box(x_low, x_high, y_low, y_high, z_low, z_high):
@@ -36,7 +33,6 @@ def box(x_low, x_high, y_low, y_high, z_low, z_high):
 # that quarter split it again.
 QUARTER = Fraction(1, PAIRS)
 BOX_ROOT = box(0, 8, 0, 1, 0, 1)
-BOX_S = box(0, 1, 0, Fraction(2, 5), 0, 1)
 BOX_GROUP_A = box(0, 1, Fraction(1, 2), 1, 0, 1)
 BOX_GROUP_B = box(2, 3, 0, 1, 0, 1)
 BOX_LEAF = box(6, 7, 0, 1, 0, 1)
@@ -80,31 +76,19 @@ def build_tree():
         leaves.append(address)
         return (model.CHILD_LEAF, child_box, address)
 
-    # S and the two levels below it, every box S's own
-    inner = []
-    for line, lower in INNER.items():
-        for bottom in lower:
-            by_line[bottom] = make_node([leaf(BOX_S) for _ in range(4)])
-        by_line[line] = make_node([(model.CHILD_INTERIOR, BOX_S, bottom << 6) for bottom in lower])
-        inner.append((model.CHILD_INTERIOR, BOX_S, line << 6))
-    by_line[LINE_S] = make_node(inner)
-    below_s = list(leaves)
-
     # the pairs, A below one group node and B below the other
     leaves_a = []
     first_b = []
     for pair in range(PAIRS):
-        start = len(leaves)
-        by_line[LINES_A[pair]] = make_node([leaf(BOXES_A[pair]) for _ in range(4)])
-        leaves_a.append(leaves[start:])
+        leaves_a.append(model.LEAF_BASE + 16 * len(leaves))
+        by_line[LINES_A[pair]] = make_node([leaf(BOXES_A[pair])])
     for pair in range(PAIRS):
         first_b.append(model.LEAF_BASE + 16 * len(leaves))
         by_line[LINES_B[pair]] = make_node([leaf(half) for half in HALVES_B[pair]])
     by_line[GROUP_A] = make_node([(model.CHILD_INTERIOR, BOXES_A[pair], LINES_A[pair] << 6) for pair in range(PAIRS)])
     by_line[GROUP_B] = make_node([(model.CHILD_INTERIOR, BOXES_B[pair], LINES_B[pair] << 6) for pair in range(PAIRS)])
     root_leaf = leaf(BOX_LEAF)
-    by_line[ROOT_LINE] = make_node([(model.CHILD_INTERIOR, BOX_S, LINE_S << 6),
-                                    (model.CHILD_INTERIOR, BOX_GROUP_A, GROUP_A << 6),
+    by_line[ROOT_LINE] = make_node([(model.CHILD_INTERIOR, BOX_GROUP_A, GROUP_A << 6),
                                     (model.CHILD_INTERIOR, BOX_GROUP_B, GROUP_B << 6), root_leaf], BOX_ROOT)
 
     tree = scenes.Tree()
@@ -113,37 +97,31 @@ def build_tree():
     tree.node_count = len(tree.nodes)
     tree.root_address = ROOT_LINE << 6
     tree.leaf_addresses = leaves
-    return tree, below_s, leaves_a, first_b, root_leaf[2]
+    return tree, leaves_a, first_b, root_leaf[2]
 
 
 def main():
-    tree, below_s, leaves_a, first_b, root_leaf = build_tree()
+    tree, leaves_a, first_b, root_leaf = build_tree()
     rays = [model.Ray.from_floats([x, -1.0, z], INVERSE, 0.0, 100.0) for _, x, z in RAYS]
     scene = scenes.Scene(NAME, None, tree, rays)
     analysis = scenes.analyze(scene)
     problems = analysis.problems()
 
-    # Qk takes every leaf below S and then those of Ak, the others one leaf or none
+    # one leaf each, or none for the burst ray
     expected = {"filler": [root_leaf], "burst": []}
+    expected.update({f"Q{pair}": [leaves_a[pair]] for pair in range(PAIRS)})
     expected.update({f"R{pair}": [first_b[pair]] for pair in range(PAIRS)})
-    lines_expected = {f"R{pair}": {ROOT_LINE, GROUP_B, LINES_B[pair]} for pair in range(PAIRS)}
-    pair_lines = set(LINES_A + LINES_B)
+    lines_expected = {f"Q{pair}": {ROOT_LINE, GROUP_A, LINES_A[pair]} for pair in range(PAIRS)}
+    lines_expected.update({f"R{pair}": {ROOT_LINE, GROUP_B, LINES_B[pair]} for pair in range(PAIRS)})
     for (name, _, _), record in zip(RAYS, analysis.records):
         requests = [address for address, _ in record.open_trace.requests]
         lines_read = {line for line, _ in record.open_trace.path}
-        if name.startswith("Q"):
-            pair = int(name[1:])
-            if sorted(requests[:len(below_s)]) != below_s or requests[len(below_s):] != leaves_a[pair]:
-                problems.append(f"ray {name} requests {len(requests)} leaves, not the {len(below_s)} below S and then "
-                                f"the four of A{pair}")
-            if lines_read & pair_lines != {LINES_A[pair]}:
-                problems.append(f"ray {name} reads {sorted(hex(line) for line in lines_read & pair_lines)} of the pairs, "
-                                f"not A{pair} alone")
-        elif requests != expected[name]:
+        if requests != expected[name]:
             problems.append(f"ray {name} requests {[hex(address) for address in requests]}, "
                             f"expected {[hex(address) for address in expected[name]]}")
         if name in lines_expected and lines_read != lines_expected[name]:
-            problems.append(f"ray {name} reads {sorted(hex(line) for line in lines_read)}, not the root, B's group and B")
+            problems.append(f"ray {name} reads {sorted(hex(line) for line in lines_read)}, "
+                            f"not {sorted(hex(line) for line in lines_expected[name])}")
     for pair in range(PAIRS):
         place = LINES_A[pair] % 256
         if LINES_B[pair] % 256 != place or sorted(line for line in tree.by_line if line % 256 == place) != [

@@ -3473,34 +3473,37 @@ module rtu_tb;
 
   // Dropped reread: the dropped_reread case has four pairs of lines A and B, pair k in place
   // 0x04 + k, so its lines lie in bank k before the late change and in bank k XOR 1 after it.
-  // Ray Qk reads every leaf below S and then asks for Ak again and again, because its leaf
-  // answers are withheld and its step on Ak would pass 63 unanswered requests. The four Q rays
-  // and 188 fillers, whose answers are withheld as well, take every slot of the three slices
-  // other than the one under test, so ray Rk, which needs Bk, and every later ray go to that
-  // slice. At each fill of Bk the bench offers a burst of rays that miss the root box, one per
-  // edge, and their intake writes take the slice's ray-record port when Rk's reread of Bk comes
-  // back. The slice drops that answer and Rk asks again. If Bk's hold ended with the dropped
-  // answer, the next fill of Ak evicts Bk first, Rk misses again, and with fixed L1 latencies
-  // the same order comes back at every fill of Bk. Each slice is set up once, and R0 to R3 then
-  // go one after the other, so that the run drops rereads in all sixteen pairs of slice and
-  // bank.
+  // Each slice is set up once with 256 fillers. The answers of the 192 in the other three slices
+  // are withheld, so they keep every slot there, and every later ray goes to the slice under
+  // test. For pair k the bench first sends four copies of ray Qk, which reads Ak, and the L1
+  // holds the fill of their miss, so they stay parked on Ak's entry and take no turn at the
+  // slice's scheduler. Ray Rk then misses Bk. The held fill of Ak goes out a cycle after the first
+  // fill of Bk and meets Bk's hold, and from then on Ak is missed and filled again every few
+  // cycles until that hold ends. At each fill of Bk the bench also offers a burst of rays that
+  // miss the root box, one per edge, and their intake writes take the slice's ray-record port
+  // when Rk's reread of Bk comes back. The slice drops that answer and Rk asks again. If Bk's
+  // hold ended with the dropped answer, the next fill of Ak is stored over Bk and Rk misses Bk
+  // again. R0 to R3 go one after the other, so that the run drops rereads in all sixteen pairs
+  // of slice and bank.
   //
   // Rk's miss of Bk follows its visits of the root and of B's group node (a miss for R0 only),
-  // within 100 cycles of its transfer. With the L1 at most 13 cycles for Bk, one round of Bk's miss,
-  // fill and resent miss fits in 40 cycles. Bk's fill is turned away at most for the hold of Ak that
-  // it meets first and for Ak waiting ahead of it, so Bk is stored by its third fill, 120 cycles on.
-  // Nothing evicts Bk before Rk has read it, so Bk is filled at most DROPPED_FILLS times. The stored
-  // fill wakes Rk, which must read Bk at the next request that its slice takes. A burst holds the
-  // port for at most 16 edges, and a dropped answer is asked for again within one 26-cycle loop, so
-  // Rk reads Bk within 60 cycles of the fill. Its leaf request, the triangle unit's 4 cycles and the
-  // update to the completion add 60 more, which makes 340 cycles. Ray Rk must complete within
-  // DROPPED_BOUND cycles of its transfer, about twice that, while bursts stay armed. Once Rk has
-  // read Bk nothing asks for Bk again, so the bursts end with its completion, or at DROPPED_FLOW
-  // when it is late. After the four pairs the withheld answers go out and every ray must complete.
+  // within 100 cycles of its transfer. Bk's first fill finds its place empty, because the fill of
+  // Ak is still held, so Bk is stored by that fill, at most 13 cycles after the miss. Nothing
+  // evicts Bk before Rk has read it, so Bk is filled DROPPED_FILLS times, and Ak at least twice
+  // while Rk waits. The stored fill wakes Rk, which must read Bk at the next request that its
+  // slice takes. A burst holds the port for at most 16 edges, and a dropped answer is asked for
+  // again within one 26-cycle loop, so Rk reads Bk within 60 cycles of the fill. Its leaf request,
+  // the triangle unit's 4 cycles and the update to the completion add 60 more, which makes 233
+  // cycles. Ray Rk must complete within DROPPED_BOUND cycles of its transfer while bursts stay
+  // armed. Once Rk has read Bk nothing asks for Bk again, so the bursts end with its completion,
+  // or at DROPPED_FLOW when it is late. After the four pairs the withheld answers go out and
+  // every ray must complete.
   localparam int DROPPED_SETTLE = 1500;
   localparam int DROPPED_BOUND = 700;
   localparam int DROPPED_FLOW = DROPPED_BOUND + 200;
-  localparam int DROPPED_FILLS = 3;
+  localparam int DROPPED_FILLS = 1;
+  localparam int DROPPED_READERS = 4;
+  localparam int DROPPED_PARK = 40;
   localparam int DROPPED_REST = 200;
   localparam int DROPPED_LATENCY = 5;
   localparam int DROPPED_PAIRS = 4;
@@ -3518,19 +3521,15 @@ module rtu_tb;
   localparam int DROPPED_RAY_FILLER = 4;
   localparam int DROPPED_RAY_R = 5;
   localparam int DROPPED_RAY_BURST = 9;
-  localparam int DROPPED_Q_LEAVES = 60;
   localparam logic [LINE_W-1:0] DROPPED_LINE_A = 'h30004;
   localparam logic [LINE_W-1:0] DROPPED_LINE_B = 'h31004;
 
   int dropped_first;
   int dropped_withheld;
 
-  // Q0 to Q3 and 252 fillers, and the answers of every slice but one withheld
+  // 256 fillers, and the answers of every slice but one withheld
   task automatic dropped_setup(input int slice);
     longint start;
-    int pair;
-    int q_id [DROPPED_PAIRS];
-    bit wrong;
     fork
       core_reset(CORE_RESET_CYCLES, 0);
       reg_reset(REG_RESET_CYCLES);
@@ -3550,20 +3549,9 @@ module rtu_tb;
 
     // Intake deals rays to the slices in turn from slice 0 after a core reset, so ray n of
     // the setup goes to slice n mod 4.
-    ray_list.delete();
-    pair = 0;
-    for (int order = 0; order < SLICES * SLOTS; order++) begin
-      if (order % SLICES != slice && pair < DROPPED_PAIRS) begin
-        ray_list.push_back(DROPPED_RAY_Q + pair);
-        pair++;
-      end else begin
-        ray_list.push_back(DROPPED_RAY_FILLER);
-      end
-    end
-    ray_cursor = 0;
     dropped_first = dispatched;
     start = cycle;
-    send_rays(SLICES * SLOTS);
+    send_one(DROPPED_RAY_FILLER, SLICES * SLOTS);
     while (cycle < start + DROPPED_SETTLE) begin
       wait_cycles(1);
       for (int id = 0; id < RAY_IDS; id++) begin
@@ -3573,26 +3561,9 @@ module rtu_tb;
       end
     end
     dropped_withheld = u_triangle.hold_id.size();
-
-    wrong = dropped_withheld != (SLICES - 1) * SLOTS || in_flight != dropped_withheld;
-    for (pair = 0; pair < DROPPED_PAIRS; pair++) begin
-      q_id[pair] = -1;
-      for (int id = 0; id < RAY_IDS; id++) begin
-        if (busy[id] && order_of[id] - dropped_first < SLICES * SLOTS && ray_of[id] == DROPPED_RAY_Q + pair) begin
-          q_id[pair] = id;
-        end
-      end
-      if (q_id[pair] < 0 || leaves_of[q_id[pair]] != DROPPED_Q_LEAVES || updates_of[q_id[pair]] != 0) begin
-        wrong = 1;
-      end
-    end
-    if (wrong) begin
-      fail($sformatf("dropped reread, slice %0d: %0d cycles after the first ray, %0d rays in flight and %0d withheld, expected Q0 to Q3 and 188 fillers in the other slices with each Q at %0d unanswered leaf requests (%0d, %0d, %0d, %0d)",
-                     slice, DROPPED_SETTLE, in_flight, dropped_withheld, DROPPED_Q_LEAVES,
-                     q_id[0] < 0 ? -1 : leaves_of[q_id[0]] - updates_of[q_id[0]],
-                     q_id[1] < 0 ? -1 : leaves_of[q_id[1]] - updates_of[q_id[1]],
-                     q_id[2] < 0 ? -1 : leaves_of[q_id[2]] - updates_of[q_id[2]],
-                     q_id[3] < 0 ? -1 : leaves_of[q_id[3]] - updates_of[q_id[3]]));
+    if (dropped_withheld != (SLICES - 1) * SLOTS || in_flight != dropped_withheld) begin
+      fail($sformatf("dropped reread, slice %0d: %0d cycles after the first ray, %0d rays in flight and %0d withheld, expected the %0d fillers of the other slices",
+                     slice, DROPPED_SETTLE, in_flight, dropped_withheld, (SLICES - 1) * SLOTS));
     end
   endtask
 
@@ -3606,9 +3577,11 @@ module rtu_tb;
     longint start;
     longint finished;
     longint burst_at;
+    longint since;
     longint first_miss;
     int r_order;
     int r_id;
+    int fills_a;
     int fills_b;
     int bursts;
     int misses_start;
@@ -3629,9 +3602,24 @@ module rtu_tb;
     resent_start = u_l1.resent;
     completions_start = completions;
 
-    // A and B on their own latencies, then ray R
+    // A and B on their own latencies
     u_l1.set_line_latency(line_a, DROPPED_LATENCY_A[variant] - 1);
     u_l1.set_line_latency(line_b, DROPPED_LATENCY_B[variant] - 1);
+
+    // readers of A, parked on its miss while the L1 holds the fill
+    u_l1.hold_line[int'(line_a)] = 1;
+    since = cycle;
+    send_one(DROPPED_RAY_Q + pair, DROPPED_READERS);
+    wait_sent();
+    while (u_l1.miss_after(line_a, since) == 0 && cycle < since + DROPPED_BOUND) begin
+      wait_cycles(1);
+    end
+    if (u_l1.miss_after(line_a, since) == 0) begin
+      fail($sformatf("%s: no miss of A within %0d cycles of its readers", name, DROPPED_BOUND));
+    end
+    wait_cycles(DROPPED_PARK);
+
+    // ray R
     r_order = dispatched;
     send_one(DROPPED_RAY_R + pair, 1);
     wait_sent();
@@ -3649,6 +3637,7 @@ module rtu_tb;
 
     finished = 0;
     burst_at = -1;
+    fills_a = 0;
     fills_b = 0;
     bursts = 0;
     first_miss = 0;
@@ -3657,8 +3646,17 @@ module rtu_tb;
       if (first_miss == 0) begin
         first_miss = u_l1.miss_after(line_b, start);
       end
+      if (fill_valid && fill_line == line_a) begin
+        fills_a++;
+      end
       if (fill_valid && fill_line == line_b) begin
         fills_b++;
+        if (fills_b == 1) begin
+          u_l1.hold_line.delete(int'(line_a));
+          if (!u_l1.release_line(line_a)) begin
+            fail($sformatf("%s: no fill of A held at the L1 at the first fill of B", name));
+          end
+        end
         if (SLOTS - (in_flight - dropped_withheld) >= burst) begin
           burst_at = cycle + delay;
         end
@@ -3675,12 +3673,21 @@ module rtu_tb;
     if (bursts == 0) begin
       fail($sformatf("%s: no burst came at a fill of B", name));
     end
+    if (fills_a < 2) begin
+      fail($sformatf("%s: A filled %0d times while ray R waited, so its fill never met the hold of B", name, fills_a));
+    end
     if (finished == 0 || finished > start + DROPPED_BOUND) begin
       fail($sformatf("%s: ray R not completed within %0d cycles of its transfer, B filled %0d times, %0d bursts, %0d rays completed, %0d misses (%0d resent)",
                      name, DROPPED_BOUND, fills_b, bursts, completions - completions_start, u_l1.misses - misses_start,
                      u_l1.resent - resent_start));
     end else if (fills_b > DROPPED_FILLS) begin
       fail($sformatf("%s: B filled %0d times before ray R completed, more than %0d", name, fills_b, DROPPED_FILLS));
+    end
+
+    // fill of A still held when B never came
+    if (u_l1.hold_line.exists(int'(line_a))) begin
+      u_l1.hold_line.delete(int'(line_a));
+      void'(u_l1.release_line(line_a));
     end
 
     // a late ray without bursts
@@ -3695,8 +3702,8 @@ module rtu_tb;
     if (lane_of[r_id] != slice / 2) begin
       fail($sformatf("%s: ray R sent its leaf request on lane %0d, not on the lane of slice %0d", name, lane_of[r_id], slice));
     end
-    $display("%s: ray R completed %0d cycles after its transfer (bound %0d), its first miss of B at %0d, B filled %0d times, %0d bursts, %0d rays completed, %0d misses (%0d resent)",
-             name, (finished != 0 ? finished : cycle) - start, DROPPED_BOUND, first_miss != 0 ? first_miss - start : -1, fills_b, bursts,
+    $display("%s: ray R completed %0d cycles after its transfer (bound %0d), its first miss of B at %0d, A filled %0d times, B %0d times, %0d bursts, %0d rays completed, %0d misses (%0d resent)",
+             name, (finished != 0 ? finished : cycle) - start, DROPPED_BOUND, first_miss != 0 ? first_miss - start : -1, fills_a, fills_b, bursts,
              completions - completions_start, u_l1.misses - misses_start, u_l1.resent - resent_start);
     wait_cycles(DROPPED_REST);
   endtask
