@@ -14,6 +14,7 @@ cases:
 	python3 model/place_case.py
 	python3 model/held_case.py
 	python3 model/reread_case.py
+	python3 model/step_case.py
 
 test-model:
 	python3 tests/test_model.py
@@ -40,6 +41,7 @@ ci-model:
 	python3 model/place_case.py
 	python3 model/held_case.py
 	python3 model/reread_case.py
+	python3 model/step_case.py
 	git diff --exit-code --stat -- tests/cases
 
 # Bench, coverage and mutants of each level, after the cases are written.

@@ -64,11 +64,11 @@ timescale = "1ns/1ps"
 
 # rays whose node lines share one cache place or sixteen, a line whose fills keep
 # meeting holds of its place while other rays come, and a woken ray whose reread
-# the slice drops
+# or whose step the slice drops
 [[extra_bench]]
 top = "rtu_tb"
 files = ["rtl/rtu_top.sv", "rtl/rtu_top_*.sv", "rtl/rtu_reg_*.sv", "rtl/rtu_sync2.sv", "rtl/rtu_slice.sv",
   "rtl/rtu_slice_*.sv", "rtl/rtu_box_*.sv", "rtl/rtu_regfile_64x64.sv", "tb/rtu_tb_l1.sv",
   "tb/rtu_tb_triangle.sv", "tb/rtu_tb_regs.sv", "tb/rtu_tb.sv"]
-plusargs = ["+test=one_place", "+test=sixteen_places", "+test=held_place", "+test=dropped_reread"]
+plusargs = ["+test=one_place", "+test=sixteen_places", "+test=held_place", "+test=dropped_reread", "+test=dropped_step"]
 timescale = "1ns/1ps"

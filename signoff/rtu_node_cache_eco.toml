@@ -87,13 +87,13 @@ figure = "cells_moved"
 [[goal]]
 figure = "nets_rerouted"
 
-# rays whose node lines share one cache place or sixteen, held places and a dropped reread, on the
-# patched copy as the design's bench
+# rays whose node lines share one cache place or sixteen, held places, a dropped reread and a dropped
+# step, on the patched copy as the design's bench
 [[extra_bench]]
 top = "rtu_tb"
 files = ["build/eco/src/rtl/rtu_top.sv", "build/eco/src/rtl/rtu_top_*.sv", "build/eco/src/rtl/rtu_reg_*.sv",
   "build/eco/src/rtl/rtu_sync2.sv", "build/eco/src/rtl/rtu_slice.sv", "build/eco/src/rtl/rtu_slice_*.sv",
   "build/eco/src/rtl/rtu_box_*.sv", "build/eco/src/rtl/rtu_regfile_64x64.sv", "build/eco/src/tb/rtu_tb_l1.sv",
   "build/eco/src/tb/rtu_tb_triangle.sv", "build/eco/src/tb/rtu_tb_regs.sv", "build/eco/src/tb/rtu_tb.sv"]
-plusargs = ["+test=one_place", "+test=sixteen_places", "+test=held_place", "+test=dropped_reread"]
+plusargs = ["+test=one_place", "+test=sixteen_places", "+test=held_place", "+test=dropped_reread", "+test=dropped_step"]
 timescale = "1ns/1ps"

@@ -253,10 +253,10 @@ sources.VSS = [
   ["M9", 561.08, 342.0], ["M9", 561.08, 346.0], ["M9", 561.08, 350.0], ["M9", 561.08, 354.0], ["M9", 561.08, 358.0],
 ]
 
-# rays whose node lines share one cache place or sixteen, held places and a dropped reread, runs beyond
-# the twelve that the design's bench may hold
+# rays whose node lines share one cache place or sixteen, held places, a dropped reread and a dropped
+# step, runs beyond the twelve that the design's bench may hold
 [[extra_bench]]
 top = "rtu_tb"
 files = ["tb/rtu_tb_l1.sv", "tb/rtu_tb_triangle.sv", "tb/rtu_tb_regs.sv", "tb/rtu_tb.sv"]
-plusargs = ["+test=one_place", "+test=sixteen_places", "+test=held_place", "+test=dropped_reread"]
+plusargs = ["+test=one_place", "+test=sixteen_places", "+test=held_place", "+test=dropped_reread", "+test=dropped_step"]
 timescale = "1ns/1ps"

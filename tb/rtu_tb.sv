@@ -3699,6 +3699,390 @@ module rtu_tb;
     end
   endtask
 
+  // Dropped step: in the dropped_step case lines A and B share place 0x00, in bank 0 with either
+  // bank function, beside S, whose 15 nodes hold 60 leaves. Ray Q and 191 fillers take every slot
+  // of slices 0 to 2 with their answers withheld. Q reaches A with 60 leaf requests unanswered, and
+  // a slice that drops its step on A has it ask for A again and again. Every later ray goes to
+  // slice 3, whose leaf requests leave on lane 1. Ray R needs B, and lane 1 is held low from each
+  // fill of B to the next miss of B, or for DROPPED_STEP_LOW cycles. When R's reread of B comes
+  // back, the leaf queue then lacks room for R's four leaf requests. A slice that drops that step
+  // makes R ask for B again after B's hold has ended, a fill of A evicts B first, and the same
+  // order comes back at every fill of B, so R stays parked. The first two phases run this with
+  // eight S rays and three fillers kept in flight and lane 1 low from the fill, and with twelve S
+  // rays and lane 1 low from four cycles after the fill.
+  //
+  // R misses B within 100 cycles of its transfer, and B is answered in 20 cycles. As in the dropped
+  // reread, its fill is stored by the third fill at the latest, one round of miss, fill and resent
+  // miss taking at most 50 cycles, and R reads B within 60 cycles of the stored fill. Lane 1 is
+  // then low for at most DROPPED_STEP_LOW cycles. R's four requests wait behind at most the eight
+  // entries of the leaf queue and four requests of each of the 12 or fewer other rays in the slice,
+  // 56 cycles at one request per cycle, and its answers and the completion take 60 more. That makes
+  // 100 + 150 + 60 + 80 + 56 + 60 = 506 cycles, and R must complete within DROPPED_STEP_BOUND
+  // cycles of its transfer while the pattern goes on.
+  localparam int DROPPED_STEP_SETTLE = 1500;
+  localparam int DROPPED_STEP_LATENCY = 5;
+  localparam int DROPPED_STEP_LATENCY_A = 2;
+  localparam int DROPPED_STEP_LATENCY_B = 20;
+  localparam int DROPPED_STEP_OFFER_R = 300;
+  localparam int DROPPED_STEP_LOW = 80;
+  localparam int DROPPED_STEP_BOUND = 600;
+  localparam int DROPPED_STEP_LATE = 2000;
+
+  // The third phase drops the step for its leaf count instead. Ray T runs through S and then B,
+  // and its answers are withheld, so it reads B with 61 requests unanswered and its four leaves of
+  // B would pass 63. Lane 1 stays open, and slice 3 holds no other ray than T and one ray P at a
+  // time, whose four requests leave room for T's four in the queue. P rays keep asking for A.
+  // DROPPED_STEP_HOLD cycles after T's last request before B, B's misses are answered after
+  // DROPPED_STEP_SLOW_B cycles, and T's answers go out at the next miss transfer of B, or
+  // DROPPED_STEP_WAIT cycles later if none comes. A slice that has taken T's step on B needs no
+  // node for T after that. The 61 answers leave lane 1 one per cycle from 4 cycles after the
+  // release, with at most 12 answers of P rays among them, T's four requests are answered 4 cycles
+  // after they leave, and the update path and the completion add 30 cycles. That makes 4 + 61 +
+  // 12 + 8 + 30 = 115, and T must complete within DROPPED_STEP_COUNT_BOUND cycles of the release.
+  // A slice that dropped the step has T parked on a miss of B at the release, and the fill comes
+  // DROPPED_STEP_SLOW_B cycles later, past the bound.
+  localparam int DROPPED_STEP_HOLD = 400;
+  localparam int DROPPED_STEP_SLOW_B = 240;
+  localparam int DROPPED_STEP_WAIT = 300;
+  localparam int DROPPED_STEP_COUNT_BOUND = 160;
+
+  // rays and lines of the case
+  localparam int DROPPED_STEP_RAY_Q = 0;
+  localparam int DROPPED_STEP_RAY_FILLER = 1;
+  localparam int DROPPED_STEP_RAY_S = 2;
+  localparam int DROPPED_STEP_RAY_R = 3;
+  localparam int DROPPED_STEP_RAY_T = 4;
+  localparam int DROPPED_STEP_RAY_P = 5;
+  localparam int DROPPED_STEP_Q_LEAVES = 60;
+  localparam logic [LINE_W-1:0] DROPPED_STEP_LINE_A = 'h30000;
+  localparam logic [LINE_W-1:0] DROPPED_STEP_LINE_B = 'h31000;
+
+  int dropped_step_withheld;
+
+  // rays of one case ray in flight in slice 3, with the one on offer
+  function automatic int dropped_step_rays(int ray);
+    int count;
+    count = int'(presenting && !ray_taken && presented_ray == ray);
+    for (int id = 0; id < RAY_IDS; id++) begin
+      count += int'(busy[id] && ray_of[id] == ray && !u_triangle.hold_id.exists(id));
+    end
+    return count;
+  endfunction
+
+  // one more ray when fewer are in flight and the intake is free
+  function automatic bit dropped_step_keep(int ray, int count);
+    if (rays_left > 0 || (presenting && !ray_taken) || dropped_step_rays(ray) >= count) begin
+      return 0;
+    end
+    ray_list.delete();
+    ray_list.push_back(ray);
+    ray_cursor = 0;
+    rays_left = 1;
+    dispatch_enable = 1;
+    return 1;
+  endfunction
+
+  function automatic int dropped_step_find(int ray);
+    for (int id = 0; id < RAY_IDS; id++) begin
+      if (busy[id] && ray_of[id] == ray && !u_triangle.hold_id.exists(id)) begin
+        return id;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Q and 255 fillers back to back, with the answers of slices 0 to 2 withheld
+  task automatic dropped_step_setup();
+    longint start;
+    int q_id;
+    fork
+      core_reset(CORE_RESET_CYCLES, 0);
+      reg_reset(REG_RESET_CYCLES);
+    join
+    set_root(root_address);
+
+    // The L1 model counts its latency from the edge after the miss transfer.
+    u_l1.set_latency(DROPPED_STEP_LATENCY - 1, DROPPED_STEP_LATENCY - 1);
+    u_l1.line_latency.delete();
+    u_triangle.latency_min = 4;
+    u_triangle.latency_max = 4;
+    u_triangle.hold_id.delete();
+    answers_miss = 1;
+    intake_percent = 100;
+    intake_one_in = 0;
+    ray_random = 0;
+    in_flight_limit = SLICES * SLOTS;
+
+    // Intake deals rays to the slices in turn from slice 0 after a core reset.
+    ray_list.delete();
+    ray_list.push_back(DROPPED_STEP_RAY_Q);
+    for (int order = 1; order < SLICES * SLOTS; order++) begin
+      ray_list.push_back(DROPPED_STEP_RAY_FILLER);
+    end
+    ray_cursor = 0;
+    dropped_first = dispatched;
+    start = cycle;
+    send_rays(SLICES * SLOTS);
+    while (cycle < start + DROPPED_STEP_SETTLE) begin
+      wait_cycles(1);
+      for (int id = 0; id < RAY_IDS; id++) begin
+        if (busy[id] && order_of[id] - dropped_first < SLICES * SLOTS && (order_of[id] - dropped_first) % SLICES != SLICES - 1) begin
+          u_triangle.hold_id[id] = 1;
+        end
+      end
+    end
+    dropped_step_withheld = u_triangle.hold_id.size();
+
+    q_id = -1;
+    for (int id = 0; id < RAY_IDS; id++) begin
+      if (busy[id] && ray_of[id] == DROPPED_STEP_RAY_Q) begin
+        q_id = id;
+      end
+    end
+    if (dropped_step_withheld != (SLICES - 1) * SLOTS || in_flight != dropped_step_withheld || q_id < 0
+        || leaves_of[q_id] != DROPPED_STEP_Q_LEAVES || updates_of[q_id] != 0) begin
+      fail($sformatf("dropped step: %0d cycles after the first ray, %0d rays in flight and %0d withheld, expected Q and 191 fillers in slices 0 to 2 with Q at %0d unanswered leaf requests (%0d)",
+                     DROPPED_STEP_SETTLE, in_flight, dropped_step_withheld, DROPPED_STEP_Q_LEAVES,
+                     q_id < 0 ? -1 : leaves_of[q_id] - updates_of[q_id]));
+      finish_run();
+    end
+    u_l1.set_line_latency(DROPPED_STEP_LINE_A, DROPPED_STEP_LATENCY_A - 1);
+    u_l1.set_line_latency(DROPPED_STEP_LINE_B, DROPPED_STEP_LATENCY_B - 1);
+  endtask
+
+  // slice 3 empty again, with the rays of slices 0 to 2 still withheld
+  task automatic dropped_step_empty(input string name);
+    rays_left = 0;
+    u_triangle.ready_low[1] = 0;
+    wait_in_flight(dropped_step_withheld);
+    if (in_flight != dropped_step_withheld || u_triangle.hold_id.size() != dropped_step_withheld) begin
+      fail($sformatf("%s: %0d rays in flight after slice 3 emptied, %0d withheld", name, in_flight,
+                     u_triangle.hold_id.size()));
+    end
+    wait_cycles(DROPPED_REST);
+  endtask
+
+  // S rays and fillers kept in flight, ray R after DROPPED_STEP_OFFER_R cycles, and lane 1 low
+  // from delay cycles after each fill of B
+  task automatic dropped_step_lanes(input int s_rays, input int fillers, input int delay);
+    longint phase_start;
+    longint start;
+    longint finished;
+    longint fill_at;
+    longint first_miss;
+    bit r_offered;
+    bit low;
+    int r_id;
+    int fills_b;
+    int low_cycles;
+    int misses_start;
+    int resent_start;
+    int completions_start;
+    string name;
+    name = $sformatf("dropped step, %0d S rays and %0d fillers, lane 1 low %0d cycles after each fill of B", s_rays,
+                     fillers, delay);
+    misses_start = u_l1.misses;
+    resent_start = u_l1.resent;
+    completions_start = completions;
+    phase_start = cycle;
+    start = 0;
+    finished = 0;
+    fill_at = -1;
+    first_miss = 0;
+    r_offered = 0;
+    r_id = -1;
+    fills_b = 0;
+    low_cycles = 0;
+    while (finished == 0 && (r_id < 0 || cycle < start + DROPPED_STEP_BOUND)) begin
+      wait_cycles(1);
+      if (!r_offered && cycle >= phase_start + DROPPED_STEP_OFFER_R) begin
+        r_offered = dropped_step_keep(DROPPED_STEP_RAY_R, 1);
+      end else if (!dropped_step_keep(DROPPED_STEP_RAY_S, s_rays)) begin
+        void'(dropped_step_keep(DROPPED_STEP_RAY_FILLER, fillers));
+      end
+      if (r_offered && r_id < 0) begin
+        r_id = dropped_step_find(DROPPED_STEP_RAY_R);
+        start = cycle;
+      end
+      if (r_id < 0) begin
+        continue;
+      end
+
+      // lane 1 from R's transfer on
+      if (first_miss == 0) begin
+        first_miss = u_l1.miss_after(DROPPED_STEP_LINE_B, start);
+      end
+      if (fill_valid && fill_line == DROPPED_STEP_LINE_B) begin
+        fill_at = cycle;
+        fills_b++;
+      end
+      low = fill_at >= 0 && cycle >= fill_at + delay && cycle < fill_at + DROPPED_STEP_LOW
+            && u_l1.miss_after(DROPPED_STEP_LINE_B, fill_at) == 0;
+      u_triangle.ready_low[1] = low;
+      low_cycles += int'(low);
+      if (!busy[r_id]) begin
+        finished = cycle;
+      end
+    end
+    u_triangle.ready_low[1] = 0;
+    rays_left = 0;
+    if (finished == 0) begin
+      fail($sformatf("%s: ray R not completed within %0d cycles of its transfer, B filled %0d times, lane 1 low for %0d cycles, %0d other rays completed, %0d misses (%0d resent)",
+                     name, DROPPED_STEP_BOUND, fills_b, low_cycles, completions - completions_start,
+                     u_l1.misses - misses_start, u_l1.resent - resent_start));
+      while (busy[r_id] && cycle < start + DROPPED_STEP_BOUND + DROPPED_STEP_LATE) begin
+        wait_cycles(1);
+      end
+      if (busy[r_id]) begin
+        fail($sformatf("%s: ray R not completed %0d cycles after the pattern stopped", name, DROPPED_STEP_LATE));
+        finish_run();
+      end
+      $display("%s: ray R completed %0d cycles after the pattern stopped", name, cycle - (start + DROPPED_STEP_BOUND));
+    end else if (lane_of[r_id] != 1) begin
+      fail($sformatf("%s: ray R sent its leaf requests on lane %0d, not on lane 1", name, lane_of[r_id]));
+    end
+    $display("%s: ray R completed %0d cycles after its transfer (bound %0d), its first miss of B at %0d, B filled %0d times, lane 1 low for %0d cycles, %0d rays completed, %0d misses (%0d resent)",
+             name, (finished != 0 ? finished : cycle) - start, DROPPED_STEP_BOUND, first_miss != 0 ? first_miss - start : -1,
+             fills_b, low_cycles, completions - completions_start, u_l1.misses - misses_start, u_l1.resent - resent_start);
+    dropped_step_empty(name);
+  endtask
+
+  // ray T with its answers withheld until after its reads of B, and P rays throughout
+  task automatic dropped_step_count();
+    longint start;
+    longint asked_at;
+    longint window_at;
+    longint released;
+    longint finished;
+    bit by_miss;
+    int t_id;
+    int before_b;
+    int fills_b;
+    int others;
+    int p_start;
+    int completions_start;
+    int misses_start;
+    string name;
+    string trigger;
+    name = "dropped step, ray T's step on B past 63 unanswered leaf requests";
+    misses_start = u_l1.misses;
+    completions_start = completions;
+    before_b = int'(ray_leaves[DROPPED_STEP_RAY_T][15:0]) - STEP_LEAVES;
+    if (before_b + STEP_LEAVES <= LEAF_LIMIT) begin
+      fail($sformatf("%s: ray T has %0d leaf requests before B, too few to pass %0d", name, before_b, LEAF_LIMIT));
+    end
+
+    // T, withheld from its transfer
+    start = cycle;
+    t_id = -1;
+    while (t_id < 0) begin
+      wait_cycles(1);
+      void'(dropped_step_keep(DROPPED_STEP_RAY_T, 1));
+      t_id = dropped_step_find(DROPPED_STEP_RAY_T);
+      if (cycle > start + DROPPED_STEP_LATE) begin
+        fail($sformatf("%s: ray T not taken", name));
+        finish_run();
+      end
+    end
+    u_triangle.hold_id[t_id] = 1;
+    start = cycle;
+    if (leaves_of[t_id] != 0) begin
+      fail($sformatf("%s: ray T made a leaf request before its answers were withheld", name));
+    end
+
+    // Each fill of B meets T with every earlier request of its own out of the slice and at most
+    // one P ray's four in the queue, so only the count keeps T's step from being taken.
+    asked_at = 0;
+    window_at = 0;
+    released = 0;
+    by_miss = 0;
+    fills_b = 0;
+    p_start = completions;
+    while (released == 0) begin
+      wait_cycles(1);
+      void'(dropped_step_keep(DROPPED_STEP_RAY_P, 1));
+      if (asked_at == 0 && leaves_of[t_id] >= before_b) begin
+        asked_at = cycle;
+      end
+      if (fill_valid && fill_line == DROPPED_STEP_LINE_B) begin
+        fills_b++;
+        others = in_flight - dropped_step_withheld - 1;
+        if (leaves_of[t_id] < before_b || leaves_of[t_id] - updates_of[t_id] + STEP_LEAVES <= LEAF_LIMIT || others > 1) begin
+          fail($sformatf("%s: at fill %0d of B ray T has made %0d of its %0d requests before B and has %0d unanswered, with %0d other rays in slice 3",
+                         name, fills_b, leaves_of[t_id], before_b, leaves_of[t_id] - updates_of[t_id], others));
+        end else if (fills_b == 1) begin
+          $display("%s: fill 1 of B %0d cycles after T's transfer, T at %0d unanswered leaf requests (%0d with B's four), lane 1 open, %0d other rays in slice 3",
+                   name, cycle - start, leaves_of[t_id] - updates_of[t_id], leaves_of[t_id] - updates_of[t_id] + STEP_LEAVES,
+                   others);
+        end
+      end
+      if (asked_at != 0 && window_at == 0 && cycle >= asked_at + DROPPED_STEP_HOLD) begin
+        window_at = cycle;
+        u_l1.set_line_latency(DROPPED_STEP_LINE_B, DROPPED_STEP_SLOW_B - 1);
+      end
+      if (window_at != 0 && (u_l1.miss_after(DROPPED_STEP_LINE_B, window_at) != 0 || cycle >= window_at + DROPPED_STEP_WAIT)) begin
+        by_miss = u_l1.miss_after(DROPPED_STEP_LINE_B, window_at) != 0;
+        u_triangle.hold_id.delete(t_id);
+        u_triangle.release_id(t_id);
+        released = cycle;
+      end
+      if (cycle > start + 4 * DROPPED_STEP_LATE) begin
+        fail($sformatf("%s: ray T made %0d of its %0d leaf requests before B", name, leaves_of[t_id], before_b));
+        finish_run();
+      end
+    end
+    if (fills_b == 0) begin
+      fail($sformatf("%s: no fill of B while ray T's answers were withheld", name));
+    end
+    trigger = by_miss ? "at a miss of B" : "without a miss of B";
+    $display("%s: T's answers released %0d cycles after its transfer, %s, B filled %0d times while they were withheld",
+             name, released - start, trigger, fills_b);
+
+    // T's answers out, with P rays still asking for A
+    finished = 0;
+    while (finished == 0 && cycle < released + DROPPED_STEP_COUNT_BOUND) begin
+      wait_cycles(1);
+      void'(dropped_step_keep(DROPPED_STEP_RAY_P, 1));
+      if (!busy[t_id]) begin
+        finished = cycle;
+      end
+    end
+    rays_left = 0;
+    if (finished == 0) begin
+      fail($sformatf("%s: ray T not completed within %0d cycles of its answers' release, %0d P rays completed, %0d misses",
+                     name, DROPPED_STEP_COUNT_BOUND, completions - p_start, u_l1.misses - misses_start));
+      while (busy[t_id] && cycle < released + DROPPED_STEP_LATE) begin
+        wait_cycles(1);
+      end
+      if (busy[t_id]) begin
+        fail($sformatf("%s: ray T not completed %0d cycles after its answers' release", name, DROPPED_STEP_LATE));
+        finish_run();
+      end
+    end else if (lane_of[t_id] != 1) begin
+      fail($sformatf("%s: ray T sent its leaf requests on lane %0d, not on lane 1", name, lane_of[t_id]));
+    end
+    $display("%s: ray T completed %0d cycles after its answers' release (bound %0d), %0d after its transfer, %0d rays completed, %0d misses",
+             name, (finished != 0 ? finished : cycle) - released, DROPPED_STEP_COUNT_BOUND,
+             (finished != 0 ? finished : cycle) - start, completions - completions_start, u_l1.misses - misses_start);
+    dropped_step_empty(name);
+  endtask
+
+  task automatic run_dropped_step();
+    load_case("dropped_step");
+    dropped_step_setup();
+    dropped_step_lanes(8, 3, 0);
+    dropped_step_lanes(12, 0, 4);
+    dropped_step_count();
+
+    // withheld answers out, then every ray
+    u_triangle.release_all();
+    drain(DROPPED_STEP_LATE);
+    check_counters();
+    u_l1.line_latency.delete();
+    answers_miss = 0;
+    ray_list.delete();
+  endtask
+
   task automatic finish_run();
     int total;
     total = errors + u_l1.errors + u_regs.errors;
@@ -3824,6 +4208,7 @@ module rtu_tb;
       "sixteen_places": run_shared_places("sixteen_places");
       "held_place": run_held_place();
       "dropped_reread": run_dropped_reread();
+      "dropped_step": run_dropped_step();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
