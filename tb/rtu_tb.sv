@@ -3882,6 +3882,16 @@ module rtu_tb;
     wait_cycles(DROPPED_REST);
   endtask
 
+  // A slice that takes every step leaves B in its place after R, since Q then asks for A only once.
+  // One P ray reads A, so that the next R misses B again.
+  task automatic dropped_step_evict();
+    while (!dropped_step_keep(DROPPED_STEP_RAY_P, 1)) begin
+      wait_cycles(1);
+    end
+    wait_sent();
+    wait_in_flight(dropped_step_withheld);
+  endtask
+
   // S rays and fillers kept in flight, ray R after DROPPED_STEP_OFFER_R cycles, and lane 1 low
   // from delay cycles after each fill of B
   task automatic dropped_step_lanes(input int s_rays, input int fillers, input int delay);
@@ -3960,6 +3970,9 @@ module rtu_tb;
       $display("%s: ray R completed %0d cycles after the pattern stopped", name, cycle - (start + DROPPED_STEP_BOUND));
     end else if (lane_of[r_id] != 1) begin
       fail($sformatf("%s: ray R sent its leaf requests on lane %0d, not on lane 1", name, lane_of[r_id]));
+    end
+    if (fills_b == 0) begin
+      fail($sformatf("%s: no fill of B after ray R's transfer, so lane 1 was never held", name));
     end
     $display("%s: ray R completed %0d cycles after its transfer (bound %0d), its first miss of B at %0d, B filled %0d times, lane 1 low for %0d cycles, %0d rays completed, %0d misses (%0d resent)",
              name, (finished != 0 ? finished : cycle) - start, DROPPED_STEP_BOUND, first_miss != 0 ? first_miss - start : -1,
@@ -4091,6 +4104,7 @@ module rtu_tb;
     load_case("dropped_step");
     dropped_step_setup();
     dropped_step_lanes(8, 3, 0);
+    dropped_step_evict();
     dropped_step_lanes(12, 0, 4);
     dropped_step_count();
 
