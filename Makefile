@@ -15,6 +15,7 @@ cases:
 	python3 model/held_case.py
 	python3 model/reread_case.py
 	python3 model/reserve_case.py
+	python3 model/step_case.py
 
 test-model:
 	python3 tests/test_model.py
@@ -42,6 +43,7 @@ ci-model:
 	python3 model/held_case.py
 	python3 model/reread_case.py
 	python3 model/reserve_case.py
+	python3 model/step_case.py
 	git diff --exit-code --stat -- tests/cases
 
 # Bench, coverage and mutants of each level, after the cases are written.
