@@ -46,6 +46,16 @@ model = ["macros/fakeregfile_64x64.sv"]
 name = "fakeram7_64x28"
 model = ["macros/fakeram7_64x28.sv"]
 
+# steps whose leaf requests wait with their slot, for a full leaf queue or for
+# the slot's count, a run beyond the twelve that the design's bench may hold
+[[extra_bench]]
+top = "rtu_tb"
+files = ["rtl/rtu_top.sv", "rtl/rtu_top_*.sv", "rtl/rtu_reg_*.sv", "rtl/rtu_sync2.sv", "rtl/rtu_node_cache.sv",
+  "rtl/rtu_cache_*.sv", "rtl/rtu_bank_select.sv", "rtl/rtu_sram_1rw_64x28.sv", "tb/rtu_tb_l1.sv",
+  "tb/rtu_tb_triangle.sv", "tb/rtu_tb_regs.sv", "tb/rtu_tb.sv"]
+plusargs = ["+test=dropped_step"]
+timescale = "1ns/1ps"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
