@@ -72,7 +72,7 @@ export CLOCK_DELAY_STEP = 26
 # tap of its own nearer to it. Leaf lane 0's handshake registers, 55 to 63
 # um from their tap, otherwise hung 44 to 52 um from their leaf drivers.
 export CLOCK_TAP_REACH = 50
-export CLOCK_PARTITION_INSERTION = rtu_slice 477 rtu_node_cache 462
+export CLOCK_PARTITION_INSERTION = rtu_slice 461 rtu_node_cache 467
 export CLOCK_SRAM_ADVANCE = 460
 export CLOCK_SRAM_REACH = 3
 # The tap delays are stacked BUFx4, which speed up more from SS to FF than
