@@ -24,8 +24,11 @@ cache place, found by a testbench input with a fixed L1 latency. Row C16 keeps a
 line whose fill was turned away from being passed by other lines of its place,
 found by a testbench input in which new rays kept coming. Row C17 ends a hold
 only on a reread that the slice has taken, found by a testbench input in which
-intake bursts kept a slice's ray-record port busy. None of the eight has been
-reviewed again.
+intake bursts kept a slice's ray-record port busy. Row C18 stashes leaf requests
+that do not fit instead of dropping the step, found by a testbench input in
+which a leaf lane was held off after each fill of a line, and row C19 refills
+the miss entries' bank reserves in turn, found by a testbench input in which
+three banks kept missing. None of the ten has been reviewed again.
 
 ===  ============================================  ========  ================================================  ================================================
 id   failing case, or reason                       severity  fix or change, or reason for none                 covered by
@@ -109,8 +112,7 @@ R10  Above the partitions the top has only M7,     medium    The strips were siz
 
 R11  The two leaf lanes were not derived. At one   high      At the two-lane peak the lanes must carry 2L per  L from the reference model's figure run.
      leaf per visit they cap the unit at half of             cycle, so they hold up to L = 1. The workload     workload, 96.4% of peak. bank_conflicts runs the
-     peak.                                                   scene gives L = 0.138.                            lanes at L = 1 and 1.86 visits per cycle with no
-                                                                                                               step dropped, pass.
+     peak.                                                   scene gives L = 0.138.                            lanes at L = 1 and 1.86 visits per cycle, pass.
 
 R12  The late change puts an XOR2 of 58 to 86 ps   medium    The bank is computed before the first cache       The flow's placement report reads the bank paths
      on the bank bits, where the plan kept 50 ps.            register and stored there (see S6). The path      against a flow-only bound 120 ps short of the
@@ -306,6 +308,31 @@ C17  A woken ray whose reread its slice drops can  high      The slice reports e
                                                                                                                the pipeline model drops reread hits, and its
                                                                                                                fault run with the old count-off stops. Not
                                                                                                                reviewed again.
+
+C18  A woken ray whose step its slice drops can    high      Every step is written. Leaf requests that do not  Testbench run dropped_step (lane 1 held from
+     stay parked while a leaf lane is held off.              fit are stashed over the slot's two stack rows,   each fill of B with eight S rays and three
+     The slice dropped a step whose leaf requests            with their count, tmax and end flag in registers  fillers, and with twelve S rays; and ray T's
+     did not fit the leaf queue or the slot's                of the slot, which waits in a stashed state; the  step on B past 63 with the lane open): R
+     count of 63 after taking the answer, so the             ray gives up its short stack and goes on from     completed 189 and 206 cycles after its transfer
+     slot asked for the node again after the hold            its trail. rtu_slice_stash picks stashed slots    against a bound of 600 (187 and 182 with the
+     had ended, and a fill of another line of the            in turn and sends them when the queue has room,   late change), T 79 cycles after its answers'
+     place evicted it first (lane 1 low from each            at an edge without a box-test result, and while   release against 160; every phase fails on the
+     fill of B: B filled about 230 times in                  one is picked or sent every step with leaf        RTL before it, with and without the late change.
+     15,000 cycles, ray R never completed).                  requests stashes too. Ports, hit path and fixed   The design runs, one_place, sixteen_places,
+                                                             latencies do not change.                          held_place, dropped_reread, bank_conflicts and
+                                                                                                               bank_reserve pass (workload 96.4%). make model:
+                                                                                                               the fault run in which the slice may drop the
+                                                                                                               step of a taken hit stops. Not reviewed again.
+
+C19  A miss in a bank that has used its reserve    high      Spare entries go to the banks that lack a         Testbench run bank_reserve (three grids in banks
+     entry waits for as long as lower-numbered               reserve in turn, starting after the bank served   0 to 2 with rays at every edge, ray R alone in
+     banks keep missing. Spare entries refilled              last (a two-bit pointer in rtu_cache_miss).       bank 3; 16 places and the L1 at 60 cycles, 8
+     the reserves of the lacking banks counted               Eight entries, one reserve per bank, the miss     places at 40, 32 places at 20 to 100): R
+     from bank 0, so with misses to banks 0 to 2             and fill rules and the late change's bank         completed within the bound of 1,300 cycles on
+     taking every entry that freed, bank 3 never             selection do not change.                          seeds 1 to 20, and every phase fails on every
+     got its reserve again (ray R's second miss                                                                seed on the RTL before it. misses_invalidate
+     not sent in 15,000 cycles while about 1,040                                                               with the late change passes, and fails with C18
+     other rays completed).                                                                                    alone. Not reviewed again.
 
 ===  ============================================  ========  ================================================  ================================================
 

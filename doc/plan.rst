@@ -156,9 +156,9 @@ The unit's peak is therefore two node visits per cycle, one node every two cycle
 in each slice, and the target of three quarters of peak applies to that peak (1.5
 visits per cycle). The testbench's workload run measures 96.4% of it
 (``FIGURE visit_rate_pct 96.4``, 1.93 visits per cycle) over a 6,000-cycle window
-in which every request hits. It counts NODE_VISITS, which includes steps that were
-dropped and repeated, and how many of those the window holds has not been
-measured. A copy of the RTL built
+in which every request hits. It counts NODE_VISITS, which includes nodes visited
+again after a ray's leaf requests were stashed, and how many of those the window
+holds has not been measured. A copy of the RTL built
 with only ``BOX_LANES`` changed to 4 gave 70.1% in the same run, below the target,
 because at four lanes the ray-record port limits each slice (see Ray-record SRAM
 port).

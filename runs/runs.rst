@@ -752,3 +752,33 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - -
      - 28,295 cells
      - ``report_build.rst``
+   * - slice, stash build (C18, commit f578fa9)
+     - rtu_slice
+     - global route
+     - -27.5
+     - -97.7
+     - +1.0 (FF)
+     - 0
+     - -
+     - 122,955 cells
+     - ``stash_build.rst``
+   * - node cache, stash build (C19, commit 5558f20)
+     - rtu_node_cache
+     - detailed route; repair stage
+     - -11.2
+     - -21.5
+     - -8.5 (FF)
+     - 0
+     - 0 markers
+     - 48,299 cells at global route
+     - ``stash_build.rst``
+   * - top, stash build: partitions' clock-tree views of that build
+     - rtu_top
+     - clock tree
+     - +5.3
+     - 0.0
+     - -10.7 (FF)
+     - -
+     - -
+     - 21,244 cells placed
+     - ``stash_build.rst``

@@ -1,0 +1,128 @@
+Stash build
+===========
+
+Rows C18 (commit f578fa9) and C19 (commit 5558f20) mend two more ways in which an
+accepted ray could stay parked for good. C18 changes the slice and C19 the node
+cache, and the top instantiates both, so every level was laid out again from
+synthesis on them, in an empty build folder. Figures are at SS unless a corner is
+named, and come from the flow's own reports and logs.
+
+The dropped step
+----------------
+
+Since C17 the hold of a filled line ends on the woken ray's reread once its slice
+has taken the answer. The slice could still drop the step that followed, when the
+leaf queue had no room for its leaf requests or the slot's count would pass 63, and
+the slot then asked for the node again after the hold had ended. With lane 1 held
+low after each fill of line B and line A of the same place asked for meanwhile, a
+fill of A evicted B before every new request of ray R.
+
+Every step is now written. Requests that do not fit are stashed over the slot's two
+stack rows, and the slot waits in a stashed state with the requests' count, tmax
+and end flag. The ray gives up its short stack and later goes on from its trail.
+``rtu_slice_stash`` picks stashed slots in turn and sends a picked slot's requests
+once the queue has room, at an edge without a box-test result. While a slot is
+picked or sent, every step with leaf requests stashes too, so the room that frees
+goes to the stash. The slice never asks again for a node whose answer it has taken,
+so the hold never depends on a leaf lane.
+
+The new run ``dropped_step`` (tests/cases/dropped_step, written by
+``model/step_case.py``) plays the input in two phases and adds a third in which ray
+T's step on B would pass 63 unanswered requests while the lane is open. The bench
+checks at every fill of B that T has 61 requests unanswered, that its earlier
+requests have left the slice and that the queue has room. Fast bench (Verilator at
+-O0), seed 1:
+
+=====================================================  ==================  ===========  ===========
+phase (bound)                                          RTL before C18      C18          C18, late
+                                                                                        change
+=====================================================  ==================  ===========  ===========
+eight S rays, three fillers, lane 1 low from each      R not done by 600   189 cycles   187 cycles
+fill of B (R within 600 cycles of its transfer)        (706)
+twelve S rays, lane 1 low 4 cycles after each fill     not done (718)      206 cycles   182 cycles
+of B (600)
+T's step on B past 63 (T within 160 cycles of its      292 cycles          79 cycles    79 cycles
+answers' release)
+=====================================================  ==================  ===========  ===========
+
+Before C18 B was filled 8 or 9 times in the first two phases and R completed only
+after the pattern stopped; with C18 B is filled once in each phase. Each run took
+0.8 to 1.6 s at -O1.
+
+``dropped_reread`` had taken its pressure from ray Q asking for A again and again,
+because Q's step on A was dropped for its count. Since C18 Q asks once and waits, and
+every copy of the hold with a cut reread-hit term passed the run. The run now parks
+four readers of A on a held fill of A and lets the fill go one cycle after B's first
+fill, so that A is missed and filled again 7 to 12 times while R waits. B's first
+fill always finds its place empty, so a correct hold gives one fill of B per pair,
+and the run's bound is one. Each of the sixteen copies with the term cut for one
+pair fails in its own pair (B filled twice), and the old count-off fails in all
+sixteen, with and without the late change. On the current RTL R completed 152 to
+196 cycles after its transfer (152 to 203 with the late change).
+
+The pipeline model's new rule ``STEP_KEEPS_ANSWER`` lets the slice drop the step of
+a hit that it has taken when false. That fault run stops on the woken ray losing
+its line after 26 steps; with the rule true the model is unchanged, and ``make
+model`` passed (the two-entry pipeline run with 1,052,645 states in 670 s).
+
+The reserve refill
+------------------
+
+``rtu_cache_miss`` refilled the reserves of the banks that lacked one from the spare
+entries in bank order. With misses to banks 0 to 2 taking every entry that freed,
+bank 3 never got its reserve back, and a ray retried there stayed parked. A two-bit
+pointer now starts the order after the bank served last.
+
+The new run ``bank_reserve`` (tests/cases/bank_reserve, written by
+``model/reserve_case.py``) has three phases: 16 places with the L1 at 60 cycles, 8
+places at 40, and 32 places at 20 to 100. Grid rays fill banks 0 to 2 at every edge
+and ray R, alone in bank 3, comes after 3,000 cycles. R must complete within 1,300
+cycles of its transfer while the grid rays go on. On the RTL before C19 every phase
+failed on seeds 1 to 20 (R's second miss went out 2,589 to 4,356 cycles after its
+transfer, only once the grid rays had stopped); with C19 R completed in 622 to 793
+cycles. Each run took 2.0 to 3.5 s.
+
+With the late change, ``misses_invalidate`` had failed since C17 (line 0x1000029,
+filled after an invalidate, used without a new miss). It passes on C18 and C19 with
+the late change (seeds 1 to 3), and a copy with C18 but the bank-order refill fails
+it with the same message, so this was the same fault.
+
+``intake_burst`` with seed 10 freed a slice whose rays had not yet sent a leaf
+request, on the RTL before C18 and after it. Its held phase now also waits until
+every ray in flight has sent one (up to 20,000 cycles); seeds 1 to 14 pass.
+
+Layout
+------
+
+The stash adds 10,704 placed cells to the slice (101,354 against 90,650 in the
+report build): per-slot registers for the stashed tmax, count and end flag, the
+per-slot count compare and the 64-way selects of the picked slot.
+
+==========================  ===================  ===================  ===================
+stage                       rtu_slice            rtu_node_cache       rtu_top
+==========================  ===================  ===================  ===================
+placement, setup            -1.0 ps (4)          -2.9 ps (1)          +39.0 ps
+cells placed                101,354              44,777               21,244
+clock tree, setup / hold    -10.6 ps / -12.0 ps  +5.2 ps / +10.0 ps   +5.3 ps / -10.7 ps
+global route, setup         -27.5 ps (13)        -9.4 ps (5)
+global route, hold at FF    +1.0 ps              -5.3 ps (89)
+global route overflow       0                    0
+cells at global route       122,955              48,299
+detailed route                                   0 violations
+==========================  ===================  ===================  ===================
+
+The partitions' clock trees came to mean register arrivals of 461.4 ps (slice) and
+467.1 ps (cache) at SS, and the top's ``CLOCK_PARTITION_INSERTION`` carries them.
+
+The node cache's global route misses on ``miss_line`` outputs against their 720 ps
+of output delay and on fill inputs at FF. Its detailed route (eight threads) ended
+with 0 violations in 85 minutes. The repair stage read -58.8 ps setup (149
+endpoints), -18.7 ps hold at FF and 35 slew misses on the extracted route, repaired
+them (37 slew buffers, 126 hold buffers, 38 cells resized) and routed every net
+again to 0 markers, after which extraction read -11.2 ps (5 endpoints), -8.5 ps
+hold at FF (7) and 5 slew misses.
+
+The slice's worst path at its global route is ``ray_valid`` into
+``u_intake.next_slot``, whose register is clocked 85 ps before the input's
+reference, and the stash's select into the stack rows' write data comes next
+(-19.5 ps).

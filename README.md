@@ -14,41 +14,64 @@ hardened traversal slice `rtu_slice`, one hardened node cache `rtu_node_cache`
 
 **Status: not signed off.** The RTL is frozen at commit 067744b: from there on
 an RTL change needs a reason from a report, a review or a failing test, written
-in its commit. Eight such changes followed, each with its review row: the
+in its commit. Ten such changes followed, each with its review row: the
 slice's room count for tmax updates (C10, decided by a formal check),
 registers on the top's crossings to slices 2 and 3 (C11), per-group copies of
 the node cache's answer selects (C12), the top's gating of the partitions'
 scan chains with `scan_en` (C13), a register of its own for the cache's
 miss event output (C14), the node cache's hold of a filled line until the
-rays that its fill woke have read it (C15, a livelock of rays that share a
-cache place), the order in which lines turned away from a held place are
-stored (C16, commit 7c0c855, a ray kept parked while other rays came) and the
-end of a hold only on a reread that its slice has taken (C17, commit cb5d949,
-a ray kept parked while intake bursts held its slice's ray-record port). The
-RTL is complete at full size and passes its testbench; with the late change
-applied, `misses_invalidate` fails on it (see Open). C17 adds a port to the
-slice and to the node cache, so every level is being laid out again from
-synthesis on it (the report build, `runs/report_build.rst`): the slice and the
-node cache to their global routes with no overflow and positive setup and
-hold, the node cache's detailed route with 0 violations, and the top to its
-global route from their clock-tree views (-80.3 ps, hold -16.8 ps at FF). No
-level has a repaired or signed-off database on the current RTL yet. The sign-off runs of earlier builds
-(slice SIGNOFF PASS on the hold build, `runs/order_build.rst`; node cache
-SIGNOFF OPEN after its timing ECO, `runs/closing_eco.rst`) were made on RTL
-before C17 and stand as history. Figures come from the hold build
-(`runs/hold_build.rst`) unless a row names another one
-(`runs/report_build.rst`, `runs/closing_eco.rst`, `runs/closing_build.rst`,
-`runs/closure_rebuild.rst`, `runs/third_pass.rst`,
+rays that its fill woke have read it (C15), the order in which lines turned
+away from a held place are stored (C16, commit 7c0c855), the end of a hold
+only on a reread that its slice has taken (C17, commit cb5d949), leaf
+requests stashed with their slot instead of a dropped step (C18, commit
+f578fa9) and bank reserves refilled in turn (C19, commit 5558f20). C15 to C19
+each mend a way in which an accepted ray could stay parked for good. The RTL
+is complete at full size and passes its testbench, with and without the late
+change. C18 and C19 change the slice and the node cache, so every level is
+being laid out again from synthesis on them (the stash build,
+`runs/stash_build.rst`); its state is given under Open. No level has a
+signed-off database on the current RTL yet. The sign-off runs of earlier
+builds (slice SIGNOFF PASS on the hold build, commit ec57c49,
+`runs/order_build.rst`; node cache SIGNOFF OPEN after its timing ECO on the
+order build, commit 7c0c855, `runs/closing_eco.rst`; the top's SIGNOFF FAIL of
+the third pass) were made on RTL before C17 and stand as history. Figures come
+from the hold build (`runs/hold_build.rst`) unless a row names another one
+(`runs/stash_build.rst`, `runs/report_build.rst`, `runs/closing_eco.rst`,
+`runs/closing_build.rst`, `runs/closure_rebuild.rst`, `runs/third_pass.rst`,
 `runs/third_pass_checks.rst`).
 
 Closed:
 
+- A woken ray goes on with its line when its slice has no room for the
+  step's leaf requests (C18): testbench run `dropped_step` (lane 1 held low
+  from each fill of line B while line A of the same place is asked for, with
+  eight S rays and three fillers, and with twelve S rays; and a third phase in
+  which ray T's step on B would pass 63 unanswered requests): R completed 189
+  and 206 cycles after its transfer against a bound of 600 (187 and 182 with
+  the late change), and T 79 cycles after its answers' release against 160.
+  On the RTL before C18 every phase fails, with and without the late change
+  (`runs/stash_build.rst`). The pipeline model's fault run in which the slice
+  may drop the step of a taken hit stops on the woken ray losing its line
+  (`make model`).
+- A ray whose bank has used its miss reserve gets an entry while other banks
+  keep missing (C19): testbench run `bank_reserve` (three grids filling banks
+  0 to 2 with rays at every edge, ray R alone in bank 3; 16 places with the L1
+  at 60 cycles, 8 places at 40, 32 places at 20 to 100): R completed within
+  the bound of 1,300 cycles on seeds 1 to 20, and every phase fails on every
+  seed on the RTL before C19. With the late change `misses_invalidate` passes
+  again; with C18 but without C19 it still fails (`runs/stash_build.rst`).
+- `dropped_reread` takes its pressure from parked readers of line A, since
+  after C18 ray Q no longer asks for A again and again. Each of the sixteen
+  copies with the hold's reread-hit term cut for one pair of bank and slice
+  fails in its own pair, and the old count-off fails in all sixteen, with and
+  without the late change; the current RTL passes with B filled once in every
+  pair (`runs/stash_build.rst`).
 - A woken ray goes on with its line when its slice drops the reread answer
   (C17): testbench run `dropped_reread` (intake bursts of 12 or 16 rays after
-  every fill of line B, line A of the same place asked for again and again,
-  with ray R in every slice and B in every bank, sixteen pairs): ray R
-  completed 152 to 196 cycles after its transfer against a bound of 700 on
-  commit cb5d949 (152 to 203 with the late change), and stayed parked in all
+  every fill of line B, line A of the same place refetched meanwhile, with
+  ray R in every slice and B in every bank, sixteen pairs): ray R completed
+  152 to 196 cycles after its transfer against a bound of 700 on commit
+  cb5d949 (152 to 203 with the late change), and stayed parked in all
   sixteen pairs on the RTL before it (`runs/report_build.rst`). Node cache
   mutant 25 (the hold's reread-hit term for bank 2 and slice 2 stuck at 0),
   which survived the four-phase run, is caught by it (CI trial of commit
@@ -106,73 +129,59 @@ Closed:
 
 Open:
 
-- `rtu_slice`: laid out again on C17 to its global route (+6.5 ps setup,
-  +9.4 ps hold at FF, no overflow; `runs/report_build.rst`); its detailed
-  route read 34,357 violations after its first pass and was stopped in its
-  second, so it has no routed database in this build. Its last sign-off,
-  SIGNOFF PASS with `--record` (28 checks; setup +18.4 ps, hold +5.3 ps, port
-  skew 31.3 ps at SS, power 59.4 mW, IR drop 0.74%, mutants 26 of 30 and 16 of
-  20 in control), was made on the hold build's layout, RTL before C17
-  (commit ec57c49); detailed route, repair, ECO and sign-off on the current
-  RTL are open.
-- `rtu_node_cache`: laid out again on C17: global route +6.6 ps setup, +8.6
-  ps hold at FF, no overflow, detailed route 0 violations
-  (`runs/report_build.rst`); its repair stage, timing ECO and sign-off on the
-  current RTL are open. The
-  figures that follow are those of the order build, on RTL before C17. Laid
-  out on C16 (the order build, commit 7c0c855):
-  clock tree +5.1 ps setup and +10.0 ps hold at FF, global route -7.8 ps (18
-  endpoints) with no overflow, detailed route 0 violations, and after the
-  repair stage -65.2 ps (2 endpoints by the committed constraints), hold +5.6
-  ps at FF, 3 slew misses. The repair stage's buffers had been judged on nets
-  without parasitics, and bank 1's low SRAM address lost 25.7 ps to them. The
-  timing ECO (`make eco-rtu_node_cache`) repaired slew 5% below the limit and
-  setup by sizing alone, predicted +30.5 ps, and routed every net to 0 markers:
-  setup -36.5 ps on that one endpoint, hold +7.5 ps at FF, 3 slew misses. A
-  first route with the same sizing and 4 slew buffers in place of 27 read +24.3
-  ps but left one router marker, so that path's long wires move it by about 60
-  ps between routes
-  (`runs/closing_eco.rst`). A third run, sizing to 50 ps with slew 12% below
-  the limit, read -70.6 ps at an answer register behind one of its 122 new slew
-  buffers. Routing only the edited nets stopped on scan-enable pins
-  (DRT-1231). After three attempts the best figure stands at -36.5 ps: buffers
-  placed after routing are judged on zero wire, and sizing alone is undone by
-  the route of every net, so the path needs its driver nearer the SRAM before
-  the last route. Its sign-off run with `--record` on the ECO database is OPEN on slack (setup -36.5 ps at SS on 1 of 18,738 endpoints) and electrical (slew up to 332.7 ps on 3 answer register inputs, other pins than before), both listed in `signoff/pending`, with 26 checks passing (hold +7.5 ps at FF, port skew 40.5 ps at SS, clock slew 30.2 ps at TT, routing, DRC, LVS, IR drop 0.84%, power 71.9 mW, lines and branches 100%, mutants 29 of 30 and 20 of 20 in control). The late change's ECO on it and hand-off views are
-  open.
-- `rtu_top`: laid out again on C17 from the report build's partition views
-  (`runs/report_build.rst`): placement +13.2 ps; after its tree +5.0 ps setup
-  and -15.2 ps hold at FF, on the north miss registers `u_miss_merge/out_data`
-  from `miss_ready`, which the tree clocks 66 ps after the mean at FF. Its global
-  route's repair session read -69.1 ps setup (306 endpoints) and -15.1 ps hold
-  at FF before repair, and +5.1 ps and -15.1 ps (276 endpoints) after it, the
-  hold repair taking 80 minutes without moving the worst endpoint. The second
-  session, which routes afresh, read -80.3 ps setup (8 endpoints, slice 3's
-  far ray relay), -16.8 ps hold at FF (270 endpoints, the north fill pin
-  registers) and 15 gcells over. The top has no routed database, sign-off run or flat timing on the
-  current RTL. The closing ECO build (RTL before C17) had reached a detailed
-  route stopped at 38 violations, most in the south-east leaf lanes, and its
-  sign-off figures are those of the third pass (SIGNOFF FAIL).
+- `rtu_slice`: laid out again on C18 in the stash build
+  (`runs/stash_build.rst`) to its global route: -27.5 ps setup on 13
+  endpoints (worst `ray_valid` into `u_intake.next_slot[3]`), +1.0 ps hold
+  at FF, no overflow, 122,955 cells. Its detailed route, repair stage, ECO
+  and sign-off on the current RTL are open. Its last sign-off, SIGNOFF PASS
+  with `--record` (28 checks; setup +18.4 ps, hold +5.3 ps, port skew 31.3 ps
+  at SS, power 59.4 mW, IR drop 0.74%, mutants 26 of 30 and 16 of 20 in
+  control), was made on the hold build's layout, RTL before C17 (commit
+  ec57c49).
+- `rtu_node_cache`: laid out again on C19 in the stash build: global route
+  -9.4 ps setup (5 `miss_line` outputs), -5.3 ps hold at FF, no overflow;
+  detailed route 0 violations; after the repair stage 0 markers, -11.2 ps
+  setup (5 endpoints), -8.5 ps hold at FF, 5 slew misses
+  (`runs/stash_build.rst`). Its timing ECO and sign-off on the current RTL
+  are open. Its last finished layout is the order build's (C16, commit
+  7c0c855), whose sign-off run after the timing ECO was SIGNOFF OPEN on setup
+  (-36.5 ps on 1 of 18,738 endpoints) and slew (3 answer register inputs),
+  with 26 checks passing (`runs/closing_eco.rst`). The late change's ECO on
+  it and hand-off views are open.
+- `rtu_top`: laid out again in the stash build on the partitions' clock-tree
+  views: placement +39.0 ps; after its tree +5.3 ps setup and -10.7 ps hold
+  at FF (14 endpoints, the north miss registers `u_miss_merge/out_data` behind
+  `miss_ready`, clocked early at SS and late at FF, since the trunk is
+  balanced at SS only). Its global route, detailed route, sign-off and flat
+  timing are open. The closing ECO build (RTL before C17) had reached a
+  detailed route stopped at 38 violations, most in the south-east leaf lanes,
+  and the top's last sign-off figures are those of the third pass (SIGNOFF
+  FAIL).
 - The design's twelve testbench runs took 44 s (slice), 49 s (node cache) and
   54 s (top) together in the CI trial of commit b036ee7 on a loaded machine,
   over the 40 s that keeps gatesim and mutants quick.
-- With the late change applied to the current RTL, `misses_invalidate`
-  fails (seed 1: line 0x1000029, filled after an invalidate, was used without
-  a new miss), with the current testbench and with that of commit c6fcf3e.
-  The RTL before C17 with the late change passes it. A traced copy shows the
-  woken ray's request answered retry every eight cycles for at least 770
-  cycles after the stale fill, while other rays' misses take every entry that
-  frees and no entry is held, so the miss never gets an entry; nothing in the
-  allocator makes a retried request win in the end. The cause inside the
-  allocation has not been found (`runs/report_build.rst`).
 - `dropped_reread` cannot see a dropped answer at the pins: a later change of
   intake or issue timing could move ray R's reread clear of the bursts and the
-  run would pass without a drop. Its guards are that a burst came and that B
-  is filled at most three times in every pair. That every pair drops a reread
-  was shown once, by the RTL before C17, which fails in all sixteen. A
-  traversal step dropped for a full leaf queue is not reported to the cache,
-  so a ray's progress under east back-pressure still rests on the order of
-  fills; no run covers that case (found by reading the RTL).
+  run would pass without a drop. It catches a faulty hold only through its
+  bound of one fill of B per pair (B's first fill always finds its place
+  empty), and it checks that A is filled at least twice while R waits. That
+  every pair drops a reread is inferred from the sixteen cut copies failing
+  each in its own pair.
+- `dropped_step` cannot see a stash at the pins either. Its third phase makes
+  the count of 63 the reason by the bench's own checks at every fill of B (61
+  unanswered requests of ray T, its earlier requests gone, room in the queue),
+  and it catches the old drop only through B's 240-cycle latency after the
+  release, a legal value that the bench chose. Its bound of 600 cycles for R
+  assumes the round-robin order of stashed slots.
+- `bank_reserve`'s bound of 1,300 cycles leaves 1.6 times the slowest R seen
+  on seeds 1 to 20 (793 cycles).
+- The stash rests on an edge without a box-test result in its slice, which
+  the grant spacing gives at least once in every three edges at `BOX_LANES` =
+  2 (found by reading the RTL; no run forces the worst spacing). A stash
+  gives up the ray's short stack, and how many nodes the restarts visit again
+  has not been measured.
+- `intake_burst`'s limit of 20,000 cycles on its held phase has not been seen
+  to fail on a bad input.
 - `held_place`'s stale phase holds one fill about 1,000 cycles, past the
   400 cycles within which the integration notes let the L1 answer a miss
   (found by reading the testbench; the new waiting-order phases check their
@@ -195,8 +204,8 @@ commits, and `runs/` has their records.
 | target | required | measured | run |
 |---|---|---|---|
 | clock, setup at SS with 5% OCV and 30 ps, placed | WNS >= -50 ps (trial), >= 0 at sign-off | slice -5.1 ps, node cache -10.2 ps (placements of routing run 1, commit 1d9b7c7); top -7.5 ps (placement 11, commit a4864b7) | `runs/routing.rst`, `runs/placement.rst` |
-| clock after the tree and global route | WNS >= 0, hold >= 0 | report build (C17): slice after its tree +5.4 ps, +10.0 ps hold (FF), at global route +6.5 ps, +9.4 ps hold; node cache after its tree +6.6 ps, +10.0 ps hold, at global route +6.6 ps, +8.6 ps hold; top after its tree +5.0 ps, -15.2 ps hold at FF, at global route -80.3 ps (8 endpoints), -16.8 ps hold at FF (270 endpoints), 15 gcells over. Closing ECO build: top after its tree +5.0 ps, -7.5 ps hold at FF (19 endpoints), at global route -29.1 ps (47 endpoints), -5.4 ps hold at FF (14 endpoints). Order build (C16): node cache after its tree +5.1 ps, +10.0 ps hold (FF), at global route -7.8 ps (18 endpoints), +10.0 ps hold. Hold build: slice after its tree +15.4 ps setup, +10.0 ps hold (FF), at global route +2.3 ps, +9.8 ps hold; node cache after its tree +5.2 ps, +10.0 ps hold, at global route -15.6 ps (2 endpoints, `scan_out[3]` and `rsp_valid[3]` against the 720 ps output delay), +9.4 ps hold; top after its tree -2.2 ps, -12.4 ps hold at FF (25 endpoints), at global route -84.7 ps (147 endpoints), -13.4 ps hold at FF (157 endpoints). Closing build: top at global route -29.5 ps (45 endpoints), -45.4 ps hold at FF (330 endpoints) | `runs/report_build.rst`, `runs/closing_eco.rst`, `runs/order_build.rst`, `runs/hold_build.rst`, `runs/closing_build.rst` |
-| routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | report build (C17): node cache detailed route 0 violations (extraction not yet read); slice detailed route stopped in its second pass. closing ECO: node cache after its timing ECO 0 markers, -36.5 ps setup (1 endpoint by the committed constraints), +7.5 ps hold at FF, 3 slew misses; the top's detailed route stopped at 38 violations. Order build (C16): node cache 0 router violations, -39.5 ps setup (72 endpoints), +4.1 ps hold at FF, 26 slew misses, and after its repair stage 0 markers, -65.2 ps (14 endpoints), +5.6 ps hold at FF, 3 slew misses. Hold build: slice 0 router violations, +21.0 ps setup, -1.7 ps hold at FF (1 endpoint), 74 slew misses, and after its repair stage 0 markers, +19.7 ps setup, +5.4 ps hold at FF, no slew miss, and after its ECO +18.9 ps, +5.0 ps at FF; node cache 0 router violations, -40.0 ps setup (61 endpoints), +1.4 ps hold at FF, 28 slew misses before its repair stage; top not routed. Closing build (RTL before C15): node cache 0 router violations, before its repair stage -36.6 ps setup, -11.1 ps hold (FF), 34 slew misses (the repair stage's extraction); slice and top not routed. Closure rebuild: slice +24.9 ps setup, -0.6 ps hold (SS), -5.5 ps hold (FF, 2 endpoints), 0 markers after six passes; node cache -130.3 ps setup, -4.3 ps hold (FF), 2 markers; top not routed on this build. Closure pass: slice +2.6 ps and +0.3 ps at its sign-off. Third pass: node cache -178.8 ps, 3,515 markers; top -313.2 ps, 296 markers | `runs/closing_eco.rst`, `runs/hold_build.rst`, `runs/closing_build.rst`, `runs/closure_rebuild.rst`, `runs/closure.rst`, `runs/third_pass.rst` |
+| clock after the tree and global route | WNS >= 0, hold >= 0 | stash build (C18, C19): slice after its tree -10.6 ps, -12.0 ps hold (FF), at global route -27.5 ps (13 endpoints), +1.0 ps hold; node cache after its tree +5.2 ps, +10.0 ps hold, at global route -9.4 ps (5 endpoints), -5.3 ps hold (89 endpoints); top after its tree +5.3 ps, -10.7 ps hold at FF (14 endpoints). Report build (C17): slice after its tree +5.4 ps, +10.0 ps hold (FF), at global route +6.5 ps, +9.4 ps hold; node cache after its tree +6.6 ps, +10.0 ps hold, at global route +6.6 ps, +8.6 ps hold; top after its tree +5.0 ps, -15.2 ps hold at FF, at global route -80.3 ps (8 endpoints), -16.8 ps hold at FF (270 endpoints), 15 gcells over. Closing ECO build: top after its tree +5.0 ps, -7.5 ps hold at FF (19 endpoints), at global route -29.1 ps (47 endpoints), -5.4 ps hold at FF (14 endpoints). Order build (C16): node cache after its tree +5.1 ps, +10.0 ps hold (FF), at global route -7.8 ps (18 endpoints), +10.0 ps hold. Hold build: slice after its tree +15.4 ps setup, +10.0 ps hold (FF), at global route +2.3 ps, +9.8 ps hold; node cache after its tree +5.2 ps, +10.0 ps hold, at global route -15.6 ps (2 endpoints, `scan_out[3]` and `rsp_valid[3]` against the 720 ps output delay), +9.4 ps hold; top after its tree -2.2 ps, -12.4 ps hold at FF (25 endpoints), at global route -84.7 ps (147 endpoints), -13.4 ps hold at FF (157 endpoints). Closing build: top at global route -29.5 ps (45 endpoints), -45.4 ps hold at FF (330 endpoints) | `runs/stash_build.rst`, `runs/report_build.rst`, `runs/closing_eco.rst`, `runs/order_build.rst`, `runs/hold_build.rst`, `runs/closing_build.rst` |
+| routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | stash build (C18, C19): node cache detailed route 0 violations, after its repair stage 0 markers, -11.2 ps setup (5 endpoints), -8.5 ps hold at FF, 5 slew misses; slice and top not routed. Report build (C17): node cache detailed route 0 violations (extraction not yet read); slice detailed route stopped in its second pass. closing ECO: node cache after its timing ECO 0 markers, -36.5 ps setup (1 endpoint by the committed constraints), +7.5 ps hold at FF, 3 slew misses; the top's detailed route stopped at 38 violations. Order build (C16): node cache 0 router violations, -39.5 ps setup (72 endpoints), +4.1 ps hold at FF, 26 slew misses, and after its repair stage 0 markers, -65.2 ps (14 endpoints), +5.6 ps hold at FF, 3 slew misses. Hold build: slice 0 router violations, +21.0 ps setup, -1.7 ps hold at FF (1 endpoint), 74 slew misses, and after its repair stage 0 markers, +19.7 ps setup, +5.4 ps hold at FF, no slew miss, and after its ECO +18.9 ps, +5.0 ps at FF; node cache 0 router violations, -40.0 ps setup (61 endpoints), +1.4 ps hold at FF, 28 slew misses before its repair stage; top not routed. Closing build (RTL before C15): node cache 0 router violations, before its repair stage -36.6 ps setup, -11.1 ps hold (FF), 34 slew misses (the repair stage's extraction); slice and top not routed. Closure rebuild: slice +24.9 ps setup, -0.6 ps hold (SS), -5.5 ps hold (FF, 2 endpoints), 0 markers after six passes; node cache -130.3 ps setup, -4.3 ps hold (FF), 2 markers; top not routed on this build. Closure pass: slice +2.6 ps and +0.3 ps at its sign-off. Third pass: node cache -178.8 ps, 3,515 markers; top -313.2 ps, 296 markers | `runs/stash_build.rst`, `runs/closing_eco.rst`, `runs/hold_build.rst`, `runs/closing_build.rst`, `runs/closure_rebuild.rst`, `runs/closure.rst`, `runs/third_pass.rst` |
 | bank-select margin (R12) | >= 120 ps | 170.6 ps worst (request line 3), fill 267.2 ps, cache placement of the rebuild (the flow's margin covers line bits 0 to 3) | flow report `place_report.txt`, `runs/closure_rebuild.rst` |
 | sustained all-hit workload | >= 75% of peak | 96.3% of a peak of 2 visits/cycle (`BOX_LANES` = 2) with the hold (C15), as before it; re-requested steps count as visits | testbench run `workload` in the node cache's bench check of the hold build (commit aa65543) |
 | ray to ray record / slice to east pins / hit to box tester | <= 5 / 4 / 7 cycles | 4 to slices 0 and 1, 5 to slices 2 and 3 / 3 (4 with contention) / 6 (7 after a wait), by register count; the testbench measures pin to pin only, one cycle more to slices 2 and 3 | design; testbench run `latency` |
