@@ -78,9 +78,15 @@ The new run ``bank_reserve`` (tests/cases/bank_reserve, written by
 places at 40, and 32 places at 20 to 100. Grid rays fill banks 0 to 2 at every edge
 and ray R, alone in bank 3, comes after 3,000 cycles. R must complete within 1,300
 cycles of its transfer while the grid rays go on. On the RTL before C19 every phase
-failed on seeds 1 to 20 (R's second miss went out 2,589 to 4,356 cycles after its
-transfer, only once the grid rays had stopped); with C19 R completed in 622 to 793
-cycles. Each run took 2.0 to 3.5 s.
+failed on seeds 1 to 20, with and without the late change (on the frozen RTL R's
+miss of N2 went out 2,589 cycles or more after its transfer, only once the grid rays
+had stopped). With C19 R completed in 622 to 784 cycles (635 to 806 with the late
+change), its miss of N2 459 to 620 cycles after its transfer. Each run took 2.1 to
+4.0 s. On seeds 21 to 100 every run still fails on the RTL before C19, but with the
+late change single phases came within the bound on three seeds (974 to 1,041
+cycles), so the run relies on its three phases together. Each grid as the case
+describes it spans 256 units in x inside a 64-unit box, so rays reach 66 of its 255
+lines; the generator follows that description.
 
 With the late change, ``misses_invalidate`` had failed since C17 (line 0x1000029,
 filled after an invalidate, used without a new miss). It passes on C18 and C19 with

@@ -174,7 +174,9 @@ Open:
   release, a legal value that the bench chose. Its bound of 600 cycles for R
   assumes the round-robin order of stashed slots.
 - `bank_reserve`'s bound of 1,300 cycles leaves 1.6 times the slowest R seen
-  on seeds 1 to 20 (793 cycles).
+  on seeds 1 to 20 (806 cycles with the late change). On the RTL before C19
+  with the late change, single phases came within the bound on three of seeds
+  21 to 100, so the run relies on its three phases together.
 - The stash rests on an edge without a box-test result in its slice, which
   the grant spacing gives at least once in every three edges at `BOX_LANES` =
   2 (found by reading the RTL; no run forces the worst spacing). A stash
