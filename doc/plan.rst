@@ -619,13 +619,16 @@ project's floorplan check.
 block                 cells and   target  outline           core              util
                       macros
 ====================  ==========  ======  ================  ================  ======
-``rtu_slice``         15,537      52%     203.52 x 152.736  201.36 x 150.576  51.2%
+``rtu_slice``         17,267      57%     203.52 x 152.736  201.36 x 150.576  57.0%
 ``rtu_node_cache``    17,408      46%     120.96 x 317.472  118.80 x 315.312  46.5%
 ====================  ==========  ======  ================  ================  ======
 
 Areas are in um2 and sizes in um. The slice's area was read at the floorplan of
 an outline of 193.536 x 146.88 um (56.1%, over the target), and the outline was
-then grown to the one above. The cache's area was read at an outline of 115.776 x
+then grown to the one above, at 51.2%. The stash of leaf requests (C18) added
+1,730 um2 in the same outline, which the slice's die-area limit of 31,100 um2
+holds, so the slice now reads 57.0% at the floorplan and 63.9% at its global route
+with no overflow (stash build). The cache's area was read at an outline of 115.776 x
 318.72 um (48.4%). Placement adds buffers, so the placed cache reads 48.8%. A
 cache widened to 128.256 um, sized from that placed figure, read 43.7% at the
 floorplan, below the target, and was not kept. The slice holds about 89,000 placed cells against the 24,000

@@ -16,7 +16,7 @@ proc expect {condition text} {
 # targets by level
 # Utilization is standard cells and macros over the core, at the synthesized
 # netlist (the floorplan database), within two points of the plan's value.
-array set utilization_target {rtu_slice 52.0 rtu_node_cache 46.0}
+array set utilization_target {rtu_slice 57.0 rtu_node_cache 46.0}
 array set top_layer {rtu_slice M6 rtu_node_cache M6 rtu_top M7}
 array set chain_count {rtu_slice 4 rtu_node_cache 4}
 array set pin_sides {
