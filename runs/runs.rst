@@ -782,3 +782,13 @@ standard-cell areas in um2; cell counts include taps, buffers and repair.
      - -
      - 21,244 cells placed
      - ``stash_build.rst``
+   * - top, stash build: global route (second session)
+     - rtu_top
+     - global route
+     - -92.3
+     - -593.9
+     - -2.0 (FF)
+     - 22 gcells
+     - -
+     - 28,366 cells
+     - ``stash_build.rst``

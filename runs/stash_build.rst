@@ -110,10 +110,10 @@ stage                       rtu_slice            rtu_node_cache       rtu_top
 placement, setup            -1.0 ps (4)          -2.9 ps (1)          +39.0 ps
 cells placed                101,354              44,777               21,244
 clock tree, setup / hold    -10.6 ps / -12.0 ps  +5.2 ps / +10.0 ps   +5.3 ps / -10.7 ps
-global route, setup         -27.5 ps (13)        -9.4 ps (5)
-global route, hold at FF    +1.0 ps              -5.3 ps (89)
-global route overflow       0                    0
-cells at global route       122,955              48,299
+global route, setup         -27.5 ps (13)        -9.4 ps (5)          -92.3 ps (106)
+global route, hold at FF    +1.0 ps              -5.3 ps (89)         -2.0 ps (5)
+global route overflow       0                    0                    22 gcells
+cells at global route       122,955              48,299               28,366
 detailed route                                   0 violations
 ==========================  ===================  ===================  ===================
 
@@ -132,3 +132,18 @@ The slice's worst path at its global route is ``ray_valid`` into
 ``u_intake.next_slot``, whose register is clocked 85 ps before the input's
 reference, and the stash's select into the stack rows' write data comes next
 (-19.5 ps).
+
+The top was synthesized and placed on the partitions' clock-tree views of this
+build. Its global route's repair session read -75.0 ps setup and -9.5 ps hold at
+FF before repair and +5.0 ps and -13.2 ps after it; the second session, which
+routes afresh, read -92.3 ps on 106 endpoints (worst slice 3's far ray relay,
+``g_slice[3].g_far.u_ray_relay/out_data[124]``, then leaf lane 1 and the north
+fill pin registers), -2.0 ps hold at FF on 5 endpoints and 22 gcells over
+capacity. The stage took 1 h 48 min at three threads. The top was not routed.
+
+The slice's detailed route was started at six threads beside the node cache's
+ECO, two sign-off function runs and a CI trial, and was ended by the kernel's
+out-of-memory killer in its first pass (its own process, which was set to go
+first). It was not started again in this session, so the slice has no routed
+database in this build.
+

@@ -132,8 +132,10 @@ Open:
 - `rtu_slice`: laid out again on C18 in the stash build
   (`runs/stash_build.rst`) to its global route: -27.5 ps setup on 13
   endpoints (worst `ray_valid` into `u_intake.next_slot[3]`), +1.0 ps hold
-  at FF, no overflow, 122,955 cells. Its detailed route, repair stage, ECO
-  and sign-off on the current RTL are open. Its last sign-off, SIGNOFF PASS
+  at FF, no overflow, 122,955 cells. Its detailed route, started beside the
+  node cache's ECO and the function checks, was ended by the out-of-memory
+  killer in its first pass; detailed route, repair stage, ECO and sign-off on
+  the current RTL are open. Its last sign-off, SIGNOFF PASS
   with `--record` (28 checks; setup +18.4 ps, hold +5.3 ps, port skew 31.3 ps
   at SS, power 59.4 mW, IR drop 0.74%, mutants 26 of 30 and 16 of 20 in
   control), was made on the hold build's layout, RTL before C17 (commit
@@ -152,8 +154,10 @@ Open:
   views: placement +39.0 ps; after its tree +5.3 ps setup and -10.7 ps hold
   at FF (14 endpoints, the north miss registers `u_miss_merge/out_data` behind
   `miss_ready`, clocked early at SS and late at FF, since the trunk is
-  balanced at SS only). Its global route, detailed route, sign-off and flat
-  timing are open. The closing ECO build (RTL before C17) had reached a
+  balanced at SS only). Its global route read -92.3 ps setup on 106
+  endpoints (worst slice 3's far ray relay), -2.0 ps hold at FF and 22 gcells
+  over capacity (`runs/stash_build.rst`). Its detailed route, sign-off and
+  flat timing are open. The closing ECO build (RTL before C17) had reached a
   detailed route stopped at 38 violations, most in the south-east leaf lanes,
   and the top's last sign-off figures are those of the third pass (SIGNOFF
   FAIL).
@@ -206,7 +210,7 @@ commits, and `runs/` has their records.
 | target | required | measured | run |
 |---|---|---|---|
 | clock, setup at SS with 5% OCV and 30 ps, placed | WNS >= -50 ps (trial), >= 0 at sign-off | slice -5.1 ps, node cache -10.2 ps (placements of routing run 1, commit 1d9b7c7); top -7.5 ps (placement 11, commit a4864b7) | `runs/routing.rst`, `runs/placement.rst` |
-| clock after the tree and global route | WNS >= 0, hold >= 0 | stash build (C18, C19): slice after its tree -10.6 ps, -12.0 ps hold (FF), at global route -27.5 ps (13 endpoints), +1.0 ps hold; node cache after its tree +5.2 ps, +10.0 ps hold, at global route -9.4 ps (5 endpoints), -5.3 ps hold (89 endpoints); top after its tree +5.3 ps, -10.7 ps hold at FF (14 endpoints). Report build (C17): slice after its tree +5.4 ps, +10.0 ps hold (FF), at global route +6.5 ps, +9.4 ps hold; node cache after its tree +6.6 ps, +10.0 ps hold, at global route +6.6 ps, +8.6 ps hold; top after its tree +5.0 ps, -15.2 ps hold at FF, at global route -80.3 ps (8 endpoints), -16.8 ps hold at FF (270 endpoints), 15 gcells over. Closing ECO build: top after its tree +5.0 ps, -7.5 ps hold at FF (19 endpoints), at global route -29.1 ps (47 endpoints), -5.4 ps hold at FF (14 endpoints). Order build (C16): node cache after its tree +5.1 ps, +10.0 ps hold (FF), at global route -7.8 ps (18 endpoints), +10.0 ps hold. Hold build: slice after its tree +15.4 ps setup, +10.0 ps hold (FF), at global route +2.3 ps, +9.8 ps hold; node cache after its tree +5.2 ps, +10.0 ps hold, at global route -15.6 ps (2 endpoints, `scan_out[3]` and `rsp_valid[3]` against the 720 ps output delay), +9.4 ps hold; top after its tree -2.2 ps, -12.4 ps hold at FF (25 endpoints), at global route -84.7 ps (147 endpoints), -13.4 ps hold at FF (157 endpoints). Closing build: top at global route -29.5 ps (45 endpoints), -45.4 ps hold at FF (330 endpoints) | `runs/stash_build.rst`, `runs/report_build.rst`, `runs/closing_eco.rst`, `runs/order_build.rst`, `runs/hold_build.rst`, `runs/closing_build.rst` |
+| clock after the tree and global route | WNS >= 0, hold >= 0 | stash build (C18, C19): slice after its tree -10.6 ps, -12.0 ps hold (FF), at global route -27.5 ps (13 endpoints), +1.0 ps hold; node cache after its tree +5.2 ps, +10.0 ps hold, at global route -9.4 ps (5 endpoints), -5.3 ps hold (89 endpoints); top after its tree +5.3 ps, -10.7 ps hold at FF (14 endpoints), at global route -92.3 ps (106 endpoints), -2.0 ps hold at FF (5 endpoints), 22 gcells over. Report build (C17): slice after its tree +5.4 ps, +10.0 ps hold (FF), at global route +6.5 ps, +9.4 ps hold; node cache after its tree +6.6 ps, +10.0 ps hold, at global route +6.6 ps, +8.6 ps hold; top after its tree +5.0 ps, -15.2 ps hold at FF, at global route -80.3 ps (8 endpoints), -16.8 ps hold at FF (270 endpoints), 15 gcells over. Closing ECO build: top after its tree +5.0 ps, -7.5 ps hold at FF (19 endpoints), at global route -29.1 ps (47 endpoints), -5.4 ps hold at FF (14 endpoints). Order build (C16): node cache after its tree +5.1 ps, +10.0 ps hold (FF), at global route -7.8 ps (18 endpoints), +10.0 ps hold. Hold build: slice after its tree +15.4 ps setup, +10.0 ps hold (FF), at global route +2.3 ps, +9.8 ps hold; node cache after its tree +5.2 ps, +10.0 ps hold, at global route -15.6 ps (2 endpoints, `scan_out[3]` and `rsp_valid[3]` against the 720 ps output delay), +9.4 ps hold; top after its tree -2.2 ps, -12.4 ps hold at FF (25 endpoints), at global route -84.7 ps (147 endpoints), -13.4 ps hold at FF (157 endpoints). Closing build: top at global route -29.5 ps (45 endpoints), -45.4 ps hold at FF (330 endpoints) | `runs/stash_build.rst`, `runs/report_build.rst`, `runs/closing_eco.rst`, `runs/order_build.rst`, `runs/hold_build.rst`, `runs/closing_build.rst` |
 | routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | stash build (C18, C19): node cache detailed route 0 violations, after its repair stage 0 markers, -11.2 ps setup (5 endpoints), -8.5 ps hold at FF, 5 slew misses; slice and top not routed. Report build (C17): node cache detailed route 0 violations (extraction not yet read); slice detailed route stopped in its second pass. closing ECO: node cache after its timing ECO 0 markers, -36.5 ps setup (1 endpoint by the committed constraints), +7.5 ps hold at FF, 3 slew misses; the top's detailed route stopped at 38 violations. Order build (C16): node cache 0 router violations, -39.5 ps setup (72 endpoints), +4.1 ps hold at FF, 26 slew misses, and after its repair stage 0 markers, -65.2 ps (14 endpoints), +5.6 ps hold at FF, 3 slew misses. Hold build: slice 0 router violations, +21.0 ps setup, -1.7 ps hold at FF (1 endpoint), 74 slew misses, and after its repair stage 0 markers, +19.7 ps setup, +5.4 ps hold at FF, no slew miss, and after its ECO +18.9 ps, +5.0 ps at FF; node cache 0 router violations, -40.0 ps setup (61 endpoints), +1.4 ps hold at FF, 28 slew misses before its repair stage; top not routed. Closing build (RTL before C15): node cache 0 router violations, before its repair stage -36.6 ps setup, -11.1 ps hold (FF), 34 slew misses (the repair stage's extraction); slice and top not routed. Closure rebuild: slice +24.9 ps setup, -0.6 ps hold (SS), -5.5 ps hold (FF, 2 endpoints), 0 markers after six passes; node cache -130.3 ps setup, -4.3 ps hold (FF), 2 markers; top not routed on this build. Closure pass: slice +2.6 ps and +0.3 ps at its sign-off. Third pass: node cache -178.8 ps, 3,515 markers; top -313.2 ps, 296 markers | `runs/stash_build.rst`, `runs/closing_eco.rst`, `runs/hold_build.rst`, `runs/closing_build.rst`, `runs/closure_rebuild.rst`, `runs/closure.rst`, `runs/third_pass.rst` |
 | bank-select margin (R12) | >= 120 ps | 170.6 ps worst (request line 3), fill 267.2 ps, cache placement of the rebuild (the flow's margin covers line bits 0 to 3) | flow report `place_report.txt`, `runs/closure_rebuild.rst` |
 | sustained all-hit workload | >= 75% of peak | 96.3% of a peak of 2 visits/cycle (`BOX_LANES` = 2) with the hold (C15), as before it; re-requested steps count as visits | testbench run `workload` in the node cache's bench check of the hold build (commit aa65543) |
