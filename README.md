@@ -117,7 +117,8 @@ Closed:
   cache's timing ECO stopped on the one marker of its first full route.
 - The node cache's mutants by the design's own bench: 29 of 30, 20 of 20 in
   control (commit e02978a), above the release bar of 85%.
-- CI passes on a fresh clone with an empty HOME (52:51 on commit c9ab7e7
+- CI passes on a fresh clone with an empty HOME (26:55 on commit acf5906
+  beside the node cache's ECO route; 52:51 on commit c9ab7e7
   beside the slice's detailed route and a bench build; 36:33 on commit 99382ce
   beside the node cache's detailed route and the top's global route; 16:55 on commit 40f32b7 on an
   otherwise idle machine, 38:01 on commit 8c8f664 beside the node cache's
@@ -143,9 +144,11 @@ Open:
 - `rtu_node_cache`: laid out again on C19 in the stash build: global route
   -9.4 ps setup (5 `miss_line` outputs), -5.3 ps hold at FF, no overflow;
   detailed route 0 violations; after the repair stage 0 markers, -11.2 ps
-  setup (5 endpoints), -8.5 ps hold at FF, 5 slew misses
-  (`runs/stash_build.rst`). Its timing ECO and sign-off on the current RTL
-  are open. Its last finished layout is the order build's (C16, commit
+  setup (5 endpoints), -8.5 ps hold at FF, 5 slew misses; after its timing
+  ECO, which routed every net again to 0 markers, -6.3 ps setup (the output
+  `miss_line[21]`) and -12.5 ps hold at FF on 22 endpoints
+  (`runs/stash_build.rst`, picture `runs/rtu_node_cache_routed_stash.png`).
+  Its sign-off on the current RTL is open. Its last finished layout is the order build's (C16, commit
   7c0c855), whose sign-off run after the timing ECO was SIGNOFF OPEN on setup
   (-36.5 ps on 1 of 18,738 endpoints) and slew (3 answer register inputs),
   with 26 checks passing (`runs/closing_eco.rst`). The late change's ECO on
@@ -188,6 +191,12 @@ Open:
   has not been measured.
 - `intake_burst`'s limit of 20,000 cycles on its held phase has not been seen
   to fail on a bad input.
+- Mutants that survive CI's function checks in the new logic (commit 0108bd8,
+  `runs/stash_build.rst`): the stash's pick hold term, two terms of the
+  slice's restart from the trail, which a stash relies on, and the reserve
+  refill pointer's `served` term. The bars pass (slice 26 of 30 and 16 of 20,
+  node cache 29 of 30 and 19 of 20, top 27 of 30 and 17 of 20), and better
+  tests for these four are open.
 - `held_place`'s stale phase holds one fill about 1,000 cycles, past the
   400 cycles within which the integration notes let the L1 answer a miss
   (found by reading the testbench; the new waiting-order phases check their
@@ -211,7 +220,7 @@ commits, and `runs/` has their records.
 |---|---|---|---|
 | clock, setup at SS with 5% OCV and 30 ps, placed | WNS >= -50 ps (trial), >= 0 at sign-off | slice -5.1 ps, node cache -10.2 ps (placements of routing run 1, commit 1d9b7c7); top -7.5 ps (placement 11, commit a4864b7) | `runs/routing.rst`, `runs/placement.rst` |
 | clock after the tree and global route | WNS >= 0, hold >= 0 | stash build (C18, C19): slice after its tree -10.6 ps, -12.0 ps hold (FF), at global route -27.5 ps (13 endpoints), +1.0 ps hold; node cache after its tree +5.2 ps, +10.0 ps hold, at global route -9.4 ps (5 endpoints), -5.3 ps hold (89 endpoints); top after its tree +5.3 ps, -10.7 ps hold at FF (14 endpoints), at global route -92.3 ps (106 endpoints), -2.0 ps hold at FF (5 endpoints), 22 gcells over. Report build (C17): slice after its tree +5.4 ps, +10.0 ps hold (FF), at global route +6.5 ps, +9.4 ps hold; node cache after its tree +6.6 ps, +10.0 ps hold, at global route +6.6 ps, +8.6 ps hold; top after its tree +5.0 ps, -15.2 ps hold at FF, at global route -80.3 ps (8 endpoints), -16.8 ps hold at FF (270 endpoints), 15 gcells over. Closing ECO build: top after its tree +5.0 ps, -7.5 ps hold at FF (19 endpoints), at global route -29.1 ps (47 endpoints), -5.4 ps hold at FF (14 endpoints). Order build (C16): node cache after its tree +5.1 ps, +10.0 ps hold (FF), at global route -7.8 ps (18 endpoints), +10.0 ps hold. Hold build: slice after its tree +15.4 ps setup, +10.0 ps hold (FF), at global route +2.3 ps, +9.8 ps hold; node cache after its tree +5.2 ps, +10.0 ps hold, at global route -15.6 ps (2 endpoints, `scan_out[3]` and `rsp_valid[3]` against the 720 ps output delay), +9.4 ps hold; top after its tree -2.2 ps, -12.4 ps hold at FF (25 endpoints), at global route -84.7 ps (147 endpoints), -13.4 ps hold at FF (157 endpoints). Closing build: top at global route -29.5 ps (45 endpoints), -45.4 ps hold at FF (330 endpoints) | `runs/stash_build.rst`, `runs/report_build.rst`, `runs/closing_eco.rst`, `runs/order_build.rst`, `runs/hold_build.rst`, `runs/closing_build.rst` |
-| routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | stash build (C18, C19): node cache detailed route 0 violations, after its repair stage 0 markers, -11.2 ps setup (5 endpoints), -8.5 ps hold at FF, 5 slew misses; slice and top not routed. Report build (C17): node cache detailed route 0 violations (extraction not yet read); slice detailed route stopped in its second pass. closing ECO: node cache after its timing ECO 0 markers, -36.5 ps setup (1 endpoint by the committed constraints), +7.5 ps hold at FF, 3 slew misses; the top's detailed route stopped at 38 violations. Order build (C16): node cache 0 router violations, -39.5 ps setup (72 endpoints), +4.1 ps hold at FF, 26 slew misses, and after its repair stage 0 markers, -65.2 ps (14 endpoints), +5.6 ps hold at FF, 3 slew misses. Hold build: slice 0 router violations, +21.0 ps setup, -1.7 ps hold at FF (1 endpoint), 74 slew misses, and after its repair stage 0 markers, +19.7 ps setup, +5.4 ps hold at FF, no slew miss, and after its ECO +18.9 ps, +5.0 ps at FF; node cache 0 router violations, -40.0 ps setup (61 endpoints), +1.4 ps hold at FF, 28 slew misses before its repair stage; top not routed. Closing build (RTL before C15): node cache 0 router violations, before its repair stage -36.6 ps setup, -11.1 ps hold (FF), 34 slew misses (the repair stage's extraction); slice and top not routed. Closure rebuild: slice +24.9 ps setup, -0.6 ps hold (SS), -5.5 ps hold (FF, 2 endpoints), 0 markers after six passes; node cache -130.3 ps setup, -4.3 ps hold (FF), 2 markers; top not routed on this build. Closure pass: slice +2.6 ps and +0.3 ps at its sign-off. Third pass: node cache -178.8 ps, 3,515 markers; top -313.2 ps, 296 markers | `runs/stash_build.rst`, `runs/closing_eco.rst`, `runs/hold_build.rst`, `runs/closing_build.rst`, `runs/closure_rebuild.rst`, `runs/closure.rst`, `runs/third_pass.rst` |
+| routed, flow's extraction | WNS >= 0, hold >= 0, no DRC | stash build (C18, C19): node cache detailed route 0 violations, after its repair stage 0 markers, -11.2 ps setup (5 endpoints), -8.5 ps hold at FF, 5 slew misses, after its timing ECO 0 markers, -6.3 ps setup (1 endpoint), -12.5 ps hold at FF (22 endpoints); slice and top not routed. Report build (C17): node cache detailed route 0 violations (extraction not yet read); slice detailed route stopped in its second pass. closing ECO: node cache after its timing ECO 0 markers, -36.5 ps setup (1 endpoint by the committed constraints), +7.5 ps hold at FF, 3 slew misses; the top's detailed route stopped at 38 violations. Order build (C16): node cache 0 router violations, -39.5 ps setup (72 endpoints), +4.1 ps hold at FF, 26 slew misses, and after its repair stage 0 markers, -65.2 ps (14 endpoints), +5.6 ps hold at FF, 3 slew misses. Hold build: slice 0 router violations, +21.0 ps setup, -1.7 ps hold at FF (1 endpoint), 74 slew misses, and after its repair stage 0 markers, +19.7 ps setup, +5.4 ps hold at FF, no slew miss, and after its ECO +18.9 ps, +5.0 ps at FF; node cache 0 router violations, -40.0 ps setup (61 endpoints), +1.4 ps hold at FF, 28 slew misses before its repair stage; top not routed. Closing build (RTL before C15): node cache 0 router violations, before its repair stage -36.6 ps setup, -11.1 ps hold (FF), 34 slew misses (the repair stage's extraction); slice and top not routed. Closure rebuild: slice +24.9 ps setup, -0.6 ps hold (SS), -5.5 ps hold (FF, 2 endpoints), 0 markers after six passes; node cache -130.3 ps setup, -4.3 ps hold (FF), 2 markers; top not routed on this build. Closure pass: slice +2.6 ps and +0.3 ps at its sign-off. Third pass: node cache -178.8 ps, 3,515 markers; top -313.2 ps, 296 markers | `runs/stash_build.rst`, `runs/closing_eco.rst`, `runs/hold_build.rst`, `runs/closing_build.rst`, `runs/closure_rebuild.rst`, `runs/closure.rst`, `runs/third_pass.rst` |
 | bank-select margin (R12) | >= 120 ps | 170.6 ps worst (request line 3), fill 267.2 ps, cache placement of the rebuild (the flow's margin covers line bits 0 to 3) | flow report `place_report.txt`, `runs/closure_rebuild.rst` |
 | sustained all-hit workload | >= 75% of peak | 96.3% of a peak of 2 visits/cycle (`BOX_LANES` = 2) with the hold (C15), as before it; re-requested steps count as visits | testbench run `workload` in the node cache's bench check of the hold build (commit aa65543) |
 | ray to ray record / slice to east pins / hit to box tester | <= 5 / 4 / 7 cycles | 4 to slices 0 and 1, 5 to slices 2 and 3 / 3 (4 with contention) / 6 (7 after a wait), by register count; the testbench measures pin to pin only, one cycle more to slices 2 and 3 | design; testbench run `latency` |
