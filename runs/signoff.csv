@@ -1,5 +1,5 @@
 name,figure,value
-rtu_node_cache,bench_cycles,13980
+rtu_node_cache,bench_cycles,13085
 rtu_node_cache,bench_latency_fill_to_done,35
 rtu_node_cache,bench_latency_fill_to_leaf,34
 rtu_node_cache,bench_latency_ray_to_done_far,35
@@ -9,19 +9,19 @@ rtu_node_cache,bench_latency_ray_to_leaf_near,33
 rtu_node_cache,bench_latency_ray_to_miss_far,13
 rtu_node_cache,bench_latency_ray_to_miss_near,12
 rtu_node_cache,bench_latency_update_to_done,14
-rtu_node_cache,bench_visit_rate_pct,96.3
-rtu_node_cache,cell_area_um2,7104.64
+rtu_node_cache,bench_visit_rate_pct,96.4
+rtu_node_cache,cell_area_um2,7310.95
 rtu_node_cache,core_area_um2,37432.7
 rtu_node_cache,die_area_um2,38401.4
 rtu_node_cache,excepted_endpoints,0
 rtu_node_cache,exceptions,2
-rtu_node_cache,hold_slack_ns,0.007483
+rtu_node_cache,hold_slack_ns,0.001604
 rtu_node_cache,period_ns,1
-rtu_node_cache,power_mw,71.8685
-rtu_node_cache,setup_slack_ns,-0.036459
-rtu_node_cache,synth_cells,36622
-rtu_node_cache,timed_endpoints,41758
-rtu_node_cache,wire_length_um,835695
+rtu_node_cache,power_mw,73.1098
+rtu_node_cache,setup_slack_ns,0.001749
+rtu_node_cache,synth_cells,38018
+rtu_node_cache,timed_endpoints,42418
+rtu_node_cache,wire_length_um,835277
 rtu_slice,bench_cycles,13980
 rtu_slice,bench_latency_fill_to_done,35
 rtu_slice,bench_latency_fill_to_leaf,34

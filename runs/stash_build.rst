@@ -139,6 +139,31 @@ undid part of what sizing had gained. The picture is
 ``runs/rtu_node_cache_routed_stash.png`` (the flow's routing picture from the
 ECO's GDS, scaled to 900 px with ImageMagick's ``convert``).
 
+The sign-off run on the ECO database (``make signoff-rtu_node_cache
+SIGNOFF_FLAGS=--record``) reads its own extraction, on which setup and hold meet
+at every corner (setup +1.7 ps at SS on ``fill_valid`` into ``u_fill.free[7]``,
+hold +1.6 ps at FF). The first run failed only because the pending row for slack
+from the order build no longer matched a miss, and the row was removed. The second
+run, 19 min at twelve threads, is SIGNOFF OPEN with 27 checks passing:
+
+===================  =====================================================
+figure               value
+===================  =====================================================
+setup, hold          +1.7 ps at SS, +1.6 ps at FF
+port skew            42.2 ps
+clock slew           31.4 ps
+IR drop              0.84%
+power                73.1 mW
+lines, branches      100%, 100%
+mutants              29 of 30, 19 of 20 in control
+open: electrical     slew over 320 ps on 7 pins at SS (worst ``place21509/A``
+                     510.2 ps, then ``u_half_lo.g_slice[3].answer[121]`` D)
+===================  =====================================================
+
+The slew misses are answer register inputs and a placement buffer before them,
+other pins than after earlier routes; the ECO repaired slew before its last route
+of every net, which moved them.
+
 The slice's worst path at its global route is ``ray_valid`` into
 ``u_intake.next_slot``, whose register is clocked 85 ps before the input's
 reference, and the stash's select into the stack rows' write data comes next

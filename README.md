@@ -29,8 +29,9 @@ each mend a way in which an accepted ray could stay parked for good. The RTL
 is complete at full size and passes its testbench, with and without the late
 change. C18 and C19 change the slice and the node cache, so every level is
 being laid out again from synthesis on them (the stash build,
-`runs/stash_build.rst`); its state is given under Open. No level has a
-signed-off database on the current RTL yet. The sign-off runs of earlier
+`runs/stash_build.rst`); its state is given under Open. On the current RTL the node cache's sign-off
+run is SIGNOFF OPEN on slew alone (stash build), the slice and the
+top are laid out to their global routes, and no level is signed off. The sign-off runs of earlier
 builds (slice SIGNOFF PASS on the hold build, commit ec57c49,
 `runs/order_build.rst`; node cache SIGNOFF OPEN after its timing ECO on the
 order build, commit 7c0c855, `runs/closing_eco.rst`; the top's SIGNOFF FAIL of
@@ -148,7 +149,12 @@ Open:
   ECO, which routed every net again to 0 markers, -6.3 ps setup (the output
   `miss_line[21]`) and -12.5 ps hold at FF on 22 endpoints
   (`runs/stash_build.rst`, picture `runs/rtu_node_cache_routed_stash.png`).
-  Its sign-off on the current RTL is open. Its last finished layout is the order build's (C16, commit
+  Its sign-off run with `--record` on that database is SIGNOFF OPEN: 27
+  checks pass (setup +1.7 ps at SS, hold +1.6 ps at FF, port skew 42.2 ps,
+  clock slew 31.4 ps, routing, DRC, LVS, IR drop 0.84%, power 73.1 mW, lines
+  and branches 100%, mutants 29 of 30 and 19 of 20 in control), and
+  electrical is open on slew (7 pins over 320 ps at SS, worst 510.2 ps,
+  answer register inputs), listed in `signoff/pending`. Its last finished layout is the order build's (C16, commit
   7c0c855), whose sign-off run after the timing ECO was SIGNOFF OPEN on setup
   (-36.5 ps on 1 of 18,738 endpoints) and slew (3 answer register inputs),
   with 26 checks passing (`runs/closing_eco.rst`). The late change's ECO on
